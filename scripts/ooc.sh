@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Out-of-context timing of one unit
+# usage: scripts/ooc.sh TOP FREQ_MHZ OUTDIR [SEED] -- FILES...
+set -euo pipefail
+top=$1; freq=$2; out=$3; shift 3
+seed=1
+if [ "${1:-}" != "--" ]; then seed=$1; shift; fi
+[ "${1:-}" = "--" ] || { echo "ooc: expected -- before the file list" >&2; exit 2; }
+shift
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+# synthesize the unit alone
+echo "ooc: synthesizing $top"
+yosys -q -l "$out/synth.log" -p "read_slang --top $top $*; synth_ecp5 -nowidelut -top $top -json $out/$top.json" 
+
+# place and route without pins
+echo "ooc: placing and routing $top at $freq MHz, seed $seed"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+  --freq "$freq" --seed "$seed" --timing-allow-fail \
+  --json "$out/$top.json" --report "$out/report.json" -l "$out/pnr.log" -q
+
+# summarize the report
+python3 - "$out/report.json" "$freq" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+target = float(sys.argv[2])
+fmax = report.get("fmax")
+if not fmax:
+    sys.exit("ooc: report has no fmax section")
+worst = 1
+for clock, figures in fmax.items():
+    achieved = figures["achieved"]
+    verdict = "met" if achieved >= target else "MISSED"
+    print(f"ooc: {clock}: {achieved:.1f} MHz against {target:.0f} MHz, {verdict}")
+    worst = min(worst, 1 if achieved >= target else 0)
+use = report["utilization"]
+for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW", "MULT18X18D"):
+    if cell in use:
+        print(f"ooc: {cell} {use[cell]['used']}")
+sys.exit(0 if worst else 1)
+PY
