@@ -1,0 +1,59 @@
+# sheave-tt build and test
+
+BUILD   ?= build
+TOP     := sheave_top
+RTL     := $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
+SIMLIB  := $(wildcard sim/ecp5/*.v)
+LPF     := constraints/sheave.lpf
+export TMPDIR := /tmp
+
+.PHONY: all ci lint test test-model test-hist test-cdc test-top synth pack faults model full clean
+
+all: ci
+
+# CI: everything below must pass within about twenty minutes
+ci: lint test synth pack faults
+
+# lint with Verilator and with Yosys read_slang
+lint:
+	@echo "lint: verilator"
+	verilator --lint-only -Wall --top-module $(TOP) $(RTL) $(SIMLIB)
+	@echo "lint: yosys read_slang"
+	yosys -q -p "read_slang --top $(TOP) $(RTL); hierarchy -check -top $(TOP)"
+
+test: test-model test-hist test-cdc test-top
+
+test-model:
+	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
+
+test-hist:
+	tb/hist/run.sh $(BUILD)/tb-hist
+
+test-cdc:
+	formal/cdc_fifo/run.sh $(BUILD)/formal-cdc
+
+test-top:
+	tb/top/run.sh short $(BUILD)/tb-top
+
+# synthesis of the whole design
+synth: $(LPF)
+	scripts/stage synth $(BUILD)/stamps $(RTL) scripts/synth.sh -- scripts/synth.sh $(BUILD)/synth $(RTL)
+
+# pack for the device with the real constraints
+pack: synth
+	scripts/stage pack $(BUILD)/stamps $(BUILD)/synth/$(TOP).json $(LPF) scripts/pack.sh -- scripts/pack.sh $(BUILD)/synth/$(TOP).json $(LPF) $(BUILD)/pack
+
+# planted faults: every row of the fault table must be caught
+faults:
+	scripts/faults.py check --table tests/faults.tsv --build $(BUILD)/faults
+
+# protocol models, outside CI
+model:
+	murphi/run.sh $(BUILD)/murphi
+
+# full-size runs, outside CI: unit timing, four seeds of the whole design, checks
+full: synth
+	scripts/full.sh $(BUILD)/full
+
+clean:
+	rm -rf $(BUILD)/*

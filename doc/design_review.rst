@@ -1,0 +1,241 @@
+Design review
+=============
+
+The architecture of the correlator was checked against the requirements before any
+design work, by working concrete cases through it by hand and recomputing its
+budgets. No flow or simulation was run for it. Each row below is a case on
+which the architecture as it stood gave a wrong result, with the rule that fixes it.
+The fixes are part of *Correlator specification*. Every test in the tables is
+planned, and none has been run yet.
+
+Findings on the architecture
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - With bins of about 1 ns (``k`` = 10) and 16 channels at 8 Mtag/s, two
+       tags of channels 0 and 1 that are 500 ns apart have about 64 other
+       tags between them. A window of the last 32 tags never sees the pair.
+       Over the half-span, 51% of the pairs in range are lost at ``k`` = 9,
+       76% at 10 and 94% at 12.
+     - serious
+     - Pairs are searched by time in a history of 512 entries per channel,
+       read by walkers.
+     - Top-level case at ``k`` = 12 with 128 Mtag/s of background and a
+       correlated pair at +1 us, every bin compared with the model (planned).
+   * - 2
+     - At ``k`` = 7, channel 0 at 3 Mtag/s starts and channels 1 to 12 at
+       125 Mtag/s in all stop, with the 48 histograms set to channels
+       1 to 12 against channel 0 in all four basis combinations. That is
+       96 M increments a second. A pair generator that holds each tag for
+       half its matches needs 150.6 M clocks a second, backs up into the link
+       FIFOs and loses frames.
+     - serious
+     - Tags enter the histories at one a clock whatever their matches, walks
+       wait in queues, and the budget is kept per history read port and per
+       bank.
+     - The same case at full length in Verilator, with no loss and the queue
+       high-water marks reported (planned).
+   * - 3
+     - A bin hammered at 100 M a second wraps every 2.62 ms, and the sweeper
+       can take 164 us to reach it. A readout 10 us after a wrap is short by
+       262,144, a clear just after a stop leaves the flag set so an empty bin
+       later reads 262,144, and a sweeper clear on one RAM port can meet a
+       wrap's set on the other in one cycle.
+     - serious
+     - The flag is part of the bin's state in its pipeline slot. A readout
+       tests it in the slot that reads the low count, a clear zeroes it, the
+       sweeper takes only idle slots, and only the pipeline writes flags.
+     - The Murphi message and pipeline models (planned). Top-level case with
+       a readout just after each wrap of a hammered bin and a clear just
+       after a stop with flags pending (planned).
+   * - 4
+     - A board that has lost its reference free-runs at 20 ppm while its
+       frames, CRC, time continuity and clock rate all stay valid. Its
+       watermark reaches L only after about 100 ms, and at ``k`` = 0 its
+       bins slide by one every 50 ns meanwhile.
+     - serious
+     - Idle frames report lock and count validity, and a board reports a
+       loss of lock within 1 us. A board is dead on that report or when its
+       time leaves G minus its latency by more than 64 ticks.
+     - Top-level cases in which a board reports a loss of lock mid-run and
+       in which a board drifts by 30 ppm without reporting it. Each is dead
+       within 10 us of the condition and its gap is recorded (planned).
+   * - 5
+     - An unplugged input chatters, and one random frame in 16 passes the
+       CRC-4. A garbage tag at G + 3 s at the head of channel 5 holds that
+       channel in the merge until the floor reaches it, so its FIFOs fill and
+       the board loses tags while it still counts as alive.
+     - serious
+     - A frame outside the plausibility window around G is rejected and
+       counted, 4 in a row are a loss of sync, and the FIFOs of a dead board
+       are flushed.
+     - Top-level case with random bits on one link's inputs, including
+       injected garbage frames with a valid CRC (planned).
+   * - 6
+     - The SDRAM domain is reset alone while the core's write pointer stands
+       at 203. The read pointer returns to 0, 203 requests are replayed, and
+       each replayed carry adds 2^18 to its bin. A link reset with the core's
+       read pointer at 137 shows 375 entries in a 256-entry FIFO, and a
+       multi-bit pointer jump can be sampled as a value that never existed.
+     - serious
+     - Each crossing FIFO is reset as a unit through a synchronized
+       handshake, and neither port accepts a transfer until both sides are
+       out of reset. An SDRAM reset marks the upper counts invalid and
+       restarts the stream with a gap record.
+     - Reset of each domain alone in mid-traffic, and an access in the first
+       cycle after each reset ends (planned). Formal proof of the crossing
+       FIFO (planned).
+   * - 7
+     - A board unlocked for 20 ms at 50 ppm is 1 us off, inside L, so it
+       rejoins at once and its pairs with other boards are 1 us off until the
+       next marker. A power-cycled board cannot find the marker index,
+       because 2^32 ticks are 163.84 marker periods, so it never rejoins
+       without the host.
+     - serious
+     - The marker index is pulse-width coded on the epoch pair. A board
+       rejoins only when it reports a valid count and its time agrees with G
+       minus its latency.
+     - Top-level case in which a board is power-cycled mid-run and rejoins,
+       after which every bin matches the model (planned).
+   * - 8
+     - Channels 2 and 1 of board 0 carry tags at one time T, and the board
+       sends channel 2 first. Channel 1's watermark is then T, the merge
+       releases channel 2's tag, and channel 1's tag arrives out of order or
+       is dropped as late.
+     - minor
+     - A tag at T leaves only when every lower-numbered channel's key is
+       after T and every higher-numbered channel's key is at least T.
+     - Top-level case with equal-time tags sent in reverse channel order
+       (planned).
+   * - 9
+     - Bin ``1024 + floor(d / 2^k)`` lies in 0 to 2,047 only for
+       ``-1024 x 2^k <= d < 1024 x 2^k``. A symmetric range never fills bin
+       0, or puts ``d = +1024 x 2^k`` into bin 2,048, which belongs to the
+       next histogram.
+     - minor
+     - The bounds are stated once in the specification.
+     - Model unit test, and a top-level case with pairs exactly at both
+       bounds (planned).
+   * - 10
+     - 32 lookups a clock in a table of 1,024 keys need 32 read ports, about
+       29,000 LUTs of distributed RAM.
+     - minor
+     - Each walk request takes its partner's histogram numbers once from the
+       new tag's row of the selection table.
+     - The pair unit synthesized and timed out of context within its
+       estimate of 9,000 LUTs (planned).
+
+Second review of the architecture
+---------------------------------
+
+These cases were found by reading the architecture after the fixes above. No case
+was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Case
+     - Severity
+     - Rule now in the specification
+     - Directed test
+   * - 1
+     - A board watermark formed from the raw code with the linear scale
+       (``16 x code``) can lie above a later tag of the same coarse tick
+       whose calibrated fine part is smaller. That tag falls behind its own
+       board's watermark and is dropped as late.
+     - serious
+     - The watermark is formed from the coarse count alone,
+       ``coarse << 12``.
+     - Idle frame and tags within one coarse tick, with codes whose
+       calibrated parts lie below their linear values. None is late
+       (planned).
+   * - 2
+     - A channel at 32 Mtag/s with three partners at 32 Mtag/s, all
+       correlated, with a 4 ns half-span: each of 96 M walks a second reads
+       one entry in range and one that ends the walk. One history read port
+       needs 192 M reads a second at 150 MHz.
+     - serious
+     - Each history is held in two copies with a walker each, so each port
+       carries 96 M reads a second (load 0.64).
+     - That case at ``k`` = 2, full length in Verilator, with no loss and
+       the walk queue high-water mark reported (planned).
+   * - 3
+     - History entries keep time bits 34:0, which wrap every 33.55 ms. A
+       channel that stays quiet for that long has its old entries come back
+       into range, and they pair with new partner tags.
+     - serious
+     - Every older entry of a channel is invalid once a new tag of that
+       channel, or the stream bound, is more than 2^23 LSB away from the
+       channel's newest entry, in either direction.
+     - A channel quiet for 33.55 ms, and for that time plus and minus one
+       half-span, followed by partner tags. No false pair is counted
+       (planned).
+   * - 4
+     - Windows of 10 ns for slot pairs (0, 1) and (0, 2) and 1 ns for (1, 2),
+       with tags of slots 0, 1 and 2 at 0, 0 and 9 ns (slot ``i`` on
+       channel ``i``). Checking only the
+       opener's windows puts all three into one group with label 0b111,
+       although slots 1 and 2 are 9 ns apart.
+     - serious
+     - A tag joins a group only if it lies within the pair window of every
+       member.
+     - That case, expecting label 0b011 once and label 0b100 once (planned).
+   * - 5
+     - A board that was absent at the epoch has no latency recorded. The
+       rejoin test compares its time with G minus its latency, so it can
+       never rejoin.
+     - serious
+     - A board whose count is restored from a marker rejoins when its time
+       lies within the plausibility window of G, and its latency is recorded
+       then.
+     - A board unplugged across the epoch and plugged in later. It rejoins
+       without host action, with a gap record of kind 1 (planned).
+   * - 6
+     - A code above the highest code seen in a calibration window has
+       ``S = 2^16`` and ``n = 0``, so its entry is ``2^17 >> 5 = 4096``,
+       which does not fit in 12 bits and wraps to 0, 4 ns early.
+     - minor
+     - The table formula, common to the model and the RTL, saturates at
+       4,095.
+     - Model unit test, and a channel whose window never sees codes above
+       200 followed by a tag with code 250 (planned).
+
+Budgets recomputed
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - link frame capacity at 32 Mtag/s
+     - 76.8%
+   * - merge load at 150 MHz
+     - 0.85
+   * - histogram bank load
+     - 0.67
+   * - history read port, worst case above, two copies
+     - 0.64
+   * - carries, all bins together
+     - at most 381 a second
+   * - SDRAM bandwidth for the stream
+     - 256 of 280 MB/s
+   * - stream ring
+     - 33.0 MB, 0.258 s at 128 MB/s
+   * - EBR, with two history copies
+     - 182 of 208
+   * - top-edge pins
+     - 56 of 56 in bank 0, 45 of 48 in bank 1
+
+The derivations are in *Correlator specification*, section Sizes and margins.
