@@ -6,12 +6,12 @@ import sys
 
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 
-# bank and I/O standard of every port group
+# bank and I/O standard of every port group (LVDS is the ECP5 name of LVDS25)
 PLAN = [
-    (r"link_clk\[0\]|link_data\[[0-3]\]|ref_out\[0\]|epoch_out\[0\]", {7}, "LVDS25"),
-    (r"link_clk\[1\]|link_data\[[4-7]\]|ref_out\[1\]|epoch_out\[1\]", {6}, "LVDS25"),
-    (r"link_clk\[2\]|link_data\[([89]|1[01])\]|ref_out\[2\]|epoch_out\[2\]", {2}, "LVDS25"),
-    (r"link_clk\[3\]|link_data\[1[2-5]\]|ref_out\[3\]|epoch_out\[3\]", {3}, "LVDS25"),
+    (r"link_clk\[0\]|link_data\[[0-3]\]|ref_out\[0\]|epoch_out\[0\]", {7}, "LVDS"),
+    (r"link_clk\[1\]|link_data\[[4-7]\]|ref_out\[1\]|epoch_out\[1\]", {6}, "LVDS"),
+    (r"link_clk\[2\]|link_data\[([89]|1[01])\]|ref_out\[2\]|epoch_out\[2\]", {2}, "LVDS"),
+    (r"link_clk\[3\]|link_data\[1[2-5]\]|ref_out\[3\]|epoch_out\[3\]", {3}, "LVDS"),
     (r"sdram_.*", {0}, "LVCMOS33"),
     (r"fifo_.*|osc_25m", {1}, "LVCMOS33"),
     (r"led\[\d+\]", {4}, "LVCMOS33"),
@@ -87,8 +87,10 @@ def main():
             fail(f"{bit} on {site} is in bank {bank}, the plan has {sorted(banks)}")
         if types[bit]["IO_TYPE"] != standard:
             fail(f"{bit} is {types[bit]['IO_TYPE']}, the plan has {standard}")
-        if standard == "LVDS25" and location["pio"] not in ("A", "C"):
+        if standard == "LVDS" and location["pio"] not in ("A", "C"):
             fail(f"{bit} on {site} is a complement pin {location['pio']}")
+        if bit.startswith(("ref_out", "epoch_out")) and location["pio"] != "A":
+            fail(f"{bit} on {site} is not the true pin of an A/B pair")
         if bit.startswith("link_clk") and "PCLKT" not in function:
             fail(f"{bit} on {site} is not a PCLK true input ({function or 'no function'})")
         if bit in FIXED and site != FIXED[bit]:
