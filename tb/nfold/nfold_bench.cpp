@@ -1,0 +1,403 @@
+// N-fold unit testbench
+
+#include <algorithm>
+#include <array>
+#include <memory>
+
+#include "Vnfold.h"
+#include "verilated.h"
+
+#include "sheave/model.hpp"
+#include "unit_bench.hpp"
+
+namespace {
+
+constexpr int channels = 16;
+constexpr int slots = 8;
+constexpr int pairs = 28;
+constexpr int labels = 256;
+constexpr int reset_cycles = 8;
+
+// Tags start after the unit has settled on its configuration
+constexpr uint64_t first_offer = 400;
+
+struct Offer {
+    int64_t time;
+    uint8_t channel;
+    uint8_t basis;
+    uint64_t earliest;
+};
+
+struct Stimulus {
+    std::vector<Offer> tags;
+    sheave::Config config;
+    double ready_probability = 1.0;
+    uint64_t seed = 1;
+};
+
+struct Released {
+    uint64_t cycle;
+    uint64_t time;
+    int channel;
+    int basis;
+    int label;
+};
+
+struct Outcome {
+    std::vector<Released> released;
+    std::array<uint64_t, labels> counts{};
+    uint64_t overflows = 0;
+    uint64_t cycles = 0;
+    bool finished = false;
+};
+
+unit::Checker checker("tb-nfold");
+
+Outcome simulate(const Stimulus& stimulus)
+{
+    auto context = std::make_unique<VerilatedContext>();
+    auto top = std::make_unique<Vnfold>(context.get());
+    unit::Random random(stimulus.seed);
+    Outcome outcome;
+    const sheave::Config& config = stimulus.config;
+
+    top->slot_channels = config.nfold_channels;
+    top->slot_enable = config.nfold_enable;
+    for (int p = 0; p < pairs; ++p)
+        top->window[p] = config.window[p];
+    top->clear_labels = 0;
+    top->label_addr = 0;
+
+    const std::vector<Offer>& tags = stimulus.tags;
+    size_t next = 0;
+    int64_t previous_time = tags.empty() ? 0 : tags.front().time - 70000;
+    uint64_t previous_cycle = reset_cycles;
+    bool have_bound = false;
+    uint64_t last_out_bound = 0;
+    uint64_t quiet = 0;
+    const uint64_t limit = (tags.empty() ? 0 : tags.back().earliest) + tags.size() * 8 + 20000;
+    auto cycle = [&]() {
+        top->clk = 1;
+        top->eval();
+        top->clk = 0;
+        top->eval();
+    };
+
+    uint64_t now = 0;
+    for (; now < limit; ++now) {
+        bool reset = now < reset_cycles;
+
+        // offer the next tag once due, with a stream bound that never passes it
+        bool offer = !reset && now >= first_offer && next < tags.size() && tags[next].earliest <= now;
+        int64_t bound;
+        if (next < tags.size()) {
+            const Offer& tag = tags[next];
+            uint64_t due = std::max(tag.earliest, first_offer);
+            if (offer || due <= previous_cycle)
+                bound = tag.time;
+            else {
+                double fraction = double(now - previous_cycle) / double(due - previous_cycle);
+                bound = previous_time + static_cast<int64_t>(fraction * double(tag.time - previous_time));
+                bound = std::min(bound, tag.time);
+            }
+        } else {
+            bound = previous_time + static_cast<int64_t>((now - previous_cycle) * 4096);
+        }
+        top->rst = reset;
+        top->tag_valid = offer;
+        top->tag = offer ? (unit::wrap(tags[next].time) << 5) | uint64_t(tags[next].channel) << 1 | tags[next].basis
+                         : 0;
+        top->stream_bound = unit::wrap(bound);
+        top->out_ready = !reset && random.chance(stimulus.ready_probability);
+        top->clk = 0;
+        top->eval();
+
+        // sample before the edge
+        bool taken = offer && top->tag_ready;
+        if (!reset) {
+            if (top->out_valid && top->out_ready) {
+                uint64_t word = top->out_tag;
+                Released tag{now, word >> 5, int((word >> 1) & 0xF), int(word & 1), int(top->out_label)};
+                if (have_bound)
+                    checker.expect(unit::at_or_after(tag.time, last_out_bound),
+                                   "cycle %llu: tag 0x%011llx of channel %d released below an earlier out_bound "
+                                   "0x%011llx",
+                                   (unsigned long long)now, (unsigned long long)tag.time, tag.channel,
+                                   (unsigned long long)last_out_bound);
+                outcome.released.push_back(tag);
+            }
+            if (top->overflow_pulse)
+                ++outcome.overflows;
+            if (now >= first_offer) {
+                uint64_t out_bound = top->out_bound;
+                if (have_bound)
+                    checker.expect(unit::at_or_after(out_bound, last_out_bound),
+                                   "cycle %llu: out_bound moved back from 0x%011llx to 0x%011llx",
+                                   (unsigned long long)now, (unsigned long long)last_out_bound,
+                                   (unsigned long long)out_bound);
+                have_bound = true;
+                last_out_bound = out_bound;
+            }
+        }
+        top->clk = 1;
+        top->eval();
+
+        if (taken) {
+            previous_time = tags[next].time;
+            previous_cycle = now;
+            ++next;
+        }
+        quiet = next == tags.size() && outcome.released.size() >= tags.size() && top->idle ? quiet + 1 : 0;
+        if (quiet > 32) {
+            outcome.finished = true;
+            break;
+        }
+    }
+    outcome.cycles = now;
+
+    // read every label count through the port, two cycles after its address
+    top->out_ready = 0;
+    top->tag_valid = 0;
+    top->clk = 0;
+    top->eval();
+    for (int label = 0; label < labels; ++label) {
+        top->label_addr = static_cast<uint8_t>(label);
+        cycle();
+        cycle();
+        outcome.counts[label] = top->label_count;
+    }
+    top->final();
+    return outcome;
+}
+
+void compare(const Stimulus& stimulus, const Outcome& outcome)
+{
+    sheave::NfoldCounter model(stimulus.config);
+    for (const Offer& tag : stimulus.tags)
+        model.add({tag.time, tag.channel, tag.basis, 0});
+    model.finish();
+
+    checker.expect(outcome.finished, "the unit did not drain within %llu cycles, %zu of %zu tags out",
+                   (unsigned long long)outcome.cycles, outcome.released.size(), stimulus.tags.size());
+    size_t count = std::min(outcome.released.size(), stimulus.tags.size());
+    for (size_t i = 0; i < count; ++i) {
+        const Offer& want = stimulus.tags[i];
+        const Released& got = outcome.released[i];
+        int label = model.label_of(i);
+        if (!checker.expect(got.time == unit::wrap(want.time) && got.channel == want.channel &&
+                                got.basis == want.basis,
+                            "output %zu: expected time 0x%011llx channel %d basis %d, got time 0x%011llx channel %d "
+                            "basis %d",
+                            i, (unsigned long long)unit::wrap(want.time), want.channel, want.basis,
+                            (unsigned long long)got.time, got.channel, got.basis))
+            break;
+        checker.expect(got.label == label, "output %zu (time 0x%011llx channel %d): expected label 0x%02x, got 0x%02x",
+                       i, (unsigned long long)got.time, got.channel, label, got.label);
+    }
+    checker.expect(outcome.released.size() == stimulus.tags.size(), "%zu tags out, %zu in",
+                   outcome.released.size(), stimulus.tags.size());
+    checker.expect(outcome.overflows == model.overflows(), "%llu overflow pulses, expected %llu",
+                   (unsigned long long)outcome.overflows, (unsigned long long)model.overflows());
+    uint64_t groups = 0;
+    for (int label = 0; label < labels; ++label) {
+        groups += model.counts()[label];
+        checker.expect(outcome.counts[label] == model.counts()[label], "label 0x%02x: expected count %llu, got %llu",
+                       label, (unsigned long long)model.counts()[label], (unsigned long long)outcome.counts[label]);
+    }
+    checker.note("%zu tags, %llu groups, %llu overflows, %llu cycles", stimulus.tags.size(),
+                 (unsigned long long)groups, (unsigned long long)model.overflows(),
+                 (unsigned long long)outcome.cycles);
+}
+
+void set_slots(sheave::Config& config, const std::vector<int>& channel_of_slot, uint8_t enable)
+{
+    config.nfold_channels = 0;
+    for (size_t slot = 0; slot < channel_of_slot.size(); ++slot)
+        config.nfold_channels |= uint32_t(channel_of_slot[slot] & 0xF) << (4 * slot);
+    config.nfold_enable = enable;
+}
+
+// Offer cycles at the real-time rate of the tags, up to one a clock
+void schedule(std::vector<Offer>& tags, unit::Random& random, double pause_probability)
+{
+    if (tags.empty())
+        return;
+    const int64_t start = tags.front().time;
+    uint64_t pause = 0;
+    for (Offer& tag : tags) {
+        if (random.chance(pause_probability))
+            pause += 20 + random.below(100);
+        tag.earliest = first_offer + static_cast<uint64_t>(double(tag.time - start) / unit::lsb_per_cycle) + pause;
+    }
+}
+
+// Windows AB = AC = 10 ns and BC = 2 ns with B at 1 ns and C at 9 ns make no ABC group
+void run_all_member_window()
+{
+    checker.begin("all_member_window");
+    Stimulus stimulus;
+    stimulus.seed = 21;
+    stimulus.ready_probability = 0.8;
+    sheave::Config& config = stimulus.config;
+    const int a = 3, b = 6, c = 11;
+    set_slots(config, {a, b, c}, 0x07);
+    config.window[sheave::nfold_pair(0, 1)] = 10240;
+    config.window[sheave::nfold_pair(0, 2)] = 10240;
+    config.window[sheave::nfold_pair(1, 2)] = 2048;
+
+    // the case itself, then shifted copies with the members swapped around
+    int64_t base = (int64_t(1) << 44) - 200000;
+    std::vector<Offer>& tags = stimulus.tags;
+    const int orders[][3] = {{a, b, c}, {a, b, c}, {b, a, c}, {c, b, a}, {a, c, b}};
+    for (const auto& order : orders) {
+        tags.push_back({base, uint8_t(order[0]), 0, 0});
+        tags.push_back({base + 1024, uint8_t(order[1]), 1, 0});
+        tags.push_back({base + 9216, uint8_t(order[2]), 0, 0});
+        base += 100000;
+    }
+    unit::Random random(stimulus.seed);
+    schedule(tags, random, 0.0);
+
+    // the first group must be AB with C alone
+    sheave::NfoldCounter model(config);
+    for (const Offer& tag : tags)
+        model.add({tag.time, tag.channel, tag.basis, 0});
+    model.finish();
+    checker.expect(model.label_of(0) == 0x03 && model.label_of(1) == 0x03 && model.label_of(2) == 0x04,
+                   "model labels 0x%02x 0x%02x 0x%02x, the rule gives 0x03 0x03 0x04", model.label_of(0),
+                   model.label_of(1), model.label_of(2));
+    Outcome outcome = simulate(stimulus);
+    compare(stimulus, outcome);
+    checker.end();
+}
+
+// Random slots, enables, windows and streams
+void run_random(const char* name, uint64_t seed, double mean_gap, double ready_probability)
+{
+    checker.begin(name);
+    unit::Random random(seed);
+    Stimulus stimulus;
+    stimulus.seed = seed + 1;
+    stimulus.ready_probability = ready_probability;
+    sheave::Config& config = stimulus.config;
+
+    // slots, now and then with a channel in two of them
+    int used = int(random.between(2, slots));
+    std::vector<int> order(channels);
+    for (int c = 0; c < channels; ++c)
+        order[c] = c;
+    std::shuffle(order.begin(), order.end(), random.engine());
+    std::vector<int> channel_of_slot(order.begin(), order.begin() + slots);
+    if (random.chance(0.5))
+        channel_of_slot[random.below(used)] = channel_of_slot[random.below(used)];
+    uint8_t enable = 0;
+    for (int slot = 0; slot < used; ++slot)
+        if (random.chance(0.9))
+            enable |= uint8_t(1) << slot;
+    set_slots(config, channel_of_slot, enable);
+    for (int p = 0; p < pairs; ++p) {
+        uint64_t choice = random.below(10);
+        config.window[p] = choice == 0 ? 0 : choice < 3 ? 65535 - random.below(100) : random.below(65536);
+    }
+
+    // streams on every channel, slot channels busier
+    std::vector<Offer>& tags = stimulus.tags;
+    int64_t time = (int64_t(1) << 44) - (int64_t(1) << 24);
+    const int count = 6000;
+    for (int i = 0; i < count; ++i) {
+        time += static_cast<int64_t>(random.exponential(mean_gap));
+        if (random.chance(0.2))
+            time &= ~int64_t(1023);
+        int channel = random.chance(0.7) ? channel_of_slot[random.below(used)] : int(random.below(channels));
+        tags.push_back({time, uint8_t(channel), uint8_t(random.below(2)), 0});
+    }
+    std::stable_sort(tags.begin(), tags.end(), [](const Offer& a, const Offer& b) {
+        return a.time != b.time ? a.time < b.time : a.channel < b.channel;
+    });
+    schedule(tags, random, 0.002);
+    checker.note("%d slots, enable 0x%02x, channels 0x%08x", used, enable, config.nfold_channels);
+    Outcome outcome = simulate(stimulus);
+    compare(stimulus, outcome);
+    checker.end();
+}
+
+// More than four groups open at once
+void run_overflow()
+{
+    checker.begin("overflow");
+    Stimulus stimulus;
+    stimulus.seed = 41;
+    stimulus.ready_probability = 0.6;
+    sheave::Config& config = stimulus.config;
+    set_slots(config, {2, 5, 9, 12}, 0x0F);
+    for (int p = 0; p < pairs; ++p)
+        config.window[p] = 60000;
+    std::vector<Offer>& tags = stimulus.tags;
+    unit::Random random(stimulus.seed);
+
+    // bursts of one channel open a group each, the fifth and later overflow
+    int64_t time = (int64_t(1) << 42) + 5;
+    for (int burst = 0; burst < 200; ++burst) {
+        int opener = int(random.below(4));
+        const int channel_of_slot[] = {2, 5, 9, 12};
+        int length = int(random.between(3, 9));
+        for (int i = 0; i < length; ++i) {
+            tags.push_back({time, uint8_t(channel_of_slot[opener]), uint8_t(random.below(2)), 0});
+            time += static_cast<int64_t>(random.below(400));
+        }
+        for (int i = 0; i < 6; ++i) {
+            tags.push_back({time, uint8_t(channel_of_slot[random.below(4)]), uint8_t(random.below(2)), 0});
+            time += static_cast<int64_t>(random.below(3000));
+        }
+        time += static_cast<int64_t>(random.below(200000));
+    }
+    schedule(tags, random, 0.01);
+    Outcome outcome = simulate(stimulus);
+    compare(stimulus, outcome);
+    checker.end();
+}
+
+// A long run of overflows behind four open groups, offered back to back
+void run_overflow_run(const char* name, int64_t base)
+{
+    checker.begin(name);
+    Stimulus stimulus;
+    stimulus.seed = 51;
+    sheave::Config& config = stimulus.config;
+    set_slots(config, {7, 12, 6, 2, 8, 5, 1, 14}, 0x5F);
+    const uint16_t windows[pairs] = {46693, 65482, 61020, 40459, 37240, 14660, 63450, 13216, 32582, 2661,
+                                     60923, 6496,  5115,  7856,  65506, 10012, 42358, 42986, 65456, 65523,
+                                     61660, 65490, 37921, 9774,  0,     65517, 32601, 52645};
+    for (int p = 0; p < pairs; ++p)
+        config.window[p] = windows[p];
+    const int64_t offsets[][2] = {
+        {0, 1},      {5169, 12},  {5964, 7},   {6637, 1},   {7019, 7},   {8138, 5},   {10340, 8},  {10398, 1},
+        {12414, 0},  {14298, 8},  {14436, 6},  {14450, 3},  {16643, 12}, {18870, 9},  {21142, 8},  {24053, 8},
+        {25099, 2},  {25636, 12}, {29269, 1},  {29721, 7},  {29796, 12}, {33240, 9},  {35582, 7},  {37036, 0},
+        {37511, 9},  {38239, 8},  {38461, 6},  {41329, 1},  {41395, 5},  {42756, 10}, {44028, 2},  {45156, 7},
+        {45574, 8},  {46180, 5},  {47668, 7},  {47976, 6},  {48233, 6},  {48794, 7},  {49094, 8},  {49252, 2},
+        {51090, 14}, {51300, 12}, {51398, 5},  {52238, 6},  {52373, 12}, {53607, 9},  {53670, 5},  {55404, 3},
+        {56713, 6}};
+    for (const auto& offset : offsets)
+        stimulus.tags.push_back({base + offset[0], uint8_t(offset[1]), 0, first_offer});
+    Outcome outcome = simulate(stimulus);
+    compare(stimulus, outcome);
+    checker.end();
+}
+
+}  // namespace
+
+int main(int argc, char** argv)
+{
+    std::vector<unit::Case> cases = {
+        {"all_member_window", run_all_member_window},
+        {"random_sparse", [] { run_random("random_sparse", 11, 20000, 0.9); }},
+        {"random_dense", [] { run_random("random_dense", 12, 4000, 0.7); }},
+        {"random_packed", [] { run_random("random_packed", 13, 1200, 0.5); }},
+        {"random_wide", [] { run_random("random_wide", 14, 8000, 1.0); }},
+        {"overflow", run_overflow},
+        {"overflow_run_wrap", [] { run_overflow_run("overflow_run_wrap", 17592169271196LL); }},
+        {"overflow_run", [] { run_overflow_run("overflow_run", (int64_t(1) << 40) + 3); }},
+    };
+    return unit::run_cases(checker, cases, argc, argv);
+}
