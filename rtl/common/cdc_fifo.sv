@@ -1,0 +1,155 @@
+// Clock crossing FIFO
+
+module cdc_fifo #(
+  parameter int WIDTH      = 48,
+  parameter int DEPTH_LOG2 = 8
+) (
+  input  logic             write_clk,
+  input  logic             write_rst,
+  input  logic             write_valid,
+  output logic             write_ready,
+  input  logic [WIDTH-1:0] write_data,
+  input  logic             read_clk,
+  input  logic             read_rst,
+  output logic             read_valid,
+  input  logic             read_ready,
+  output logic [WIDTH-1:0] read_data,
+  output logic             write_active,
+  output logic             read_active
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  typedef logic [DEPTH_LOG2:0] pointer_t;
+
+  typedef enum logic [1:0] {
+    W_REQUEST = 2'd0,
+    W_CLEARED = 2'd1,
+    W_ACTIVE  = 2'd2
+  } write_state_t;
+
+  typedef enum logic [1:0] {
+    R_REQUEST = 2'd0,
+    R_ACK     = 2'd1,
+    R_ACTIVE  = 2'd2
+  } read_state_t;
+
+  function automatic pointer_t to_gray(input pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  // The power-up values stand in for a reset that may arrive without a
+  // clock on the other side. They match the configured state of the FPGA.
+  /* verilator lint_off PROCASSINIT */
+  write_state_t write_state = W_REQUEST;
+  pointer_t     write_pointer = '0;
+  pointer_t     write_gray = '0;
+  read_state_t  read_state = R_REQUEST;
+  pointer_t     read_pointer = '0;
+  pointer_t     read_gray = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  logic     write_request;
+  logic     read_request;
+  logic     read_ack;
+  logic     write_request_seen;
+  logic     read_request_seen;
+  logic     read_ack_seen;
+  pointer_t read_gray_seen;
+  pointer_t write_gray_seen;
+
+  assign write_request = (write_state == W_REQUEST);
+  assign read_request  = (read_state == R_REQUEST);
+  assign read_ack      = (read_state == R_ACK);
+
+  // Cross handshake and pointers
+  sync_bits #(.WIDTH(1)) write_request_sync (
+    .clk(read_clk), .in(write_request), .out(write_request_seen)
+  );
+  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) write_gray_sync (
+    .clk(read_clk), .in(write_gray), .out(write_gray_seen)
+  );
+  sync_bits #(.WIDTH(2)) read_handshake_sync (
+    .clk(write_clk), .in({read_request, read_ack}), .out({read_request_seen, read_ack_seen})
+  );
+  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) read_gray_sync (
+    .clk(write_clk), .in(read_gray), .out(read_gray_seen)
+  );
+
+  // Write side
+  logic write_full;
+  logic write_accept;
+
+  assign write_full = (write_gray == {~read_gray_seen[DEPTH_LOG2 -: 2], read_gray_seen[DEPTH_LOG2-2:0]});
+  assign write_active = (write_state == W_ACTIVE) && !write_rst;
+  assign write_ready  = write_active && !write_full;
+  assign write_accept = write_valid && write_ready;
+
+  // A request is raised only after the last acknowledge was seen to fall,
+  // and a reset never lowers it, so a stale acknowledge cannot end a new
+  // handshake.
+  always_ff @(posedge write_clk) begin
+    case (write_state)
+      W_ACTIVE:
+        if (write_rst || read_request_seen) write_state <= W_REQUEST;
+      W_CLEARED:
+        if (read_request_seen && !read_ack_seen)
+          write_state <= W_REQUEST;
+        else if (!write_rst && !read_ack_seen && !read_request_seen && read_gray_seen == '0)
+          write_state <= W_ACTIVE;
+      default:
+        if (read_ack_seen) write_state <= W_CLEARED;
+    endcase
+  end
+
+  // Hold the write pointer clear while the reader acknowledges
+  always_ff @(posedge write_clk) begin
+    if (write_state == W_CLEARED) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+    end else if (write_accept) begin
+      write_pointer <= write_pointer + 1'b1;
+      write_gray    <= to_gray(write_pointer + 1'b1);
+    end
+  end
+
+  always_ff @(posedge write_clk)
+    if (write_accept) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+
+  // Read side
+  logic     read_accept;
+  pointer_t read_next;
+
+  assign read_active = (read_state == R_ACTIVE) && !read_rst;
+  assign read_valid  = read_active && (read_gray != write_gray_seen);
+  assign read_accept = read_valid && read_ready;
+  assign read_next   = read_pointer + pointer_t'(read_accept);
+
+  always_ff @(posedge read_clk) begin
+    case (read_state)
+      R_ACTIVE:
+        if (read_rst) read_state <= R_REQUEST;
+        else if (write_request_seen) read_state <= R_ACK;
+      R_ACK:
+        if (!read_rst && !write_request_seen && write_gray_seen == '0) read_state <= R_ACTIVE;
+      default:
+        if (!read_rst && write_request_seen) read_state <= R_ACK;
+    endcase
+  end
+
+  // Hold the read pointer clear while acknowledging
+  always_ff @(posedge read_clk) begin
+    if (read_state == R_ACK) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+    end else if (read_accept) begin
+      read_pointer <= read_next;
+      read_gray    <= to_gray(read_next);
+    end
+  end
+
+  always_ff @(posedge read_clk) read_data <= memory[read_next[DEPTH_LOG2-1:0]];
+
+endmodule

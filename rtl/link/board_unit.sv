@@ -1,0 +1,344 @@
+// Board tracking and demux
+
+module board_unit
+  import sheave_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic [FRAME_BITS-5:0]  frame,
+  input  logic                   frame_valid,
+  output logic                   frame_ready,
+  input  logic [COARSE_BITS-1:0] frame_g,
+  input  logic [3:0]             crc_error_count,
+  input  logic [3:0]             sync_loss_count,
+  input  logic [11:0]            link_cycle_count,
+  input  logic                   restarting,
+  input  logic                   link_reset_request,
+  input  logic [COARSE_BITS-1:0] g_coarse,
+  input  logic                   epoch,
+  input  logic                   run,
+  input  logic [15:0]            plausible_window,
+  input  logic                   clear_counters,
+  output logic                   death,
+  output logic                   beat_valid,
+  output logic [3:0]             beat_tag,
+  output raw_tag_t               beat_raw,
+  output logic [COARSE_BITS-1:0] beat_watermark,
+  output logic                   beat_joined,
+  input  logic [3:0]             tag_ready,
+  output logic                   gap_valid,
+  output logic                   gap_kind,
+  output logic [5:0]             gap_cause,
+  output logic [31:0]            gap_coarse,
+  output logic                   joined,
+  output logic [31:0]            frames,
+  output logic [31:0]            crc_errors,
+  output logic [31:0]            implausible,
+  output logic [31:0]            sync_losses,
+  output logic [31:0]            deaths,
+  output logic [5:0]             cause,
+  output logic [15:0]            latency
+);
+
+  localparam int SILENCE_CYCLES  = 150;
+  localparam int RATE_WINDOW     = 480;
+  localparam int RATE_LOW        = 396;
+  localparam int RATE_HIGH       = 404;
+  localparam int IDLES_TO_JOIN   = 16;
+  localparam int REJECTS_TO_LOSE = 4;
+  localparam int QUIET_CYCLES    = 16;
+
+  // Frame fields, bits 47:4 of the frame
+  localparam int P_KIND   = F_KIND - 4;
+  localparam int P_CHAN   = F_CHAN_LO - 4;
+  localparam int P_LOCKED = F_LOCKED - 4;
+  localparam int P_VALID  = F_VALID - 4;
+  localparam int P_BASIS  = F_BASIS - 4;
+  localparam int P_COARSE = F_COARSE_LO - 4;
+
+  logic [4:0] quiet;
+  logic       generation;
+  logic       r1_valid;
+  logic       r2_valid;
+  logic       r2_done;
+  logic       flush;
+
+  // Stamp against G on entry
+  logic [FRAME_BITS-5:0]  r1_frame;
+  logic [COARSE_BITS-1:0] r1_offset;
+  logic                   r1_generation;
+  logic                   r1_move;
+
+  assign r1_move     = !r2_valid || r2_done;
+  assign frame_ready = !r1_valid || r1_move;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) r1_valid <= 1'b0;
+    else if (frame_ready) r1_valid <= frame_valid;
+    if (frame_ready) begin
+      r1_frame      <= frame;
+      r1_offset     <= frame[P_COARSE +: COARSE_BITS] - frame_g;
+      r1_generation <= generation;
+    end
+  end
+
+  // Test plausibility
+  logic [FRAME_BITS-5:0]  r2_frame;
+  logic                   r2_generation;
+  logic                   r2_implausible;
+  logic                   r2_drift_ok;
+  logic                   r2_drift_forwarded_ok;
+  logic                   r2_forward;
+  logic                   recording;
+  logic [15:0]            r2_negated;
+  logic [17:0]            drift_now;
+  logic [17:0]            drift_forwarded;
+
+  // Test a drift against +-64 ticks without a second carry chain
+  function automatic logic within_drift(input logic [17:0] drift);
+    return (drift[17:6] == '0) || (drift[17:6] == '1) || (drift == 18'd64);
+  endfunction
+
+  // The frame under decision may record a new latency in the cycle this
+  // frame moves up, so the drift is also tested against that latency.
+  assign drift_now       = r1_offset[17:0] + {{2{latency[15]}}, latency};
+  assign drift_forwarded = r1_offset[17:0] + {{2{r2_negated[15]}}, r2_negated};
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) r2_valid <= 1'b0;
+    else if (r1_move) r2_valid <= r1_valid;
+    if (r1_move) begin
+      r2_frame       <= r1_frame;
+      r2_generation  <= r1_generation;
+      r2_implausible <= ($signed(r1_offset) > $signed({16'd0, plausible_window}))
+                     || ($signed(r1_offset) < -$signed({16'd0, plausible_window}));
+      r2_negated     <= -r1_offset[15:0];
+      r2_drift_ok    <= within_drift(drift_now);
+      r2_drift_forwarded_ok <= within_drift(drift_forwarded);
+      r2_forward     <= recording;
+    end
+  end
+
+  // Decode the frame under decision
+  logic                   is_tag;
+  logic [1:0]             channel;
+  logic                   locked;
+  logic                   count_valid;
+  logic [COARSE_BITS-1:0] coarse;
+  logic                   stale;
+  logic                   drift_ok;
+  logic                   latency_known;
+  logic [1:0]             reject_run;
+  logic [4:0]             good_idles;
+  logic                   almost_joined;
+
+  assign is_tag      = r2_frame[P_KIND];
+  assign channel     = r2_frame[P_CHAN +: 2];
+  assign locked      = r2_frame[P_LOCKED];
+  assign count_valid = r2_frame[P_VALID];
+  assign coarse      = r2_frame[P_COARSE +: COARSE_BITS];
+  assign stale       = (r2_generation != generation);
+  assign drift_ok    = r2_forward ? r2_drift_forwarded_ok : r2_drift_ok;
+
+  logic considered;
+  logic rejected;
+  logic idle;
+  logic run_lost;
+  logic deliver;
+  logic good_idle;
+  logic joining;
+
+  assign considered = r2_valid && (quiet == '0);
+  assign rejected   = considered && r2_implausible;
+  assign idle       = considered && !r2_implausible && !is_tag;
+  assign run_lost   = rejected && (reject_run == 2'(REJECTS_TO_LOSE - 1));
+  assign deliver    = considered && !r2_implausible && is_tag && joined && run;
+  assign good_idle  = idle && locked && count_valid;
+  assign joining    = !joined && good_idle && almost_joined && !stale
+                   && (!latency_known || drift_ok);
+
+  // Collect causes of death
+  logic                   pending_sync;
+  logic                   pending_rate;
+  logic                   pending_reset;
+  logic [7:0]             silence;
+  logic [5:0]             death_cause;
+
+  always_comb begin
+    death_cause    = '0;
+    death_cause[0] = run_lost || pending_sync || pending_reset;
+    death_cause[1] = (silence == 8'(SILENCE_CYCLES));
+    death_cause[2] = idle && !locked;
+    death_cause[3] = idle && !count_valid;
+    death_cause[4] = pending_rate;
+    death_cause[5] = idle && latency_known && !stale && !drift_ok;
+  end
+
+  assign death     = joined && (quiet == '0) && (death_cause != '0);
+  assign recording = r2_done && good_idle && (joined || joining) && !latency_known && !stale;
+  assign flush   = death;
+  assign r2_done = considered && (!deliver || tag_ready[channel]);
+
+  // Drive the channel units
+  always_ff @(posedge clk) begin
+    beat_valid        <= !rst && r2_done && !r2_implausible && !death;
+    beat_tag          <= '0;
+    beat_tag[channel] <= deliver && !death;
+    beat_raw.coarse   <= coarse;
+    beat_raw.code     <= r2_frame[CODE_BITS-1:0];
+    beat_raw.basis    <= r2_frame[P_BASIS];
+    beat_watermark    <= coarse;
+    beat_joined       <= joined || joining;
+  end
+
+  // Link events through their free-running counts
+  logic [3:0]  crc_error_last;
+  logic [3:0]  sync_loss_last;
+  logic [3:0]  sync_loss_step;
+  logic [3:0]  crc_error_step;
+
+  assign sync_loss_step = sync_loss_count - sync_loss_last;
+  assign crc_error_step = crc_error_count - crc_error_last;
+
+  always_ff @(posedge clk) begin
+    crc_error_last <= crc_error_count;
+    sync_loss_last <= sync_loss_count;
+  end
+
+  // Board state
+  always_ff @(posedge clk) begin
+    gap_valid <= 1'b0;
+
+    if (rst) begin
+      joined        <= 1'b0;
+      latency_known <= 1'b0;
+      generation    <= 1'b0;
+      reject_run    <= '0;
+      good_idles    <= '0;
+      almost_joined <= 1'b0;
+      quiet         <= '0;
+      latency       <= '0;
+      cause         <= '0;
+    end else begin
+      if (quiet != '0) quiet <= quiet - 1'b1;
+
+      if (r2_done) begin
+        if (rejected) reject_run <= run_lost ? '0 : reject_run + 1'b1;
+        else reject_run <= '0;
+
+        if (rejected) begin
+          good_idles    <= '0;
+          almost_joined <= 1'b0;
+        end else if (idle) begin
+          good_idles    <= !good_idle ? '0
+                         : (good_idles == 5'(IDLES_TO_JOIN)) ? good_idles : good_idles + 1'b1;
+          almost_joined <= good_idle && (good_idles >= 5'(IDLES_TO_JOIN - 2));
+        end
+
+        if (recording) begin
+          latency       <= r2_negated;
+          latency_known <= 1'b1;
+        end
+      end
+
+      // A loss of frame sync restarts the run of good idle frames
+      if (sync_loss_step != '0) begin
+        good_idles    <= '0;
+        almost_joined <= 1'b0;
+      end
+
+      if (death) begin
+        joined     <= 1'b0;
+        cause      <= death_cause;
+        good_idles    <= '0;
+        almost_joined <= 1'b0;
+        quiet         <= 5'(QUIET_CYCLES);
+        gap_valid  <= 1'b1;
+        gap_kind   <= 1'b0;
+        gap_cause  <= death_cause;
+        gap_coarse <= g_coarse;
+      end else if (r2_done && joining) begin
+        joined     <= 1'b1;
+        quiet      <= 5'(QUIET_CYCLES);
+        gap_valid  <= 1'b1;
+        gap_kind   <= 1'b1;
+        gap_cause  <= '0;
+        gap_coarse <= g_coarse;
+      end
+
+      if (epoch) begin
+        generation    <= !generation;
+        latency_known <= 1'b0;
+      end
+    end
+  end
+
+  // Check the link clock rate
+  logic [8:0]  rate_cycle;
+  logic [11:0] rate_last;
+  logic [11:0] rate_count;
+  logic        rate_clean;
+  logic        rate_primed;
+  logic        rate_end;
+  logic        rate_judged;
+  logic [11:0] rate_judged_count;
+
+  assign rate_end   = (rate_cycle == 9'(RATE_WINDOW - 1));
+  assign rate_count = link_cycle_count - rate_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rate_cycle  <= '0;
+      rate_judged <= 1'b0;
+      rate_clean  <= 1'b0;
+      rate_primed <= 1'b0;
+    end else begin
+      rate_cycle  <= rate_end ? '0 : rate_cycle + 1'b1;
+      rate_judged <= rate_end && rate_primed && rate_clean && !restarting;
+      rate_judged_count <= rate_count;
+      if (rate_end) begin
+        rate_last   <= link_cycle_count;
+        rate_primed <= 1'b1;
+        rate_clean  <= !restarting;
+      end else if (restarting) begin
+        rate_clean <= 1'b0;
+      end
+    end
+  end
+
+  // Hold causes that arrive while the board is quiet
+  always_ff @(posedge clk) begin
+    if (rst || death || !joined) begin
+      pending_sync  <= 1'b0;
+      pending_rate  <= 1'b0;
+      pending_reset <= 1'b0;
+    end else begin
+      if (sync_loss_step != '0) pending_sync <= 1'b1;
+      if (link_reset_request) pending_reset <= 1'b1;
+      if (rate_judged && (rate_judged_count < 12'(RATE_LOW) || rate_judged_count > 12'(RATE_HIGH)))
+        pending_rate <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst || death || frame_valid || r1_valid || r2_valid) silence <= '0;
+    else if (silence != 8'(SILENCE_CYCLES)) silence <= silence + 1'b1;
+
+  // Counters
+  always_ff @(posedge clk) begin
+    if (rst || clear_counters) begin
+      frames      <= '0;
+      crc_errors  <= '0;
+      implausible <= '0;
+      sync_losses <= '0;
+      deaths      <= '0;
+    end else begin
+      if (r2_done) frames <= frames + 1'b1;
+      if (r2_done && rejected) implausible <= implausible + 1'b1;
+      crc_errors  <= crc_errors + 32'(crc_error_step);
+      sync_losses <= sync_losses + 32'(sync_loss_step) + 32'(r2_done && run_lost);
+      if (death) deaths <= deaths + 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,126 @@
+// Frame deframer
+
+module deframer
+  import sheave_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [15:0]           word,
+  output logic [FRAME_BITS-1:0] frame,
+  output logic                  frame_valid,
+  output logic                  crc_error,
+  output logic                  sync_loss,
+  output logic                  in_sync
+);
+
+  localparam int RUN_TO_LOCK = 4;
+  localparam int RUN_TO_LOSE = 4;
+
+  // Keep the last four words
+  logic [15:0] history [3];
+  logic [63:0] window;
+
+  always_ff @(posedge clk) begin
+    history[0] <= word;
+    history[1] <= history[0];
+    history[2] <= history[1];
+  end
+
+  assign window = {history[2], history[1], history[0], word};
+
+  // Offset as the word phase and the symbol position of the frame's end
+  logic [1:0] cycle_phase;
+  logic [1:0] offset_phase;
+  logic [1:0] offset_position;
+
+  always_ff @(posedge clk)
+    if (rst) cycle_phase <= '0;
+    else cycle_phase <= (cycle_phase == 2'd2) ? 2'd0 : cycle_phase + 1'b1;
+
+  // Extract the candidate frame
+  logic                  candidate_valid;
+  logic [FRAME_BITS-1:0] candidate;
+
+  always_ff @(posedge clk) begin
+    candidate_valid <= !rst && (cycle_phase == offset_phase);
+    candidate       <= window[59 - 4 * offset_position -: FRAME_BITS];
+  end
+
+  // CRC-4 as one XOR tree per check bit, from the response to each frame bit
+  function automatic logic [43:0] crc_mask(input logic [1:0] check_bit);
+    logic [3:0] response;
+    for (int i = 0; i < 44; i++) begin
+      response = crc4(44'(1) << i);
+      crc_mask[i] = response[check_bit];
+    end
+  endfunction
+
+  localparam logic [43:0] CRC_MASK [4] = '{crc_mask(2'd0), crc_mask(2'd1), crc_mask(2'd2), crc_mask(2'd3)};
+
+  logic [3:0] candidate_crc;
+
+  always_comb
+    for (int k = 0; k < 4; k++) candidate_crc[k] = ^(candidate[47:4] & CRC_MASK[k]);
+
+  // Check CRC and continuity
+  logic                   checked_valid;
+  logic                   checked_crc_ok;
+  logic                   checked_continuous;
+  logic [FRAME_BITS-1:0]  checked;
+  logic [COARSE_BITS-1:0] reference;
+  logic [COARSE_BITS-1:0] step;
+
+  assign step = candidate[F_COARSE_HI:F_COARSE_LO] - reference;
+
+  always_ff @(posedge clk) begin
+    checked_valid      <= candidate_valid && !rst;
+    checked_crc_ok     <= (candidate_crc == candidate[3:0]);
+    checked_continuous <= (step < COARSE_BITS'(4096));
+    checked            <= candidate;
+  end
+
+  // Hunt and track
+  logic [1:0] run_length;
+  logic       checked_good;
+
+  assign checked_good = checked_crc_ok && (checked_continuous || (!in_sync && run_length == 0));
+
+  always_ff @(posedge clk) begin
+    frame_valid <= 1'b0;
+    crc_error   <= 1'b0;
+    sync_loss   <= 1'b0;
+
+    if (rst) begin
+      in_sync         <= 1'b0;
+      run_length      <= '0;
+      offset_phase    <= '0;
+      offset_position <= '0;
+    end else if (checked_valid) begin
+      if (!in_sync) begin
+        if (checked_good) begin
+          reference  <= checked[F_COARSE_HI:F_COARSE_LO];
+          run_length <= run_length + 1'b1;
+          if (run_length == 2'(RUN_TO_LOCK - 1)) in_sync <= 1'b1;
+        end else begin
+          run_length <= '0;
+          offset_position <= offset_position + 1'b1;
+          if (offset_position == 2'd3)
+            offset_phase <= (offset_phase == 2'd2) ? 2'd0 : offset_phase + 1'b1;
+        end
+      end else if (checked_good) begin
+        reference   <= checked[F_COARSE_HI:F_COARSE_LO];
+        run_length  <= '0;
+        frame_valid <= 1'b1;
+        frame       <= checked;
+      end else begin
+        crc_error  <= !checked_crc_ok;
+        run_length <= run_length + 1'b1;
+        if (run_length == 2'(RUN_TO_LOSE - 1)) begin
+          sync_loss <= 1'b1;
+          in_sync   <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
