@@ -5,9 +5,10 @@ TOP     := sheave_top
 RTL     := $(shell sed -e 's/#.*//' rtl/files.f 2>/dev/null)
 SIMLIB  := $(wildcard sim/ecp5/*.v)
 LPF     := constraints/sheave.lpf
+CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 export TMPDIR := /tmp
 
-.PHONY: all ci lint test test-model test-hist test-cdc test-top synth pack faults model full clean
+.PHONY: all ci lint test test-model test-units test-hist test-cdc test-top synth pack faults model full clean
 
 all: ci
 
@@ -19,15 +20,22 @@ lint:
 	@echo "lint: verilator"
 	verilator --lint-only -Wall --top-module $(TOP) $(RTL) $(SIMLIB)
 	@echo "lint: yosys read_slang"
-	yosys -q -p "read_slang --top $(TOP) $(RTL); hierarchy -check -top $(TOP)"
+	yosys -q -p "read_slang --top $(TOP) -v $(CELLS) -v scripts/ecp5_io_cells.v $(RTL); hierarchy -check -top $(TOP)"
 
-test: test-model test-hist test-cdc test-top
+test: test-model test-units test-hist test-cdc test-top
 
 test-model:
 	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
 
+# unit testbenches against the model's stages
+test-units:
+	tb/merge/run.sh $(BUILD)/tb-merge
+	tb/pairs/run.sh $(BUILD)/tb-pairs
+	tb/nfold/run.sh $(BUILD)/tb-nfold
+	tb/channel/run.sh $(BUILD)/tb-channel
+
 test-hist:
-	tb/hist/run.sh $(BUILD)/tb-hist
+	HIST_TB_OUT=$(abspath $(BUILD))/tb-hist tb/hist/run.sh
 
 test-cdc:
 	formal/cdc_fifo/run.sh $(BUILD)/formal-cdc
@@ -37,7 +45,7 @@ test-top:
 
 # synthesis of the whole design
 synth: $(LPF)
-	scripts/stage synth $(BUILD)/stamps $(RTL) scripts/synth.sh -- scripts/synth.sh $(BUILD)/synth $(RTL)
+	scripts/stage synth $(BUILD)/stamps $(RTL) scripts/synth.sh scripts/ecp5_io_cells.v -- scripts/synth.sh $(BUILD)/synth $(RTL)
 
 # pack for the device with the real constraints
 pack: synth
@@ -49,7 +57,8 @@ faults:
 
 # protocol models, outside CI
 model:
-	murphi/run.sh $(BUILD)/murphi
+	MURPHI_OUT=$(abspath $(BUILD))/murphi murphi/run.sh check
+	MURPHI_OUT=$(abspath $(BUILD))/murphi murphi/run.sh planted
 
 # full-size runs, outside CI: unit timing, four seeds of the whole design, checks
 full: synth

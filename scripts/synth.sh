@@ -9,7 +9,8 @@ export TMPDIR=/tmp
 # map to LFE5U-85F cells
 echo "synth: synth_ecp5 -nowidelut on $# files"
 start=$(date +%s)
-yosys -q -l "$out/synth.log" -p "read_slang --top sheave_top $*; synth_ecp5 -nowidelut -top sheave_top -json $out/sheave_top.json; tee -o $out/stat.txt stat"
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+yosys -q -l "$out/synth.log" -p "read_slang --top sheave_top -v $cells -v scripts/ecp5_io_cells.v $*; synth_ecp5 -nowidelut -top sheave_top -json $out/sheave_top.json; tee -o $out/stat.txt stat"
 echo "synth: done in $(( $(date +%s) - start )) s"
 
 # report the cell counts
