@@ -8,10 +8,8 @@ IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 
 # bank and I/O standard of every port group (LVDS is the ECP5 name of LVDS25)
 PLAN = [
-    (r"link_clk\[0\]|link_data\[[0-3]\]|ref_out\[0\]|epoch_out\[0\]", {7}, "LVDS"),
-    (r"link_clk\[1\]|link_data\[[4-7]\]|ref_out\[1\]|epoch_out\[1\]", {6}, "LVDS"),
-    (r"link_clk\[2\]|link_data\[([89]|1[01])\]|ref_out\[2\]|epoch_out\[2\]", {2}, "LVDS"),
-    (r"link_clk\[3\]|link_data\[1[2-5]\]|ref_out\[3\]|epoch_out\[3\]", {3}, "LVDS"),
+    (r"link_clk\[[01]\]|link_data\[[0-7]\]|ref_out\[[01]\]|epoch_out\[[01]\]", {6}, "LVDS"),
+    (r"link_clk\[[23]\]|link_data\[([89]|1[0-5])\]|ref_out\[[23]\]|epoch_out\[[23]\]", {3}, "LVDS"),
     (r"sdram_.*", {0}, "LVCMOS33"),
     (r"fifo_.*|osc_25m", {1}, "LVCMOS33"),
     (r"led\[\d+\]", {4}, "LVCMOS33"),
@@ -91,8 +89,8 @@ def main():
             fail(f"{bit} on {site} is a complement pin {location['pio']}")
         if bit.startswith(("ref_out", "epoch_out")) and location["pio"] != "A":
             fail(f"{bit} on {site} is not the true pin of an A/B pair")
-        if bit.startswith("link_clk") and "PCLKT" not in function:
-            fail(f"{bit} on {site} is not a PCLK true input ({function or 'no function'})")
+        if bit.startswith("link_clk") and not function.startswith(f"PCLKT{bank}_"):
+            fail(f"{bit} on {site} is not a PCLK true input of bank {bank} ({function or 'no function'})")
         if bit in FIXED and site != FIXED[bit]:
             fail(f"{bit} on {site}, must be {FIXED[bit]}")
         if (bit.startswith("link_") and types[bit].get("DIFFRESISTOR") != "100"):

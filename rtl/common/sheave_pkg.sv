@@ -2,6 +2,9 @@
 
 package sheave_pkg;
 
+  // Every unit imports the whole package but uses only some of its constants.
+  /* verilator lint_off UNUSEDPARAM */
+
   // sizes
   localparam int BOARDS           = 4;
   localparam int CHANNELS         = 16;
@@ -46,6 +49,8 @@ package sheave_pkg;
   localparam int F_COARSE_LO = 12;
   localparam int F_CODE_HI = 11;
   localparam int F_CODE_LO = 4;
+
+  /* verilator lint_on UNUSEDPARAM */
 
   typedef logic [TIME_BITS-1:0] time_t;
 

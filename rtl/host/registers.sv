@@ -1,0 +1,845 @@
+// Register file and readout
+
+module registers
+  import sheave_pkg::*;
+#(
+  parameter logic [31:0] VERSION = 32'h0001_0000
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // register bus from the bridge
+  input  logic [63:0] bus_req,
+  input  logic        bus_req_valid,
+  output logic        bus_req_ready,
+  output logic [63:0] bus_resp,
+  output logic        bus_resp_valid,
+  input  logic        bus_resp_ready,
+
+  // control
+  output logic        run,
+  output logic        stream_enable,
+  output logic        epoch_request,
+  output logic        clear_histograms,
+  output logic        clear_labels,
+  output logic        cal_restart,
+  output logic        clear_counters,
+  output logic [3:0]  link_reset_request,
+  output logic        sdram_reset,
+  output logic        sdram_restarted,
+  output logic        stream_restart,
+  input  logic        stream_path_active,
+  input  logic        epoch,
+
+  // configuration
+  output logic [15:0] latency_bound,
+  output logic [15:0] plausible_window,
+  output logic [3:0]  bin_shift,
+  output logic [15:0] raw_mask,
+  output logic [31:0] slot_channels,
+  output logic [7:0]  slot_enable,
+  output logic signed [DELAY_BITS-1:0] delay [CHANNELS],
+  output logic [15:0] key [HISTOGRAMS],
+  output logic [15:0] window [NFOLD_PAIRS],
+  output logic [255:0] label_enable,
+
+  // status
+  input  logic        sdram_ready,
+  input  logic        upper_valid,
+  input  logic        clear_busy,
+  input  logic        pipeline_idle,
+  input  logic [3:0]  board_alive,
+  input  logic [3:0]  board_joined,
+
+  // counters
+  input  logic [31:0] frames [BOARDS],
+  input  logic [31:0] crc_errors [BOARDS],
+  input  logic [31:0] implausible [BOARDS],
+  input  logic [31:0] sync_losses [BOARDS],
+  input  logic [31:0] deaths [BOARDS],
+  input  logic [5:0]  cause [BOARDS],
+  input  logic [15:0] latency [BOARDS],
+  input  logic [31:0] channel_tags [CHANNELS],
+  input  logic [31:0] channel_tables [CHANNELS],
+  input  logic [15:0] late_pulse,
+  input  logic        overrun_pulse,
+  input  logic        overflow_pulse,
+  input  logic        drop_pulse,
+  input  logic        merged_pulse,
+  input  logic [7:0]  walk_high_water,
+  input  logic [31:0] bank_high_water,
+  input  logic [31:0] carries,
+
+  // gap events
+  input  logic        gap_valid [BOARDS],
+  input  logic        gap_kind [BOARDS],
+  input  logic [5:0]  gap_cause [BOARDS],
+  input  logic [31:0] gap_coarse [BOARDS],
+
+  // histogram readout
+  output logic        hist_read_valid,
+  output logic [5:0]  hist_read_hist,
+  output logic [BIN_BITS-1:0] hist_read_bin,
+  input  logic        hist_read_ready,
+  input  logic [COUNT_BITS-1:0] hist_count,
+  input  logic        hist_count_valid,
+  output logic        hist_count_ready,
+
+  // label counts
+  output logic [7:0]  label_addr,
+  input  logic [COUNT_BITS-1:0] label_count
+);
+
+  // register bus codes
+  localparam logic [3:0] OP_WRITE = 4'd1;
+  localparam logic [3:0] OP_READ  = 4'd2;
+  localparam logic [3:0] OP_HIST  = 4'd3;
+
+  localparam logic [3:0] KIND_STATUS = 4'd1;
+  localparam logic [3:0] KIND_HEADER = 4'd2;
+  localparam logic [3:0] KIND_DATA   = 4'd3;
+
+  localparam logic [3:0] STATUS_OK       = 4'd0;
+  localparam logic [3:0] STATUS_UNKNOWN  = 4'd1;
+  localparam logic [3:0] STATUS_RUNNING  = 4'd2;
+  localparam logic [3:0] STATUS_ADDRESS  = 4'd3;
+  localparam logic [3:0] STATUS_NO_UPPER = 4'd4;
+
+  localparam logic [31:0] ID = 32'h5348_5454;
+
+  // The core sees the epoch less than a reference period before the marker starts on
+  // the pins, so epoch done waits 20 periods of 15 cycles for the 18-period marker.
+  localparam int EPOCH_DONE_CYCLES = 20 * 15;
+
+  // A clear pulse reaches clear_busy of the units a few cycles later. Count the
+  // clear as busy here meanwhile, so a write right after it is still refused.
+  localparam int CLEAR_GUARD_CYCLES = 8;
+
+  // A word is captured five steps after its address is set, and four cycles after
+  // its label address, which covers the two-cycle label port.
+  localparam int READ_WAIT_CYCLES = 4;
+
+  // address decode, written with equality tests on the low byte of a page
+  function automatic logic config_byte(input logic [7:0] a);
+    return (a[7:3] == 5'b00010 && a[2:0] <= 3'd5) ||
+           a[7:4] == 4'h2 ||
+           (a[7:6] == 2'b01 && a[5:4] != 2'b11) ||
+           (a[7:5] == 3'b100 && a[4:2] != 3'b111) ||
+           a[7:3] == 5'b10100;
+  endfunction
+
+  function automatic logic control_byte(input logic [7:0] a);
+    return a[7:3] == 5'd0 && !(a[2] && a[1:0] != 2'd0);
+  endfunction
+
+  function automatic logic counter_byte(input logic [7:0] a);
+    return (a[7:5] == 3'b000 && a[2:0] != 3'd7) ||
+           (a[7:6] == 2'b01 && a[1:0] != 2'd3) ||
+           (a[7:3] == 5'b10000 && a[2:0] != 3'd7) ||
+           a[7:4] == 4'h9 || a[7:4] == 4'hA;
+  endfunction
+
+  // Configuration registers fill eight rows of 16 addresses in the first page.
+  function automatic logic [6:0] shadow_index(input logic [7:0] a);
+    logic [2:0] row;
+    case (a[7:4])
+      4'h1:    row = 3'd0;
+      4'h2:    row = 3'd1;
+      4'h4:    row = 3'd2;
+      4'h5:    row = 3'd3;
+      4'h6:    row = 3'd4;
+      4'h8:    row = 3'd5;
+      4'h9:    row = 3'd6;
+      default: row = 3'd7;
+    endcase
+    return {row, a[3:0]};
+  endfunction
+
+  // fields of the request
+  logic [3:0]  request_op;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+
+  assign request_op      = bus_req[63:60];
+  assign request_address = bus_req[47:32];
+  assign request_data    = bus_req[31:0];
+
+  // Bits 59:48 of a request are reserved and ignored.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic request_reserved;
+  assign request_reserved = ^bus_req[59:48];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  typedef enum logic [3:0] {
+    IDLE, WRITE_DECODE, WRITE_CHECK, WRITE_APPLY, WRITE_DONE, READ_CHECK, HIST_DECODE,
+    HIST_CHECK, RESPOND, READ_SETUP, READ_WAIT, READ_CAPTURE, READ_PUSH, HIST_RUN
+  } state_e;
+
+  state_e      state;
+  logic [3:0]  kept_op;
+  logic [15:0] kept_address;
+  logic [7:0]  kept_count;
+  logic [31:0] kept_data;
+  logic [15:0] address, check_address;
+  logic        first_page, second_page, label_page;
+  logic [8:0]  remaining;
+  logic        remaining_zero, mapped, range_bad;
+  logic [1:0]  check_phase;
+  logic [2:0]  wait_count;
+  logic [3:0]  status;
+  logic [31:0] read_word;
+  logic [31:0] read_value;
+  logic [15:0] read_high, label_high;
+  logic        label_low;
+
+  // ---------------------------------------------------------------- stopped state
+
+  logic        pipeline_idle_seen, clear_busy_seen, clear_active, stopped;
+  logic [3:0]  clear_guard;
+
+  always_ff @(posedge clk) begin
+    pipeline_idle_seen <= pipeline_idle;
+    clear_busy_seen    <= clear_busy;
+  end
+
+  assign clear_active = clear_busy_seen || clear_guard != 0;
+  assign stopped      = !run && pipeline_idle_seen && !clear_active;
+
+  // ---------------------------------------------------------------- write decode
+
+  // One flag per register group, decoded a cycle ahead of the check and the apply.
+  logic target_control, target_domain, target_latency, target_bin_shift, target_raw_mask;
+  logic target_slots, target_slot_enable, target_plausible, target_delay, target_key;
+  logic target_window, target_label, target_config, target_writable;
+  logic control_pulses, write_refused, apply;
+  logic [31:0] shadow_data;
+
+  always_ff @(posedge clk) begin
+    if (state == WRITE_DECODE) begin
+      target_control     <= kept_address == 16'h0002;
+      target_domain      <= kept_address == 16'h0004;
+      target_latency     <= kept_address == 16'h0010;
+      target_bin_shift   <= kept_address == 16'h0011;
+      target_raw_mask    <= kept_address == 16'h0012;
+      target_slots       <= kept_address == 16'h0013;
+      target_slot_enable <= kept_address == 16'h0014;
+      target_plausible   <= kept_address == 16'h0015;
+      target_delay       <= kept_address[15:4] == 12'h002;
+      target_key         <= kept_address[15:6] == 10'h001 && kept_address[5:4] != 2'b11;
+      target_window      <= kept_address[15:5] == 11'h004 && kept_address[4:2] != 3'b111;
+      target_label       <= kept_address[15:3] == 13'h0014;
+      target_config      <= kept_address[15:8] == 8'h00 && config_byte(kept_address[7:0]);
+      target_writable    <= kept_address == 16'h0002 || kept_address == 16'h0004 ||
+                            (kept_address[15:8] == 8'h00 && config_byte(kept_address[7:0]));
+      control_pulses     <= |kept_data[4:1];
+    end
+  end
+
+  // The run bit together with a pulse is refused as well, so an epoch, a clear or a
+  // calibration restart always acts on a stopped correlator.
+  assign write_refused = (target_config && !stopped) ||
+                         (target_control && control_pulses && (!stopped || kept_data[0])) ||
+                         (target_control && kept_data[0] && clear_active);
+
+  // format the read-back copy of a configuration write
+  always_ff @(posedge clk) begin
+    if (state == WRITE_CHECK) begin
+      shadow_data <= kept_data;
+      if (target_latency || target_raw_mask || target_plausible || target_key || target_window)
+        shadow_data <= {16'd0, kept_data[15:0]};
+      else if (target_bin_shift)
+        shadow_data <= {28'd0, kept_data[3:0] > 4'd12 ? 4'd12 : kept_data[3:0]};
+      else if (target_slot_enable)
+        shadow_data <= {24'd0, kept_data[7:0]};
+      else if (target_delay)
+        shadow_data <= 32'(signed'(kept_data[DELAY_BITS-1:0]));
+    end
+  end
+
+  // ---------------------------------------------------------------- apply writes
+
+  logic        epoch_pending, epoch_done;
+  logic [8:0]  epoch_wait;
+  logic        restart_armed, stream_path_seen;
+  logic [4:0]  sdram_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply <= 1'b0;
+    end else begin
+      apply <= state == WRITE_CHECK && target_writable && !write_refused;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run                <= 1'b0;
+      stream_enable      <= 1'b0;
+      epoch_request      <= 1'b0;
+      epoch_pending      <= 1'b0;
+      epoch_done         <= 1'b0;
+      epoch_wait         <= '0;
+      clear_histograms   <= 1'b0;
+      clear_labels       <= 1'b0;
+      clear_guard        <= '0;
+      cal_restart        <= 1'b0;
+      clear_counters     <= 1'b0;
+      link_reset_request <= '0;
+      sdram_restarted    <= 1'b0;
+      stream_restart     <= 1'b0;
+      restart_armed      <= 1'b0;
+      stream_path_seen   <= 1'b0;
+      sdram_hold         <= '0;
+      latency_bound      <= 16'd500;
+      plausible_window   <= 16'd2500;
+      bin_shift          <= '0;
+      raw_mask           <= '0;
+      slot_channels      <= '0;
+      slot_enable        <= '0;
+      label_enable       <= '0;
+      for (int c = 0; c < CHANNELS; c++) delay[c] <= '0;
+      for (int h = 0; h < HISTOGRAMS; h++) key[h] <= '0;
+      for (int p = 0; p < NFOLD_PAIRS; p++) window[p] <= '0;
+    end else begin
+      clear_histograms   <= 1'b0;
+      clear_labels       <= 1'b0;
+      cal_restart        <= 1'b0;
+      clear_counters     <= 1'b0;
+      link_reset_request <= '0;
+      sdram_restarted    <= 1'b0;
+      stream_restart     <= 1'b0;
+      stream_path_seen   <= stream_path_active;
+      if (sdram_hold != 0) sdram_hold <= sdram_hold - 1'b1;
+      if (clear_guard != 0) clear_guard <= clear_guard - 1'b1;
+
+      // The restart record waits until the stream FIFO is paired again, so the
+      // reset of the FIFO cannot swallow it.
+      if (restart_armed && sdram_hold == 0 && stream_path_active && !stream_path_seen) begin
+        stream_restart <= 1'b1;
+        restart_armed  <= 1'b0;
+      end
+
+      // report the epoch once its marker has left the pins
+      if (epoch && epoch_pending) begin
+        epoch_pending <= 1'b0;
+        epoch_wait    <= 9'(EPOCH_DONE_CYCLES);
+      end
+      if (epoch_wait != 0) begin
+        epoch_wait <= epoch_wait - 1'b1;
+        if (epoch_wait == 1) epoch_done <= 1'b1;
+      end
+
+      if (apply && target_control) begin
+        run              <= kept_data[0];
+        stream_enable    <= kept_data[5];
+        clear_histograms <= kept_data[2];
+        clear_labels     <= kept_data[3];
+        cal_restart      <= kept_data[4];
+        clear_counters   <= kept_data[6];
+        if (kept_data[2] || kept_data[3]) clear_guard <= 4'(CLEAR_GUARD_CYCLES);
+        // A request made while one is pending is dropped so the toggle never folds.
+        if (kept_data[1] && !epoch_pending && epoch_wait == 0) begin
+          epoch_request <= !epoch_request;
+          epoch_pending <= 1'b1;
+          epoch_done    <= 1'b0;
+        end
+      end
+
+      if (apply && target_domain) begin
+        link_reset_request <= kept_data[3:0];
+        if (kept_data[4]) begin
+          sdram_hold      <= 5'd16;
+          sdram_restarted <= 1'b1;
+          restart_armed   <= 1'b1;
+        end
+      end
+
+      if (apply && target_latency)     latency_bound    <= kept_data[15:0];
+      if (apply && target_bin_shift)   bin_shift        <= kept_data[3:0] > 4'd12 ? 4'd12 : kept_data[3:0];
+      if (apply && target_raw_mask)    raw_mask         <= kept_data[15:0];
+      if (apply && target_slots)       slot_channels    <= kept_data;
+      if (apply && target_slot_enable) slot_enable      <= kept_data[7:0];
+      if (apply && target_plausible)   plausible_window <= kept_data[15:0];
+
+      for (int c = 0; c < CHANNELS; c++)
+        if (apply && target_delay && kept_address[3:0] == 4'(c))
+          delay[c] <= kept_data[DELAY_BITS-1:0];
+      for (int h = 0; h < HISTOGRAMS; h++)
+        if (apply && target_key && kept_address[5:0] == 6'(h))
+          key[h] <= kept_data[15:0];
+      for (int p = 0; p < NFOLD_PAIRS; p++)
+        if (apply && target_window && kept_address[4:0] == 5'(p))
+          window[p] <= kept_data[15:0];
+      for (int i = 0; i < 8; i++)
+        if (apply && target_label && kept_address[2:0] == 3'(i))
+          label_enable[32*i +: 32] <= kept_data;
+    end
+  end
+
+  assign sdram_reset = sdram_hold != 0;
+
+  // ---------------------------------------------------------------- configuration read-back
+
+  // The copy sits in distributed RAM, because a block RAM read without its output
+  // register is slower than the 200 MHz out-of-context target.
+  (* ram_style = "distributed" *) logic [31:0] shadow [128];
+  logic [6:0]  init_address, shadow_write_address;
+  logic        init_busy;
+
+  always_ff @(posedge clk)
+    if (state == WRITE_CHECK) shadow_write_address <= shadow_index(kept_address[7:0]);
+
+  // Reset values are loaded through the same port once after reset, so read-back
+  // matches the registers without a reset on the RAM.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_address <= '0;
+      init_busy    <= 1'b1;
+    end else if (init_busy) begin
+      init_address <= init_address + 1'b1;
+      if (init_address == 7'h7F) init_busy <= 1'b0;
+    end
+  end
+
+  // register the write port
+  logic        shadow_write;
+  logic [6:0]  shadow_write_row;
+  logic [31:0] shadow_write_value;
+
+  always_ff @(posedge clk) begin
+    shadow_write       <= init_busy || (apply && target_config);
+    shadow_write_row   <= init_busy ? init_address : shadow_write_address;
+    shadow_write_value <= !init_busy ? shadow_data :
+                          init_address == shadow_index(8'h10) ? 32'd500 :
+                          init_address == shadow_index(8'h15) ? 32'd2500 : 32'd0;
+  end
+
+  always_ff @(posedge clk)
+    if (shadow_write) shadow[shadow_write_row] <= shadow_write_value;
+
+  // ---------------------------------------------------------------- event counters
+
+  logic [31:0] channel_late [CHANNELS];
+  logic [31:0] pair_overruns, nfold_overflows, stream_drops, merged, carries_base, carries_counted;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_counters) begin
+      for (int c = 0; c < CHANNELS; c++) channel_late[c] <= '0;
+      pair_overruns   <= '0;
+      nfold_overflows <= '0;
+      stream_drops    <= '0;
+      merged          <= '0;
+      carries_base    <= rst ? 32'd0 : carries;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++)
+        if (late_pulse[c]) channel_late[c] <= channel_late[c] + 1'b1;
+      if (overrun_pulse)  pair_overruns   <= pair_overruns + 1'b1;
+      if (overflow_pulse) nfold_overflows <= nfold_overflows + 1'b1;
+      if (drop_pulse)     stream_drops    <= stream_drops + 1'b1;
+      if (merged_pulse)   merged          <= merged + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) carries_counted <= carries - carries_base;
+
+  // ---------------------------------------------------------------- gap log
+
+  logic [40:0] gap_log [16];
+  logic [15:0] gap_filled;
+  logic [3:0]  gap_head;
+  logic [BOARDS-1:0] gap_pending;
+  logic [40:0] gap_entry [BOARDS];
+  logic [40:0] gap_stage [BOARDS];
+  logic [1:0]  gap_pick;
+  logic        gap_any;
+
+  always_comb
+    for (int b = 0; b < BOARDS; b++)
+      gap_entry[b] = {gap_kind[b], 2'(b), gap_cause[b], gap_coarse[b]};
+
+  // log one event a cycle, lowest board first
+  always_comb begin
+    gap_any  = 1'b0;
+    gap_pick = '0;
+    for (int b = BOARDS - 1; b >= 0; b--)
+      if (gap_pending[b]) begin
+        gap_any  = 1'b1;
+        gap_pick = 2'(b);
+      end
+  end
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < BOARDS; b++)
+      if (gap_valid[b]) gap_stage[b] <= gap_entry[b];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_counters) begin
+      gap_pending <= '0;
+      gap_head    <= '0;
+      gap_filled  <= '0;
+    end else begin
+      for (int b = 0; b < BOARDS; b++)
+        if (gap_valid[b]) gap_pending[b] <= 1'b1;
+      if (gap_any) begin
+        gap_head             <= gap_head + 1'b1;
+        gap_filled[gap_head] <= 1'b1;
+        if (!gap_valid[gap_pick]) gap_pending[gap_pick] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (gap_any) gap_log[gap_head] <= gap_stage[gap_pick];
+
+  // ---------------------------------------------------------------- read pipeline
+
+  // Every counter has its own registered select line, so each line drives only its
+  // own 32 bits and a value passes two or three levels of logic in each step.
+  logic [31:0] status_word;
+  logic [6:0]  board_pick [BOARDS];
+  logic [2:0]  channel_pick [CHANNELS];
+  logic [6:0]  misc_pick;
+  logic [3:0]  fixed_pick;
+  logic [31:0] board_field [BOARDS];
+  logic [31:0] channel_group [4];
+  logic [31:0] misc_value, fixed_value, shadow_read, board_value, channel_value;
+  logic [31:0] misc_held, fixed_held, shadow_held, gap_word;
+  logic [47:0] label_held;
+  logic [3:0]  gap_index;
+  logic        high_word, shadow_region, gap_region, label_region;
+  logic [6:0]  shadow_row;
+  logic        shadow_selected, label_selected, gap_filled_at;
+  logic [40:0] gap_read;
+  logic [31:0] gap_held;
+
+  always_ff @(posedge clk)
+    status_word <= {18'd0, pipeline_idle_seen, clear_active, board_joined, board_alive,
+                    upper_valid, sdram_ready, epoch_done, run};
+
+  // predecode the address by page and nibble
+  logic        page_zero, page_one, page_label;
+  logic [15:0] high_nibble, low_nibble;
+
+  always_ff @(posedge clk) begin
+    page_zero  <= address[15:8] == 8'h00;
+    page_one   <= address[15:8] == 8'h01;
+    page_label <= address[15:9] == 7'h08;
+    for (int i = 0; i < 16; i++) begin
+      high_nibble[i] <= address[7:4] == 4'(i);
+      low_nibble[i]  <= address[3:0] == 4'(i);
+    end
+    high_word <= address[0];
+
+    // Entry 0 is the newest event.
+    gap_index   <= gap_head - 4'd1 - (address[4:1] - 4'd8);
+    shadow_row  <= shadow_index(address[7:0]);
+  end
+
+  // decode the select lines
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BOARDS; b++)
+      for (int f = 0; f < 7; f++)
+        board_pick[b][f] <= page_one && high_nibble[(8*b + f) / 16] && low_nibble[(8*b + f) % 16];
+    for (int c = 0; c < CHANNELS; c++)
+      for (int f = 0; f < 3; f++)
+        channel_pick[c][f] <= page_one && high_nibble[(64 + 4*c + f) / 16] &&
+                              low_nibble[(64 + 4*c + f) % 16];
+    for (int f = 0; f < 7; f++)
+      misc_pick[f] <= page_one && high_nibble[8] && low_nibble[f];
+    for (int f = 0; f < 4; f++)
+      fixed_pick[f] <= page_zero && high_nibble[0] && low_nibble[f];
+
+    shadow_region <= page_zero && (high_nibble[1] || high_nibble[2] || high_nibble[4] ||
+                                   high_nibble[5] || high_nibble[6] || high_nibble[8] ||
+                                   high_nibble[9] || high_nibble[10]);
+    shadow_read   <= shadow[shadow_row];
+    gap_region    <= page_one && (high_nibble[9] || high_nibble[10]);
+    gap_read      <= gap_log[gap_index];
+    gap_filled_at <= gap_filled[gap_index];
+    label_region  <= page_label;
+  end
+
+  // first step: within a board, a group of four channels and the small groups
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BOARDS; b++)
+      board_field[b] <= ({32{board_pick[b][0]}} & frames[b]) |
+                        ({32{board_pick[b][1]}} & crc_errors[b]) |
+                        ({32{board_pick[b][2]}} & implausible[b]) |
+                        ({32{board_pick[b][3]}} & sync_losses[b]) |
+                        ({32{board_pick[b][4]}} & deaths[b]) |
+                        ({32{board_pick[b][5]}} & {26'd0, cause[b]}) |
+                        ({32{board_pick[b][6]}} & {16'd0, latency[b]});
+
+    for (int g = 0; g < 4; g++) begin
+      logic [31:0] value;
+      value = '0;
+      for (int i = 0; i < 4; i++)
+        value |= ({32{channel_pick[4*g + i][0]}} & channel_tags[4*g + i]) |
+                 ({32{channel_pick[4*g + i][1]}} & channel_late[4*g + i]) |
+                 ({32{channel_pick[4*g + i][2]}} & channel_tables[4*g + i]);
+      channel_group[g] <= value;
+    end
+
+    misc_value <= ({32{misc_pick[0]}} & pair_overruns) |
+                  ({32{misc_pick[1]}} & {24'd0, walk_high_water}) |
+                  ({32{misc_pick[2]}} & bank_high_water) |
+                  ({32{misc_pick[3]}} & carries_counted) |
+                  ({32{misc_pick[4]}} & nfold_overflows) |
+                  ({32{misc_pick[5]}} & stream_drops) |
+                  ({32{misc_pick[6]}} & merged);
+
+    fixed_value <= ({32{fixed_pick[0]}} & ID) |
+                   ({32{fixed_pick[1]}} & VERSION) |
+                   ({32{fixed_pick[2]}} & {26'd0, stream_enable, 4'd0, run}) |
+                   ({32{fixed_pick[3]}} & status_word);
+
+    shadow_held     <= shadow_read;
+    shadow_selected <= shadow_region;
+    gap_word        <= !gap_region || !gap_filled_at ? 32'd0 :
+                       high_word ? {10'd0, gap_read[37:32], gap_read[15:0]} :
+                       {7'b100_0000, gap_read[40], 6'd0, gap_read[39:38], gap_read[31:16]};
+    label_selected  <= label_region;
+  end
+
+  // second step: among boards and channel groups
+  always_ff @(posedge clk) begin
+    board_value   <= board_field[0] | board_field[1] | board_field[2] | board_field[3];
+    channel_value <= channel_group[0] | channel_group[1] | channel_group[2] | channel_group[3];
+    misc_held     <= misc_value;
+    fixed_held    <= fixed_value;
+    gap_held      <= gap_word;
+    label_held    <= label_count;
+  end
+
+  // third step: merge the groups
+  always_ff @(posedge clk) begin
+    read_value <= ({32{label_selected}} & (high_word ? {16'd0, label_high} : label_held[31:0])) |
+                  ({32{shadow_selected}} & shadow_held) |
+                  gap_held | misc_held | channel_value | board_value | fixed_held;
+    read_high  <= label_held[47:32];
+    label_low  <= label_selected && !high_word;
+  end
+
+  // ---------------------------------------------------------------- addresses
+
+  // Both addresses follow the request while idle, where nothing uses them. The
+  // check address walks the range ahead of the header, the read address steps
+  // once a word is captured.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      address       <= request_address;
+      check_address <= request_address;
+    end
+    if (state == READ_CAPTURE)
+      address <= address + 1'b1;
+    if (state == READ_CHECK && check_phase == 2'd2)
+      check_address <= check_address + 1'b1;
+  end
+
+  // A checked address is stable for the two steps of this decode.
+  always_ff @(posedge clk) begin
+    first_page  <= check_address[15:8] == 8'h00;
+    second_page <= check_address[15:8] == 8'h01;
+    label_page  <= check_address[15:9] == 7'h08;
+    mapped      <= label_page ||
+                   (first_page && (control_byte(check_address[7:0]) || config_byte(check_address[7:0]))) ||
+                   (second_page && counter_byte(check_address[7:0]));
+  end
+
+  // ---------------------------------------------------------------- request sequencer
+
+  logic [10:0] hist_bin_next;
+  logic [11:0] hist_issue_left, hist_result_left;
+  logic [47:0] hist_hold;
+  logic        hist_hold_full, hist_hold_high, hist_last, hist_range_bad;
+
+  assign bus_req_ready = state == IDLE && !bus_resp_valid && !init_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state            <= IDLE;
+      kept_op          <= '0;
+      kept_address     <= '0;
+      kept_count       <= '0;
+      kept_data        <= '0;
+      check_phase      <= '0;
+      remaining_zero   <= 1'b0;
+      read_word        <= '0;
+      remaining        <= '0;
+      wait_count       <= '0;
+      range_bad        <= 1'b0;
+      status           <= STATUS_OK;
+      bus_resp         <= '0;
+      bus_resp_valid   <= 1'b0;
+      label_addr       <= '0;
+      label_high       <= '0;
+      hist_read_valid  <= 1'b0;
+      hist_read_hist   <= '0;
+      hist_read_bin    <= '0;
+      hist_bin_next    <= '0;
+      hist_issue_left  <= '0;
+      hist_result_left <= '0;
+      hist_hold        <= '0;
+      hist_hold_full   <= 1'b0;
+      hist_hold_high   <= 1'b0;
+      hist_last        <= 1'b0;
+      hist_range_bad   <= 1'b0;
+    end else begin
+      if (bus_resp_valid && bus_resp_ready) bus_resp_valid <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (bus_req_valid && bus_req_ready) begin
+            kept_op      <= request_op;
+            kept_address <= request_address;
+            kept_count   <= request_data[7:0];
+            kept_data    <= request_data;
+            remaining    <= {1'b0, request_data[7:0]};
+            range_bad    <= 1'b0;
+            check_phase  <= '0;
+            case (request_op)
+              OP_WRITE: state <= WRITE_DECODE;
+              OP_READ:  state <= READ_CHECK;
+              OP_HIST:  state <= HIST_DECODE;
+              default: begin
+                status <= STATUS_UNKNOWN;
+                state  <= WRITE_DONE;
+              end
+            endcase
+          end
+
+        WRITE_DECODE:
+          state <= WRITE_CHECK;
+
+        WRITE_CHECK: begin
+          status <= !target_writable ? STATUS_ADDRESS :
+                    write_refused ? STATUS_RUNNING : STATUS_OK;
+          state  <= WRITE_APPLY;
+        end
+
+        WRITE_APPLY:
+          state <= WRITE_DONE;
+
+        WRITE_DONE: begin
+          bus_resp       <= {KIND_STATUS, status, 56'd0};
+          bus_resp_valid <= 1'b1;
+          state          <= IDLE;
+        end
+
+        // check every address before the header goes out, three cycles each
+        READ_CHECK: begin
+          check_phase <= check_phase == 2'd2 ? 2'd0 : check_phase + 1'b1;
+          if (check_phase == 2'd0)
+            remaining_zero <= remaining == 0;
+          if (check_phase == 2'd2) begin
+            if (remaining_zero) begin
+              status  <= range_bad ? STATUS_ADDRESS : STATUS_OK;
+              state   <= RESPOND;
+            end else begin
+              if (!mapped) range_bad <= 1'b1;
+              remaining <= remaining - 1'b1;
+            end
+          end
+        end
+
+        HIST_DECODE: begin
+          hist_read_hist   <= kept_data[29:24];
+          hist_bin_next    <= kept_data[22:12];
+          hist_issue_left  <= kept_data[11:0];
+          hist_result_left <= kept_data[11:0];
+          hist_range_bad   <= kept_data[29:24] >= 6'(HISTOGRAMS) || kept_data[11:0] == 0 ||
+                              kept_data[11:0] > 12'd2048 ||
+                              {1'b0, kept_data[22:12]} + kept_data[11:0] > 12'd2048;
+          state            <= HIST_CHECK;
+        end
+
+        HIST_CHECK: begin
+          if (hist_range_bad)
+            status <= STATUS_ADDRESS;
+          else if (!upper_valid)
+            status <= STATUS_NO_UPPER;
+          else
+            status <= STATUS_OK;
+          state <= RESPOND;
+        end
+
+        RESPOND:
+          if (!bus_resp_valid) begin
+            // A READ with unmapped words still returns every word, and those read 0.
+            bus_resp       <= {KIND_HEADER, status, 4'd0,
+                               kept_op != OP_HIST ? {12'd0, kept_count} :
+                               status == STATUS_OK ? {7'd0, hist_issue_left, 1'b0} : 20'd0,
+                               32'd0};
+            bus_resp_valid <= 1'b1;
+            remaining      <= {1'b0, kept_count};
+            hist_last      <= hist_result_left == 1;
+            if (kept_op == OP_HIST)
+              state <= status == STATUS_OK ? HIST_RUN : IDLE;
+            else
+              state <= kept_count == 0 ? IDLE : READ_SETUP;
+          end
+
+        READ_SETUP: begin
+          label_addr <= address[8:1];
+          wait_count <= 3'(READ_WAIT_CYCLES);
+          state      <= READ_WAIT;
+        end
+
+        READ_WAIT: begin
+          wait_count <= wait_count - 1'b1;
+          if (wait_count == 1) state <= READ_CAPTURE;
+        end
+
+        READ_CAPTURE: begin
+          read_word      <= read_value;
+          remaining_zero <= remaining == 1;
+          remaining      <= remaining - 1'b1;
+          if (label_low) label_high <= read_high;
+          state          <= READ_PUSH;
+        end
+
+        READ_PUSH:
+          if (!bus_resp_valid) begin
+            bus_resp       <= {KIND_DATA, STATUS_OK, 24'd0, read_word};
+            bus_resp_valid <= 1'b1;
+            state          <= remaining_zero ? IDLE : READ_SETUP;
+          end
+
+        HIST_RUN: begin
+          // issue bin reads
+          if (hist_read_valid && hist_read_ready) hist_read_valid <= 1'b0;
+          if ((!hist_read_valid || hist_read_ready) && hist_issue_left != 0) begin
+            hist_read_valid <= 1'b1;
+            hist_read_bin   <= hist_bin_next;
+            hist_bin_next   <= hist_bin_next + 1'b1;
+            hist_issue_left <= hist_issue_left - 1'b1;
+          end
+
+          // send two words a bin
+          if (hist_count_valid && hist_count_ready) begin
+            hist_hold      <= hist_count;
+            hist_hold_full <= 1'b1;
+            hist_hold_high <= 1'b0;
+          end
+          if (hist_hold_full && (!bus_resp_valid || bus_resp_ready)) begin
+            bus_resp       <= {KIND_DATA, STATUS_OK, 24'd0,
+                               hist_hold_high ? {16'd0, hist_hold[47:32]} : hist_hold[31:0]};
+            bus_resp_valid <= 1'b1;
+            hist_hold_high <= 1'b1;
+            if (hist_hold_high) begin
+              hist_hold_full   <= 1'b0;
+              hist_result_left <= hist_result_left - 1'b1;
+              hist_last        <= hist_result_left == 2;
+              if (hist_last) state <= IDLE;
+            end
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign hist_count_ready = state == HIST_RUN && !hist_hold_full;
+
+endmodule

@@ -1,0 +1,444 @@
+// Correlator top level
+
+module sheave_top
+  import sheave_pkg::*;
+#(
+  parameter int INIT_CYCLES = 20000
+) (
+  input  logic        osc_25m,
+
+  // boards
+  input  logic [3:0]  link_clk,
+  input  logic [15:0] link_data,
+  output logic [3:0]  ref_out,
+  output logic [3:0]  epoch_out,
+
+  // SDRAM
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [11:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq,
+
+  // synchronous FIFO bridge
+  input  logic        fifo_clk,
+  inout  wire  [31:0] fifo_data,
+  inout  wire  [3:0]  fifo_be,
+  input  logic        fifo_rxf_n,
+  input  logic        fifo_txe_n,
+  output logic        fifo_wr_n,
+  output logic        fifo_rd_n,
+  output logic        fifo_oe_n,
+  output logic        fifo_reset_n,
+  output logic        fifo_wakeup_n,
+
+  output logic [3:0]  led
+);
+
+  // ---------------------------------------------------------------- clocks
+  logic core_clk, sdram_clock, ref_clk, bridge_clk, pll_locked;
+
+  // The loop filter attributes are the values the PLL configuration tools give.
+  /* verilator lint_off PINCONNECTEMPTY */
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(6),
+    .CLKOP_DIV(4),
+    .CLKOS_DIV(6),
+    .CLKOS2_DIV(60),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS2_ENABLE("ENABLED"),
+    .CLKOP_CPHASE(3),
+    .CLKOS_CPHASE(5),
+    .CLKOS2_CPHASE(59),
+    .FEEDBK_PATH("CLKOP")
+  ) pll (
+    .CLKI(osc_25m), .CLKFB(core_clk),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1), .ENCLKOS3(1'b0),
+    .CLKOP(core_clk), .CLKOS(sdram_clock), .CLKOS2(ref_clk), .CLKOS3(),
+    .LOCK(pll_locked), .INTLOCK(), .REFCLK(), .CLKINTFB());
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign bridge_clk = fifo_clk;
+
+  // ---------------------------------------------------------------- resets
+  logic core_rst, sdram_rst, ref_rst, bridge_rst;
+  logic sdram_reset_request;
+
+  reset_sync core_reset (.clk(core_clk), .async_rst(!pll_locked), .rst(core_rst));
+  reset_sync ref_reset (.clk(ref_clk), .async_rst(!pll_locked), .rst(ref_rst));
+  reset_sync bridge_reset (.clk(bridge_clk), .async_rst(!pll_locked), .rst(bridge_rst));
+  reset_sync sdram_reset (.clk(sdram_clock), .async_rst(!pll_locked || sdram_reset_request), .rst(sdram_rst));
+
+  // ---------------------------------------------------------------- reference and time
+  logic [1:0]  ref_halves, epoch_halves;
+  logic [31:0] period_gray, g_coarse;
+  logic        epoch, epoch_request;
+
+  refgen reference (
+    .clk(ref_clk), .rst(ref_rst), .epoch_request(epoch_request),
+    .ref_halves(ref_halves), .epoch_halves(epoch_halves), .period_gray(period_gray));
+
+  timebase time_base (
+    .clk(core_clk), .rst(core_rst), .period_gray(period_gray), .g_coarse(g_coarse), .epoch(epoch));
+
+  // Every reference and epoch output is launched by its own IO register on the one
+  // reference clock net, so reset and placement never change their relative skew.
+  for (genvar b = 0; b < BOARDS; b++) begin : board_outputs
+    ODDRX1F ref_register (
+      .SCLK(ref_clk), .RST(1'b0), .D0(ref_halves[0]), .D1(ref_halves[1]), .Q(ref_out[b]));
+    ODDRX1F epoch_register (
+      .SCLK(ref_clk), .RST(1'b0), .D0(epoch_halves[0]), .D1(epoch_halves[1]), .Q(epoch_out[b]));
+  end
+
+  // ---------------------------------------------------------------- configuration
+  logic        run, stream_enable, clear_histograms, clear_labels, cal_restart, clear_counters;
+  logic [3:0]  link_reset_request;
+  logic        sdram_restarted, stream_restart;
+  logic [15:0] latency_bound, plausible_window, raw_mask;
+  logic [3:0]  bin_shift;
+  logic [31:0] slot_channels;
+  logic [7:0]  slot_enable;
+  logic signed [DELAY_BITS-1:0] delay [CHANNELS];
+  logic [15:0] key [HISTOGRAMS];
+  logic [15:0] window [NFOLD_PAIRS];
+  logic [255:0] label_enable;
+
+  // ---------------------------------------------------------------- links
+  logic signed [DELAY_BITS-1:0] board_delay [BOARDS][4];
+  chan_tag_t   board_head [BOARDS][4];
+  logic        board_head_valid [BOARDS][4];
+  logic        board_head_ready [BOARDS][4];
+  time_t       board_bound [BOARDS][4];
+  logic [31:0] board_channel_tags [BOARDS][4];
+  logic [31:0] board_channel_tables [BOARDS][4];
+
+  logic        gap_valid [BOARDS], gap_kind [BOARDS];
+  logic [5:0]  gap_cause [BOARDS], cause [BOARDS];
+  logic [31:0] gap_coarse [BOARDS];
+  logic [31:0] frames [BOARDS], crc_errors [BOARDS], implausible [BOARDS];
+  logic [31:0] sync_losses [BOARDS], deaths [BOARDS];
+  logic [15:0] latency [BOARDS];
+  logic [3:0]  joined;
+
+  chan_tag_t   head [CHANNELS];
+  logic        head_valid [CHANNELS], head_ready [CHANNELS];
+  time_t       bound [CHANNELS];
+  logic [31:0] channel_tags [CHANNELS], channel_tables [CHANNELS];
+
+  for (genvar b = 0; b < BOARDS; b++) begin : boards
+    for (genvar i = 0; i < 4; i++) begin : channels
+      assign board_delay[b][i]          = delay[4*b + i];
+      assign head[4*b + i]              = board_head[b][i];
+      assign head_valid[4*b + i]        = board_head_valid[b][i];
+      assign board_head_ready[b][i]     = head_ready[4*b + i];
+      assign bound[4*b + i]             = board_bound[b][i];
+      assign channel_tags[4*b + i]      = board_channel_tags[b][i];
+      assign channel_tables[4*b + i]    = board_channel_tables[b][i];
+    end
+
+    // Frame FIFO overflows are left out of the register map.
+    /* verilator lint_off PINCONNECTEMPTY */
+    link_unit #(.BOARD(b)) link (
+      .core_clk(core_clk), .core_rst(core_rst),
+      .link_reset_request(link_reset_request[b]),
+      .pad_clk(link_clk[b]), .pad_data(link_data[4*b +: 4]),
+      .g_coarse(g_coarse), .epoch(epoch), .run(run),
+      .latency_bound(latency_bound), .plausible_window(plausible_window),
+      .delay(board_delay[b]), .cal_restart(cal_restart), .clear_counters(clear_counters),
+      .head(board_head[b]), .head_valid(board_head_valid[b]), .head_ready(board_head_ready[b]),
+      .bound(board_bound[b]),
+      .gap_valid(gap_valid[b]), .gap_kind(gap_kind[b]), .gap_cause(gap_cause[b]),
+      .gap_coarse(gap_coarse[b]),
+      .joined(joined[b]), .frames(frames[b]), .crc_errors(crc_errors[b]),
+      .implausible(implausible[b]), .sync_losses(sync_losses[b]), .deaths(deaths[b]),
+      .cause(cause[b]), .latency(latency[b]),
+      .channel_tags(board_channel_tags[b]), .channel_tables(board_channel_tables[b]),
+      .frame_overflows());
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // ---------------------------------------------------------------- merge
+  tag_t        merged_tag;
+  logic        merged_valid, merged_ready, merge_idle;
+  time_t       merged_bound;
+  logic [15:0] late_pulse;
+
+  merge time_order (
+    .clk(core_clk), .rst(core_rst),
+    .head(head), .head_valid(head_valid), .head_ready(head_ready), .bound(bound),
+    .out_tag(merged_tag), .out_valid(merged_valid), .out_ready(merged_ready),
+    .out_bound(merged_bound), .late_pulse(late_pulse), .idle(merge_idle));
+
+  // Hand every merged tag to the pair unit and the N-fold counter. Each takes it in its
+  // own cycle. The bound seen by both never passes the tag still held here.
+  tag_t        fork_tag;
+  time_t       fork_bound;
+  logic        pair_pending, nfold_pending, pair_ready, nfold_ready, fork_drains;
+  time_t       bound_step;
+
+  assign fork_drains  = (!pair_pending || pair_ready) && (!nfold_pending || nfold_ready);
+  assign merged_ready = fork_drains;
+  assign bound_step   = merged_bound - fork_bound;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      fork_tag      <= '0;
+      fork_bound    <= '0;
+      pair_pending  <= 1'b0;
+      nfold_pending <= 1'b0;
+    end else if (merged_valid && merged_ready) begin
+      fork_tag      <= merged_tag;
+      fork_bound    <= merged_tag.time_;
+      pair_pending  <= 1'b1;
+      nfold_pending <= 1'b1;
+    end else begin
+      if (pair_ready)  pair_pending  <= 1'b0;
+      if (nfold_ready) nfold_pending <= 1'b0;
+      if (fork_drains && !bound_step[TIME_BITS-1]) fork_bound <= merged_bound;
+    end
+  end
+
+  // ---------------------------------------------------------------- histograms
+  increment_t  increment [BANKS];
+  logic        increment_valid [BANKS], increment_ready [BANKS];
+  logic        pair_idle, overrun_pulse;
+  logic [7:0]  walk_high_water;
+
+  pair_unit pairs (
+    .clk(core_clk), .rst(core_rst),
+    .tag(fork_tag), .tag_valid(pair_pending), .tag_ready(pair_ready), .stream_bound(fork_bound),
+    .key(key), .bin_shift(bin_shift),
+    .inc(increment), .inc_valid(increment_valid), .inc_ready(increment_ready),
+    .overrun_pulse(overrun_pulse), .walk_high_water(walk_high_water), .idle(pair_idle));
+
+  logic        hist_read_valid, hist_read_ready, hist_count_valid, hist_count_ready;
+  logic [5:0]  hist_read_hist;
+  logic [BIN_BITS-1:0] hist_read_bin;
+  logic [COUNT_BITS-1:0] hist_count;
+  logic        hist_clear_busy, upper_valid, hist_idle;
+  upper_req_t  upper_req;
+  logic        upper_req_valid, upper_req_ready;
+  logic [UPPER_BITS-1:0] upper_resp;
+  logic        upper_resp_valid, upper_resp_ready;
+  logic [31:0] carries, bank_high_water;
+
+  hist_array histograms (
+    .clk(core_clk), .rst(core_rst),
+    .inc(increment), .inc_valid(increment_valid), .inc_ready(increment_ready),
+    .read_valid(hist_read_valid), .read_hist(hist_read_hist), .read_bin(hist_read_bin),
+    .read_ready(hist_read_ready),
+    .read_count(hist_count), .read_count_valid(hist_count_valid), .read_count_ready(hist_count_ready),
+    .clear_start(clear_histograms), .clear_busy(hist_clear_busy),
+    .upper_valid_flag(upper_valid), .sdram_restarted(sdram_restarted),
+    .upper_req(upper_req), .upper_req_valid(upper_req_valid), .upper_req_ready(upper_req_ready),
+    .upper_resp(upper_resp), .upper_resp_valid(upper_resp_valid), .upper_resp_ready(upper_resp_ready),
+    .carries(carries), .bank_high_water(bank_high_water), .idle(hist_idle));
+
+  // ---------------------------------------------------------------- N-fold and stream
+  logic        nfold_clear_busy, nfold_idle, overflow_pulse;
+  logic [7:0]  label_addr;
+  logic [COUNT_BITS-1:0] label_count;
+  tag_t        grouped_tag;
+  logic [7:0]  grouped_label;
+  logic        grouped_valid, grouped_ready;
+  time_t       grouped_bound;
+
+  nfold coincidences (
+    .clk(core_clk), .rst(core_rst),
+    .tag(fork_tag), .tag_valid(nfold_pending), .tag_ready(nfold_ready), .stream_bound(fork_bound),
+    .slot_channels(slot_channels), .slot_enable(slot_enable), .window(window),
+    .clear_labels(clear_labels), .clear_busy(nfold_clear_busy),
+    .label_addr(label_addr), .label_count(label_count),
+    .out_tag(grouped_tag), .out_label(grouped_label), .out_valid(grouped_valid),
+    .out_ready(grouped_ready), .out_bound(grouped_bound),
+    .overflow_pulse(overflow_pulse), .idle(nfold_idle));
+
+  logic [63:0] record;
+  logic        record_valid, record_ready, drop_pulse;
+
+  tag_filter stream_filter (
+    .clk(core_clk), .rst(core_rst),
+    .tag(grouped_tag), .label(grouped_label), .tag_valid(grouped_valid), .tag_ready(grouped_ready),
+    .stream_bound(grouped_bound), .stream_enable(stream_enable), .raw_mask(raw_mask),
+    .label_enable(label_enable),
+    .gap_valid(gap_valid), .gap_kind(gap_kind), .gap_cause(gap_cause), .gap_coarse(gap_coarse),
+    .stream_restart(stream_restart), .g_coarse(g_coarse),
+    .record(record), .record_valid(record_valid), .record_ready(record_ready),
+    .drop_pulse(drop_pulse));
+
+  // ---------------------------------------------------------------- SDRAM
+  logic [63:0] sdram_record;
+  logic        sdram_record_valid, sdram_record_ready;
+  upper_req_t  sdram_upper_req;
+  logic        sdram_upper_req_valid, sdram_upper_req_ready;
+  logic [UPPER_BITS-1:0] sdram_upper_resp;
+  logic        sdram_upper_resp_valid, sdram_upper_resp_ready;
+  logic [31:0] stream_word;
+  logic        stream_word_valid, stream_word_ready;
+  logic        sdram_ready, sdram_ready_core, stream_path_active;
+  logic [31:0] dq_out, dq_in;
+  logic        dq_oe;
+
+  // Ring fill level is not part of the register map.
+  /* verilator lint_off PINCONNECTEMPTY */
+  sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) sdram (
+    .clk(sdram_clock), .rst(sdram_rst),
+    .record(sdram_record), .record_valid(sdram_record_valid), .record_ready(sdram_record_ready),
+    .upper_req(sdram_upper_req), .upper_req_valid(sdram_upper_req_valid),
+    .upper_req_ready(sdram_upper_req_ready),
+    .upper_resp(sdram_upper_resp), .upper_resp_valid(sdram_upper_resp_valid),
+    .upper_resp_ready(sdram_upper_resp_ready),
+    .stream_word(stream_word), .stream_word_valid(stream_word_valid),
+    .stream_word_ready(stream_word_ready),
+    .ready(sdram_ready), .ring_level(),
+    .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
+    .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
+    .sdram_dqm(sdram_dqm), .dq_out(dq_out), .dq_oe(dq_oe), .dq_in(dq_in));
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // The SDRAM samples on the rising edge of its clock, half a cycle after the controller launches.
+  ODDRX1F sdram_clock_register (
+    .SCLK(sdram_clock), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
+
+  for (genvar i = 0; i < 32; i++) begin : sdram_data
+    BB buffer (.I(dq_out[i]), .T(!dq_oe), .O(dq_in[i]), .B(sdram_dq[i]));
+  end
+
+  // ---------------------------------------------------------------- host
+  logic [31:0] fifo_data_in, fifo_data_out;
+  logic [3:0]  fifo_be_in, fifo_be_out;
+  logic        fifo_data_oe;
+  logic [63:0] bridge_req, core_req, core_resp, bridge_resp;
+  logic        bridge_req_valid, bridge_req_ready, core_req_valid, core_req_ready;
+  logic        core_resp_valid, core_resp_ready, bridge_resp_valid, bridge_resp_ready;
+  logic [31:0] bridge_stream_word;
+  logic        bridge_stream_valid, bridge_stream_ready;
+
+  for (genvar i = 0; i < 32; i++) begin : bridge_data
+    BB buffer (.I(fifo_data_out[i]), .T(!fifo_data_oe), .O(fifo_data_in[i]), .B(fifo_data[i]));
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : bridge_enables
+    BB buffer (.I(fifo_be_out[i]), .T(!fifo_data_oe), .O(fifo_be_in[i]), .B(fifo_be[i]));
+  end
+
+  bridge host_bridge (
+    .clk(bridge_clk), .rst(bridge_rst),
+    .fifo_data_in(fifo_data_in), .fifo_data_out(fifo_data_out), .fifo_data_oe(fifo_data_oe),
+    .fifo_be_in(fifo_be_in), .fifo_be_out(fifo_be_out),
+    .fifo_rxf_n(fifo_rxf_n), .fifo_txe_n(fifo_txe_n),
+    .fifo_wr_n(fifo_wr_n), .fifo_rd_n(fifo_rd_n), .fifo_oe_n(fifo_oe_n),
+    .bus_req(bridge_req), .bus_req_valid(bridge_req_valid), .bus_req_ready(bridge_req_ready),
+    .bus_resp(bridge_resp), .bus_resp_valid(bridge_resp_valid), .bus_resp_ready(bridge_resp_ready),
+    .stream_word(bridge_stream_word), .stream_word_valid(bridge_stream_valid),
+    .stream_word_ready(bridge_stream_ready));
+
+  // Hold the bridge chip out of reset once the bridge domain runs.
+  always_ff @(posedge bridge_clk) fifo_reset_n <= !bridge_rst;
+  assign fifo_wakeup_n = 1'b1;
+
+  logic merged_pulse, heads_empty, pipeline_idle;
+
+  always_comb begin
+    heads_empty = 1'b1;
+    for (int c = 0; c < CHANNELS; c++)
+      if (head_valid[c]) heads_empty = 1'b0;
+  end
+
+  assign merged_pulse  = merged_valid && merged_ready;
+  assign pipeline_idle = heads_empty && merge_idle && pair_idle && hist_idle && nfold_idle &&
+                         !pair_pending && !nfold_pending && !merged_valid;
+
+  registers control (
+    .clk(core_clk), .rst(core_rst),
+    .bus_req(core_req), .bus_req_valid(core_req_valid), .bus_req_ready(core_req_ready),
+    .bus_resp(core_resp), .bus_resp_valid(core_resp_valid), .bus_resp_ready(core_resp_ready),
+    .run(run), .stream_enable(stream_enable), .epoch_request(epoch_request),
+    .clear_histograms(clear_histograms), .clear_labels(clear_labels), .cal_restart(cal_restart),
+    .clear_counters(clear_counters), .link_reset_request(link_reset_request),
+    .sdram_reset(sdram_reset_request), .sdram_restarted(sdram_restarted),
+    .stream_restart(stream_restart), .stream_path_active(stream_path_active), .epoch(epoch),
+    .latency_bound(latency_bound), .plausible_window(plausible_window), .bin_shift(bin_shift),
+    .raw_mask(raw_mask), .slot_channels(slot_channels), .slot_enable(slot_enable),
+    .delay(delay), .key(key), .window(window), .label_enable(label_enable),
+    .sdram_ready(sdram_ready_core), .upper_valid(upper_valid),
+    .clear_busy(hist_clear_busy || nfold_clear_busy), .pipeline_idle(pipeline_idle),
+    .board_alive(joined), .board_joined(joined),
+    .frames(frames), .crc_errors(crc_errors), .implausible(implausible),
+    .sync_losses(sync_losses), .deaths(deaths), .cause(cause), .latency(latency),
+    .channel_tags(channel_tags), .channel_tables(channel_tables),
+    .late_pulse(late_pulse), .overrun_pulse(overrun_pulse), .overflow_pulse(overflow_pulse),
+    .drop_pulse(drop_pulse), .merged_pulse(merged_pulse),
+    .walk_high_water(walk_high_water), .bank_high_water(bank_high_water), .carries(carries),
+    .gap_valid(gap_valid), .gap_kind(gap_kind), .gap_cause(gap_cause), .gap_coarse(gap_coarse),
+    .hist_read_valid(hist_read_valid), .hist_read_hist(hist_read_hist),
+    .hist_read_bin(hist_read_bin), .hist_read_ready(hist_read_ready),
+    .hist_count(hist_count), .hist_count_valid(hist_count_valid),
+    .hist_count_ready(hist_count_ready),
+    .label_addr(label_addr), .label_count(label_count));
+
+  // ---------------------------------------------------------------- crossings
+  /* verilator lint_off PINCONNECTEMPTY */
+  cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(9)) record_crossing (
+    .write_clk(core_clk), .write_rst(core_rst),
+    .write_valid(record_valid), .write_ready(record_ready), .write_data(record),
+    .read_clk(sdram_clock), .read_rst(sdram_rst),
+    .read_valid(sdram_record_valid), .read_ready(sdram_record_ready), .read_data(sdram_record),
+    .write_active(stream_path_active), .read_active());
+
+  cdc_fifo #(.WIDTH($bits(upper_req_t)), .DEPTH_LOG2(4)) upper_request_crossing (
+    .write_clk(core_clk), .write_rst(core_rst),
+    .write_valid(upper_req_valid), .write_ready(upper_req_ready), .write_data(upper_req),
+    .read_clk(sdram_clock), .read_rst(sdram_rst),
+    .read_valid(sdram_upper_req_valid), .read_ready(sdram_upper_req_ready),
+    .read_data(sdram_upper_req),
+    .write_active(), .read_active());
+
+  cdc_fifo #(.WIDTH(UPPER_BITS), .DEPTH_LOG2(4)) upper_response_crossing (
+    .write_clk(sdram_clock), .write_rst(sdram_rst),
+    .write_valid(sdram_upper_resp_valid), .write_ready(sdram_upper_resp_ready),
+    .write_data(sdram_upper_resp),
+    .read_clk(core_clk), .read_rst(core_rst),
+    .read_valid(upper_resp_valid), .read_ready(upper_resp_ready), .read_data(upper_resp),
+    .write_active(), .read_active());
+
+  cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) stream_crossing (
+    .write_clk(sdram_clock), .write_rst(sdram_rst),
+    .write_valid(stream_word_valid), .write_ready(stream_word_ready), .write_data(stream_word),
+    .read_clk(bridge_clk), .read_rst(bridge_rst),
+    .read_valid(bridge_stream_valid), .read_ready(bridge_stream_ready),
+    .read_data(bridge_stream_word),
+    .write_active(), .read_active());
+
+  cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) request_crossing (
+    .write_clk(bridge_clk), .write_rst(bridge_rst),
+    .write_valid(bridge_req_valid), .write_ready(bridge_req_ready), .write_data(bridge_req),
+    .read_clk(core_clk), .read_rst(core_rst),
+    .read_valid(core_req_valid), .read_ready(core_req_ready), .read_data(core_req),
+    .write_active(), .read_active());
+
+  cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(5)) response_crossing (
+    .write_clk(core_clk), .write_rst(core_rst),
+    .write_valid(core_resp_valid), .write_ready(core_resp_ready), .write_data(core_resp),
+    .read_clk(bridge_clk), .read_rst(bridge_rst),
+    .read_valid(bridge_resp_valid), .read_ready(bridge_resp_ready), .read_data(bridge_resp),
+    .write_active(), .read_active());
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  sync_bits #(.WIDTH(1), .STAGES(2)) sdram_ready_sync (
+    .clk(core_clk), .in(sdram_ready), .out(sdram_ready_core));
+
+  // ---------------------------------------------------------------- indicators
+  assign led = {sdram_ready_core, |joined, run, pll_locked};
+
+endmodule
