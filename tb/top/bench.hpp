@@ -1,0 +1,147 @@
+// Testbench assembly, main loop and host
+#pragma once
+
+#include <array>
+#include <condition_variable>
+#include <memory>
+#include <mutex>
+#include <stdexcept>
+#include <thread>
+
+#include "board.hpp"
+#include "bridge.hpp"
+#include "sdram.hpp"
+#include "testbench.hpp"
+
+namespace tb {
+
+// The design under test, or a stand-in for the self-test
+class Device {
+public:
+    virtual ~Device() = default;
+    virtual void apply(const Pins& pins) = 0;
+    virtual void eval() = 0;
+    virtual void read(Pins& pins) = 0;
+    virtual bool has_events() = 0;
+    virtual Picoseconds next_event() = 0;
+    virtual void set_time(Picoseconds now) = 0;
+    virtual bool finished() { return false; }
+};
+
+// Thrown inside the host thread when the run is cut short
+struct HostAbort {};
+
+struct HostFailure : std::runtime_error {
+    using std::runtime_error::runtime_error;
+};
+
+struct Record {
+    uint64_t value;
+    Picoseconds time;
+};
+
+struct BenchSetup {
+    double osc_ppm = 12.0;
+    double fifo_ppm = -31.0;
+    double fifo_phase_ns = 3.3;
+    std::array<BoardSetup, 4> boards;
+    SdramTiming sdram;
+    ChipSetup chip;
+};
+
+class Bench;
+
+// Host software on the far side of the bridge chip, run as a thread in lockstep with the simulation
+class Host {
+public:
+    explicit Host(Bench& bench);
+    ~Host();
+
+    void start(std::function<void(Host&)> script);
+    bool finished() const { return finished_; }
+    bool failed() const { return failed_; }
+    const std::string& failure() const { return failure_; }
+    void abort();
+
+    // script side
+    Picoseconds now() const;
+    void wait_ns(double ns);
+    void wait_until(Picoseconds time);
+    Response request(const std::vector<uint32_t>& packet, const PacketReader::Expected& expected,
+                     double timeout_us = 3000);
+    uint32_t write(uint32_t address, const std::vector<uint32_t>& values);
+    void write_ok(uint32_t address, const std::vector<uint32_t>& values);
+    void write_ok(uint32_t address, uint32_t value) { write_ok(address, std::vector<uint32_t>{value}); }
+    std::vector<uint32_t> read(uint32_t address, uint32_t count, uint32_t* status = nullptr);
+    uint32_t read(uint32_t address) { return read(address, 1).at(0); }  // status 0 only
+    std::vector<uint64_t> hist_read(uint32_t histogram, uint32_t first, uint32_t bins, uint32_t* status);
+    uint32_t wait_status(uint32_t mask, uint32_t value, double timeout_us, const char* what);
+    [[noreturn]] void fail(const char* format, ...) __attribute__((format(printf, 2, 3)));
+
+    const std::vector<Record>& records() const { return records_; }
+    uint64_t responses() const { return responses_; }
+
+private:
+    friend class Bench;
+    void resume();
+    void yield();
+    void wake_at(Picoseconds time);
+
+    Bench& bench_;
+    std::thread thread_;
+    std::mutex mutex_;
+    std::condition_variable turn_;
+    bool host_turn_ = false;
+    bool finished_ = false;
+    bool failed_ = false;
+    bool aborting_ = false;
+    std::string failure_;
+    uint64_t wake_ = 0;
+    bool waiting_response_ = false;
+    Response response_;
+    bool have_response_ = false;
+    uint32_t next_tag_ = 1;
+    std::vector<Record> records_;
+    uint64_t responses_ = 0;
+};
+
+class Bench {
+public:
+    Bench(Device& device, const BenchSetup& setup);
+
+    // run until the host script ends or the time limit passes; false on a time-out
+    bool run(Picoseconds limit);
+
+    Scheduler& scheduler() { return scheduler_; }
+    Pins& pins() { return pins_; }
+    Board& board(int index) { return *boards_[index]; }
+    Sdram& sdram() { return sdram_; }
+    BridgeChip& chip() { return chip_; }
+    Host& host() { return host_; }
+
+    // epochs seen at the pins: start edge of every marker with index 0
+    const std::vector<Picoseconds>& epoch_edges() const { return epoch_edges_; }
+    uint64_t evaluations() const { return evaluations_; }
+
+    std::function<void()> progress;
+
+private:
+    void settle();
+
+    Device& device_;
+    BenchSetup setup_;
+    Scheduler scheduler_;
+    Pins pins_;
+    Pins settled_;
+    ClockSource oscillator_;
+    ClockSource fifo_clock_;
+    std::vector<std::unique_ptr<Board>> boards_;
+    Sdram sdram_;
+    BridgeChip chip_;
+    Host host_;
+    MarkerDecoder pin_decoder_;
+    std::vector<Picoseconds> epoch_edges_;
+    uint64_t evaluations_ = 0;
+};
+
+}  // namespace tb

@@ -1,0 +1,576 @@
+// Top-level case table
+
+#include <cinttypes>
+#include <cmath>
+
+#include "flow.hpp"
+#include "sheave/frame.hpp"
+
+namespace tb {
+
+namespace {
+
+using sheave::make_key;
+namespace reg = sheave::reg;
+
+constexpr double tick_ns = 4.0;
+
+// Boards with their own cables and clocks
+BenchSetup drifting_bench()
+{
+    BenchSetup bench;
+    const double cables[4] = {12, 27, 41, 18};
+    const double offsets[4] = {3.0, -2.0, 1.5, -4.0};
+    const double periods[4] = {37000, 53000, 71000, 29000};
+    for (int board = 0; board < 4; ++board) {
+        BoardSetup& setup = bench.boards[board];
+        setup.index = board;
+        setup.cable_ns = cables[board];
+        setup.ppm = offsets[board];
+        setup.wander_ppm = 4.0;
+        setup.wander_period_ns = periods[board];
+        setup.lock_time_ns = 5000;
+        setup.seed = 100 + board;
+    }
+    bench.chip.seed = 11;
+    return bench;
+}
+
+sheave::GeneratorConfig hits(uint64_t seed, double start_us, double stop_us)
+{
+    sheave::GeneratorConfig config;
+    config.seed = seed;
+    config.start_ns = -1000;
+    config.run_start_ns = start_us * 1000;
+    config.run_stop_ns = stop_us * 1000;
+    config.end_ns = stop_us * 1000 + 1000;
+    config.quiet_margin_ns = 100;
+    const double offsets[4] = {3.0, -2.0, 1.5, -4.0};
+    for (int board = 0; board < 4; ++board)
+        config.clock[board].ppm = offsets[board];
+    return config;
+}
+
+void nonlinear_codes(sheave::GeneratorConfig& config, uint64_t seed)
+{
+    for (int channel = 0; channel < sheave::channels; ++channel)
+        config.code_map[channel] = sheave::CodeMap::random_dnl(seed + channel, 0.5);
+}
+
+void add(Case& spec, uint32_t where, uint32_t value)
+{
+    spec.registers.emplace_back(where, value);
+}
+
+// Every label with at least two slots is streamed
+void stream_coincidences(Case& spec)
+{
+    for (int word = 0; word < 8; ++word) {
+        uint32_t bits = 0;
+        for (int bit = 0; bit < 32; ++bit) {
+            unsigned label = static_cast<unsigned>(32 * word + bit);
+            if (__builtin_popcount(label) >= 2)
+                bits |= 1u << bit;
+        }
+        add(spec, reg::label_enable + word, bits);
+    }
+}
+
+void nfold_slots(Case& spec, const int (&channels)[8], uint8_t enable, uint32_t window)
+{
+    uint32_t slots = 0;
+    for (int slot = 0; slot < 8; ++slot)
+        slots |= static_cast<uint32_t>(channels[slot]) << (4 * slot);
+    add(spec, reg::nfold_channels, slots);
+    add(spec, reg::nfold_enable, enable);
+    for (int pair = 0; pair < sheave::nfold_pairs; ++pair)
+        add(spec, reg::window + pair, window);
+}
+
+uint32_t delay_value(int32_t delay)
+{
+    return static_cast<uint32_t>(delay) & 0xFFFFF;
+}
+
+// Short case: all four boards, pairs in range, nonlinear codes, drifting clocks, CRC errors and host stalls
+Case short_case()
+{
+    Case spec;
+    spec.name = "short";
+    spec.title = "40 us of traffic on four drifting boards with pairs, CRC errors and host stalls";
+    spec.ci = true;
+    spec.bench = drifting_bench();
+    spec.limit_us = 30000;
+
+    add(spec, reg::bin_shift, 10);
+    add(spec, reg::raw_mask, (1u << 7) | (1u << 8) | (1u << 10) | (1u << 11) | (1u << 13) | (1u << 15));
+    const int slots[8] = {0, 5, 2, 9, 12, 3, 6, 14};
+    nfold_slots(spec, slots, 0xFF, 50000);
+    add(spec, reg::delay + 3, delay_value(-40000));
+    add(spec, reg::delay + 5, delay_value(2000));
+    add(spec, reg::delay + 9, delay_value(-150000));
+    add(spec, reg::delay + 14, delay_value(300000));
+    add(spec, reg::key + 0, make_key(0, 5, 0, 0));
+    add(spec, reg::key + 1, make_key(0, 5, 0, 1));
+    add(spec, reg::key + 12, make_key(0, 5, 1, 0));
+    add(spec, reg::key + 13, make_key(0, 5, 1, 1));
+    add(spec, reg::key + 24, make_key(2, 9, 0, 0));
+    add(spec, reg::key + 30, make_key(12, 3, 1, 1));
+    add(spec, reg::key + 36, make_key(6, 14, 0, 1));
+    add(spec, reg::key + 40, make_key(2, 9, 0, 0));
+    add(spec, reg::key + 47, make_key(1, 2, 0, 0));
+    stream_coincidences(spec);
+
+    Segment segment;
+    segment.hits = hits(20261220, 12, 52);
+    nonlinear_codes(segment.hits, 500);
+    for (int channel = 0; channel < 16; ++channel)
+        segment.hits.singles.push_back({channel, 1.5e6});
+    segment.hits.pairs.push_back({0, 5, 1.5e6, 30, 0.4});
+    segment.hits.pairs.push_back({2, 9, 1.0e6, -20, 0.3});
+    segment.hits.pairs.push_back({12, 3, 1.0e6, 10, 0.2});
+    segment.hits.pairs.push_back({6, 14, 0.5e6, 700, 1.0});
+    segment.crc_errors = {{20, 0}, {27, 2}, {41, 3}};
+    segment.stalls = {{18, 6}, {35, 9}};
+    spec.segments.push_back(segment);
+    return spec;
+}
+
+// Review finding 1: k = 12, 128 Mtag/s of background, a correlated pair at +1 us
+Case review1_case(double length_us, const char* name, bool ci)
+{
+    Case spec;
+    spec.name = name;
+    spec.title = "k = 12, 128 Mtag/s of background and a pair at +1 us, every bin";
+    spec.ci = ci;
+    spec.bench = drifting_bench();
+    spec.limit_us = 30000 + 40 * length_us;
+    add(spec, reg::bin_shift, 12);
+    add(spec, reg::key + 0, make_key(0, 9, 0, 0));
+    add(spec, reg::key + 13, make_key(0, 9, 0, 1));
+    add(spec, reg::key + 26, make_key(0, 9, 1, 0));
+    add(spec, reg::key + 39, make_key(0, 9, 1, 1));
+
+    Segment segment;
+    segment.hits = hits(101, 12, 12 + length_us);
+    nonlinear_codes(segment.hits, 900);
+    for (int channel = 0; channel < 16; ++channel) {
+        double rate = 8e6;
+        if (channel == 0 || channel == 9)
+            rate = 2e6;
+        else if (channel < 4 || (channel >= 8 && channel < 12))
+            rate = 29e6 / 3;
+        segment.hits.singles.push_back({channel, rate});
+    }
+    segment.hits.pairs.push_back({0, 9, 1e6, 1000, 2.0});
+    spec.segments.push_back(segment);
+    return spec;
+}
+
+// Review finding 2: start channel 0 at 3 Mtag/s, stops 1 to 12 at 125 Mtag/s, 48 histograms, k = 7
+Case review2_case(double length_us, const char* name)
+{
+    Case spec;
+    spec.name = name;
+    spec.title = "k = 7, 48 histograms (b, 0), 96 M increments a second, queue high-water marks";
+    spec.bench = drifting_bench();
+    spec.limit_us = 30000 + 40 * length_us;
+    add(spec, reg::bin_shift, 7);
+    for (int stop = 1; stop <= 12; ++stop)
+        for (int basis = 0; basis < 4; ++basis)
+            add(spec, reg::key + 4 * (stop - 1) + basis, make_key(stop, 0, basis >> 1, basis & 1));
+
+    Segment segment;
+    segment.hits = hits(202, 12, 12 + length_us);
+    segment.hits.singles.push_back({0, 3e6});
+    for (int channel = 1; channel <= 12; ++channel)
+        segment.hits.singles.push_back({channel, channel <= 3 ? 29e6 / 3 : channel == 12 ? 32e6 : 8e6});
+    spec.segments.push_back(segment);
+    spec.after = [](Flow& flow) {
+        Log::get().note("review 2: walk queue high-water %llu, bank queues %llu %llu %llu %llu",
+                        static_cast<unsigned long long>(flow.high_water("walk queue")),
+                        static_cast<unsigned long long>(flow.high_water("bank 0 queue")),
+                        static_cast<unsigned long long>(flow.high_water("bank 1 queue")),
+                        static_cast<unsigned long long>(flow.high_water("bank 2 queue")),
+                        static_cast<unsigned long long>(flow.high_water("bank 3 queue")));
+    };
+    return spec;
+}
+
+// Bursts of equal-time tags on channels 0 and 4 hammer one bin at 100 M increments a second.
+void hammer_tags(std::array<std::vector<sheave::RawTag>, 4>& tags, double start_us, double stop_us,
+                 std::vector<uint64_t>* bursts)
+{
+    const int size = 10;
+    for (uint64_t coarse = static_cast<uint64_t>(start_us * 1000 / tick_ns);
+         coarse < static_cast<uint64_t>(stop_us * 1000 / tick_ns); coarse += 250) {
+        for (int i = 0; i < size; ++i) {
+            tags[0].push_back({coarse, 37, 0, 0});
+            tags[1].push_back({coarse, 37, 0, 0});
+        }
+        if (bursts)
+            bursts->push_back(coarse);
+    }
+}
+
+// Review finding 3: readouts just after each wrap of a hammered bin, a clear just after a stop
+Case review3_case(int wraps, const char* name)
+{
+    Case spec;
+    spec.name = name;
+    spec.title = "single-bin hammer at 100 M/s, readouts after each wrap, clear with flags pending";
+    spec.bench = drifting_bench();
+    add(spec, reg::bin_shift, 0);
+    add(spec, reg::delay + 4, delay_value(500));
+    add(spec, reg::key + 5, make_key(0, 4, 0, 0));
+
+    // 100 increments a burst, 2^18 increments a wrap
+    double wrap_us = 262144.0 / 100 * 1.0;
+    double stop_us = 12 + wrap_us * wraps + 8;
+    spec.limit_us = stop_us + 40000;
+
+    Segment hammer;
+    hammer.hits = hits(303, 12, stop_us);
+    auto bursts = std::make_shared<std::vector<uint64_t>>();
+    hammer_tags(hammer.custom, 12, stop_us - 1, bursts.get());
+    hammer.during = [bursts, wraps, wrap_us](Flow& flow) {
+        for (int wrap = 1; wrap <= wraps; ++wrap) {
+            // read the bin a few microseconds after the wrap
+            double after_us = 12 + wrap * wrap_us + 3;
+            flow.wait_after_epoch(after_us);
+            Picoseconds asked = flow.host().now();
+            uint32_t status = 0;
+            std::vector<uint64_t> counts = flow.host().hist_read(5, 1524, 1, &status);
+            Picoseconds answered = flow.host().now();
+            uint64_t least = 0;
+            uint64_t most = 0;
+            for (uint64_t coarse : *bursts) {
+                double time_us = coarse * tick_ns / 1000;
+                if (time_us < flow.g_us(asked) - 3.0)
+                    least += 100;
+                if (time_us < flow.g_us(answered))
+                    most += 100;
+            }
+            uint64_t have = counts.empty() ? 0 : counts[0];
+            Log::get().note("hammer: wrap %d, bin reads %llu, allowed %llu to %llu", wrap,
+                            static_cast<unsigned long long>(have), static_cast<unsigned long long>(least),
+                            static_cast<unsigned long long>(most));
+            if (status != 0 || have < least || have > most)
+                flow.mismatch("hammered bin read %llu (status %u) after wrap %d, allowed %llu to %llu",
+                              static_cast<unsigned long long>(have), status, wrap,
+                              static_cast<unsigned long long>(least), static_cast<unsigned long long>(most));
+            flow.note_check("readout after a wrap", 1, (status != 0 || have < least || have > most) ? 1 : 0);
+        }
+    };
+    spec.segments.push_back(hammer);
+
+    // after the stop, clear at once with the last wrap's flag pending, then count a little more
+    Segment after;
+    after.clear_before = true;
+    after.hits = hits(304, 12, 32);
+    after.hits.basis_one_probability = 0;
+    after.hits.pairs.push_back({0, 4, 2e6, 0, 0.1});
+    spec.segments.push_back(after);
+    return spec;
+}
+
+// Review finding 8: equal-time tags sent in reverse channel order
+Case review8_case()
+{
+    Case spec;
+    spec.name = "review8";
+    spec.title = "equal-time tags sent highest channel first";
+    spec.ci = true;
+    spec.bench = drifting_bench();
+    spec.limit_us = 30000;
+    add(spec, reg::bin_shift, 0);
+    add(spec, reg::raw_mask, 0x000F);
+    add(spec, reg::key + 0, make_key(1, 2, 0, 0));
+    add(spec, reg::key + 1, make_key(2, 1, 0, 0));
+    add(spec, reg::key + 14, make_key(0, 3, 1, 1));
+    add(spec, reg::key + 15, make_key(3, 0, 1, 1));
+
+    Segment segment;
+    segment.hits = hits(808, 12, 40);
+    segment.hits.reverse_ties = true;
+    segment.hits.pairs.push_back({1, 2, 3e6, 0, 0});
+    segment.hits.pairs.push_back({0, 3, 3e6, 0, 0});
+    segment.hits.singles.push_back({1, 2e6});
+    segment.hits.singles.push_back({2, 2e6});
+    spec.segments.push_back(segment);
+    return spec;
+}
+
+// Review finding 9: pairs exactly at both bin bounds
+Case review9_case()
+{
+    Case spec;
+    spec.name = "review9";
+    spec.title = "pairs at -1024 x 2^k, +1024 x 2^k - 1, +1024 x 2^k and just outside";
+    spec.ci = true;
+    spec.bench = drifting_bench();
+    spec.limit_us = 30000;
+    const int32_t edge = 1024 << 8;
+    add(spec, reg::bin_shift, 8);
+    add(spec, reg::delay + 1, delay_value(edge - 1));
+    add(spec, reg::delay + 3, delay_value(-edge));
+    add(spec, reg::delay + 5, delay_value(edge));
+    add(spec, reg::delay + 7, delay_value(-edge - 1));
+    add(spec, reg::key + 0, make_key(0, 1, 0, 0));
+    add(spec, reg::key + 1, make_key(1, 0, 0, 0));
+    add(spec, reg::key + 12, make_key(2, 3, 1, 1));
+    add(spec, reg::key + 13, make_key(3, 2, 1, 1));
+    add(spec, reg::key + 24, make_key(4, 5, 0, 1));
+    add(spec, reg::key + 25, make_key(5, 4, 1, 0));
+    add(spec, reg::key + 36, make_key(6, 7, 1, 0));
+    add(spec, reg::key + 37, make_key(7, 6, 0, 1));
+
+    Segment segment;
+    segment.hits = hits(909, 12, 40);
+    for (int first = 0; first < 8; first += 2)
+        segment.hits.pairs.push_back({first, first + 1, 2e6, 0, 0});
+    spec.segments.push_back(segment);
+    return spec;
+}
+
+// Finding 6: a reset of one link domain alone in mid-traffic
+Case link_reset_case()
+{
+    Case spec = short_case();
+    spec.name = "reset_link";
+    spec.title = "DOMAIN_RESET of link 1 in mid-traffic, the board rejoins";
+    spec.ci = false;
+    spec.segments[0].crc_errors.clear();
+    spec.segments[0].hits.run_stop_ns = 90000;
+    spec.segments[0].hits.end_ns = 91000;
+    spec.segments[0].disturbances.push_back({Disturbance::link_reset, 1, 25, 0, 0});
+    return spec;
+}
+
+// Finding 6: a reset of the SDRAM domain alone in mid-traffic
+Case sdram_reset_case()
+{
+    Case spec = short_case();
+    spec.name = "reset_sdram";
+    spec.title = "DOMAIN_RESET of the SDRAM domain in mid-traffic, stream restart, uppers invalid";
+    spec.ci = false;
+    spec.sdram_reset = true;
+    spec.limit_us = 45000;
+    spec.segments[0].crc_errors.clear();
+    spec.segments[0].stalls.clear();
+    spec.segments[0].stream_hole = true;
+    spec.segments[0].during = [](Flow& flow) {
+        flow.wait_after_epoch(30);
+        Log::get().note("host: DOMAIN_RESET of the SDRAM domain");
+        flow.bench().sdram().expect_reinit();
+        flow.uppers_lost();
+        flow.host().write_ok(address::domain_reset, 1u << 4);
+        ExpectedGap restart;
+        restart.restart = true;
+        restart.from_us = 29;
+        restart.to_us = 29 + 400;
+        restart.segment = 0;
+        flow.add_gap(restart);
+
+        // the upper counts stay invalid until the next clear
+        flow.wait_after_epoch(34);
+        uint32_t status = 0;
+        flow.host().hist_read(0, 0, 4, &status);
+        uint32_t value = flow.host().read(address::status);
+        uint64_t failed = 0;
+        if (status != 4) {
+            ++failed;
+            flow.mismatch("HIST_READ after the SDRAM-domain reset returned status %u, expected 4", status);
+        }
+        if (value & status::upper_valid) {
+            ++failed;
+            flow.mismatch("STATUS %08x shows the upper counts valid after the SDRAM-domain reset", value);
+        }
+        flow.note_check("SDRAM reset status", 2, failed);
+    };
+
+    // a clear makes the counts valid again and the next segment counts from zero
+    Segment after = spec.segments[0];
+    after.during = nullptr;
+    after.stream_hole = false;
+    after.clear_before = true;
+    after.hits = hits(20261221, 12, 40);
+    for (int channel = 0; channel < 16; ++channel)
+        after.hits.singles.push_back({channel, 1.0e6});
+    after.hits.pairs.push_back({0, 5, 1.5e6, 30, 0.4});
+    spec.segments.push_back(after);
+    return spec;
+}
+
+// Counterexample of the bank message model: the SDRAM side restarts while a clear runs
+Case reset_in_clear_case()
+{
+    Case spec = short_case();
+    spec.name = "reset_sdram_in_clear";
+    spec.title = "DOMAIN_RESET of the SDRAM domain while a clear runs, then a clear and every bin";
+    spec.ci = false;
+    spec.limit_us = 50000;
+    spec.setup = [](Flow& flow) {
+        flow.host().write_ok(address::control, control::clear_histograms);
+        flow.bench().sdram().expect_reinit();
+        flow.host().write_ok(address::domain_reset, 1u << 4);
+        Log::get().note("host: SDRAM domain reset while the clear runs");
+        ExpectedGap restart;
+        restart.restart = true;
+        restart.segment = -1;
+        restart.from_us = 0;
+        restart.to_us = 1e9;
+        flow.add_gap(restart);
+        flow.host().wait_status(status::clear_busy, 0, 20000, "clear with an SDRAM-domain reset");
+        uint64_t failed = 0;
+        uint32_t value = flow.host().read(address::status);
+        if (value & status::upper_valid) {
+            ++failed;
+            flow.mismatch("STATUS %08x shows the upper counts valid after a clear cut by an SDRAM-domain reset",
+                          value);
+        }
+        uint32_t result = 0;
+        flow.host().hist_read(0, 0, 2, &result);
+        if (result != 4) {
+            ++failed;
+            flow.mismatch("HIST_READ after a clear cut by an SDRAM-domain reset returned status %u, expected 4",
+                          result);
+        }
+        flow.note_check("clear cut by a reset", 2, failed);
+
+        // a clear with the SDRAM running makes the counts valid again
+        flow.host().wait_status(status::sdram_ready, status::sdram_ready, 3000, "SDRAM initialization");
+        flow.host().write_ok(address::control, control::clear_histograms);
+        flow.host().wait_status(status::clear_busy | status::upper_valid, status::upper_valid, 20000,
+                                "histogram clear after the reset");
+    };
+    return spec;
+}
+
+Case disturbance_case(const char* name, const char* title, Disturbance::Kind kind, int board, double start_us,
+                      double duration_us, double ppm, bool second_segment)
+{
+    Case spec = short_case();
+    spec.name = name;
+    spec.title = title;
+    spec.ci = false;
+    spec.segments[0].crc_errors.clear();
+    spec.segments[0].hits.run_stop_ns = 100000;
+    spec.segments[0].hits.end_ns = 101000;
+    spec.segments[0].disturbances.push_back({kind, board, start_us, duration_us, ppm});
+    if (second_segment) {
+        Segment again = spec.segments[0];
+        again.disturbances.clear();
+        again.stalls.clear();
+        again.hits.seed += 1;
+        again.hits.run_stop_ns = 40000;
+        again.hits.end_ns = 41000;
+        spec.segments.push_back(again);
+    }
+    return spec;
+}
+
+// N-fold groups where a late member fits the opener's window but not another member's
+Case nfold_windows_case()
+{
+    Case spec;
+    spec.name = "nfold_windows";
+    spec.title = "N-fold groups need every member's window, not only the opener's";
+    spec.ci = true;
+    spec.bench = drifting_bench();
+    spec.limit_us = 30000;
+    const int slots[8] = {0, 4, 8, 12, 1, 5, 9, 13};
+    nfold_slots(spec, slots, 0x0F, 0);
+    add(spec, reg::window + sheave::nfold_pair(0, 1), 20000);
+    add(spec, reg::window + sheave::nfold_pair(0, 2), 40000);
+    add(spec, reg::window + sheave::nfold_pair(0, 3), 60000);
+    add(spec, reg::window + sheave::nfold_pair(1, 2), 8000);
+    add(spec, reg::window + sheave::nfold_pair(1, 3), 60000);
+    add(spec, reg::window + sheave::nfold_pair(2, 3), 30000);
+    stream_coincidences(spec);
+    add(spec, reg::label_enable, 0xFFFFFFFF);
+
+    Segment segment;
+    segment.hits = hits(606, 12, 40);
+    segment.hits.pairs.push_back({0, 4, 2e6, 15, 3});
+    segment.hits.pairs.push_back({0, 8, 2e6, 30, 4});
+    segment.hits.pairs.push_back({4, 12, 1e6, 25, 6});
+    segment.hits.pairs.push_back({8, 12, 1e6, 10, 6});
+    for (int channel : {0, 4, 8, 12})
+        segment.hits.singles.push_back({channel, 3e6});
+    spec.segments.push_back(segment);
+    return spec;
+}
+
+// Calibration with a narrow code range saturates, and same-board pairs see a nonlinear table
+Case calibration_case(const char* name, bool ci)
+{
+    Case spec;
+    spec.name = name;
+    spec.title = "table swap after 2^16 + 1024 tags, saturated entries, same-board pairs on a nonlinear table";
+    spec.ci = ci;
+    spec.bench = drifting_bench();
+    add(spec, reg::bin_shift, 0);
+    add(spec, reg::key + 0, make_key(0, 1, 0, 0));
+    add(spec, reg::key + 1, make_key(1, 0, 1, 1));
+    add(spec, reg::key + 2, make_key(0, 1, 1, 0));
+    add(spec, reg::raw_mask, 0x0002);
+
+    // 66,560 tags on channel 0 at 30 Mtag/s take 2.22 ms
+    double stop_us = 12 + 2500;
+    spec.limit_us = stop_us + 40000;
+    Segment segment;
+    segment.hits = hits(707, 12, stop_us);
+    segment.hits.code_map[0] = sheave::CodeMap::random_dnl(7070, 0.5, 220);
+    segment.hits.code_map[1] = sheave::CodeMap::random_dnl(7071, 0.7);
+    segment.hits.singles.push_back({0, 29e6});
+    segment.hits.pairs.push_back({0, 1, 1e6, 0.3, 0.05});
+    segment.hits.singles.push_back({5, 1e6});
+    spec.segments.push_back(segment);
+    return spec;
+}
+
+}  // namespace
+
+std::vector<Case> all_cases()
+{
+    std::vector<Case> cases;
+    cases.push_back(short_case());
+    cases.push_back(review1_case(20, "review1", true));
+    cases.push_back(review2_case(20, "review2"));
+    cases.push_back(review3_case(1, "review3"));
+    cases.push_back(review8_case());
+    cases.push_back(review9_case());
+    cases.push_back(link_reset_case());
+    cases.push_back(sdram_reset_case());
+    cases.push_back(reset_in_clear_case());
+    cases.push_back(disturbance_case("dropout_silent", "board 2 unplugged for 20 us, rejoins without host action",
+                                     Disturbance::dropout_silent, 2, 30, 20, 0, false));
+    cases.push_back(disturbance_case("dropout_noise", "board 3 chatters with CRC-valid garbage frames for 20 us",
+                                     Disturbance::dropout_noise, 3, 30, 20, 0, false));
+    cases.push_back(disturbance_case("unlock", "board 1 reports a loss of lock, rejoins after the next epoch",
+                                     Disturbance::unlock, 1, 30, 20, 20, true));
+    cases.push_back(disturbance_case("drift", "board 0 drifts 5,000 ppm without reporting it (accelerated from 30 ppm)",
+                                     Disturbance::drift, 0, 20, 80, 5000, true));
+    cases.push_back(disturbance_case("power_cycle", "board 3 power-cycled mid-run, rejoins after the next marker",
+                                     Disturbance::power_cycle, 3, 30, 10, 0, true));
+    cases.push_back(disturbance_case("absent_at_epoch", "board 2 absent at the epoch, plugged in later",
+                                     Disturbance::absent_at_epoch, 2, 25, 0, 0, false));
+    cases.push_back(nfold_windows_case());
+    cases.push_back(calibration_case("calibration", false));
+
+    // full length, outside CI
+    cases.push_back(review1_case(2000, "full_rate", false));
+    cases.push_back(review2_case(2000, "full_review2"));
+    cases.push_back(review3_case(3, "full_hammer"));
+    cases.push_back(disturbance_case("drift_30ppm", "board 0 drifts 30 ppm without reporting it",
+                                     Disturbance::drift, 0, 20, 12000, 30, true));
+    cases.back().segments[0].hits.run_stop_ns = 12000000;
+    cases.back().segments[0].hits.end_ns = 12001000;
+    cases.back().limit_us = 60000;
+    for (int board = 0; board < 4; ++board)
+        cases.back().segments[0].hits.singles.clear();
+    return cases;
+}
+
+}  // namespace tb

@@ -1,0 +1,184 @@
+// Case description and the host flow that runs it
+#pragma once
+
+#include <map>
+#include <string>
+#include <vector>
+
+#include "bench.hpp"
+#include "sheave/generator.hpp"
+#include "sheave/model.hpp"
+
+namespace tb {
+
+// Register addresses beyond the model's configuration set
+namespace address {
+constexpr uint32_t id = 0x0000;
+constexpr uint32_t control = 0x0002;
+constexpr uint32_t status = 0x0003;
+constexpr uint32_t domain_reset = 0x0004;
+constexpr uint32_t board_base = 0x0100;
+constexpr uint32_t channel_base = 0x0140;
+constexpr uint32_t pair_overruns = 0x0180;
+constexpr uint32_t gap_log = 0x0190;
+constexpr uint32_t label_base = 0x1000;
+}  // namespace address
+
+namespace control {
+constexpr uint32_t run = 1u << 0;
+constexpr uint32_t epoch = 1u << 1;
+constexpr uint32_t clear_histograms = 1u << 2;
+constexpr uint32_t clear_labels = 1u << 3;
+constexpr uint32_t restart_calibration = 1u << 4;
+constexpr uint32_t stream_enable = 1u << 5;
+constexpr uint32_t clear_counters = 1u << 6;
+}  // namespace control
+
+namespace status {
+constexpr uint32_t running = 1u << 0;
+constexpr uint32_t epoch_done = 1u << 1;
+constexpr uint32_t sdram_ready = 1u << 2;
+constexpr uint32_t upper_valid = 1u << 3;
+constexpr uint32_t clear_busy = 1u << 12;
+constexpr uint32_t pipeline_idle = 1u << 13;
+}  // namespace status
+
+// Something that happens to one board during a segment, times after the segment's epoch
+struct Disturbance {
+    enum Kind { dropout_silent, dropout_noise, unlock, drift, power_cycle, link_reset, absent_at_epoch };
+    Kind kind = dropout_silent;
+    int board = 0;
+    double start_us = 0;
+    double duration_us = 0;
+    double ppm = 0;
+};
+
+// Gap event that the case expects, times after the segment's epoch
+struct ExpectedGap {
+    int board = 0;
+    int kind = 0;
+    unsigned causes = 0;    // allowed cause bits of a death, any non-empty subset
+    double from_us = 0;
+    double to_us = 0;
+    bool required = true;
+    bool restart = false;   // stream restart record of an SDRAM-domain reset
+    int segment = 0;
+    int seen = 0;
+};
+
+class Flow;
+
+struct Segment {
+    sheave::GeneratorConfig hits;       // run_start_ns and run_stop_ns count from the epoch edge
+    std::vector<Disturbance> disturbances;
+    std::vector<std::pair<double, int>> crc_errors;   // time after the epoch (us), board
+    std::vector<std::pair<double, double>> stalls;    // start after the epoch and length (us)
+    std::vector<ExpectedGap> gaps;                    // beyond those the disturbances imply
+    std::function<void(Flow&)> during;                // host actions while running
+    std::array<std::vector<sheave::RawTag>, 4> custom;  // tags beyond the generated hits, coarse after the epoch
+    bool clear_before = false;                        // clear right after the previous stop
+    bool stream_hole = false;                         // records may be lost once, as at an SDRAM-domain reset
+    double settle_us = 6;
+};
+
+struct Case {
+    std::string name;
+    std::string title;
+    bool ci = false;
+    std::vector<std::pair<uint32_t, uint32_t>> registers;
+    std::vector<Segment> segments;
+    BenchSetup bench;
+    double limit_us = 20000;
+    std::vector<int> read_histograms;   // empty: every enabled key
+    std::string missing;                // a unit the case needs that is not there yet
+    bool check_frames = true;
+    bool sdram_reset = false;
+    std::function<void(Flow&)> setup;   // host actions after the first clear, while stopped
+    std::function<void(Flow&)> after;   // extra checks at the end
+};
+
+class Flow {
+public:
+    Flow(Bench& bench, const Case& spec);
+
+    void script(Host& host);
+    int report();
+
+    // pieces for case hooks
+    Host& host() { return *host_; }
+    Bench& bench() { return bench_; }
+    const Case& spec() const { return spec_; }
+    Picoseconds epoch() const { return epoch_; }
+    Picoseconds after_epoch(double us) const { return epoch_ + from_ns(us * 1000); }
+    void wait_after_epoch(double us) { host_->wait_until(after_epoch(us)); }
+    double g_us(Picoseconds time) const { return static_cast<double>(time - epoch_) / 1e6; }
+    void mismatch(const char* format, ...) __attribute__((format(printf, 2, 3)));
+    void note_check(const char* what, uint64_t checked, uint64_t failed);
+    void add_gap(const ExpectedGap& gap) { gaps_.push_back(gap); }
+    std::vector<uint64_t> read_histogram(int histogram, uint32_t* status);
+    const sheave::Config& config() const { return config_; }
+    sheave::Prediction& prediction() { return total_; }
+    uint64_t high_water(const char* name) const;
+    void set_high_water(const std::string& name, uint64_t value) { high_water_[name] = value; }
+    void uppers_lost() { stream_restarted_ = true; }
+
+private:
+    struct SegmentRecord {
+        Picoseconds epoch = 0;
+        Picoseconds run_set = 0;
+        Picoseconds stopped = 0;
+        size_t first_record = 0;
+        size_t last_record = 0;
+        std::array<size_t, 4> first_sent{};
+        std::array<size_t, 4> last_sent{};
+        sheave::Prediction prediction;
+        uint64_t time_records_first = 0;
+        uint64_t time_records_last = 0;
+    };
+
+    void bring_up();
+    std::vector<uint32_t> read_mapped(uint32_t first, uint32_t count);
+    void check_register_rules();
+    void check_running_rules();
+    void run_segment(size_t index);
+    void schedule_disturbances(const Segment& segment);
+    std::vector<std::pair<Picoseconds, Picoseconds>> quiet_windows(const Segment& segment, int board) const;
+    std::vector<std::pair<Picoseconds, Picoseconds>> reject_windows(const Segment& segment, int board) const;
+    void predict_segment(size_t index);
+    void add_prediction(const sheave::Prediction& part);
+    void count_wraps();
+    void wait_for_stream(size_t index);
+    void check_stream(size_t index);
+    void check_stream_hole(size_t index, const std::vector<uint64_t>& got);
+    void check_gaps();
+    void check_histograms();
+    void check_labels();
+    void check_counters();
+    void check_status();
+
+    Bench& bench_;
+    const Case& spec_;
+    Host* host_ = nullptr;
+    sheave::Config config_;
+    Picoseconds epoch_ = 0;
+    Picoseconds counters_cleared_ = 0;
+    Picoseconds counters_clear_sent_ = 0;
+    std::vector<SegmentRecord> segments_;
+    sheave::Prediction total_;
+    bool have_total_ = false;
+    std::vector<ExpectedGap> gaps_;
+    std::array<uint64_t, 4> corrupted_at_clear_{};
+    std::array<uint64_t, 4> frames_at_clear_{};
+    std::array<uint64_t, 4> frames_at_clear_sent_{};
+    uint64_t mismatches_ = 0;
+    std::vector<std::string> summary_;
+    std::map<std::string, uint64_t> high_water_;
+    bool stream_restarted_ = false;
+    uint64_t carries_least_ = 0;
+    uint64_t carries_most_ = 0;
+};
+
+// Case table
+std::vector<Case> all_cases();
+
+}  // namespace tb

@@ -1,0 +1,147 @@
+#!/usr/bin/env bash
+# Top-level testbench
+set -uo pipefail
+
+case_name=${1:-short}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${2:-$root/build/tb-top}
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+jobs=$(nproc 2>/dev/null || echo 4)
+init_cycles=${SHEAVE_INIT_CYCLES:-500}
+cd "$root"
+
+step() { echo "tb-top: $*"; }
+
+# design files, packages first; SHEAVE_RTL_ROOT points at a copy of the design, as for planted faults
+design=${SHEAVE_RTL_ROOT:-$root}
+if [ -f "$design/rtl/files.f" ]; then
+  rtl=$(sed -e 's/#.*//' "$design/rtl/files.f" | awk -v root="$design" 'NF { print root "/" $1 }')
+else
+  rtl="$design/rtl/common/sheave_pkg.sv $(find "$design/rtl" -name '*_pkg.sv' ! -name sheave_pkg.sv | sort) \
+       $(find "$design/rtl" -name '*.sv' ! -name '*_pkg.sv' | sort)"
+fi
+simlib=$(ls "$design"/sim/ecp5/*.v)
+
+# Small output files keep the C++ build parallel, which takes it from minutes to seconds.
+vflags="--cc --timing --pins-inout-enables --timescale 1ns/1ps --top-module sheave_top \
+  -GINIT_CYCLES=$init_cycles -O3 --x-assign fast --x-initial fast -Wno-fatal -Wno-lint -Wno-style \
+  --output-split 3000 --output-split-cfuncs 300 \
+  --build -j $jobs -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O1"
+
+# cache the Verilator build by the content of the design and the options
+design_hash=$( { verilator --version; echo "$vflags"; for file in $rtl $simlib; do echo "$file"; cat "$file"; done; } \
+  | sha256sum | cut -c1-16)
+verilated=$build/verilated/$design_hash
+if [ -f "$verilated/done" ]; then
+  step "design build $design_hash is cached"
+else
+  step "verilating sheave_top ($design_hash, INIT_CYCLES $init_cycles)"
+  rm -rf "$verilated"
+  mkdir -p "$verilated"
+  start=$(date +%s)
+  # shellcheck disable=SC2086
+  if ! verilator $vflags -Mdir "$verilated/obj" $rtl $simlib > "$verilated/build.log" 2>&1; then
+    grep -E '%Error' "$verilated/build.log" | head -20
+    step "the design does not build, so no case can run"
+    echo "tb-top: 0 passed, 1 failed"
+    exit 1
+  fi
+  touch "$verilated/done"
+  step "design built in $(( $(date +%s) - start )) s"
+fi
+
+# model library
+step "building the model library"
+if ! make -s -C model BUILD="$build/model" "$build/model/libsheave_model.a" > "$build/model.log" 2>&1; then
+  cat "$build/model.log"
+  step "the model library does not build"
+  echo "tb-top: 0 passed, 1 failed"
+  exit 1
+fi
+
+# testbench and the self-test of its models, cached by their sources, the model and the design build
+common=$(ls tb/top/*.cpp | grep -v -e main.cpp -e selftest.cpp)
+headers=$(ls tb/top/*.hpp model/include/sheave/*.hpp)
+tb_hash=$( { echo "$design_hash $init_cycles"; cat tb/top/*.cpp $headers "$build/model/libsheave_model.a"; } \
+  | sha256sum | cut -c1-16)
+binary=$build/bin/sheave_tb_$tb_hash
+selftest=$build/bin/sheave_selftest_$tb_hash
+if [ ! -x "$binary" ] || [ ! -x "$selftest" ]; then
+  step "compiling the testbench"
+  start=$(date +%s)
+  mkdir -p "$build/bin" "$build/obj"
+  root_include=$(verilator --getenv VERILATOR_ROOT)/include
+  cxxflags="-O2 -std=c++20 -fcoroutines -DSHEAVE_INIT_CYCLES=$init_cycles -I$verilated/obj -I$root_include \
+    -I$root_include/vltstd -Imodel/include -Wall -Wno-sign-compare -Wno-unused-parameter"
+  objects=""
+  for source in $common tb/top/main.cpp tb/top/selftest.cpp; do
+    object=$build/obj/$(basename "$source" .cpp)_$tb_hash.o
+    # shellcheck disable=SC2086
+    g++ $cxxflags -c "$source" -o "$object" &
+    objects="$objects $object"
+  done
+  if ! wait; then
+    step "the testbench does not compile"
+    echo "tb-top: 0 passed, 1 failed"
+    exit 1
+  fi
+  common_objects=$(for source in $common; do echo "$build/obj/$(basename "$source" .cpp)_$tb_hash.o"; done)
+  # shellcheck disable=SC2086
+  if ! g++ -o "$binary" $common_objects "$build/obj/main_$tb_hash.o" "$verilated/obj/Vsheave_top__ALL.a" \
+      "$verilated/obj/libverilated.a" "$build/model/libsheave_model.a" -pthread -latomic ||
+     ! g++ -o "$selftest" $common_objects "$build/obj/selftest_$tb_hash.o" "$build/model/libsheave_model.a" -pthread; then
+    step "the testbench does not link"
+    echo "tb-top: 0 passed, 1 failed"
+    exit 1
+  fi
+  step "testbench compiled in $(( $(date +%s) - start )) s"
+fi
+
+passed=0
+failed=0
+failures=""
+
+# the board, bridge chip and SDRAM models against their own counterparts
+step "running the model self-test"
+mkdir -p "$build/logs"
+if "$selftest" > "$build/logs/selftest.log" 2>&1; then
+  passed=$((passed + 1))
+  grep -c '^selftest: ok' "$build/logs/selftest.log" | sed -e 's/^/tb-top: self-test checks passed: /'
+else
+  failed=$((failed + 1))
+  failures=" selftest"
+  grep -E 'FAIL' "$build/logs/selftest.log"
+fi
+
+# pick the cases
+case "$case_name" in
+  all) cases=$("$binary" --list) ;;
+  ci) cases=$("$binary" --list --ci) ;;
+  *) cases=$case_name ;;
+esac
+
+for name in $cases; do
+  step "running case $name"
+  log=$build/logs/$name.log
+  start=$(date +%s)
+  # A case that runs past its wall-clock limit is a failure, never a pass.
+  timeout "${SHEAVE_CASE_TIMEOUT:-14400}" "$binary" "$name" > "$log" 2>&1 &
+  pid=$!
+  tail -n +1 -f "$log" --pid=$pid 2>/dev/null | grep --line-buffered -E 'RESULT|ERROR|check:|segment|progress|summary|  ' &
+  wait $pid
+  status=$?
+  sleep 0.2
+  if [ $status -eq 0 ] && grep -q "^RESULT $name PASS" "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    [ $status -eq 124 ] && step "case $name timed out"
+  fi
+  step "case $name finished in $(( $(date +%s) - start )) s with exit status $status"
+done
+
+[ -n "$failures" ] && step "failed:$failures"
+echo "tb-top: $passed passed, $failed failed"
+[ $failed -eq 0 ]
