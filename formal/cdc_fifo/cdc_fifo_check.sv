@@ -9,8 +9,14 @@ module cdc_fifo_check (
   input logic read_ready
 );
 
+`ifdef DATA
   localparam int WIDTH = 3;
+`else
+  localparam int WIDTH = 1;
+`endif
   localparam int DEPTH_LOG2 = 2;
+  localparam int PAIR_STEPS = 90;
+  localparam int READ_STEPS = 20;
 
   logic             write_ready;
   logic             read_valid;
@@ -25,14 +31,27 @@ module cdc_fifo_check (
   wire [1:0]          read_state;
   wire [DEPTH_LOG2:0] write_pointer;
   wire [DEPTH_LOG2:0] read_pointer;
+  wire [DEPTH_LOG2:0] write_gray;
+  wire [DEPTH_LOG2:0] read_gray;
+  wire [DEPTH_LOG2:0] write_gray_seen;
+  wire [DEPTH_LOG2:0] read_gray_seen;
 
-  // The FIFO is elaborated with WIDTH 3 and DEPTH_LOG2 2 by the script
+  // The script elaborates the FIFO with DEPTH_LOG2 2 and the same WIDTH
   cdc_fifo dut (
     .write_clk(write_clk), .write_rst(write_rst), .write_valid(write_valid),
     .write_ready(write_ready), .write_data(sequence_number), .read_clk(read_clk),
     .read_rst(read_rst), .read_valid(read_valid), .read_ready(read_ready),
     .read_data(read_data), .write_active(write_active), .read_active(read_active)
   );
+
+  function [DEPTH_LOG2:0] from_gray;
+    input [DEPTH_LOG2:0] gray;
+    integer i;
+    begin
+      from_gray[DEPTH_LOG2] = gray[DEPTH_LOG2];
+      for (i = DEPTH_LOG2 - 1; i >= 0; i = i - 1) from_gray[i] = from_gray[i+1] ^ gray[i];
+    end
+  endfunction
 
   // Inputs change only with a rising edge of their own clock
   always @($global_clock) begin
@@ -51,27 +70,85 @@ module cdc_fifo_check (
 
   logic [DEPTH_LOG2:0] used;
   logic [WIDTH-1:0]    expected_end;
+  logic                paired;
 
   assign used         = write_pointer - read_pointer;
   assign expected_end = expected + WIDTH'(used);
+  assign paired       = (write_state == 2'd2) && (read_state == 2'd2);
 
+`ifndef LIVE
+  // The data task asserts these facts again, because its proof runs faster
+  // with them than with the facts assumed
   always @($global_clock) begin
     // Never a transfer in reset or unpaired
     if (write_ready) assert (!write_rst && write_state == 2'd2);
     if (read_valid) assert (!read_rst && read_state == 2'd2);
-
-    // Every read is the next write of its session
-    if (read_valid) assert (read_data == expected);
 
     // Pointers clear together
     if (read_state == 2'd2 && $past(read_state) != 2'd2)
       assert (write_pointer == '0 && read_pointer == '0 && write_state != 2'd2);
     if (write_state == 2'd2 && $past(write_state) != 2'd2)
       assert (write_pointer == '0 && read_pointer == '0);
-    if (write_state == 2'd2 && read_state == 2'd2) begin
-      assert (used <= (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2));
-      assert (expected_end == sequence_number);
+    if (paired) assert (used <= (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2));
+
+    // Relate the pointers to their Gray codes and their views
+    assert (write_gray == (write_pointer ^ (write_pointer >> 1)));
+    assert (read_gray == (read_pointer ^ (read_pointer >> 1)));
+    if (paired) begin
+      assert ((DEPTH_LOG2 + 1)'(from_gray(write_gray_seen) - read_pointer) <= used);
+      assert ((write_pointer - from_gray(read_gray_seen)) <= (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2));
+      assert ((read_pointer - from_gray(read_gray_seen)) <= (write_pointer - from_gray(read_gray_seen)));
     end
   end
+
+`ifdef DATA
+  // Every read is the next write of its session
+  always @($global_clock) begin
+    if (read_valid) assert (read_data == expected);
+    if (paired) assert (expected_end == sequence_number);
+  end
+
+  // Show that entries pass after a reset of the write side
+  logic write_reset_seen = 1'b0;
+
+  always @($global_clock) begin
+    if (write_rst && paired) write_reset_seen <= 1'b1;
+    cover (write_reset_seen && read_valid && read_ready && used == (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2));
+  end
+`endif
+`else
+  // Let each clock change at least every second step
+  logic       write_clk_last = 1'b0;
+  logic       read_clk_last = 1'b0;
+  logic [1:0] write_clk_steps = '0;
+  logic [1:0] read_clk_steps = '0;
+
+  always @($global_clock) begin
+    write_clk_last  <= write_clk;
+    read_clk_last   <= read_clk;
+    write_clk_steps <= (write_clk != write_clk_last) ? 2'd0 : write_clk_steps + 2'd1;
+    read_clk_steps  <= (read_clk != read_clk_last) ? 2'd0 : read_clk_steps + 2'd1;
+    assume (write_clk_steps < 2'd2 && read_clk_steps < 2'd2);
+  end
+
+  // Count steps out of reset and steps that a stored entry waits unseen
+  logic [7:0] calm_steps = '0;
+  logic [5:0] wait_steps = '0;
+
+  always @($global_clock) begin
+    if (write_rst || read_rst) calm_steps <= '0;
+    else if (calm_steps != 8'hff) calm_steps <= calm_steps + 8'd1;
+    if (paired && !write_rst && !read_rst && used != '0 && !read_valid) wait_steps <= wait_steps + 6'd1;
+    else wait_steps <= '0;
+  end
+
+  always @($global_clock) begin
+    // Pair within a bound once both sides are out of reset
+    if (calm_steps >= 8'(PAIR_STEPS) && !write_rst && !read_rst) assert (write_active && read_active);
+
+    // A stored entry becomes readable within a bound
+    assert (wait_steps <= 6'(READ_STEPS));
+  end
+`endif
 
 endmodule

@@ -57,6 +57,7 @@ module board_unit
   localparam int P_COARSE = F_COARSE_LO - 4;
 
   logic [4:0] quiet;
+  logic       quiet_done;
   logic       generation;
   logic       r1_valid;
   logic       r2_valid;
@@ -64,17 +65,20 @@ module board_unit
   logic       flush;
 
   // Stamp against G on entry
+  // Each stage takes a frame only while empty, so no ready runs back
+  // through the decision. Frames arrive at most every second cycle.
   logic [FRAME_BITS-5:0]  r1_frame;
   logic [COARSE_BITS-1:0] r1_offset;
   logic                   r1_generation;
   logic                   r1_move;
 
-  assign r1_move     = !r2_valid || r2_done;
-  assign frame_ready = !r1_valid || r1_move;
+  assign frame_ready = !r1_valid;
+  assign r1_move     = r1_valid && !r2_valid;
 
   always_ff @(posedge clk) begin
     if (rst || flush) r1_valid <= 1'b0;
     else if (frame_ready) r1_valid <= frame_valid;
+    else if (r1_move) r1_valid <= 1'b0;
     if (frame_ready) begin
       r1_frame      <= frame;
       r1_offset     <= frame[P_COARSE +: COARSE_BITS] - frame_g;
@@ -82,80 +86,84 @@ module board_unit
     end
   end
 
-  // Test plausibility
+  // Test plausibility and drift
   logic [FRAME_BITS-5:0]  r2_frame;
-  logic                   r2_generation;
+  logic                   r2_stale;
   logic                   r2_implausible;
   logic                   r2_drift_ok;
-  logic                   r2_drift_forwarded_ok;
-  logic                   r2_forward;
-  logic                   recording;
+  logic                   r2_is_tag;
+  logic                   r2_good_idle;
+  logic [3:0]             r2_channel;
   logic [15:0]            r2_negated;
   logic [17:0]            drift_now;
-  logic [17:0]            drift_forwarded;
 
   // Test a drift against +-64 ticks without a second carry chain
   function automatic logic within_drift(input logic [17:0] drift);
     return (drift[17:6] == '0) || (drift[17:6] == '1) || (drift == 18'd64);
   endfunction
 
-  // The frame under decision may record a new latency in the cycle this
-  // frame moves up, so the drift is also tested against that latency.
-  assign drift_now       = r1_offset[17:0] + {{2{latency[15]}}, latency};
-  assign drift_forwarded = r1_offset[17:0] + {{2{r2_negated[15]}}, r2_negated};
+  assign drift_now = r1_offset[17:0] + {{2{latency[15]}}, latency};
 
   always_ff @(posedge clk) begin
     if (rst || flush) r2_valid <= 1'b0;
-    else if (r1_move) r2_valid <= r1_valid;
+    else if (r1_move) r2_valid <= 1'b1;
+    else if (r2_done) r2_valid <= 1'b0;
+
     if (r1_move) begin
       r2_frame       <= r1_frame;
-      r2_generation  <= r1_generation;
       r2_implausible <= ($signed(r1_offset) > $signed({16'd0, plausible_window}))
                      || ($signed(r1_offset) < -$signed({16'd0, plausible_window}));
       r2_negated     <= -r1_offset[15:0];
       r2_drift_ok    <= within_drift(drift_now);
-      r2_drift_forwarded_ok <= within_drift(drift_forwarded);
-      r2_forward     <= recording;
+      r2_is_tag      <= r1_frame[P_KIND];
+      r2_good_idle   <= !r1_frame[P_KIND] && r1_frame[P_LOCKED] && r1_frame[P_VALID];
+      r2_channel     <= 4'b0001 << r1_frame[P_CHAN +: 2];
     end
+
+    if (r1_move) r2_stale <= (r1_generation != generation) || epoch;
+    else if (epoch) r2_stale <= 1'b1;
   end
 
   // Decode the frame under decision
-  logic                   is_tag;
+  logic                   plausible;
   logic [1:0]             channel;
   logic                   locked;
   logic                   count_valid;
   logic [COARSE_BITS-1:0] coarse;
-  logic                   stale;
-  logic                   drift_ok;
   logic                   latency_known;
   logic [1:0]             reject_run;
   logic [4:0]             good_idles;
   logic                   almost_joined;
 
-  assign is_tag      = r2_frame[P_KIND];
   assign channel     = r2_frame[P_CHAN +: 2];
   assign locked      = r2_frame[P_LOCKED];
   assign count_valid = r2_frame[P_VALID];
   assign coarse      = r2_frame[P_COARSE +: COARSE_BITS];
-  assign stale       = (r2_generation != generation);
-  assign drift_ok    = r2_forward ? r2_drift_forwarded_ok : r2_drift_ok;
+  assign plausible   = !r2_implausible;
 
   logic considered;
   logic rejected;
   logic idle;
   logic run_lost;
   logic deliver;
+  logic blocked;
   logic good_idle;
   logic joining;
+  logic recording;
+  logic join_now;
 
-  assign considered = r2_valid && (quiet == '0);
+  assign considered = r2_valid && quiet_done;
   assign rejected   = considered && r2_implausible;
-  assign idle       = considered && !r2_implausible && !is_tag;
+  assign idle       = considered && plausible && !r2_is_tag;
   assign run_lost   = rejected && (reject_run == 2'(REJECTS_TO_LOSE - 1));
-  assign deliver    = considered && !r2_implausible && is_tag && joined && run;
-  assign good_idle  = idle && locked && count_valid;
-  assign joining    = !joined && good_idle && almost_joined && !stale
-                   && (!latency_known || drift_ok);
+  assign deliver    = considered && plausible && r2_is_tag && joined && run;
+  assign blocked    = plausible && r2_is_tag && joined && run && ((r2_channel & tag_ready) == '0);
+  assign good_idle  = considered && plausible && r2_good_idle;
+  assign joining    = !joined && good_idle && almost_joined && !r2_stale
+                   && (!latency_known || r2_drift_ok);
+  assign recording  = good_idle && !r2_stale && !latency_known && (joined || almost_joined);
+  assign r2_done    = considered && !blocked;
+  assign join_now   = r2_done && joining && !epoch;
 
   // Collect causes of death
   logic                   pending_sync;
@@ -171,17 +179,16 @@ module board_unit
     death_cause[2] = idle && !locked;
     death_cause[3] = idle && !count_valid;
     death_cause[4] = pending_rate;
-    death_cause[5] = idle && latency_known && !stale && !drift_ok;
+    death_cause[5] = idle && latency_known && !r2_stale && !r2_drift_ok;
   end
 
-  assign death     = joined && (quiet == '0) && (death_cause != '0);
-  assign recording = r2_done && good_idle && (joined || joining) && !latency_known && !stale;
-  assign flush   = death;
-  assign r2_done = considered && (!deliver || tag_ready[channel]);
+  // An epoch leaves a joined board without a death, see the board state
+  assign death = joined && quiet_done && !epoch && (death_cause != '0);
+  assign flush = death;
 
   // Drive the channel units
   always_ff @(posedge clk) begin
-    beat_valid        <= !rst && r2_done && !r2_implausible && !death;
+    beat_valid        <= !rst && r2_done && plausible && !death;
     beat_tag          <= '0;
     beat_tag[channel] <= deliver && !death;
     beat_raw.coarse   <= coarse;
@@ -217,10 +224,14 @@ module board_unit
       good_idles    <= '0;
       almost_joined <= 1'b0;
       quiet         <= '0;
+      quiet_done    <= 1'b1;
       latency       <= '0;
       cause         <= '0;
     end else begin
-      if (quiet != '0) quiet <= quiet - 1'b1;
+      if (!quiet_done) begin
+        quiet      <= quiet - 1'b1;
+        quiet_done <= (quiet == 5'd1);
+      end
 
       if (r2_done) begin
         if (rejected) reject_run <= run_lost ? '0 : reject_run + 1'b1;
@@ -248,27 +259,34 @@ module board_unit
       end
 
       if (death) begin
-        joined     <= 1'b0;
-        cause      <= death_cause;
+        joined        <= 1'b0;
+        cause         <= death_cause;
         good_idles    <= '0;
         almost_joined <= 1'b0;
         quiet         <= 5'(QUIET_CYCLES);
-        gap_valid  <= 1'b1;
-        gap_kind   <= 1'b0;
-        gap_cause  <= death_cause;
-        gap_coarse <= g_coarse;
-      end else if (r2_done && joining) begin
-        joined     <= 1'b1;
-        quiet      <= 5'(QUIET_CYCLES);
-        gap_valid  <= 1'b1;
-        gap_kind   <= 1'b1;
-        gap_cause  <= '0;
-        gap_coarse <= g_coarse;
+        quiet_done    <= 1'b0;
+        gap_valid     <= 1'b1;
+        gap_kind      <= 1'b0;
+        gap_cause     <= death_cause;
+        gap_coarse    <= g_coarse;
+      end else if (join_now) begin
+        joined        <= 1'b1;
+        quiet         <= 5'(QUIET_CYCLES);
+        quiet_done    <= 1'b0;
+        gap_valid     <= 1'b1;
+        gap_kind      <= 1'b1;
+        gap_cause     <= '0;
+        gap_coarse    <= g_coarse;
       end
 
+      // Leave every board not joined at an epoch, with no death and no gap
+      // event, so that it joins again by the rule against the new G
       if (epoch) begin
         generation    <= !generation;
         latency_known <= 1'b0;
+        joined        <= 1'b0;
+        good_idles    <= '0;
+        almost_joined <= 1'b0;
       end
     end
   end
@@ -300,7 +318,8 @@ module board_unit
         rate_last   <= link_cycle_count;
         rate_primed <= 1'b1;
         rate_clean  <= !restarting;
-      end else if (restarting) begin
+      end else if (restarting || join_now) begin
+        // A window that began before the join may hold the old rate
         rate_clean <= 1'b0;
       end
     end

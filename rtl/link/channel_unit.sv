@@ -27,7 +27,7 @@ module channel_unit
 
   localparam int COUNT_BITS_HERE = CAL_WINDOW_LOG2 + 1;
   localparam int CODES           = 1 << CODE_BITS;
-  localparam int FIFO_LOG2       = 5;
+  localparam int FIFO_LOG2       = 6;
   localparam int FIFO_DEPTH      = 1 << FIFO_LOG2;
 
   typedef enum logic [1:0] {
@@ -68,14 +68,24 @@ module channel_unit
   logic                   table_pending;
   logic                   table_done;
   logic                   restart;
+  logic [1:0]             restart_delay;
   logic                   s0_counted;
   logic                   swap;
   logic                   window_end;
+  logic                   at_window_last;
+  logic                   at_swap_position;
 
-  assign restart    = rst || cal_restart;
+  // Delay a calibration restart until the two tags that the board unit may
+  // already have sent have been numbered, so that every tag taken before the
+  // restart belongs to the old count and every later one to the new count.
+  always_ff @(posedge clk)
+    if (rst) restart_delay <= '0;
+    else restart_delay <= {restart_delay[0], cal_restart};
+
+  assign restart    = rst || restart_delay[1];
   assign s0_counted = s0_valid && s0_tag && !clearing;
-  assign swap       = s0_counted && table_pending && (window_position == CAL_WINDOW_LOG2'(CAL_SWAP_DELAY));
-  assign window_end = s0_counted && (&window_position);
+  assign swap       = s0_counted && table_pending && at_swap_position;
+  assign window_end = s0_counted && at_window_last;
 
   count_op_t      c0_op;
   count_address_t c0_address;
@@ -101,6 +111,8 @@ module channel_unit
       building        <= 1'b0;
       count_half      <= 1'b0;
       window_position <= '0;
+      at_window_last  <= 1'b0;
+      at_swap_position <= 1'b0;
       linear          <= 1'b1;
       table_pending   <= 1'b0;
       if (rst) active_bank <= 1'b0;
@@ -115,7 +127,11 @@ module channel_unit
         if (&build_code) building <= 1'b0;
       end
 
-      if (s0_counted) window_position <= window_position + 1'b1;
+      if (s0_counted) begin
+        window_position  <= window_position + 1'b1;
+        at_window_last   <= (window_position == CAL_WINDOW_LOG2'((1 << CAL_WINDOW_LOG2) - 2));
+        at_swap_position <= (window_position == CAL_WINDOW_LOG2'(CAL_SWAP_DELAY - 1));
+      end
 
       if (window_end) begin
         building   <= 1'b1;
@@ -135,7 +151,9 @@ module channel_unit
   end
 
   // Count memory, read through three stages with forwarding
-  count_t         count_memory [2 * CODES];
+  // A read that meets a write of the same address is forwarded below, so the
+  // RAM needs no collision logic of its own.
+  (* no_rw_check *) count_t count_memory [2 * CODES];
   count_t         count_read;
   count_op_t      c1_op;
   count_address_t c1_address;
@@ -199,28 +217,34 @@ module channel_unit
 
   assign build_scaled = (COUNT_BITS_HERE - 3)'(({build_sum, 1'b0} + (COUNT_BITS_HERE + 2)'(c3_value)) >> 5);
 
+  logic build_step;
+
+  assign build_step = build_active && (c3_op == OP_BUILD);
+
   always_ff @(posedge clk) begin
-    table_write <= 1'b0;
-    table_done  <= 1'b0;
+    table_write         <= build_step && !restart;
+    table_done          <= build_step && !restart && (&c3_address[CODE_BITS-1:0]);
+    table_write_address <= {!active_bank, c3_address[CODE_BITS-1:0]};
+    table_write_entry   <= (build_scaled > 4095) ? FINE_BITS'(4095) : build_scaled[FINE_BITS-1:0];
+  end
+
+  // A window never ends while a build runs, because tags wait for the build
+  always_ff @(posedge clk) begin
     if (restart) begin
       build_active <= 1'b0;
     end else if (window_end) begin
       build_active <= 1'b1;
       build_sum    <= '0;
-    end else if (build_active && c3_op == OP_BUILD) begin
-      build_sum           <= build_sum + (COUNT_BITS_HERE + 1)'(c3_value);
-      table_write         <= 1'b1;
-      table_write_address <= {!active_bank, c3_address[CODE_BITS-1:0]};
-      table_write_entry   <= (build_scaled > 4095) ? FINE_BITS'(4095) : build_scaled[FINE_BITS-1:0];
-      if (&c3_address[CODE_BITS-1:0]) begin
-        build_active <= 1'b0;
-        table_done   <= 1'b1;
-      end
+    end else if (build_step) begin
+      build_sum <= build_sum + (COUNT_BITS_HERE + 1)'(c3_value);
+      if (&c3_address[CODE_BITS-1:0]) build_active <= 1'b0;
     end
   end
 
   // Table memory, two banks
-  logic [FINE_BITS-1:0] table_memory [2 * CODES];
+  // Tags never read the bank that is being built, so reads and writes never
+  // meet on one address.
+  (* no_rw_check *) logic [FINE_BITS-1:0] table_memory [2 * CODES];
   logic [FINE_BITS-1:0] table_read;
   logic                 read_bank;
 
@@ -236,20 +260,14 @@ module channel_unit
   logic                   p1_tag;
   logic                   p1_linear;
   raw_tag_t               p1_raw;
-  logic [COARSE_BITS-1:0] p1_watermark;
-  logic                   p1_joined;
   logic                   p2_valid;
   logic                   p2_tag;
   logic                   p2_linear;
   raw_tag_t               p2_raw;
   logic [FINE_BITS-1:0]   p2_table;
-  logic [COARSE_BITS-1:0] p2_watermark;
-  logic                   p2_joined;
   logic                   p3_valid;
   logic                   p3_tag;
   chan_tag_t              p3_tag_value;
-  logic [COARSE_BITS-1:0] p3_watermark;
-  logic                   p3_joined;
   logic [FINE_BITS-1:0]   p2_entry;
 
   assign p2_entry = p2_linear ? {p2_raw.code, 4'b0000} : p2_table;
@@ -259,21 +277,15 @@ module channel_unit
     p1_tag       <= s0_tag;
     p1_linear    <= linear && !swap;
     p1_raw       <= s0_raw;
-    p1_watermark <= s0_watermark;
-    p1_joined    <= s0_joined;
     p2_valid     <= p1_valid && !flush && !rst;
     p2_tag       <= p1_tag;
     p2_linear    <= p1_linear;
     p2_raw       <= p1_raw;
     p2_table     <= table_read;
-    p2_watermark <= p1_watermark;
-    p2_joined    <= p1_joined;
     p3_valid     <= p2_valid && !flush && !rst;
     p3_tag       <= p2_tag;
     p3_tag_value.time_ <= {p2_raw.coarse, p2_entry} + TIME_BITS'(delay);
     p3_tag_value.basis <= p2_raw.basis;
-    p3_watermark <= p2_watermark;
-    p3_joined    <= p2_joined;
   end
 
   // Channel FIFO in distributed memory
@@ -292,10 +304,12 @@ module channel_unit
   assign fifo_push   = p3_valid && p3_tag;
   assign fifo_load   = stored_any && (!head_valid || head_ready);
   assign stored_next = stored + (FIFO_LOG2 + 1)'(fifo_push) - (FIFO_LOG2 + 1)'(fifo_load);
+
   // Register the ready and leave room for the two tags that can still be
   // on their way from the board unit when it falls
   always_ff @(posedge clk)
-    tag_ready <= (occupancy < (FIFO_LOG2 + 1)'(FIFO_DEPTH - 2)) && !clearing && !building && !restart && !flush;
+    tag_ready <= (occupancy < (FIFO_LOG2 + 1)'(FIFO_DEPTH - 2)) && !clearing && !building && !restart
+              && !cal_restart && !restart_delay[0] && !flush;
 
   always_ff @(posedge clk)
     if (fifo_push) fifo_memory[fifo_write[FIFO_LOG2-1:0]] <= p3_tag_value;
@@ -323,36 +337,57 @@ module channel_unit
     end
   end
 
-  // Follow the watermark in step with the tags
-  logic [COARSE_BITS-1:0] watermark;
-  logic                   joined;
+  // Track the latest frame of the board
+  time_t frame_bound;
+  time_t latest_bound;
+  logic  latest_joined;
+
+  assign frame_bound = {s0_watermark, FINE_BITS'(0)} + TIME_BITS'(delay);
 
   always_ff @(posedge clk)
     if (rst || flush) begin
-      joined <= 1'b0;
-    end else if (p3_valid) begin
-      watermark <= p3_watermark;
-      joined    <= p3_joined;
+      latest_joined <= 1'b0;
+    end else if (s0_valid) begin
+      latest_bound  <= frame_bound;
+      latest_joined <= s0_joined;
     end
 
-  // Bound, floored at G - L
+  // Keep a bound below every tag inside
+  // Tags of one channel arrive in coarse order, and a fine part is at most
+  // 4095, so a popped head less 4095 lies below every tag behind it.
+  time_t inside_bound;
+
+  always_ff @(posedge clk)
+    if (head_pop)
+      inside_bound <= head.time_ - TIME_BITS'(4095);
+    else if (s0_valid && (occupancy == '0 || (occupancy == (FIFO_LOG2 + 1)'(1) && s0_tag)))
+      inside_bound <= frame_bound;
+
+  // Bound, floored at G - L while the unit is empty
   time_t candidate;
   time_t floor_time;
   time_t floor_gap;
   time_t candidate_held;
   time_t floor_held;
+  time_t inside_last;
   logic  bound_joined;
   logic  held_joined;
+  logic  bound_inside;
+  logic  held_inside;
 
   always_ff @(posedge clk) begin
-    candidate      <= {watermark, FINE_BITS'(0)} + TIME_BITS'(delay);
+    candidate      <= latest_bound;
     floor_time     <= {g_coarse - COARSE_BITS'(latency_bound), FINE_BITS'(0)};
-    bound_joined   <= joined && !rst && !flush;
+    bound_joined   <= latest_joined && !rst && !flush;
+    bound_inside   <= (occupancy != '0) && !rst && !flush;
     floor_gap      <= floor_time - candidate;
     candidate_held <= candidate;
     floor_held     <= floor_time;
     held_joined    <= bound_joined && !rst && !flush;
-    if (!held_joined || (!floor_gap[TIME_BITS-1] && floor_gap != '0)) bound <= floor_held;
+    held_inside    <= bound_inside && !rst && !flush;
+    inside_last    <= inside_bound;
+    if (held_inside) bound <= inside_last;
+    else if (!held_joined || (!floor_gap[TIME_BITS-1] && floor_gap != '0)) bound <= floor_held;
     else bound <= candidate_held;
   end
 

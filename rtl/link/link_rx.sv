@@ -44,7 +44,7 @@ module link_rx (
     .ECLKI(pad_clk), .STOP(eclk_stop), .ECLKO(eclk)
   );
 
-  CLKDIVF clock_divider (
+  CLKDIVF #(.DIV("2.0")) clock_divider (
     .CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(link_clk)
   );
 

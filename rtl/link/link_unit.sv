@@ -53,7 +53,7 @@ module link_unit
   logic [15:0] link_word;
 
   link_rx receiver (
-    .core_clk(core_clk), .core_rst(core_rst), .restart(death || link_reset_request),
+    .core_clk(core_clk), .core_rst(core_rst), .restart(flush || link_reset_request),
     .restarting(restarting), .pad_clk(pad_clk), .pad_data(pad_data),
     .link_clk(link_clk), .link_rst(link_rst), .link_word(link_word)
   );
@@ -203,7 +203,7 @@ module link_unit
   assign read_ready = !first_held || !whole_valid;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || death || !read_active) begin
+    if (core_rst || flush || !read_active) begin
       first_held  <= 1'b0;
       whole_valid <= 1'b0;
     end else begin
@@ -232,7 +232,7 @@ module link_unit
   assign whole_ready = !staged_valid || staged_ready;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || death) staged_valid <= 1'b0;
+    if (core_rst || flush) staged_valid <= 1'b0;
     else if (whole_ready) staged_valid <= whole_valid;
     if (whole_ready) begin
       staged_frame <= whole_frame;
@@ -240,7 +240,8 @@ module link_unit
     end
   end
 
-  // Flush a cycle after the death, which the joining logic already masks
+  // Flush the crossing and the stages a cycle after the death, and hold back
+  // the frame that moved up meanwhile
   always_ff @(posedge core_clk) flush <= death;
 
   // Track the board
@@ -252,7 +253,7 @@ module link_unit
   logic [3:0]             tag_ready;
 
   board_unit tracker (
-    .clk(core_clk), .rst(core_rst), .frame(staged_frame), .frame_valid(staged_valid),
+    .clk(core_clk), .rst(core_rst), .frame(staged_frame), .frame_valid(staged_valid && !flush),
     .frame_ready(staged_ready), .frame_g(staged_g), .crc_error_count(crc_error_count), .sync_loss_count(sync_loss_count),
     .link_cycle_count(link_cycle_count), .restarting(restarting),
     .link_reset_request(link_reset_request), .g_coarse(g_coarse), .epoch(epoch), .run(run),
