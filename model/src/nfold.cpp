@@ -34,14 +34,15 @@ void NfoldCounter::close(Group& group)
         label_[member] = group.mask;
 }
 
-void NfoldCounter::close_before(int64_t time)
+void NfoldCounter::close_before(int64_t time, size_t sequence)
 {
+    auto ended = [time, sequence](const Group& group) {
+        return group.close_after < time || sequence - group.opener_sequence >= nfold_tag_limit;
+    };
     for (Group& group : open_)
-        if (group.close_after < time)
+        if (ended(group))
             close(group);
-    open_.erase(std::remove_if(open_.begin(), open_.end(),
-                               [time](const Group& group) { return group.close_after < time; }),
-                open_.end());
+    open_.erase(std::remove_if(open_.begin(), open_.end(), ended), open_.end());
 }
 
 size_t NfoldCounter::add(const MergedTag& tag)
@@ -50,7 +51,7 @@ size_t NfoldCounter::add(const MergedTag& tag)
     label_.push_back(0);
 
     // the tag itself bounds the stream, so it closes groups first
-    close_before(tag.time);
+    close_before(tag.time, sequence);
 
     int slot = slot_of_[tag.channel];
     if (slot < 0)
@@ -79,6 +80,7 @@ size_t NfoldCounter::add(const MergedTag& tag)
     }
     Group group;
     group.opener_time = tag.time;
+    group.opener_sequence = sequence;
     group.close_after = tag.time + close_span_[slot];
     group.mask = uint8_t(1) << slot;
     group.time.fill(0);

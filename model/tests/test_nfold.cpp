@@ -120,3 +120,25 @@ TEST(disabled_slot_and_duplicate_channel)
     CHECK_EQUAL(prediction.label[0x1], 2u);
     CHECK_EQUAL(prediction.label[0x8], 0u);
 }
+
+TEST(group_closes_at_the_48th_merged_tag)
+{
+    // opener on channel 0, 47 tags of an unchosen channel, then channel 5 still inside the window
+    int64_t base = 2000000;
+    Config config = three_slots(60 * nanosecond, 60 * nanosecond, 60 * nanosecond);
+    std::vector<MergedTag> tags{helpers::merged(base, 0)};
+    for (int i = 1; i <= 47; ++i)
+        tags.push_back(helpers::merged(base + i * 16, 3));
+    tags.push_back(helpers::merged(base + 48 * 16, 5));
+    Prediction prediction = run(config, tags);
+    CHECK_EQUAL(prediction.merged[48].label, 0x2);
+    CHECK_EQUAL(prediction.label[0x1], 1u);
+    CHECK_EQUAL(prediction.label[0x2], 1u);
+    CHECK_EQUAL(prediction.label[0x3], 0u);
+
+    // one tag fewer in between and channel 5 joins
+    tags.erase(tags.begin() + 47);
+    prediction = run(config, tags);
+    CHECK_EQUAL(prediction.merged[47].label, 0x3);
+    CHECK_EQUAL(prediction.label[0x3], 1u);
+}

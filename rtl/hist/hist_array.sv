@@ -132,7 +132,11 @@ module hist_array
   // not reach into the banks. One request every two cycles is far above what
   // the SDRAM serves.
   assign output_free = !upper_req_valid;
-  assign reads_full  = pending_count + COUNT_WIDTH'(output_read) >= COUNT_WIDTH'(PENDING_DEPTH);
+
+  // The room test may lag a cycle, because a READ loaded in the last cycle
+  // still fills the output now and blocks any new grant.
+  always_ff @(posedge clk)
+    reads_full <= pending_count + COUNT_WIDTH'(output_read) >= COUNT_WIDTH'(PENDING_DEPTH - 1);
 
   always_comb begin
     logic [1:0] index;
@@ -195,10 +199,11 @@ module hist_array
   assign pending_push = upper_req_valid && upper_req_ready && upper_req.op == UPPER_READ;
   assign {head_low, head_flag} = pending_ram[pending_read];
   assign answer_lost  = pending_lost != 0;
-  assign result_load  = (!read_count_valid || read_count_ready) && pending_count != 0
-                        && (answer_lost || upper_resp_valid);
+  // A result is assembled only into an empty output, which keeps
+  // read_count_ready off the pending counters.
+  assign result_load  = !read_count_valid && pending_count != 0 && (answer_lost || upper_resp_valid);
   assign pending_pop  = result_load;
-  assign upper_resp_ready = (!read_count_valid || read_count_ready) && pending_count != 0 && !answer_lost;
+  assign upper_resp_ready = !read_count_valid && pending_count != 0 && !answer_lost;
 
   always_ff @(posedge clk) begin
     if (pending_push)

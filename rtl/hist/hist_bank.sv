@@ -317,7 +317,7 @@ module hist_bank
 
   logic [ENTRY_BITS-1:0]       queue_ram [QUEUE_DEPTH];
   logic [QUEUE_DEPTH_LOG2-1:0] queue_write, queue_read;
-  logic [LEVEL_BITS-1:0]       ram_level, queue_level;
+  logic [LEVEL_BITS-1:0]       ram_level, queue_level, level_seen;
   logic                        pop, load, done_without_entry;
   upper_op_e                   head_op;
   addr_t                       head_addr;
@@ -361,6 +361,7 @@ module hist_bank
       queue_write      <= '0;
       queue_read       <= '0;
       ram_level        <= '0;
+      level_seen       <= '0;
       reserved         <= '0;
       queue_high_water <= '0;
     end else begin
@@ -369,8 +370,9 @@ module hist_bank
       ram_level   <= ram_level + LEVEL_BITS'(push_valid) - LEVEL_BITS'(load);
       reserved    <= reserved + LEVEL_BITS'(take_any) - LEVEL_BITS'(pop)
                               - LEVEL_BITS'(done_without_entry);
-      if (8'(queue_level) > queue_high_water)
-        queue_high_water <= 8'(queue_level);
+      level_seen <= queue_level;
+      if (8'(level_seen) > queue_high_water)
+        queue_high_water <= 8'(level_seen);
     end
   end
 

@@ -104,13 +104,14 @@ public:
 private:
     struct Group {
         int64_t opener_time;
+        size_t opener_sequence;
         int64_t close_after;
         uint8_t mask;
         std::array<int64_t, nfold_slots> time;
         std::vector<size_t> members;
     };
 
-    void close_before(int64_t time);
+    void close_before(int64_t time, size_t sequence);
     void close(Group& group);
 
     std::array<int, channels> slot_of_{};

@@ -22,6 +22,9 @@ constexpr int bin_shift_max = 12;
 constexpr int nfold_slots = 8;
 constexpr int nfold_pairs = 28;
 constexpr int nfold_open_groups = 4;
+
+// A group closes at the 48th merged tag after its opener, so 64 delay-line entries never fill
+constexpr size_t nfold_tag_limit = 48;
 constexpr int labels = 256;
 constexpr int reference_ticks = 25;
 constexpr int marker_period_log2 = 20;
