@@ -52,7 +52,7 @@ pack: synth
 	scripts/stage pack $(BUILD)/stamps $(BUILD)/synth/$(TOP).json $(LPF) scripts/pack.sh -- scripts/pack.sh $(BUILD)/synth/$(TOP).json $(LPF) $(BUILD)/pack
 
 # planted faults: every row of the fault table must be caught
-faults:
+faults: synth
 	scripts/faults.py check --table tests/faults.tsv --build $(BUILD)/faults
 
 # protocol models, outside CI

@@ -27,7 +27,7 @@ OPERATORS = [
     ("drop-termination", r"\s*DIFFRESISTOR=100", ""),
     ("lvcmos33-to-lvcmos25", r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS25"),
 ]
-FIELDS = ["id", "file", "line", "operator", "original", "mutant", "check"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutant", "check", "note"]
 
 
 def candidates(path):
@@ -39,6 +39,9 @@ def candidates(path):
         for name, pattern, replacement in OPERATORS:
             match = re.search(pattern, code)
             if not match:
+                continue
+            # leave nonblocking assignments alone, they are not compares
+            if "<=" in match[0] and re.fullmatch(r"\s*[\w.\[\]:+\-' ]+\s*", code[:match.start()]):
                 continue
             if replacement is None:
                 mutant = text[:match.start()] + str(int(match[1]) + 1) + text[match.end():]
@@ -62,7 +65,7 @@ def draw(args):
             sys.exit("faults: no untaken line left")
         number, name, original, mutant = rng.choice(pool)
         table.append({"id": str(next_id), "file": args.file, "line": str(number), "operator": name,
-                      "original": original, "mutant": mutant, "check": args.check})
+                      "original": original, "mutant": mutant, "check": args.check, "note": ""})
         taken.add((args.file, original, name))
         print(f"faults: drew {next_id}: {args.file}:{number} {name}")
         next_id += 1
@@ -89,8 +92,14 @@ def check(args):
                              check=True).stdout.split()
     main_build = os.path.abspath(os.path.join(root, "build"))
     missed = []
+    equivalent = [row["id"] for row in table if row.get("note", "").startswith("equivalent")]
+    if len(table) - len(equivalent) < 3:
+        sys.exit(f"faults: only {len(table) - len(equivalent)} rows are not equivalent, at least three are needed")
     for row in table:
         if args.only and row["id"] not in args.only:
+            continue
+        if row["id"] in equivalent:
+            print(f"faults: row {row['id']}: shown equivalent, not run ({row['note']})")
             continue
         tree = os.path.abspath(os.path.join(args.build, row["id"], "tree"))
         build = os.path.abspath(os.path.join(args.build, row["id"], "build"))
