@@ -100,6 +100,9 @@ class Bench {
   int max_latency = 4;
   long block_cycles = 0;
   uint64_t carries_seen = 0;
+  uint64_t clears_seen = 0;
+  bool clear_running = false;
+  bool clear_busy_before = false;
 
   std::vector<uint64_t> reference;
   std::deque<Outstanding> outstanding;
@@ -135,10 +138,28 @@ class Bench {
     dut->clk = 1;
     dut->eval();
     cycle++;
+    check_clear_end();
     serve();
     if (block_cycles > 0) block_cycles--;
     clear_pulse = false;
     restart_pulse = false;
+  }
+
+  // a clear is busy until every bin's CLEAR request has left the unit
+  void check_clear_end() {
+    if (clear_pulse) {
+      clear_running = true;
+      clears_seen = 0;
+    }
+    bool busy_now = dut->clear_busy;
+    if (clear_running && clear_busy_before && !busy_now) {
+      uint64_t expected = (uint64_t)BANKS_DRIVEN * BANK_BINS;
+      if (clears_seen != expected)
+        fail("clear", "clear_busy fell after " + std::to_string(clears_seen) + " CLEAR requests, expected " +
+                          std::to_string(expected));
+      clear_running = false;
+    }
+    clear_busy_before = busy_now;
   }
 
   bool upper_valid() {
@@ -274,6 +295,7 @@ class Bench {
       if (r.bank != 0) fail("upper request", "bank field " + std::to_string(r.bank) + " in bank 0");
 #endif
       if (r.op == OP_CARRY) carries_seen++;
+      if (r.op == OP_CLEAR) clears_seen++;
       last_due = std::max(last_due, cycle) + 1 + rng() % max_latency;
       r.due = last_due;
       sdram_queue.push_back(r);
