@@ -690,11 +690,13 @@ static void random_traffic(Bench& bench, uint64_t cycles) {
   bench.ready_percent = 100;
   for (auto& pick : all) read_exact(bench, pick.first, pick.second, bench.reference[global_bin(pick.first, pick.second)], "random");
 
-  // clear right after the stop, with flags pending
+  // clear right after the stop, with flags pending and a slow SDRAM side that fills the queue
   bench.clear_pulse = true;
+  bench.ready_percent = 20;
   bench.tick();
   bench.clear_reference();
   bench.drain("random clear");
+  bench.ready_percent = 100;
   for (auto& pick : all) read_exact(bench, pick.first, pick.second, 0, "random clear");
   std::printf("hist_tb: random: %llu cycles, %ld readouts checked, %ld unchecked, %s\n",
               (unsigned long long)(bench.cycle - first), bench.checked_results, bench.unchecked_results,
