@@ -1,19 +1,24 @@
 Design review
 =============
 
-The architecture of the correlator was checked against the requirements before any
-design work, by working concrete cases through it by hand and recomputing its
-budgets. No flow or simulation was run for it. Each row below is a case on
-which the architecture as it stood gave a wrong result, with the rule that fixes it.
-The fixes are part of *Correlator specification*. Every test in the tables is
-planned, and none has been run yet.
+The architecture of the correlator was checked against the requirements before
+any design work, by working concrete cases through it by hand and recomputing
+its budgets. No flow or simulation was run for the review itself. Each row
+below is a case on which the architecture as it stood gave a wrong result,
+with the rule that fixes it. The fixes are part of *Correlator
+specification*.
+
+The last column names the test or run that covers each case and says whether
+it exists or is planned. Top-level cases are those of the top-level testbench,
+unit cases those of the unit testbenches, and bank cases those of the
+histogram bank testbench. The project's README gives the state of each.
 
 Findings on the architecture
 ----------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 28 26
+   :widths: 4 34 8 26 28
 
    * - No.
      - Failing case
@@ -29,8 +34,9 @@ Findings on the architecture
      - serious
      - Pairs are searched by time in a history of 512 entries per channel,
        read by walkers.
-     - Top-level case at ``k`` = 12 with 128 Mtag/s of background and a
-       correlated pair at +1 us, every bin compared with the model (planned).
+     - Top-level case review1 (``k`` = 12, 128 Mtag/s of background, a pair
+       at +1 us, every bin) and its full-length form full_rate. Pair unit
+       cases random_k0, random_k7 and random_k12. All exist.
    * - 2
      - At ``k`` = 7, channel 0 at 3 Mtag/s starts and channels 1 to 12 at
        125 Mtag/s in all stop, with the 48 histograms set to channels
@@ -42,8 +48,9 @@ Findings on the architecture
      - Tags enter the histories at one a clock whatever their matches, walks
        wait in queues, and the budget is kept per history read port and per
        bank.
-     - The same case at full length in Verilator, with no loss and the queue
-       high-water marks reported (planned).
+     - Top-level case review2 and its full-length form full_review2, with no
+       loss and the walk and bank queue high-water marks reported. Both
+       exist.
    * - 3
      - A bin hammered at 100 M a second wraps every 2.62 ms, and the sweeper
        can take 164 us to reach it. A readout 10 us after a wrap is short by
@@ -54,9 +61,11 @@ Findings on the architecture
      - The flag is part of the bin's state in its pipeline slot. A readout
        tests it in the slot that reads the low count, a clear zeroes it, the
        sweeper takes only idle slots, and only the pipeline writes flags.
-     - The Murphi message and pipeline models (planned). Top-level case with
-       a readout just after each wrap of a hammered bin and a clear just
-       after a stop with flags pending (planned).
+     - The Murphi message and pipeline models. Bank cases
+       bank_readout_after_wrap, bank_clear_after_stop, bank_sweep_race and
+       bank_sweep_carry. Top-level case review3 (hammer, readouts after each
+       wrap, clear with flags pending) and its longer form full_hammer. All
+       exist.
    * - 4
      - A board that has lost its reference free-runs at 20 ppm while its
        frames, CRC, time continuity and clock rate all stay valid. Its
@@ -64,11 +73,12 @@ Findings on the architecture
        bins slide by one every 50 ns meanwhile.
      - serious
      - Idle frames report lock and count validity, and a board reports a
-       loss of lock within 1 us. A board is dead on that report or when its
-       time leaves G minus its latency by more than 64 ticks.
-     - Top-level cases in which a board reports a loss of lock mid-run and
-       in which a board drifts by 30 ppm without reporting it. Each is dead
-       within 10 us of the condition and its gap is recorded (planned).
+       loss of lock within 1 us. A board is dead on that report, or when the
+       smallest lag of its idle frames over a drift window exceeds 64 ticks
+       or any lag is below -64 ticks.
+     - Top-level cases unlock (loss of lock reported), drift (5,000 ppm
+       without a report, to shorten the run) and drift_30ppm (30 ppm without
+       a report, full length). All exist.
    * - 5
      - An unplugged input chatters, and one random frame in 16 passes the
        CRC-4. A garbage tag at G + 3 s at the head of channel 5 holds that
@@ -78,8 +88,8 @@ Findings on the architecture
      - A frame outside the plausibility window around G is rejected and
        counted, 4 in a row are a loss of sync, and the FIFOs of a dead board
        are flushed.
-     - Top-level case with random bits on one link's inputs, including
-       injected garbage frames with a valid CRC (planned).
+     - Top-level cases dropout_noise (garbage frames with a valid CRC) and
+       dropout_silent. Both exist.
    * - 6
      - The SDRAM domain is reset alone while the core's write pointer stands
        at 203. The read pointer returns to 0, 203 requests are replayed, and
@@ -91,9 +101,10 @@ Findings on the architecture
        handshake, and neither port accepts a transfer until both sides are
        out of reset. An SDRAM reset marks the upper counts invalid and
        restarts the stream with a gap record.
-     - Reset of each domain alone in mid-traffic, and an access in the first
-       cycle after each reset ends (planned). Formal proof of the crossing
-       FIFO (planned).
+     - Top-level cases reset_link, reset_sdram and reset_sdram_in_clear, and
+       bank case bank_restart_in_clear (exist). Formal proof of the crossing
+       FIFO, including no transfer in or right after a reset (exists). A
+       top-level access in the first cycle after each reset ends (planned).
    * - 7
      - A board unlocked for 20 ms at 50 ppm is 1 us off, inside L, so it
        rejoins at once and its pairs with other boards are 1 us off until the
@@ -102,10 +113,10 @@ Findings on the architecture
        without the host.
      - serious
      - The marker index is pulse-width coded on the epoch pair. A board
-       rejoins only when it reports a valid count and its time agrees with G
-       minus its latency.
-     - Top-level case in which a board is power-cycled mid-run and rejoins,
-       after which every bin matches the model (planned).
+       rejoins only when it reports a valid count and 16 idle frames in a
+       row agree with G minus its latency within 32 ticks.
+     - Top-level case power_cycle, after which every bin matches the model
+       (exists).
    * - 8
      - Channels 2 and 1 of board 0 carry tags at one time T, and the board
        sends channel 2 first. Channel 1's watermark is then T, the merge
@@ -114,8 +125,7 @@ Findings on the architecture
      - minor
      - A tag at T leaves only when every lower-numbered channel's key is
        after T and every higher-numbered channel's key is at least T.
-     - Top-level case with equal-time tags sent in reverse channel order
-       (planned).
+     - Top-level case review8 and merge case reverse_ties. Both exist.
    * - 9
      - Bin ``1024 + floor(d / 2^k)`` lies in 0 to 2,047 only for
        ``-1024 x 2^k <= d < 1024 x 2^k``. A symmetric range never fills bin
@@ -123,32 +133,31 @@ Findings on the architecture
        next histogram.
      - minor
      - The bounds are stated once in the specification.
-     - Model unit test, and a top-level case with pairs exactly at both
-       bounds (planned).
+     - Model unit test with a case worked by hand, top-level case review9,
+       and pair unit cases bounds_k0, bounds_k7 and bounds_k12. All exist.
    * - 10
      - 32 lookups a clock in a table of 1,024 keys need 32 read ports, about
        29,000 LUTs of distributed RAM.
      - minor
      - Each walk request takes its partner's histogram numbers once from the
        new tag's row of the selection table.
-     - The pair unit synthesized and timed out of context within its
-       estimate of 9,000 LUTs (planned).
+     - Out-of-context run of the pair unit in the full build, with its LUT
+       count against the estimate of 9,000 (exists).
 
 Second review of the architecture
 ---------------------------------
 
-These cases were found by reading the architecture after the fixes above. No case
-was run.
+These cases were found by reading the architecture after the fixes above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 28 26
+   :widths: 4 34 8 26 28
 
    * - No.
      - Case
      - Severity
-     - Rule now in the specification
-     - Directed test
+     - Rule now in force
+     - Test
    * - 1
      - A board watermark formed from the raw code with the linear scale
        (``16 x code``) can lie above a later tag of the same coarse tick
@@ -156,20 +165,21 @@ was run.
        board's watermark and is dropped as late.
      - serious
      - The watermark is formed from the coarse count alone,
-       ``coarse << 12``.
-     - Idle frame and tags within one coarse tick, with codes whose
-       calibrated parts lie below their linear values. None is late
-       (planned).
+       ``coarse << 12``, and a channel's bound never passes a tag inside the
+       channel unit.
+     - Top-level case calibration (same-board pairs on a nonlinear table)
+       and channel unit case bound_inside. Both exist.
    * - 2
      - A channel at 32 Mtag/s with three partners at 32 Mtag/s, all
        correlated, with a 4 ns half-span: each of 96 M walks a second reads
        one entry in range and one that ends the walk. One history read port
        needs 192 M reads a second at 150 MHz.
      - serious
-     - Each history is held in two copies with a walker each, so each port
-       carries 96 M reads a second (load 0.64).
-     - That case at ``k`` = 2, full length in Verilator, with no loss and
-       the walk queue high-water mark reported (planned).
+     - Each history is held in two copies with a walker each, both serving
+       the history's walk queue, so the two ports share the reads.
+     - That case at ``k`` = 2 at full length, with no loss and the walk
+       queue high-water mark reported (planned). Pair unit case random_k0
+       covers walks at the smallest half-span (exists).
    * - 3
      - History entries keep time bits 34:0, which wrap every 33.55 ms. A
        channel that stays quiet for that long has its old entries come back
@@ -177,30 +187,31 @@ was run.
      - serious
      - Every older entry of a channel is invalid once a new tag of that
        channel, or the stream bound, is more than 2^23 LSB away from the
-       channel's newest entry, in either direction.
-     - A channel quiet for 33.55 ms, and for that time plus and minus one
-       half-span, followed by partner tags. No false pair is counted
+       channel's newest entry, in either direction. An epoch empties every
+       history.
+     - Pair unit case silence (exists). A top-level case with a channel
+       quiet for 33.55 ms, and for that time plus and minus one half-span
        (planned).
    * - 4
      - Windows of 10 ns for slot pairs (0, 1) and (0, 2) and 1 ns for (1, 2),
        with tags of slots 0, 1 and 2 at 0, 0 and 9 ns (slot ``i`` on
-       channel ``i``). Checking only the
-       opener's windows puts all three into one group with label 0b111,
-       although slots 1 and 2 are 9 ns apart.
+       channel ``i``). Checking only the opener's windows puts all three
+       into one group with label 0b111, although slots 1 and 2 are 9 ns
+       apart.
      - serious
      - A tag joins a group only if it lies within the pair window of every
-       member.
-     - That case, expecting label 0b011 once and label 0b100 once (planned).
+       member. A group's place is freed only when it has closed.
+     - Top-level case nfold_windows and N-fold unit case all_member_window,
+       expecting label 0b011 once and label 0b100 once. Both exist.
    * - 5
      - A board that was absent at the epoch has no latency recorded. The
        rejoin test compares its time with G minus its latency, so it can
        never rejoin.
      - serious
-     - A board whose count is restored from a marker rejoins when its time
-       lies within the plausibility window of G, and its latency is recorded
-       then.
-     - A board unplugged across the epoch and plugged in later. It rejoins
-       without host action, with a gap record of kind 1 (planned).
+     - A board with no latency recorded since the last reset or epoch joins
+       once 16 idle frames in a row are plausible, and its latency is
+       recorded then.
+     - Top-level case absent_at_epoch, with a gap record of kind 1 (exists).
    * - 6
      - A code above the highest code seen in a calibration window has
        ``S = 2^16`` and ``n = 0``, so its entry is ``2^17 >> 5 = 4096``,
@@ -208,8 +219,52 @@ was run.
      - minor
      - The table formula, common to the model and the RTL, saturates at
        4,095.
-     - Model unit test, and a channel whose window never sees codes above
-       200 followed by a tag with code 250 (planned).
+     - Model unit test, channel unit case saturation (codes 0 to 219 only)
+       and top-level case calibration (saturated entries). All exist.
+
+Faults found after the review
+-----------------------------
+
+These cases changed the architecture after the review. They were found by
+the pack of the top level and by the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - With one board a bank (banks 7, 6, 2 and 3), nextpnr-ecp5 promotes
+       the forwarded clock of each board to ECLK0 of its bank, so both boards
+       of a side need CLKDIV_L0 or CLKDIV_R0, and the pack fails.
+     - serious
+     - Both boards of a side sit in one bank (boards 0 and 1 in bank 6,
+       boards 2 and 3 in bank 3), so their clocks become ECLK0 and ECLK1 and
+       use dividers 0 and 1.
+     - The edge clock probe (run record exists), and the pin check and pack
+       of the whole design in CI (exist).
+   * - 2
+     - A board within its contract at 32 Mtag/s sends idle frames that lag
+       by its own queue, up to about 80 ticks, so a test of each idle frame
+       against 64 ticks declares a healthy board dead at rated load.
+     - serious
+     - The smallest lag over each window of 512 core cycles is tested
+       against 64 ticks, a lag below -64 ticks is a death at once, and a
+       rejoin needs 16 idle frames within 32 ticks.
+     - Top-level cases full_rate, drift and drift_30ppm (exist).
+   * - 3
+     - An N-fold group that stays open for more than 64 merged tags stops
+       the N-fold unit, because the stream bound cannot pass a tag that the
+       full delay line has not taken.
+     - minor
+     - A group also closes at the 48th merged tag after its opener, which
+       never happens at the rated input.
+     - Model unit test worked by hand (exists). A directed N-fold unit case
+       with more than 48 tags inside one window (planned).
 
 Budgets recomputed
 ------------------
@@ -225,8 +280,10 @@ Budgets recomputed
      - 0.85
    * - histogram bank load
      - 0.67
-   * - history read port, worst case above, two copies
+   * - history read port, second review case 2, two copies
      - 0.64
+   * - history read port, worst case at 100 M increments a second
+     - 0.83
    * - carries, all bins together
      - at most 381 a second
    * - SDRAM bandwidth for the stream
@@ -237,5 +294,7 @@ Budgets recomputed
      - 182 of 208
    * - top-edge pins
      - 56 of 56 in bank 0, 45 of 48 in bank 1
+   * - link pins
+     - 28 of 64 in each of banks 6 and 3
 
 The derivations are in *Correlator specification*, section Sizes and margins.

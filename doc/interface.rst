@@ -12,9 +12,9 @@ Top-level ports
 Board ``b`` (0 to 3) uses ``link_clk[b]``, the four lanes
 ``link_data[4b+i]`` (``i`` = 0 to 3), ``ref_out[b]`` and ``epoch_out[b]``.
 Each LVDS port is one differential pair, named by its true pin. The pin
-constraint file (LPF) holds the pin of every port. Two pins are fixed by their
-function: ``osc_25m`` on B29 (URC_GPLL1T_IN) and ``fifo_clk`` on A18
-(PCLKT1_0).
+of every port is given in `Pins`_. In the pin constraint file the LVDS25
+standard carries its ECP5 name, LVDS, and the link inputs carry
+DIFFRESISTOR=100.
 
 .. list-table:: Top-level ports
    :header-rows: 1
@@ -32,7 +32,7 @@ function: ``osc_25m`` on B29 (URC_GPLL1T_IN) and ``fifo_clk`` on A18
    * - ``link_clk[3:0]``
      - in
      - LVDS25, 100 ohm on-die termination
-     - 7, 6, 2, 3 for boards 0 to 3
+     - 6 for boards 0 and 1, 3 for boards 2 and 3
      - 250 MHz forwarded clock of each board, on a PCLK pair
    * - ``link_data[15:0]``
      - in
@@ -139,6 +139,88 @@ function: ``osc_25m`` on B29 (URC_GPLL1T_IN) and ``fifo_clk`` on A18
      - LVCMOS33
      - 4
      - ``led[b]`` high while board ``b`` is joined
+
+Pins
+----
+
+Both boards of a side share one bank, boards 0 and 1 in bank 6 and boards 2
+and 3 in bank 3. Each forwarded clock sits on one of the bank's two PCLK true
+inputs, and the reference and epoch outputs sit on A/B pairs. The table gives
+the true pin of each pair and its complement in parentheses.
+
+.. list-table:: Board pins
+   :header-rows: 1
+
+   * - Board
+     - Bank
+     - ``link_clk[b]``
+     - ``link_data[4b]`` to ``link_data[4b+3]``
+     - ``ref_out[b]``
+     - ``epoch_out[b]``
+   * - 0
+     - 6
+     - R7 (T7), PCLKT6_0
+     - T4 (U5), V6 (V7), R3 (T3), U2 (U3)
+     - R4 (T5)
+     - P2 (P3)
+   * - 1
+     - 6
+     - P5 (P4), PCLKT6_1
+     - W3 (Y3), V1 (W1), Y5 (W5), AB7 (AC6)
+     - N1 (P1)
+     - R1 (T2)
+   * - 2
+     - 3
+     - R26 (T26), PCLKT3_0
+     - T29 (U28), V27 (V26), R30 (T30), U31 (U30)
+     - R29 (T28)
+     - P31 (P30)
+   * - 3
+     - 3
+     - P28 (P29), PCLKT3_1
+     - W30 (Y30), V32 (W32), Y28 (W28), AB26 (AC27)
+     - N32 (P32)
+     - R32 (T31)
+
+.. list-table:: Other pins
+   :header-rows: 1
+
+   * - Port
+     - Pins, in bit order from bit 0
+   * - ``osc_25m``
+     - B29 (URC_GPLL1T_IN, the PLL's dedicated input)
+   * - ``fifo_clk``
+     - A18 (PCLKT1_0, a primary clock input)
+   * - ``sdram_clk``, ``sdram_cke``
+     - B3, B4
+   * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
+     - A2, A3, A4, A5
+   * - ``sdram_ba[1:0]``
+     - D7, C7
+   * - ``sdram_a[11:0]``
+     - B7, A7, F8, E8, D8, C8, B8, A8, F9, D9, C9, A9
+   * - ``sdram_dqm[3:0]``
+     - F10, E10, D10, C10
+   * - ``sdram_dq[31:0]``
+     - B10, A10, F11, E11, D11, C11, B11, A11, F13, D13, C13, A13, F14, E14,
+       D14, C14, B14, A14, F15, D15, C15, A15, F16, E16, D16, C16, B16, A16,
+       A17, B17, C17, D17
+   * - ``fifo_data[31:0]``
+     - E17, F17, C18, D18, F18, A19, B19, C19, D19, E19, F19, A20, C20, D20,
+       F20, A22, B22, C22, D22, E22, F22, A23, B23, C23, D23, E23, F23, A24,
+       C24, D24, F24, A25
+   * - ``fifo_be[3:0]``
+     - B25, C25, D25, E25
+   * - ``fifo_rxf_n``, ``fifo_txe_n``, ``fifo_wr_n``, ``fifo_rd_n``,
+       ``fifo_oe_n``
+     - F25, A26, B26, C26, D26
+   * - ``fifo_reset_n``, ``fifo_wakeup_n``
+     - A28, A29
+   * - ``led[3:0]``
+     - AM28, AM29, AL28, AK28
+
+The core PLL is placed at EHXPLL_UR. Banks 7 and 2 are spare and stay at
+2.5 V.
 
 Link frames
 -----------
@@ -249,6 +331,38 @@ Histogram ``h`` (0 to 47) lives in bank ``h / 12`` as local histogram
 ``h mod 12``. The bank address of a bin is ``local x 2048 + bin`` and its
 global bin index is ``h x 2048 + bin``.
 
+The bridge passes each register access to the register unit in the core as
+one 64-bit request word, and the register unit answers with 64-bit response
+words. Fields that the table does not name are zero.
+
+.. list-table:: Register bus words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Contents
+   * - request
+     - 63:60
+     - operation: 1 write, 2 read, 3 histogram readout
+   * -
+     - 47:32
+     - register address
+   * -
+     - 31:0
+     - write data, the word count of a read, or the HIST_READ body word
+   * - response
+     - 63:60
+     - kind: 1 write status, 2 block header, 3 data word
+   * -
+     - 59:56
+     - status
+   * -
+     - 51:32
+     - number of words that follow a block header
+   * -
+     - 31:0
+     - data
+
 Units and their ports
 ---------------------
 
@@ -269,14 +383,15 @@ valid never depends on ready. Gap events and pulses have no ready.
      - lane pads and forwarded clock, G, epoch, run, L, plausibility window,
        four delays, calibration restart, link reset request
      - four channel FIFO heads and their bounds (floor included), gap
-       events, joined, board and channel counters
+       events, joined, board and channel counters, ECLKSYNCB STOP and
+       CLKDIVF RST of its own link
    * - ``merge``
      - core
-     - 16 heads and 16 bounds
+     - 16 heads and 16 bounds, epoch
      - merged tags, stream bound, late pulses, idle
    * - ``pair_unit``
      - core
-     - merged tags, stream bound, 48 keys, bin shift ``k``
+     - merged tags, stream bound, 48 keys, bin shift ``k``, epoch
      - increments to four banks, overrun pulse, walk queue high-water mark,
        idle
    * - ``hist_bank``
@@ -292,14 +407,14 @@ valid never depends on ready. Gap events and pulses have no ready.
    * - ``nfold``
      - core
      - merged tags, stream bound, slot channels and enables, 28 windows,
-       clear labels, label address
+       clear labels, label address, epoch
      - merged tags with their final label, stream bound, label count,
        overflow pulse, idle
    * - ``tag_filter``
      - core
      - tags with labels, stream bound, stream enable, raw mask, label
-       enables, gap events of four boards, stream restart, G
-     - 64-bit stream records, drop pulse
+       enables, gap events of four boards, stream restart, G, epoch
+     - 64-bit stream records, drop pulse, idle
    * - ``sdram_ctrl``
      - SDRAM
      - stream records and upper requests (through crossing FIFOs)
@@ -310,8 +425,10 @@ valid never depends on ready. Gap events and pulses have no ready.
      - bridge pins, register requests
    * - ``registers``
      - core
-     - register requests, counters, readout counts, label counts
-     - register responses, configuration, CONTROL and DOMAIN_RESET pulses
+     - register requests, counters, readout counts, label counts, status
+       inputs, gap events, epoch pulse
+     - register responses, configuration, CONTROL and DOMAIN_RESET pulses,
+       SDRAM restarted, stream restart
    * - ``refgen``
      - reference
      - epoch request (toggle)
@@ -350,14 +467,13 @@ config register also reads back.
      - read, write
      - bit 0 run, bit 1 epoch request, bit 2 clear histograms, bit 3 clear
        label counts, bit 4 restart calibration, bit 5 stream enable, bit 6
-       clear counters. Bits 1 to 4 and 6 are pulses and read as 0. Bits 1
-       to 4 are accepted only while stopped.
+       clear counters. Bits 1 to 4 and 6 are pulses, and only bits 0 and 5
+       read back. Bits 1 to 4 are accepted only while stopped and with bit 0
+       clear.
    * - 0x0003
      - STATUS
      - read
-     - bit 0 running, bit 1 epoch done, bit 2 SDRAM ready, bit 3 upper counts
-       valid, bits 7:4 board alive, bits 11:8 board joined, bit 12 clear busy,
-       bit 13 pipeline idle
+     - see the STATUS table
    * - 0x0004
      - DOMAIN_RESET
      - write
@@ -371,7 +487,7 @@ config register also reads back.
    * - 0x0011
      - BIN_SHIFT
      - config
-     - ``k``, 0 to 12
+     - ``k``, 0 to 12. A value above 12 is stored as 12.
    * - 0x0012
      - RAW_MASK
      - config
@@ -392,7 +508,8 @@ config register also reads back.
    * - 0x0020 + c
      - DELAY[c]
      - config
-     - signed channel delay, 20 bits, -2^19 to 2^19 - 1 LSB
+     - signed channel delay, 20 bits, -2^19 to 2^19 - 1 LSB, read back
+       sign-extended to 32 bits
    * - 0x0040 + h
      - KEY[h]
      - config
@@ -406,13 +523,52 @@ config register also reads back.
    * - 0x00A0 + i
      - LABEL_ENABLE[i]
      - config
-     - bit ``j`` streams the tags whose label is ``32i + j``
+     - bit ``j`` streams the tags whose label is ``32i + j``. Label 0 never
+       streams, so bit 0 of LABEL_ENABLE[0] has no effect.
 
-STATUS bit 13 is set while no channel FIFO, no unit from the merge to the
-tag filter and no bank queue holds a tag or request.
+.. list-table:: STATUS bits
+   :header-rows: 1
 
-Counters are 32 bits and wrap. CONTROL bit 6 clears every counter and the gap
-log.
+   * - Bits
+     - Name
+     - Set while
+   * - 0
+     - run
+     - CONTROL bit 0 is set
+   * - 1
+     - epoch done
+     - from 300 core cycles after the epoch pulse until the next epoch
+       request
+   * - 2
+     - SDRAM ready
+     - the SDRAM controller has initialized the device
+   * - 3
+     - upper counts valid
+     - every upper count in SDRAM is known. Clear after reset and from an
+       SDRAM-domain reset request until the end of the next clear that no
+       SDRAM restart interrupted.
+   * - 7:4
+     - board alive
+     - bit ``4 + b`` while board ``b`` is joined. In this design a board
+       counts as alive only while it is joined, so these bits equal bits 11:8.
+   * - 11:8
+     - board joined
+     - bit ``8 + b`` while board ``b`` is joined
+   * - 12
+     - clear busy
+     - a histogram or label clear runs, from its CONTROL write until the last
+       CLEAR of each bank has left for the SDRAM domain
+   * - 13
+     - pipeline idle
+     - every channel presents no head, and the merge, the pair search, the
+       histogram banks, the N-fold unit and the tag filter are idle
+   * - 31:14
+     - none
+     - never, read as 0
+
+Counters are 32 bits and wrap. CONTROL bit 6 clears every counter, CARRIES
+and the gap log. The high-water marks keep the largest value since reset and
+cannot be cleared.
 
 .. list-table:: Counters and logs (read)
    :header-rows: 1
@@ -422,7 +578,7 @@ log.
      - Contents
    * - 0x0100 + 8b
      - BOARD[b] FRAMES
-     - valid frames received
+     - frames that the board unit decided on
    * - 0x0101 + 8b
      - BOARD[b] CRC_ERRORS
      - frames that failed the CRC while in sync
@@ -447,7 +603,8 @@ log.
      - tags accepted
    * - 0x0141 + 4c
      - CHANNEL[c] LATE
-     - tags dropped as late
+     - tags dropped as late, below the merge point or below an earlier tag
+       of the channel
    * - 0x0142 + 4c
      - CHANNEL[c] TABLES
      - calibration tables built
@@ -456,11 +613,11 @@ log.
      - walks cut short because their history entries were overwritten
    * - 0x0181
      - WALK_HIGH_WATER
-     - largest walk queue occupancy seen, 8 bits
+     - largest occupancy of any walk queue, 8 bits
    * - 0x0182
      - BANK_HIGH_WATER
-     - largest upper-request queue occupancy of bank ``b`` in bits
-       ``8b+7:8b``
+     - largest occupancy of the upper-request queue of bank ``b``, 8 bits in
+       bits ``8b+7:8b``
    * - 0x0183
      - CARRIES
      - carries queued to SDRAM
@@ -475,17 +632,45 @@ log.
      - merged tags
    * - 0x0190 + 2e
      - GAP_LOG[e] word 0
-     - gap event ``e`` (0 newest, 15 oldest): bit 31 valid, bit 24 kind,
-       bits 17:16 board, bits 15:0 bits 31:16 of ``G_coarse``
+     - gap event ``e``, see the GAP_LOG table
    * - 0x0191 + 2e
      - GAP_LOG[e] word 1
-     - bits 21:16 cause, bits 15:0 bits 15:0 of ``G_coarse``
+     - gap event ``e``, see the GAP_LOG table
    * - 0x1000 + 2l
      - LABEL[l]
      - label count bits 31:0. Reading it latches bits 47:32.
    * - 0x1001 + 2l
      - LABEL[l] high
      - latched label count bits 47:32 in bits 15:0
+
+The gap log keeps the last 16 gap events, entry 0 the newest and entry 15
+the oldest. A new event pushes out the oldest. An entry that holds no event
+reads 0 in both words.
+
+.. list-table:: GAP_LOG entry
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Contents
+   * - 0
+     - 31
+     - valid
+   * - 0
+     - 24
+     - kind (0 dead, 1 joined)
+   * - 0
+     - 17:16
+     - board
+   * - 0
+     - 15:0
+     - bits 31:16 of ``G_coarse`` at the event
+   * - 1
+     - 21:16
+     - cause bits (0 for a join)
+   * - 1
+     - 15:0
+     - bits 15:0 of ``G_coarse`` at the event
 
 An address outside the map reads as 0. A write to it, or to a read-only
 register, changes nothing. In both cases the response carries status 3.
@@ -513,7 +698,8 @@ and transfers nothing.
    * - 3
      - HIST_READ
      - one word: bits 29:24 histogram, bits 22:12 first bin, bits 11:0 bin
-       count (1 to 2,048)
+       count (1 to 2,048). The count and address fields of the header are
+       ignored.
 
 .. list-table:: Device to host
    :header-rows: 1
@@ -536,7 +722,8 @@ and transfers nothing.
      - stream records, two words each, low word first
 
 A response header has bits 31:28 operation, bits 27:24 the tag, bits 23:20
-status and bits 19:0 the number of words that follow.
+status and bits 19:0 the number of words that follow. For a HIST_READ with
+status 0 that number is twice the bin count, and otherwise 0.
 
 .. list-table:: Response status
    :header-rows: 1
@@ -555,7 +742,8 @@ status and bits 19:0 the number of words that follow.
      - none
    * - 3
      - address outside the map, a write to a read-only register, or a
-       HIST_READ whose histogram is above 47 or whose bins pass 2,047
+       HIST_READ whose histogram is above 47, whose bin count is 0 or above
+       2,048, or whose bins pass 2,047
      - full for READ (unmapped words read 0), none otherwise
    * - 4
      - HIST_READ while the upper counts are not valid
@@ -567,8 +755,8 @@ has tag 0 and status 0, and its body is an even number of words, at most 256.
 
 At the pins, host-to-device words are read while ``fifo_rxf_n`` is low, with
 ``fifo_oe_n`` and ``fifo_rd_n`` asserted, and device-to-host words are written
-while ``fifo_txe_n`` is low, with ``fifo_wr_n`` asserted. The bridge RTL and
-its testbench fix the cycle-level sequence of these strobes.
+while ``fifo_txe_n`` is low, with ``fifo_wr_n`` asserted. *Correlator
+specification*, section Bridge bus, gives the cycle-level rules.
 
 Stream records
 --------------
@@ -581,8 +769,8 @@ Stream records
      - Fields
    * - 0
      - tag
-     - 59:56 channel, 55 basis, 51:44 N-fold label (0 when the tag is in no
-       group), 43:0 time
+     - 59:56 channel, 55 basis, 51:44 N-fold label if LABEL_ENABLE has it,
+       otherwise 0, 43:0 time
    * - 1
      - gap
      - 59:58 board, 57 kind (0 dead, 1 rejoined), 53:48 cause, 43:0 G time
@@ -595,16 +783,20 @@ Stream records
      - time
      - 43:0 G time ``T_k``, written every 2^14 reference periods
 
-Bits that no field names are zero.
+Bits that no field names are zero. Tag and drop records need stream enable
+(CONTROL bit 5). Time, gap and stream restart records are written whether or
+not it is set. The stream restart record goes to the stream only and never to
+GAP_LOG.
 
 SDRAM map
 ---------
 
 The SDRAM word address is bank (2 bits), row (12 bits) and column (9 bits),
-23 bits in all for 8 Mi words of 32 bits. Words 0 to 131,071 (512 KiB) hold
-the upper counts, global bin ``i`` in bits 29:0 of word ``i``, and words
-98,304 to 131,071 are unused. The stream ring takes the rest, from word
-131,072 to the last word, two words a record.
+in that order from the top, 23 bits in all for 8 Mi words of 32 bits. Words 0
+to 131,071 (512 KiB, rows 0 to 255 of SDRAM bank 0) hold the upper counts,
+global bin ``i`` in bits 29:0 of word ``i``, and words 98,304 to 131,071
+(rows 192 to 255) are unused. The stream ring takes the rest, from word
+131,072 to the last word, two words a record, low word first.
 
 Concurrent requests
 -------------------
@@ -621,10 +813,12 @@ outcome that the table allows.
    * - two increments on one bin, in one cycle or in flight
      - Both are counted. Each takes its own slot, and the younger slot takes
        the older one's result by forwarding. The order does not matter.
+   * - increments from several walks into one bank
+     - The order in which they reach the bank is free. Each is counted once.
    * - an increment and a readout of one bin
-     - In one cycle the increment takes the slot and the READ follows. The
-       result includes exactly the increments whose slots started before the
-       READ slot.
+     - Slots follow acceptance order, and an increment accepted in the same
+       cycle as the READ counts as earlier. The result includes exactly the
+       increments whose slots started before the READ slot.
    * - a readout and a carry of one bin
      - A carry pushed by an earlier slot precedes the READ in the bank queue,
        so the returned upper count includes it. A carry from a later slot
@@ -642,19 +836,37 @@ outcome that the table allows.
        the next idle slot.
    * - a readout and a sweeper test
      - The READ takes the slot.
+   * - readouts of two banks
+     - A readout of another bank is not accepted until every outstanding
+       result has returned, so results leave in request order.
    * - a clear and an increment
      - Cannot meet. A clear is accepted only while the correlator is
-       stopped, and run cannot be set while a clear is busy.
+       stopped, it starts only once the pair search is idle, and run cannot
+       be set while a clear is busy.
    * - a clear and a readout
-     - A HIST_READ that arrives during a clear waits until the clear has
-       finished and returns zeros.
+     - A readout is not accepted while a clear runs, and a clear starts only
+       with no readout outstanding. A HIST_READ that arrives during a clear
+       waits until the clear has finished and returns zeros.
+   * - an SDRAM-domain reset and a readout
+     - The upper counts are not valid from the reset request on. A READ that
+       had already left for the SDRAM is answered with an upper count of 0,
+       and the HIST_READ returns status 4 and no words.
+   * - an SDRAM-domain reset and a clear
+     - The clear runs to its end, and the upper counts stay not valid until
+       the next clear that no restart interrupts.
    * - two register writes to one address
      - Requests are served one at a time in arrival order, so the later
        write wins. A read returns the value of the last write before it.
    * - a configuration write while running
      - Refused with status 2, and the register keeps its value.
-   * - a CONTROL write that sets run during a clear
+   * - a CONTROL write that sets run during a clear, or sets run together
+       with any of bits 1 to 4
      - Refused with status 2.
+   * - a second epoch request before the first is done
+     - Dropped. The first epoch completes as requested.
+   * - an epoch and a joined board
+     - The board becomes not joined without a death, a DEATHS count or a
+       dead gap record, and joins again with a rejoin gap record.
    * - a label count update and a register read of that label
      - The read returns the count before or after the update. Either is
        correct.
@@ -664,17 +876,22 @@ outcome that the table allows.
        none is lost while the ring has room.
    * - upper requests of four banks at the SDRAM
      - Taken round robin. Each bank's requests keep their order, and the
-       order between banks is free. Readouts of only one bank are
-       outstanding at a time, so readout results leave in request order.
+       order between banks is free.
    * - stream writes, stream reads and upper requests at the SDRAM
      - The controller's order between the three is free. Each keeps its own
-       order.
+       order, and no upper request passes an open run of CLEARs.
+   * - a stream candidate with a token and a full record queue
+     - The token is spent, the tag is dropped and the next drop record
+       counts it.
    * - gap events of several boards in one cycle
      - Their gap records and gap log entries are written in increasing board
-       order, ahead of any time, drop or tag record due in that cycle.
-   * - several records due in one cycle
-     - Written in the order: gap records, time record, drop record, tag.
+       order. Their place among tag, time and drop records is free.
+   * - a tag record and the time and drop records due before it
+     - Written in the order: time records, drop record, tag.
    * - a DOMAIN_RESET and traffic through the reset domain
      - As given for each domain in *Correlator specification*, section
        Resets. No port accepts a transfer while the logic behind it is in
-       reset.
+       reset. A write accepted by a crossing FIFO in the few cycles before a
+       reset of the other side reaches it is discarded with the contents.
+   * - a link-domain reset of a joined board
+     - The board dies with cause bit 0 and rejoins by the rule.

@@ -5,9 +5,9 @@ The correlator is a 16-channel coincidence correlator in an LFE5U-85F in the
 CABGA756 package. Release 1.0 is closed on speed grade 8 and later releases
 on grade 7 with the same pinout and rates. Four front-end boards each
 timestamp four detectors and send their tags over LVDS. The correlator
-linearizes the fine code of each channel, adds a per-channel delay and merges the
-sixteen channel streams in time order at up to 128 Mtag/s. The ordered stream
-feeds three consumers:
+linearizes the fine code of each channel, adds a per-channel delay and merges
+the sixteen channel streams in time order at up to 128 Mtag/s. The ordered
+stream feeds three consumers:
 
 * The pair search fills 48 selectable delay histograms of 2,048 bins with
   48-bit counts.
@@ -37,9 +37,11 @@ complement number. Each rule below that says "before", "after", "below" or
 within 2^43 LSB (8.6 s) of each other.
 
 G is the correlator's own time. The reference domain counts reference periods
-``n`` of 100 ns since the epoch, and the core sees ``n`` through a Gray-coded
-crossing. ``G_coarse = 25 n mod 2^32`` and the G time is ``G_coarse << 12``.
-Before the first epoch, ``n`` counts from the end of the power-up reset.
+``n`` of 100 ns in a 36-bit counter, and the core sees the low 32 bits of
+``n`` through a Gray-coded crossing. ``G_coarse = 25 n mod 2^32`` and the G
+time is ``G_coarse << 12``. The core takes a Gray sample only when two
+consecutive samples agree. Before the first epoch, ``n`` counts from the end
+of the power-up reset.
 
 Board links and the board contract
 ----------------------------------
@@ -59,11 +61,16 @@ Frame alignment
 
 The deframer hunts over the 12 symbol offsets of a frame. At one offset it
 accepts alignment once 4 frames in a row pass the CRC and each frame's coarse
-count ``c_i`` satisfies ``0 <= c_i - c_(i-1) < 4096`` modulo 2^32. On the
-first failure it moves to the next offset and starts counting again. Once in
-sync, 4 bad frames in a row (CRC or continuity failure) are a loss of sync,
-which is counted (SYNC_LOSSES) before the hunt restarts. A CRC failure while
-in sync is counted in CRC_ERRORS. Only CRC-valid frames received in sync
+count ``c_i`` satisfies ``0 <= c_i - c_(i-1) < 4096`` modulo 2^32. The first
+frame of a run needs only the CRC. After each failure the hunt moves on by one
+symbol and starts counting again. The four frames that establish alignment
+are not passed on.
+
+Once in sync, each frame's continuity is checked against the last frame that
+was passed on. A frame that fails the CRC or the continuity test is dropped
+and counts as bad, and 4 bad frames in a row are a loss of sync, which is
+counted (SYNC_LOSSES). The hunt then resumes at the same offset. A CRC failure
+while in sync is counted in CRC_ERRORS. Only CRC-valid frames received in sync
 leave the deframer.
 
 What a board must do
@@ -113,39 +120,47 @@ Reference, epoch and markers
 Each board receives the 10 MHz reference and the epoch pair on two output
 pairs of its own. Both are launched by registers in the I/O cells on one clock
 net, so their skew to each other does not change between resets or builds.
+The reference is high in the first half of each period and low in the second.
 
 The epoch pair carries one symbol per reference period. Once every 2^20
 reference periods (0.105 s) it sends a marker, a start symbol followed by the
 16-bit marker index, pulse-width coded one bit per period. The index tells a
 relocked or power-cycled board its exact coarse count at the marker's start
 edge, because 2^32 coarse ticks are 163.84 marker periods and a bare pulse
-could not resolve them. A marker takes 18 reference periods (1.8 us).
-
-When you set CONTROL bit 1 while the correlator is stopped, the reference
-domain starts an epoch. The epoch is the marker with index 0, and ``n``
-restarts from zero at its start edge, so G does as well. STATUS bit 1 is set
-once the epoch marker has been sent completely.
+could not resolve them. A marker takes 18 reference periods (1.8 us). What an
+epoch does is described in `Epoch`_.
 
 Board acceptance
 ----------------
 
-A board is joined or not joined. A board starts not joined after reset and
-joins by the rejoin rule in `Dead boards, gaps and rejoin`_. Tag frames of a
-board that is not joined are discarded and not counted. While CONTROL bit 0
-(run) is clear, tag frames are discarded at the board unit and are not
-counted as channel tags. Idle frames still update the watermarks, the lock
-status and the latency.
+Frames that leave the deframer cross to the core through the board's frame
+FIFO, one EBR of 512 words of 28 bits, two words a frame, so it holds 256
+frames. Each frame carries a 12-bit stamp of its arrival, so the core
+compares it with G as it stood when the frame arrived (the current G less the
+time that the frame waited in the FIFO). The plausibility, drift, latency and
+join tests below all use that G. A frame that finds the FIFO full is dropped
+and the board is declared dead with cause bit 0. The board unit takes one
+frame every two core cycles (75 Mframe/s), well above the link's frame rate.
 
 A CRC-valid frame whose coarse count differs from ``G_coarse`` by more than
 PLAUSIBLE coarse ticks (2,500 ticks, 10 us, at reset) is rejected and counted
-in IMPLAUSIBLE. Four rejected frames in a row are a loss of sync. Without this
-window, one random frame in 16 from a chattering unplugged input would pass
-the CRC-4 and inject a tag with an arbitrary time.
+in IMPLAUSIBLE. Four rejected frames in a row add one to SYNC_LOSSES and are
+a loss of sync. Without this window, one random frame in 16 from a chattering
+unplugged input would pass the CRC-4 and inject a tag with an arbitrary time.
 
-The latency of a board is ``G_coarse - coarse`` at the first idle frame after
-an epoch of a board that is joined, stored as 16 signed bits in BOARD
-LATENCY. A flag records that it was measured at this epoch, and an epoch
-clears the flags of all boards.
+Every plausible frame, tag or idle, updates the board watermark, whether or
+not the board is joined and whatever the run bit. FRAMES counts every frame
+that the board unit decides on. A board is joined or not joined, and it
+starts not joined after reset. Tag frames of a board that is not joined are
+discarded. While CONTROL bit 0 (run) is clear, tag frames are discarded as
+well and are not counted as channel tags, and idle frames still update the
+watermark, the lock status and the latency.
+
+The latency of a board is ``G_coarse - coarse`` at the idle frame from which
+it is recorded, stored as 16 signed bits in BOARD LATENCY. It is recorded at
+the first locked idle frame with a valid count that completes a join while
+no latency is known, and it is kept until the next reset or epoch. A board
+that dies and rejoins keeps its latency.
 
 Channel calibration and delay
 -----------------------------
@@ -171,48 +186,83 @@ accepts (run set, board joined) are numbered.
   minimum matters for a code above the highest code seen, whose unsaturated
   entry would be ``2 M >> 5 = 4096`` and would not fit in 12 bits.
 * The table from window ``w`` converts tags ``i >= (w + 1) M + 1024`` until
-  the next table takes over. The swap happens at a tag count, never at a time,
-  so a model can tell which table converted each tag.
+  the next table takes over. CHANNEL TABLES steps when the tag count reaches
+  ``(w + 1) M + 1024``, and the tag with that number is the first one
+  converted by the new table. The swap happens at a tag count, never at a
+  time, so a model can tell which table converted each tag.
 * Tags ``i < M + 1024`` use the linear table ``entry(c) = 16 c``.
-* CHANNEL TABLES counts the swaps.
+
+A calibration restart acts on every channel at once. Numbering returns to 0
+and the linear table returns. Because CONTROL bit 4 is accepted only while
+the correlator is stopped, no tag is numbered around the restart. The
+channel accepts no tag until the 512-cycle clear of its code counts has
+ended, and each table build holds back new tags of the channel for about 256
+core cycles.
 
 The calibrated and delayed time of a tag is
 ``((coarse << 12) + entry(code) + sign_extend(delay)) mod 2^44``, where delay
 is the 20-bit signed DELAY register of the channel, from -2^19 to
 2^19 - 1 LSB (about +-512 ns).
 
+A tag whose calibrated time is below an earlier tag of its own channel is
+dropped and counted in CHANNEL LATE. This can happen after a table swap
+inside one coarse tick. Equal times are not late.
+
+Channel FIFO and bound
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel holds its converted tags in a channel FIFO of 64 entries in
+distributed RAM and presents the oldest of them to the merge as its head. The
+frame FIFO of the board absorbs every longer wait (see `Sizes and
+margins`_).
+
+With its head, each channel presents a bound, a time that no later tag of the
+channel can fall below. The bound must never pass a tag that is still inside
+the channel unit, the channel FIFO included, and the merge must never see a
+bound above a tag that becomes a head later, also in the cycle after a pop in
+which the FIFO output is empty.
+
+* While a tag is inside the unit, the bound lies below every tag inside. It
+  is the time of the last head that was taken, less 4095, or the watermark of
+  the frame that entered while the unit was empty. A bound equal to the
+  oldest tag's time is also correct.
+* While the unit is empty, the bound is the board watermark plus the
+  channel's delay, but never before the floor ``F = (G_coarse - L) << 12``.
+* A channel of a dead or not-joined board has the bound ``F``.
+
+L is the LATENCY register in coarse ticks (500, 2 us, at reset), so the merge
+waits at most L for any board.
+
 Time-order merge
 ----------------
 
-Each channel presents the head of its channel FIFO (time and basis) and a
-bound. The key of a channel is its head time if its FIFO holds a tag and
-otherwise its bound.
+The key of a channel is its head time if it presents a head and otherwise its
+bound. In each cycle, the smallest ``(time, channel)`` pair in lexicographic
+order over all 16 keys is found. If that key is a head, the tag leaves the
+merge. Equal times therefore leave in channel order: a tag at ``T`` of
+channel ``c`` leaves only when the keys of all lower-numbered channels are
+after ``T`` and those of all higher-numbered channels are at least ``T``.
 
-The bound of a channel is its board watermark plus the channel's delay,
-delayed through the channel unit in step with its tags so that it never
-passes a tag still inside the channel. If that value lies before the floor
-``F = (G_coarse - L) << 12``, the bound is ``F``. A channel of a dead or
-not-joined board has the bound ``F``. L is the LATENCY register in coarse
-ticks (500, 2 us, at reset), so the merge waits at most L for any board.
+The merge point is the largest key that the merge has released or passed on
+as a bound. A head whose ``(time, channel)`` is below the merge point, judged
+at the output of the merge tree, is dropped and counted in CHANNEL LATE. The
+late pulse follows the head by several cycles. Each compare uses the sign of
+the 44-bit difference, so the live keys must stay within 2^43 LSB of each
+other, which the floor ensures.
 
-In each cycle, the smallest ``(time, channel)`` pair in lexicographic order
-over all 16 keys is found. If that key is a head, the tag leaves the merge.
-Equal times therefore leave in channel order. A tag at ``T`` of channel ``c``
-leaves only when the keys of all lower-numbered channels are after ``T`` and
-those of all higher-numbered channels are at least ``T``.
+The merge also publishes a stream bound, a lower bound of the time of every
+tag that it releases later. It is the time of the oldest tag waiting at the
+output of the tree, or otherwise the time of the merge point. It is monotonic
+from the first cycle after reset, because it starts from the smallest input
+key and never from a reset value. A tag takes about 15 core cycles through
+the merge.
 
-A head whose ``(time, channel)`` is below the last released pair is dropped
-and counted in CHANNEL LATE. The merge also publishes a stream bound, a
-monotonic lower bound of the time of any tag it releases later. The pair
-search, the N-fold counter and the tag filter use it to close their windows.
-
-G jumps back at an epoch. The merge then forgets its last released pair and
-restarts its stream bound from the floor, because otherwise the first tags
-after the epoch would all count as late.
-
-The merge releases at most one tag a clock. The pair search, the N-fold counter
-and the tag filter can each hold it back with their ready signals, and the
-backpressure reaches the channel and frame FIFOs.
+One tag stage follows the merge and feeds both the pair search and the N-fold
+counter. The bound that both see is the time of the tag held in that stage,
+or the merge's stream bound while the stage is empty, so the bound never
+exceeds the time of the tag that is presented with it. The merge releases at
+most one tag a clock. Each consumer can hold it back with its ready signal,
+and the backpressure reaches the channel and frame FIFOs.
 
 Pair histograms
 ---------------
@@ -233,12 +283,12 @@ whose key is ``(a, b, ba, bb)`` in bin
 ``-1024 x 2^k <= tb - ta < 1024 x 2^k``,
 
 where ``tb - ta`` is the signed modular difference and ``k`` is BIN_SHIFT
-(0 to 12). The bounds are asymmetric so that bins 0 and 2,047 are both full
-width. A difference of exactly ``+1024 x 2^k`` is outside the range and is
-never counted, because bin 2,048 would fall into the next histogram. The
-orientation ``(b, a, bb, ba)`` is a separate key with the difference
-``ta - tb``. At ``k = 12`` a bin is 4 ns and the half-span
-``1024 x 2^12 = 2^22`` LSB is 4.096 us.
+(0 to 12, and a written value above 12 acts as 12). The bounds are asymmetric
+so that bins 0 and 2,047 are both full width. A difference of exactly
+``+1024 x 2^k`` is outside the range and is never counted, because bin 2,048
+would fall into the next histogram. The orientation ``(b, a, bb, ba)`` is a
+separate key with the difference ``ta - tb``. At ``k = 12`` a bin is 4 ns
+and the half-span ``1024 x 2^12 = 2^22`` LSB is 4.096 us.
 
 Search by time
 ~~~~~~~~~~~~~~
@@ -249,22 +299,29 @@ EBR each, and each copy has its own walker. A tag enters the histories at one
 a clock whatever its matches.
 
 A partner of channel ``b`` is a channel that forms an enabled key with ``b``
-in either orientation. For each partner ``a`` of the new tag's channel
-``b``, one walk request goes to the walker of history ``a`` with the shorter
-queue (copy 0 on a tie). The walk reads history ``a`` from the newest entry
-written before the new tag backwards while ``t_new - t_entry <= 1024 x 2^k``,
-and it stops at the oldest valid entry. Each entry read yields up to two
-increments, one for each orientation whose key is enabled and whose
-difference is in range. Each unordered pair of tags is therefore found
-once, by the walk of the tag that was merged later.
+in either orientation. For each partner ``a`` of the new tag's channel ``b``
+that holds an entry in range, one walk request goes into the walk queue of
+history ``a``, 16 entries, which both walkers of that history serve, copy 0
+first. Each walker holds one request ahead. A walk reads history ``a`` from
+the newest entry written before the new tag backwards while
+``t_new - t_entry <= 1024 x 2^k``, and it stops at the oldest valid entry.
+Its reads are pipelined, so it reads a few entries past the first one out of
+range and discards them. Each entry in range yields up to two increments, one
+for each orientation whose key is enabled and whose difference is in range.
+Each unordered pair of tags is therefore found once, by the walk of the tag
+that was merged later. The order in which increments reach the banks is
+free.
 
 Each walk request takes its partner's histogram numbers from the new tag's
 row of the selection table, so the 48 keys are compared once per request and
-not once per entry.
+not once per entry. The pair search holds back the merge while a partner's
+walk queue holds more than 11 requests, and for about 516 cycles after reset
+or after a KEY write while it rebuilds the selection table.
 
 A walk that reaches an entry that was overwritten before the walk read it
-ends there, and PAIR_OVERRUNS counts it. Inside the rates of this
-specification it does not happen (see `Sizes and margins`_).
+ends there, and PAIR_OVERRUNS counts it. The test uses a 14-bit write index,
+so a walk must start within 15,872 writes of its history. Inside the rates of
+this specification no overrun happens (see `Sizes and margins`_).
 
 History validity
 ~~~~~~~~~~~~~~~~
@@ -281,12 +338,11 @@ older entries of channel ``c`` become invalid when either of these holds:
   ``[-2^23, 2^23]``. This is checked for the sixteen channels in turn, one a
   clock.
 
-The test is two-sided so that a jump of G backwards, as at an epoch, also
-empties the histories, while a stream bound that lags the newest entry by a
-few cycles does not. Because ``2^23`` exceeds twice
-the largest half-span (``2 x 2^22``), no pair in range is ever lost, and no
-entry older than about 2^23 LSB (8.2 us) is ever compared, so the stored 35
-bits never alias.
+The test is two-sided so that a jump of G backwards also empties the
+histories, while a stream bound that lags the newest entry by a few cycles
+does not. Because ``2^23`` exceeds twice the largest half-span
+(``2 x 2^22``), no pair in range is ever lost, and no entry older than about
+2^23 LSB (8.2 us) is ever compared, so the stored 35 bits never alias.
 
 Histogram bank
 --------------
@@ -326,14 +382,19 @@ or SWEEP) and a bank address. Each cycle the slot is chosen in this order:
 #. READ or CLEAR, from the readout path or the clear sequencer.
 #. SWEEP, only in a cycle with nothing else to start.
 
+Slot order is acceptance order, so an increment accepted in the same cycle
+as a readout counts as the earlier of the two.
+
 A slot that starts in cycle ``t`` reads ``(low, flag)`` from the RAMs in
 cycle ``t``. The data is usable ``P`` cycles later (``P`` is the read latency,
 3 in the RTL), and the slot computes its result and writes it back at the end
 of cycle ``t + P``. The RAM data can miss the writes of the ``P`` slots started
-from ``t - P`` to ``t - 1``, so the bank keeps the results of its last ``P``
-slots and at ``t + P`` uses the youngest one with the same address instead of
-the RAM data. This forwarding is the only bypass. No slot waits for a repeated
-address, so a hammered bin still takes one increment a clock.
+from ``t - P`` to ``t - 1``, so the bank keeps the result of each of its last
+``P`` cycles (an empty cycle keeps an invalid entry) and at ``t + P`` uses the
+youngest one with the same address instead of the RAM data. This forwarding
+is the only bypass, and the result does not depend on the EBR's
+read-during-write mode. No slot waits for a repeated address, so a hammered
+bin still takes one increment a clock.
 
 An increment carries no count, so an INC slot adds 1 to the bin:
 
@@ -371,15 +432,19 @@ Queue, carries and sweeper
 
 Each bank has one in-order queue of CARRY, READ and CLEAR requests. A slot
 starts only while the queue has room for one entry more than the number of
-slots in flight, so a push never finds the queue full. This queue credit is
+slots in flight. The count of slots in flight includes the slot that
+completes in the current cycle, and the room is taken at the start of the
+cycle, ignoring a pop in that cycle. A push therefore never finds the queue
+full, and the queue needs at least ``P + 1 = 4`` entries. This queue credit is
 the only stall of a bank, and it holds back all inputs of the bank.
 
 The four bank queues are taken round robin into one request stream that
 crosses to the SDRAM domain. Each bank's order is kept end to end. There,
-CARRY adds 1 to the upper count, CLEAR writes 0 and READ returns the upper
-count to the core, where the result ``(upper + flag) x 2^18 + low`` is formed.
-Because the queue is in order, a READ sees exactly the carries that were
-pushed before its slot, so the result is the bin's count at that slot.
+CARRY adds 1 to the upper count modulo 2^30, CLEAR writes 0 and READ returns
+the upper count to the core, where the result ``(upper + flag) x 2^18 + low``
+is formed. Because the queue is in order, a READ sees exactly the carries
+that were pushed before its slot, so the result is the bin's count at that
+slot. BANK_HIGH_WATER records the largest occupancy of each bank queue.
 
 The sweeper visits the bank addresses in turn and moves to the next address
 after each SWEEP slot. At full increment load it passes each bin within
@@ -394,22 +459,36 @@ A HIST_READ packet names a histogram, a first bin and a number of bins (see
 *Correlator interface*, section Host packets). The readout path requests one
 READ slot per bin in bin order and returns the results in that order. The
 round-robin arbiter can pass a READ of one bank ahead of an older READ of
-another bank, so READs of only one bank are outstanding at any time, and a
-READ of another bank waits until all outstanding results have returned.
+another bank, so a readout is accepted only while every outstanding readout
+is in the same bank, and results leave in request order.
 
-A HIST_READ that arrives while a clear is busy waits until the clear has
-finished. If the upper counts are not valid (STATUS bit 3 clear), the
-response carries status 4 and no words, and no bin is read.
+A readout is not accepted while a clear runs, and a clear starts only once no
+readout is outstanding. A HIST_READ that arrives during a clear therefore
+waits until the clear has finished.
 
 Clear
 ~~~~~
 
 CONTROL bit 2 clears all bins of all banks. It is accepted only while the
-correlator is stopped (see `Register rules`_). Each bank runs one CLEAR slot
-per address. STATUS bit 12 is set from the write until the last CLEAR request
-of each bank has been passed to the SDRAM domain. After the clear, STATUS bit 3
-(upper counts valid) is set, unless the SDRAM domain was reset while the
-clear ran.
+correlator is stopped (see `Register rules`_), and the clear starts only
+once the pair search is idle. Each bank runs one CLEAR slot per address.
+STATUS bit 12 is set from the write until the last CLEAR request of each bank
+has been passed to the SDRAM domain.
+
+Upper count validity
+~~~~~~~~~~~~~~~~~~~~
+
+The upper counts are valid (STATUS bit 3) only when every upper count in
+SDRAM is known. They are not valid after reset, and they become not valid
+when an SDRAM-domain reset is requested. They become valid at the end of a
+clear, but only if no SDRAM-domain reset happened since that clear started.
+
+When the SDRAM domain restarts, every READ that had already left towards the
+SDRAM is answered at once with an upper count of 0. READs still in a bank
+queue go to the restarted SDRAM. A readout result is exact only if the upper
+counts were valid both when the readout was accepted and when its result
+returned. Otherwise HIST_READ returns status 4 and no words, and no bin is
+read.
 
 N-fold label counts
 -------------------
@@ -428,12 +507,24 @@ slot_member)`` for all members. Otherwise it opens a new group if fewer than
 4 groups are open. If 4 are open, NFOLD_OVERFLOWS counts it and it belongs to
 no group.
 
-A group closes when the stream bound passes ``t_opener + W_max``, where
-``W_max`` is the largest window between the opener's slot and any other
-enabled slot. No later tag can join it then, because any later tag lies
-beyond the opener's window. A closed group adds 1 to the 48-bit count
-``LABEL[mask]``, where the mask has bit ``i`` set for each slot in the group.
-Single-member groups are counted too.
+The closing span ``W_max`` of a group is the largest window between the
+opener's slot and any other enabled slot. A group closes in any of these
+cases:
+
+* The stream bound lies strictly after ``t_opener + W_max``.
+* A merged tag lies strictly after ``t_opener + W_max``. The tag closes such
+  groups before it is placed, so the number of open groups never depends on
+  when the stream bound arrives.
+* The merged tag is the 48th after the opener, counting tags of every
+  channel. The group closes before that tag is placed. This keeps the 64-tag
+  delay line from filling and never happens at the rated input (see `Sizes
+  and margins`_).
+
+No later tag can join a group that has closed by its span, because any later
+tag lies beyond the opener's window. A group's place among the four is freed
+only when the group has closed by one of these rules. A closed group adds 1
+to the 48-bit count ``LABEL[mask]``, where the mask has bit ``i`` set for
+each slot in the group. Single-member groups are counted too.
 
 A tag counts in at most one group, so a coincidence is counted once under one
 label and needs no correction on the host. The instrument of *A Precise High
@@ -448,8 +539,9 @@ is stopped. Reading LABEL[l] returns bits 31:0 and latches bits 47:32, which
 the next read of LABEL[l] high returns.
 
 The N-fold unit passes each merged tag on to the tag filter in merged order
-with its group's final label (0 when it is in no group). A tag is held until
-its group has closed, and all later tags wait behind it.
+with its group's final label (0 when it is in no group), together with a
+stream bound consistent with that output. A tag is held in the delay line
+until its group has closed, and all later tags wait behind it.
 
 Stream
 ------
@@ -458,17 +550,26 @@ Tag filter
 ~~~~~~~~~~
 
 A tag is a stream candidate when CONTROL bit 5 (stream enable) is set and
-either RAW_MASK has its channel or LABEL_ENABLE has its label. Label 0 means
-"in no group", so LABEL_ENABLE bit 0 streams all tags that are in no group.
-The record carries the tag's label in all cases.
+either RAW_MASK has its channel or its label is not 0 and LABEL_ENABLE has
+that label. Label 0 means "in no group" and never streams a tag, so
+LABEL_ENABLE bit 0 has no effect. The label field of a tag record holds the
+tag's label only when that label is enabled, and 0 otherwise.
 
 The stream rate is limited to 16 Mtag/s by a token bucket in tag time. The
-bucket holds 128 tokens after reset and after an epoch, when the time record
-count ``k`` also restarts from 0. For each candidate with coarse count ``tc``
-it gains ``16 x (floor(tc / 250) - floor(tprev / 250))`` tokens, capped at
-128, where ``tprev`` is the coarse count of the previous candidate. Both
-counts are taken without the 2^32 wrap, counted from the epoch. A candidate with a token spends it and is
-written. A candidate without one is dropped and counted in STREAM_DROPS.
+bucket holds 128 tokens after reset and after an epoch. Every candidate
+updates the bucket, whether it is then written or dropped. A candidate with
+coarse count ``tc`` gains ``16 x (floor(tc / 250) - floor(tprev / 250))``
+tokens, capped at 128, where ``tprev`` is the coarse count of the previous
+candidate. Both counts are taken without the 2^32 wrap. The hardware keeps a
+count of the wraps of G since reset or the last epoch for this purpose, so
+the wrap is not a period boundary of its own. The first candidate after reset
+or an epoch, and every candidate 2,048 ticks or more after the previous one,
+refill the bucket to 128, which is what the formula gives.
+
+A candidate with a token spends it and is written. A candidate without one is
+dropped and counted in STREAM_DROPS. A candidate that gets a token but finds
+the record queue full still spends the token, and it is dropped and counted
+in the same way.
 
 Records
 ~~~~~~~
@@ -478,82 +579,247 @@ in *Correlator interface*, section Stream records.
 
 * Tag records are written once per streamed tag, in merged order.
 * A drop record holds the number of tags dropped since the previous drop
-  record, by the token bucket or by a full stream FIFO. It is written before
-  the next tag record after any drop.
-* The time record ``k`` carries ``T_k = k x 2^14 x 25`` coarse ticks
-  (one each 1.64 ms, ``k`` counted from the epoch). It is written after all
-  tag records with a time before ``T_k`` and before all tag records with a
-  time at or after ``T_k``, and no later than when the stream bound reaches
-  ``T_k``.
+  record. It is written immediately before the next tag record after any
+  drop, and after any time record due before that tag.
+* The time record ``k`` carries ``T_k = k x 2^14 x 25`` coarse ticks (one
+  each 1.64 ms, ``k`` counted from 0 at reset and at each epoch). It is
+  written once a tag has a coarse count at or after ``T_k``, or once the
+  stream bound is at or after ``T_k`` and within 2^20 ticks of ``G_coarse``.
+  It therefore follows every tag record before ``T_k`` and precedes every tag
+  record at or after ``T_k``.
 * Gap records are written where the event happens. Their position among the
   tag records depends on timing, so the testbench checks them apart from the
   tags.
 
-When several records are due in one cycle they are written in this order: gap
-records (lowest board first), the time record, the drop record, the tag.
-While the stream FIFO is full, tags are dropped and counted, and gap, time
-and drop records wait. Up to 16 gap records can wait.
+Before a tag record come the time records that its tag has reached, then the
+drop record, then the tag. Time, gap and restart records are written whether
+or not stream enable is set.
 
-SDRAM
-~~~~~
+Tag, time and drop records pass through a queue of 16 records. Each board has
+one holding register for its gap record, and the gap records enter a queue of
+16 records of their own, lowest board first. While the stream FIFO is full,
+tags are dropped and counted, and gap, time and drop records wait.
+
+SDRAM controller
+----------------
 
 The SDRAM (32 MiB, 4 banks of 4,096 rows of 512 columns of 32 bits) holds the
-upper histogram counts in its first 512 KiB and the stream ring in the rest
-(*Correlator interface*, section SDRAM map). The controller writes records
-into the ring in order and reads them out in order towards the bridge. A full
-ring fills the stream FIFO, and the tag filter then drops tags as above. The
-order in which the controller serves the stream writes, the stream reads and
-the upper requests is free, but each of the three keeps its own order.
+upper histogram counts and the stream ring (*Correlator interface*, section
+SDRAM map). The upper counts take rows 0 to 191 of SDRAM bank 0, and the ring
+takes every word from 131,072 on. The controller writes records into the ring
+in order and reads them out in order towards the bridge. A full ring fills
+the stream FIFO, and the tag filter then drops tags as above.
+
+Burst policy
+~~~~~~~~~~~~
+
+The device runs with burst length 1, so the controller forms bursts by issuing
+one READ or WRITE command a cycle, and it leaves rows open.
+
+* Stream writes and stream reads move up to 64 words a burst, never across the
+  end of a row.
+* The controller serves three jobs round robin: stream write, stream read and
+  upper requests. An upper job can take up to 31 requests in a row before it
+  yields.
+* Upper requests are served one at a time in arrival order, and CARRY adds 1
+  modulo 2^30. A READ waits while the response queue holds 15 answers.
+* CLEARs are collected per histogram bank into runs of up to 64 consecutive
+  addresses inside one row, and each run is written as one burst. A run is
+  written once it is full, at the end of its row, before any other upper
+  request, or once no request has come for 15 cycles. No other upper request
+  passes a run that is still open, so the order inside each histogram bank
+  holds.
+* A refresh is owed every 1,400 cycles (14 us, against the 15.6 us that
+  4,096 rows in 64 ms allow).
+
+The order in which the controller serves the stream writes, the stream reads
+and the upper requests is free, but each of the three keeps its own order.
+
+External timing budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The controller runs at 100 MHz with CAS latency 3. ``sdram_clk`` leaves an
+ODDRX1F that outputs low in the first half of the controller cycle and high
+in the second, so the pin clock rises half a cycle (5 ns) after the
+controller's edge. Commands, address, masks and write data leave from the
+controller's edge with the same output delay as the clock, so the device
+samples each command in the middle of its valid window. The device figures
+below are those of a 256 Mbit x32 SDR SDRAM rated at 143 MHz or faster. Every
+figure in the table is assumed, and the controller's cycle counts are these
+figures rounded up to whole 10 ns cycles.
+
+.. list-table:: Assumed figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Controller
+   * - tRCD, tRP
+     - 20 ns each (assumed)
+     - 2 cycles each
+   * - tRAS, tRC
+     - 42 ns, 63 ns (assumed)
+     - 5, 7 cycles
+   * - tRRD
+     - 14 ns (assumed)
+     - 2 cycles
+   * - tWR, tMRD
+     - 2 clocks each (assumed)
+     - 2 cycles each
+   * - tRFC
+     - 80 ns (assumed)
+     - 8 cycles
+   * - refresh
+     - 4,096 rows in 64 ms (assumed)
+     - every 1,400 cycles
+   * - tIS, tIH (input setup and hold at the device)
+     - 1.5 ns, 0.8 ns (assumed)
+     -
+   * - tAC, tOH, tHZ (CAS latency 3)
+     - 5.4 ns, 2.7 ns, 5.4 ns (assumed)
+     -
+   * - FPGA clock-to-pad plus trace, clock and commands
+     - 5.0 ns (assumed)
+     -
+   * - skew between the SDRAM output pins
+     - 0.5 ns (assumed)
+     -
+   * - read data trace
+     - 0.5 ns (assumed)
+     -
+   * - FPGA input setup and hold
+     - 1.0 ns each (assumed)
+     -
+
+Take the controller edge that launches a command as 0 ns. The command is at
+the device pins from 5.0 ns and the device samples it at 5.0 + 5.0 = 10.0 ns,
+so the setup margin is 10.0 - 5.0 - 0.5 - 1.5 = 3.0 ns. The next command
+appears at 15.0 - 0.5 = 14.5 ns, so the hold margin is 14.5 - 10.0 - 0.8 =
+3.7 ns.
+
+A READ sampled at 10.0 ns presents its word at the FPGA pins from
+10.0 + 20 + 5.4 + 0.5 = 35.9 ns until 10.0 + 30 + 2.7 + 0.5 = 43.2 ns. The
+controller captures it on its edge at 40 ns. The setup margin is
+40 - 35.9 - 1.0 = 3.1 ns and the hold margin is 43.2 - 40 - 1.0 = 2.2 ns.
+Capture stays correct for any output delay of the clock from 2.8 to 8.1 ns.
+
+The first WRITE follows the last READ by at least CAS latency plus 3 cycles,
+which leaves the device time to release DQ (tHZ) with a margin of 7.6 ns
+before the FPGA drives it.
 
 Host interface
 --------------
 
+Bridge bus
+~~~~~~~~~~
+
 The bridge runs on the 100 MHz clock that the bridge chip drives on
-``fifo_clk``. The host sends packets of 32-bit words (WRITE, READ and
-HIST_READ). The device returns one response packet per request, in request
-order, and STREAM packets with records from the ring. The packet formats and
-status codes are in *Correlator interface*, section Host packets.
+``fifo_clk``. Every bridge signal is registered on the rising edge of that
+clock, on both sides.
+
+* Host to device. The chip holds ``fifo_rxf_n`` low while it has at least one
+  word. The device drives ``fifo_oe_n`` low to turn the bus around, stopping
+  its own drive of DATA and BE in the same cycle, and the chip drives DATA and
+  BE from the first edge at which it samples ``fifo_oe_n`` low. The device
+  drives ``fifo_rd_n`` low on the next edge. At every edge at which
+  ``fifo_oe_n``, ``fifo_rd_n`` and ``fifo_rxf_n`` are all low, one word is
+  transferred, and the chip presents the next word or raises ``fifo_rxf_n``
+  after the edge. The device reads until ``fifo_rxf_n`` is high, its receive
+  buffer holds 12 of 16 words, or 256 words have been read while a transmit
+  waits. It then releases ``fifo_rd_n`` and then ``fifo_oe_n``.
+* Device to host. The chip holds ``fifo_txe_n`` low while it can take a word.
+  At every edge at which ``fifo_wr_n`` and ``fifo_txe_n`` are both low, the
+  chip takes DATA and BE. The device drives DATA only while ``fifo_oe_n`` is
+  high. A word that the chip does not take stays in the output register.
+* The device leaves one idle cycle at each turnaround of the bus. It drives
+  BE as 1111 and ignores BE on words that it reads.
+* ``fifo_reset_n`` goes high once the bridge domain is out of reset, and
+  ``fifo_wakeup_n`` is held high.
+
+Packets
+~~~~~~~
+
+The host sends packets of 32-bit words (WRITE, READ and HIST_READ). The
+device returns one response packet per request, in request order, and STREAM
+packets with records from the ring. The packet formats and status codes are in
+*Correlator interface*, section Host packets.
 
 The device serves one request at a time, in arrival order. It reads the
 header and the body that the header announces, carries out the request and
-sends the response header with the tag of the request. Inside, the bridge
-passes each register access as one request word to the register unit in the
-core, over a crossing FIFO, and the register unit returns one response word
-for each. A READ returns each register as it is when that word is read. A
-HIST_READ response header announces two words a bin and is followed by
-exactly that many words.
+sends the response header with the tag of the request.
 
-At the pins, host-to-device words are read while ``fifo_rxf_n`` is low, with
-``fifo_oe_n`` and ``fifo_rd_n`` asserted. Device-to-host words are written
-while ``fifo_txe_n`` is low, with ``fifo_wr_n`` asserted. The cycle-level
-sequence of these strobes is set by the bridge RTL and its testbench.
+* A WRITE makes one register request per word, and each word is applied or
+  refused on its own. The response carries the first nonzero status and no
+  words.
+* A READ returns each register as it is when that word is read. If some of
+  its addresses are unmapped, the response has status 3 and still carries
+  every word, and the unmapped words read 0.
+* Any other nonzero status means a response without a body.
+* A HIST_READ gets status 3 for a histogram above 47, a bin count of 0 or
+  above 2,048, or a range that passes bin 2,047, and status 4 when the upper
+  counts are not valid. Otherwise its header announces two words a bin and
+  is followed by exactly that many.
+* An unknown operation gets a header-only response with status 1.
 
-Packets are never interleaved. A response that is ready goes out before the
-next STREAM packet. The bridge announces a STREAM packet only for words that
-it already holds in its own buffer, so a reset of the SDRAM domain can never
-cut a packet short.
+STREAM packets carry tag 0 and status 0 and an even number of words, so they
+hold whole records. A STREAM packet starts once 256 words are buffered, or
+once 2 or more are buffered and 4,096 cycles (41 us) have passed. A response
+that is ready goes out before the next STREAM packet, and packets are never
+interleaved. The bridge announces a STREAM packet only for words that it
+already holds in its own buffer, so a reset of the SDRAM domain can never cut
+a packet short.
 
 Register rules
 ~~~~~~~~~~~~~~
 
 The correlator is *stopped* when CONTROL bit 0 is clear, STATUS bit 13
 (pipeline idle) is set and STATUS bit 12 (clear busy) is clear. Pipeline idle
-means that no channel FIFO, the merge, the pair search, the histogram banks
-and their queues, the N-fold unit and the tag filter hold any tag or request.
-After you clear the run bit, the pipeline drains within about L, because
-the bounds of all boards reach the floor by then.
+means that every channel presents no head and the merge, the pair search, the
+histogram banks, the N-fold unit and the tag filter are idle. After you clear
+the run bit, the pipeline drains within about L, because the bounds of all
+boards reach the floor by then.
 
 * A write to a configuration register is accepted only while the correlator
   is stopped. At any other time it is refused with status 2 and changes
   nothing.
 * A CONTROL write that sets any of bits 1 to 4 (epoch, clear histograms,
   clear labels, restart calibration) is accepted only while the correlator is
-  stopped. So is a CONTROL write that sets bit 0 while a clear is busy. A
-  refused CONTROL write changes nothing and returns status 2.
-* Bits 0, 5 and 6 of CONTROL and all bits of DOMAIN_RESET act at any time.
-* The words of a WRITE packet are applied one after the other, each checked
-  when it is applied. The response status is that of the first refused word,
-  or 0.
+  stopped and only if it leaves bit 0 clear. A CONTROL write that sets bit 0
+  while a clear is busy is refused as well. A refused CONTROL write changes
+  nothing and returns status 2.
+* Clearing bit 0, bits 5 and 6 of CONTROL and all bits of DOMAIN_RESET act at
+  any time.
+* BIN_SHIFT stores a value above 12 as 12. DELAY reads back sign-extended.
+  CONTROL reads back bits 0 and 5, and DOMAIN_RESET reads 0.
+* CONTROL bit 6 zeroes every counter, the gap log and CARRIES. The high-water
+  marks cannot be cleared.
+
+Epoch
+-----
+
+You request an epoch by setting CONTROL bit 1 while the correlator is
+stopped. The reference domain starts the epoch at the first reference period
+after the synchronized request, and it cuts off a marker in progress. The
+epoch is the marker with index 0, and ``n`` restarts from zero at its start
+edge, so G does as well. The core recognizes the epoch as a change of ``n``
+other than +1 (except for the first value after reset) and gives one epoch
+pulse, at which:
+
+* The merge forgets its merge point and restarts its stream bound from the
+  floor, so the first tags after the epoch are not late.
+* The pair search empties every history.
+* The N-fold counter forgets its open groups without counting them.
+* The tag filter sets the token bucket to 128, the time record index ``k`` to
+  0 and its wrap count to 0.
+* Every board becomes not joined without a death. No DEATHS count and no
+  dead gap record follow. Each board clears its latency, and frames that
+  entered before the pulse can neither record a latency nor join. The boards
+  then join by the rule in `Dead boards, gaps and rejoin`_, each with a
+  rejoin gap record.
+
+STATUS bit 1 is set 300 core cycles (2 us) after the epoch pulse, once the
+marker has left the pins, and is cleared by the next request. A second
+request before the first is done is dropped.
 
 Dead boards, gaps and rejoin
 ----------------------------
@@ -563,6 +829,14 @@ declared dead within 10 us of the moment the condition first holds at its
 pins, the other channels keep counting, the gap is recorded, and the board
 rejoins on relock without host action.
 
+The drift test uses the lag of each idle frame,
+``lag = (G_coarse at the frame's arrival - latency) - coarse``, in ticks. A
+board within its contract sends idle frames that lag by its own queue, up to
+about 80 ticks at 32 Mtag/s, so a single frame cannot show drift. Queueing
+only adds lag, and at the rated 77% link load the board's queue empties
+within one drift window, so the smallest lag over a window shows the true
+offset.
+
 .. list-table:: Death conditions
    :header-rows: 1
 
@@ -570,11 +844,14 @@ rejoins on relock without host action.
      - Condition
      - Bound after the condition starts
    * - 0
-     - loss of frame sync in the deframer, 4 implausible frames in a row, or
-       a frame lost to a full frame FIFO
+     - loss of frame sync in the deframer, 4 implausible frames in a row, a
+       frame lost to a full frame FIFO, or a link reset requested while the
+       board is joined
      - 4 frames (96 ns) plus the crossing, under 0.2 us
    * - 1
-     - no valid frame for 1 us (150 core cycles)
+     - no frame for 150 core cycles (1 us), counted only while no frame of
+       the board is waiting anywhere, so backpressure never looks like
+       silence
      - 1 us plus the crossing
    * - 2
      - an idle frame with the locked bit clear
@@ -587,14 +864,21 @@ rejoins on relock without host action.
        cycles (3.2 us) must lie in 396 to 404 (400 expected)
      - two count windows, 6.4 us
    * - 5
-     - an idle frame with ``|G_coarse - coarse - latency| > 64`` ticks
-       (256 ns), once the board's latency is recorded
-     - the next idle frame, at most 1 us
+     - an idle frame with ``lag < -64``, at once (a board is never ahead),
+       or a window of 512 core cycles (3.4 us) whose smallest lag exceeds
+       +64
+     - two drift windows, 6.8 us
 
-All causes that hold in the cycle of the death are set in BOARD CAUSE. A
-board that drifts without reporting it is caught by cause 5 once its time is
-256 ns off. At 30 ppm that takes 8.5 ms, and the pairs of that board can be
-up to 256 ns off until then.
+A board can die only while it is joined. All causes that hold in the cycle
+of the death are set in BOARD CAUSE. The clock-rate windows run freely from
+reset. The first window, every window during a link restart, the first two
+windows after a link restart and a window that started before a join are not
+judged, so a board is not declared dead a second time about 2 us after it has
+rejoined.
+
+A board that drifts without reporting it is caught by cause 5 once it is
+about 256 ns off. At 30 ppm that takes 8.5 ms, and the pairs of that board
+can be up to 256 ns off until then.
 
 When a board dies, the following happens.
 
@@ -603,28 +887,30 @@ When a board dies, the following happens.
   L for them and the other channels keep counting.
 * A gap event (kind 0, the cause, the G time) goes to the stream as a gap
   record and to GAP_LOG, and DEATHS counts it.
-* The link is restarted. The core sequencer asserts ECLKSYNCB STOP, then
-  CLKDIVF RST, releases RST and then STOP, 8 core cycles a step, and releases
-  the link-domain reset. The deframer then hunts.
+* The link is restarted. Counted in core cycles from the death, ECLKSYNCB
+  STOP is high from cycle 0 to 23, CLKDIVF RST (and with it IDDRX2F RST)
+  from 8 to 15, and the link-domain reset is released after cycle 32. A new
+  request restarts the sequence. The deframer then hunts.
 
-A board rejoins, with no host action, when it is in sync, its last 16 idle
-frames in a row report lock and a valid count, and its time agrees with G:
+After any gap event the board ignores its frames for 16 core cycles. A board
+joins, with no host action, when it is in sync, its link clock rate is
+within range, and 16 idle frames in a row report lock and a valid count and
+agree with G:
 
-* If its latency was measured at this epoch, ``|G_coarse - coarse -
-  latency| <= 64`` ticks must hold.
-* Otherwise, as for a board that was absent or dead at the epoch,
-  ``|coarse - G_coarse| <= PLAUSIBLE`` must hold, and its latency is recorded
-  at this moment.
+* If the board has a latency recorded since the last reset or epoch, each of
+  the 16 frames must have ``|lag| <= 32``. The band is narrower than the
+  drift limit of 64, to avoid a rejoin that flickers with the 25-tick steps
+  of G.
+* Otherwise, as for the first join after reset or an epoch, or a board that
+  was absent at the epoch, the frames need only be plausible, and the latency
+  is recorded from the frame that completes the join.
 
-A gap event of kind 1 with the G time is then emitted, and the board's tag
-frames are accepted again. The first join after reset emits one too. A board
-that was power-cycled recovers its count at the next marker, at most 0.105 s
-plus 1.8 us after it has locked.
-
-An epoch restarts G. The boards restart their count only after they have
-decoded the epoch marker, so joined boards usually die at an epoch (cause 0
-or 5) and rejoin by the second rule. You will see their gap records in the
-stream.
+The run of 16 is broken by a bad idle frame, an implausible frame, a loss of
+sync in the deframer or a death. Tag frames do not break it. A gap event of
+kind 1 with cause 0 and the G time is then emitted, and the board's tag
+frames are accepted again. Every join, the first after reset included, emits
+one. A board that was power-cycled recovers its count at the next marker, at
+most 0.105 s plus 1.8 us after it has locked.
 
 When several boards emit gap events in one cycle, their gap records and
 GAP_LOG entries are written in increasing board order.
@@ -643,8 +929,8 @@ Clocks
      - Source
    * - core
      - 150 MHz
-     - EHXPLLL CLKOP from the 25 MHz oscillator on ``osc_25m``, CLKI_DIV 1,
-       CLKFB_DIV 6, CLKOP_DIV 4, VCO 600 MHz
+     - EHXPLLL at EHXPLL_UR, CLKOP, from the 25 MHz oscillator on
+       ``osc_25m``, CLKI_DIV 1, CLKFB_DIV 6, CLKOP_DIV 4, VCO 600 MHz
    * - SDRAM
      - 100 MHz
      - same PLL, CLKOS_DIV 6, and ``sdram_clk`` is driven by ODDRX1F
@@ -668,12 +954,12 @@ Crossings
 
 Each signal that crosses between domains is in the table below. nextpnr does
 not honour false-path constraints, so each crossing is bounded by the routed
-delay from its last source flop to its first destination flop. A Gray-coded
-pointer or count and each synchronized bit must arrive within one period of
-the destination clock, which keeps the bits of one Gray value from skewing
-into a later sample. The output of a two-flop synchronizer is not a timed
-path. A reset assertion is asynchronous and is not timed, and its release
-goes through the three-flop reset synchronizer of the receiving domain.
+delay from its last source flop to its first destination flop. Each bit of a
+Gray-coded pointer or count must arrive within one period of the destination
+clock, which keeps the bits of one Gray value from skewing into a later
+sample. The output of a two-flop synchronizer is not a timed path. A reset
+assertion is asynchronous and is not timed, and its release goes through the
+reset synchronizer of the receiving domain.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -682,67 +968,63 @@ goes through the three-flop reset synchronizer of the receiving domain.
      - From, to
      - Method
      - Routed-delay bound
-   * - frame FIFO, 256 frames, write pointer
+   * - frame FIFO, 512 x 28 (256 frames)
      - link ``b``, core
-     - Gray pointer, two flops
+     - crossing FIFO, Gray pointers
+     - 6.67 ns write pointer, 8.0 ns read pointer
+   * - link event counts (CRC errors, sync losses, overflows)
+     - link ``b``, core
+     - free-running Gray counters, two flops
      - 6.67 ns
-   * - frame FIFO read pointer
-     - core, link ``b``
-     - Gray pointer, two flops
-     - 8.0 ns
    * - link cycle count for the rate check
      - link ``b``, core
-     - Gray-coded counter, two flops
-     - 6.67 ns
-   * - deframer events (sync loss, CRC error) and sync state
-     - link ``b``, core
-     - toggle pulse synchronizer, and two-flop level synchronizer
+     - 12-bit Gray counter, two flops
      - 6.67 ns
    * - restart sequence (ECLKSYNCB STOP, CLKDIVF RST)
      - core, link clock primitives
-     - held 8 core cycles a step
+     - held 8 core cycles a step or longer
      - 53 ns
-   * - link-domain reset (DOMAIN_RESET bits 3:0, death)
+   * - link-domain reset (DOMAIN_RESET bits 3:0, restart)
      - core, link ``b``
      - asynchronous assert, synchronized release
      - not timed
    * - reference period count ``n``
      - reference, core
-     - 32-bit Gray count, two flops
-     - 6.67 ns
+     - 32-bit Gray count, two flops, two agreeing samples
+     - 6.67 ns bit skew
    * - epoch request
      - core, reference
-     - toggle pulse synchronizer
+     - toggle synchronizer
      - 100 ns
-   * - stream records, 64 bits
+   * - stream records, 64 x 512
      - core, SDRAM
      - crossing FIFO, Gray pointers
      - 10 ns write pointer, 6.67 ns read pointer
-   * - upper requests
+   * - upper requests, 38 x 16
      - core, SDRAM
      - crossing FIFO, Gray pointers
      - 10 ns write pointer, 6.67 ns read pointer
-   * - upper responses
+   * - upper responses, 30 x 16
      - SDRAM, core
      - crossing FIFO, Gray pointers
      - 6.67 ns write pointer, 10 ns read pointer
-   * - SDRAM ready, SDRAM restarted
+   * - SDRAM ready
      - SDRAM, core
-     - two-flop level synchronizer, toggle pulse synchronizer
+     - two-flop level synchronizer
      - 6.67 ns
    * - SDRAM-domain reset (DOMAIN_RESET bit 4)
      - core, SDRAM
      - asynchronous assert, synchronized release
      - not timed
-   * - stream words
+   * - stream words, 32 x 512
      - SDRAM, bridge
      - crossing FIFO, Gray pointers
      - 10 ns each way
-   * - register requests, 64 bits
+   * - register requests, 64 x 16
      - bridge, core
      - crossing FIFO, Gray pointers
      - 6.67 ns write pointer, 10 ns read pointer
-   * - register responses, 64 bits
+   * - register responses, 64 x 32
      - core, bridge
      - crossing FIFO, Gray pointers
      - 10 ns write pointer, 6.67 ns read pointer
@@ -755,8 +1037,8 @@ goes through the three-flop reset synchronizer of the receiving domain.
      - asynchronous assert, synchronized release
      - not timed
 
-A check of these bounds from the routed timing report is planned for the
-full build.
+The pointer bounds above are those of the FIFO's read side for the write
+pointer and of its write side for the read pointer.
 
 Resets
 ~~~~~~
@@ -768,11 +1050,16 @@ reference and bridge domains are never reset alone. They are reset only
 together with all other domains, at power-up and when the PLL loses lock.
 
 Each crossing FIFO is reset as a unit. A reset on either side reaches the
-other side through the handshake, both pointers clear together, and neither
-port accepts a transfer until both sides are out of reset and the handshake
-has completed. This also holds when one side has no clock, as on an unplugged
-link. While a FIFO is in this state its write side shows not ready and its
-read side shows no data.
+other side through the handshake about three of that side's cycles later,
+both pointers clear together, and neither port accepts a transfer until both
+sides are out of reset and the handshake has completed. This also holds when
+one side has no clock, as on an unplugged link. While a FIFO is in this state
+its write side shows not ready and its read side shows no data. A write
+accepted in the few cycles before the reset reaches the write side is
+discarded with the rest of the contents, and entries written before a reset
+of the write side may still be read in order. At power-up the FIFOs rely on
+the device's initial register values. The toggle of a pulse synchronizer is
+never reset, so no reset can produce a pulse.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -781,20 +1068,21 @@ read side shows no data.
      - What it does
      - Ports meanwhile
    * - link ``b``
-     - The board is dead (gap event), its FIFOs are flushed and its frame
-       FIFO is reset. It rejoins by the rule above once the reset ends and
-       the board is in sync again.
+     - A joined board dies with cause bit 0 (gap event), its FIFOs are
+       flushed and its frame FIFO is reset. It rejoins by the rule above once
+       the reset ends and the board is in sync again.
      - ``link_clk[b]`` and ``link_data[4b+3:4b]`` are ignored. The
        reference and epoch outputs keep running. The other boards and the
        host see no change.
    * - SDRAM
-     - The SDRAM contents are lost. The controller re-initializes the device
-       (200 us), the ring restarts empty, and the first record written after
-       the reset is a gap record with board 0, kind 0 and cause 0x3F (stream
-       restart). The upper counts become invalid (STATUS bit 3 clear) until
-       the next clear. Each READ whose upper count had not returned is
-       answered at once with an upper count of 0, and records and upper
-       requests inside the crossing FIFOs are lost.
+     - The SDRAM contents are lost and the upper counts become not valid
+       from the request on. The controller re-initializes the device
+       (200 us), and the ring restarts empty. Once every core-side end of the
+       SDRAM crossings has left its paired state, the core answers each READ
+       whose upper count had not returned with 0 and flushes the tag filter's
+       queues, and the first record of the new ring is a gap record with
+       board 0, kind 0, cause 0x3F (stream restart) and the G time of that
+       moment.
      - ``sdram_cke`` is low, ``sdram_cs_n`` high and ``sdram_dq`` released
        until the initialization starts. The stream FIFO accepts nothing, so
        tags are dropped and counted. The banks keep counting until a bank
@@ -813,9 +1101,8 @@ Pins and banks
 --------------
 
 The pin and bank plan is built from the Project Trellis database of the
-LFE5U-85F in CABGA756. The pin constraint file (LPF) of
-the project holds the full pin list. The table gives the banks and their pin
-counts.
+LFE5U-85F in CABGA756. The pin constraint file of the project holds every
+pin, and *Correlator interface*, section Pins, lists them.
 
 .. list-table:: Banks
    :header-rows: 1
@@ -838,30 +1125,30 @@ counts.
      - 48 (24 A/B pairs)
      - bridge, 25 MHz oscillator
      - 45
-   * - 7
-     - left, upper
-     - 2.5 V
-     - 48 (12 A/B, 12 C/D pairs)
-     - board 0, clock to ECLK0
-     - 14
    * - 6
      - left, lower
      - 2.5 V
      - 64 (16 A/B, 16 C/D pairs)
-     - board 1, clock to ECLK1
-     - 14
-   * - 2
-     - right, upper
-     - 2.5 V
-     - 48 (12 A/B, 12 C/D pairs)
-     - board 2, clock to ECLK0
-     - 14
+     - boards 0 and 1
+     - 28
    * - 3
      - right, lower
      - 2.5 V
      - 64 (16 A/B, 16 C/D pairs)
-     - board 3, clock to ECLK1
-     - 14
+     - boards 2 and 3
+     - 28
+   * - 7
+     - left, upper
+     - 2.5 V
+     - 48 (12 A/B, 12 C/D pairs)
+     - spare
+     - none
+   * - 2
+     - right, upper
+     - 2.5 V
+     - 48 (12 A/B, 12 C/D pairs)
+     - spare
+     - none
    * - 4
      - bottom
      - 3.3 V
@@ -875,13 +1162,25 @@ counts.
      - configuration
      - none
 
-The package has 365 I/O pins in these banks. Each board uses seven pairs of
-its bank: the forwarded clock on a PCLK pair, four data pairs, and the
-reference and epoch outputs on A/B pairs, which are the pairs with true LVDS
-outputs. Link inputs are LVDS25 with the 100 ohm on-die termination. The two
-boards of one side use different ECLK indices, because CLKDIV_L0 and
-CLKDIV_R0 take only ECLK0 of their side and CLKDIV_L1 and CLKDIV_R1 only
-ECLK1.
+Each board uses seven pairs of its bank: the forwarded clock on one of the
+bank's two PCLK true inputs, four data pairs, and the reference and epoch
+outputs on A/B pairs, which are the pairs with true LVDS outputs. A side
+therefore needs 14 pairs (28 pins), four of them A/B output pairs and two of
+them PCLK inputs, and banks 6 and 3 each hold 32 pairs, 16 of them A/B.
+Link inputs are LVDS25 with the 100 ohm on-die termination.
+
+Both boards of a side sit in one bank because of the way nextpnr-ecp5 assigns
+edge clocks. It promotes the first edge clock of a bank to ECLK0 and the
+second to ECLK1, and a placement attribute on ECLKSYNCB or CLKDIVF is not
+honoured. CLKDIV_L0 and CLKDIV_R0 take only ECLK0 of their side, and
+CLKDIV_L1 and CLKDIV_R1 only ECLK1. With one board a bank (banks 7, 6, 2
+and 3), both boards of a side got ECLK0 and needed the same divider, and
+the pack failed. With two boards a bank, the two forwarded clocks of a side
+become ECLK0 and ECLK1 of that bank and use CLKDIV 0 and 1 of their side, so
+no ECLKBRIDGECS is needed. A probe of four receivers in this plan was packed,
+placed and routed, and its bitstream was packed, and the run record of that
+edge clock probe is kept with the other runs. Banks 7 and 2 stay at 2.5 V
+and are spare.
 
 Two pins are fixed by their function: ``osc_25m`` on B29 (URC_GPLL1T_IN,
 bank 1), which is the PLL's dedicated input, and ``fifo_clk`` on A18
@@ -925,10 +1224,10 @@ the sibling's next tags would arrive below the floor and be dropped as late.
 A link carries at most one frame every 24 ns, so when a board sends its tags
 as it detects them, ``D`` entries of one channel span at least
 ``(D - 1) x 24 ns`` of board time. 1.024 us needs 44 entries. The channel
-FIFO has 64 entries (1.51 us) in distributed RAM. Note that this holds only
-while two tags of one channel are at least 24 ns apart. A burst of closer
-tags shortens the span, and a long one can cost late drops on a sibling
-channel with a smaller delay.
+FIFO has 64 entries (1.51 us). Note that this holds only while two tags of
+one channel are at least 24 ns apart. A burst of closer tags shortens the
+span, and a long one can cost late drops on a sibling channel with a smaller
+delay.
 
 Frame FIFO
 ~~~~~~~~~~
@@ -947,16 +1246,24 @@ channel that is 131 entries. The 512 entries of a history span 16 us at that
 rate, so a walk may wait about 11.9 us in its queue before an entry it needs
 is overwritten.
 
-A walk reads each entry in range and then one more entry, whose
-difference ends the walk. Consider a channel at 32 Mtag/s with three partners at
-32 Mtag/s each, all on different boards, with a 4 ns half-span and every
-partner tag correlated with one tag of the channel. There are 96 M walks a
-second, each reading one entry in range and one entry that ends the walk,
-192 M reads a second. One read port at 150 MHz cannot serve that (load
-1.28). With two copies and a walker each, each port serves 96 M reads a
-second, a load of 0.64. In general the two ports of a history together
-carry the tag rate of its partners plus its entries in range. That sum must
-stay below 300 M a second on average, and the walk queues absorb bursts.
+The two read ports of a history together serve the walks of every partner
+tag, and each walk reads its entries in range plus a few past the range. The
+load of one port follows from the increment rate of the pair search:
+
+.. list-table:: History read-port loads at 150 MHz
+   :header-rows: 1
+
+   * - Case
+     - Reads a second, each port
+     - Load
+   * - worst case: all 100 M increments a second from walks of one history,
+       two entries in range a walk
+     - at most 125 M
+     - 0.83
+   * - design review case 2: ``k`` = 7, channel 0 at 3 Mtag/s as start,
+       channels 1 to 12 at 125 Mtag/s in all as stops
+     - about 34 M
+     - 0.23
 
 Histogram banks
 ~~~~~~~~~~~~~~~
@@ -979,8 +1286,7 @@ SDRAM bandwidth and ring
 A 100 MHz x32 SDRAM moves 400 MB/s, about 280 MB/s at 70% efficiency.
 Streaming 16 Mtag/s of 8-byte records costs 128 MB/s written and 128 MB/s
 read, 256 MB/s in all, which leaves 24 MB/s for carries (about 3 KB/s),
-readout and clear. A clear writes 98,304 words, about 1.4 ms at 70%. A full
-readout of the 98,304 upper counts reads 393 KB.
+readout and clear. A full readout of the 98,304 upper counts reads 393 KB.
 
 The ring takes the SDRAM above the 512 KiB of upper counts: 33,554,432 -
 524,288 = 33,030,144 bytes (33.0 MB, 4,128,768 records). At 128 MB/s it
@@ -992,13 +1298,15 @@ N-fold delay line
 A tag waits in the N-fold unit until its group has closed, that is until the
 stream bound passes its opener by the largest window, at most 65,535 LSB
 (64.0 ns). At 128 Mtag/s, 64 ns holds 8.2 tags on average, and the Poisson
-probability of more than 32 is negligible. The delay line holds 64 tags. When
-it is full, the N-fold unit holds back the merge, which loses nothing.
+probability of 48 or more is negligible. The delay line holds 64 tags, and a
+group closes at the 48th merged tag after its opener at the latest, so the
+line never fills at the rated input. When it is full, the N-fold unit holds
+back the merge, which loses nothing.
 
 Memory blocks
 ~~~~~~~~~~~~~
 
-.. list-table:: EBR use
+.. list-table:: EBR budget
    :header-rows: 1
 
    * - Unit
@@ -1032,30 +1340,120 @@ Memory blocks
 Protocol model results
 ----------------------
 
-The histogram bank's update, carry, readout and clear protocol is to be model
-checked in Murphi before its RTL is written. Two models are planned:
+The histogram bank's update, carry, readout and clear protocol was model
+checked in Murphi before its RTL was written, in two models. Both are run by
+``make model`` outside CI, and each run is kept under five minutes.
 
-* A message model of the banks, the round-robin arbiter, the crossing to the
-  SDRAM domain and the SDRAM, in which a message that a state does not expect
-  is an error.
-* A cycle-by-cycle model of one bank's pipeline with its slot priority, the
-  forwarding from the last ``P`` slots and the queue credit, and no other
+* The message model holds the banks, their in-order queues, the round-robin
+  arbiter, the crossing to the SDRAM domain, the SDRAM as a server, the
+  readout path and an SDRAM-domain restart. A message that a state does not
+  expect is an error.
+* The pipeline model follows one bank cycle by cycle, with its slot priority,
+  the forwarding from the last ``P`` cycles, the queue credit and no other
   stall or bypass.
 
-They check that each increment is counted once, that only the
-pipeline writes a bin's state, that readout results equal the true count and
-leave in request order, that the upper counts are marked valid only when they
-are known, and that all requests drain. The planned size is the smallest at
-which requests collide: two banks of two bins, a 2-bit low count, bank queues
-and crossing FIFOs of two entries, and one SDRAM-domain reset. No model has
-been run yet. Each counterexample that a run finds will become a directed
-test.
+Both check that every increment is counted exactly once, that a readout
+returns the true count of its bin at its slot and results leave in request
+order, that no readout result is invented or lost while the upper counts
+are valid, that the upper counts are marked valid only when they are known,
+that a push never finds a bank queue full, and that every state can drain.
 
-Verification status
--------------------
+.. list-table:: Model sizes
+   :header-rows: 1
 
-No testbench, model or flow run exists yet for this specification. The cases
-named in the design review table are planned. The rules above are written so
-that a bit-exact model can predict each bin, label count, counter and tag,
-time and drop record. Gap records, STREAM packet boundaries and the cycle in
-which a running readout samples a bin depend on timing and are checked apart.
+   * - Run
+     - Size
+     - States
+     - Time
+   * - messages, two banks
+     - 2 banks of 1 bin, 1-bit low count, counts up to 5, bank queue 2,
+       crossing 1, 2 readouts, 1 restart
+     - 3,624,363
+     - 50 s
+   * - messages, two bins
+     - 1 bank of 2 bins, otherwise as above
+     - 1,173,855
+     - 10 s
+   * - pipeline, ``P`` = 3
+     - 2 bins, 1-bit low count, counts up to 5, queue 4, 1 readout, 1 clear
+     - 12,275,237
+     - 87 s
+   * - pipeline, ``P`` = 2
+     - 2 bins, 2-bit low count, counts up to 9, queue 3, 2 readouts
+     - 13,136,229
+     - 93 s
+
+The four runs take 4 min 17 s together, code generation and compilation
+included, and both models pass at these sizes.
+
+The models leave out the following. In the message model a slot is one
+atomic step, the arbiter may take the banks in any order, the SDRAM is an
+atomic in-order server, a restart is one atomic step, and there is no reset.
+The pipeline model has one bank, the SDRAM may pop the queue in any cycle,
+the readouts and clears are bounded in number, and there is no reset.
+
+Writing the models settled the following rules, which are given above in
+`Histogram bank`_:
+
+* Readouts of only one bank may be outstanding, so results leave in request
+  order.
+* A clear and a readout exclude each other.
+* The upper counts become valid at the end of a clear only if no restart
+  happened since it started.
+* A restart answers every READ already sent with an upper count of 0, and a
+  result is exact only if the counts were valid at both ends of its readout.
+* An increment accepted in the same cycle as a readout counts as earlier.
+* The queue credit counts the completing slot and ignores a pop in the same
+  cycle, so the queue needs ``P + 1`` entries.
+* Forwarding keeps one result per cycle, and the youngest match wins.
+
+Nine faults were planted in copies of the models, and each was caught with a
+counterexample. Each counterexample became a directed case of the bank
+testbench in tests/cases.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Model
+     - Case
+   * - readouts of several banks outstanding
+     - messages
+     - bank_read_order
+   * - upper counts valid after a restart during a clear
+     - messages
+     - bank_restart_in_clear
+   * - readout ignores the pending-carry flag
+     - messages
+     - bank_readout_after_wrap
+   * - clear leaves the flag set
+     - messages
+     - bank_clear_after_stop
+   * - sweep clears a flag without queueing its carry
+     - messages
+     - bank_sweep_carry
+   * - forwarding covers ``P - 1`` slots (``P`` = 3)
+     - pipeline
+     - bank_forward_distance
+   * - forwarding covers ``P - 1`` slots (``P`` = 2)
+     - pipeline
+     - bank_forward_distance
+   * - queue credit without the spare entry
+     - pipeline
+     - bank_queue_backpressure
+   * - sweeper writes the flag on its own port
+     - pipeline
+     - bank_sweep_race
+
+Verification
+------------
+
+The rules above are written so that the bit-exact model can predict each bin,
+label count, counter and tag, time and drop record. Gap records, STREAM
+packet boundaries and the cycle in which a running readout samples a bin
+depend on timing and are checked apart. The checks that exist are the model's
+unit tests, the unit testbenches of the channel unit, the merge, the pair
+search, the N-fold counter and the histogram banks, the proof of the crossing
+FIFO, the Murphi models and the top-level testbench. *Design review* names the
+test that covers each case of the review. The project's README keeps the
+state of each check.
