@@ -119,13 +119,17 @@ module cdc_fifo #(
     if (write_accept) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
 
   // Read side
-  logic     read_accept;
-  pointer_t read_next;
+  // The next pointer is added from the register alone and only selected by
+  // the handshake, which keeps the carry chain off the RAM address path.
+  logic                  read_accept;
+  pointer_t              read_after;
+  logic [DEPTH_LOG2-1:0] read_address;
 
-  assign read_active = (read_state == R_ACTIVE) && !read_rst;
-  assign read_valid  = read_active && (read_gray != write_gray_seen);
-  assign read_accept = read_valid && read_ready;
-  assign read_next   = read_pointer + pointer_t'(read_accept);
+  assign read_active  = (read_state == R_ACTIVE) && !read_rst;
+  assign read_valid   = read_active && (read_gray != write_gray_seen);
+  assign read_accept  = read_valid && read_ready;
+  assign read_after   = read_pointer + 1'b1;
+  assign read_address = read_accept ? read_after[DEPTH_LOG2-1:0] : read_pointer[DEPTH_LOG2-1:0];
 
   always_ff @(posedge read_clk) begin
     case (read_state)
@@ -145,11 +149,11 @@ module cdc_fifo #(
       read_pointer <= '0;
       read_gray    <= '0;
     end else if (read_accept) begin
-      read_pointer <= read_next;
-      read_gray    <= to_gray(read_next);
+      read_pointer <= read_after;
+      read_gray    <= to_gray(read_after);
     end
   end
 
-  always_ff @(posedge read_clk) read_data <= memory[read_next[DEPTH_LOG2-1:0]];
+  always_ff @(posedge read_clk) read_data <= memory[read_address];
 
 endmodule

@@ -14,6 +14,7 @@ module board_unit
   input  logic [11:0]            link_cycle_count,
   input  logic                   restarting,
   input  logic                   link_reset_request,
+  input  logic                   frame_lost,
   input  logic [COARSE_BITS-1:0] g_coarse,
   input  logic                   epoch,
   input  logic                   run,
@@ -47,6 +48,8 @@ module board_unit
   localparam int IDLES_TO_JOIN   = 16;
   localparam int REJECTS_TO_LOSE = 4;
   localparam int QUIET_CYCLES    = 16;
+  localparam int DRIFT_WINDOW    = 512;
+  localparam int RATE_SKIPPED    = 2;
 
   // Frame fields, bits 47:4 of the frame
   localparam int P_KIND   = F_KIND - 4;
@@ -68,7 +71,7 @@ module board_unit
   // Each stage takes a frame only while empty, so no ready runs back
   // through the decision. Frames arrive at most every second cycle.
   logic [FRAME_BITS-5:0]  r1_frame;
-  logic [COARSE_BITS-1:0] r1_offset;
+  logic [COARSE_BITS-1:0] r1_back;
   logic                   r1_generation;
   logic                   r1_move;
 
@@ -81,28 +84,26 @@ module board_unit
     else if (r1_move) r1_valid <= 1'b0;
     if (frame_ready) begin
       r1_frame      <= frame;
-      r1_offset     <= frame[P_COARSE +: COARSE_BITS] - frame_g;
+      r1_back       <= frame_g - frame[P_COARSE +: COARSE_BITS];
       r1_generation <= generation;
     end
   end
 
-  // Test plausibility and drift
+  // Test plausibility and lag
   logic [FRAME_BITS-5:0]  r2_frame;
   logic                   r2_stale;
   logic                   r2_implausible;
-  logic                   r2_drift_ok;
+  logic                   r2_ahead;
+  logic                   r2_within;
+  logic                   r2_near;
   logic                   r2_is_tag;
   logic                   r2_good_idle;
   logic [3:0]             r2_channel;
-  logic [15:0]            r2_negated;
-  logic [17:0]            drift_now;
+  logic [15:0]            r2_back;
+  logic [17:0]            lag_now;
 
-  // Test a drift against +-64 ticks without a second carry chain
-  function automatic logic within_drift(input logic [17:0] drift);
-    return (drift[17:6] == '0) || (drift[17:6] == '1) || (drift == 18'd64);
-  endfunction
-
-  assign drift_now = r1_offset[17:0] + {{2{latency[15]}}, latency};
+  // Find the lag behind G less the latency
+  assign lag_now = r1_back[17:0] - {{2{latency[15]}}, latency};
 
   always_ff @(posedge clk) begin
     if (rst || flush) r2_valid <= 1'b0;
@@ -111,10 +112,13 @@ module board_unit
 
     if (r1_move) begin
       r2_frame       <= r1_frame;
-      r2_implausible <= ($signed(r1_offset) > $signed({16'd0, plausible_window}))
-                     || ($signed(r1_offset) < -$signed({16'd0, plausible_window}));
-      r2_negated     <= -r1_offset[15:0];
-      r2_drift_ok    <= within_drift(drift_now);
+      r2_implausible <= ($signed(r1_back) > $signed({16'd0, plausible_window}))
+                     || ($signed(r1_back) < -$signed({16'd0, plausible_window}));
+      r2_back        <= r1_back[15:0];
+      // Test the lag limits on its upper bits, with no second carry chain
+      r2_ahead       <= lag_now[17] && (lag_now[17:6] != '1);
+      r2_within      <= lag_now[17] || (lag_now[17:6] == '0) || (lag_now == 18'd64);
+      r2_near        <= (lag_now[17:5] == '0) || (lag_now[17:5] == '1) || (lag_now == 18'd32);
       r2_is_tag      <= r1_frame[P_KIND];
       r2_good_idle   <= !r1_frame[P_KIND] && r1_frame[P_LOCKED] && r1_frame[P_VALID];
       r2_channel     <= 4'b0001 << r1_frame[P_CHAN +: 2];
@@ -144,10 +148,13 @@ module board_unit
   logic considered;
   logic rejected;
   logic idle;
+  logic judged;
   logic run_lost;
   logic deliver;
   logic blocked;
   logic good_idle;
+  logic agrees;
+  logic rate_good;
   logic joining;
   logic recording;
   logic join_now;
@@ -155,31 +162,49 @@ module board_unit
   assign considered = r2_valid && quiet_done;
   assign rejected   = considered && r2_implausible;
   assign idle       = considered && plausible && !r2_is_tag;
+  assign judged     = idle && latency_known && !r2_stale;
   assign run_lost   = rejected && (reject_run == 2'(REJECTS_TO_LOSE - 1));
   assign deliver    = considered && plausible && r2_is_tag && joined && run;
   assign blocked    = plausible && r2_is_tag && joined && run && ((r2_channel & tag_ready) == '0);
   assign good_idle  = considered && plausible && r2_good_idle;
-  assign joining    = !joined && good_idle && almost_joined && !r2_stale
-                   && (!latency_known || r2_drift_ok);
+  assign agrees     = !latency_known || r2_near;
+  assign joining    = !joined && good_idle && agrees && almost_joined && !r2_stale && rate_good;
   assign recording  = good_idle && !r2_stale && !latency_known && (joined || almost_joined);
   assign r2_done    = considered && !blocked;
   assign join_now   = r2_done && joining && !epoch;
 
+  // Register the causes that a frame carries
+  // The death follows one cycle after its frame. The next frame cannot reach
+  // the decision before the flush, because a stage refills only when empty.
+  logic [5:0] frame_cause;
+  logic       frame_fault;
+
+  assign frame_fault = run_lost || (idle && (!locked || !count_valid)) || (judged && r2_ahead);
+
+  always_ff @(posedge clk) begin
+    frame_cause    <= '0;
+    frame_cause[0] <= !rst && run_lost;
+    frame_cause[2] <= !rst && idle && !locked;
+    frame_cause[3] <= !rst && idle && !count_valid;
+    frame_cause[5] <= !rst && judged && r2_ahead;
+  end
+
   // Collect causes of death
-  logic                   pending_sync;
-  logic                   pending_rate;
-  logic                   pending_reset;
-  logic [7:0]             silence;
-  logic [5:0]             death_cause;
+  logic       pending_sync;
+  logic       pending_rate;
+  logic       pending_reset;
+  logic       pending_lost;
+  logic       pending_behind;
+  logic       silent;
+  logic [7:0] silence;
+  logic [5:0] death_cause;
 
   always_comb begin
-    death_cause    = '0;
-    death_cause[0] = run_lost || pending_sync || pending_reset;
-    death_cause[1] = (silence == 8'(SILENCE_CYCLES));
-    death_cause[2] = idle && !locked;
-    death_cause[3] = idle && !count_valid;
+    death_cause    = frame_cause;
+    death_cause[0] = frame_cause[0] || pending_sync || pending_reset || pending_lost;
+    death_cause[1] = silent;
     death_cause[4] = pending_rate;
-    death_cause[5] = idle && latency_known && !r2_stale && !r2_drift_ok;
+    death_cause[5] = frame_cause[5] || pending_behind;
   end
 
   // An epoch leaves a joined board without a death, see the board state
@@ -188,7 +213,7 @@ module board_unit
 
   // Drive the channel units
   always_ff @(posedge clk) begin
-    beat_valid        <= !rst && r2_done && plausible && !death;
+    beat_valid        <= !rst && r2_done && plausible && !frame_fault && !death;
     beat_tag          <= '0;
     beat_tag[channel] <= deliver && !death;
     beat_raw.coarse   <= coarse;
@@ -241,13 +266,13 @@ module board_unit
           good_idles    <= '0;
           almost_joined <= 1'b0;
         end else if (idle) begin
-          good_idles    <= !good_idle ? '0
+          good_idles    <= !(good_idle && agrees) ? '0
                          : (good_idles == 5'(IDLES_TO_JOIN)) ? good_idles : good_idles + 1'b1;
-          almost_joined <= good_idle && (good_idles >= 5'(IDLES_TO_JOIN - 2));
+          almost_joined <= good_idle && agrees && (good_idles >= 5'(IDLES_TO_JOIN - 2));
         end
 
         if (recording) begin
-          latency       <= r2_negated;
+          latency       <= r2_back;
           latency_known <= 1'b1;
         end
       end
@@ -297,51 +322,100 @@ module board_unit
   logic [11:0] rate_count;
   logic        rate_clean;
   logic        rate_primed;
+  logic [1:0]  rate_skip;
   logic        rate_end;
   logic        rate_judged;
   logic [11:0] rate_judged_count;
+  logic        rate_off;
 
   assign rate_end   = (rate_cycle == 9'(RATE_WINDOW - 1));
   assign rate_count = link_cycle_count - rate_last;
+  assign rate_off   = (rate_judged_count < 12'(RATE_LOW)) || (rate_judged_count > 12'(RATE_HIGH));
 
+  // Judge no window that holds a restart, nor the two after it, so that a
+  // count spanning the restart never kills a board that has just rejoined
   always_ff @(posedge clk) begin
     if (rst) begin
       rate_cycle  <= '0;
       rate_judged <= 1'b0;
       rate_clean  <= 1'b0;
       rate_primed <= 1'b0;
+      rate_skip   <= 2'(RATE_SKIPPED);
     end else begin
       rate_cycle  <= rate_end ? '0 : rate_cycle + 1'b1;
-      rate_judged <= rate_end && rate_primed && rate_clean && !restarting;
+      rate_judged <= rate_end && rate_primed && rate_clean && !restarting && (rate_skip == '0);
       rate_judged_count <= rate_count;
+      if (restarting) rate_skip <= 2'(RATE_SKIPPED);
+      else if (rate_end && rate_clean && rate_skip != '0) rate_skip <= rate_skip - 1'b1;
       if (rate_end) begin
         rate_last   <= link_cycle_count;
         rate_primed <= 1'b1;
         rate_clean  <= !restarting;
-      end else if (restarting || join_now) begin
-        // A window that began before the join may hold the old rate
+      end else if (restarting) begin
         rate_clean <= 1'b0;
       end
+    end
+  end
+
+  // Keep the verdict of the last judged window for the rejoin
+  always_ff @(posedge clk)
+    if (rst) rate_good <= 1'b0;
+    else if (rate_judged) rate_good <= !rate_off;
+
+  // Test the smallest lag of each drift window
+  // Queueing in the board only adds lag, so a window in which no idle frame
+  // came within the limit means the board itself has fallen behind. Keeping
+  // whether any frame came within the limit is the same test as the minimum.
+  logic [8:0] drift_cycle;
+  logic       drift_end;
+  logic       drift_seen;
+  logic       drift_close;
+
+  assign drift_end = (drift_cycle == 9'(DRIFT_WINDOW - 1));
+
+  always_ff @(posedge clk) begin
+    if (rst) drift_cycle <= '0;
+    else drift_cycle <= drift_cycle + 1'b1;
+
+    if (rst || death || !joined) begin
+      drift_seen  <= 1'b0;
+      drift_close <= 1'b0;
+    end else if (drift_end) begin
+      drift_seen  <= r2_done && judged;
+      drift_close <= r2_done && judged && r2_within;
+    end else if (r2_done && judged) begin
+      drift_seen  <= 1'b1;
+      drift_close <= drift_close || r2_within;
     end
   end
 
   // Hold causes that arrive while the board is quiet
   always_ff @(posedge clk) begin
     if (rst || death || !joined) begin
-      pending_sync  <= 1'b0;
-      pending_rate  <= 1'b0;
-      pending_reset <= 1'b0;
+      pending_sync   <= 1'b0;
+      pending_rate   <= 1'b0;
+      pending_reset  <= 1'b0;
+      pending_lost   <= 1'b0;
+      pending_behind <= 1'b0;
     end else begin
       if (sync_loss_step != '0) pending_sync <= 1'b1;
       if (link_reset_request) pending_reset <= 1'b1;
-      if (rate_judged && (rate_judged_count < 12'(RATE_LOW) || rate_judged_count > 12'(RATE_HIGH)))
-        pending_rate <= 1'b1;
+      if (frame_lost) pending_lost <= 1'b1;
+      if (rate_judged && rate_off) pending_rate <= 1'b1;
+      if (drift_end && drift_seen && !drift_close) pending_behind <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk)
-    if (rst || death || frame_valid || r1_valid || r2_valid) silence <= '0;
-    else if (silence != 8'(SILENCE_CYCLES)) silence <= silence + 1'b1;
+  // Count cycles without a frame
+  always_ff @(posedge clk) begin
+    if (rst || death || frame_valid || r1_valid || r2_valid) begin
+      silence <= '0;
+      silent  <= 1'b0;
+    end else if (!silent) begin
+      silence <= silence + 1'b1;
+      silent  <= (silence == 8'(SILENCE_CYCLES - 1));
+    end
+  end
 
   // Counters
   always_ff @(posedge clk) begin

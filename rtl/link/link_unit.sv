@@ -47,6 +47,7 @@ module link_unit
   // Capture
   logic        death;
   logic        flush;
+  logic        read_reset;
   logic        restarting;
   logic        link_clk;
   logic        link_rst;
@@ -173,10 +174,19 @@ module link_unit
   always_ff @(posedge core_clk)
     {crc_error_count, sync_loss_count, dropped_count, link_cycle_count} <= counts_binary;
 
+  // Count lost frames, each a death
+  // The step is held in its own 4-bit net, because a cast would widen the
+  // operands first and turn each wrap of the Gray count into a step back.
+  logic       frame_lost;
+  logic [3:0] dropped_step;
+
+  assign dropped_step = dropped_count - dropped_last;
+
   always_ff @(posedge core_clk) begin
     dropped_last <= dropped_count;
+    frame_lost   <= (dropped_step != '0);
     if (core_rst || clear_counters) frame_overflows <= '0;
-    else frame_overflows <= frame_overflows + 32'(dropped_count - dropped_last);
+    else frame_overflows <= frame_overflows + 32'(dropped_step);
   end
 
   // Frame crossing, two words a frame
@@ -187,7 +197,7 @@ module link_unit
 
   cdc_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9)) frame_fifo (
     .write_clk(link_clk), .write_rst(link_rst), .write_valid(write_valid), .write_ready(write_ready),
-    .write_data(write_data), .read_clk(core_clk), .read_rst(core_rst || flush),
+    .write_data(write_data), .read_clk(core_clk), .read_rst(read_reset),
     .read_valid(read_valid), .read_ready(read_ready), .read_data(read_data),
     .write_active(write_active), .read_active(read_active)
   );
@@ -203,7 +213,7 @@ module link_unit
   assign read_ready = !first_held || !whole_valid;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || flush || !read_active) begin
+    if (read_reset || !read_active) begin
       first_held  <= 1'b0;
       whole_valid <= 1'b0;
     end else begin
@@ -244,6 +254,10 @@ module link_unit
   // the frame that moved up meanwhile
   always_ff @(posedge core_clk) flush <= death;
 
+  // Reset the FIFO read side from one register, which keeps the OR off the
+  // path from its reset to the RAM address
+  always_ff @(posedge core_clk) read_reset <= core_rst || death;
+
   // Track the board
   logic                   beat_valid;
   logic [3:0]             beat_tag;
@@ -256,7 +270,7 @@ module link_unit
     .clk(core_clk), .rst(core_rst), .frame(staged_frame), .frame_valid(staged_valid && !flush),
     .frame_ready(staged_ready), .frame_g(staged_g), .crc_error_count(crc_error_count), .sync_loss_count(sync_loss_count),
     .link_cycle_count(link_cycle_count), .restarting(restarting),
-    .link_reset_request(link_reset_request), .g_coarse(g_coarse), .epoch(epoch), .run(run),
+    .link_reset_request(link_reset_request), .frame_lost(frame_lost), .g_coarse(g_coarse), .epoch(epoch), .run(run),
     .plausible_window(plausible_window), .clear_counters(clear_counters), .death(death),
     .beat_valid(beat_valid), .beat_tag(beat_tag), .beat_raw(beat_raw),
     .beat_watermark(beat_watermark), .beat_joined(beat_joined), .tag_ready(tag_ready),
