@@ -232,7 +232,7 @@ void Bench::settle()
         ++evaluations_;
 
         if (pins_.sdram_clk && !before.sdram_clk)
-            sdram_.clock_rise(settled_);
+            sdram_.clock_pin_rise(settled_);
         if (pins_.ref_out != before.ref_out || pins_.epoch_out != before.epoch_out) {
             for (auto& board : boards_)
                 board->pins_changed(pins_.ref_out, pins_.epoch_out);

@@ -197,20 +197,58 @@ Case review2_case(double length_us, const char* name)
     return spec;
 }
 
-// Bursts of equal-time tags on channels 0 and 4 hammer one bin at 100 M increments a second.
-void hammer_tags(std::array<std::vector<sheave::RawTag>, 4>& tags, double start_us, double stop_us,
-                 std::vector<uint64_t>* bursts)
+// Hammer of one bin at 100 M increments a second, in bursts of 10 equal-time tags on channels 0 and 4 a
+// microsecond, with pauses around each wrap for readouts of a quiet bin
+struct HammerPlan {
+    struct Readout {
+        int wrap;
+        double at_us;
+        bool quiet;
+        double resume_us;
+    };
+    std::vector<double> bursts_us;
+    std::vector<Readout> readouts;
+    double stop_us = 0;
+};
+
+HammerPlan plan_hammer(int wraps, double start_us)
 {
-    const int size = 10;
-    for (uint64_t coarse = static_cast<uint64_t>(start_us * 1000 / tick_ns);
-         coarse < static_cast<uint64_t>(stop_us * 1000 / tick_ns); coarse += 250) {
-        for (int i = 0; i < size; ++i) {
-            tags[0].push_back({coarse, 37, 0, 0});
-            tags[1].push_back({coarse, 37, 0, 0});
+    // Wait five latency bounds L (2 us at reset) before a quiet readout, so that every tag sent before
+    // the pause has left the merge and been counted.
+    const double quiet_us = 10;
+    const double pause_us = 25;
+    HammerPlan plan;
+    double time = start_us;
+    uint64_t count = 0;
+    auto burst_until = [&](uint64_t target) {
+        while (count < target) {
+            plan.bursts_us.push_back(time);
+            time += 1;
+            count += 100;
         }
-        if (bursts)
-            bursts->push_back(coarse);
+    };
+    auto pause = [&](int wrap) {
+        double last = time - 1;
+        plan.readouts.push_back({wrap, last + quiet_us, true, last + pause_us});
+        time = last + pause_us;
+    };
+
+    for (int wrap = 1; wrap <= wraps; ++wrap) {
+        uint64_t wrap_count = uint64_t(wrap) << 18;
+
+        // pause just before the wrap
+        burst_until(wrap_count - 300);
+        pause(wrap);
+
+        // read while the wrap's burst is still being counted, then pause just after it
+        burst_until(wrap_count + 100);
+        plan.readouts.push_back({wrap, time - 1 + 0.5, false, 0});
+        burst_until(wrap_count + 500);
+        pause(wrap);
     }
+    burst_until(count + 800);
+    plan.stop_us = time + 8;
+    return plan;
 }
 
 // Review finding 3: readouts just after each wrap of a hammered bin, a clear just after a stop
@@ -224,42 +262,64 @@ Case review3_case(int wraps, const char* name)
     add(spec, reg::delay + 4, delay_value(500));
     add(spec, reg::key + 5, make_key(0, 4, 0, 0));
 
-    // 100 increments a burst, 2^18 increments a wrap
-    double wrap_us = 262144.0 / 100 * 1.0;
-    double stop_us = 12 + wrap_us * wraps + 8;
-    spec.limit_us = stop_us + 40000;
+    auto plan = std::make_shared<HammerPlan>(plan_hammer(wraps, 12));
+    spec.limit_us = plan->stop_us + 40000;
 
     Segment hammer;
-    hammer.hits = hits(303, 12, stop_us);
-    auto bursts = std::make_shared<std::vector<uint64_t>>();
-    hammer_tags(hammer.custom, 12, stop_us - 1, bursts.get());
-    hammer.during = [bursts, wraps, wrap_us](Flow& flow) {
-        for (int wrap = 1; wrap <= wraps; ++wrap) {
-            // read the bin a few microseconds after the wrap
-            double after_us = 12 + wrap * wrap_us + 3;
-            flow.wait_after_epoch(after_us);
+    hammer.hits = hits(303, 12, plan->stop_us);
+    for (double time_us : plan->bursts_us) {
+        uint64_t coarse = static_cast<uint64_t>(std::llround(time_us * 1000 / tick_ns));
+        for (int i = 0; i < 10; ++i) {
+            hammer.custom[0].push_back({coarse, 37, 0, 0});
+            hammer.custom[1].push_back({coarse, 37, 0, 0});
+        }
+    }
+
+    // A quiet readout must equal the model exactly. A readout during the hammer returns the count at its
+    // READ slot, which lies between the request and the response. It is bounded below by the quiet count
+    // before it, because counts only grow until a clear, and above by the tags sent before the response.
+    hammer.during = [plan](Flow& flow) {
+        const int histogram = 5;
+        const int bin = 1524;
+        uint64_t quiet_count = 0;
+        for (const HammerPlan::Readout& readout : plan->readouts) {
+            flow.wait_after_epoch(readout.at_us);
             Picoseconds asked = flow.host().now();
             uint32_t status = 0;
-            std::vector<uint64_t> counts = flow.host().hist_read(5, 1524, 1, &status);
+            std::vector<uint64_t> counts = flow.host().hist_read(histogram, bin, 1, &status);
             Picoseconds answered = flow.host().now();
-            uint64_t least = 0;
-            uint64_t most = 0;
-            for (uint64_t coarse : *bursts) {
-                double time_us = coarse * tick_ns / 1000;
-                if (time_us < flow.g_us(asked) - 3.0)
-                    least += 100;
-                if (time_us < flow.g_us(answered))
-                    most += 100;
+            uint64_t have = counts.empty() ? ~uint64_t(0) : counts[0];
+            uint64_t failed = 0;
+            if (readout.quiet) {
+                uint64_t want = flow.predict_bin(histogram, bin, asked);
+                Log::get().note("hammer: quiet readout at wrap %d reads %" PRIu64 ", model %" PRIu64, readout.wrap,
+                                have, want);
+                if (status != 0 || have != want) {
+                    flow.mismatch("quiet readout at wrap %d reads %" PRIu64 " (status %u), model %" PRIu64
+                                  " (%+" PRId64 ")",
+                                  readout.wrap, have, status, want, static_cast<int64_t>(have - want));
+                    ++failed;
+                }
+                if (answered > flow.after_epoch(readout.resume_us)) {
+                    flow.mismatch("quiet readout at wrap %d answered %.2f us after the hammer resumed", readout.wrap,
+                                  flow.g_us(answered) - readout.resume_us);
+                    ++failed;
+                }
+                quiet_count = want;
+                flow.note_check("quiet readout at a wrap", 1, failed);
+            } else {
+                uint64_t most = flow.predict_bin(histogram, bin, answered);
+                Log::get().note("hammer: readout under load at wrap %d reads %" PRIu64 ", allowed %" PRIu64
+                                " to %" PRIu64,
+                                readout.wrap, have, quiet_count, most);
+                if (status != 0 || have < quiet_count || have > most) {
+                    flow.mismatch("readout under load at wrap %d reads %" PRIu64 " (status %u), allowed %" PRIu64
+                                  " to %" PRIu64,
+                                  readout.wrap, have, status, quiet_count, most);
+                    ++failed;
+                }
+                flow.note_check("readout under load at a wrap", 1, failed);
             }
-            uint64_t have = counts.empty() ? 0 : counts[0];
-            Log::get().note("hammer: wrap %d, bin reads %llu, allowed %llu to %llu", wrap,
-                            static_cast<unsigned long long>(have), static_cast<unsigned long long>(least),
-                            static_cast<unsigned long long>(most));
-            if (status != 0 || have < least || have > most)
-                flow.mismatch("hammered bin read %llu (status %u) after wrap %d, allowed %llu to %llu",
-                              static_cast<unsigned long long>(have), status, wrap,
-                              static_cast<unsigned long long>(least), static_cast<unsigned long long>(most));
-            flow.note_check("readout after a wrap", 1, (status != 0 || have < least || have > most) ? 1 : 0);
         }
     };
     spec.segments.push_back(hammer);

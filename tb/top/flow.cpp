@@ -82,6 +82,24 @@ void Flow::note_check(const char* what, uint64_t checked, uint64_t failed)
                   static_cast<unsigned long long>(checked), static_cast<unsigned long long>(failed));
     summary_.push_back(text);
     Log::get().note("check: %s", text);
+    if (failed == 0)
+        return;
+    for (Miss& miss : misses_)
+        if (miss.what == what) {
+            miss.checked += checked;
+            miss.failed += failed;
+            return;
+        }
+    misses_.push_back({what, checked, failed});
+}
+
+std::string Flow::misses() const
+{
+    std::string text;
+    for (const Miss& miss : misses_)
+        text += (text.empty() ? "" : ", ") + miss.what + " " + std::to_string(miss.failed) + " of " +
+                std::to_string(miss.checked);
+    return text;
 }
 
 uint64_t Flow::high_water(const char* name) const
@@ -383,10 +401,13 @@ void Flow::run_segment(size_t index)
                 tags.push_back(tag);
         }
         record.first_sent[board] = bench_.board(board).sent().size();
+        running_first_sent_[board] = record.first_sent[board];
         bench_.board(board).drop_pending();
         bench_.board(board).load(tags);
         Log::get().note("board %d: %zu tags loaded", board, tags.size());
     }
+
+    running_segment_ = index;
 
     // every board that is plugged in joins after the epoch
     size_t gaps_first = gaps_.size();
@@ -617,6 +638,24 @@ void Flow::predict_segment(size_t index)
                     record.prediction.records.size());
 }
 
+// Predict one bin from the tags of the running segment sent so far and every segment since the clear
+uint64_t Flow::predict_bin(int histogram, int bin, Picoseconds sent_before)
+{
+    const Segment& segment = spec_.segments[running_segment_];
+    sheave::ModelInput input;
+    for (int board = 0; board < 4; ++board) {
+        auto reject = reject_windows(segment, board);
+        const auto& list = bench_.board(board).sent();
+        for (size_t i = running_first_sent_[board]; i < list.size() && list[i].time < sent_before; ++i)
+            if (!inside(reject, list[i].time))
+                input.board[board].tags.push_back(list[i].tag);
+    }
+    uint64_t count = sheave::predict(config_, input).bin(histogram, bin);
+    if (have_total_)
+        count = (count + total_.bin(histogram, bin)) & sheave::count_mask;
+    return count;
+}
+
 void Flow::add_prediction(const sheave::Prediction& part)
 {
     if (!have_total_) {
@@ -702,6 +741,12 @@ void Flow::check_stream(size_t index)
                 std::fprintf(file, "%016" PRIx64 " %s\n", value, describe(value).c_str());
             std::fclose(file);
         }
+        if (FILE* file = std::fopen((base + "_merged.txt").c_str(), "w")) {
+            for (const sheave::MergedTag& tag : record.prediction.merged)
+                std::fprintf(file, "coarse %" PRId64 " time %" PRId64 " ch %u\n", tag.time >> sheave::fine_bits,
+                             tag.time, tag.channel);
+            std::fclose(file);
+        }
     }
 
     if (spec_.segments[index].stream_hole) {
@@ -776,7 +821,7 @@ void Flow::check_stream(size_t index)
                  static_cast<unsigned long long>(leading), series, static_cast<long long>(last_k));
 
     char name[64];
-    std::snprintf(name, sizeof name, "stream records, segment %zu", index);
+    std::snprintf(name, sizeof name, "segment %zu stream records", index);
     note_check(name, expected.size(), failed);
     Log::get().note("stream: segment %zu, %llu leading and %llu trailing time records accepted", index,
                     static_cast<unsigned long long>(leading), static_cast<unsigned long long>(trailing));
@@ -797,6 +842,7 @@ void Flow::check_stream_hole(size_t index, const std::vector<uint64_t>& got)
     bool in_run = false;
     uint64_t first_missing = 0;
     uint64_t last_missing = 0;
+    uint64_t trailing = 0;
     for (size_t i = 0; i < got.size(); ++i) {
         uint64_t value = got[i];
         if ((value >> 60) == sheave::record_drop) {
@@ -808,7 +854,15 @@ void Flow::check_stream_hole(size_t index, const std::vector<uint64_t>& got)
         size_t found = next;
         while (found < expected.size() && expected[found] != value)
             ++found;
-        if (found == expected.size()) {
+
+        // time records past the predicted range may trail, as in an unbroken stream
+        bool trailing_time = (value >> 60) == sheave::record_time &&
+                             ((value & sheave::time_mask) >> 12) >= segments_[index].time_records_last;
+        if (found == expected.size() && trailing_time) {
+            ++trailing;
+            continue;
+        }
+        if (found == expected.size() || trailing > 0) {
             ++failed;
             if (failed <= 12)
                 mismatch("segment %zu stream: record %zu %s is not predicted after the records before it", index, i,
@@ -837,9 +891,11 @@ void Flow::check_stream_hole(size_t index, const std::vector<uint64_t>& got)
         ++failed;
         mismatch("segment %zu stream: records lost in %zu separate runs", index, runs);
     }
-    Log::get().note("stream: segment %zu, %zu records lost in one run from %s to %s, drop records count %llu",
+    Log::get().note("stream: segment %zu, %zu records lost in one run from %s to %s, drop records count %llu, "
+                    "%llu trailing time records accepted",
                     index, missing, missing ? describe(first_missing).c_str() : "-",
-                    missing ? describe(last_missing).c_str() : "-", static_cast<unsigned long long>(dropped));
+                    missing ? describe(last_missing).c_str() : "-", static_cast<unsigned long long>(dropped),
+                    static_cast<unsigned long long>(trailing));
     note_check("stream records around a reset", expected.size(), failed);
 }
 

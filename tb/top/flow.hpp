@@ -104,6 +104,9 @@ public:
     void script(Host& host);
     int report();
 
+    // the checks that missed, as "what failed of checked", for the result line
+    std::string misses() const;
+
     // pieces for case hooks
     Host& host() { return *host_; }
     Bench& bench() { return bench_; }
@@ -118,6 +121,7 @@ public:
     std::vector<uint64_t> read_histogram(int histogram, uint32_t* status);
     const sheave::Config& config() const { return config_; }
     sheave::Prediction& prediction() { return total_; }
+    uint64_t predict_bin(int histogram, int bin, Picoseconds sent_before);
     uint64_t high_water(const char* name) const;
     void set_high_water(const std::string& name, uint64_t value) { high_water_[name] = value; }
     void uppers_lost() { stream_restarted_ = true; }
@@ -164,6 +168,8 @@ private:
     Picoseconds counters_cleared_ = 0;
     Picoseconds counters_clear_sent_ = 0;
     std::vector<SegmentRecord> segments_;
+    size_t running_segment_ = 0;
+    std::array<size_t, 4> running_first_sent_{};
     sheave::Prediction total_;
     bool have_total_ = false;
     std::vector<ExpectedGap> gaps_;
@@ -172,6 +178,12 @@ private:
     std::array<uint64_t, 4> frames_at_clear_sent_{};
     uint64_t mismatches_ = 0;
     std::vector<std::string> summary_;
+    struct Miss {
+        std::string what;
+        uint64_t checked;
+        uint64_t failed;
+    };
+    std::vector<Miss> misses_;
     std::map<std::string, uint64_t> high_water_;
     bool stream_restarted_ = false;
     uint64_t carries_least_ = 0;

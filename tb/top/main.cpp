@@ -208,7 +208,19 @@ int main(int argc, char** argv)
     log.note("simulated %.1f us in %.1f s of wall time, %llu evaluations, %llu errors", to_us(bench.scheduler().now()),
              wall, static_cast<unsigned long long>(bench.evaluations()),
              static_cast<unsigned long long>(log.errors()));
-    std::printf("RESULT %s %s (%.1f us simulated, %.1f s)\n", spec.name.c_str(), result == 0 ? "PASS" : "FAIL",
-                to_us(bench.scheduler().now()), wall);
+    // name every miss on the result line
+    std::string detail;
+    if (result != 0) {
+        std::string misses = flow.misses();
+        std::string sources = log.error_sources();
+        if (!misses.empty())
+            detail += "missed " + misses + "; ";
+        if (!sources.empty())
+            detail += "errors " + sources + "; ";
+        if (detail.empty())
+            detail = "no check missed and no error, but the host script did not end; ";
+    }
+    std::printf("RESULT %s %s (%s%.1f us simulated, %.1f s)\n", spec.name.c_str(), result == 0 ? "PASS" : "FAIL",
+                detail.c_str(), to_us(bench.scheduler().now()), wall);
     return result;
 }

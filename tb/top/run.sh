@@ -44,7 +44,7 @@ else
   if ! verilator $vflags -Mdir "$verilated/obj" $rtl $simlib > "$verilated/build.log" 2>&1; then
     grep -E '%Error' "$verilated/build.log" | head -20
     step "the design does not build, so no case can run"
-    echo "tb-top: 0 passed, 1 failed"
+    echo "tb-top: 0 passed, 1 failed: the design does not build"
     exit 1
   fi
   touch "$verilated/done"
@@ -56,7 +56,7 @@ step "building the model library"
 if ! make -s -C model BUILD="$build/model" "$build/model/libsheave_model.a" > "$build/model.log" 2>&1; then
   cat "$build/model.log"
   step "the model library does not build"
-  echo "tb-top: 0 passed, 1 failed"
+  echo "tb-top: 0 passed, 1 failed: the model library does not build"
   exit 1
 fi
 
@@ -74,16 +74,21 @@ if [ ! -x "$binary" ] || [ ! -x "$selftest" ]; then
   root_include=$(verilator --getenv VERILATOR_ROOT)/include
   cxxflags="-O2 -std=c++20 -fcoroutines -DSHEAVE_INIT_CYCLES=$init_cycles -I$verilated/obj -I$root_include \
     -I$root_include/vltstd -Imodel/include -Wall -Wno-sign-compare -Wno-unused-parameter"
-  objects=""
+  # A bare wait returns 0 whatever its jobs did, so each compile is waited for by its own id.
+  compiles=""
   for source in $common tb/top/main.cpp tb/top/selftest.cpp; do
     object=$build/obj/$(basename "$source" .cpp)_$tb_hash.o
     # shellcheck disable=SC2086
     g++ $cxxflags -c "$source" -o "$object" &
-    objects="$objects $object"
+    compiles="$compiles $!"
   done
-  if ! wait; then
+  compiled=yes
+  for compile in $compiles; do
+    wait "$compile" || compiled=no
+  done
+  if [ $compiled = no ]; then
     step "the testbench does not compile"
-    echo "tb-top: 0 passed, 1 failed"
+    echo "tb-top: 0 passed, 1 failed: the testbench does not compile"
     exit 1
   fi
   common_objects=$(for source in $common; do echo "$build/obj/$(basename "$source" .cpp)_$tb_hash.o"; done)
@@ -92,7 +97,7 @@ if [ ! -x "$binary" ] || [ ! -x "$selftest" ]; then
       "$verilated/obj/libverilated.a" "$build/model/libsheave_model.a" -pthread -latomic ||
      ! g++ -o "$selftest" $common_objects "$build/obj/selftest_$tb_hash.o" "$build/model/libsheave_model.a" -pthread; then
     step "the testbench does not link"
-    echo "tb-top: 0 passed, 1 failed"
+    echo "tb-top: 0 passed, 1 failed: the testbench does not link"
     exit 1
   fi
   step "testbench compiled in $(( $(date +%s) - start )) s"
@@ -110,7 +115,7 @@ if "$selftest" > "$build/logs/selftest.log" 2>&1; then
   grep -c '^selftest: ok' "$build/logs/selftest.log" | sed -e 's/^/tb-top: self-test checks passed: /'
 else
   failed=$((failed + 1))
-  failures=" selftest"
+  failures="$failures selftest ($(grep -c 'FAIL' "$build/logs/selftest.log") self-test checks failed);"
   grep -E 'FAIL' "$build/logs/selftest.log"
 fi
 
@@ -120,6 +125,12 @@ case "$case_name" in
   ci) cases=$("$binary" --list --ci) ;;
   *) cases=$case_name ;;
 esac
+
+# fail an empty selection
+if [ -z "$cases" ]; then
+  failed=$((failed + 1))
+  failures="$failures no case selected by $case_name;"
+fi
 
 for name in $cases; do
   step "running case $name"
@@ -136,12 +147,22 @@ for name in $cases; do
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
-    failures="$failures $name"
-    [ $status -eq 124 ] && step "case $name timed out"
+    result=$(grep -m1 "^RESULT $name FAIL" "$log" | sed -e 's/^RESULT [^ ]* FAIL (//' -e 's/)$//')
+    if [ $status -eq 124 ]; then
+      step "case $name timed out"
+      result="timed out"
+    elif [ -z "$result" ]; then
+      result="exit status $status without a result"
+    fi
+    failures="$failures $name ($result);"
   fi
   step "case $name finished in $(( $(date +%s) - start )) s with exit status $status"
 done
 
-[ -n "$failures" ] && step "failed:$failures"
-echo "tb-top: $passed passed, $failed failed"
+# sum up in one line
+if [ $failed -eq 0 ]; then
+  echo "tb-top: $passed passed, 0 failed"
+else
+  echo "tb-top: $passed passed, $failed failed:${failures%;}"
+fi
 [ $failed -eq 0 ]

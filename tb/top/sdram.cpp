@@ -63,6 +63,13 @@ void Sdram::settle_auto_precharge(Picoseconds now)
         }
 }
 
+// Clock, commands and write data leave the FPGA with the same delay, so the device sees at its delayed edge
+// the pins as they were just before the edge at the FPGA.
+void Sdram::clock_pin_rise(const Pins& before)
+{
+    scheduler_.at(scheduler_.now() + from_ns(timing_.fpga_out_ns), [this, before] { clock_rise(before); });
+}
+
 void Sdram::clock_rise(const Pins& before)
 {
     Picoseconds now = scheduler_.now();
@@ -161,7 +168,7 @@ void Sdram::clock_rise(const Pins& before)
         }
     }
 
-    // read data: end this edge's word after tOH, present the next word after tAC, both after the round trip
+    // read data: end this edge's word tOH after it and present the next word tAC after it, at the FPGA pins
     while (!outputs_.empty() && outputs_.front().edge <= edge_)
         outputs_.pop_front();
     bool next_word = false;
@@ -174,9 +181,8 @@ void Sdram::clock_rise(const Pins& before)
         next_word = mask != 0xF;
         outputs_.front().masked = !next_word;
     }
-    double trip_ns = timing_.clock_out_ns + timing_.data_in_ns;
     if (model_drives || next_word)
-        scheduler_.at(now + from_ns(trip_ns + timing_.toh_ns), [this, next_word] {
+        scheduler_.at(now + from_ns(timing_.toh_ns + timing_.trace_ns), [this, next_word] {
             // data is undefined between the hold of one word and the access time of the next
             pins_.sdram_chip_drives = next_word;
             pins_.sdram_dq_chip = garbage();
@@ -184,7 +190,7 @@ void Sdram::clock_rise(const Pins& before)
         });
     if (next_word) {
         uint32_t address = outputs_.front().address;
-        scheduler_.at(now + from_ns(trip_ns + timing_.tac_ns), [this, address, target] {
+        scheduler_.at(now + from_ns(timing_.tac_ns + timing_.trace_ns), [this, address] {
             pins_.sdram_chip_drives = true;
             pins_.sdram_dq_chip = memory_[address];
             valid_drive_ = true;

@@ -9,28 +9,28 @@
 
 namespace tb {
 
-// Every figure here is assumed for a 100 MHz x32 SDR SDRAM and is not taken from a data sheet.
+// Every figure here is assumed for a 256 Mbit x32 SDR SDRAM rated at 143 MHz or faster and for its board, and
+// none is taken from a data sheet.
 struct SdramTiming {
-    double clock_min_ns = 7.5;       // assumed
+    double clock_min_ns = 7.0;       // assumed
     double trcd_ns = 20;             // assumed
     double trp_ns = 20;              // assumed
-    double trc_ns = 70;              // assumed
-    double tras_min_ns = 45;         // assumed
+    double trc_ns = 63;              // assumed
+    double tras_min_ns = 42;         // assumed
     double tras_max_ns = 100000;     // assumed
-    double trrd_ns = 15;             // assumed
-    double twr_ns = 15;              // assumed
-    double trfc_ns = 70;             // assumed
+    double trrd_ns = 14;             // assumed
+    double twr_ns = 20;              // assumed, 2 clocks
+    double trfc_ns = 80;             // assumed
     int tmrd_cycles = 2;             // assumed
     double refresh_interval_ns = 15625;  // assumed, 4,096 refreshes in 64 ms
     int refresh_postpone = 8;        // assumed
     double power_up_ns = 100000;     // assumed, shortened by the testbench build
-    double tac_ns = 5.4;             // assumed, access time from the clock edge at CAS latency 3
-    double toh_ns = 2.5;             // assumed, output hold after the next edge
+    double tac_ns = 5.4;             // assumed, access time from the edge before the data edge at CAS latency 3
+    double toh_ns = 2.7;             // assumed, output hold after the data edge
 
-    // Commands and the clock leave the FPGA together, so only the round trip of read data shifts it
-    // against the controller's clock.
-    double clock_out_ns = 4.5;       // assumed, clock output register to the SDRAM pin
-    double data_in_ns = 2.0;         // assumed, SDRAM data pin to the FPGA capture flops
+    // board and pads
+    double fpga_out_ns = 5.0;        // assumed, FPGA clock-to-pad plus trace of sdram_clk, commands and write data
+    double trace_ns = 0.5;           // assumed, read data trace from the SDRAM to the FPGA pins
 };
 
 class Sdram {
@@ -42,8 +42,8 @@ public:
 
     Sdram(Scheduler& scheduler, Pins& pins, const SdramTiming& timing);
 
-    // rising edge of sdram_clk, with the pins as they were just before it
-    void clock_rise(const Pins& before);
+    // rising edge of sdram_clk at the FPGA pin, with the pins as they were just before it
+    void clock_pin_rise(const Pins& before);
 
     // the controller is about to be reset alone, so its contents and refresh are lost
     void expect_reinit();
@@ -83,6 +83,7 @@ private:
     };
 
     void error(const char* format, ...) __attribute__((format(printf, 2, 3)));
+    void clock_rise(const Pins& before);
     void command(Command kind, const Pins& pins, Picoseconds now);
     void settle_auto_precharge(Picoseconds now);
     uint32_t burst_address(uint32_t base, int beat) const;

@@ -445,6 +445,34 @@ void test_sdram(bool violate)
     std::vector<uint32_t> captured;
     uint64_t read_cycle = 0;
     device.outputs().sdram_cs_n = 1;
+
+    // The device samples READ half a cycle plus the clock-to-pad delay after the launch. The first word must be
+    // valid at the FPGA pins from two cycles and tAC plus the trace after that edge until three cycles and tOH
+    // plus the trace after it.
+    const SdramTiming& timing = setup.sdram;
+    double opens_ns = timing.fpga_out_ns + 5 + 20 + timing.tac_ns + timing.trace_ns;
+    double closes_ns = timing.fpga_out_ns + 5 + 30 + timing.toh_ns + timing.trace_ns;
+    struct Probe {
+        double offset_ns;
+        bool valid;
+    };
+    const Probe probes[] = {{opens_ns - 0.1, false}, {opens_ns + 0.1, true}, {closes_ns - 0.1, true},
+                            {closes_ns + 0.1, false}};
+    int probes_right = 0;
+    auto probe_window = [&](Picoseconds launch) {
+        for (const Probe& probe : probes)
+            bench.scheduler().at(launch + from_ns(probe.offset_ns), [&, probe] {
+                Pins& pins = bench.pins();
+                bool valid = pins.sdram_chip_drives && pins.sdram_dq_chip == 0xA0000000;
+                if (valid == probe.valid)
+                    ++probes_right;
+                else
+                    std::printf("selftest: read data %s %.1f ns after the launch\n",
+                                probe.valid ? "not yet or no longer valid" : "already or still valid",
+                                probe.offset_ns);
+            });
+    };
+
     device.add(5 * ps_per_ns, 0, [&](Pins& out) {
         out.sdram_clk = !out.sdram_clk;
         if (out.sdram_clk) {
@@ -472,8 +500,10 @@ void test_sdram(bool violate)
         out.sdram_dq_enable = step.drive ? 0xFFFFFFFF : 0;
         out.sdram_dq_out = step.data;
         out.sdram_dqm = 0;
-        if (step.command == 5)
+        if (step.command == 5) {
             read_cycle = cycle;
+            probe_window(bench.scheduler().now());
+        }
     });
 
     bench.host().start([&](Host& host) { host.wait_ns(5000); });
@@ -495,6 +525,7 @@ void test_sdram(bool violate)
     for (uint32_t beat = 0; read_ok && beat < 4; ++beat)
         read_ok = captured[beat] == 0xA0000000 + beat;
     expect(read_ok, "read burst returned %zu words at CAS latency 3", captured.size());
+    expect(probes_right == 4, "first read word valid from %.1f ns to %.1f ns after the launch", opens_ns, closes_ns);
 }
 
 }  // namespace

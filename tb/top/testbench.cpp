@@ -61,6 +61,14 @@ uint64_t Log::errors_of(const std::string& source) const
     return 0;
 }
 
+std::string Log::error_sources() const
+{
+    std::string text;
+    for (const Count& entry : counts_)
+        text += (text.empty() ? "" : ", ") + entry.source + " " + std::to_string(entry.count);
+    return text;
+}
+
 void Scheduler::at(Picoseconds time, Actor* actor, int kind)
 {
     if (time < now_)

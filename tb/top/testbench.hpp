@@ -77,6 +77,7 @@ public:
 
     uint64_t errors() const { return errors_; }
     uint64_t errors_of(const std::string& source) const;
+    std::string error_sources() const;
     void set_time(Picoseconds now) { now_ = now; }
     void set_error_limit(uint64_t limit) { limit_ = limit; }
 
