@@ -5,6 +5,7 @@ module merge
   import merge_pkg::*;
 (
   input  logic        clk, rst,
+  input  logic        epoch = 1'b0,
   input  chan_tag_t   head [16],
   input  logic        head_valid [16],
   output logic        head_ready [16],
@@ -17,12 +18,12 @@ module merge
   output logic        idle
 );
 
-  // Hold every take until bounds have reached the root after reset
+  // Hold every take until bounds have reached the root after reset or an epoch
   logic [4:0] warmup;
   logic       warm;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || epoch) begin
       warmup <= '0;
       warm   <= 1'b0;
     end else begin
@@ -82,29 +83,34 @@ module merge
   assign ready[0] = room && warm;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      root <= '0;
-    end else begin
-      root       <= item[0];
-      root.valid <= item[0].valid && warm && room;
-    end
+    root       <= item[0];
+    root.valid <= item[0].valid && warm && room && !rst;
   end
 
   // Compare with the merge point, the largest key released or passed as a bound
+  logic tracking;
+
   assign root_key       = {root.time_, root.channel};
   assign key_difference = root_key - point;
   assign below_point    = point_known && key_difference[TIME_BITS+3];
 
+  // The point follows the root through reset and warm-up, so the first
+  // stream bound is already the minimum of the channel keys. After an epoch
+  // it holds until warm and then restarts in one step from the new keys.
   always_ff @(posedge clk) begin
     if (rst) begin
-      point       <= '0;
+      point       <= root_key;
       point_known <= 1'b0;
+      tracking    <= 1'b1;
       late_pulse  <= '0;
     end else begin
       late_pulse <= '0;
-      if (warm && !below_point) begin
+      if (epoch) begin
+        point_known <= 1'b0;
+        tracking    <= 1'b0;
+      end else if ((warm || tracking) && !below_point) begin
         point       <= root_key;
-        point_known <= 1'b1;
+        point_known <= warm;
       end
       if (root.valid && below_point) late_pulse[root.channel] <= 1'b1;
     end

@@ -35,13 +35,15 @@ module merge_input
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      item <= '0;
-      skid <= '0;
+      item       <= incoming;
+      item.valid <= 1'b0;
+      item.basis <= 1'b0;
+      skid.valid <= 1'b0;
     end else if (item_free) begin
       // Refill the head from the skid slot first, else from the input
       if (skid.valid) begin
-        item <= skid;
-        skid <= '0;
+        item       <= skid;
+        skid.valid <= 1'b0;
       end else begin
         item <= incoming;
       end

@@ -23,11 +23,15 @@ module merge_node
   merge_item_t pick;
   merge_item_t next_item;
   logic        advance_left, advance_right;
+
+  // Copies of the advance terms held in registers for the wide head muxes,
+  // which keeps that fanout off the take decision
+  logic        shift_left, shift_right;
   logic        item_free;
 
   // Decide every take one cycle ahead from the next heads, so the
   // handshakes towards both neighbours come straight from registers
-  logic left_first, take_left, take_right;
+  logic take_left, take_right;
   logic next_first, room;
   logic left_can, right_can, take_left_next, take_right_next;
   logic behind_left_next, behind_right_next;
@@ -35,26 +39,40 @@ module merge_node
 
   assign advance_left  = !head_left.valid || take_left;
   assign advance_right = !head_right.valid || take_right;
-  assign next_left     = advance_left ? behind_left : head_left;
-  assign next_right    = advance_right ? behind_right : head_right;
+  assign next_left     = shift_left ? behind_left : head_left;
+  assign next_right    = shift_right ? behind_right : head_right;
 
-  // Compare every pair of present and incoming heads. Every channel on the
-  // left is lower than every channel on the right, so the left wins ties.
-  logic order_now_now, order_in_now, order_now_in, order_in_in;
-  assign order_now_now = not_before(head_left.time_, head_right.time_);
-  assign order_in_now  = not_before(behind_left.time_, head_right.time_);
-  assign order_now_in  = not_before(head_left.time_, behind_right.time_);
-  assign order_in_in   = not_before(behind_left.time_, behind_right.time_);
+  // Orders between the four registers of both sides, each true when the left
+  // item goes first. Every channel on the left is lower than every channel on
+  // the right, so the left wins ties.
+  logic order_head_head, order_behind_head, order_head_behind, order_behind_behind;
 
-  // Select with one-hot terms formed from registers, so that a single level
-  // of logic follows the compares
-  logic select_now_now, select_in_now, select_now_in, select_in_in;
-  assign select_now_now = !advance_left && !advance_right;
-  assign select_in_now  = advance_left && !advance_right;
-  assign select_now_in  = !advance_left && advance_right;
-  assign select_in_in   = advance_left && advance_right;
-  assign next_first     = (select_now_now && order_now_now) || (select_in_now && order_in_now)
-                          || (select_now_in && order_now_in) || (select_in_in && order_in_in);
+  assign next_first = advance_left ? (advance_right ? order_behind_behind : order_behind_head)
+                                   : (advance_right ? order_head_behind : order_head_head);
+
+  // Compare each incoming item with the other side a cycle before it can
+  // become a head, so that no subtract lies ahead of a take decision
+  logic in_head, in_behind, head_in, behind_in, in_in;
+  logic order_behind_head_next, order_head_behind_next, order_behind_behind_next;
+
+  assign in_head   = not_before(left.time_, head_right.time_);
+  assign in_behind = not_before(left.time_, behind_right.time_);
+  assign head_in   = not_before(head_left.time_, right.time_);
+  assign behind_in = not_before(behind_left.time_, right.time_);
+  assign in_in     = not_before(left.time_, right.time_);
+
+  assign order_behind_head_next = left_ready ? (advance_right ? in_behind : in_head)
+                                             : (advance_right ? order_behind_behind : order_behind_head);
+  assign order_head_behind_next = right_ready ? (advance_left ? behind_in : head_in)
+                                              : (advance_left ? order_behind_behind : order_head_behind);
+  always_comb begin
+    case ({left_ready, right_ready})
+      2'b11:   order_behind_behind_next = in_in;
+      2'b10:   order_behind_behind_next = in_behind;
+      2'b01:   order_behind_behind_next = behind_in;
+      default: order_behind_behind_next = order_behind_behind;
+    endcase
+  end
 
   // Up to three tags wait at the output. A take needs room even if the parent
   // takes nothing, which keeps the parent's handshake out of the decision.
@@ -71,32 +89,38 @@ module merge_node
   assign behind_left_next  = left_ready ? left.valid : behind_left.valid;
   assign behind_right_next = right_ready ? right.valid : behind_right.valid;
 
+  // Reset clears the control bits only, so bounds keep flowing to the root
   always_ff @(posedge clk) begin
+    head_left  <= next_left;
+    head_right <= next_right;
+    if (left_ready) behind_left <= left;
+    if (right_ready) behind_right <= right;
+    order_head_head     <= next_first;
+    order_behind_head   <= order_behind_head_next;
+    order_head_behind   <= order_head_behind_next;
+    order_behind_behind <= order_behind_behind_next;
+    take_left   <= take_left_next;
+    take_right  <= take_right_next;
+    left_ready  <= !behind_left_next || !next_left.valid || take_left_next;
+    right_ready <= !behind_right_next || !next_right.valid || take_right_next;
+    shift_left  <= !next_left.valid || take_left_next;
+    shift_right <= !next_right.valid || take_right_next;
     if (rst) begin
-      head_left    <= '0;
-      head_right   <= '0;
-      behind_left  <= '0;
-      behind_right <= '0;
-      left_first   <= 1'b0;
-      take_left    <= 1'b0;
-      take_right   <= 1'b0;
-      left_ready   <= 1'b1;
-      right_ready  <= 1'b1;
-    end else begin
-      head_left  <= next_left;
-      head_right <= next_right;
-      if (left_ready) behind_left <= left;
-      if (right_ready) behind_right <= right;
-      left_first <= next_first;
-      take_left   <= take_left_next;
-      take_right  <= take_right_next;
-      left_ready  <= !behind_left_next || !next_left.valid || take_left_next;
-      right_ready <= !behind_right_next || !next_right.valid || take_right_next;
+      shift_left         <= 1'b1;
+      shift_right        <= 1'b1;
+      head_left.valid    <= 1'b0;
+      head_right.valid   <= 1'b0;
+      behind_left.valid  <= 1'b0;
+      behind_right.valid <= 1'b0;
+      take_left          <= 1'b0;
+      take_right         <= 1'b0;
+      left_ready         <= 1'b1;
+      right_ready        <= 1'b1;
     end
   end
 
   // Offer the taken tag, else the smaller key as a bound
-  assign pick = left_first ? head_left : head_right;
+  assign pick = order_head_head ? head_left : head_right;
 
   always_comb begin
     next_item       = pick;
@@ -119,8 +143,9 @@ module merge_node
   assign write_slot = next_item.valid && (!item_free || queued != 0);
 
   always_ff @(posedge clk) begin
+    if (item_free) item <= queued != 0 ? slot[read_pointer] : next_item;
     if (rst) begin
-      item          <= '0;
+      item.valid    <= 1'b0;
       held          <= '0;
       queued        <= '0;
       write_pointer <= 1'b0;
@@ -130,7 +155,6 @@ module merge_node
       queued <= queued + 2'(write_slot) - 2'(refill);
       if (write_slot) write_pointer <= !write_pointer;
       if (refill) read_pointer <= !read_pointer;
-      if (item_free) item <= queued != 0 ? slot[read_pointer] : next_item;
     end
   end
 

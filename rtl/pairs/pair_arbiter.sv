@@ -1,8 +1,9 @@
 // Round-robin increment arbiter
 
 module pair_arbiter #(
-  parameter int INPUTS = 8,
-  parameter int WIDTH  = 28
+  parameter int INPUTS     = 8,
+  parameter int WIDTH      = 28,
+  parameter bit REGISTERED = 1'b0
 ) (
   input  logic              clk, rst,
   input  logic [INPUTS-1:0] request,
@@ -14,55 +15,64 @@ module pair_arbiter #(
   output logic              busy
 );
 
-  localparam int SELECT_BITS = $clog2(INPUTS);
+  // A registered grant reaches its input a cycle after the decision, so the
+  // output queue keeps room for the one in flight and more to stay full rate
+  localparam int DEPTH_LOG2 = REGISTERED ? 2 : 1;
+  localparam int DEPTH      = 2 ** DEPTH_LOG2;
 
-  logic [SELECT_BITS-1:0] last, winner;
-  logic                   found;
-  logic                   accept;
-  logic [WIDTH-1:0]       skid;
-  logic                   skid_valid;
+  logic [INPUTS-1:0]     above, eligible, masked, candidates, winner, decided, taken;
+  logic                  found, decide, push, pop, room;
+  logic [WIDTH-1:0]      chosen;
+  logic [WIDTH-1:0]      slot [DEPTH];
+  logic [DEPTH_LOG2-1:0] write_pointer, read_pointer;
+  logic [DEPTH_LOG2:0]   stored;
 
-  // Pick the first request after the last winner
+  // Skip an input granted in the cycle before, as it still shows that request
+  assign eligible = REGISTERED ? request & ~decided : request;
+
+  // Pick the first request after the last winner, as the lowest set bit of
+  // the requests above it, else of all requests
+  assign masked     = eligible & above;
+  assign candidates = masked != '0 ? masked : eligible;
+  assign winner     = candidates & (~candidates + 1'b1);
+  assign found      = eligible != '0;
+
+  // Decide only while the queue has room. The room comes from registers, so
+  // the consumer's ready never reaches the requests.
+  assign room   = REGISTERED ? 32'(stored) + 32'(decided != '0) <= DEPTH - 1 : 32'(stored) < DEPTH;
+  assign decide = found && room;
+  assign taken  = REGISTERED ? decided : (decide ? winner : '0);
+  assign grant  = taken;
+  assign push   = taken != '0;
+  assign pop    = out_valid && out_ready;
+
   always_comb begin
-    found  = 1'b0;
-    winner = last;
-    for (int step = 1; step <= INPUTS; step++) begin
-      logic [SELECT_BITS-1:0] candidate;
-      candidate = SELECT_BITS'((32'(last) + step) % INPUTS);
-      if (!found && request[candidate]) begin
-        found  = 1'b1;
-        winner = candidate;
-      end
-    end
+    chosen = '0;
+    for (int index = 0; index < INPUTS; index++)
+      chosen = chosen | (taken[index] ? data[index] : '0);
   end
 
-  assign accept = !skid_valid;
-  always_comb begin
-    grant = '0;
-    grant[winner] = found && accept;
-  end
+  always_ff @(posedge clk)
+    if (push) slot[write_pointer] <= chosen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last       <= '0;
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      above         <= '0;
+      decided       <= '0;
+      stored        <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
     end else begin
-      if (found && accept) last <= winner;
-      if (!out_valid || out_ready) begin
-        out_valid  <= skid_valid || (found && accept);
-        skid_valid <= 1'b0;
-      end else if (found && accept) begin
-        skid_valid <= 1'b1;
-      end
+      if (decide) above <= ~((winner << 1) - 1'b1);
+      decided <= decide ? winner : '0;
+      if (push) write_pointer <= write_pointer + 1'b1;
+      if (pop) read_pointer <= read_pointer + 1'b1;
+      stored <= stored + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!out_valid || out_ready) out_data <= skid_valid ? skid : data[winner];
-    else if (found && accept) skid <= data[winner];
-  end
-
-  assign busy = out_valid || skid_valid;
+  assign out_valid = stored != 0;
+  assign out_data  = slot[read_pointer];
+  assign busy      = out_valid || decided != '0;
 
 endmodule

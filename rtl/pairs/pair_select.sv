@@ -41,109 +41,105 @@ module pair_select
   always_ff @(posedge clk) begin
     for (int h = 0; h < HISTOGRAMS; h++) differs[h] <= fields[h] != copy[h];
     changed <= |differs;
-  end
-
-  // Scan every (channel, partner, basis) entry, restarting on any key change
-  logic [8:0] scan;
-  logic       scan_done;
-  logic [3:0] stage_partner, stage_channel;
-  logic       stage_basis, stage_valid;
-  logic [HISTOGRAMS-1:0] match_forward0, match_forward1, match_reverse0, match_reverse1, match_any;
-
-  always_ff @(posedge clk) begin
     for (int h = 0; h < HISTOGRAMS; h++) copy[h] <= fields[h];
+  end
+
+  // Clear every entry, then write the keys from the highest histogram down,
+  // so that the lowest of several identical keys is the one left
+  logic [5:0] step;
+  logic       clearing, scanning, finished;
+
+  always_ff @(posedge clk) begin
     if (rst || changed) begin
-      scan      <= '0;
-      scan_done <= 1'b0;
-      ready     <= 1'b0;
+      step     <= '0;
+      clearing <= 1'b1;
+      scanning <= 1'b0;
+      finished <= 1'b0;
+      ready    <= 1'b0;
     end else begin
-      scan <= scan + 1'b1;
-      if (&scan) scan_done <= 1'b1;
-      ready <= scan_done;
+      if (clearing) begin
+        step <= step + 1'b1;
+        if (step == 6'd31) begin
+          clearing <= 1'b0;
+          scanning <= 1'b1;
+          step     <= 6'(HISTOGRAMS - 1);
+        end
+      end else if (scanning) begin
+        step <= step - 1'b1;
+        if (step == '0) begin
+          scanning <= 1'b0;
+          finished <= 1'b1;
+        end
+      end
+      ready <= finished;
     end
   end
 
-  // Match the keys against the scanned entry
-  always_ff @(posedge clk) begin
-    stage_valid   <= !rst;
-    stage_channel <= scan[8:5];
-    stage_partner <= scan[4:1];
-    stage_basis   <= scan[0];
-    for (int h = 0; h < HISTOGRAMS; h++) begin
-      logic forward, reverse;
-      forward = fields[h].enable && fields[h].start == scan[4:1] && fields[h].stop == scan[8:5]
-                && scan[8:5] != scan[4:1];
-      reverse = fields[h].enable && fields[h].start == scan[8:5] && fields[h].stop == scan[4:1]
-                && scan[8:5] != scan[4:1];
-      match_forward0[h] <= forward && !fields[h].start_basis && fields[h].stop_basis == scan[0];
-      match_forward1[h] <= forward &&  fields[h].start_basis && fields[h].stop_basis == scan[0];
-      match_reverse0[h] <= reverse && fields[h].start_basis == scan[0] && !fields[h].stop_basis;
-      match_reverse1[h] <= reverse && fields[h].start_basis == scan[0] &&  fields[h].stop_basis;
-      match_any[h]      <= forward || reverse;
-    end
-  end
-
-  // Keep the lowest match of each set, then encode it one cycle later
-  logic [HISTOGRAMS-1:0] first_forward0, first_forward1, first_reverse0, first_reverse1;
-  logic                  first_any, first_valid;
-  logic [3:0]            first_partner, first_channel;
-  logic                  first_basis;
+  // Read the key of this step
+  field_t     current;
+  slot_t      current_slot;
+  logic       current_clear, current_scan, current_key;
+  logic [4:0] current_index;
 
   always_ff @(posedge clk) begin
-    first_valid    <= stage_valid && !rst;
-    first_partner  <= stage_partner;
-    first_channel  <= stage_channel;
-    first_basis    <= stage_basis;
-    first_any      <= |match_any;
-    first_forward0 <= match_forward0 & (~match_forward0 + 1'b1);
-    first_forward1 <= match_forward1 & (~match_forward1 + 1'b1);
-    first_reverse0 <= match_reverse0 & (~match_reverse0 + 1'b1);
-    first_reverse1 <= match_reverse1 & (~match_reverse1 + 1'b1);
+    current       <= fields[step];
+    current_slot  <= '{valid: 1'b1, bank: 2'(step / HIST_PER_BANK), local_: 4'(step % HIST_PER_BANK)};
+    current_clear <= clearing && !rst && !changed;
+    current_scan  <= scanning && !rst && !changed;
+    current_index <= step[4:0];
   end
 
-  function automatic slot_t encode(input logic [HISTOGRAMS-1:0] one_hot);
-    slot_t slot;
-    slot = '0;
-    for (int h = 0; h < HISTOGRAMS; h++) begin
-      slot.valid  = slot.valid | one_hot[h];
-      slot.bank   = slot.bank | (one_hot[h] ? 2'(h / HIST_PER_BANK) : 2'd0);
-      slot.local_ = slot.local_ | (one_hot[h] ? 4'(h % HIST_PER_BANK) : 4'd0);
-    end
-    return slot;
-  endfunction
+  assign current_key = current_scan && current.enable && current.start != current.stop;
 
-  selection_t entry;
-  always_comb begin
-    entry.partner  = first_any;
-    entry.forward0 = encode(first_forward0);
-    entry.forward1 = encode(first_forward1);
-    entry.reverse0 = encode(first_reverse0);
-    entry.reverse1 = encode(first_reverse1);
-  end
+  // Write the key into the start channel's table as a forward entry and into
+  // the stop channel's table as a reverse entry
+  logic [4:0] forward_address, reverse_address;
+  slot_t      write_slot;
+
+  assign forward_address = current_clear ? current_index : {current.stop, current.stop_basis};
+  assign reverse_address = current_clear ? current_index : {current.start, current.start_basis};
+  assign write_slot      = current_clear ? '0 : current_slot;
 
   // One table a partner, addressed by channel and basis of the new tag
   for (genvar partner = 0; partner < CHANNELS; partner++) begin : g_table
-    selection_t table_ [32];
-    always_ff @(posedge clk)
-      if (first_valid && first_partner == 4'(partner))
-        table_[{first_channel, first_basis}] <= entry;
-    assign selection[partner] = table_[{channel, basis}];
-  end
+    slot_t forward0 [32];
+    slot_t forward1 [32];
+    slot_t reverse0 [32];
+    slot_t reverse1 [32];
+    logic  partner_of [CHANNELS];
+    logic  probe_of   [CHANNELS];
+    logic  forward_here, reverse_here;
 
-  // Collect the partner row of a channel and write it once complete
-  logic [15:0] partners [CHANNELS];
-  logic [15:0] row;
-  logic [15:0] complete_row;
+    assign forward_here = current_key && current.start == 4'(partner);
+    assign reverse_here = current_key && current.stop == 4'(partner);
 
-  always_comb begin
-    complete_row = row;
-    complete_row[first_partner] = entry.partner;
-  end
+    always_ff @(posedge clk) begin
+      if (current_clear || (forward_here && !current.start_basis)) forward0[forward_address] <= write_slot;
+      if (current_clear || (forward_here && current.start_basis)) forward1[forward_address] <= write_slot;
+      if (current_clear || (reverse_here && !current.stop_basis)) reverse0[reverse_address] <= write_slot;
+      if (current_clear || (reverse_here && current.stop_basis)) reverse1[reverse_address] <= write_slot;
+    end
 
-  always_ff @(posedge clk) begin
-    if (first_valid && first_basis) row <= complete_row;
-    if (first_valid && first_basis && &first_partner) partners[first_channel] <= complete_row;
+    // Mark the other channel of the key as a partner, in a second copy for
+    // the input handshake
+    logic [3:0] other;
+    logic       mark;
+    assign other = current_clear ? current_index[3:0] : (forward_here ? current.stop : current.start);
+    assign mark  = !current_clear;
+
+    always_ff @(posedge clk) begin
+      if (current_clear || forward_here || reverse_here) begin
+        partner_of[other] <= mark;
+        probe_of[other]   <= mark;
+      end
+    end
+    assign probe_partners[partner] = probe_of[probe_channel];
+
+    assign selection[partner] = '{partner:  partner_of[channel],
+                                  forward0: forward0[{channel, basis}],
+                                  forward1: forward1[{channel, basis}],
+                                  reverse0: reverse0[{channel, basis}],
+                                  reverse1: reverse1[{channel, basis}]};
   end
-  assign probe_partners = partners[probe_channel];
 
 endmodule

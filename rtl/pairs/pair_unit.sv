@@ -5,6 +5,7 @@ module pair_unit
   import pair_pkg::*;
 (
   input  logic        clk, rst,
+  input  logic        epoch = 1'b0,
   input  tag_t        tag,
   input  logic        tag_valid,
   output logic        tag_ready,
@@ -118,7 +119,6 @@ module pair_unit
 
   // Count entries that a partner stood in for, as the channel state lags one stage
   logic [CHANNELS-1:0] newest_in, second_in;
-  logic                own_gap;
 
   function automatic logic near(input logic high_clear, input logic low_clear, input logic at_span);
     return high_clear && (low_clear || at_span);
@@ -133,29 +133,30 @@ module pair_unit
                                                       second_part[channel].low_clear,
                                                       second_part[channel].at_span);
     end
-    own_gap = newest_part[check_tag.channel].after
-              && (newest_part[check_tag.channel].gap_high || newest_part[check_tag.channel].gap_mid);
   end
 
-  // Check one channel a cycle against the stream bound, one cycle after
-  // picking it. The bound is taken a cycle late, so that it never passes a
-  // tag that has not yet made its requests.
-  logic [3:0] sweep, swept;
-  time_t      swept_newest, late_bound;
-  logic       swept_written;
-  logic       stale;
-  time_t      stale_delay;
-
-  assign stale_delay = late_bound - swept_newest;
-  assign stale       = beyond_gap(stale_delay) && !swept_written && !check_channel[swept];
+  // Check one channel a cycle against the stream bound, in four stages: pick,
+  // subtract, test, clear. The bound is taken a cycle late, so that it never
+  // passes a tag that has not yet made its requests. A channel written while
+  // its check is under way keeps its entries.
+  logic [3:0]          sweep, swept, measured_channel;
+  time_t               swept_newest, late_bound, measured_delay;
+  logic                swept_written, measured_written;
+  logic [CHANNELS-1:0] clear_channel;
 
   always_ff @(posedge clk) begin
     if (rst) sweep <= '0;
     else     sweep <= sweep + 1'b1;
-    swept         <= sweep;
-    late_bound    <= stream_bound;
-    swept_newest  <= newest[sweep];
-    swept_written <= check_channel[sweep];
+    swept            <= sweep;
+    late_bound       <= stream_bound;
+    swept_newest     <= newest[sweep];
+    swept_written    <= check_channel[sweep];
+    measured_channel <= swept;
+    measured_delay   <= late_bound - swept_newest;
+    measured_written <= swept_written || check_channel[swept];
+    for (int channel = 0; channel < CHANNELS; channel++)
+      clear_channel[channel] <= !rst && measured_channel == 4'(channel) && beyond_gap(measured_delay)
+                                && !measured_written && !check_channel[channel];
   end
 
   // Write the new tag and drop older entries after a long gap
@@ -167,16 +168,23 @@ module pair_unit
         newest[channel]  <= '0;
         second[channel]  <= '0;
       end
+    end else if (epoch) begin
+      for (int channel = 0; channel < CHANNELS; channel++) count[channel] <= '0;
     end else begin
-      if (stale) count[swept] <= '0;
-      if (check_valid) begin
-        written[check_tag.channel] <= written[check_tag.channel] + 1'b1;
-        newest[check_tag.channel]  <= check_tag.time_;
-        second[check_tag.channel]  <= newest[check_tag.channel];
-        if (own_gap || count[check_tag.channel] == 0)
-          count[check_tag.channel] <= 10'd1;
-        else if (count[check_tag.channel] != 10'(HISTORY_DEPTH))
-          count[check_tag.channel] <= count[check_tag.channel] + 1'b1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        logic gap;
+        gap = newest_part[channel].after && (newest_part[channel].gap_high || newest_part[channel].gap_mid);
+        if (check_channel[channel]) begin
+          written[channel] <= written[channel] + 1'b1;
+          newest[channel]  <= check_tag.time_;
+          second[channel]  <= newest[channel];
+          if (gap || count[channel] == 0)
+            count[channel] <= 10'd1;
+          else if (count[channel] != 10'(HISTORY_DEPTH))
+            count[channel] <= count[channel] + 1'b1;
+        end else if (clear_channel[channel]) begin
+          count[channel] <= '0;
+        end
       end
     end
   end
@@ -230,12 +238,23 @@ module pair_unit
     assign pop[channel]          = fill[2 * channel] || fill[2 * channel + 1];
   end
 
+  // Raise the high-water mark by one whenever a queue is above it. A queue
+  // grows by at most one entry a cycle, so this tracks the maximum exactly,
+  // one cycle behind the registered occupancies.
+  logic [QUEUE_LOG2:0] occupancy_seen [CHANNELS];
+  logic [CHANNELS-1:0] above_mark;
+
+  always_comb
+    for (int channel = 0; channel < CHANNELS; channel++)
+      above_mark[channel] = 8'(occupancy_seen[channel]) > walk_high_water;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      occupancy_seen  <= '{default: '0};
       walk_high_water <= '0;
     end else begin
-      for (int channel = 0; channel < CHANNELS; channel++)
-        if (8'(occupancy[channel]) > walk_high_water) walk_high_water <= 8'(occupancy[channel]);
+      occupancy_seen <= occupancy;
+      if (above_mark != '0) walk_high_water <= walk_high_water + 1'b1;
     end
   end
 
@@ -320,7 +339,7 @@ module pair_unit
       assign data[member] = {offer_bank[8 * group + member], offer[8 * group + member]};
     end
 
-    pair_arbiter #(.INPUTS(8), .WIDTH(OFFER_BITS)) group_arbiter (
+    pair_arbiter #(.INPUTS(8), .WIDTH(OFFER_BITS), .REGISTERED(1'b1)) group_arbiter (
       .clk, .rst,
       .request   (result_valid[8 * group +: 8]),
       .data,
