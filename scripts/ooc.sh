@@ -20,7 +20,7 @@ yosys -q -l "$out/synth.log" -p "read_slang --top $top -v $cells $*; synth_ecp5 
 echo "ooc: placing and routing $top at $freq MHz, seed $seed"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
   --freq "${freq%%,*}" --seed "$seed" --timing-allow-fail \
-  --json "$out/$top.json" --report "$out/report.json" -l "$out/pnr.log" -q
+  --json "$out/$top.json" --report "$out/report.json" --write "$out/routed.json" -l "$out/pnr.log" -q
 
 # summarize the report
 python3 - "$out/report.json" "$freq" <<'PY'
