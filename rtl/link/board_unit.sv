@@ -51,6 +51,11 @@ module board_unit
   localparam int DRIFT_WINDOW    = 512;
   localparam int RATE_SKIPPED    = 2;
 
+  // Allow one 24-tick step of G above the 64-tick drift limit. The latency
+  // is taken at the bottom of a step, and a window with few idle frames can
+  // miss the bottom.
+  localparam int BEHIND_LIMIT    = 88;
+
   // Frame fields, bits 47:4 of the frame
   localparam int P_KIND   = F_KIND - 4;
   localparam int P_CHAN   = F_CHAN_LO - 4;
@@ -96,11 +101,13 @@ module board_unit
   logic                   r2_ahead;
   logic                   r2_within;
   logic                   r2_near;
+  logic                   r2_lower;
   logic                   r2_is_tag;
   logic                   r2_good_idle;
   logic [3:0]             r2_channel;
   logic [15:0]            r2_back;
   logic [17:0]            lag_now;
+  logic [15:0]            lowest_back;
 
   // Find the lag behind G less the latency
   assign lag_now = r1_back[17:0] - {{2{latency[15]}}, latency};
@@ -117,8 +124,11 @@ module board_unit
       r2_back        <= r1_back[15:0];
       // Test the lag limits on its upper bits, with no second carry chain
       r2_ahead       <= lag_now[17] && (lag_now[17:6] != '1);
-      r2_within      <= lag_now[17] || (lag_now[17:6] == '0) || (lag_now == 18'd64);
+      r2_within      <= lag_now[17] || ((lag_now[17:7] == '0) && (lag_now[6:0] <= 7'(BEHIND_LIMIT)));
       r2_near        <= (lag_now[17:5] == '0) || (lag_now[17:5] == '1) || (lag_now == 18'd32);
+      // The run minimum cannot change before this frame is decided, because
+      // a frame moves up only into an empty stage
+      r2_lower       <= $signed(r1_back[15:0]) < $signed(lowest_back);
       r2_is_tag      <= r1_frame[P_KIND];
       r2_good_idle   <= !r1_frame[P_KIND] && r1_frame[P_LOCKED] && r1_frame[P_VALID];
       r2_channel     <= 4'b0001 << r1_frame[P_CHAN +: 2];
@@ -138,6 +148,7 @@ module board_unit
   logic [1:0]             reject_run;
   logic [4:0]             good_idles;
   logic                   almost_joined;
+  logic [15:0]            lowest_next;
 
   assign channel     = r2_frame[P_CHAN +: 2];
   assign locked      = r2_frame[P_LOCKED];
@@ -154,6 +165,7 @@ module board_unit
   logic blocked;
   logic good_idle;
   logic agrees;
+  logic counted;
   logic rate_good;
   logic joining;
   logic recording;
@@ -168,10 +180,16 @@ module board_unit
   assign blocked    = plausible && r2_is_tag && joined && run && ((r2_channel & tag_ready) == '0);
   assign good_idle  = considered && plausible && r2_good_idle;
   assign agrees     = !latency_known || r2_near;
+  assign counted    = good_idle && agrees && !r2_stale;
   assign joining    = !joined && good_idle && agrees && almost_joined && !r2_stale && rate_good;
   assign recording  = good_idle && !r2_stale && !latency_known && (joined || almost_joined);
   assign r2_done    = considered && !blocked;
   assign join_now   = r2_done && joining && !epoch;
+
+  // Keep the smallest offset of the run of good idle frames
+  // The latency is the minimum over the frames that qualify the board, so a
+  // frame held up in the board queue never sets it.
+  assign lowest_next = ((good_idles == '0) || r2_lower) ? r2_back : lowest_back;
 
   // Register the causes that a frame carries
   // The death follows one cycle after its frame. The next frame cannot reach
@@ -266,13 +284,15 @@ module board_unit
           good_idles    <= '0;
           almost_joined <= 1'b0;
         end else if (idle) begin
-          good_idles    <= !(good_idle && agrees) ? '0
+          good_idles    <= !counted ? '0
                          : (good_idles == 5'(IDLES_TO_JOIN)) ? good_idles : good_idles + 1'b1;
-          almost_joined <= good_idle && agrees && (good_idles >= 5'(IDLES_TO_JOIN - 2));
+          almost_joined <= counted && (good_idles >= 5'(IDLES_TO_JOIN - 2));
         end
 
+        if (counted) lowest_back <= lowest_next;
+
         if (recording) begin
-          latency       <= r2_back;
+          latency       <= lowest_next;
           latency_known <= 1'b1;
         end
       end
