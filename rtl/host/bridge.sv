@@ -278,7 +278,9 @@ module bridge #(
       block_left  <= '0;
       flush_timer <= '0;
     end else begin
-      if (source != T_IDLE || stream_level < 11'd2)
+      // Time the oldest whole record. Responses do not restart the count, so a
+      // host that polls often still gets its records within the flush time.
+      if (source == T_STREAM || stream_level < 11'd2)
         flush_timer <= '0;
       else if (flush_timer < 13'(FLUSH_CYCLES))
         flush_timer <= flush_timer + 1'b1;

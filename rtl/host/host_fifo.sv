@@ -16,14 +16,18 @@ module host_fifo #(
 );
 
   logic [WIDTH-1:0]      memory [2**DEPTH_LOG2];
-  logic [DEPTH_LOG2:0]   write_pointer, read_pointer;
+  logic [DEPTH_LOG2:0]   write_pointer, read_pointer, stored;
   logic                  stored_any, refill, push;
 
-  assign stored_any  = write_pointer != read_pointer;
-  assign write_ready = (write_pointer - read_pointer) != (DEPTH_LOG2+1)'(2**DEPTH_LOG2);
+  // Take the pointer difference at pointer width. Widened first, it would read
+  // 2^(DEPTH_LOG2+1) too high whenever the write pointer has wrapped and the read
+  // pointer has not.
+  assign stored      = write_pointer - read_pointer;
+  assign stored_any  = stored != '0;
+  assign write_ready = stored != (DEPTH_LOG2+1)'(2**DEPTH_LOG2);
   assign push        = write_valid && write_ready;
   assign refill      = stored_any && (!read_valid || read_ready);
-  assign level       = (DEPTH_LOG2+2)'(write_pointer - read_pointer) + (DEPTH_LOG2+2)'(read_valid);
+  assign level       = (DEPTH_LOG2+2)'(stored) + (DEPTH_LOG2+2)'(read_valid);
 
   always_ff @(posedge clk)
     if (push) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;

@@ -28,7 +28,7 @@ module registers
   output logic        sdram_reset,
   output logic        sdram_restarted,
   output logic        stream_restart,
-  input  logic        stream_path_active,
+  input  logic        sdram_path_active,
   input  logic        epoch,
 
   // configuration
@@ -260,7 +260,7 @@ module registers
 
   logic        epoch_pending, epoch_done;
   logic [8:0]  epoch_wait;
-  logic        restart_armed, stream_path_seen;
+  logic        restart_armed, counts_valid;
   logic [4:0]  sdram_hold;
 
   always_ff @(posedge clk) begin
@@ -288,7 +288,6 @@ module registers
       sdram_restarted    <= 1'b0;
       stream_restart     <= 1'b0;
       restart_armed      <= 1'b0;
-      stream_path_seen   <= 1'b0;
       sdram_hold         <= '0;
       latency_bound      <= 16'd500;
       plausible_window   <= 16'd2500;
@@ -308,15 +307,18 @@ module registers
       link_reset_request <= '0;
       sdram_restarted    <= 1'b0;
       stream_restart     <= 1'b0;
-      stream_path_seen   <= stream_path_active;
       if (sdram_hold != 0) sdram_hold <= sdram_hold - 1'b1;
       if (clear_guard != 0) clear_guard <= clear_guard - 1'b1;
 
-      // The restart record waits until the stream FIFO is paired again, so the
-      // reset of the FIFO cannot swallow it.
-      if (restart_armed && sdram_hold == 0 && stream_path_active && !stream_path_seen) begin
-        stream_restart <= 1'b1;
-        restart_armed  <= 1'b0;
+      // Announce the restart once every core-side end of the SDRAM crossings has
+      // left its paired state. From then on no record or upper request can enter
+      // and no stale answer can leave until the FIFOs are cleared, so the restart
+      // record is the first record of the new ring and each unanswered READ is
+      // known.
+      if (restart_armed && !sdram_path_active) begin
+        sdram_restarted <= 1'b1;
+        stream_restart  <= 1'b1;
+        restart_armed   <= 1'b0;
       end
 
       // report the epoch once its marker has left the pins
@@ -348,9 +350,8 @@ module registers
       if (apply && target_domain) begin
         link_reset_request <= kept_data[3:0];
         if (kept_data[4]) begin
-          sdram_hold      <= 5'd16;
-          sdram_restarted <= 1'b1;
-          restart_armed   <= 1'b1;
+          sdram_hold    <= 5'd16;
+          restart_armed <= 1'b1;
         end
       end
 
@@ -377,6 +378,9 @@ module registers
   end
 
   assign sdram_reset = sdram_hold != 0;
+
+  // Upper counts are lost from the reset request on.
+  assign counts_valid = upper_valid && !restart_armed && !sdram_restarted;
 
   // ---------------------------------------------------------------- configuration read-back
 
@@ -514,7 +518,7 @@ module registers
 
   always_ff @(posedge clk)
     status_word <= {18'd0, pipeline_idle_seen, clear_active, board_joined, board_alive,
-                    upper_valid, sdram_ready, epoch_done, run};
+                    counts_valid, sdram_ready, epoch_done, run};
 
   // predecode the address by page and nibble
   logic        page_zero, page_one, page_label;
@@ -756,7 +760,7 @@ module registers
         HIST_CHECK: begin
           if (hist_range_bad)
             status <= STATUS_ADDRESS;
-          else if (!upper_valid)
+          else if (!counts_valid)
             status <= STATUS_NO_UPPER;
           else
             status <= STATUS_OK;

@@ -8,6 +8,7 @@ module nfold
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  epoch,
   input  tag_t                  tag,
   input  logic                  tag_valid,
   output logic                  tag_ready,
@@ -585,6 +586,9 @@ module nfold
     if (rst) begin
       bound_known <= 1'b0;
       out_bound   <= '0;
+    end else if (epoch) begin
+      // time restarts at an epoch, so the next input bound is taken as it is
+      bound_known <= 1'b0;
     end else if (release_now) begin
       bound_known <= 1'b1;
       out_bound   <= out_tag.time_;

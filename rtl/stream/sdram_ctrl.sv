@@ -6,7 +6,7 @@ module sdram_ctrl
   parameter int INIT_CYCLES  = 20000,
   parameter int CAS_LATENCY  = 3,
   // cycles from the edge that launches READ to the edge that samples dq_in
-  parameter int READ_CAPTURE = CAS_LATENCY + 2
+  parameter int READ_CAPTURE = CAS_LATENCY + 1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -140,6 +140,8 @@ module sdram_ctrl
   // upper request register
   logic        upper_pending;
   upper_op_e   upper_op;
+  logic [1:0]  upper_bank;
+  logic [BANK_ADDR_BITS-1:0] upper_addr;
   logic [16:0] upper_word;
   logic [29:0] carry_value;
   logic [31:0] dq_capture;
@@ -147,6 +149,57 @@ module sdram_ctrl
   logic [4:0]  response_count;
 
   assign upper_req_ready = ready && !upper_pending;
+
+  // Clear runs. The four bank queues arrive interleaved, so consecutive CLEARs
+  // fall in four rows of SDRAM bank 0 and each would cost a row cycle. CLEARs of
+  // one histogram bank come at consecutive addresses, so each bank collects them
+  // in a run within one row, and a run is written as one burst. Only the order
+  // within a histogram bank matters, and every other request waits until all
+  // runs are written, so no request passes a CLEAR of its own bank.
+  localparam int RUN_WORDS = 64;
+  localparam int RUN_IDLE  = 15;
+
+  logic        run_valid [4];
+  logic        run_open [4];
+  logic [BANK_ADDR_BITS-1:0] run_addr [4];
+  logic [BANK_ADDR_BITS-1:0] run_tail [4];
+  logic [7:0]  run_row [4];
+  logic [6:0]  run_count [4];
+  logic [3:0]  run_due;
+  logic        runs_empty, run_wanted, run_extends, run_absorb;
+  logic [1:0]  run_pick;
+  logic [3:0]  run_quiet;
+  logic        job_run;
+  logic [1:0]  job_lane;
+
+  // Mark a run for writing once it is closed, before any other request and once
+  // requests have paused. The mark is a cycle late, and a marked run takes no
+  // more CLEARs, so the run that a job writes cannot grow under it.
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 4; lane++)
+      run_due[lane] <= !rst && run_valid[lane] && !(job_run && job_lane == 2'(lane)) &&
+                       (!run_open[lane] ||
+                        (upper_pending && (upper_op != UPPER_CLEAR || upper_bank == 2'(lane))) ||
+                        run_quiet == 4'(RUN_IDLE));
+
+  always_comb begin
+    runs_empty = 1'b1;
+    run_wanted = 1'b0;
+    run_pick   = '0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (run_valid[lane]) runs_empty = 1'b0;
+      if (run_due[lane]) begin
+        run_wanted = 1'b1;
+        run_pick   = 2'(lane);
+      end
+    end
+  end
+
+  // a new CLEAR starts a run or extends the open run of its bank
+  assign run_extends = run_open[upper_req.bank] && upper_req.addr == run_tail[upper_req.bank];
+  assign run_absorb  = upper_req.op == UPPER_CLEAR && !run_due[upper_req.bank] &&
+                       !(job_run && job_lane == upper_req.bank) &&
+                       (!run_valid[upper_req.bank] || run_extends);
 
   stream_queue #(.WIDTH(UPPER_BITS), .DEPTH_LOG2(4)) responses (
     .clk(clk), .rst(rst), .flush(1'b0),
@@ -229,8 +282,15 @@ module sdram_ctrl
   assign refresh_issued = state == REFRESH && all_precharged && since_refresh >= 4'(T_RFC);
 
   // job choice, round robin with a batch of upper requests
-  logic upper_wanted, write_wanted;
-  assign upper_wanted = upper_pending && (upper_op != UPPER_READ || response_count < 5'd15);
+  // The response room is judged a cycle late, with one more entry of margin.
+  logic upper_wanted, write_wanted, response_room;
+
+  always_ff @(posedge clk)
+    response_room <= response_count < 5'd14;
+
+  assign upper_wanted = run_wanted ||
+                        (upper_pending && upper_op != UPPER_CLEAR && runs_empty &&
+                         (upper_op != UPPER_READ || response_room));
   assign write_wanted = staged_any;
 
   job_e chosen;
@@ -302,13 +362,48 @@ module sdram_ctrl
     refresh_owed <= refresh_owed + 2'(ready && refresh_timer == 11'(REFRESH_INTERVAL - 1))
                   - 2'(refresh_issued);
 
-    // take an upper request
+    // take an upper request into its run or the request register
     if (upper_req_valid && upper_req_ready) begin
-      upper_pending <= 1'b1;
-      upper_op      <= upper_req.op;
-      upper_word    <= {upper_req.bank, 14'd0} + {1'b0, upper_req.bank, 13'd0}
-                     + {2'b00, upper_req.addr};
+      if (run_absorb) begin
+        logic [BANK_ADDR_BITS-1:0] tail;
+        logic [6:0] count;
+        tail  = upper_req.addr + 1'b1;
+        count = run_valid[upper_req.bank] ? run_count[upper_req.bank] + 1'b1 : 7'd1;
+        run_valid[upper_req.bank] <= 1'b1;
+        run_open[upper_req.bank]  <= count != 7'(RUN_WORDS) && tail[8:0] != '0;
+        run_tail[upper_req.bank]  <= tail;
+        run_count[upper_req.bank] <= count;
+        if (!run_valid[upper_req.bank]) begin
+          run_addr[upper_req.bank] <= upper_req.addr;
+          run_row[upper_req.bank]  <= {upper_req.bank, 5'd0} + {1'b0, upper_req.bank, 4'd0}
+                                    + {2'b00, upper_req.addr[14:9]};
+        end
+      end else begin
+        upper_pending <= 1'b1;
+        upper_op      <= upper_req.op;
+        upper_bank    <= upper_req.bank;
+        upper_addr    <= upper_req.addr;
+        upper_word    <= {upper_req.bank, 14'd0} + {1'b0, upper_req.bank, 13'd0}
+                       + {2'b00, upper_req.addr};
+      end
     end
+
+    // move a waiting CLEAR into its run once the old run is written
+    if (upper_pending && upper_op == UPPER_CLEAR && !run_valid[upper_bank]) begin
+      upper_pending         <= 1'b0;
+      run_valid[upper_bank] <= 1'b1;
+      run_open[upper_bank]  <= upper_addr[8:0] != '1;
+      run_addr[upper_bank]  <= upper_addr;
+      run_tail[upper_bank]  <= upper_addr + 1'b1;
+      run_row[upper_bank]   <= upper_word[16:9];
+      run_count[upper_bank] <= 7'd1;
+    end
+
+    // count the cycles without a new request
+    if ((upper_req_valid && upper_req_ready) || upper_pending)
+      run_quiet <= '0;
+    else if (run_quiet != 4'(RUN_IDLE))
+      run_quiet <= run_quiet + 1'b1;
 
     unique case (state)
       POWER_UP: begin
@@ -365,9 +460,17 @@ module sdram_ctrl
             JOB_UPPER: begin
               upper_batch   <= last_job == JOB_UPPER ? upper_batch + 1'b1 : 5'd1;
               job_bank      <= 2'b00;
-              job_row       <= {4'd0, upper_word[16:9]};
-              job_column    <= upper_word[8:0];
-              job_remaining <= 7'd1;
+              job_run       <= run_wanted;
+              job_lane      <= run_pick;
+              if (run_wanted) begin
+                job_row       <= {4'd0, run_row[run_pick]};
+                job_column    <= run_addr[run_pick][8:0];
+                job_remaining <= run_count[run_pick];
+              end else begin
+                job_row       <= {4'd0, upper_word[16:9]};
+                job_column    <= upper_word[8:0];
+                job_remaining <= 7'd1;
+              end
             end
             JOB_WRITE: begin
               job_bank      <= write_address[22:21];
@@ -443,17 +546,22 @@ module sdram_ctrl
           job_remaining <= job_remaining - 1'b1;
         end
 
+      // write a run of zeros, one column a cycle
       UPPER:
-        if (upper_op == UPPER_CLEAR) begin
-          if (since_read >= 4'(TURNAROUND)) begin
+        if (job_run) begin
+          if (job_remaining == '0) begin
+            run_valid[job_lane] <= 1'b0;
+            job_run <= 1'b0;
+            state   <= IDLE;
+          end else if (since_read >= 4'(TURNAROUND)) begin
             command  <= CMD_WRITE;
             sdram_ba <= job_bank;
             sdram_a  <= {3'b000, job_column};
             dq_out   <= 32'd0;
             dq_oe    <= 1'b1;
             since_write[job_bank] <= 4'd1;
-            upper_pending <= 1'b0;
-            state <= IDLE;
+            job_column    <= job_column + 1'b1;
+            job_remaining <= job_remaining - 1'b1;
           end
         end else begin
           command  <= CMD_READ;
@@ -555,7 +663,20 @@ module sdram_ctrl
       refresh_owed     <= '0;
       upper_pending    <= 1'b0;
       upper_op         <= UPPER_CARRY;
+      upper_bank       <= '0;
+      upper_addr       <= '0;
       upper_word       <= '0;
+      job_run          <= 1'b0;
+      job_lane         <= '0;
+      run_quiet        <= '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        run_valid[lane] <= 1'b0;
+        run_open[lane]  <= 1'b0;
+        run_addr[lane]  <= '0;
+        run_tail[lane]  <= '0;
+        run_row[lane]   <= '0;
+        run_count[lane] <= '0;
+      end
       carry_value      <= '0;
       stream_read_issued <= 1'b0;
       upper_read_issued  <= 1'b0;

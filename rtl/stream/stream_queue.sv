@@ -26,15 +26,18 @@ module stream_queue #(
     if (push)
       memory[write_address] <= push_data;
 
-  assign head      = memory[read_pointer];
-  assign not_empty = count != '0;
+  assign head = memory[read_pointer];
 
+  // Keep the occupancy flag in its own register, so a pop decided from it does
+  // not wait for a compare of the count.
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       write_pointer <= DEPTH_LOG2'(push && !rst);
       read_pointer  <= '0;
       count         <= (DEPTH_LOG2 + 1)'(push && !rst);
+      not_empty     <= push && !rst;
     end else begin
+      not_empty <= push || count > (DEPTH_LOG2 + 1)'(1) || (count == (DEPTH_LOG2 + 1)'(1) && !pop);
       if (push)
         write_pointer <= write_pointer + 1'b1;
       if (pop)

@@ -5,6 +5,7 @@ module tag_filter
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        epoch,
   input  tag_t        tag,
   input  logic [7:0]  label,
   input  logic        tag_valid,
@@ -25,7 +26,8 @@ module tag_filter
   output logic [63:0] record,
   output logic        record_valid,
   input  logic        record_ready,
-  output logic        drop_pulse
+  output logic        drop_pulse,
+  output logic        idle
 );
 
   localparam logic [31:0] TIME_PERIOD = 32'd409600;      // 2^14 reference periods
@@ -51,7 +53,7 @@ module tag_filter
     taken.tag_valid   <= tag_valid && tag_ready && !rst;
     taken.tag         <= tag;
     taken.label       <= label;
-    taken.bound_valid <= !rst;
+    taken.bound_valid <= !rst && !epoch;
     taken.bound       <= stream_bound[TIME_BITS-1:FINE_BITS];
   end
 
@@ -73,11 +75,9 @@ module tag_filter
   // follow G for restarts and wraps
   logic [31:0] g_now, g_expected;
   logic [1:0]  g_delayed, g_counted;
-  logic        g_changed, g_stepped, g_wrapped, g_restart;
+  logic        g_changed, g_stepped, g_wrapped;
   logic [15:0] wraps;
   logic [7:0]  offset_zero, offset_plus, offset_minus;
-
-  assign g_restart = g_changed && !g_stepped;
 
   always_ff @(posedge clk) begin
     g_now      <= g_coarse;
@@ -95,7 +95,7 @@ module tag_filter
       offset_plus  <= offset_plus >= 8'd204 ? offset_plus - 8'd204 : offset_plus + 8'd46;
       offset_minus <= offset_zero;
     end
-    if (rst || g_restart) begin
+    if (rst || epoch) begin
       wraps        <= '0;
       offset_zero  <= 8'd0;
       offset_plus  <= 8'd46;
@@ -126,6 +126,7 @@ module tag_filter
   // 2^32 mod 250 = 46.
   logic [15:0] label_group;
   logic        raw_hit, enabled;
+  logic        label_hit;
   logic [15:0] wrap_2;
   logic [7:0]  offset_2;
   logic [7:0]  nibble_2 [8];
@@ -153,6 +154,9 @@ module tag_filter
     end
   end
 
+  // Label 0 is no group and never streams a tag
+  assign label_hit = stage[2].label != 8'd0 && label_group[stage[2].label[7:4]];
+
   // Stages 3 to 6: add the nibble residues and the wrap offset
   logic        candidate_3, candidate_4, candidate_5, candidate_6, candidate_7;
   logic [15:0] wrap_3, wrap_4, wrap_5, wrap_6, wrap_7;
@@ -164,8 +168,7 @@ module tag_filter
 
   always_ff @(posedge clk)
     if (advance) begin
-      candidate_3 <= stage[2].tag_valid && enabled
-                  && (raw_hit || label_group[stage[2].label[7:4]]);
+      candidate_3 <= stage[2].tag_valid && enabled && (raw_hit || label_hit);
       for (int index = 0; index < 4; index++)
         pair_3[index] <= 9'(nibble_2[2 * index]) + 9'(nibble_2[2 * index + 1]);
       wrap_3   <= wrap_2;
@@ -233,7 +236,7 @@ module tag_filter
         first_candidate  <= 1'b0;
       end
     end
-    if (rst || g_restart)
+    if (rst || epoch)
       first_candidate <= 1'b1;
     if (rst) begin
       previous_time    <= '0;
@@ -290,7 +293,7 @@ module tag_filter
         tokens_any <= has_token && token_sum != 9'd1;
       end
     end
-    if (rst || g_restart) begin
+    if (rst || epoch) begin
       tokens     <= 8'(TOKENS_FULL);
       tokens_any <= 1'b1;
     end
@@ -302,7 +305,14 @@ module tag_filter
       stage[1] <= entering;
       for (int index = 2; index <= 10; index++)
         stage[index] <= stage[index - 1];
+
+      // keep the label in the record only when it is enabled
+      if (!label_hit)
+        stage[3].label <= 8'd0;
     end
+    if (epoch)
+      for (int index = 1; index <= 10; index++)
+        stage[index].bound_valid <= 1'b0;
     if (rst)
       for (int index = 1; index <= 10; index++) begin
         stage[index].tag_valid   <= 1'b0;
@@ -316,7 +326,7 @@ module tag_filter
   logic [31:0] next_time, bound_done;
   logic        bound_done_valid, free;
   logic        time_go, bound_near;
-  logic [11:0] bound_from_g;
+  logic [14:0] bound_from_g;
   logic [47:0] dropped;
   logic        dropped_any;
   logic        deferred;
@@ -335,7 +345,7 @@ module tag_filter
   // flight. A time record needs one free entry, a drop record and its tag two more.
   always_ff @(posedge clk) begin
     logic slot_due, bound_due, time_room;
-    // Only the top bits tell whether the bound lies within 2^20 ticks of G.
+    // Only the top bits tell whether the bound lies within 2^17 ticks of G.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] from_g;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -344,16 +354,19 @@ module tag_filter
     else
       slot_due = stage[10].tag_valid && reached(stage[10].tag.time_[TIME_BITS-1:FINE_BITS], next_time);
 
-    // Ignore a bound far from G. After an epoch the bound can lag G's restart by a
-    // few cycles, and its old value would release a run of wrong time records.
-    from_g      = bound_done - g_now;
-    bound_from_g <= from_g[31:20];
+    // Ignore a bound far from G. The units ahead pass their old bound for some
+    // cycles after an epoch, and it would release a run of wrong time records.
+    // The window of 2^17 ticks (0.52 ms) holds the latency bound and the largest
+    // board lead, and an old bound falls inside it only after an epoch less than
+    // 0.78 ms after the last one, where it can release T_0 early at most.
+    from_g       = bound_done - g_now;
+    bound_from_g <= from_g[31:17];
     bound_near   <= bound_done_valid && (bound_from_g == '0 || bound_from_g == '1);
-    bound_due   = bound_near && reached(bound_done, next_time);
+    bound_due    = bound_near && reached(bound_done, next_time);
 
     time_room = main_count <= 5'(QUEUE_DEPTH - 4);
     tag_room <= main_count <= 5'(QUEUE_DEPTH - 6);
-    time_go  <= !rst && !stream_restart && (bound_due || slot_due) && time_room;
+    time_go  <= !rst && !epoch && (bound_due || slot_due) && time_room;
   end
 
   assign write_time = free && time_go;
@@ -379,7 +392,7 @@ module tag_filter
     deferred     <= 1'b0;
     drop_pulse   <= 1'b0;
     free         <= !write_time && !write_drop;
-    push_pending <= main_push && !stream_restart;
+    push_pending <= main_push;
     push_data    <= main_data;
 
     if (advance && stage[10].bound_valid) begin
@@ -404,13 +417,13 @@ module tag_filter
       deferred_record <= tag_record;
     end
 
-    if (rst || g_restart) begin
-      next_time <= '0;
-      free      <= 1'b0;
+    if (rst || epoch) begin
+      next_time        <= '0;
+      free             <= 1'b0;
+      bound_done_valid <= 1'b0;
     end
     if (rst) begin
       bound_done       <= '0;
-      bound_done_valid <= 1'b0;
       dropped          <= '0;
       dropped_any      <= 1'b0;
       deferred         <= 1'b0;
@@ -425,7 +438,7 @@ module tag_filter
   logic        main_any, main_pop;
 
   stream_queue #(.WIDTH(64), .DEPTH_LOG2(4)) main_queue (
-    .clk(clk), .rst(rst), .flush(stream_restart),
+    .clk(clk), .rst(rst), .flush(1'b0),
     .push(push_pending), .push_data(push_data),
     .pop(main_pop), .head(main_head), .not_empty(main_any), .count(main_count));
 
@@ -443,7 +456,7 @@ module tag_filter
 
   // Push one cycle late, and judge room two entries short to cover that push.
   always_ff @(posedge clk) begin
-    gap_room    <= gap_count <= 5'(QUEUE_DEPTH - 3) || rst || stream_restart;
+    gap_room    <= gap_count <= 5'(QUEUE_DEPTH - 3) || rst;
     gap_pushing <= gap_push && !rst;
     gap_record  <= gap_data;
   end
@@ -460,21 +473,13 @@ module tag_filter
       gap_push = 1'b0;
     gap_data = {REC_GAP, gap_board, gap_held_kind[gap_board], 3'b000,
                 gap_held_cause[gap_board], 4'h0, gap_held_coarse[gap_board], 12'h000};
-
-    // The restart record replaces whatever the queue held, and lands in it one cycle
-    // after the flush.
-    if (stream_restart) begin
-      gap_push = 1'b1;
-      gap_data = {REC_GAP, 2'd0, 1'b0, 3'b000, 6'h3F, 4'h0, g_now, 12'h000};
-    end
   end
 
   always_ff @(posedge clk)
     for (int board = 0; board < BOARDS; board++) begin
-      if (gap_push && !stream_restart && gap_board == 2'(board))
+      if (gap_push && gap_board == 2'(board))
         gap_held[board] <= 1'b0;
-      if (gap_valid[board] && (!gap_held[board] || (gap_push && !stream_restart
-                                                    && gap_board == 2'(board)))) begin
+      if (gap_valid[board] && (!gap_held[board] || (gap_push && gap_board == 2'(board)))) begin
         gap_held[board]        <= 1'b1;
         gap_held_kind[board]   <= gap_kind[board];
         gap_held_cause[board]  <= gap_cause[board];
@@ -485,23 +490,58 @@ module tag_filter
     end
 
   stream_queue #(.WIDTH(64), .DEPTH_LOG2(4)) gap_queue (
-    .clk(clk), .rst(rst), .flush(stream_restart),
-    .push(gap_pushing && !stream_restart), .push_data(gap_record),
+    .clk(clk), .rst(rst), .flush(1'b0),
+    .push(gap_pushing), .push_data(gap_record),
     .pop(gap_pop), .head(gap_head), .not_empty(gap_any), .count(gap_count));
 
-  // output register, gap records first
-  logic output_load;
-  assign output_load = !record_valid || record_ready;
-  assign gap_pop     = output_load && gap_any && !stream_restart;
-  assign main_pop    = output_load && !gap_any && main_any && !stream_restart;
+  // Output register, gap records first. The restart pulse comes while the
+  // record FIFO is in reset and takes nothing, so the restart record goes in
+  // front and the record that waited in the register moves to the spare slot.
+  // A second restart before the first record left only replaces that record.
+  logic        output_load, spare_valid;
+  logic [63:0] spare;
+
+  assign output_load = !stream_restart && (!record_valid || record_ready);
+  assign gap_pop     = output_load && !spare_valid && gap_any;
+  assign main_pop    = output_load && !spare_valid && !gap_any && main_any;
 
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      record_valid <= gap_any || main_any;
-      record       <= gap_any ? gap_head : main_head;
+    if (stream_restart) begin
+      record       <= {REC_GAP, 2'd0, 1'b0, 3'b000, 6'h3F, 4'h0, g_now, 12'h000};
+      record_valid <= 1'b1;
+      if (!spare_valid) begin
+        spare       <= record;
+        spare_valid <= record_valid && !record_ready;
+      end
+    end else if (output_load) begin
+      record_valid <= spare_valid || gap_any || main_any;
+      record       <= spare_valid ? spare : gap_any ? gap_head : main_head;
+      spare_valid  <= 1'b0;
     end
-    if (rst || stream_restart)
+    if (rst) begin
       record_valid <= 1'b0;
+      spare_valid  <= 1'b0;
+    end
+  end
+
+  // Count the tag records that wait in the main queue and the output slots.
+  logic [4:0] tags_waiting;
+  logic       tag_leaving, tag_stored;
+
+  assign tag_stored  = push_pending && push_data[63:60] == REC_TAG;
+  assign tag_leaving = record_valid && record_ready && record[63:60] == REC_TAG;
+
+  always_ff @(posedge clk)
+    if (rst)
+      tags_waiting <= '0;
+    else
+      tags_waiting <= tags_waiting + 5'(tag_stored) - 5'(tag_leaving);
+
+  // Nothing held: no tag on its way to a decision and no tag record waiting.
+  always_comb begin
+    idle = !taken.tag_valid && !waiting_any && !deferred && !tag_stored && tags_waiting == '0;
+    for (int index = 1; index <= 10; index++)
+      idle = idle && !stage[index].tag_valid;
   end
 
 endmodule

@@ -174,21 +174,21 @@ module sheave_top
   logic [15:0] late_pulse;
 
   merge time_order (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst), .epoch(epoch),
     .head(head), .head_valid(head_valid), .head_ready(head_ready), .bound(bound),
     .out_tag(merged_tag), .out_valid(merged_valid), .out_ready(merged_ready),
     .out_bound(merged_bound), .late_pulse(late_pulse), .idle(merge_idle));
 
   // Hand every merged tag to the pair unit and the N-fold counter. Each takes it in its
-  // own cycle. The bound seen by both never passes the tag still held here.
+  // own cycle. The bound seen by both never passes the tag still held here. Once the
+  // tag has left, the merge bound is at least its time, and it steps back only when
+  // the merge restarts it at an epoch.
   tag_t        fork_tag;
   time_t       fork_bound;
   logic        pair_pending, nfold_pending, pair_ready, nfold_ready, fork_drains;
-  time_t       bound_step;
 
   assign fork_drains  = (!pair_pending || pair_ready) && (!nfold_pending || nfold_ready);
   assign merged_ready = fork_drains;
-  assign bound_step   = merged_bound - fork_bound;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -204,7 +204,7 @@ module sheave_top
     end else begin
       if (pair_ready)  pair_pending  <= 1'b0;
       if (nfold_ready) nfold_pending <= 1'b0;
-      if (fork_drains && !bound_step[TIME_BITS-1]) fork_bound <= merged_bound;
+      if (fork_drains) fork_bound <= merged_bound;
     end
   end
 
@@ -215,7 +215,7 @@ module sheave_top
   logic [7:0]  walk_high_water;
 
   pair_unit pairs (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst), .epoch(epoch),
     .tag(fork_tag), .tag_valid(pair_pending), .tag_ready(pair_ready), .stream_bound(fork_bound),
     .key(key), .bin_shift(bin_shift),
     .inc(increment), .inc_valid(increment_valid), .inc_ready(increment_ready),
@@ -254,7 +254,7 @@ module sheave_top
   time_t       grouped_bound;
 
   nfold coincidences (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst), .epoch(epoch),
     .tag(fork_tag), .tag_valid(nfold_pending), .tag_ready(nfold_ready), .stream_bound(fork_bound),
     .slot_channels(slot_channels), .slot_enable(slot_enable), .window(window),
     .clear_labels(clear_labels), .clear_busy(nfold_clear_busy),
@@ -264,17 +264,17 @@ module sheave_top
     .overflow_pulse(overflow_pulse), .idle(nfold_idle));
 
   logic [63:0] record;
-  logic        record_valid, record_ready, drop_pulse;
+  logic        record_valid, record_ready, drop_pulse, filter_idle;
 
   tag_filter stream_filter (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst), .epoch(epoch),
     .tag(grouped_tag), .label(grouped_label), .tag_valid(grouped_valid), .tag_ready(grouped_ready),
     .stream_bound(grouped_bound), .stream_enable(stream_enable), .raw_mask(raw_mask),
     .label_enable(label_enable),
     .gap_valid(gap_valid), .gap_kind(gap_kind), .gap_cause(gap_cause), .gap_coarse(gap_coarse),
     .stream_restart(stream_restart), .g_coarse(g_coarse),
     .record(record), .record_valid(record_valid), .record_ready(record_ready),
-    .drop_pulse(drop_pulse));
+    .drop_pulse(drop_pulse), .idle(filter_idle));
 
   // ---------------------------------------------------------------- SDRAM
   logic [63:0] sdram_record;
@@ -285,7 +285,8 @@ module sheave_top
   logic        sdram_upper_resp_valid, sdram_upper_resp_ready;
   logic [31:0] stream_word;
   logic        stream_word_valid, stream_word_ready;
-  logic        sdram_ready, sdram_ready_core, stream_path_active;
+  logic        sdram_ready, sdram_ready_core;
+  logic        record_path_active, request_path_active, answer_path_active, sdram_path_active;
   logic [31:0] dq_out, dq_in;
   logic        dq_oe;
 
@@ -314,6 +315,26 @@ module sheave_top
     BB buffer (.I(dq_out[i]), .T(!dq_oe), .O(dq_in[i]), .B(sdram_dq[i]));
   end
 
+  // Pair the ring words into whole records before the stream crossing. A reset of
+  // the SDRAM domain then loses whole records only, and the bridge never pairs the
+  // low word of one record with the high word of another.
+  logic [31:0] low_word;
+  logic        low_held, paired_valid, paired_ready;
+  logic [63:0] paired_record;
+
+  assign paired_valid      = low_held && stream_word_valid;
+  assign paired_record     = {stream_word, low_word};
+  assign stream_word_ready = !low_held || paired_ready;
+
+  always_ff @(posedge sdram_clock) begin
+    if (stream_word_valid && stream_word_ready && !low_held)
+      low_word <= stream_word;
+    if (sdram_rst)
+      low_held <= 1'b0;
+    else if (stream_word_valid && stream_word_ready)
+      low_held <= !low_held;
+  end
+
   // ---------------------------------------------------------------- host
   logic [31:0] fifo_data_in, fifo_data_out;
   logic [3:0]  fifo_be_in, fifo_be_out;
@@ -323,6 +344,28 @@ module sheave_top
   logic        core_resp_valid, core_resp_ready, bridge_resp_valid, bridge_resp_ready;
   logic [31:0] bridge_stream_word;
   logic        bridge_stream_valid, bridge_stream_ready;
+
+  // split each record into its low and high word for the bridge
+  logic [63:0] crossed_record, split_record;
+  logic        crossed_valid, crossed_ready, split_valid, split_high;
+
+  assign crossed_ready       = !split_valid || (split_high && bridge_stream_ready);
+  assign bridge_stream_valid = split_valid;
+  assign bridge_stream_word  = split_high ? split_record[63:32] : split_record[31:0];
+
+  always_ff @(posedge bridge_clk) begin
+    if (bridge_rst) begin
+      split_valid <= 1'b0;
+      split_high  <= 1'b0;
+    end else if (crossed_valid && crossed_ready) begin
+      split_record <= crossed_record;
+      split_valid  <= 1'b1;
+      split_high   <= 1'b0;
+    end else if (split_valid && bridge_stream_ready) begin
+      split_valid <= !split_high;
+      split_high  <= !split_high;
+    end
+  end
 
   for (genvar i = 0; i < 32; i++) begin : bridge_data
     BB buffer (.I(fifo_data_out[i]), .T(!fifo_data_oe), .O(fifo_data_in[i]), .B(fifo_data[i]));
@@ -357,7 +400,7 @@ module sheave_top
 
   assign merged_pulse  = merged_valid && merged_ready;
   assign pipeline_idle = heads_empty && merge_idle && pair_idle && hist_idle && nfold_idle &&
-                         !pair_pending && !nfold_pending && !merged_valid;
+                         filter_idle && !pair_pending && !nfold_pending && !merged_valid;
 
   registers control (
     .clk(core_clk), .rst(core_rst),
@@ -367,7 +410,7 @@ module sheave_top
     .clear_histograms(clear_histograms), .clear_labels(clear_labels), .cal_restart(cal_restart),
     .clear_counters(clear_counters), .link_reset_request(link_reset_request),
     .sdram_reset(sdram_reset_request), .sdram_restarted(sdram_restarted),
-    .stream_restart(stream_restart), .stream_path_active(stream_path_active), .epoch(epoch),
+    .stream_restart(stream_restart), .sdram_path_active(sdram_path_active), .epoch(epoch),
     .latency_bound(latency_bound), .plausible_window(plausible_window), .bin_shift(bin_shift),
     .raw_mask(raw_mask), .slot_channels(slot_channels), .slot_enable(slot_enable),
     .delay(delay), .key(key), .window(window), .label_enable(label_enable),
@@ -394,7 +437,7 @@ module sheave_top
     .write_valid(record_valid), .write_ready(record_ready), .write_data(record),
     .read_clk(sdram_clock), .read_rst(sdram_rst),
     .read_valid(sdram_record_valid), .read_ready(sdram_record_ready), .read_data(sdram_record),
-    .write_active(stream_path_active), .read_active());
+    .write_active(record_path_active), .read_active());
 
   cdc_fifo #(.WIDTH($bits(upper_req_t)), .DEPTH_LOG2(4)) upper_request_crossing (
     .write_clk(core_clk), .write_rst(core_rst),
@@ -402,7 +445,7 @@ module sheave_top
     .read_clk(sdram_clock), .read_rst(sdram_rst),
     .read_valid(sdram_upper_req_valid), .read_ready(sdram_upper_req_ready),
     .read_data(sdram_upper_req),
-    .write_active(), .read_active());
+    .write_active(request_path_active), .read_active());
 
   cdc_fifo #(.WIDTH(UPPER_BITS), .DEPTH_LOG2(4)) upper_response_crossing (
     .write_clk(sdram_clock), .write_rst(sdram_rst),
@@ -410,14 +453,13 @@ module sheave_top
     .write_data(sdram_upper_resp),
     .read_clk(core_clk), .read_rst(core_rst),
     .read_valid(upper_resp_valid), .read_ready(upper_resp_ready), .read_data(upper_resp),
-    .write_active(), .read_active());
+    .write_active(), .read_active(answer_path_active));
 
-  cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) stream_crossing (
+  cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(8)) stream_crossing (
     .write_clk(sdram_clock), .write_rst(sdram_rst),
-    .write_valid(stream_word_valid), .write_ready(stream_word_ready), .write_data(stream_word),
+    .write_valid(paired_valid), .write_ready(paired_ready), .write_data(paired_record),
     .read_clk(bridge_clk), .read_rst(bridge_rst),
-    .read_valid(bridge_stream_valid), .read_ready(bridge_stream_ready),
-    .read_data(bridge_stream_word),
+    .read_valid(crossed_valid), .read_ready(crossed_ready), .read_data(crossed_record),
     .write_active(), .read_active());
 
   cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) request_crossing (
@@ -435,10 +477,13 @@ module sheave_top
     .write_active(), .read_active());
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // The registers wait for every core-side end to leave its paired state.
+  assign sdram_path_active = record_path_active || request_path_active || answer_path_active;
+
   sync_bits #(.WIDTH(1), .STAGES(2)) sdram_ready_sync (
     .clk(core_clk), .in(sdram_ready), .out(sdram_ready_core));
 
   // ---------------------------------------------------------------- indicators
-  assign led = {sdram_ready_core, |joined, run, pll_locked};
+  assign led = joined;
 
 endmodule
