@@ -34,7 +34,7 @@ outside the checkout if you want results to survive a new checkout.
 
 The CI test command is:
 
-    make ci
+    make -j4 ci
 
 ## Status
 
