@@ -1,7 +1,7 @@
 // Calibration tests
 
 #include "check.hpp"
-#include "helpers.hpp"
+#include "inputs.hpp"
 
 using namespace sheave;
 
@@ -73,10 +73,10 @@ TEST(saturation_codes_0_to_219)
     ModelInput input;
     for (uint64_t i = 0; i < window; ++i) {
         uint8_t code = static_cast<uint8_t>(i < 219 * 297 ? i / 297 : 219);
-        helpers::add_tag(input, 6, 100 + i, code);
+        inputs::add_tag(input, 6, 100 + i, code);
     }
     for (uint64_t i = 0; i < 1025; ++i)
-        helpers::add_tag(input, 6, 100 + window + i, i == 1024 ? 255 : 219);
+        inputs::add_tag(input, 6, 100 + window + i, i == 1024 ? 255 : 219);
     Prediction prediction = predict(Config{}, input);
     const std::vector<ConvertedTag>& converted = prediction.converted[6];
     REQUIRE(converted.size() == window + 1025);
@@ -94,7 +94,7 @@ TEST(swap_exactly_at_tag_w_plus_1_m_plus_1024)
         uint8_t code = 1;
         if (i < window)
             code = (i % 4 == 1) ? 1 : (i % 4 == 3) ? 2 : 0;
-        helpers::add_tag(input, 0, 1000 + i, code);
+        inputs::add_tag(input, 0, 1000 + i, code);
     }
     Config config;
     config.delay[0] = -5;
@@ -139,10 +139,10 @@ TEST(calibration_restart_numbers_from_zero)
 {
     ModelInput input;
     for (uint64_t i = 0; i < window + 1100; ++i)
-        helpers::add_tag(input, 1, 10 + i, 3);
+        inputs::add_tag(input, 1, 10 + i, 3);
     input.calibration_restarts.push_back(10 + window + 1000);
     for (uint64_t i = 0; i < 200; ++i)
-        helpers::add_tag(input, 1, 10 + window + 1100 + i, 3);
+        inputs::add_tag(input, 1, 10 + window + 1100 + i, 3);
     Prediction prediction = predict(Config{}, input);
     const std::vector<ConvertedTag>& converted = prediction.converted[1];
     REQUIRE(converted.size() == window + 1300);
@@ -157,7 +157,7 @@ TEST(accept_intervals_filter_tags)
 {
     ModelInput input;
     for (uint64_t i = 0; i < 100; ++i)
-        helpers::add_tag(input, 2, 1000 + i, 0);
+        inputs::add_tag(input, 2, 1000 + i, 0);
     input.board[0].accept.push_back({1010, 1020});
     input.board[0].accept.push_back({1050, 1051});
     Prediction prediction = predict(Config{}, input);

@@ -5,7 +5,7 @@
 #include <sstream>
 
 #include "check.hpp"
-#include "helpers.hpp"
+#include "inputs.hpp"
 #include "sheave/frame.hpp"
 #include "sheave/generator.hpp"
 #include "sheave/scenario.hpp"

@@ -1,7 +1,7 @@
 // Merge order tests
 
 #include "check.hpp"
-#include "helpers.hpp"
+#include "inputs.hpp"
 
 using namespace sheave;
 
@@ -16,13 +16,13 @@ Prediction tie_case(bool reverse)
     config.stream_enable = true;
     ModelInput input;
     if (reverse) {
-        helpers::add_tag(input, 2, 300, 9);
-        helpers::add_tag(input, 1, 300, 9);
+        inputs::add_tag(input, 2, 300, 9);
+        inputs::add_tag(input, 1, 300, 9);
     } else {
-        helpers::add_tag(input, 1, 300, 9);
-        helpers::add_tag(input, 2, 300, 9);
+        inputs::add_tag(input, 1, 300, 9);
+        inputs::add_tag(input, 2, 300, 9);
     }
-    helpers::add_tag(input, 3, 301, 0);
+    inputs::add_tag(input, 3, 301, 0);
     return predict(config, input);
 }
 
@@ -49,11 +49,11 @@ TEST(equal_times_leave_in_channel_order)
 TEST(merged_order_across_boards)
 {
     ModelInput input;
-    helpers::add_tag(input, 12, 50, 0);
-    helpers::add_tag(input, 12, 52, 0);
-    helpers::add_tag(input, 0, 51, 255);
-    helpers::add_tag(input, 5, 51, 255);
-    helpers::add_tag(input, 5, 52, 0);
+    inputs::add_tag(input, 12, 50, 0);
+    inputs::add_tag(input, 12, 52, 0);
+    inputs::add_tag(input, 0, 51, 255);
+    inputs::add_tag(input, 5, 51, 255);
+    inputs::add_tag(input, 5, 52, 0);
     Config config;
     config.delay[12] = 4096 + 4081;
     Prediction prediction = predict(config, input);

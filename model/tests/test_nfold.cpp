@@ -1,7 +1,7 @@
 // N-fold tests
 
 #include "check.hpp"
-#include "helpers.hpp"
+#include "inputs.hpp"
 
 using namespace sheave;
 
@@ -45,8 +45,8 @@ TEST(window_ab_ac_10ns_bc_2ns_gives_no_abc)
     // A = 0, B = 1 ns, C = 9 ns: C is 8 ns after B, beyond the 2 ns window
     int64_t base = 1000000;
     Config config = three_slots(10 * nanosecond, 10 * nanosecond, 2 * nanosecond);
-    Prediction prediction = run(config, {helpers::merged(base, 0), helpers::merged(base + nanosecond, 5),
-                                         helpers::merged(base + 9 * nanosecond, 9)});
+    Prediction prediction = run(config, {inputs::merged(base, 0), inputs::merged(base + nanosecond, 5),
+                                         inputs::merged(base + 9 * nanosecond, 9)});
     CHECK_EQUAL(prediction.label[0x3], 1u);
     CHECK_EQUAL(prediction.label[0x4], 1u);
     CHECK_EQUAL(prediction.label[0x7], 0u);
@@ -57,8 +57,8 @@ TEST(window_ab_ac_10ns_bc_2ns_gives_no_abc)
 
     // with BC = 8 ns the same tags form ABC
     config = three_slots(10 * nanosecond, 10 * nanosecond, 8 * nanosecond);
-    prediction = run(config, {helpers::merged(base, 0), helpers::merged(base + nanosecond, 5),
-                              helpers::merged(base + 9 * nanosecond, 9)});
+    prediction = run(config, {inputs::merged(base, 0), inputs::merged(base + nanosecond, 5),
+                              inputs::merged(base + 9 * nanosecond, 9)});
     CHECK_EQUAL(prediction.label[0x7], 1u);
     CHECK_EQUAL(prediction.label[0x3], 0u);
 }
@@ -66,9 +66,9 @@ TEST(window_ab_ac_10ns_bc_2ns_gives_no_abc)
 TEST(window_bound_is_inclusive)
 {
     Config config = three_slots(10 * nanosecond, 10 * nanosecond, 10 * nanosecond);
-    Prediction inside = run(config, {helpers::merged(0, 0), helpers::merged(10 * nanosecond, 5)});
+    Prediction inside = run(config, {inputs::merged(0, 0), inputs::merged(10 * nanosecond, 5)});
     CHECK_EQUAL(inside.label[0x3], 1u);
-    Prediction outside = run(config, {helpers::merged(0, 0), helpers::merged(10 * nanosecond + 1, 5)});
+    Prediction outside = run(config, {inputs::merged(0, 0), inputs::merged(10 * nanosecond + 1, 5)});
     CHECK_EQUAL(outside.label[0x3], 0u);
     CHECK_EQUAL(outside.label[0x1], 1u);
     CHECK_EQUAL(outside.label[0x2], 1u);
@@ -80,9 +80,9 @@ TEST(four_open_groups_then_overflow)
     Config config = three_slots(10 * nanosecond, 10 * nanosecond, 10 * nanosecond);
     std::vector<MergedTag> tags;
     for (int i = 0; i < 5; ++i)
-        tags.push_back(helpers::merged(i, 0));
-    tags.push_back(helpers::merged(4, 3));
-    tags.push_back(helpers::merged(100 * nanosecond, 0));
+        tags.push_back(inputs::merged(i, 0));
+    tags.push_back(inputs::merged(4, 3));
+    tags.push_back(inputs::merged(100 * nanosecond, 0));
     Prediction prediction = run(config, tags);
     CHECK_EQUAL(prediction.counters.nfold_overflows, 1u);
     CHECK_EQUAL(prediction.label[0x1], 5u);
@@ -101,8 +101,8 @@ TEST(oldest_group_takes_the_tag)
 {
     // B fits both open A groups and joins the older one
     Config config = three_slots(10 * nanosecond, 10 * nanosecond, 10 * nanosecond);
-    Prediction prediction = run(config, {helpers::merged(0, 0), helpers::merged(nanosecond, 0),
-                                         helpers::merged(2 * nanosecond, 5)});
+    Prediction prediction = run(config, {inputs::merged(0, 0), inputs::merged(nanosecond, 0),
+                                         inputs::merged(2 * nanosecond, 5)});
     CHECK_EQUAL(prediction.merged[0].label, 0x3);
     CHECK_EQUAL(prediction.merged[1].label, 0x1);
     CHECK_EQUAL(prediction.merged[2].label, 0x3);
@@ -114,8 +114,8 @@ TEST(disabled_slot_and_duplicate_channel)
     Config config = three_slots(10 * nanosecond, 10 * nanosecond, 10 * nanosecond);
     config.nfold_channels = 0x0950;
     config.nfold_enable = 0x0B;
-    Prediction prediction = run(config, {helpers::merged(0, 0), helpers::merged(nanosecond, 9),
-                                         helpers::merged(2 * nanosecond, 0)});
+    Prediction prediction = run(config, {inputs::merged(0, 0), inputs::merged(nanosecond, 9),
+                                         inputs::merged(2 * nanosecond, 0)});
     CHECK_EQUAL(prediction.merged[1].label, 0);
     CHECK_EQUAL(prediction.label[0x1], 2u);
     CHECK_EQUAL(prediction.label[0x8], 0u);
@@ -126,10 +126,10 @@ TEST(group_closes_at_the_48th_merged_tag)
     // opener on channel 0, 47 tags of an unchosen channel, then channel 5 still inside the window
     int64_t base = 2000000;
     Config config = three_slots(60 * nanosecond, 60 * nanosecond, 60 * nanosecond);
-    std::vector<MergedTag> tags{helpers::merged(base, 0)};
+    std::vector<MergedTag> tags{inputs::merged(base, 0)};
     for (int i = 1; i <= 47; ++i)
-        tags.push_back(helpers::merged(base + i * 16, 3));
-    tags.push_back(helpers::merged(base + 48 * 16, 5));
+        tags.push_back(inputs::merged(base + i * 16, 3));
+    tags.push_back(inputs::merged(base + 48 * 16, 5));
     Prediction prediction = run(config, tags);
     CHECK_EQUAL(prediction.merged[48].label, 0x2);
     CHECK_EQUAL(prediction.label[0x1], 1u);

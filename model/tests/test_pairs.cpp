@@ -3,7 +3,7 @@
 #include <algorithm>
 
 #include "check.hpp"
-#include "helpers.hpp"
+#include "inputs.hpp"
 #include "sheave/generator.hpp"
 
 using namespace sheave;
@@ -20,8 +20,8 @@ Prediction one_pair(unsigned bin_shift, int64_t coarse_step, int32_t delay, bool
         config.key[1] = make_key(4, 0, 0, 0);
     config.delay[4] = delay;
     ModelInput input;
-    helpers::add_tag(input, 0, 5000, 0);
-    helpers::add_tag(input, 4, static_cast<uint64_t>(5000 + coarse_step), 0);
+    inputs::add_tag(input, 0, 5000, 0);
+    inputs::add_tag(input, 4, static_cast<uint64_t>(5000 + coarse_step), 0);
     return predict(config, input);
 }
 
@@ -47,18 +47,18 @@ TEST(pairs_at_both_bounds_k0)
     // d = -1024 lands in bin 0
     Prediction low = one_pair(0, 0, -1024, false);
     CHECK_EQUAL(low.bin(0, 0), 1u);
-    CHECK_EQUAL(helpers::histogram_total(low, 0), 1u);
+    CHECK_EQUAL(inputs::histogram_total(low, 0), 1u);
 
     // d = 1023 lands in bin 2047
     Prediction high = one_pair(0, 0, 1023, false);
     CHECK_EQUAL(high.bin(0, 2047), 1u);
-    CHECK_EQUAL(helpers::histogram_total(high, 0), 1u);
+    CHECK_EQUAL(inputs::histogram_total(high, 0), 1u);
 
     // d = 1024 is counted nowhere, the reverse key sees -1024 in bin 0
     Prediction outside = one_pair(0, 0, 1024, true);
-    CHECK_EQUAL(helpers::histogram_total(outside, 0), 0u);
+    CHECK_EQUAL(inputs::histogram_total(outside, 0), 0u);
     CHECK_EQUAL(outside.bin(1, 0), 1u);
-    CHECK_EQUAL(helpers::histogram_total(outside, 1), 1u);
+    CHECK_EQUAL(inputs::histogram_total(outside, 1), 1u);
     CHECK_EQUAL(outside.increments, 1u);
 
     // d = -1025 is counted nowhere in either orientation
@@ -71,14 +71,14 @@ TEST(pairs_at_both_bounds_k12)
     // half-span 1024 x 4096 LSB is 1024 coarse ticks
     Prediction low = one_pair(12, -1024, 0, false);
     CHECK_EQUAL(low.bin(0, 0), 1u);
-    CHECK_EQUAL(helpers::histogram_total(low, 0), 1u);
+    CHECK_EQUAL(inputs::histogram_total(low, 0), 1u);
 
     Prediction high = one_pair(12, 1024, -1, false);
     CHECK_EQUAL(high.bin(0, 2047), 1u);
-    CHECK_EQUAL(helpers::histogram_total(high, 0), 1u);
+    CHECK_EQUAL(inputs::histogram_total(high, 0), 1u);
 
     Prediction outside = one_pair(12, 1024, 0, true);
-    CHECK_EQUAL(helpers::histogram_total(outside, 0), 0u);
+    CHECK_EQUAL(inputs::histogram_total(outside, 0), 0u);
     CHECK_EQUAL(outside.bin(1, 0), 1u);
 
     Prediction beyond = one_pair(12, -1024, -1, true);
@@ -94,28 +94,28 @@ TEST(duplicate_keys_count_in_lowest)
     config.key[9] = make_key(5, 5, 0, 0);
     config.key[10] = make_key(0, 4, 1, 0);
     ModelInput input;
-    helpers::add_tag(input, 0, 100, 0);
-    helpers::add_tag(input, 4, 101, 0);
-    helpers::add_tag(input, 5, 102, 0);
-    helpers::add_tag(input, 5, 103, 0);
-    helpers::add_tag(input, 0, 200, 0, 1);
-    helpers::add_tag(input, 4, 200, 0);
+    inputs::add_tag(input, 0, 100, 0);
+    inputs::add_tag(input, 4, 101, 0);
+    inputs::add_tag(input, 5, 102, 0);
+    inputs::add_tag(input, 5, 103, 0);
+    inputs::add_tag(input, 0, 200, 0, 1);
+    inputs::add_tag(input, 4, 200, 0);
     Prediction prediction = predict(config, input);
 
     // at k = 0 only the basis-1 pair at d = 0 is in range
-    CHECK_EQUAL(helpers::histogram_total(prediction, 1), 0u);
-    CHECK_EQUAL(helpers::histogram_total(prediction, 7), 0u);
-    CHECK_EQUAL(helpers::histogram_total(prediction, 9), 0u);
+    CHECK_EQUAL(inputs::histogram_total(prediction, 1), 0u);
+    CHECK_EQUAL(inputs::histogram_total(prediction, 7), 0u);
+    CHECK_EQUAL(inputs::histogram_total(prediction, 9), 0u);
     CHECK_EQUAL(prediction.bin(10, 1024), 1u);
 
     // at k = 3 the basis-0 pair at d = 4096 counts in bin 1536
     config.bin_shift = 3;
     prediction = predict(config, input);
     CHECK_EQUAL(prediction.bin(3, 1024 + 512), 1u);
-    CHECK_EQUAL(helpers::histogram_total(prediction, 3), 1u);
-    CHECK_EQUAL(helpers::histogram_total(prediction, 7), 0u);
-    CHECK_EQUAL(helpers::histogram_total(prediction, 1), 0u);
-    CHECK_EQUAL(helpers::histogram_total(prediction, 9), 0u);
+    CHECK_EQUAL(inputs::histogram_total(prediction, 3), 1u);
+    CHECK_EQUAL(inputs::histogram_total(prediction, 7), 0u);
+    CHECK_EQUAL(inputs::histogram_total(prediction, 1), 0u);
+    CHECK_EQUAL(inputs::histogram_total(prediction, 9), 0u);
 }
 
 TEST(wrap_of_44_bit_time)
@@ -130,8 +130,8 @@ TEST(wrap_of_44_bit_time)
     uint64_t before = (uint64_t(1) << 32) - 1;
     uint64_t after = unwrap_coarse(before, 0);
     CHECK_EQUAL(after, uint64_t(1) << 32);
-    helpers::add_tag(input, 0, before, 250);
-    helpers::add_tag(input, 4, after, 6);
+    inputs::add_tag(input, 0, before, 250);
+    inputs::add_tag(input, 4, after, 6);
     Prediction prediction = predict(config, input);
     CHECK_EQUAL(prediction.bin(0, 1024 + 192), 1u);
     CHECK_EQUAL(prediction.bin(1, 1024 - 192), 1u);
@@ -158,7 +158,7 @@ TEST(pairs_match_every_pair_search)
     int64_t time = 1000;
     for (int i = 0; i < 3000; ++i) {
         time += static_cast<int64_t>(random.bits() % 3000);
-        tags.push_back(helpers::merged(time, static_cast<int>(random.bits() % channels), random.bits() & 1));
+        tags.push_back(inputs::merged(time, static_cast<int>(random.bits() % channels), random.bits() & 1));
     }
     std::stable_sort(tags.begin(), tags.end(), [](const MergedTag& a, const MergedTag& b) {
         return a.time != b.time ? a.time < b.time : a.channel < b.channel;

@@ -3,7 +3,7 @@
 #include <chrono>
 
 #include "check.hpp"
-#include "helpers.hpp"
+#include "inputs.hpp"
 #include "sheave/generator.hpp"
 
 using namespace sheave;

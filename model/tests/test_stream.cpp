@@ -1,7 +1,7 @@
 // Stream record tests
 
 #include "check.hpp"
-#include "helpers.hpp"
+#include "inputs.hpp"
 
 using namespace sheave;
 
@@ -21,7 +21,7 @@ std::vector<MergedTag> periodic(int periods, int per_period)
     std::vector<MergedTag> tags;
     for (int period = 0; period < periods; ++period)
         for (int i = 0; i < per_period; ++i)
-            tags.push_back(helpers::merged((int64_t(period) * 250 + i * 14) << fine_bits, 0));
+            tags.push_back(inputs::merged((int64_t(period) * 250 + i * 14) << fine_bits, 0));
     return tags;
 }
 
@@ -76,7 +76,7 @@ TEST(time_record_at_exact_boundary)
 {
     // one tag an LSB before T_1 and one exactly at T_1
     int64_t boundary = int64_t(time_record_ticks) << fine_bits;
-    std::vector<MergedTag> tags{helpers::merged(boundary - 1, 0), helpers::merged(boundary, 0)};
+    std::vector<MergedTag> tags{inputs::merged(boundary - 1, 0), inputs::merged(boundary, 0)};
     Prediction prediction;
     predict_merged(streaming(), tags, 1, time_record_ticks + 1, prediction);
     REQUIRE(prediction.records.size() == 3);
@@ -110,8 +110,8 @@ TEST(label_enable_and_label_field)
     config.window[0] = 100;
     config.raw_mask = 0x0008;
     config.label_enable[0] = 1u << 3;
-    std::vector<MergedTag> tags{helpers::merged(1000, 2, 1), helpers::merged(1050, 3), helpers::merged(5000, 2),
-                                helpers::merged(9000, 3), helpers::merged(9001, 7)};
+    std::vector<MergedTag> tags{inputs::merged(1000, 2, 1), inputs::merged(1050, 3), inputs::merged(5000, 2),
+                                inputs::merged(9000, 3), inputs::merged(9001, 7)};
     Prediction prediction;
     predict_merged(config, tags, 0, 0, prediction);
     REQUIRE(prediction.records.size() == 3);

@@ -1,4 +1,4 @@
-// Unit testbench helpers
+// Unit testbench common code
 #pragma once
 
 #include <cstdarg>

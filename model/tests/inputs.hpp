@@ -1,9 +1,9 @@
-// Test input helpers
+// Test inputs
 #pragma once
 
 #include "sheave/model.hpp"
 
-namespace helpers {
+namespace inputs {
 
 inline void add_tag(sheave::ModelInput& input, int channel, uint64_t coarse, uint8_t code, uint8_t basis = 0)
 {
@@ -32,4 +32,4 @@ inline uint64_t histogram_total(const sheave::Prediction& prediction, int histog
     return total;
 }
 
-}  // namespace helpers
+}  // namespace inputs
