@@ -156,10 +156,10 @@ discarded. While CONTROL bit 0 (run) is clear, tag frames are discarded as
 well and are not counted as channel tags, and idle frames still update the
 watermark, the lock status and the latency.
 
-The latency of a board is ``G_coarse - coarse`` at the idle frame from which
-it is recorded, stored as 16 signed bits in BOARD LATENCY. It is recorded at
-the first locked idle frame with a valid count that completes a join while
-no latency is known, and it is kept until the next reset or epoch. A board
+The latency of a board is the smallest ``G_coarse - coarse`` over the 16
+joining idle frames, stored as 16 signed bits in BOARD LATENCY, so that the
+queue delay of one frame never sets it. It is recorded when a join completes
+while no latency is known, and it is kept until the next reset or epoch. A board
 that dies and rejoins keeps its latency.
 
 Channel calibration and delay
@@ -763,7 +763,12 @@ sends the response header with the tag of the request.
 
 STREAM packets carry tag 0 and status 0 and an even number of words, so they
 hold whole records. A STREAM packet starts once 256 words are buffered, or
-once 2 or more are buffered and 4,096 cycles (41 us) have passed. A response
+once 2 or more are buffered and 4,096 cycles (41 us) have passed since the
+buffer first held a whole record or since the last STREAM packet ended.
+Responses do not restart that count, so a host that polls STATUS still gets
+its records. Every record reaches the host within about 45 us of leaving the
+tag filter while the host takes words, plus the length of a response packet
+already under way (up to 41 us for a HIST_READ of 2,048 bins). A response
 that is ready goes out before the next STREAM packet, and packets are never
 interleaved. The bridge announces a STREAM packet only for words that it
 already holds in its own buffer, so a reset of the SDRAM domain can never cut
@@ -866,7 +871,7 @@ offset.
    * - 5
      - an idle frame with ``lag < -64``, at once (a board is never ahead),
        or a window of 512 core cycles (3.4 us) whose smallest lag exceeds
-       +64
+       +88 (64 plus one 24-tick step of G)
      - two drift windows, 6.8 us
 
 A board can die only while it is joined. All causes that hold in the cycle
@@ -877,8 +882,11 @@ judged, so a board is not declared dead a second time about 2 us after it has
 rejoined.
 
 A board that drifts without reporting it is caught by cause 5 once it is
-about 256 ns off. At 30 ppm that takes 8.5 ms, and the pairs of that board
-can be up to 256 ns off until then.
+between 40 and 64 ticks ahead or between 88 and 112 ticks behind, depending
+on the phase of G's 25-tick steps. At 30 ppm a board falling behind takes
+up to 15 ms, and the pairs of that board can be up to 448 ns off until
+then. A board at its rated load never reaches the behind limit, because its
+queue empties within each window.
 
 When a board dies, the following happens.
 
@@ -899,11 +907,12 @@ agree with G:
 
 * If the board has a latency recorded since the last reset or epoch, each of
   the 16 frames must have ``|lag| <= 32``. The band is narrower than the
-  drift limit of 64, to avoid a rejoin that flickers with the 25-tick steps
-  of G.
+  drift limits, to avoid a rejoin that flickers with the 25-tick steps of
+  G. Because the latency is the smallest offset seen at the join, the lag of
+  a board on time lies between 0 and 24 ticks plus its queue delay.
 * Otherwise, as for the first join after reset or an epoch, or a board that
   was absent at the epoch, the frames need only be plausible, and the latency
-  is recorded from the frame that completes the join.
+  is recorded when the join completes.
 
 The run of 16 is broken by a bad idle frame, an implausible frame, a loss of
 sync in the deframer or a death. Tag frames do not break it. A gap event of
@@ -1016,7 +1025,7 @@ reset synchronizer of the receiving domain.
      - core, SDRAM
      - asynchronous assert, synchronized release
      - not timed
-   * - stream words, 32 x 512
+   * - stream records, 64 x 256
      - SDRAM, bridge
      - crossing FIFO, Gray pointers
      - 10 ns each way
@@ -1079,10 +1088,16 @@ never reset, so no reset can produce a pulse.
        from the request on. The controller re-initializes the device
        (200 us), and the ring restarts empty. Once every core-side end of the
        SDRAM crossings has left its paired state, the core answers each READ
-       whose upper count had not returned with 0 and flushes the tag filter's
-       queues, and the first record of the new ring is a gap record with
-       board 0, kind 0, cause 0x3F (stream restart) and the G time of that
-       moment.
+       whose upper count had not returned with 0, and the first record of
+       the new ring is a gap record with board 0, kind 0, cause 0x3F (stream
+       restart) and the G time of that moment. The tag filter keeps its
+       queues, and the record waiting in its output goes right behind the
+       restart record. Records handed to the record crossing before the
+       restart and not yet taken by the bridge are lost: those in the record
+       crossing, the controller's staging queue, the ring, its read buffer
+       and the stream crossing. Records in the tag filter and in the bridge
+       are kept. STATUS bit 3 is low from the DOMAIN_RESET write until the
+       next clear completes.
      - ``sdram_cke`` is low, ``sdram_cs_n`` high and ``sdram_dq`` released
        until the initialization starts. The stream FIFO accepts nothing, so
        tags are dropped and counted. The banks keep counting until a bank
