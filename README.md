@@ -62,7 +62,7 @@ runs/2026-12-20-unit-timing.
 | Lint, synthesis, pack with every pin | pass; 38,818 LUT4, 9,693 CCU2C, 55,824 FF, 181 DP16KD |
 | Planted faults | 4 of 4 caught, 1 more row shown equivalent |
 | Unit timing out of context | 6 of 11 units meet their targets; see Known issues |
-| Whole design place and route | see runs/ and Known issues |
+| Whole design place and route | placed at cbd7e92 (91% of logic cells; core clock estimate 56.7 MHz after placement); routing did not converge with router1 or router2 |
 
 ## Known issues
 
@@ -74,7 +74,11 @@ runs/2026-12-20-unit-timing.
 2. The design fills about 90% of the device's logic cells, against the 59% the requirements'
    estimates imply. The pair unit is about 25,000 LUTs against its 9,000 estimate; one area pass
    has been made (26,518 to 24,962).
-3. The first whole-design route with router1 did not converge (runs/2026-12-20-full-router1).
+3. The whole design does not route yet: router1 (runs/2026-12-20-full-router1) and router2
+   (runs/2026-12-20-full-router2) did not converge at 91% logic fill, so no routed Fmax, crossing
+   delay or bitstream of the whole design exists. After placement nextpnr estimates core_clk
+   56.7 MHz (target 150), sdram_clock 82.7 (100), fifo_clk 75.7 (100), the link clocks 109.0 to
+   175.4 (125) and ref_clk 102.1 (10).
 4. The flow runs nextpnr with `--timing-allow-fail` so that reports are written; the timing check
    script decides. A release must run without it.
 5. The crossing routed-delay check (scripts/timing_check.py) has not yet run on a routed design,
