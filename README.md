@@ -70,7 +70,15 @@ runs/2026-12-20-unit-timing.
    reaches 101 to 105 MHz, below the 150 MHz core clock itself; the merge 165 to 175 MHz; the
    histogram banks 156 to 158 MHz; the N-fold counter 161 to 171 MHz; the link unit's core side
    156 to 168 MHz. Inferred block RAM reads skip the EBR output register, whose 4.26 ns clock to
-   out alone limits such paths to about 195 MHz. Closure work has not started.
+   out alone limits such paths to about 195 MHz. For the pair unit three attempts have missed
+   150 MHz: the first design (85 to 91 MHz), a pipelining pass of its sweep and arbiters (101 to
+   105 MHz), and a third pass over its round robin, walker stop decision, new-tag subtracts and
+   history write address, whose variants all ended between 98.5 and 112 MHz while adding up to
+   9,000 LUTs, so none was kept. Its best kept figure is 105.3 MHz. What limits it is routing
+   (70 to 85% of each critical path): every walker sits at its own block RAM across the device,
+   and the shared queues, arbiters and selection table are pulled between them. The next step is
+   registering every signal that crosses between a walker and the shared logic at both ends,
+   with credit handshakes, and placement regions.
 2. The design fills about 90% of the device's logic cells, against the 59% the requirements'
    estimates imply. The pair unit is about 25,000 LUTs against its 9,000 estimate; one area pass
    has been made (26,518 to 24,962).
