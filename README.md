@@ -45,8 +45,10 @@ loaded the machine, and 11 minutes on a quieter machine.
 
 ## Status
 
-Test results come from commit c3f9e57; the unit timing from cbd7e92 and the later commits named in
-runs/2026-12-20-unit-timing.
+Test results come from commit c3f9e57, whose design and testbenches are unchanged in later commits
+apart from the shared unit testbench script; the unit timing comes from cbd7e92 and the later
+commits named in runs/2026-12-20-unit-timing, and the whole-design runs from the commits named in
+their records.
 
 | Item | State |
 |---|---|
