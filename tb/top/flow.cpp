@@ -6,6 +6,7 @@
 #include <cinttypes>
 #include <cmath>
 #include <cstdint>
+#include <cstdio>
 #include <cstdlib>
 
 namespace tb {
@@ -255,56 +256,35 @@ void Flow::schedule_disturbances(const Segment& segment)
         Picoseconds end = after_epoch(event.start_us + event.duration_us);
         double ppm = event.ppm;
         int number = event.board;
+        // set the board's mode for the event, then back to normal at its end
+        auto disturb = [&](Board::Mode mode, const std::string& begin, const std::string& finish) {
+            double mode_ppm = mode == Board::Mode::drifting ? ppm : 0.0;
+            scheduler.at(start, [board, number, mode, mode_ppm, begin] {
+                Log::get().note("board %d: %s", number, begin.c_str());
+                board->set_mode(mode, mode_ppm);
+            });
+            scheduler.at(end, [board, number, finish] {
+                Log::get().note("board %d: %s", number, finish.c_str());
+                board->set_mode(Board::Mode::normal);
+            });
+        };
+        char drift_note[64];
+        std::snprintf(drift_note, sizeof drift_note, "drifts %.0f ppm without reporting it", ppm);
         switch (event.kind) {
         case Disturbance::dropout_silent:
-            scheduler.at(start, [board, number] {
-                Log::get().note("board %d: unplugged, silent", number);
-                board->set_mode(Board::Mode::silent);
-            });
-            scheduler.at(end, [board, number] {
-                Log::get().note("board %d: plugged in again", number);
-                board->set_mode(Board::Mode::normal);
-            });
+            disturb(Board::Mode::silent, "unplugged, silent", "plugged in again");
             break;
         case Disturbance::dropout_noise:
-            scheduler.at(start, [board, number] {
-                Log::get().note("board %d: unplugged, lanes chatter", number);
-                board->set_mode(Board::Mode::noise);
-            });
-            scheduler.at(end, [board, number] {
-                Log::get().note("board %d: plugged in again", number);
-                board->set_mode(Board::Mode::normal);
-            });
+            disturb(Board::Mode::noise, "unplugged, lanes chatter", "plugged in again");
             break;
         case Disturbance::unlock:
-            scheduler.at(start, [board, number] {
-                Log::get().note("board %d: loses lock and reports it", number);
-                board->set_mode(Board::Mode::unlocked);
-            });
-            scheduler.at(end, [board, number] {
-                Log::get().note("board %d: reference lock regained", number);
-                board->set_mode(Board::Mode::normal);
-            });
+            disturb(Board::Mode::unlocked, "loses lock and reports it", "reference lock regained");
             break;
         case Disturbance::drift:
-            scheduler.at(start, [board, number, ppm] {
-                Log::get().note("board %d: drifts %.0f ppm without reporting it", number, ppm);
-                board->set_mode(Board::Mode::drifting, ppm);
-            });
-            scheduler.at(end, [board, number] {
-                Log::get().note("board %d: drift ends, count stays off until a marker", number);
-                board->set_mode(Board::Mode::normal);
-            });
+            disturb(Board::Mode::drifting, drift_note, "drift ends, count stays off until a marker");
             break;
         case Disturbance::power_cycle:
-            scheduler.at(start, [board, number] {
-                Log::get().note("board %d: powered off", number);
-                board->set_mode(Board::Mode::off);
-            });
-            scheduler.at(end, [board, number] {
-                Log::get().note("board %d: powered on", number);
-                board->set_mode(Board::Mode::normal);
-            });
+            disturb(Board::Mode::off, "powered off", "powered on");
             break;
         case Disturbance::absent_at_epoch:
             scheduler.at(start, [board, number] {
