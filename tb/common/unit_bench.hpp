@@ -32,6 +32,14 @@ inline int64_t difference(uint64_t a, uint64_t b)
 // a is at or after b in modular order
 inline bool at_or_after(uint64_t a, uint64_t b) { return difference(a, b) >= 0; }
 
+// One merged tag offered to a unit
+struct Offer {
+    int64_t time;
+    uint8_t channel;
+    uint8_t basis;
+    uint64_t earliest;  // first cycle the tag may be offered
+};
+
 class Random {
 public:
     explicit Random(uint64_t seed) : engine_(seed) {}

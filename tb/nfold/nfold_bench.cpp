@@ -21,12 +21,7 @@ constexpr int reset_cycles = 8;
 // Tags start after the unit has settled on its configuration
 constexpr uint64_t first_offer = 400;
 
-struct Offer {
-    int64_t time;
-    uint8_t channel;
-    uint8_t basis;
-    uint64_t earliest;
-};
+using unit::Offer;
 
 struct Stimulus {
     std::vector<Offer> tags;

@@ -19,12 +19,7 @@ constexpr int per_bank = 12;
 constexpr int bins = 2048;
 constexpr int reset_cycles = 8;
 
-struct Offer {
-    int64_t time;
-    uint8_t channel;
-    uint8_t basis;
-    uint64_t earliest;  // first cycle the tag may be offered
-};
+using unit::Offer;
 
 struct Stimulus {
     std::vector<Offer> tags;  // merged order
