@@ -64,7 +64,27 @@ module board_unit
   localparam int P_BASIS  = F_BASIS - 4;
   localparam int P_COARSE = F_COARSE_LO - 4;
 
-  logic [4:0] quiet;
+  // Count cycles with 10-bit LFSRs, which need no carry chains. Each
+  // counter starts from zero, and the state after n steps stands for n.
+  typedef logic [9:0] tally_t;
+
+  function automatic tally_t tally_step(input tally_t state);
+    return {state[8:0], !(state[9] ^ state[6])};
+  endfunction
+
+  function automatic tally_t tally_after(input int steps);
+    tally_t state;
+    state = '0;
+    for (int i = 0; i < steps; i++) state = tally_step(state);
+    return state;
+  endfunction
+
+  localparam tally_t QUIET_LAST   = tally_after(QUIET_CYCLES - 1);
+  localparam tally_t SILENCE_LAST = tally_after(SILENCE_CYCLES - 1);
+  localparam tally_t RATE_LAST    = tally_after(RATE_WINDOW - 1);
+  localparam tally_t DRIFT_LAST   = tally_after(DRIFT_WINDOW - 1);
+
+  tally_t     quiet;
   logic       quiet_done;
   logic       generation;
   logic       r1_valid;
@@ -109,6 +129,18 @@ module board_unit
   logic [17:0]            lag_now;
   logic [15:0]            lowest_back;
 
+  // Test the offset against the plausible window on its low half
+  // The window is below 2^16, so an offset whose upper half is not a sign
+  // extension lies outside it, and one that is needs only a 16-bit compare
+  // (above) or the carry of a 16-bit sum (below).
+  logic back_above;
+  logic back_below;
+  logic back_carry;
+
+  assign back_carry = 1'((17'(r1_back[15:0]) + 17'(plausible_window)) >> 16);
+  assign back_above = !r1_back[31] && ((r1_back[30:16] != '0) || (r1_back[15:0] > plausible_window));
+  assign back_below = r1_back[31] && ((r1_back[30:16] != '1) || !back_carry);
+
   // Find the lag behind G less the latency
   assign lag_now = r1_back[17:0] - {{2{latency[15]}}, latency};
 
@@ -119,8 +151,7 @@ module board_unit
 
     if (r1_move) begin
       r2_frame       <= r1_frame;
-      r2_implausible <= ($signed(r1_back) > $signed({16'd0, plausible_window}))
-                     || ($signed(r1_back) < -$signed({16'd0, plausible_window}));
+      r2_implausible <= back_above || back_below;
       r2_back        <= r1_back[15:0];
       // Test the lag limits on its upper bits, with no second carry chain
       r2_ahead       <= lag_now[17] && (lag_now[17:6] != '1);
@@ -139,16 +170,18 @@ module board_unit
   end
 
   // Decode the frame under decision
-  logic                   plausible;
-  logic [1:0]             channel;
-  logic                   locked;
-  logic                   count_valid;
-  logic [COARSE_BITS-1:0] coarse;
-  logic                   latency_known;
-  logic [1:0]             reject_run;
-  logic [4:0]             good_idles;
-  logic                   almost_joined;
-  logic [15:0]            lowest_next;
+  // The run of good idle frames is a thermometer code, one flop a frame,
+  // which saturates at IDLES_TO_JOIN by itself.
+  logic                     plausible;
+  logic [1:0]               channel;
+  logic                     locked;
+  logic                     count_valid;
+  logic [COARSE_BITS-1:0]   coarse;
+  logic                     latency_known;
+  logic [1:0]               reject_run;
+  logic [IDLES_TO_JOIN-1:0] good_idles;
+  logic                     almost_joined;
+  logic [15:0]              lowest_next;
 
   assign channel     = r2_frame[P_CHAN +: 2];
   assign locked      = r2_frame[P_LOCKED];
@@ -189,7 +222,7 @@ module board_unit
   // Keep the smallest offset of the run of good idle frames
   // The latency is the minimum over the frames that qualify the board, so a
   // frame held up in the board queue never sets it.
-  assign lowest_next = ((good_idles == '0) || r2_lower) ? r2_back : lowest_back;
+  assign lowest_next = (!good_idles[0] || r2_lower) ? r2_back : lowest_back;
 
   // Register the causes that a frame carries
   // The death follows one cycle after its frame. The next frame cannot reach
@@ -214,7 +247,7 @@ module board_unit
   logic       pending_lost;
   logic       pending_behind;
   logic       silent;
-  logic [7:0] silence;
+  tally_t     silence;
   logic [5:0] death_cause;
 
   always_comb begin
@@ -272,8 +305,8 @@ module board_unit
       cause         <= '0;
     end else begin
       if (!quiet_done) begin
-        quiet      <= quiet - 1'b1;
-        quiet_done <= (quiet == 5'd1);
+        quiet      <= tally_step(quiet);
+        quiet_done <= (quiet == QUIET_LAST);
       end
 
       if (r2_done) begin
@@ -284,9 +317,8 @@ module board_unit
           good_idles    <= '0;
           almost_joined <= 1'b0;
         end else if (idle) begin
-          good_idles    <= !counted ? '0
-                         : (good_idles == 5'(IDLES_TO_JOIN)) ? good_idles : good_idles + 1'b1;
-          almost_joined <= counted && (good_idles >= 5'(IDLES_TO_JOIN - 2));
+          good_idles    <= counted ? {good_idles[IDLES_TO_JOIN-2:0], 1'b1} : '0;
+          almost_joined <= counted && good_idles[IDLES_TO_JOIN-3];
         end
 
         if (counted) lowest_back <= lowest_next;
@@ -308,7 +340,7 @@ module board_unit
         cause         <= death_cause;
         good_idles    <= '0;
         almost_joined <= 1'b0;
-        quiet         <= 5'(QUIET_CYCLES);
+        quiet         <= '0;
         quiet_done    <= 1'b0;
         gap_valid     <= 1'b1;
         gap_kind      <= 1'b0;
@@ -316,7 +348,7 @@ module board_unit
         gap_coarse    <= g_coarse;
       end else if (join_now) begin
         joined        <= 1'b1;
-        quiet         <= 5'(QUIET_CYCLES);
+        quiet         <= '0;
         quiet_done    <= 1'b0;
         gap_valid     <= 1'b1;
         gap_kind      <= 1'b1;
@@ -337,7 +369,7 @@ module board_unit
   end
 
   // Check the link clock rate
-  logic [8:0]  rate_cycle;
+  tally_t      rate_cycle;
   logic [11:0] rate_last;
   logic [11:0] rate_count;
   logic        rate_clean;
@@ -348,9 +380,17 @@ module board_unit
   logic [11:0] rate_judged_count;
   logic        rate_off;
 
-  assign rate_end   = (rate_cycle == 9'(RATE_WINDOW - 1));
+  assign rate_end   = (rate_cycle == RATE_LAST);
   assign rate_count = link_cycle_count - rate_last;
-  assign rate_off   = (rate_judged_count < 12'(RATE_LOW)) || (rate_judged_count > 12'(RATE_HIGH));
+
+  // Judge the count on its bits above 5 and its low 5 bits, which holds
+  // while both limits lie in one step of 32 cycles
+  assign rate_off = (rate_judged_count[11:5] != 7'(RATE_LOW / 32)) || (rate_judged_count[4:0] < 5'(RATE_LOW % 32))
+                 || (rate_judged_count[4:0] > 5'(RATE_HIGH % 32));
+
+  if (RATE_LOW / 32 != RATE_HIGH / 32) begin : gen_rate_check
+    $error("board_unit: the rate limits must lie in one step of 32 cycles");
+  end
 
   // Judge no window that holds a restart, nor the two after it, so that a
   // count spanning the restart never kills a board that has just rejoined
@@ -362,7 +402,7 @@ module board_unit
       rate_primed <= 1'b0;
       rate_skip   <= 2'(RATE_SKIPPED);
     end else begin
-      rate_cycle  <= rate_end ? '0 : rate_cycle + 1'b1;
+      rate_cycle  <= rate_end ? '0 : tally_step(rate_cycle);
       rate_judged <= rate_end && rate_primed && rate_clean && !restarting && (rate_skip == '0);
       rate_judged_count <= rate_count;
       if (restarting) rate_skip <= 2'(RATE_SKIPPED);
@@ -386,16 +426,16 @@ module board_unit
   // Queueing in the board only adds lag, so a window in which no idle frame
   // came within the limit means the board itself has fallen behind. Keeping
   // whether any frame came within the limit is the same test as the minimum.
-  logic [8:0] drift_cycle;
+  tally_t     drift_cycle;
   logic       drift_end;
   logic       drift_seen;
   logic       drift_close;
 
-  assign drift_end = (drift_cycle == 9'(DRIFT_WINDOW - 1));
+  assign drift_end = (drift_cycle == DRIFT_LAST);
 
   always_ff @(posedge clk) begin
     if (rst) drift_cycle <= '0;
-    else drift_cycle <= drift_cycle + 1'b1;
+    else drift_cycle <= drift_end ? '0 : tally_step(drift_cycle);
 
     if (rst || death || !joined) begin
       drift_seen  <= 1'b0;
@@ -427,17 +467,25 @@ module board_unit
   end
 
   // Count cycles without a frame
+  // Only frames restart the count. A death leaves the board not joined, and
+  // it joins again only after frames have restarted the count.
   always_ff @(posedge clk) begin
-    if (rst || death || frame_valid || r1_valid || r2_valid) begin
+    if (rst || frame_valid || r1_valid || r2_valid) begin
       silence <= '0;
       silent  <= 1'b0;
     end else if (!silent) begin
-      silence <= silence + 1'b1;
-      silent  <= (silence == 8'(SILENCE_CYCLES - 1));
+      silence <= tally_step(silence);
+      silent  <= (silence == SILENCE_LAST);
     end
   end
 
   // Counters
+  // A run lost counts as a loss of sync. It is added to the step first to
+  // keep one carry chain on the count.
+  logic [4:0] sync_loss_add;
+
+  assign sync_loss_add = 5'(sync_loss_step) + 5'(run_lost);
+
   always_ff @(posedge clk) begin
     if (rst || clear_counters) begin
       frames      <= '0;
@@ -449,7 +497,7 @@ module board_unit
       if (r2_done) frames <= frames + 1'b1;
       if (r2_done && rejected) implausible <= implausible + 1'b1;
       crc_errors  <= crc_errors + 32'(crc_error_step);
-      sync_losses <= sync_losses + 32'(sync_loss_step) + 32'(r2_done && run_lost);
+      sync_losses <= sync_losses + 32'(sync_loss_add);
       if (death) deaths <= deaths + 1'b1;
     end
   end

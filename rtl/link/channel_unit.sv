@@ -28,7 +28,6 @@ module channel_unit
   localparam int COUNT_BITS_HERE = CAL_WINDOW_LOG2 + 1;
   localparam int CODES           = 1 << CODE_BITS;
   localparam int FIFO_LOG2       = 6;
-  localparam int FIFO_DEPTH      = 1 << FIFO_LOG2;
 
   typedef enum logic [1:0] {
     OP_NONE  = 2'd0,
@@ -43,6 +42,7 @@ module channel_unit
   // Register the incoming beat
   logic                   s0_valid;
   logic                   s0_tag;
+  logic                   s0_own;
   raw_tag_t               s0_raw;
   logic [COARSE_BITS-1:0] s0_watermark;
   logic                   s0_joined;
@@ -50,6 +50,7 @@ module channel_unit
   always_ff @(posedge clk) begin
     s0_valid     <= beat_valid && !flush && !rst;
     s0_tag       <= beat_tag;
+    s0_own       <= beat_valid && beat_tag && !flush && !rst;
     s0_raw       <= beat_raw;
     s0_watermark <= beat_watermark;
     s0_joined    <= beat_joined;
@@ -57,10 +58,8 @@ module channel_unit
 
   // Number the tag and pick its table
   logic                   clearing;
-  logic [CODE_BITS:0]     clear_address;
   logic                   building;
-  logic [CODE_BITS-1:0]   build_code;
-  logic                   build_half;
+  logic [CODE_BITS:0]     sweep_address;
   logic                   count_half;
   logic [CAL_WINDOW_LOG2-1:0] window_position;
   logic                   linear;
@@ -75,6 +74,27 @@ module channel_unit
   logic                   at_window_last;
   logic                   at_swap_position;
 
+  // Count tags in the window with an LFSR, which needs no carry chain
+  // Its period is one short of the window, so it restarts from zero at each
+  // window end. Position 65534 is the state before zero.
+  function automatic logic [15:0] window_step(input logic [15:0] state);
+    return {state[14:0], !(state[15] ^ state[14] ^ state[12] ^ state[3])};
+  endfunction
+
+  function automatic logic [15:0] window_state(input int steps);
+    logic [15:0] state;
+    state = '0;
+    for (int i = 0; i < steps; i++) state = window_step(state);
+    return state;
+  endfunction
+
+  localparam logic [15:0] WINDOW_LAST_STATE = 16'h8000;
+  localparam logic [15:0] WINDOW_SWAP_STATE = window_state(CAL_SWAP_DELAY - 1);
+
+  if (CAL_WINDOW_LOG2 != 16 || window_step(WINDOW_LAST_STATE) != '0) begin : gen_window_check
+    $error("channel_unit: the window LFSR needs a 2^16 window");
+  end
+
   // Delay a calibration restart until the two tags that the board unit may
   // already have sent have been numbered, so that every tag taken before the
   // restart belongs to the old count and every later one to the new count.
@@ -83,31 +103,27 @@ module channel_unit
     else restart_delay <= {restart_delay[0], cal_restart};
 
   assign restart    = rst || restart_delay[1];
-  assign s0_counted = s0_valid && s0_tag && !clearing;
+  assign s0_counted = s0_own && !clearing;
   assign swap       = s0_counted && table_pending && at_swap_position;
   assign window_end = s0_counted && at_window_last;
 
   count_op_t      c0_op;
   count_address_t c0_address;
 
+  // Clear and build never overlap, so they share one address counter
   always_comb begin
-    c0_op      = OP_NONE;
-    c0_address = {count_half, s0_raw.code};
-    if (s0_counted) begin
-      c0_op = OP_COUNT;
-    end else if (clearing) begin
-      c0_op      = OP_ZERO;
-      c0_address = clear_address;
-    end else if (building) begin
-      c0_op      = OP_BUILD;
-      c0_address = {build_half, build_code};
-    end
+    c0_op = OP_NONE;
+    if (s0_counted) c0_op = OP_COUNT;
+    else if (clearing) c0_op = OP_ZERO;
+    else if (building) c0_op = OP_BUILD;
   end
+
+  assign c0_address = s0_counted ? {count_half, s0_raw.code} : sweep_address;
 
   always_ff @(posedge clk) begin
     if (restart) begin
       clearing        <= 1'b1;
-      clear_address   <= '0;
+      sweep_address   <= '0;
       building        <= 1'b0;
       count_half      <= 1'b0;
       window_position <= '0;
@@ -117,27 +133,20 @@ module channel_unit
       table_pending   <= 1'b0;
       if (rst) active_bank <= 1'b0;
     end else begin
-      if (c0_op == OP_ZERO) begin
-        clear_address <= clear_address + 1'b1;
-        if (&clear_address) clearing <= 1'b0;
-      end
-
-      if (c0_op == OP_BUILD) begin
-        build_code <= build_code + 1'b1;
-        if (&build_code) building <= 1'b0;
-      end
+      if (c0_op == OP_ZERO || c0_op == OP_BUILD) sweep_address <= sweep_address + 1'b1;
+      if (c0_op == OP_ZERO && &sweep_address) clearing <= 1'b0;
+      if (c0_op == OP_BUILD && &sweep_address[CODE_BITS-1:0]) building <= 1'b0;
 
       if (s0_counted) begin
-        window_position  <= window_position + 1'b1;
-        at_window_last   <= (window_position == CAL_WINDOW_LOG2'((1 << CAL_WINDOW_LOG2) - 2));
-        at_swap_position <= (window_position == CAL_WINDOW_LOG2'(CAL_SWAP_DELAY - 1));
+        window_position  <= window_end ? '0 : window_step(window_position);
+        at_window_last   <= (window_position == WINDOW_LAST_STATE);
+        at_swap_position <= (window_position == WINDOW_SWAP_STATE);
       end
 
       if (window_end) begin
-        building   <= 1'b1;
-        build_code <= '0;
-        build_half <= count_half;
-        count_half <= !count_half;
+        building      <= 1'b1;
+        sweep_address <= {count_half, CODE_BITS'(0)};
+        count_half    <= !count_half;
       end
 
       if (table_done) table_pending <= 1'b1;
@@ -151,6 +160,7 @@ module channel_unit
   end
 
   // Count memory, read through three stages with forwarding
+  // Each result is written as soon as it is computed, in the third stage.
   // A read that meets a write of the same address is forwarded below, so the
   // RAM needs no collision logic of its own.
   (* no_rw_check *) count_t count_memory [2 * CODES];
@@ -160,33 +170,35 @@ module channel_unit
   count_op_t      c2_op;
   count_address_t c2_address;
   count_t         c2_read;
+  count_t         c2_value;
+  count_t         c2_count;
+  count_t         c2_result;
   count_op_t      c3_op;
   count_address_t c3_address;
   count_t         c3_value;
   count_t         c3_result;
-  logic           w1_valid;
-  count_address_t w1_address;
   count_t         w1_result;
-  count_t         w2_result;
-  count_t         c2_value;
 
   always_ff @(posedge clk) count_read <= count_memory[c0_address];
 
   always_ff @(posedge clk)
-    if (c3_op != OP_NONE) count_memory[c3_address] <= c3_result;
+    if (c2_op != OP_NONE) count_memory[c2_address] <= c2_result;
 
-  // Match one stage early against the results that will still be on their
-  // way into the memory when this operation computes, youngest first
+  // Match one stage early against the two results that the read missed,
+  // youngest first
   logic c2_from_c3;
   logic c2_from_w1;
-  logic c2_from_w2;
 
   always_comb begin
     c2_value = c2_read;
-    if (c2_from_w2) c2_value = w2_result;
     if (c2_from_w1) c2_value = w1_result;
     if (c2_from_c3) c2_value = c3_result;
   end
+
+  // Zero the operand rather than the sum, which keeps the mux ahead of the
+  // carry chain on the way into the RAM
+  assign c2_count  = (c2_op == OP_COUNT) ? c2_value : '0;
+  assign c2_result = c2_count + COUNT_BITS_HERE'(c2_op == OP_COUNT);
 
   always_ff @(posedge clk) begin
     c1_op      <= rst ? OP_NONE : c0_op;
@@ -196,15 +208,11 @@ module channel_unit
     c2_read    <= count_read;
     c2_from_c3 <= (c2_op != OP_NONE) && (c2_address == c1_address);
     c2_from_w1 <= (c3_op != OP_NONE) && (c3_address == c1_address);
-    c2_from_w2 <= w1_valid && (w1_address == c1_address);
     c3_op      <= rst ? OP_NONE : c2_op;
     c3_address <= c2_address;
     c3_value   <= c2_value;
-    c3_result  <= (c2_op == OP_COUNT) ? c2_value + 1'b1 : '0;
-    w1_valid   <= !rst && c3_op != OP_NONE;
-    w1_address <= c3_address;
+    c3_result  <= c2_result;
     w1_result  <= c3_result;
-    w2_result  <= w1_result;
   end
 
   // Build the table from the finished window
@@ -256,6 +264,14 @@ module channel_unit
   always_ff @(posedge clk) table_read <= table_memory[{read_bank, s0_raw.code}];
 
   // Convert and delay
+  // Only time bits 34:0 are kept. The upper bits are rebuilt at the head.
+  localparam int KEPT_BITS = 35;
+
+  typedef struct packed {
+    logic                 basis;
+    logic [KEPT_BITS-1:0] time_;
+  } entry_t;
+
   logic                   p1_valid;
   logic                   p1_tag;
   logic                   p1_linear;
@@ -267,70 +283,125 @@ module channel_unit
   logic [FINE_BITS-1:0]   p2_table;
   logic                   p3_valid;
   logic                   p3_tag;
-  chan_tag_t              p3_tag_value;
+  entry_t                 p3_entry;
   logic [FINE_BITS-1:0]   p2_entry;
 
   assign p2_entry = p2_linear ? {p2_raw.code, 4'b0000} : p2_table;
 
   always_ff @(posedge clk) begin
-    p1_valid     <= s0_valid && !flush && !rst;
-    p1_tag       <= s0_tag;
-    p1_linear    <= linear && !swap;
-    p1_raw       <= s0_raw;
-    p2_valid     <= p1_valid && !flush && !rst;
-    p2_tag       <= p1_tag;
-    p2_linear    <= p1_linear;
-    p2_raw       <= p1_raw;
-    p2_table     <= table_read;
-    p3_valid     <= p2_valid && !flush && !rst;
-    p3_tag       <= p2_tag;
-    p3_tag_value.time_ <= {p2_raw.coarse, p2_entry} + TIME_BITS'(delay);
-    p3_tag_value.basis <= p2_raw.basis;
+    p1_valid       <= s0_valid && !flush && !rst;
+    p1_tag         <= s0_tag;
+    p1_linear      <= linear && !swap;
+    p1_raw         <= s0_raw;
+    p2_valid       <= p1_valid && !flush && !rst;
+    p2_tag         <= p1_tag;
+    p2_linear      <= p1_linear;
+    p2_raw         <= p1_raw;
+    p2_table       <= table_read;
+    p3_valid       <= p2_valid && !flush && !rst;
+    p3_tag         <= p2_tag;
+    p3_entry.time_ <= KEPT_BITS'({p2_raw.coarse, p2_entry}) + KEPT_BITS'(delay);
+    p3_entry.basis <= p2_raw.basis;
   end
 
-  // Channel FIFO in distributed memory
-  chan_tag_t            fifo_memory [FIFO_DEPTH];
-  logic [FIFO_LOG2:0]   fifo_write;
-  logic [FIFO_LOG2:0]   fifo_read;
-  logic [FIFO_LOG2:0]   occupancy;
-  logic                 fifo_load;
-  logic                 head_pop;
-  logic                 fifo_push;
-  logic [FIFO_LOG2:0]   stored;
-  logic [FIFO_LOG2:0]   stored_next;
-  logic                 stored_any;
+  // Channel FIFO, a front in distributed memory and a back in block memory
+  // The front takes every tag while the back is idle and the front holds
+  // fewer than 8 entries, half its depth. Later tags queue in the back,
+  // which refills the front three cycles after each fetch. The front
+  // therefore never empties while the back holds a tag, and the head loads
+  // whenever the front holds one, as from a single FIFO. The front level
+  // takes each load a cycle late, which keeps the load off its carry chain
+  // and only overstates the level by one.
+  localparam int FRONT_LOG2 = 4;
+  localparam int BACK_LOG2  = 7;
+
+  // Step the back pointers as a 7-bit LFSR, which needs no carry chain
+  // and visits 127 addresses, more than the back ever holds
+  function automatic logic [BACK_LOG2-1:0] next_back(input logic [BACK_LOG2-1:0] pointer);
+    return {pointer[BACK_LOG2-2:0], pointer[BACK_LOG2-1] ^ pointer[BACK_LOG2-2]};
+  endfunction
+
+  (* ram_style = "distributed" *) entry_t front_memory [1 << FRONT_LOG2];
+  (* no_rw_check, ram_style = "block" *) entry_t back_memory [1 << BACK_LOG2];
+  logic [FRONT_LOG2:0]   front_write;
+  logic [FRONT_LOG2:0]   front_read;
+  logic [FRONT_LOG2:0]   front_level;
+  logic                  front_loaded;
+  logic [BACK_LOG2-1:0]  back_write;
+  logic [BACK_LOG2-1:0]  back_read;
+  logic                  back_any;
+  logic                  back_busy;
+  logic                  to_back;
+  logic                  to_front;
+  logic                  fetch;
+  logic                  fetch_read;
+  logic                  fetch_held;
+  entry_t                back_data;
+  entry_t                fetched;
+  entry_t                front_entry;
+  logic [TIME_BITS-KEPT_BITS-1:0] head_upper;
+  logic [FIFO_LOG2:0]    occupancy;
+  logic                  fifo_load;
+  logic                  head_pop;
+  logic                  fifo_push;
+  logic                  front_any;
 
   assign head_pop    = head_valid && head_ready;
   assign fifo_push   = p3_valid && p3_tag;
-  assign fifo_load   = stored_any && (!head_valid || head_ready);
-  assign stored_next = stored + (FIFO_LOG2 + 1)'(fifo_push) - (FIFO_LOG2 + 1)'(fifo_load);
+  assign front_any   = (front_write != front_read);
+  assign fifo_load   = front_any && (!head_valid || head_ready);
+  assign back_any    = (back_write != back_read);
+  assign back_busy   = back_any || fetch_read || fetch_held;
+  assign to_back     = fifo_push && (back_busy || front_level[FRONT_LOG2 -: 2] != '0);
+  assign to_front    = fifo_push && !to_back;
+  assign fetch       = back_any && !front_level[FRONT_LOG2];
+  assign front_entry = front_memory[front_read[FRONT_LOG2-1:0]];
 
   // Register the ready and leave room for the two tags that can still be
-  // on their way from the board unit when it falls
+  // on their way from the board unit when it falls, at 62 of 64 entries
   always_ff @(posedge clk)
-    tag_ready <= (occupancy < (FIFO_LOG2 + 1)'(FIFO_DEPTH - 2)) && !clearing && !building && !restart
+    tag_ready <= !occupancy[FIFO_LOG2] && !(&occupancy[FIFO_LOG2-1:1]) && !clearing && !building && !restart
               && !cal_restart && !restart_delay[0] && !flush;
 
+  // Write the front from the pipe or from the back
   always_ff @(posedge clk)
-    if (fifo_push) fifo_memory[fifo_write[FIFO_LOG2-1:0]] <= p3_tag_value;
+    if (to_front || fetch_held) front_memory[front_write[FRONT_LOG2-1:0]] <= fetch_held ? fetched : p3_entry;
+
+  // Queue later tags in the back
+  always_ff @(posedge clk)
+    if (to_back) back_memory[back_write] <= p3_entry;
+
+  // Read the back every cycle and register its output before any logic
+  always_ff @(posedge clk) begin
+    back_data <= back_memory[back_read];
+    fetched   <= back_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      fifo_write <= '0;
-      fifo_read  <= '0;
-      occupancy  <= '0;
-      head_valid <= 1'b0;
-      stored     <= '0;
-      stored_any <= 1'b0;
+      front_write  <= '0;
+      front_read   <= '0;
+      front_level  <= '0;
+      front_loaded <= 1'b0;
+      back_write   <= BACK_LOG2'(1);
+      back_read    <= BACK_LOG2'(1);
+      fetch_read   <= 1'b0;
+      fetch_held   <= 1'b0;
+      occupancy    <= '0;
+      head_valid   <= 1'b0;
     end else begin
-      stored     <= stored_next;
-      stored_any <= (stored_next != '0);
-      if (fifo_push) fifo_write <= fifo_write + 1'b1;
+      fetch_read   <= fetch;
+      fetch_held   <= fetch_read;
+      front_loaded <= fifo_load;
+      front_level  <= front_level + (FRONT_LOG2 + 1)'(to_front || fetch) - (FRONT_LOG2 + 1)'(front_loaded);
+      if (to_front || fetch_held) front_write <= front_write + 1'b1;
+      if (to_back) back_write <= next_back(back_write);
+      if (fetch) back_read <= next_back(back_read);
       occupancy <= occupancy + (FIFO_LOG2 + 1)'(beat_valid && beat_tag) - (FIFO_LOG2 + 1)'(head_pop);
       if (fifo_load) begin
-        head       <= fifo_memory[fifo_read[FIFO_LOG2-1:0]];
+        head       <= {head_upper, front_entry.time_, front_entry.basis};
         head_valid <= 1'b1;
-        fifo_read  <= fifo_read + 1'b1;
+        front_read <= front_read + 1'b1;
       end else if (head_pop) begin
         head_valid <= 1'b0;
       end
@@ -342,7 +413,7 @@ module channel_unit
   time_t latest_bound;
   logic  latest_joined;
 
-  assign frame_bound = {s0_watermark, FINE_BITS'(0)} + TIME_BITS'(delay);
+  assign frame_bound = {s0_watermark + COARSE_BITS'($signed(delay[DELAY_BITS-1:FINE_BITS])), delay[FINE_BITS-1:0]};
 
   always_ff @(posedge clk)
     if (rst || flush) begin
@@ -363,31 +434,58 @@ module channel_unit
     else if (s0_valid && (occupancy == '0 || (occupancy == (FIFO_LOG2 + 1)'(1) && s0_tag)))
       inside_bound <= frame_bound;
 
+  // Rebuild the upper time bits of the next head
+  // Every tag inside lies within 2^33 LSB (8.4 ms) of the inside bound,
+  // because a head leaves the merge within L + 2^19 LSB (0.27 ms at the
+  // largest L). Bits 34:33 of the tag against those of the bound then tell
+  // whether bits 43:35 step up or down from the bound's.
+  logic [1:0] upper_step;
+
+  always_comb begin
+    upper_step = 2'd0;
+    if (front_entry.time_[KEPT_BITS-1 -: 2] == 2'd0 && inside_bound[KEPT_BITS-1 -: 2] == 2'd3) upper_step = 2'd1;
+    if (front_entry.time_[KEPT_BITS-1 -: 2] == 2'd3 && inside_bound[KEPT_BITS-1 -: 2] == 2'd0) upper_step = 2'd3;
+  end
+
+  assign head_upper = inside_bound[TIME_BITS-1:KEPT_BITS] + {{(TIME_BITS - KEPT_BITS - 1){upper_step[1]}}, upper_step[0]};
+
   // Bound, floored at G - L while the unit is empty
-  time_t candidate;
-  time_t floor_time;
-  time_t floor_gap;
-  time_t candidate_held;
-  time_t floor_held;
-  time_t inside_last;
-  logic  bound_joined;
-  logic  held_joined;
-  logic  bound_inside;
-  logic  held_inside;
+  // The floor has a zero fine part, so its distance to the candidate is
+  // taken on the coarse bits, with a borrow when the candidate's fine part
+  // is not zero.
+  time_t                  candidate;
+  logic [COARSE_BITS-1:0] floor_coarse;
+  logic [COARSE_BITS-1:0] floor_sum;
+  logic [COARSE_BITS-1:0] floor_gap;
+  logic                   floor_borrow;
+  time_t                  candidate_held;
+  logic [COARSE_BITS-1:0] floor_held;
+  time_t                  inside_last;
+  logic                   bound_joined;
+  logic                   held_joined;
+  logic                   bound_inside;
+  logic                   held_inside;
+  logic                   floor_after;
+  logic                   fine_borrow;
+
+  assign fine_borrow = (candidate[FINE_BITS-1:0] != '0);
+  assign floor_sum   = COARSE_BITS'(({floor_coarse, 1'b0} - {candidate[TIME_BITS-1:FINE_BITS], fine_borrow}) >> 1);
+  assign floor_after = !floor_gap[COARSE_BITS-1] && (floor_gap != '0 || floor_borrow);
 
   always_ff @(posedge clk) begin
     candidate      <= latest_bound;
-    floor_time     <= {g_coarse - COARSE_BITS'(latency_bound), FINE_BITS'(0)};
+    floor_coarse   <= g_coarse - COARSE_BITS'(latency_bound);
     bound_joined   <= latest_joined && !rst && !flush;
     bound_inside   <= (occupancy != '0) && !rst && !flush;
-    floor_gap      <= floor_time - candidate;
+    floor_gap      <= floor_sum;
+    floor_borrow   <= fine_borrow;
     candidate_held <= candidate;
-    floor_held     <= floor_time;
+    floor_held     <= floor_coarse;
     held_joined    <= bound_joined && !rst && !flush;
     held_inside    <= bound_inside && !rst && !flush;
     inside_last    <= inside_bound;
     if (held_inside) bound <= inside_last;
-    else if (!held_joined || (!floor_gap[TIME_BITS-1] && floor_gap != '0)) bound <= floor_held;
+    else if (!held_joined || floor_after) bound <= {floor_held, FINE_BITS'(0)};
     else bound <= candidate_held;
   end
 
@@ -397,7 +495,7 @@ module channel_unit
       tags   <= '0;
       tables <= '0;
     end else begin
-      if (s0_valid && s0_tag) tags <= tags + 1'b1;
+      if (s0_own) tags <= tags + 1'b1;
       if (swap) tables <= tables + 1'b1;
     end
   end

@@ -16,9 +16,9 @@ module deframer
   localparam int RUN_TO_LOCK = 4;
   localparam int RUN_TO_LOSE = 4;
 
-  // Keep the last four words
+  // Keep the last 60 bits
   logic [15:0] history [3];
-  logic [63:0] window;
+  logic [59:0] window;
 
   always_ff @(posedge clk) begin
     history[0] <= word;
@@ -26,7 +26,7 @@ module deframer
     history[2] <= history[1];
   end
 
-  assign window = {history[2], history[1], history[0], word};
+  assign window = {history[2][11:0], history[1], history[0], word};
 
   // Offset as the word phase and the symbol position of the frame's end
   logic [1:0] cycle_phase;
@@ -38,12 +38,17 @@ module deframer
     else cycle_phase <= (cycle_phase == 2'd2) ? 2'd0 : cycle_phase + 1'b1;
 
   // Extract the candidate frame
+  // Shift by two symbols and then by one, which shares the first level of
+  // the multiplexer among neighbouring bits.
   logic                  candidate_valid;
   logic [FRAME_BITS-1:0] candidate;
+  logic [FRAME_BITS+3:0] coarse_shift;
+
+  assign coarse_shift = offset_position[1] ? window[FRAME_BITS+3:0] : window[FRAME_BITS+11:8];
 
   always_ff @(posedge clk) begin
     candidate_valid <= !rst && (cycle_phase == offset_phase);
-    candidate       <= window[59 - 4 * offset_position -: FRAME_BITS];
+    candidate       <= offset_position[0] ? coarse_shift[FRAME_BITS-1:0] : coarse_shift[FRAME_BITS+3:4];
   end
 
   // CRC-4 as one XOR tree per check bit, from the response to each frame bit
@@ -63,19 +68,19 @@ module deframer
     for (int k = 0; k < 4; k++) candidate_crc[k] = ^(candidate[47:4] & CRC_MASK[k]);
 
   // Check CRC and continuity
-  logic                   checked_valid;
-  logic                   checked_crc_ok;
-  logic                   checked_continuous;
-  logic [FRAME_BITS-1:0]  checked;
-  logic [COARSE_BITS-1:0] reference;
-  logic [COARSE_BITS-1:0] step;
+  logic                    checked_valid;
+  logic                    checked_crc_ok;
+  logic                    checked_continuous;
+  logic [FRAME_BITS-1:0]   checked;
+  logic [COARSE_BITS-1:0]  reference;
+  logic [COARSE_BITS-13:0] step;
 
-  assign step = candidate[F_COARSE_HI:F_COARSE_LO] - reference;
+  assign step = (COARSE_BITS - 12)'((candidate[F_COARSE_HI:F_COARSE_LO] - reference) >> 12);
 
   always_ff @(posedge clk) begin
     checked_valid      <= candidate_valid && !rst;
     checked_crc_ok     <= (candidate_crc == candidate[3:0]);
-    checked_continuous <= (step < COARSE_BITS'(4096));
+    checked_continuous <= (step == '0);
     checked            <= candidate;
   end
 

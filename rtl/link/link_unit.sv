@@ -220,25 +220,31 @@ module link_unit
       if (whole_valid && whole_ready) whole_valid <= 1'b0;
       if (read_valid && read_ready) begin
         first_held <= !first_held;
-        if (first_held) begin
-          whole_frame <= {first_word[HALF_BITS-1:0], read_data[HALF_BITS-1:0]};
-          whole_stamp <= {first_word[WORD_BITS-1:HALF_BITS], read_data[WORD_BITS-1:HALF_BITS]};
-          whole_valid <= 1'b1;
-        end else begin
-          first_word <= read_data;
-        end
+        if (first_held) whole_valid <= 1'b1;
       end
+    end
+  end
+
+  // Load the words on the flags alone, which keeps the FIFO's valid off the
+  // enables. A word taken without a valid read is never marked valid.
+  always_ff @(posedge core_clk) begin
+    if (!first_held) first_word <= read_data;
+    if (first_held && !whole_valid) begin
+      whole_frame <= {first_word[HALF_BITS-1:0], read_data[HALF_BITS-1:0]};
+      whole_stamp <= {first_word[WORD_BITS-1:HALF_BITS], read_data[WORD_BITS-1:HALF_BITS]};
     end
   end
 
   // Find G at the frame's arrival, two coarse ticks a link cycle
   logic [STAMP_BITS-1:0]   age;
+  logic [STAMP_BITS:0]     age_ticks;
   logic                    staged_valid;
   logic                    staged_ready;
   logic [PAYLOAD_BITS-1:0] staged_frame;
   logic [COARSE_BITS-1:0]  staged_g;
 
   assign age         = link_cycle_count - whole_stamp;
+  assign age_ticks   = age[STAMP_BITS-1] ? '0 : {age, 1'b0};
   assign whole_ready = !staged_valid || staged_ready;
 
   always_ff @(posedge core_clk) begin
@@ -246,7 +252,7 @@ module link_unit
     else if (whole_ready) staged_valid <= whole_valid;
     if (whole_ready) begin
       staged_frame <= whole_frame;
-      staged_g     <= g_coarse - (age[STAMP_BITS-1] ? '0 : COARSE_BITS'({age, 1'b0}));
+      staged_g     <= g_coarse - COARSE_BITS'(age_ticks);
     end
   end
 
