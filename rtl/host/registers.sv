@@ -139,20 +139,19 @@ module registers
            a[7:4] == 4'h9 || a[7:4] == 4'hA;
   endfunction
 
-  // Configuration registers fill eight rows of 16 addresses in the first page.
-  function automatic logic [6:0] shadow_index(input logic [7:0] a);
-    logic [2:0] row;
+  // The 16-bit registers fill 80 entries: keys from 0, windows from 48, and
+  // LATENCY, BIN_SHIFT, RAW_MASK and PLAUSIBLE in the four unused window places.
+  function automatic logic [6:0] narrow_index(input logic [7:0] a);
     case (a[7:4])
-      4'h1:    row = 3'd0;
-      4'h2:    row = 3'd1;
-      4'h4:    row = 3'd2;
-      4'h5:    row = 3'd3;
-      4'h6:    row = 3'd4;
-      4'h8:    row = 3'd5;
-      4'h9:    row = 3'd6;
-      default: row = 3'd7;
+      4'h1:       return 7'd76 + 7'({a[2] | a[1], a[2] | a[0]});
+      4'h8, 4'h9: return 7'd48 + 7'({a[4], a[3:0]});
+      default:    return 7'({a[5:4], a[3:0]});
     endcase
-    return {row, a[3:0]};
+  endfunction
+
+  // The 32-bit registers: LABEL_ENABLE words from 0, SLOTS at 8, SLOT_ENABLE at 9
+  function automatic logic [3:0] wide_index(input logic label_row, input logic [2:0] a);
+    return label_row ? {1'b0, a} : {3'b100, !a[0]};
   endfunction
 
   // fields of the request
@@ -211,6 +210,7 @@ module registers
   logic target_control, target_domain, target_latency, target_bin_shift, target_raw_mask;
   logic target_slots, target_slot_enable, target_plausible, target_delay, target_key;
   logic target_window, target_label, target_config, target_writable;
+  logic target_narrow, target_wide;
   logic control_pulses, write_refused, apply;
   logic [31:0] shadow_data;
 
@@ -229,6 +229,13 @@ module registers
       target_window      <= kept_address[15:5] == 11'h004 && kept_address[4:2] != 3'b111;
       target_label       <= kept_address[15:3] == 13'h0014;
       target_config      <= kept_address[15:8] == 8'h00 && config_byte(kept_address[7:0]);
+      target_narrow      <= kept_address[15:8] == 8'h00 && (kept_address[7:0] == 8'h10 ||
+                            kept_address[7:0] == 8'h11 || kept_address[7:0] == 8'h12 ||
+                            kept_address[7:0] == 8'h15 ||
+                            (kept_address[7:6] == 2'b01 && kept_address[5:4] != 2'b11) ||
+                            (kept_address[7:5] == 3'b100 && kept_address[4:2] != 3'b111));
+      target_wide        <= kept_address[15:8] == 8'h00 && (kept_address[7:0] == 8'h13 ||
+                            kept_address[7:0] == 8'h14 || kept_address[7:3] == 5'b10100);
       target_writable    <= kept_address == 16'h0002 || kept_address == 16'h0004 ||
                             (kept_address[15:8] == 8'h00 && config_byte(kept_address[7:0]));
       control_pulses     <= |kept_data[4:1];
@@ -384,16 +391,23 @@ module registers
 
   // ---------------------------------------------------------------- configuration read-back
 
-  // The copy sits in distributed RAM, because a block RAM read without its output
-  // register is slower than the 200 MHz out-of-context target.
-  (* ram_style = "distributed" *) logic [31:0] shadow [128];
-  logic [6:0]  init_address, shadow_write_address;
+  // The copies sit in distributed RAM, one for each width, because a block RAM
+  // read without its output register is slower than the 200 MHz out-of-context
+  // target.
+  (* ram_style = "distributed" *) logic [15:0] narrow_shadow [80];
+  (* ram_style = "distributed" *) logic [DELAY_BITS-1:0] delay_shadow [CHANNELS];
+  (* ram_style = "distributed" *) logic [31:0] wide_shadow [16];
+  logic [6:0]  init_address, narrow_write_address;
+  logic [3:0]  wide_write_address;
   logic        init_busy;
 
   always_ff @(posedge clk)
-    if (state == WRITE_CHECK) shadow_write_address <= shadow_index(kept_address[7:0]);
+    if (state == WRITE_CHECK) begin
+      narrow_write_address <= narrow_index(kept_address[7:0]);
+      wide_write_address   <= wide_index(kept_address[7], kept_address[2:0]);
+    end
 
-  // Reset values are loaded through the same port once after reset, so read-back
+  // Reset values are loaded through the same ports once after reset, so read-back
   // matches the registers without a reset on the RAM.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -405,38 +419,42 @@ module registers
     end
   end
 
-  // register the write port
-  logic        shadow_write;
-  logic [6:0]  shadow_write_row;
-  logic [31:0] shadow_write_value;
+  // register the write ports
+  logic        narrow_write, delay_write, wide_write;
+  logic [6:0]  narrow_row;
+  logic [3:0]  delay_row, wide_row;
+  logic [31:0] shadow_value;
 
   always_ff @(posedge clk) begin
-    shadow_write       <= init_busy || (apply && target_config);
-    shadow_write_row   <= init_busy ? init_address : shadow_write_address;
-    shadow_write_value <= !init_busy ? shadow_data :
-                          init_address == shadow_index(8'h10) ? 32'd500 :
-                          init_address == shadow_index(8'h15) ? 32'd2500 : 32'd0;
+    narrow_write <= init_busy ? init_address < 7'd80 : apply && target_narrow;
+    delay_write  <= init_busy || (apply && target_delay);
+    wide_write   <= init_busy || (apply && target_wide);
+    narrow_row   <= init_busy ? init_address : narrow_write_address;
+    delay_row    <= init_busy ? init_address[3:0] : kept_address[3:0];
+    wide_row     <= init_busy ? init_address[3:0] : wide_write_address;
+    shadow_value <= !init_busy ? shadow_data :
+                    init_address == narrow_index(8'h10) ? 32'd500 :
+                    init_address == narrow_index(8'h15) ? 32'd2500 : 32'd0;
   end
 
-  always_ff @(posedge clk)
-    if (shadow_write) shadow[shadow_write_row] <= shadow_write_value;
+  always_ff @(posedge clk) begin
+    if (narrow_write) narrow_shadow[narrow_row] <= shadow_value[15:0];
+    if (delay_write)  delay_shadow[delay_row]   <= shadow_value[DELAY_BITS-1:0];
+    if (wide_write)   wide_shadow[wide_row]     <= shadow_value;
+  end
 
   // ---------------------------------------------------------------- event counters
 
-  logic [31:0] channel_late [CHANNELS];
   logic [31:0] pair_overruns, nfold_overflows, stream_drops, merged, carries_base, carries_counted;
 
   always_ff @(posedge clk) begin
     if (rst || clear_counters) begin
-      for (int c = 0; c < CHANNELS; c++) channel_late[c] <= '0;
       pair_overruns   <= '0;
       nfold_overflows <= '0;
       stream_drops    <= '0;
       merged          <= '0;
       carries_base    <= rst ? 32'd0 : carries;
     end else begin
-      for (int c = 0; c < CHANNELS; c++)
-        if (late_pulse[c]) channel_late[c] <= channel_late[c] + 1'b1;
       if (overrun_pulse)  pair_overruns   <= pair_overruns + 1'b1;
       if (overflow_pulse) nfold_overflows <= nfold_overflows + 1'b1;
       if (drop_pulse)     stream_drops    <= stream_drops + 1'b1;
@@ -445,6 +463,50 @@ module registers
   end
 
   always_ff @(posedge clk) carries_counted <= carries - carries_base;
+
+  // ---------------------------------------------------------------- late counters
+
+  // The merge flags at most one late tag a cycle, so the late counters share one
+  // adder and sit in distributed RAM, a second copy serving the read pipeline. A
+  // counter whose flag is clear reads 0, which clears all 16 in one cycle.
+  (* ram_style = "distributed" *) logic [31:0] late_count [CHANNELS];
+  (* ram_style = "distributed" *) logic [31:0] late_copy [CHANNELS];
+  logic [CHANNELS-1:0] late_counted;
+  logic [3:0]  late_channel, late_write_channel;
+  logic        late_step, late_write_step;
+  logic [31:0] late_old, late_next;
+
+  // register the late channel
+  always_ff @(posedge clk) begin
+    late_step    <= !rst && !clear_counters && late_pulse != '0;
+    late_channel <= '0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (late_pulse[c]) late_channel <= 4'(c);
+  end
+
+  // Read a cycle ahead of the add. A count still being written is taken from
+  // the adder, and a clear drops every increment in flight as well.
+  assign late_next = late_old + 1'b1;
+
+  always_ff @(posedge clk) begin
+    late_write_step    <= !rst && !clear_counters && late_step;
+    late_write_channel <= late_channel;
+    if (late_write_step && late_write_channel == late_channel)
+      late_old <= late_next;
+    else
+      late_old <= late_counted[late_channel] ? late_count[late_channel] : 32'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_write_step) begin
+      late_count[late_write_channel] <= late_next;
+      late_copy[late_write_channel]  <= late_next;
+    end
+    if (rst || clear_counters)
+      late_counted <= '0;
+    else if (late_write_step)
+      late_counted[late_write_channel] <= 1'b1;
+  end
 
   // ---------------------------------------------------------------- gap log
 
@@ -455,7 +517,8 @@ module registers
   logic [40:0] gap_entry [BOARDS];
   logic [40:0] gap_stage [BOARDS];
   logic [1:0]  gap_pick;
-  logic        gap_any;
+  logic        gap_any, gap_write;
+  logic [40:0] gap_picked [BOARDS];
 
   always_comb
     for (int b = 0; b < BOARDS; b++)
@@ -476,6 +539,14 @@ module registers
     for (int b = 0; b < BOARDS; b++)
       if (gap_valid[b]) gap_stage[b] <= gap_entry[b];
 
+  // Capture the picked event in flip-flops that stay 0 for the others, and log
+  // it a cycle later from their OR, which saves the select logic.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BOARDS; b++)
+      gap_picked[b] <= gap_any && gap_pick == 2'(b) ? gap_stage[b] : '0;
+    gap_write <= !rst && !clear_counters && gap_any;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear_counters) begin
       gap_pending <= '0;
@@ -484,37 +555,48 @@ module registers
     end else begin
       for (int b = 0; b < BOARDS; b++)
         if (gap_valid[b]) gap_pending[b] <= 1'b1;
-      if (gap_any) begin
+      if (gap_any && !gap_valid[gap_pick]) gap_pending[gap_pick] <= 1'b0;
+      if (gap_write) begin
         gap_head             <= gap_head + 1'b1;
         gap_filled[gap_head] <= 1'b1;
-        if (!gap_valid[gap_pick]) gap_pending[gap_pick] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk)
-    if (gap_any) gap_log[gap_head] <= gap_stage[gap_pick];
+    if (gap_write)
+      gap_log[gap_head] <= gap_picked[0] | gap_picked[1] | gap_picked[2] | gap_picked[3];
 
   // ---------------------------------------------------------------- read pipeline
 
-  // Every counter has its own registered select line, so each line drives only its
-  // own 32 bits and a value passes two or three levels of logic in each step.
+  // Every word has its own registered zero line, and the word is captured in
+  // flip-flops whose synchronous reset is that line. The capture costs no LUT,
+  // so only OR trees are left to merge the words.
+  localparam int BOARD_FIELDS = 7;
+
   logic [31:0] status_word;
-  logic [6:0]  board_pick [BOARDS];
-  logic [2:0]  channel_pick [CHANNELS];
-  logic [6:0]  misc_pick;
-  logic [3:0]  fixed_pick;
-  logic [31:0] board_field [BOARDS];
-  logic [31:0] channel_group [4];
-  logic [31:0] misc_value, fixed_value, shadow_read, board_value, channel_value;
-  logic [31:0] misc_held, fixed_held, shadow_held, gap_word;
-  logic [47:0] label_held;
-  logic [3:0]  gap_index;
-  logic        high_word, shadow_region, gap_region, label_region;
-  logic [6:0]  shadow_row;
-  logic        shadow_selected, label_selected, gap_filled_at;
+  logic [BOARD_FIELDS-1:0] board_zero [BOARDS];
+  logic [1:0]  channel_zero [CHANNELS];
+  logic [6:0]  misc_zero;
+  logic [3:0]  fixed_zero;
+  logic        narrow_zero, delay_zero, wide_zero, late_zero, gap_region, label_region;
+  logic        high_word;
+  logic [31:0] board_word [BOARDS][BOARD_FIELDS];
+  logic [31:0] channel_word [CHANNELS][2];
+  logic [31:0] misc_word [7];
+  logic [31:0] fixed_word [4];
+  logic [31:0] misc_source [7];
+  logic [31:0] fixed_source [4];
+  logic [15:0] narrow_read;
+  logic [DELAY_BITS-1:0] delay_read;
+  logic [31:0] wide_read, narrow_word, delay_word, wide_word, late_read, late_word, gap_word;
+  logic [3:0]  gap_index, late_index, delay_index;
+  logic [6:0]  narrow_read_row;
+  logic [3:0]  wide_read_row;
+  logic        gap_filled_at, label_selected;
   logic [40:0] gap_read;
-  logic [31:0] gap_held;
+  logic [31:0] board_low, board_high, channel_low, channel_high, other_value;
+  logic [15:0] label_upper;
 
   always_ff @(posedge clk)
     status_word <= {18'd0, pipeline_idle_seen, clear_active, board_joined, board_alive,
@@ -532,95 +614,136 @@ module registers
       high_nibble[i] <= address[7:4] == 4'(i);
       low_nibble[i]  <= address[3:0] == 4'(i);
     end
-    high_word <= address[0];
+    high_word       <= address[0];
+    late_index      <= address[5:2];
+    delay_index     <= address[3:0];
+    narrow_read_row <= narrow_index(address[7:0]);
+    wide_read_row   <= wide_index(address[7], address[2:0]);
 
     // Entry 0 is the newest event.
-    gap_index   <= gap_head - 4'd1 - (address[4:1] - 4'd8);
-    shadow_row  <= shadow_index(address[7:0]);
+    gap_index <= gap_head - 4'd1 - (address[4:1] - 4'd8);
   end
 
-  // decode the select lines
+  // decode the zero lines and read the memories
   always_ff @(posedge clk) begin
     for (int b = 0; b < BOARDS; b++)
-      for (int f = 0; f < 7; f++)
-        board_pick[b][f] <= page_one && high_nibble[(8*b + f) / 16] && low_nibble[(8*b + f) % 16];
+      for (int f = 0; f < BOARD_FIELDS; f++)
+        board_zero[b][f] <= !(page_one && high_nibble[(8*b + f) / 16] &&
+                              low_nibble[(8*b + f) % 16]);
     for (int c = 0; c < CHANNELS; c++)
-      for (int f = 0; f < 3; f++)
-        channel_pick[c][f] <= page_one && high_nibble[(64 + 4*c + f) / 16] &&
-                              low_nibble[(64 + 4*c + f) % 16];
+      for (int f = 0; f < 2; f++)
+        channel_zero[c][f] <= !(page_one && high_nibble[(64 + 4*c + 2*f) / 16] &&
+                                low_nibble[(64 + 4*c + 2*f) % 16]);
     for (int f = 0; f < 7; f++)
-      misc_pick[f] <= page_one && high_nibble[8] && low_nibble[f];
+      misc_zero[f] <= !(page_one && high_nibble[8] && low_nibble[f]);
     for (int f = 0; f < 4; f++)
-      fixed_pick[f] <= page_zero && high_nibble[0] && low_nibble[f];
+      fixed_zero[f] <= !(page_zero && high_nibble[0] && low_nibble[f]);
+    late_zero   <= !(page_one && (high_nibble[4] || high_nibble[5] || high_nibble[6] ||
+                                  high_nibble[7]) &&
+                     (low_nibble[1] || low_nibble[5] || low_nibble[9] || low_nibble[13]));
+    narrow_zero <= !(page_zero && (high_nibble[4] || high_nibble[5] || high_nibble[6] ||
+                                   high_nibble[8] ||
+                                   (high_nibble[9] && !(low_nibble[12] || low_nibble[13] ||
+                                                        low_nibble[14] || low_nibble[15])) ||
+                                   (high_nibble[1] && (low_nibble[0] || low_nibble[1] ||
+                                                       low_nibble[2] || low_nibble[5]))));
+    delay_zero  <= !(page_zero && high_nibble[2]);
+    wide_zero   <= !(page_zero && ((high_nibble[1] && (low_nibble[3] || low_nibble[4])) ||
+                                   (high_nibble[10] && !(|low_nibble[15:8]))));
+    gap_region   <= page_one && (high_nibble[9] || high_nibble[10]);
+    label_region <= page_label;
 
-    shadow_region <= page_zero && (high_nibble[1] || high_nibble[2] || high_nibble[4] ||
-                                   high_nibble[5] || high_nibble[6] || high_nibble[8] ||
-                                   high_nibble[9] || high_nibble[10]);
-    shadow_read   <= shadow[shadow_row];
-    gap_region    <= page_one && (high_nibble[9] || high_nibble[10]);
+    narrow_read   <= narrow_shadow[narrow_read_row];
+    delay_read    <= delay_shadow[delay_index];
+    wide_read     <= wide_shadow[wide_read_row];
+    late_read     <= late_counted[late_index] ? late_copy[late_index] : 32'd0;
     gap_read      <= gap_log[gap_index];
     gap_filled_at <= gap_filled[gap_index];
-    label_region  <= page_label;
   end
 
-  // first step: within a board, a group of four channels and the small groups
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BOARDS; b++)
-      board_field[b] <= ({32{board_pick[b][0]}} & frames[b]) |
-                        ({32{board_pick[b][1]}} & crc_errors[b]) |
-                        ({32{board_pick[b][2]}} & implausible[b]) |
-                        ({32{board_pick[b][3]}} & sync_losses[b]) |
-                        ({32{board_pick[b][4]}} & deaths[b]) |
-                        ({32{board_pick[b][5]}} & {26'd0, cause[b]}) |
-                        ({32{board_pick[b][6]}} & {16'd0, latency[b]});
+  always_comb begin
+    misc_source[0]  = pair_overruns;
+    misc_source[1]  = {24'd0, walk_high_water};
+    misc_source[2]  = bank_high_water;
+    misc_source[3]  = carries_counted;
+    misc_source[4]  = nfold_overflows;
+    misc_source[5]  = stream_drops;
+    misc_source[6]  = merged;
+    fixed_source[0] = ID;
+    fixed_source[1] = VERSION;
+    fixed_source[2] = {26'd0, stream_enable, 4'd0, run};
+    fixed_source[3] = status_word;
+  end
 
-    for (int g = 0; g < 4; g++) begin
-      logic [31:0] value;
-      value = '0;
-      for (int i = 0; i < 4; i++)
-        value |= ({32{channel_pick[4*g + i][0]}} & channel_tags[4*g + i]) |
-                 ({32{channel_pick[4*g + i][1]}} & channel_late[4*g + i]) |
-                 ({32{channel_pick[4*g + i][2]}} & channel_tables[4*g + i]);
-      channel_group[g] <= value;
+  // capture every word, zero unless addressed
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BOARDS; b++) begin
+      board_word[b][0] <= board_zero[b][0] ? '0 : frames[b];
+      board_word[b][1] <= board_zero[b][1] ? '0 : crc_errors[b];
+      board_word[b][2] <= board_zero[b][2] ? '0 : implausible[b];
+      board_word[b][3] <= board_zero[b][3] ? '0 : sync_losses[b];
+      board_word[b][4] <= board_zero[b][4] ? '0 : deaths[b];
+      board_word[b][5] <= board_zero[b][5] ? '0 : {26'd0, cause[b]};
+      board_word[b][6] <= board_zero[b][6] ? '0 : {16'd0, latency[b]};
     end
-
-    misc_value <= ({32{misc_pick[0]}} & pair_overruns) |
-                  ({32{misc_pick[1]}} & {24'd0, walk_high_water}) |
-                  ({32{misc_pick[2]}} & bank_high_water) |
-                  ({32{misc_pick[3]}} & carries_counted) |
-                  ({32{misc_pick[4]}} & nfold_overflows) |
-                  ({32{misc_pick[5]}} & stream_drops) |
-                  ({32{misc_pick[6]}} & merged);
-
-    fixed_value <= ({32{fixed_pick[0]}} & ID) |
-                   ({32{fixed_pick[1]}} & VERSION) |
-                   ({32{fixed_pick[2]}} & {26'd0, stream_enable, 4'd0, run}) |
-                   ({32{fixed_pick[3]}} & status_word);
-
-    shadow_held     <= shadow_read;
-    shadow_selected <= shadow_region;
-    gap_word        <= !gap_region || !gap_filled_at ? 32'd0 :
-                       high_word ? {10'd0, gap_read[37:32], gap_read[15:0]} :
-                       {7'b100_0000, gap_read[40], 6'd0, gap_read[39:38], gap_read[31:16]};
-    label_selected  <= label_region;
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_word[c][0] <= channel_zero[c][0] ? '0 : channel_tags[c];
+      channel_word[c][1] <= channel_zero[c][1] ? '0 : channel_tables[c];
+    end
+    for (int f = 0; f < 7; f++)
+      misc_word[f] <= misc_zero[f] ? '0 : misc_source[f];
+    for (int f = 0; f < 4; f++)
+      fixed_word[f] <= fixed_zero[f] ? '0 : fixed_source[f];
+    late_word   <= late_zero ? '0 : late_read;
+    narrow_word <= narrow_zero ? '0 : {16'd0, narrow_read};
+    delay_word  <= delay_zero ? '0 : 32'(signed'(delay_read));
+    wide_word   <= wide_zero ? '0 : wide_read;
+    gap_word    <= !gap_region || !gap_filled_at ? 32'd0 :
+                   high_word ? {10'd0, gap_read[37:32], gap_read[15:0]} :
+                   {7'b100_0000, gap_read[40], 6'd0, gap_read[39:38], gap_read[31:16]};
+    label_selected <= label_region;
   end
 
-  // second step: among boards and channel groups
+  // merge the words in five groups
   always_ff @(posedge clk) begin
-    board_value   <= board_field[0] | board_field[1] | board_field[2] | board_field[3];
-    channel_value <= channel_group[0] | channel_group[1] | channel_group[2] | channel_group[3];
-    misc_held     <= misc_value;
-    fixed_held    <= fixed_value;
-    gap_held      <= gap_word;
-    label_held    <= label_count;
+    logic [31:0] value;
+
+    value = '0;
+    for (int b = 0; b < 2; b++)
+      for (int f = 0; f < BOARD_FIELDS; f++)
+        value |= board_word[b][f];
+    board_low <= value;
+
+    value = '0;
+    for (int b = 2; b < BOARDS; b++)
+      for (int f = 0; f < BOARD_FIELDS; f++)
+        value |= board_word[b][f];
+    board_high <= value;
+
+    value = '0;
+    for (int c = 0; c < 8; c++)
+      value |= channel_word[c][0] | channel_word[c][1];
+    channel_low <= value;
+
+    value = '0;
+    for (int c = 8; c < CHANNELS; c++)
+      value |= channel_word[c][0] | channel_word[c][1];
+    channel_high <= value;
+
+    value = late_word | narrow_word | delay_word | wide_word | gap_word;
+    for (int f = 0; f < 7; f++)
+      value |= misc_word[f];
+    for (int f = 0; f < 4; f++)
+      value |= fixed_word[f];
+    value |= !label_selected ? 32'd0 : high_word ? {16'd0, label_high} : label_count[31:0];
+    other_value <= value;
+    label_upper <= label_count[47:32];
   end
 
-  // third step: merge the groups
+  // merge the groups
   always_ff @(posedge clk) begin
-    read_value <= ({32{label_selected}} & (high_word ? {16'd0, label_high} : label_held[31:0])) |
-                  ({32{shadow_selected}} & shadow_held) |
-                  gap_held | misc_held | channel_value | board_value | fixed_held;
-    read_high  <= label_held[47:32];
+    read_value <= board_low | board_high | channel_low | channel_high | other_value;
+    read_high  <= label_upper;
     label_low  <= label_selected && !high_word;
   end
 

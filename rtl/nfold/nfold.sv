@@ -37,29 +37,16 @@ module nfold
   localparam int DEPTH         = 1 << DELAY_DEPTH_LOG2;
   localparam int SEQUENCE_BITS = DELAY_DEPTH_LOG2;
   localparam int CLOSE_DEPTH   = 8;
-  localparam int TAG_BITS      = $bits(tag_t);
 
   typedef logic [WINDOW_BITS-1:0]   window_t;
   typedef logic [SHORT_BITS-1:0]    short_t;
   typedef logic [NEAR_BITS-1:0]     near_t;
   typedef logic [SEQUENCE_BITS-1:0] sequence_t;
 
-  // Window register number of every (slot, member) pair, diagonal unused
-  function automatic logic [64*5-1:0] pair_table();
-    logic [64*5-1:0] table_bits;
-    table_bits = '0;
-    for (int i = 0; i < SLOTS; i++)
-      for (int j = 0; j < SLOTS; j++)
-        if (i != j) begin
-          int low, high;
-          low  = i < j ? i : j;
-          high = i < j ? j : i;
-          table_bits[(8*i + j)*5 +: 5] = 5'(low * (2 * SLOTS - 1 - low) / 2 + high - low - 1);
-        end
-    return table_bits;
+  // window register number of the slot pair (low, high)
+  function automatic int pair_number(int low, int high);
+    return low * (2 * SLOTS - 1 - low) / 2 + high - low - 1;
   endfunction
-
-  localparam logic [64*5-1:0] PAIR_TABLE = pair_table();
 
   // position at or after limit, both modular
   function automatic logic reached(time_t position, time_t limit);
@@ -84,15 +71,19 @@ module nfold
 
   // The window rows and the longest window of each slot are rebuilt from the
   // registers one entry a cycle, 64 cycles a round, to keep wide muxes and a
-  // compare tree off the tag path.
-  logic [2:0] scan_slot, scan_member;
-  logic       scan_pair_valid, scan_valid;
-  logic [4:0] scan_pair;
-  logic [2:0] scan_pair_slot, scan_pair_member;
-  window_t    scan_value;
-  logic [2:0] scan_value_slot, scan_value_member;
-  logic       scan_take;
-  window_t    scan_max;
+  // compare tree off the tag path. Each window is captured in flip-flops whose
+  // synchronous reset is cleared only for the pair being fetched, so the fetch
+  // is an OR tree without select logic.
+  logic [2:0]             scan_slot, scan_member;
+  logic                   scan_pair_valid, scan_word_valid, scan_valid;
+  logic [NFOLD_PAIRS-1:0] scan_pair_zero;
+  window_t                scan_word [NFOLD_PAIRS];
+  logic [2:0]             scan_pair_slot, scan_pair_member;
+  logic [2:0]             scan_word_slot, scan_word_member;
+  window_t                scan_value;
+  logic [2:0]             scan_value_slot, scan_value_member;
+  logic                   scan_first;
+  window_t                scan_candidate, scan_max;
 
   // Step through every slot and member, then fetch the pair's window
   always_ff @(posedge clk) begin
@@ -100,53 +91,91 @@ module nfold
       scan_slot       <= '0;
       scan_member     <= '0;
       scan_pair_valid <= 1'b0;
+      scan_word_valid <= 1'b0;
       scan_valid      <= 1'b0;
     end else begin
       scan_pair_valid <= 1'b1;
-      scan_valid      <= scan_pair_valid;
+      scan_word_valid <= scan_pair_valid;
+      scan_valid      <= scan_word_valid;
       scan_member     <= scan_member + 3'd1;
       if (scan_member == 3'(SLOTS - 1))
         scan_slot <= scan_slot + 3'd1;
     end
-    scan_pair         <= PAIR_TABLE[{scan_slot, scan_member}*5 +: 5];
-    scan_pair_slot    <= scan_slot;
-    scan_pair_member  <= scan_member;
-    scan_value        <= (scan_pair_slot == scan_pair_member) ? '0 : window[scan_pair];
-    scan_value_slot   <= scan_pair_slot;
-    scan_value_member <= scan_pair_member;
-    scan_take         <= scan_pair_slot != scan_pair_member && slot_enable[scan_pair_member];
+
+    for (int i = 0; i < SLOTS; i++)
+      for (int j = i + 1; j < SLOTS; j++)
+        scan_pair_zero[pair_number(i, j)] <= !((scan_slot == 3'(i) && scan_member == 3'(j)) ||
+                                               (scan_slot == 3'(j) && scan_member == 3'(i)));
+    scan_pair_slot   <= scan_slot;
+    scan_pair_member <= scan_member;
+
+    for (int p = 0; p < NFOLD_PAIRS; p++)
+      scan_word[p] <= scan_pair_zero[p] ? '0 : window[p];
+    scan_word_slot   <= scan_pair_slot;
+    scan_word_member <= scan_pair_member;
+  end
+
+  // merge the captured windows, 0 on the diagonal
+  always_ff @(posedge clk) begin
+    window_t value;
+    value = '0;
+    for (int p = 0; p < NFOLD_PAIRS; p++)
+      value |= scan_word[p];
+    scan_value        <= value;
+    scan_value_slot   <= scan_word_slot;
+    scan_value_member <= scan_word_member;
+    scan_first        <= scan_word_member == 3'd0;
+    scan_candidate    <= scan_word_slot != scan_word_member && slot_enable[scan_word_member]
+                         ? value : '0;
   end
 
   // Keep the running maximum over the enabled members
   window_t scan_next_max;
 
-  always_comb begin
-    window_t base;
-    base = (scan_value_member == 3'd0) ? '0 : scan_max;
-    scan_next_max = (scan_take && scan_value > base) ? scan_value : base;
-  end
+  always_comb
+    if (scan_first)
+      scan_next_max = scan_candidate;
+    else
+      scan_next_max = scan_candidate > scan_max ? scan_candidate : scan_max;
 
   always_ff @(posedge clk)
     if (scan_valid)
       scan_max <= scan_next_max;
 
-  window_t    longest_ram [SLOTS];
-  window_t    row_value [SLOTS];
-  logic [2:0] s1_slot_number;
+  // A slot's row holds its window to every member and its longest window. The
+  // rows sit in block RAM in two banks: the scan writes one while the tags read
+  // the other, and the banks swap after the last slot of a round, so a row is
+  // never read while it is written.
+  localparam int ROW_BITS = (SLOTS + 1) * WINDOW_BITS;
 
-  // Store a slot's maximum while the next slot starts
-  always_ff @(posedge clk)
-    if (scan_valid && scan_value_member == 3'd0)
-      longest_ram[scan_value_slot - 3'd1] <= scan_max;
+  (* ram_style = "block", no_rw_check *)
+  logic [ROW_BITS-1:0] row_table [2 * SLOTS];
+  window_t             row_build [SLOTS];
+  logic                row_bank;
+  logic [ROW_BITS-1:0] row_word, s1_row;
+  window_t             row_value [SLOTS];
+  window_t             s1_longest;
 
-  for (genvar m = 0; m < SLOTS; m++) begin : row
-    window_t ram [SLOTS];
-
-    always_ff @(posedge clk)
+  // Collect a slot's windows and store the row while the next slot starts
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < SLOTS; m++)
       if (scan_valid && scan_value_member == 3'(m))
-        ram[scan_value_slot] <= scan_value;
+        row_build[m] <= scan_value;
 
-    assign row_value[m] = ram[s1_slot_number];
+    if (scan_valid && scan_value_member == 3'd0)
+      row_table[{!row_bank, scan_value_slot - 3'd1}] <= {scan_max, row_build[7], row_build[6],
+                                                          row_build[5], row_build[4], row_build[3],
+                                                          row_build[2], row_build[1], row_build[0]};
+    if (rst)
+      row_bank <= 1'b0;
+    else if (scan_valid && scan_value_member == 3'd0 && scan_value_slot == 3'd0)
+      row_bank <= !row_bank;
+  end
+
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++)
+      row_value[m] = s1_row[m*WINDOW_BITS +: WINDOW_BITS];
+    s1_longest = s1_row[SLOTS*WINDOW_BITS +: WINDOW_BITS];
   end
 
   // ---------------------------------------------------------------- input and slot lookup
@@ -158,15 +187,34 @@ module nfold
   assign tag_ready = reserved < (DELAY_DEPTH_LOG2 + 1)'(DEPTH);
   assign accept    = tag_valid && tag_ready;
 
-  logic s0_valid;
-  tag_t s0_tag;
+  // Compare the channel with every slot as the tag enters, because its row is
+  // read from the block RAM a stage ahead of stage 1. Only the read register
+  // sees the block RAM output.
+  logic             s0_valid;
+  tag_t             s0_tag;
+  logic [SLOTS-1:0] s0_hit;
+  logic [2:0]       lookup_slot;
 
   always_ff @(posedge clk) begin
     s0_valid <= rst ? 1'b0 : accept;
     s0_tag   <= tag;
+    for (int i = 0; i < SLOTS; i++)
+      s0_hit[i] <= slot_enable[i] && slot_channels[4*i +: 4] == tag.channel;
   end
 
-  // Compare the channel with every slot
+  always_comb begin
+    lookup_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--)
+      if (s0_hit[i])
+        lookup_slot = 3'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    row_word <= row_table[{row_bank, lookup_slot}];
+    s1_row   <= row_word;
+  end
+
+  // Wait for the row
   logic             sh_valid;
   tag_t             sh_tag;
   logic [SLOTS-1:0] sh_hit;
@@ -174,8 +222,7 @@ module nfold
   always_ff @(posedge clk) begin
     sh_valid <= rst ? 1'b0 : s0_valid;
     sh_tag   <= s0_tag;
-    for (int i = 0; i < SLOTS; i++)
-      sh_hit[i] <= slot_enable[i] && slot_channels[4*i +: 4] == s0_tag.channel;
+    sh_hit   <= s0_hit;
   end
 
   // Keep the lowest enabled slot
@@ -183,27 +230,39 @@ module nfold
   tag_t             s1_tag;
   logic [SLOTS-1:0] s1_slot;
 
+  // Take the distance to the previous tag as the tag enters stage 1
+  time_t far_difference, previous_time;
+
+  always_ff @(posedge clk) begin
+    far_difference <= sh_tag.time_ - previous_time;
+    if (sh_valid && !rst)
+      previous_time <= sh_tag.time_;
+  end
+
   always_ff @(posedge clk) begin
     logic [SLOTS-1:0] first;
-    logic [2:0]       number;
-    first  = '0;
-    number = '0;
+    first = '0;
     for (int i = SLOTS - 1; i >= 0; i--)
-      if (sh_hit[i]) begin
-        first  = SLOTS'(1) << i;
-        number = 3'(i);
-      end
-    s1_valid       <= rst ? 1'b0 : sh_valid;
-    s1_tag         <= sh_tag;
-    s1_member      <= |sh_hit;
-    s1_slot        <= first;
-    s1_slot_number <= number;
+      if (sh_hit[i])
+        first = SLOTS'(1) << i;
+    s1_valid  <= rst ? 1'b0 : sh_valid;
+    s1_tag    <= sh_tag;
+    s1_member <= |sh_hit;
+    s1_slot   <= first;
   end
+
+  // The window to the tag ahead is the row entry at the slot that leaves stage 1
+  // at this edge. Only that entry is captured, the others are held at 0 by their
+  // synchronous reset, so an OR picks it.
+  window_t ahead_part [SLOTS];
+
+  always_ff @(posedge clk)
+    for (int m = 0; m < SLOTS; m++)
+      ahead_part[m] <= s1_slot[m] ? row_word[m*WINDOW_BITS +: WINDOW_BITS] : '0;
 
   // Turn each member window into the earliest member time it allows
   logic             s2_valid, s2_member;
   tag_t             s2_tag;
-  time_t            previous_limit;
   logic [SLOTS-1:0] s2_slot;
   short_t           s2_earliest [SLOTS];
   window_t          s2_longest;
@@ -211,7 +270,6 @@ module nfold
   // Test the distance from the previous tag here, a stage early, and take the
   // window against the slot of the tag ahead
   logic    s2_far;
-  time_t   s2_limit;
   short_t  ahead_distance;
   window_t ahead_window;
 
@@ -219,18 +277,19 @@ module nfold
     window_t window_ahead;
     window_ahead = '0;
     for (int m = 0; m < SLOTS; m++)
-      if (s2_slot[m])
-        window_ahead |= row_value[m];
+      window_ahead |= ahead_part[m];
     ahead_distance <= s1_tag.time_[SHORT_BITS-1:0] - s2_tag.time_[SHORT_BITS-1:0];
     ahead_window   <= window_ahead;
 
-    s2_far     <= reached(s1_tag.time_, s2_valid ? s2_limit : previous_limit);
-    s2_limit   <= s1_tag.time_ + time_t'(1 << WINDOW_BITS);
+    // Far is reached(t, t_previous + 2^16) from one subtraction: the difference
+    // d lies in [2^16, 2^43 + 2^16) exactly when its top bit differs from the
+    // OR of bits 42 to 16.
+    s2_far     <= far_difference[TIME_BITS-1] ^ (|far_difference[TIME_BITS-2:WINDOW_BITS]);
     s2_valid   <= rst ? 1'b0 : s1_valid;
     s2_tag     <= s1_tag;
     s2_member  <= s1_member;
     s2_slot    <= s1_slot;
-    s2_longest <= longest_ram[s1_slot_number];
+    s2_longest <= s1_longest;
     for (int m = 0; m < SLOTS; m++)
       s2_earliest[m] <= s1_tag.time_[SHORT_BITS-1:0] - SHORT_BITS'(row_value[m]);
   end
@@ -310,9 +369,6 @@ module nfold
     s3_fit_opened   <= s2_valid && s2_member && fits_ahead && !same_slot && !passes_ahead;
     s3_close_opened <= s2_valid && passes_ahead;
     s3_placed       <= !rst && s2_valid && s2_member;
-
-    if (s2_valid)
-      previous_limit <= s2_limit;
 
     s3_valid  <= rst ? 1'b0 : s2_valid;
     s3_tag    <= s2_tag;
@@ -450,16 +506,40 @@ module nfold
   logic [SLOTS-1:0] drain_mask;
   sequence_t        drain_sequence;
 
+  // The queue is four banks of two entries. The closed groups of one cycle take
+  // consecutive entries from the write position, so bank b takes the k-th
+  // closed group with k = b - write position (mod 4), and whether and at which
+  // depth it is written follows from the write position and the count alone.
+  localparam int QUEUE_BANKS = 4;
+
+  logic [QUEUE_BANKS-1:0] bank_write, bank_depth;
+  logic [SLOTS-1:0] bank_mask [QUEUE_BANKS];
+  sequence_t        bank_sequence [QUEUE_BANKS];
+
+  always_comb
+    for (int b = 0; b < QUEUE_BANKS; b++) begin
+      logic [1:0] lane;
+      lane             = 2'(b) - queue_write[1:0];
+      bank_write[b]    = 3'(lane) < closed_count;
+      bank_depth[b]    = queue_write[2] ^ (2'(b) < queue_write[1:0]);
+      bank_mask[b]     = '0;
+      bank_sequence[b] = '0;
+      for (int g = 0; g < GROUPS; g++)
+        if (closed_valid[g] && closed_offset[g][1:0] == lane) begin
+          bank_mask[b]     = bank_mask[b] | closed_mask[g];
+          bank_sequence[b] = bank_sequence[b] | closed_sequence[g];
+        end
+    end
+
   always_ff @(posedge clk) begin
     logic       take;
 
     // Append the closed groups in group order
     for (int e = 0; e < CLOSE_DEPTH; e++)
-      for (int g = 0; g < GROUPS; g++)
-        if (closed_valid[g] && 3'(queue_write + closed_offset[g]) == 3'(e)) begin
-          queue_mask[e]     <= closed_mask[g];
-          queue_sequence[e] <= closed_sequence[g];
-        end
+      if (bank_write[e % QUEUE_BANKS] && bank_depth[e % QUEUE_BANKS] == 1'(e / QUEUE_BANKS)) begin
+        queue_mask[e]     <= bank_mask[e % QUEUE_BANKS];
+        queue_sequence[e] <= bank_sequence[e % QUEUE_BANKS];
+      end
 
     // Hand one on a cycle
     take = queue_count != 0;
@@ -481,16 +561,22 @@ module nfold
 
   // ---------------------------------------------------------------- delay line
 
-  localparam int ENTRY_BITS = TAG_BITS + 4;
-
+  // The tags wait in block RAM, whose read data goes only to the output
+  // register. The flags that steer the head stay in distributed RAM, away from
+  // the slow block RAM output. An entry is never read while it is written,
+  // because the head reads only entries already counted.
+  (* ram_style = "block", no_rw_check *)
+  tag_t                        delay_tags [DEPTH];
   (* ram_style = "distributed" *)
-  logic [ENTRY_BITS-1:0]       delay_ram [DEPTH];
+  logic [3:0]                  delay_flags [DEPTH];
   logic [DELAY_DEPTH_LOG2-1:0] delay_write, delay_read;
   logic [DELAY_DEPTH_LOG2:0]   delay_count;
 
   always_ff @(posedge clk)
-    if (s4_valid)
-      delay_ram[delay_write] <= {s4_tag, s4_grouped, s4_opener, s4_group};
+    if (s4_valid) begin
+      delay_tags[delay_write]  <= s4_tag;
+      delay_flags[delay_write] <= {s4_grouped, s4_opener, s4_group};
+    end
 
   // Openers leave in opening order, so their labels wait in a ring by sequence
   // number, with the closed flags kept relative to the next opener to leave.
@@ -554,8 +640,10 @@ module nfold
       end
     end
 
-    if (head_load)
-      {head_tag, head_grouped, head_opener, head_group} <= delay_ram[delay_read];
+    if (head_load) begin
+      head_tag <= delay_tags[delay_read];
+      {head_grouped, head_opener, head_group} <= delay_flags[delay_read];
+    end
 
     // Members follow their opener out, so they take its label
     if (head_go) begin

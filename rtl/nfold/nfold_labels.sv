@@ -33,10 +33,9 @@ module nfold_labels
   logic [3:1]            stage1_match;
   logic                  stage2_valid, stage2_clear;
   logic [7:0]            stage2_label;
-  logic                  stage2_match1, stage2_older_match;
 
-  logic [COUNT_BITS-1:0] ram_data, ram_data_q;
-  logic [COUNT_BITS-1:0] older_result;
+  logic [COUNT_BITS-1:0] ram_data;
+  logic [COUNT_BITS-1:0] from_ram, from_result, from_result1, from_result2;
   logic [COUNT_BITS-1:0] result, result1, result2;
   logic [COUNT_BITS-1:0] source;
   logic                  write_valid;
@@ -70,7 +69,9 @@ module nfold_labels
 
   // The result is written one cycle after it is computed, so the read at
   // issue can miss the three slots ahead. Matches against them are found at
-  // issue, and the two older ones are resolved a cycle before the add.
+  // issue and resolved a cycle before the add: each candidate is captured in
+  // flip-flops whose synchronous reset holds it at 0 unless it is the youngest
+  // match, so the add takes the OR of the four. A clear holds all four at 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
@@ -87,24 +88,21 @@ module nfold_labels
     stage1_match[2] <= stage2_valid && stage2_label == issue_label;
     stage1_match[3] <= write_valid && write_label == issue_label;
 
-    stage2_clear       <= stage1_clear;
-    stage2_label       <= stage1_label;
-    stage2_match1      <= stage1_match[1];
-    stage2_older_match <= stage1_match[2] || stage1_match[3];
-    older_result       <= stage1_match[2] ? result1 : result2;
-    ram_data_q         <= ram_data;
-    write_label        <= stage2_label;
+    stage2_clear <= stage1_clear;
+    stage2_label <= stage1_label;
+    write_label  <= stage2_label;
+
+    from_result  <= !stage1_clear && stage1_match[1] ? result : '0;
+    from_result1 <= !stage1_clear && !stage1_match[1] && stage1_match[2] ? result1 : '0;
+    from_result2 <= !stage1_clear && !stage1_match[1] && !stage1_match[2] && stage1_match[3]
+                    ? result2 : '0;
+    from_ram     <= !stage1_clear && stage1_match == 3'b000 ? ram_data : '0;
   end
 
   // Take the youngest in-flight result, else the RAM word
   always_comb begin
-    if (stage2_match1)
-      source = result1;
-    else if (stage2_older_match)
-      source = older_result;
-    else
-      source = ram_data_q;
-    result = stage2_clear ? '0 : source + COUNT_BITS'(1);
+    source = from_result | from_result1 | from_result2 | from_ram;
+    result = source + COUNT_BITS'(!stage2_clear);
   end
 
   // Keep the last results and write both copies back
