@@ -16,8 +16,9 @@ rtl/merge/merge_node.sv
 rtl/merge/merge.sv
 rtl/pairs/pair_queue.sv
 rtl/pairs/pair_arbiter.sv
+rtl/pairs/pair_group.sv
+rtl/pairs/pair_histogram.sv
 rtl/pairs/pair_select.sv
-rtl/pairs/pair_bin.sv
 rtl/pairs/pair_walker.sv
 rtl/pairs/pair_unit.sv
 rtl/hist/hist_bank.sv

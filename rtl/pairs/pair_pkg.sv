@@ -5,46 +5,67 @@ package pair_pkg;
   import sheave_pkg::*;
 
   localparam int INDEX_BITS       = 14;   // absolute history index, wraps
-  localparam int ENTRY_COUNT_BITS = 10;   // 0..512 valid entries
   localparam int SPAN_BITS        = 35;   // stored history time
-  localparam int WALK_BITS        = 26;   // time compared by a walk
+  localparam int WALK_BITS        = 24;   // time compared by a walk
   localparam int RANGE_BITS       = 23;   // in-range delay, 0..2^22
+  localparam int SPAN_LOW         = 10;   // the span is at least 2^10
+  localparam int ORIENT_BITS      = 10;   // start, start basis, stop, stop basis
 
-  // Histogram of one pair orientation, as bank and local number
-  typedef struct packed {
-    logic       valid;
-    logic [1:0] bank;
-    logic [3:0] local_;
-  } slot_t;
+  // Short counts and comparisons in plain logic, because a carry chain of a
+  // few bits costs more than the logic once its feed cells are counted
+  function automatic logic [15:0] count_up(input logic [15:0] value, input logic carry_in);
+    logic carry;
+    carry = carry_in;
+    for (int position = 0; position < 16; position++) begin
+      count_up[position] = value[position] ^ carry;
+      carry              = carry && value[position];
+    end
+  endfunction
 
-  // Selection of one partner for one new-tag channel and basis
+  function automatic logic greater(input logic [7:0] value, input logic [7:0] limit);
+    logic equal;
+    greater = 1'b0;
+    equal   = 1'b1;
+    for (int position = 7; position >= 0; position--) begin
+      greater = greater || (equal && value[position] && !limit[position]);
+      equal   = equal && value[position] == limit[position];
+    end
+  endfunction
+
+  // Enabled orientations of one partner for one new-tag channel and basis
   typedef struct packed {
-    logic  partner;
-    slot_t forward0;   // entry starts, new tag stops, entry basis 0
-    slot_t forward1;   // entry basis 1
-    slot_t reverse0;   // new tag starts, entry stops, entry basis 0
-    slot_t reverse1;
-  } selection_t;
+    logic forward0;   // entry starts, new tag stops, entry basis 0
+    logic forward1;   // entry basis 1
+    logic reverse0;   // new tag starts, entry stops, entry basis 0
+    logic reverse1;
+  } enabled_t;
 
   typedef struct packed {
-    logic [WALK_BITS-1:0]   time_;
-    slot_t                  forward0, forward1, reverse0, reverse1;
-    logic [INDEX_BITS-1:0]  start;    // newest entry before the new tag
-    logic [ENTRY_COUNT_BITS-1:0] limit;    // entries that may be read
+    logic [WALK_BITS-1:0]  time_;
+    logic [3:0]            channel;  // of the new tag
+    logic                  basis;
+    enabled_t              enabled;
+    logic [INDEX_BITS-1:0] start;    // newest entry before the new tag
+    logic [8:0]            last;     // low bits of the oldest entry to read
   } walk_t;
 
   // Entry result with up to two increments
   typedef struct packed {
-    slot_t                  forward;
-    slot_t                  reverse;
-    logic [RANGE_BITS-1:0] delay;    // new tag time minus entry time
+    logic                  forward;
+    logic                  reverse;
+    logic [3:0]            channel;       // of the new tag
+    logic                  basis;
+    logic                  entry_basis;
+    logic [RANGE_BITS-1:0] delay;         // new tag time minus entry time
   } result_t;
 
-  // Increment before its bin is formed
+  // One increment of a walker, before its histogram is known
   typedef struct packed {
-    logic [3:0]             local_;
-    logic                   reverse;
+    logic [3:0]            channel;
+    logic                  basis;
+    logic                  entry_basis;
+    logic                  reverse;
     logic [RANGE_BITS-1:0] delay;
-  } pending_t;
+  } offer_t;
 
 endpackage

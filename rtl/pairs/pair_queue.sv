@@ -24,7 +24,7 @@ module pair_queue
 
   // Refill the head register whenever it empties
   assign load      = (!head_valid || pop) && stored != 0;
-  assign occupancy = stored + (DEPTH_LOG2+1)'(head_valid);
+  assign occupancy = (DEPTH_LOG2+1)'(count_up(16'(stored), head_valid));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -9,10 +9,15 @@ module pair_select
   // lookup by the new tag, one entry a partner
   input  logic [3:0]  channel,
   input  logic        basis,
-  output selection_t  selection [CHANNELS],
+  output logic        partner  [CHANNELS],
+  output enabled_t    enabled  [CHANNELS],
   // partner set of a channel, for the input handshake
   input  logic [3:0]  probe_channel,
   output logic [15:0] probe_partners,
+  // histogram of each orientation, written while the table is built
+  output logic                   histogram_write,
+  output logic [ORIENT_BITS-1:0] histogram_orientation,
+  output logic [5:0]             histogram_number,   // bank and local number
   output logic        ready
 );
 
@@ -26,9 +31,6 @@ module pair_select
   } field_t;
 
   field_t fields [HISTOGRAMS];
-  field_t copy   [HISTOGRAMS];
-  logic [HISTOGRAMS-1:0] differs;
-  logic   changed;
 
   always_comb begin
     for (int h = 0; h < HISTOGRAMS; h++)
@@ -36,18 +38,14 @@ module pair_select
                     start_basis: key[h][1], stop_basis: key[h][0]};
   end
 
-  // Spot a key change two cycles late, which is harmless as keys only change
-  // while acquisition is stopped
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < HISTOGRAMS; h++) differs[h] <= fields[h] != copy[h];
-    changed <= |differs;
-    for (int h = 0; h < HISTOGRAMS; h++) copy[h] <= fields[h];
-  end
-
-  // Clear every entry, then write the keys from the highest histogram down,
-  // so that the lowest of several identical keys is the one left
+  // Clear every entry, then add the keys from the highest histogram down, so
+  // that the lowest of several identical keys is the last one written. Once
+  // built, keep stepping through the keys to compare each with the copy taken
+  // by the build.
   logic [5:0] step;
-  logic       clearing, scanning, finished;
+  logic [1:0] step_bank;
+  logic [3:0] step_local;
+  logic       clearing, scanning, finished, changed;
 
   always_ff @(posedge clk) begin
     if (rst || changed) begin
@@ -59,14 +57,22 @@ module pair_select
     end else begin
       if (clearing) begin
         step <= step + 1'b1;
-        if (step == 6'd31) begin
-          clearing <= 1'b0;
-          scanning <= 1'b1;
-          step     <= 6'(HISTOGRAMS - 1);
+        if (step == 6'd15) begin
+          clearing   <= 1'b0;
+          scanning   <= 1'b1;
+          step       <= 6'(HISTOGRAMS - 1);
+          step_bank  <= 2'(BANKS - 1);
+          step_local <= 4'(HIST_PER_BANK - 1);
         end
-      end else if (scanning) begin
-        step <= step - 1'b1;
-        if (step == '0) begin
+      end else begin
+        step <= step == '0 ? 6'(HISTOGRAMS - 1) : step - 1'b1;
+        if (step_local == '0) begin
+          step_bank  <= step_bank - 1'b1;
+          step_local <= 4'(HIST_PER_BANK - 1);
+        end else begin
+          step_local <= step_local - 1'b1;
+        end
+        if (scanning && step == '0) begin
           scanning <= 1'b0;
           finished <= 1'b1;
         end
@@ -77,69 +83,85 @@ module pair_select
 
   // Read the key of this step
   field_t     current;
-  slot_t      current_slot;
-  logic       current_clear, current_scan, current_key;
-  logic [4:0] current_index;
+  logic [5:0] current_number, current_index;
+  logic       current_clear, current_scan, current_watch, current_key;
 
   always_ff @(posedge clk) begin
-    current       <= fields[step];
-    current_slot  <= '{valid: 1'b1, bank: 2'(step / HIST_PER_BANK), local_: 4'(step % HIST_PER_BANK)};
-    current_clear <= clearing && !rst && !changed;
-    current_scan  <= scanning && !rst && !changed;
-    current_index <= step[4:0];
+    current        <= fields[step];
+    current_number <= {step_bank, step_local};
+    current_clear  <= clearing && !rst && !changed;
+    current_scan   <= scanning && !rst && !changed;
+    current_watch  <= finished && !rst && !changed;
+    current_index  <= step;
   end
+
+  // Copy of the keys as built. A change is seen up to 50 cycles late, which
+  // is harmless as keys are written only while the correlator is stopped.
+  field_t copy [HISTOGRAMS];
+
+  always_ff @(posedge clk)
+    if (current_scan) copy[current_index] <= current;
+
+  always_ff @(posedge clk)
+    changed <= current_watch && current != copy[current_index];
 
   assign current_key = current_scan && current.enable && current.start != current.stop;
 
-  // Write the key into the start channel's table as a forward entry and into
-  // the stop channel's table as a reverse entry
-  logic [4:0] forward_address, reverse_address;
-  slot_t      write_slot;
+  assign histogram_write       = current_key;
+  assign histogram_orientation = {current.start, current.start_basis, current.stop, current.stop_basis};
+  assign histogram_number      = current_number;
 
-  assign forward_address = current_clear ? current_index : {current.stop, current.stop_basis};
-  assign reverse_address = current_clear ? current_index : {current.start, current.start_basis};
-  assign write_slot      = current_clear ? '0 : current_slot;
+  // The forward tables of every partner are addressed by the key's stop
+  // channel and the reverse tables by its start channel, so that each key
+  // sets its bit by a read, modify and write of one word. Lookups share the
+  // read address while no table is being built.
+  logic [3:0] forward_address, reverse_address;
+  logic [3:0] forward_bit, reverse_bit;
 
-  // One table a partner, addressed by channel and basis of the new tag
-  for (genvar partner = 0; partner < CHANNELS; partner++) begin : g_table
-    slot_t forward0 [32];
-    slot_t forward1 [32];
-    slot_t reverse0 [32];
-    slot_t reverse1 [32];
-    logic  partner_of [CHANNELS];
-    logic  probe_of   [CHANNELS];
-    logic  forward_here, reverse_here;
+  assign forward_address = current_clear ? current_index[3:0]
+                         : current_scan ? current.stop : channel;
+  assign reverse_address = current_clear ? current_index[3:0]
+                         : current_scan ? current.start : channel;
 
-    assign forward_here = current_key && current.start == 4'(partner);
-    assign reverse_here = current_key && current.stop == 4'(partner);
+  // Word bits by new-tag basis, then entry basis
+  always_comb begin
+    forward_bit = '0;
+    reverse_bit = '0;
+    forward_bit[{current.stop_basis, current.start_basis}] = current_key;
+    reverse_bit[{current.start_basis, current.stop_basis}] = current_key;
+  end
+
+  for (genvar p = 0; p < CHANNELS; p++) begin : g_table
+    logic [3:0] forward_table [CHANNELS];
+    logic [3:0] reverse_table [CHANNELS];
+    logic [3:0] forward_word, reverse_word;
+    logic       probe_of [CHANNELS];
+    logic       forward_here, reverse_here;
+
+    assign forward_here = current_key && current.start == 4'(p);
+    assign reverse_here = current_key && current.stop == 4'(p);
+    assign forward_word = forward_table[forward_address];
+    assign reverse_word = reverse_table[reverse_address];
 
     always_ff @(posedge clk) begin
-      if (current_clear || (forward_here && !current.start_basis)) forward0[forward_address] <= write_slot;
-      if (current_clear || (forward_here && current.start_basis)) forward1[forward_address] <= write_slot;
-      if (current_clear || (reverse_here && !current.stop_basis)) reverse0[reverse_address] <= write_slot;
-      if (current_clear || (reverse_here && current.stop_basis)) reverse1[reverse_address] <= write_slot;
+      if (current_clear || forward_here)
+        forward_table[forward_address] <= current_clear ? '0 : forward_word | forward_bit;
+      if (current_clear || reverse_here)
+        reverse_table[reverse_address] <= current_clear ? '0 : reverse_word | reverse_bit;
     end
 
-    // Mark the other channel of the key as a partner, in a second copy for
-    // the input handshake
+    // Mark the other channel of the key as a partner for the input handshake
     logic [3:0] other;
-    logic       mark;
     assign other = current_clear ? current_index[3:0] : (forward_here ? current.stop : current.start);
-    assign mark  = !current_clear;
 
-    always_ff @(posedge clk) begin
-      if (current_clear || forward_here || reverse_here) begin
-        partner_of[other] <= mark;
-        probe_of[other]   <= mark;
-      end
-    end
-    assign probe_partners[partner] = probe_of[probe_channel];
+    always_ff @(posedge clk)
+      if (current_clear || forward_here || reverse_here) probe_of[other] <= !current_clear;
 
-    assign selection[partner] = '{partner:  partner_of[channel],
-                                  forward0: forward0[{channel, basis}],
-                                  forward1: forward1[{channel, basis}],
-                                  reverse0: reverse0[{channel, basis}],
-                                  reverse1: reverse1[{channel, basis}]};
+    assign probe_partners[p] = probe_of[probe_channel];
+
+    assign partner[p] = forward_word != '0 || reverse_word != '0;
+    assign enabled[p] = '{forward0: forward_word[{basis, 1'b0}], forward1: forward_word[{basis, 1'b1}],
+                          reverse0: reverse_word[{basis, 1'b0}], reverse1: reverse_word[{basis, 1'b1}]};
   end
 
 endmodule

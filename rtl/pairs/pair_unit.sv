@@ -22,34 +22,47 @@ module pair_unit
 
   localparam int QUEUE_LOG2 = 4;
   localparam int WALKERS    = 2 * CHANNELS;
-  localparam int GROUPS     = WALKERS / 8;
+  localparam int MEMBERS    = 16;
+  localparam int GROUPS     = WALKERS / MEMBERS;
 
   // Range from the bin shift. Shifts above 12 act as 12, because the
   // history invalidation gap of 2^23 covers twice the span only up to there.
-  logic [3:0]             shift;
-  logic [RANGE_BITS-1:0] span, below_span_mask, round_up;
+  // The span is 2^(10 + shift), so only its bits from 10 up are kept.
+  localparam int SPAN_BITS_KEPT = RANGE_BITS - SPAN_LOW;
+
+  logic [3:0]                        shift;
+  logic [RANGE_BITS-1:SPAN_LOW]      span, below_span_mask;
+  logic [11:0]                       round_up;
 
   always_ff @(posedge clk) begin
     shift           <= bin_shift > 4'(BIN_SHIFT_MAX) ? 4'(BIN_SHIFT_MAX) : bin_shift;
-    span            <= RANGE_BITS'(1024) << shift;
-    below_span_mask <= ~((RANGE_BITS'(1024) << shift) - 1'b1);
-    round_up        <= RANGE_BITS'((24'd1 << shift) - 1'b1);
+    span            <= SPAN_BITS_KEPT'(1) << shift;
+    below_span_mask <= ~((SPAN_BITS_KEPT'(1) << shift) - 1'b1);
+    round_up        <= 12'((13'd1 << shift) - 1'b1);
   end
 
   // Selection table
-  selection_t  selection [CHANNELS];
-  logic [15:0] probe_partners;
-  logic        table_ready;
-  logic        new_valid, check_valid;
-  tag_t        new_tag, check_tag;
+  logic                   partner [CHANNELS];
+  enabled_t               enabled [CHANNELS];
+  logic [15:0]            probe_partners;
+  logic                   table_ready;
+  logic                   histogram_write;
+  logic [ORIENT_BITS-1:0] histogram_orientation;
+  logic [5:0]             histogram_number;
+  logic                   new_valid, check_valid;
+  tag_t                   new_tag, check_tag;
 
   pair_select select (
     .clk, .rst, .key,
     .channel        (check_tag.channel),
     .basis          (check_tag.basis),
-    .selection,
+    .partner,
+    .enabled,
     .probe_channel  (tag.channel),
     .probe_partners,
+    .histogram_write,
+    .histogram_orientation,
+    .histogram_number,
     .ready          (table_ready)
   );
 
@@ -63,11 +76,18 @@ module pair_unit
     new_tag <= tag;
   end
 
-  // Channel state: entries written, valid entries, newest two times
-  logic [INDEX_BITS-1:0]       written [CHANNELS];
-  logic [ENTRY_COUNT_BITS-1:0] count   [CHANNELS];
-  time_t                       newest  [CHANNELS];
-  time_t                       second  [CHANNELS];
+  // Channel state: entries written, index of the newest entry, low index
+  // bits of the oldest valid entry, at least one and at least two valid
+  // entries, low bits of the newest two times. The history is full when the
+  // oldest valid entry is the next one to be written.
+  localparam int NEAR_BITS = 25;
+
+  logic [INDEX_BITS-1:0] written       [CHANNELS];
+  logic [INDEX_BITS-1:0] newest_index  [CHANNELS];
+  logic [8:0]            oldest_index  [CHANNELS];
+  logic [CHANNELS-1:0]   filled, several;
+  logic [NEAR_BITS-1:0]  newest        [CHANNELS];
+  logic [WALK_BITS-1:0]  second        [CHANNELS];
 
   function automatic logic beyond_gap(input time_t delay);
     return !delay[TIME_BITS-1] && (delay[TIME_BITS-2:24] != '0 || (delay[23] && delay[22:0] != '0));
@@ -75,42 +95,74 @@ module pair_unit
 
   // Measure the new tag against the newest two entries of every channel. The
   // tag one stage ahead has not updated its channel yet, so its results stand
-  // in, chosen after the subtracts to keep them free of the bypass. Range and
-  // gap tests are split into parts registered behind the subtracts.
+  // in, chosen after the subtracts to keep them free of the bypass. Range
+  // tests are split into parts registered behind the subtracts.
+  //
+  // A channel is fresh while its newest entry lies within 2^23 of the last
+  // tag measured. Tags arrive in time order, so the step from the last tag,
+  // taken on the full times, adds to that distance: a step above 2^23 leaves
+  // no channel fresh, and otherwise the delay to a fresh channel's newest
+  // entry is at most 2^24 and its low 25 bits give it exactly. A stale
+  // channel never pairs again, and its next entry starts a new history.
+  //
+  // The second entry is measured on 24 bits. Its result matters only while
+  // the newest entry is in range (0 <= t_new - t_newest <= 2^22) and the
+  // channel holds two valid entries, which lie within 2^23 of each other.
+  // The delay then lies in [0, 3 x 2^22], below 2^24.
   typedef struct packed {
     logic high_clear;     // delay below 2^23
     logic low_clear;      // no bits at or above the span below 2^23
     logic at_span;        // low bits equal to the span
-    logic after;          // delay positive in the modular sense
-    logic gap_high;       // delay at least 2^24
-    logic gap_mid;        // delay above 2^23 and below 2^24
   } near_t;
 
-  function automatic near_t measure(input time_t delay, input logic [RANGE_BITS-1:0] limit,
-                                    input logic [RANGE_BITS-1:0] mask);
-    measure.high_clear = delay[TIME_BITS-1:RANGE_BITS] == '0;
-    measure.low_clear  = (delay[RANGE_BITS-1:0] & mask) == '0;
-    measure.at_span    = delay[RANGE_BITS-1:0] == limit;
-    measure.after      = !delay[TIME_BITS-1];
-    measure.gap_high   = delay[TIME_BITS-2:24] != '0;
-    measure.gap_mid    = delay[23] && delay[22:0] != '0;
+  function automatic near_t measure(input logic [NEAR_BITS-1:0] delay,
+                                    input logic [RANGE_BITS-1:SPAN_LOW] limit,
+                                    input logic [RANGE_BITS-1:SPAN_LOW] mask);
+    measure.high_clear = delay[NEAR_BITS-1:RANGE_BITS] == '0;
+    measure.low_clear  = (delay[RANGE_BITS-1:SPAN_LOW] & mask) == '0;
+    measure.at_span    = delay[RANGE_BITS-1:SPAN_LOW] == limit && delay[SPAN_LOW-1:0] == '0;
   endfunction
 
-  logic [CHANNELS-1:0] check_channel;
+  // Delay at most 2^23
+  function automatic logic within_gap(input logic [NEAR_BITS-1:0] delay);
+    return !delay[NEAR_BITS-1] && (!delay[23] || delay[22:0] == '0);
+  endfunction
+
+  logic [CHANNELS-1:0] check_channel, fresh;
   near_t               newest_part [CHANNELS];
   near_t               second_part [CHANNELS];
   near_t               ahead_part;
+  time_t               last_time, step;
+  logic                short_step;
 
-  always_comb ahead_part = measure(new_tag.time_ - check_tag.time_, span, below_span_mask);
+  // Step from the last tag measured, which is the tag ahead when there is one
+  assign step       = new_tag.time_ - last_time;
+  assign short_step = step[TIME_BITS-1:NEAR_BITS] == '0 && within_gap(step[NEAR_BITS-1:0]);
+  assign ahead_part = '{high_clear: step[TIME_BITS-1:RANGE_BITS] == '0,
+                        low_clear:  (step[RANGE_BITS-1:SPAN_LOW] & below_span_mask) == '0,
+                        at_span:    step[RANGE_BITS-1:SPAN_LOW] == span && step[SPAN_LOW-1:0] == '0};
 
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      near_t from_newest, from_second;
-      from_newest = measure(new_tag.time_ - newest[channel], span, below_span_mask);
-      from_second = measure(new_tag.time_ - second[channel], span, below_span_mask);
+      logic [NEAR_BITS-1:0] to_newest;
+      logic [WALK_BITS-1:0] to_second;
+      near_t                from_newest, from_second;
+      to_newest   = new_tag.time_[NEAR_BITS-1:0] - newest[channel];
+      to_second   = new_tag.time_[WALK_BITS-1:0] - second[channel];
+      from_newest = measure(to_newest, span, below_span_mask);
+      from_second = measure(NEAR_BITS'(to_second), span, below_span_mask);
       newest_part[channel] <= check_channel[channel] ? ahead_part : from_newest;
       second_part[channel] <= check_channel[channel] ? from_newest : from_second;
+
+      // A written channel is fresh, as its newest entry is the last tag
+      if (rst)
+        fresh[channel] <= 1'b0;
+      else if (new_valid)
+        fresh[channel] <= short_step && (check_channel[channel] || (fresh[channel] && within_gap(to_newest)));
+      else if (check_channel[channel])
+        fresh[channel] <= 1'b1;
     end
+    if (new_valid) last_time <= new_tag.time_;
     check_valid <= !rst && new_valid;
     check_tag   <= new_tag;
     for (int channel = 0; channel < CHANNELS; channel++)
@@ -126,10 +178,10 @@ module pair_unit
 
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      newest_in[channel] = count[channel] != 0 && near(newest_part[channel].high_clear,
+      newest_in[channel] = filled[channel] && fresh[channel] && near(newest_part[channel].high_clear,
                                                        newest_part[channel].low_clear,
                                                        newest_part[channel].at_span);
-      second_in[channel] = count[channel] > 1 && near(second_part[channel].high_clear,
+      second_in[channel] = several[channel] && fresh[channel] && near(second_part[channel].high_clear,
                                                       second_part[channel].low_clear,
                                                       second_part[channel].at_span);
     end
@@ -144,12 +196,18 @@ module pair_unit
   logic                swept_written, measured_written;
   logic [CHANNELS-1:0] clear_channel;
 
+  // Copy of the newest times for the sweep, written exactly when they are
+  time_t newest_copy [CHANNELS];
+
+  always_ff @(posedge clk)
+    if (!rst && !epoch && check_valid) newest_copy[check_tag.channel] <= check_tag.time_;
+
   always_ff @(posedge clk) begin
     if (rst) sweep <= '0;
     else     sweep <= sweep + 1'b1;
     swept            <= sweep;
     late_bound       <= stream_bound;
-    swept_newest     <= newest[sweep];
+    swept_newest     <= newest_copy[sweep];
     swept_written    <= check_channel[sweep];
     measured_channel <= swept;
     measured_delay   <= late_bound - swept_newest;
@@ -163,46 +221,57 @@ module pair_unit
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        written[channel] <= '0;
-        count[channel]   <= '0;
-        newest[channel]  <= '0;
-        second[channel]  <= '0;
+        written[channel]      <= '0;
+        newest_index[channel] <= '1;
+        oldest_index[channel] <= '0;
+        newest[channel]       <= '0;
+        second[channel]       <= '0;
       end
+      filled  <= '0;
+      several <= '0;
     end else if (epoch) begin
-      for (int channel = 0; channel < CHANNELS; channel++) count[channel] <= '0;
+      filled  <= '0;
+      several <= '0;
     end else begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        logic gap;
-        gap = newest_part[channel].after && (newest_part[channel].gap_high || newest_part[channel].gap_mid);
+        logic [INDEX_BITS-1:0] next_written;
+        next_written = written[channel] + 1'b1;
         if (check_channel[channel]) begin
-          written[channel] <= written[channel] + 1'b1;
-          newest[channel]  <= check_tag.time_;
-          second[channel]  <= newest[channel];
-          if (gap || count[channel] == 0)
-            count[channel] <= 10'd1;
-          else if (count[channel] != 10'(HISTORY_DEPTH))
-            count[channel] <= count[channel] + 1'b1;
+          written[channel]      <= next_written;
+          newest_index[channel] <= written[channel];
+          newest[channel]       <= check_tag.time_[NEAR_BITS-1:0];
+          second[channel]       <= newest[channel][WALK_BITS-1:0];
+          filled[channel]       <= 1'b1;
+          if (!filled[channel] || !fresh[channel]) begin
+            several[channel]      <= 1'b0;
+            oldest_index[channel] <= written[channel][8:0];
+          end else begin
+            several[channel] <= 1'b1;
+            if (oldest_index[channel] == written[channel][8:0])
+              oldest_index[channel] <= next_written[8:0];
+          end
         end else if (clear_channel[channel]) begin
-          count[channel] <= '0;
+          filled[channel]  <= 1'b0;
+          several[channel] <= 1'b0;
         end
       end
     end
   end
 
-  // Requests to the partners with an entry in range
+  // Requests to the partners with an entry in range. A walk reads the newest
+  // entry alone unless the second one is in range too.
   logic [CHANNELS-1:0] request_valid;
   walk_t               request [CHANNELS];
 
   always_ff @(posedge clk) begin
-    for (int partner = 0; partner < CHANNELS; partner++) begin
-      request_valid[partner] <= !rst && check_valid && selection[partner].partner && newest_in[partner];
-      request[partner].time_    <= check_tag.time_[WALK_BITS-1:0];
-      request[partner].forward0 <= selection[partner].forward0;
-      request[partner].forward1 <= selection[partner].forward1;
-      request[partner].reverse0 <= selection[partner].reverse0;
-      request[partner].reverse1 <= selection[partner].reverse1;
-      request[partner].start    <= written[partner] - 1'b1;
-      request[partner].limit    <= second_in[partner] ? count[partner] : 10'd1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      request_valid[channel] <= !rst && check_valid && partner[channel] && newest_in[channel];
+      request[channel].time_   <= check_tag.time_[WALK_BITS-1:0];
+      request[channel].channel <= check_tag.channel;
+      request[channel].basis   <= check_tag.basis;
+      request[channel].enabled <= enabled[channel];
+      request[channel].start   <= newest_index[channel];
+      request[channel].last    <= second_in[channel] ? oldest_index[channel] : newest_index[channel][8:0];
     end
   end
 
@@ -229,7 +298,8 @@ module pair_unit
 
     // Four requests can be on their way when a tag is taken
     always_ff @(posedge clk)
-      crowded[channel] <= stored[channel] + 5'(request_valid[channel]) > 5'(2**QUEUE_LOG2 - 5);
+      crowded[channel] <= greater(8'(stored[channel]), 8'(2**QUEUE_LOG2 - 5))
+                          || (request_valid[channel] && stored[channel] == 5'(2**QUEUE_LOG2 - 5));
 
     // Hand the oldest request to a walker without one waiting, copy 0 first
     assign fill[2 * channel]     = head_valid[channel] && !pending_valid[2 * channel];
@@ -246,7 +316,7 @@ module pair_unit
 
   always_comb
     for (int channel = 0; channel < CHANNELS; channel++)
-      above_mark[channel] = 8'(occupancy_seen[channel]) > walk_high_water;
+      above_mark[channel] = greater(8'(occupancy_seen[channel]), walk_high_water);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -302,48 +372,57 @@ module pair_unit
 
   // Split each entry result into its forward and reverse increments
   logic [WALKERS-1:0]  forward_done, granted;
-  pending_t            offer      [WALKERS];
-  logic [1:0]          offer_bank [WALKERS];
+  offer_t              offer [WALKERS];
 
   for (genvar walker = 0; walker < WALKERS; walker++) begin : g_split
     logic forward_now;
-    assign forward_now = result[walker].forward.valid && !forward_done[walker];
-    assign offer[walker] = '{local_:  forward_now ? result[walker].forward.local_ : result[walker].reverse.local_,
-                             reverse: !forward_now,
-                             delay:   result[walker].delay};
-    assign offer_bank[walker] = forward_now ? result[walker].forward.bank : result[walker].reverse.bank;
-    assign result_pop[walker] = granted[walker] && !(forward_now && result[walker].reverse.valid);
+    assign forward_now = result[walker].forward && !forward_done[walker];
+    assign offer[walker] = '{channel:     result[walker].channel,
+                             basis:       result[walker].basis,
+                             entry_basis: result[walker].entry_basis,
+                             reverse:     !forward_now,
+                             delay:       result[walker].delay};
+    assign result_pop[walker] = granted[walker] && !(forward_now && result[walker].reverse);
 
     always_ff @(posedge clk) begin
       if (rst) forward_done[walker] <= 1'b0;
-      else if (granted[walker]) forward_done[walker] <= forward_now && result[walker].reverse.valid;
+      else if (granted[walker]) forward_done[walker] <= forward_now && result[walker].reverse;
     end
   end
 
-  // One increment a cycle from each group of eight walkers, then one a bank
-  // from the group outputs
-  localparam int OFFER_BITS = $bits(pending_t) + 2;
-
-  logic [WALKERS-1:0]    group_grant;
-  logic [OFFER_BITS-1:0] group_data  [GROUPS];
+  // One increment a cycle from each group of sixteen walkers, with its
+  // histogram looked up by orientation and its bin formed, then one a bank
+  // from the group outputs. Two groups pass three times the highest
+  // increment rate, and they share the two ports of one lookup table.
+  logic [ORIENT_BITS-1:0] orientation [GROUPS];
+  logic [5:0]            number      [GROUPS];
+  logic [1:0]            group_bank  [GROUPS];
+  increment_t            group_data  [GROUPS];
   logic [GROUPS-1:0]     group_valid, group_ready;
   logic [GROUPS-1:0]     group_busy;
   logic [GROUPS-1:0]     grant_by_bank [BANKS];
-  logic [BANKS-1:0]      bin_busy;
+  logic [BANKS-1:0]      bank_busy;
 
-  assign granted = group_grant;
+  pair_histogram lookup (
+    .clk,
+    .write             (histogram_write),
+    .write_orientation (histogram_orientation),
+    .write_number      (histogram_number),
+    .orientation,
+    .number
+  );
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic [OFFER_BITS-1:0] data [8];
-    for (genvar member = 0; member < 8; member++) begin : g_member
-      assign data[member] = {offer_bank[8 * group + member], offer[8 * group + member]};
-    end
-
-    pair_arbiter #(.INPUTS(8), .WIDTH(OFFER_BITS), .REGISTERED(1'b1)) group_arbiter (
+    pair_group #(.GROUP(group), .MEMBERS(MEMBERS)) group_stage (
       .clk, .rst,
-      .request   (result_valid[8 * group +: 8]),
-      .data,
-      .grant     (group_grant[8 * group +: 8]),
+      .shift,
+      .round_up,
+      .orientation (orientation[group]),
+      .number      (number[group]),
+      .request   (result_valid[MEMBERS * group +: MEMBERS]),
+      .offer     (offer[MEMBERS * group +: MEMBERS]),
+      .grant     (granted[MEMBERS * group +: MEMBERS]),
+      .out_bank  (group_bank[group]),
       .out_data  (group_data[group]),
       .out_valid (group_valid[group]),
       .out_ready (group_ready[group]),
@@ -357,46 +436,27 @@ module pair_unit
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic [GROUPS-1:0]      request_bits;
-    logic [$bits(pending_t)-1:0] data [GROUPS];
-    logic [$bits(pending_t)-1:0] bank_data;
-    logic                   bank_valid, bank_ready;
-    logic                   bank_arbiter_busy, stage_busy;
+    logic [GROUPS-1:0] request_bits;
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_member
-      assign request_bits[group] = group_valid[group] && group_data[group][OFFER_BITS-1 -: 2] == 2'(bank);
-      assign data[group]         = group_data[group][$bits(pending_t)-1:0];
+      assign request_bits[group] = group_valid[group] && group_bank[group] == 2'(bank);
     end
 
-    pair_arbiter #(.INPUTS(GROUPS), .WIDTH($bits(pending_t))) bank_arbiter (
+    pair_arbiter #(.INPUTS(GROUPS), .WIDTH($bits(increment_t))) bank_arbiter (
       .clk, .rst,
       .request   (request_bits),
-      .data,
+      .data      (group_data),
       .grant     (grant_by_bank[bank]),
-      .out_data  (bank_data),
-      .out_valid (bank_valid),
-      .out_ready (bank_ready),
-      .busy      (bank_arbiter_busy)
+      .out_data  (inc[bank]),
+      .out_valid (inc_valid[bank]),
+      .out_ready (inc_ready[bank]),
+      .busy      (bank_busy[bank])
     );
-
-    pair_bin bin_stage (
-      .clk, .rst,
-      .shift,
-      .round_up,
-      .pending       (pending_t'(bank_data)),
-      .pending_valid (bank_valid),
-      .pending_ready (bank_ready),
-      .inc           (inc[bank]),
-      .inc_valid     (inc_valid[bank]),
-      .inc_ready     (inc_ready[bank]),
-      .busy          (stage_busy)
-    );
-    assign bin_busy[bank] = stage_busy || bank_arbiter_busy;
   end
 
   // Idle once no request or increment is left anywhere
   always_comb begin
-    idle = !new_valid && !check_valid && request_valid == '0 && pending_valid == '0 && walker_busy == '0 && bin_busy == '0 && group_busy == '0;
+    idle = !new_valid && !check_valid && request_valid == '0 && pending_valid == '0 && walker_busy == '0 && bank_busy == '0 && group_busy == '0;
     for (int channel = 0; channel < CHANNELS; channel++) idle = idle && occupancy[channel] == 0;
   end
 

@@ -11,8 +11,8 @@ module pair_walker
   input  logic [35:0] write_data,
   input  logic [INDEX_BITS-1:0] written,   // entries written so far
   // range, from the bin shift
-  input  logic [RANGE_BITS-1:0] span,
-  input  logic [RANGE_BITS-1:0] below_span_mask,   // bits that must be clear below the span
+  input  logic [RANGE_BITS-1:SPAN_LOW] span,
+  input  logic [RANGE_BITS-1:SPAN_LOW] below_span_mask,   // bits that must be clear below the span
   // walk requests
   input  walk_t       request,
   input  logic        request_valid,
@@ -44,11 +44,14 @@ module pair_walker
   logic                   active;
   logic [2:0]             walk_id;
   logic [WALK_BITS-1:0]   walk_time;
-  slot_t                  forward0, forward1, reverse0, reverse1;
+  logic [3:0]             walk_channel;
+  logic                   walk_basis;
+  enabled_t               walk_enabled;
   logic [INDEX_BITS-1:0]  index;
-  logic [ENTRY_COUNT_BITS-1:0] remaining;
+  logic [8:0]             last;
   logic                   final_read;
-  logic [7:0]             stopped;
+  logic [2:0]             stopped_walk, next_walk;
+  logic                   stopped_valid;
 
   // Read pipeline: issue, EBR register, fabric register, result
   typedef struct packed {
@@ -56,7 +59,9 @@ module pair_walker
     logic [2:0]            walk_id;
     logic [INDEX_BITS-1:0] index;
     logic [WALK_BITS-1:0]  time_;
-    slot_t                 forward0, forward1, reverse0, reverse1;
+    logic [3:0]            channel;
+    logic                  basis;
+    enabled_t              enabled;
   } stage_t;
 
   typedef struct packed {
@@ -64,7 +69,9 @@ module pair_walker
     logic [2:0]            walk_id;
     logic                  overrun;
     logic [WALK_BITS-1:0]  time_;
-    slot_t                 forward0, forward1, reverse0, reverse1;
+    logic [3:0]            channel;
+    logic                  basis;
+    enabled_t              enabled;
   } checked_t;
 
   stage_t   first;
@@ -74,7 +81,7 @@ module pair_walker
   logic [INDEX_BITS-1:0] age;
   logic                  overwritten;
   assign age         = written - first.index;
-  assign overwritten = age > INDEX_BITS'(HISTORY_DEPTH);
+  assign overwritten = age[INDEX_BITS-1:10] != '0 || (age[9] && age[8:0] != '0);
 
   typedef struct packed {
     logic                   valid;
@@ -85,8 +92,11 @@ module pair_walker
     logic                   forward_in;
     logic                   reverse_in;
     logic [RANGE_BITS-1:0] delay;
-    slot_t                  forward;
-    slot_t                  reverse;
+    logic                   forward;
+    logic                   reverse;
+    logic [3:0]             channel;
+    logic                   basis;
+    logic                   entry_basis;
   } outcome_t;
 
   outcome_t outcome;
@@ -96,7 +106,7 @@ module pair_walker
   logic     free;
   logic     credit;
   logic [4:0] stored;
-  logic [2:0] in_flight;
+  logic [3:0] fits;   // room with 0 to 3 reads in flight
 
   // Stop the walk at its first entry out of range or overwritten
   assign outcome_live = outcome.valid && !outcome.dead;
@@ -104,27 +114,44 @@ module pair_walker
 
   // Issue only while every read in flight can land in the result FIFO. The
   // credit is a cycle old, so it keeps room for one more push and issue.
-  assign in_flight = 3'(first.valid) + 3'(second.valid) + 3'(outcome.valid);
-  assign issue     = active && !stop_now && credit;
-  assign free      = !active || stop_now || (issue && final_read);
-  assign take      = free && request_valid;
+  assign final_read = index[8:0] == last;
+  assign issue      = active && !stop_now && credit;
+  assign free       = !active || stop_now || (issue && final_read);
+  assign take       = free && request_valid;
+
+  always_comb
+    for (int reads = 0; reads < 4; reads++) fits[reads] = !greater(8'(stored), 8'(RESULT_DEPTH - 3 - reads));
 
   always_ff @(posedge clk) begin
     if (rst) credit <= 1'b0;
-    else     credit <= 6'(stored) + 6'(in_flight) + 6'd3 <= 6'(RESULT_DEPTH);
+    else case ({first.valid, second.valid, outcome.valid})
+      3'b000:                 credit <= fits[0];
+      3'b001, 3'b010, 3'b100: credit <= fits[1];
+      3'b011, 3'b101, 3'b110: credit <= fits[2];
+      default:                credit <= fits[3];
+    endcase
   end
 
+  assign next_walk = walk_id + 1'b1;
+
+  // Remember the walk that stopped last. Reads leave in issue order, so no
+  // read of an older walk can follow, and the record is dropped before its
+  // number comes round again.
   always_ff @(posedge clk) begin
     if (rst) begin
-      active  <= 1'b0;
-      walk_id <= '0;
-      stopped <= '0;
+      active        <= 1'b0;
+      walk_id       <= '0;
+      stopped_valid <= 1'b0;
     end else begin
-      if (outcome_live && outcome.stop) stopped[outcome.walk_id] <= 1'b1;
+      if (outcome_live && outcome.stop) begin
+        stopped_walk  <= outcome.walk_id;
+        stopped_valid <= 1'b1;
+      end else if (take && next_walk == stopped_walk) begin
+        stopped_valid <= 1'b0;
+      end
       if (take) begin
-        active           <= 1'b1;
-        walk_id          <= walk_id + 1'b1;
-        stopped[walk_id + 1'b1] <= 1'b0;
+        active  <= 1'b1;
+        walk_id <= next_walk;
       end else if (free) begin
         active <= 1'b0;
       end
@@ -133,18 +160,14 @@ module pair_walker
 
   always_ff @(posedge clk) begin
     if (take) begin
-      walk_time <= request.time_;
-      forward0  <= request.forward0;
-      forward1  <= request.forward1;
-      reverse0  <= request.reverse0;
-      reverse1  <= request.reverse1;
-      index      <= request.start;
-      remaining  <= request.limit;
-      final_read <= request.limit == 1;
+      walk_time    <= request.time_;
+      walk_channel <= request.channel;
+      walk_basis   <= request.basis;
+      walk_enabled <= request.enabled;
+      index        <= request.start;
+      last         <= request.last;
     end else if (issue) begin
-      index      <= index - 1'b1;
-      remaining  <= remaining - 1'b1;
-      final_read <= remaining == 2;
+      index        <= index - 1'b1;
     end
   end
 
@@ -160,52 +183,54 @@ module pair_walker
       second <= '0;
     end else begin
       first <= '{valid: issue, walk_id: walk_id, index: index, time_: walk_time,
-                 forward0: forward0, forward1: forward1, reverse0: reverse0, reverse1: reverse1};
+                 channel: walk_channel, basis: walk_basis, enabled: walk_enabled};
       second <= '{valid: first.valid, walk_id: first.walk_id, overrun: overwritten, time_: first.time_,
-                  forward0: first.forward0, forward1: first.forward1,
-                  reverse0: first.reverse0, reverse1: first.reverse1};
+                  channel: first.channel, basis: first.basis, enabled: first.enabled};
     end
   end
 
-  // Delay from the entry to the new tag and its range. A walk reads at most
-  // three entries past the first one out of range, and valid entries lie
-  // within 2^23 of each other, so the delay stays below 2^25 and the low
-  // bits of the times give it exactly.
+  // Delay from the entry to the new tag and its range, from 24 bits of the
+  // times. A walk starts at an entry found exactly to be in range, and
+  // consecutive valid entries lie within 2^23 of each other. Every
+  // entry up to the first one out of range therefore has a true delay in
+  // [-2^23, 3 x 2^22], which the 24 bits hold without ambiguity: a negative
+  // delay reads as at least 2^23 and is out of range, a positive one reads
+  // exactly. Entries read past the first one out of range are discarded.
   logic [WALK_BITS-1:0] delay;
-  logic                 entry_basis, below_span;
+  logic                 entry_basis, below_span, at_span;
   assign delay       = second.time_ - entry[WALK_BITS-1:0];
   assign entry_basis = entry[WALK_BITS];
-  assign below_span  = delay[WALK_BITS-1:RANGE_BITS] == '0 && (delay[RANGE_BITS-1:0] & below_span_mask) == '0;
+  assign below_span  = !delay[WALK_BITS-1] && (delay[RANGE_BITS-1:SPAN_LOW] & below_span_mask) == '0;
+  assign at_span     = !delay[WALK_BITS-1] && delay[RANGE_BITS-1:SPAN_LOW] == span && delay[SPAN_LOW-1:0] == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       outcome <= '0;
     end else begin
-      outcome.valid      <= second.valid;
-      outcome.walk_id    <= second.walk_id;
-      outcome.dead       <= stopped[second.walk_id]
-                            || (outcome_live && outcome.stop && outcome.walk_id == second.walk_id);
-      outcome.stop       <= second.overrun || !(below_span || delay == WALK_BITS'(span));
-      outcome.overrun    <= second.overrun;
-      outcome.forward_in <= below_span;
-      outcome.reverse_in <= below_span || delay == WALK_BITS'(span);
-      outcome.delay      <= delay[RANGE_BITS-1:0];
-      outcome.forward    <= entry_basis ? second.forward1 : second.forward0;
-      outcome.reverse    <= entry_basis ? second.reverse1 : second.reverse0;
+      outcome.valid       <= second.valid;
+      outcome.walk_id     <= second.walk_id;
+      outcome.dead        <= (stopped_valid && stopped_walk == second.walk_id)
+                             || (outcome_live && outcome.stop && outcome.walk_id == second.walk_id);
+      outcome.stop        <= second.overrun || !(below_span || at_span);
+      outcome.overrun     <= second.overrun;
+      outcome.forward_in  <= below_span;
+      outcome.reverse_in  <= below_span || at_span;
+      outcome.delay       <= delay[RANGE_BITS-1:0];
+      outcome.forward     <= entry_basis ? second.enabled.forward1 : second.enabled.forward0;
+      outcome.reverse     <= entry_basis ? second.enabled.reverse1 : second.enabled.reverse0;
+      outcome.channel     <= second.channel;
+      outcome.basis       <= second.basis;
+      outcome.entry_basis <= entry_basis;
     end
   end
 
   // Queue the increments of each entry in range
   result_t fresh;
   logic    push;
-  always_comb begin
-    fresh.forward       = outcome.forward;
-    fresh.forward.valid = outcome.forward.valid && outcome.forward_in;
-    fresh.reverse       = outcome.reverse;
-    fresh.reverse.valid = outcome.reverse.valid && outcome.reverse_in;
-    fresh.delay         = outcome.delay;
-  end
-  assign push = outcome_live && !outcome.overrun && (fresh.forward.valid || fresh.reverse.valid);
+  assign fresh = '{forward: outcome.forward && outcome.forward_in, reverse: outcome.reverse && outcome.reverse_in,
+                  channel: outcome.channel, basis: outcome.basis, entry_basis: outcome.entry_basis,
+                  delay: outcome.delay};
+  assign push  = outcome_live && !outcome.overrun && (fresh.forward || fresh.reverse);
 
   always_ff @(posedge clk) overrun <= !rst && outcome_live && outcome.overrun;
 
