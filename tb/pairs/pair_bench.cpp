@@ -165,8 +165,8 @@ void compare(const Stimulus& stimulus, const Outcome& outcome, const std::vector
             uint64_t got = outcome.counts[h * bins + bin];
             expected_total += want;
             got_total += got;
-            checker.expect(want == got, "histogram %d bin %d: expected %llu, got %llu", h, bin,
-                           (unsigned long long)want, (unsigned long long)got);
+            checker.expect(want == got, "histogram %d (bank %d, local %d) bin %d: expected %llu, got %llu", h,
+                           h / per_bank, h % per_bank, bin, (unsigned long long)want, (unsigned long long)got);
         }
     checker.expect(outcome.overruns == 0, "overrun_pulse asserted %llu times", (unsigned long long)outcome.overruns);
     checker.note("%zu tags, %llu increments expected, %llu received, %llu cycles, walk high-water %u",
@@ -421,6 +421,290 @@ void run_silence()
     checker.end();
 }
 
+// Key bits that select a histogram: enable, channels and bases
+constexpr uint16_t key_fields = 0x8FF3;
+
+// Lowest-numbered enabled key of an orientation, or -1
+int rule_histogram(const sheave::Config& config, int start, int stop, int start_basis, int stop_basis)
+{
+    if (start == stop)
+        return -1;
+    uint16_t wanted = sheave::make_key(start, stop, start_basis, stop_basis);
+    for (int h = 0; h < histograms; ++h)
+        if ((config.key[h] & key_fields) == wanted)
+            return h;
+    return -1;
+}
+
+// Counts from every pair of offered tags and the selection rule alone
+std::vector<uint64_t> rule_counts(const Stimulus& stimulus)
+{
+    std::vector<uint64_t> counts(size_t(histograms) * bins, 0);
+    const std::vector<Offer>& tags = stimulus.tags;
+    const unsigned shift = stimulus.config.bin_shift;
+    const int64_t half = int64_t(1024) << shift;
+    for (size_t later = 0; later < tags.size(); ++later)
+        for (size_t earlier = 0; earlier < later; ++earlier) {
+            const Offer& x = tags[earlier];
+            const Offer& y = tags[later];
+            int64_t difference = y.time - x.time;
+            if (x.channel == y.channel || difference > half || difference < -half)
+                continue;
+
+            int forward = rule_histogram(stimulus.config, x.channel, y.channel, x.basis, y.basis);
+            int forward_bin = spec_bin(difference, shift);
+            if (forward >= 0 && forward_bin >= 0)
+                ++counts[forward * bins + forward_bin];
+
+            int backward = rule_histogram(stimulus.config, y.channel, x.channel, y.basis, x.basis);
+            int backward_bin = spec_bin(-difference, shift);
+            if (backward >= 0 && backward_bin >= 0)
+                ++counts[backward * bins + backward_bin];
+        }
+    return counts;
+}
+
+// Forward ring, reverse ring and a one-way skip ring, 48 distinct keys
+std::array<uint16_t, histograms> ring_keys()
+{
+    std::array<uint16_t, histograms> keys{};
+    for (int i = 0; i < channels; ++i) {
+        int next = (i + 1) % channels;
+        int skip = (i + 5) % channels;
+        int combination = i % 4;
+        keys[i] = sheave::make_key(i, next, combination >> 1, combination & 1);
+
+        // even rows mirror the forward key, so one pair of tags fills both orientations
+        int reverse = i % 2 == 0 ? (combination & 1) << 1 | combination >> 1 : (combination + 1) % 4;
+        keys[channels + i] = sheave::make_key(next, i, reverse >> 1, reverse & 1);
+
+        // no key joins these channels the other way round
+        int across = (i / 2 + i / 8) % 4;
+        keys[2 * channels + i] = sheave::make_key(i, skip, across >> 1, across & 1);
+    }
+    return keys;
+}
+
+// Confirm that a key set covers every channel, basis and orientation
+void check_layout(const std::array<uint16_t, histograms>& keys)
+{
+    unsigned starts = 0;
+    unsigned stops = 0;
+    unsigned combinations = 0;
+    int mirrored = 0;
+    int one_way = 0;
+    int distinct = 0;
+    for (int h = 0; h < histograms; ++h) {
+        int start = (keys[h] >> 8) & 0xF;
+        int stop = (keys[h] >> 4) & 0xF;
+        starts |= 1u << start;
+        stops |= 1u << stop;
+        combinations |= 1u << (keys[h] & 3);
+        bool unique = (keys[h] & 0x8000) && start != stop;
+        bool reversed = false;
+        for (int other = 0; other < histograms; ++other) {
+            if (other != h && (keys[other] & key_fields) == (keys[h] & key_fields))
+                unique = false;
+            if (((keys[other] >> 8) & 0xF) == stop && ((keys[other] >> 4) & 0xF) == start)
+                reversed = true;
+        }
+        distinct += unique;
+        mirrored += reversed;
+        one_way += !reversed;
+    }
+    checker.expect(starts == 0xFFFF && stops == 0xFFFF && combinations == 0xF && mirrored > 0 && one_way > 0 &&
+                       distinct == histograms,
+                   "key layout: start channels %04x, stop channels %04x, basis combinations %x, %d keys with "
+                   "their reverse, %d without, %d distinct enabled keys",
+                   starts, stops, combinations, mirrored, one_way, distinct);
+}
+
+// Pairs of tags on the channels and bases of every key, enabled or not, in isolated groups
+std::vector<Offer> key_traffic(const sheave::Config& config, unit::Random& random, int events_per_key)
+{
+    const int64_t half = int64_t(1024) << config.bin_shift;
+    std::vector<int> order;
+    for (int event = 0; event < events_per_key; ++event)
+        for (int h = 0; h < histograms; ++h)
+            order.push_back(h);
+    std::shuffle(order.begin(), order.end(), random.engine());
+
+    std::vector<Offer> tags;
+    std::array<int, histograms> events{};
+    int64_t anchor = (int64_t(1) << 44) - int64_t(order.size() / 2) * 5 * half;
+    for (int h : order) {
+        int start = (config.key[h] >> 8) & 0xF;
+        int stop = (config.key[h] >> 4) & 0xF;
+        int start_basis = (config.key[h] >> 1) & 1;
+        int stop_basis = config.key[h] & 1;
+
+        // pick a difference, often on a bound of the range, and inside it for the first event of a key
+        int64_t difference;
+        switch (events[h]++ == 0 ? 5 : random.below(6)) {
+        case 0: difference = -half; break;
+        case 1: difference = half - 1; break;
+        case 2: difference = half; break;
+        case 3: difference = 0; break;
+        default: difference = random.between(-half, half - 1); break;
+        }
+        if (start == stop && difference == 0)
+            difference = 1;
+        tags.push_back({anchor, uint8_t(start), uint8_t(start_basis), 0});
+        tags.push_back({anchor + difference, uint8_t(stop), uint8_t(stop_basis), 0});
+
+        // add a bystander on another channel now and then
+        if (random.chance(0.3)) {
+            int channel = int(random.below(channels));
+            int64_t time = anchor + random.between(-half, half);
+            bool clash = false;
+            for (size_t i = tags.size() - 2; i < tags.size(); ++i)
+                clash = clash || (tags[i].channel == channel && tags[i].time == time);
+            if (!clash)
+                tags.push_back({time, uint8_t(channel), uint8_t(random.below(2)), 0});
+        }
+        anchor += 5 * half + 1 + int64_t(random.below(1000));
+    }
+    return tags;
+}
+
+// Clusters of tags on several channels, every pair of a cluster within range
+std::vector<Offer> cluster_traffic(const sheave::Config& config, unit::Random& random, int clusters)
+{
+    const int64_t half = int64_t(1024) << config.bin_shift;
+    std::vector<Offer> tags;
+    int64_t anchor = (int64_t(1) << 44) - int64_t(clusters / 2) * 3 * half;
+    for (int cluster = 0; cluster < clusters; ++cluster) {
+        std::vector<int> order(channels);
+        for (int c = 0; c < channels; ++c)
+            order[c] = c;
+        std::shuffle(order.begin(), order.end(), random.engine());
+        int members = 3 + int(random.below(8));
+        for (int m = 0; m < members; ++m) {
+            int count = 1 + int(random.below(2));
+            int64_t first = anchor + random.between(0, half / 2);
+            for (int i = 0; i < count; ++i)
+                tags.push_back({first + i * (1 + random.between(0, half / 2 - 1)), uint8_t(order[m]),
+                                uint8_t(random.below(2)), 0});
+        }
+        anchor += 3 * half + 1 + int64_t(random.below(1000));
+    }
+    return tags;
+}
+
+// Put tags in merged order and offer them one to four cycles apart
+void schedule(std::vector<Offer>& tags, unit::Random& random)
+{
+    std::sort(tags.begin(), tags.end(), [](const Offer& a, const Offer& b) {
+        return a.time != b.time ? a.time < b.time : a.channel < b.channel;
+    });
+    uint64_t cycle = reset_cycles + 4;
+    for (Offer& tag : tags) {
+        tag.earliest = cycle;
+        cycle += 1 + random.below(4);
+    }
+}
+
+// One key set with traffic on every key's channels, checked against the selection rule and the model
+void run_keys(const char* name, uint64_t seed, unsigned shift, const std::array<uint16_t, histograms>& keys,
+              const std::vector<int>& empty, bool clustered, double ready_probability)
+{
+    checker.begin(name);
+    unit::Random random(seed);
+    Stimulus stimulus;
+    stimulus.seed = seed + 1;
+    stimulus.ready_probability = ready_probability;
+    stimulus.config.bin_shift = shift;
+    stimulus.config.key = keys;
+
+    // check the coverage of a key set that should fill every histogram
+    if (empty.empty())
+        check_layout(keys);
+
+    stimulus.tags = clustered ? cluster_traffic(stimulus.config, random, 400)
+                              : key_traffic(stimulus.config, random, 5);
+    schedule(stimulus.tags, random);
+
+    // check the model against the selection rule, and the rule against the histograms meant to stay empty
+    std::vector<uint64_t> by_rule = rule_counts(stimulus);
+    uint64_t increments = 0;
+    std::vector<uint64_t> expected = model_counts(stimulus, &increments);
+    for (size_t i = 0; i < expected.size(); ++i)
+        checker.expect(expected[i] == by_rule[i], "model and selection rule disagree: histogram %zu bin %zu, "
+                       "model %llu, rule %llu", i / bins, i % bins, (unsigned long long)expected[i],
+                       (unsigned long long)by_rule[i]);
+    for (int h = 0; h < histograms; ++h) {
+        uint64_t total = 0;
+        for (int bin = 0; bin < bins; ++bin)
+            total += by_rule[h * bins + bin];
+        bool stays_empty = std::find(empty.begin(), empty.end(), h) != empty.end();
+        checker.expect(stays_empty ? total == 0 : total > 0, "histogram %d (key %04x) gets %llu increments "
+                       "by the rule, the case expects %s", h, keys[h], (unsigned long long)total,
+                       stays_empty ? "none" : "some");
+    }
+
+    std::string text;
+    for (int h = 0; h < histograms; ++h) {
+        char word[16];
+        std::snprintf(word, sizeof word, " %04x", keys[h]);
+        text += word;
+    }
+    checker.note("k = %u, keys%s", shift, text.c_str());
+    Outcome outcome = simulate(stimulus);
+    compare(stimulus, outcome, expected);
+    checker.end();
+}
+
+// The ring keys in a random order over the histogram numbers
+std::array<uint16_t, histograms> shuffled_keys(uint64_t seed)
+{
+    std::array<uint16_t, histograms> keys = ring_keys();
+    unit::Random random(seed);
+    std::shuffle(keys.begin(), keys.end(), random.engine());
+    return keys;
+}
+
+// Identical keys across banks, the lowest number counts
+void run_duplicates()
+{
+    std::array<uint16_t, histograms> keys = ring_keys();
+    keys[47] = keys[3];
+    keys[12] = keys[11];
+    keys[35] = keys[24];
+    keys[36] = keys[24];
+    keys[46] = keys[45];
+    keys[45] = keys[44] & ~0x8000;
+    keys[30] = keys[44];
+    run_keys("keys_duplicates", 4100, 4, keys, {12, 35, 36, 44, 45, 47}, false, 0.7);
+}
+
+// Keys whose start and stop channels are equal never fill
+void run_same_channel()
+{
+    std::array<uint16_t, histograms> keys = ring_keys();
+    keys[0] = sheave::make_key(0, 0, 0, 0);
+    keys[11] = sheave::make_key(4, 4, 0, 1);
+    keys[23] = sheave::make_key(7, 7, 1, 0);
+    keys[40] = sheave::make_key(8, 8, 1, 1);
+    keys[47] = sheave::make_key(15, 15, 1, 1);
+    run_keys("keys_same_channel", 4200, 6, keys, {0, 11, 23, 40, 47}, false, 0.7);
+}
+
+// Disabled keys among enabled ones, on shared channels and on a pair of their own
+void run_disabled()
+{
+    std::array<uint16_t, histograms> keys = ring_keys();
+    std::vector<int> empty;
+    for (int h = 2; h < histograms; h += 5) {
+        keys[h] &= ~0x8000;
+        empty.push_back(h);
+    }
+    keys[47] = sheave::make_key(5, 12, 1, 0, false);
+    keys[46] = sheave::make_key(12, 5, 0, 1, false);
+    keys[10] = keys[41] & ~0x8000;
+    empty.insert(empty.end(), {10, 46, 47});
+    run_keys("keys_disabled", 4300, 2, keys, empty, false, 0.7);
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -434,6 +718,13 @@ int main(int argc, char** argv)
         {"random_k12", [] { run_random("random_k12", 1200, 12, 30000, 0.85, 150e6); }},
         {"random_k12_stalls", [] { run_random("random_k12_stalls", 1201, 12, 20000, 0.55, 60e6); }},
         {"silence", run_silence},
+        {"keys_all_k3", [] { run_keys("keys_all_k3", 4000, 3, ring_keys(), {}, false, 0.7); }},
+        {"keys_shuffled_k0", [] { run_keys("keys_shuffled_k0", 4010, 0, shuffled_keys(4011), {}, false, 0.5); }},
+        {"keys_shuffled_k12", [] { run_keys("keys_shuffled_k12", 4020, 12, shuffled_keys(4021), {}, false, 0.9); }},
+        {"keys_clustered_k5", [] { run_keys("keys_clustered_k5", 4030, 5, shuffled_keys(4031), {}, true, 0.6); }},
+        {"keys_duplicates", run_duplicates},
+        {"keys_same_channel", run_same_channel},
+        {"keys_disabled", run_disabled},
     };
     return unit::run_cases(checker, cases, argc, argv);
 }
