@@ -211,10 +211,18 @@ inside one coarse tick. Equal times are not late.
 Channel FIFO and bound
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each channel holds its converted tags in a channel FIFO of 64 entries in
-distributed RAM and presents the oldest of them to the merge as its head. The
-frame FIFO of the board absorbs every longer wait (see `Sizes and
-margins`_).
+Each channel holds its converted tags in a channel FIFO of 64 entries and
+presents the oldest of them to the merge as its head. The frame FIFO of the
+board absorbs every longer wait (see `Sizes and margins`_).
+
+The FIFO is a front of 16 entries in distributed RAM and a back in one EBR. A
+tag goes to the back while the back holds tags or the front is half full, and
+to the front otherwise. The back refills the front three cycles after each
+read, so the front never empties while the back holds a tag, and the head
+loads exactly as from a single FIFO. An entry keeps the basis and time bits
+34:0. The head takes bits 43:35 from the inside bound described below, which
+is correct while every tag inside lies within 2^33 LSB (8.4 ms) of that bound.
+A head waits in the merge for no more than ``L + 2^19`` LSB, far less.
 
 With its head, each channel presents a bound, a time that no later tag of the
 channel can fall below. The bound must never pass a tag that is still inside
@@ -312,11 +320,19 @@ Each unordered pair of tags is therefore found once, by the walk of the tag
 that was merged later. The order in which increments reach the banks is
 free.
 
-Each walk request takes its partner's histogram numbers from the new tag's
-row of the selection table, so the 48 keys are compared once per request and
-not once per entry. The pair search holds back the merge while a partner's
-walk queue holds more than 11 requests, and for about 516 cycles after reset
-or after a KEY write while it rebuilds the selection table.
+Each walk request takes from the new tag's row of the selection table which
+of its partner's four orientations (forward or reverse, for either entry
+basis) have an enabled key, so the 48 keys are compared once per request and
+not once per entry. Each of two groups of sixteen walkers passes on one
+increment a clock and looks up its histogram by orientation (start and stop
+channel and basis) in a table of 1,024 entries, one EBR whose two ports serve
+the two groups. The build of the selection table writes this table too.
+
+The pair search holds back the merge while a partner's walk queue holds more
+than 11 requests, and for about 70 cycles after reset while it builds the
+selection table. It compares one key a clock with the keys that the table was
+built from, so it notices a KEY write within 50 cycles and then rebuilds the
+table in the same way.
 
 A walk that reaches an entry that was overwritten before the walk read it
 ends there, and PAIR_OVERRUNS counts it. The test uses a 14-bit write index,
@@ -329,20 +345,25 @@ History validity
 A history entry stores only 35 bits of time, which wrap every 2^35 LSB
 (33.55 ms). Without a rule, the old entries of a channel that has been quiet
 for about that long would come back into range and pair with new tags. Each
-channel therefore keeps the full 44-bit time of its newest entry, and all
-older entries of channel ``c`` become invalid when either of these holds:
+channel therefore keeps the full 44-bit time of its newest entry, and the
+entries of channel ``c`` become invalid when either of these holds:
 
-* A new tag of ``c`` arrives, and the signed difference ``t_new - t_newest``
-  lies outside ``[-2^23, 2^23]``.
-* The signed difference ``stream_bound - t_newest`` lies outside
-  ``[-2^23, 2^23]``. This is checked for the sixteen channels in turn, one a
-  clock.
+* A merged tag of any channel arrives, and the difference
+  ``t_new - t_newest`` lies outside ``[0, 2^23]``. The next tag of ``c``
+  then starts a new history.
+* The signed difference ``stream_bound - t_newest`` is positive and above
+  ``2^23``. This is checked for the sixteen channels in turn, one a clock. A
+  newest entry never lies far ahead of the stream bound, because merged tags
+  follow the bound and an epoch empties every history.
 
-The test is two-sided so that a jump of G backwards also empties the
-histories, while a stream bound that lags the newest entry by a few cycles
-does not. Because ``2^23`` exceeds twice the largest half-span
-(``2 x 2^22``), no pair in range is ever lost, and no entry older than about
-2^23 LSB (8.2 us) is ever compared, so the stored 35 bits never alias.
+The first test takes only the step from the previous merged tag on the full
+44 bits. Because the merge releases tags in time order, a step outside
+``[0, 2^23]``, forwards or backwards, empties every history, and otherwise
+25 bits of the times give each difference exactly. A stream bound that lags
+the newest entry by a few cycles empties nothing. Because ``2^23`` exceeds
+twice the largest half-span (``2 x 2^22``), no pair in range is ever lost,
+and no entry older than about 2^23 LSB (8.2 us) is ever compared, so the
+stored 35 bits never alias.
 
 Histogram bank
 --------------
@@ -498,7 +519,9 @@ by NFOLD_ENABLE bit ``i``. If one channel is held by several enabled slots, a
 tag of that channel belongs to the lowest of them. The pair of slots
 ``(i, j)`` with ``i < j`` is numbered ``p = i (15 - i) / 2 + j - i - 1``,
 from ``(0, 1) = 0`` to ``(6, 7) = 27``, and has the window WINDOW[p], 16 bits
-in LSB (0 to 64.0 ns).
+in LSB (0 to 64.0 ns). The unit keeps a copy of the windows by slot, which it
+rebuilds continuously, and a change of WINDOW or NFOLD_ENABLE reaches that
+copy within 140 core cycles.
 
 Tags are taken in merged order. A tag of an enabled slot joins the oldest
 open group that does not yet hold its slot and in which it lies within the
@@ -1331,17 +1354,23 @@ Memory blocks
      - 4
      - frame FIFOs
    * - channel calibration
-     - 32
-     - code counts and double-buffered tables
+     - 48
+     - code counts, double-buffered tables and channel FIFO backs
    * - histories
      - 32
      - two copies of 512 x 36 for each channel
+   * - pair histogram lookup
+     - 1
+     - histogram of each of the 1,024 pair orientations
    * - histogram banks
      - 104
      - 24 low-count and 2 flag blocks per bank
    * - N-fold label counts
-     - 2
-     - 256 counts of 48 bits
+     - 4
+     - two copies of 256 counts of 48 bits, for the update and the host
+   * - N-fold delay line and windows
+     - 6
+     - 64 tags of 49 bits, and two banks of the window rows (8 x 144)
    * - tag filter and SDRAM
      - 4
      - stream write and read FIFOs
@@ -1349,7 +1378,7 @@ Memory blocks
      - 4
      - command, response and stream buffers
    * - total
-     - 182
+     - 207
      - of 208
 
 Protocol model results
