@@ -27,7 +27,7 @@ echo "full: place and route of the whole design, seeds $seeds"
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
   ( start=$(date +%s)
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --seed "$seed" \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --router router2 --seed "$seed" \
       --json "$netlist" --lpf "$lpf" --timing-allow-fail \
       --report "$out/seed$seed/report.json" --write "$out/seed$seed/routed.json" \
       --textcfg "$out/seed$seed/sheave_top.config" -l "$out/seed$seed/pnr.log" -q
