@@ -1372,14 +1372,14 @@ Memory blocks
      - 6
      - 64 tags of 49 bits, and two banks of the window rows (8 x 144)
    * - tag filter and SDRAM
-     - 4
-     - stream write and read FIFOs
+     - 3
+     - record crossing to the SDRAM domain and SDRAM read buffer
    * - bridge and registers
-     - 4
-     - command, response and stream buffers
+     - 3
+     - stream crossing to the bridge domain and stream FIFO
    * - total
-     - 207
-     - of 208
+     - 205
+     - of 208, as counted in the synthesized netlist
 
 Protocol model results
 ----------------------
