@@ -62,7 +62,7 @@ model:
 
 # full-size runs, outside CI: unit timing, four seeds of the whole design, checks
 full: synth
-	scripts/full.sh $(BUILD)/full
+	scripts/full.sh $(BUILD)/full $(BUILD)/synth/$(TOP).json
 
 clean:
 	rm -rf $(BUILD)/*

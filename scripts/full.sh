@@ -1,28 +1,16 @@
 #!/usr/bin/env bash
 # Full-size runs: unit timing and four seeds of the whole design
-# usage: scripts/full.sh OUTDIR
+# usage: scripts/full.sh OUTDIR NETLIST
 set -uo pipefail
 out=$1
-netlist=build/synth/sheave_top.json
+netlist=$2
 lpf=constraints/sheave.lpf
 seeds=${SEEDS:-"1 2 3 4"}
 mkdir -p "$out"
 export TMPDIR=/tmp
 status=0
 
-# time every unit alone, side by side
-echo "full: out-of-context timing of every unit"
-while IFS=$'\t' read -r unit top freq files; do
-  case "$unit" in ''|\#*) continue ;; esac
-  scripts/ooc.sh "$top" "$freq" "$out/ooc/$unit" -- rtl/common/sheave_pkg.sv $files > "$out/ooc-$unit.txt" 2>&1 &
-done < scripts/units.tsv
-wait
-for result in "$out"/ooc-*.txt; do
-  echo "== $(basename "$result" .txt)"; cat "$result"
-  grep -q "MISSED\|Error\|error:" "$result" && status=1
-done
-
-# place and route the whole design, one seed a core
+# place and route the whole design, one seed a core, started first as it takes longest
 echo "full: place and route of the whole design, seeds $seeds"
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
@@ -33,7 +21,21 @@ for seed in $seeds; do
       --textcfg "$out/seed$seed/sheave_top.config" -l "$out/seed$seed/pnr.log" -q
     echo "nextpnr exit $? after $(( $(date +%s) - start )) s" > "$out/seed$seed/done.txt" ) &
 done
+
+
+# time every unit alone, side by side
+echo "full: out-of-context timing of every unit"
+while IFS=$'\t' read -r unit top freq files; do
+  case "$unit" in ''|\#*) continue ;; esac
+  scripts/ooc.sh "$top" "$freq" "$out/ooc/$unit" -- rtl/common/sheave_pkg.sv $files > "$out/ooc-$unit.txt" 2>&1 &
+done < scripts/units.tsv
+
+# wait for the units and every seed
 wait
+for result in "$out"/ooc-*.txt; do
+  echo "== $(basename "$result" .txt)"; cat "$result"
+  grep -q "MISSED\|Error\|error:" "$result" && status=1
+done
 
 # check timing, crossings and the bitstream of every seed
 for seed in $seeds; do
