@@ -47,6 +47,5 @@ figures come from `make full` at f58eb85 (design as at 440fc65). Whole design, `
 
 What this costs: the block RAMs are now 98% used, which leaves three blocks for the grade 7 move,
 the pair unit still runs below the core clock out of context, and four more units miss their
-targets. The channel FIFO
-rebuilds time bits 43:35 from the inside bound, which holds while a tag waits less than 8.4 ms;
-nothing in the RTL enforces that bound.
+targets. The channel FIFO rebuilds time bits 43:35 from the inside bound, which holds while a tag
+waits less than 8.4 ms; nothing in the RTL enforces that bound.
