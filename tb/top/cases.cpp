@@ -136,8 +136,9 @@ Case short_case()
     return spec;
 }
 
-// Review finding 1: k = 12, 128 Mtag/s of background, a correlated pair at +1 us
-Case review1_case(double length_us, const char* name, bool ci)
+// Review finding 1: k = 12, 128 Mtag/s of background, a correlated pair at +1 us. Channels 0 and 9 carry
+// keyed_rate each, the pair included, and the other channels of their boards share the rest of 32 Mtag/s.
+Case review1_case(double length_us, const char* name, bool ci, double keyed_rate = 3e6)
 {
     Case spec;
     spec.name = name;
@@ -154,15 +155,16 @@ Case review1_case(double length_us, const char* name, bool ci)
     Segment segment;
     segment.hits = hits(101, 12, 12 + length_us);
     nonlinear_codes(segment.hits, 900);
+    const double pair_rate = 1e6;
     for (int channel = 0; channel < 16; ++channel) {
         double rate = 8e6;
         if (channel == 0 || channel == 9)
-            rate = 2e6;
+            rate = keyed_rate - pair_rate;
         else if (channel < 4 || (channel >= 8 && channel < 12))
-            rate = 29e6 / 3;
+            rate = (32e6 - keyed_rate) / 3;
         segment.hits.singles.push_back({channel, rate});
     }
-    segment.hits.pairs.push_back({0, 9, 1e6, 1000, 2.0});
+    segment.hits.pairs.push_back({0, 9, pair_rate, 1000, 2.0});
     spec.segments.push_back(segment);
     return spec;
 }
@@ -197,8 +199,53 @@ Case review2_case(double length_us, const char* name)
     return spec;
 }
 
-// Hammer of one bin at 100 M increments a second, in bursts of 10 equal-time tags on channels 0 and 4 a
-// microsecond, with pauses around each wrap for readouts of a quiet bin
+// Report the rates over the traffic and fail an increment rate below the rated 100 M a second
+void check_increment_rate(Flow& flow, const char* what, uint64_t tags, uint64_t increments, double span_us)
+{
+    const double rated_per_us = 100;
+    double tag_rate = static_cast<double>(tags) / span_us;
+    double increment_rate = static_cast<double>(increments) / span_us;
+    Log::get().note("%s: %" PRIu64 " tags and %" PRIu64 " increments in %.1f us, %.2f Mtag/s and %.2f M increments"
+                    " a second", what, tags, increments, span_us, tag_rate, increment_rate);
+    uint64_t failed = 0;
+    if (increment_rate < rated_per_us) {
+        flow.mismatch("%s: %.2f M increments a second, below the rated %.0f M", what, increment_rate, rated_per_us);
+        ++failed;
+    }
+    flow.note_check("increment rate", 1, failed);
+}
+
+uint64_t tags_sent(Flow& flow)
+{
+    uint64_t tags = 0;
+    for (int board = 0; board < 4; ++board)
+        tags += flow.bench().board(board).sent().size();
+    return tags;
+}
+
+// Review 1 for 2 ms with channels 0 and 9 at 3.7 Mtag/s each. Every pair of their tags within the range of
+// 2 x 4.096 us counts, so chance pairs give 3.7^2 x 8.192 = 112 M increments a second and the pair source
+// adds 1 M.
+Case full_rate_case()
+{
+    Case spec = review1_case(2000, "full_rate", false, 3.7e6);
+    spec.title = "k = 12, 128 Mtag/s, channels 0 and 9 at 3.7 Mtag/s for 113 M increments a second, every bin";
+    spec.after = [](Flow& flow) {
+        const sheave::GeneratorConfig& hits = flow.spec().segments[0].hits;
+        double span_us = (hits.run_stop_ns - hits.run_start_ns) / 1000;
+        check_increment_rate(flow, "full rate", tags_sent(flow), flow.prediction().increments, span_us);
+        Log::get().note("full rate: walk queue high-water %llu, bank queues %llu %llu %llu %llu",
+                        static_cast<unsigned long long>(flow.high_water("walk queue")),
+                        static_cast<unsigned long long>(flow.high_water("bank 0 queue")),
+                        static_cast<unsigned long long>(flow.high_water("bank 1 queue")),
+                        static_cast<unsigned long long>(flow.high_water("bank 2 queue")),
+                        static_cast<unsigned long long>(flow.high_water("bank 3 queue")));
+    };
+    return spec;
+}
+
+// Hammer of one bin in bursts of 10 equal-time tags on channels 0 and 4, one burst a period (1 us gives
+// 100 M increments a second), with pauses around each wrap for readouts of a quiet bin
 struct HammerPlan {
     struct Readout {
         int wrap;
@@ -211,7 +258,10 @@ struct HammerPlan {
     double stop_us = 0;
 };
 
-HammerPlan plan_hammer(int wraps, double start_us)
+constexpr int hammer_histogram = 5;
+constexpr int hammer_bin = 1524;
+
+HammerPlan plan_hammer(int wraps, double start_us, double period_us)
 {
     // Wait five latency bounds L (2 us at reset) before a quiet readout, so that every tag sent before
     // the pause has left the merge and been counted.
@@ -223,12 +273,12 @@ HammerPlan plan_hammer(int wraps, double start_us)
     auto burst_until = [&](uint64_t target) {
         while (count < target) {
             plan.bursts_us.push_back(time);
-            time += 1;
+            time += period_us;
             count += 100;
         }
     };
     auto pause = [&](int wrap) {
-        double last = time - 1;
+        double last = time - period_us;
         plan.readouts.push_back({wrap, last + quiet_us, true, last + pause_us});
         time = last + pause_us;
     };
@@ -242,7 +292,7 @@ HammerPlan plan_hammer(int wraps, double start_us)
 
         // read while the wrap's burst is still being counted, then pause just after it
         burst_until(wrap_count + 100);
-        plan.readouts.push_back({wrap, time - 1 + 0.5, false, 0});
+        plan.readouts.push_back({wrap, time - period_us + 0.5, false, 0});
         burst_until(wrap_count + 500);
         pause(wrap);
     }
@@ -252,7 +302,7 @@ HammerPlan plan_hammer(int wraps, double start_us)
 }
 
 // Review finding 3: readouts just after each wrap of a hammered bin, a clear just after a stop
-Case review3_case(int wraps, const char* name)
+Case review3_case(int wraps, const char* name, double period_us = 1)
 {
     Case spec;
     spec.name = name;
@@ -262,7 +312,7 @@ Case review3_case(int wraps, const char* name)
     add(spec, reg::delay + 4, delay_value(500));
     add(spec, reg::key + 5, make_key(0, 4, 0, 0));
 
-    auto plan = std::make_shared<HammerPlan>(plan_hammer(wraps, 12));
+    auto plan = std::make_shared<HammerPlan>(plan_hammer(wraps, 12, period_us));
     spec.limit_us = plan->stop_us + 40000;
 
     Segment hammer;
@@ -279,8 +329,8 @@ Case review3_case(int wraps, const char* name)
     // READ slot, which lies between the request and the response. It is bounded below by the quiet count
     // before it, because counts only grow until a clear, and above by the tags sent before the response.
     hammer.during = [plan](Flow& flow) {
-        const int histogram = 5;
-        const int bin = 1524;
+        const int histogram = hammer_histogram;
+        const int bin = hammer_bin;
         uint64_t quiet_count = 0;
         for (const HammerPlan::Readout& readout : plan->readouts) {
             flow.wait_after_epoch(readout.at_us);
@@ -331,6 +381,32 @@ Case review3_case(int wraps, const char* name)
     after.hits.basis_one_probability = 0;
     after.hits.pairs.push_back({0, 4, 2e6, 0, 0.1});
     spec.segments.push_back(after);
+    return spec;
+}
+
+// Review 3 for three wraps with a burst every 0.9 us, which gives 111 M increments a second into the bin and
+// 109 M averaged over the pauses around the wraps
+Case full_hammer_case()
+{
+    Case spec = review3_case(3, "full_hammer", 0.9);
+    spec.title = "single-bin hammer at 111 M/s in bursts, 109 M/s on average, readouts after each wrap";
+    Segment& hammer = spec.segments[0];
+
+    // count the bin to the stop once the readouts are done
+    double start_us = hammer.hits.run_start_ns / 1000;
+    double stop_us = hammer.hits.run_stop_ns / 1000;
+    hammer.during = [readouts = hammer.during, start_us, stop_us](Flow& flow) {
+        readouts(flow);
+        flow.wait_after_epoch(stop_us);
+        uint64_t count = flow.predict_bin(hammer_histogram, hammer_bin, flow.host().now());
+        check_increment_rate(flow, "hammer", tags_sent(flow), count, stop_us - start_us);
+
+        // read the marks before the clear of the next segment fills the bank queues
+        uint32_t walk = flow.host().read(address::pair_overruns + 1);
+        uint32_t banks = flow.host().read(address::pair_overruns + 2);
+        Log::get().note("hammer: walk queue high-water %u, bank queues %u %u %u %u since the counter clear", walk,
+                        banks & 0xFF, (banks >> 8) & 0xFF, (banks >> 16) & 0xFF, banks >> 24);
+    };
     return spec;
 }
 
@@ -620,9 +696,9 @@ std::vector<Case> all_cases()
     cases.push_back(calibration_case("calibration", false));
 
     // full length, outside CI
-    cases.push_back(review1_case(2000, "full_rate", false));
+    cases.push_back(full_rate_case());
     cases.push_back(review2_case(2000, "full_review2"));
-    cases.push_back(review3_case(3, "full_hammer"));
+    cases.push_back(full_hammer_case());
     cases.push_back(disturbance_case("drift_30ppm", "board 0 drifts 30 ppm without reporting it",
                                      Disturbance::drift, 0, 20, 12000, 30, true));
     cases.back().segments[0].hits.run_stop_ns = 12000000;
