@@ -391,19 +391,21 @@ valid never depends on ready. Gap events and pulses have no ready.
      - merged tags, stream bound, late pulses, idle
    * - ``pair_unit``
      - core
-     - merged tags, stream bound, 48 keys, bin shift ``k``, epoch
+     - merged tags, stream bound, 48 keys, bin shift ``k``, epoch,
+       high-water clear
      - increments to four banks, overrun pulse, walk queue high-water mark,
        idle
    * - ``hist_bank``
      - core
-     - increments, readout requests, clear start
+     - increments, readout requests, clear start, high-water clear
      - upper requests in order, queue high-water mark, carry pulse, idle
    * - ``hist_array``
      - core
      - increments of four banks, readout requests, clear start, upper
-       responses, SDRAM restarted
+       responses, SDRAM restarted, high-water clear
      - upper requests (round robin), readout counts in request order, upper
-       counts valid, clear busy, idle
+       counts valid, clear busy, carry count, bank queue high-water marks,
+       idle
    * - ``nfold``
      - core
      - merged tags, stream bound, slot channels and enables, 28 windows,
@@ -418,7 +420,7 @@ valid never depends on ready. Gap events and pulses have no ready.
    * - ``sdram_ctrl``
      - SDRAM
      - stream records and upper requests (through crossing FIFOs)
-     - SDRAM pins, upper responses, stream words, ready
+     - SDRAM pins, upper responses, stream words, ready, ring level
    * - ``bridge``
      - bridge
      - bridge pins, register responses, stream words
@@ -426,7 +428,7 @@ valid never depends on ready. Gap events and pulses have no ready.
    * - ``registers``
      - core
      - register requests, counters, readout counts, label counts, status
-       inputs, gap events, epoch pulse
+       inputs, gap events, epoch pulse, ring level (core copy)
      - register responses, configuration, CONTROL and DOMAIN_RESET pulses,
        SDRAM restarted, stream restart
    * - ``refgen``
@@ -567,8 +569,14 @@ config register also reads back.
      - never, read as 0
 
 Counters are 32 bits and wrap. CONTROL bit 6 clears every counter, CARRIES
-and the gap log. The high-water marks keep the largest value since reset and
-cannot be cleared.
+and the gap log, and it restarts both high-water marks from 0. A high-water
+mark holds the largest occupancy seen since reset or the last counter clear,
+and it follows the queues again from the cycle after the clear. A bank queue
+holds only CARRY, READ and CLEAR requests, so increments alone never raise
+BANK_HIGH_WATER. A histogram clear or a long readout fills each bank queue
+that it uses to 28 entries. To see the load of a run, you clear the counters
+after the histogram clear and read the marks after the stop, before any
+readout.
 
 .. list-table:: Counters and logs (read)
    :header-rows: 1
@@ -598,6 +606,10 @@ cannot be cleared.
    * - 0x0106 + 8b
      - BOARD[b] LATENCY
      - board latency in coarse ticks, 16 bits signed
+   * - 0x0107 + 8b
+     - BOARD[b] FRAME_OVERFLOWS
+     - frames lost because the frame FIFO was full, each also a death with
+       cause bit 0
    * - 0x0140 + 4c
      - CHANNEL[c] TAGS
      - tags accepted
@@ -613,11 +625,11 @@ cannot be cleared.
      - walks cut short because their history entries were overwritten
    * - 0x0181
      - WALK_HIGH_WATER
-     - largest occupancy of any walk queue, 8 bits
+     - largest occupancy of any walk queue (16 entries), 8 bits
    * - 0x0182
      - BANK_HIGH_WATER
-     - largest occupancy of the upper-request queue of bank ``b``, 8 bits in
-       bits ``8b+7:8b``
+     - largest occupancy of the upper-request queue of bank ``b`` (32
+       entries), 8 bits in bits ``8b+7:8b``
    * - 0x0183
      - CARRIES
      - carries queued to SDRAM
@@ -630,6 +642,10 @@ cannot be cleared.
    * - 0x0186
      - MERGED
      - merged tags
+   * - 0x0187
+     - RING_LEVEL
+     - 32-bit words in the stream ring, two a record, 0 to 8,257,536, 23
+       bits. Not cleared by CONTROL bit 6. See below.
    * - 0x0190 + 2e
      - GAP_LOG[e] word 0
      - gap event ``e``, see the GAP_LOG table
@@ -642,6 +658,16 @@ cannot be cleared.
    * - 0x1001 + 2l
      - LABEL[l] high
      - latched label count bits 47:32 in bits 15:0
+
+RING_LEVEL counts the words that the SDRAM controller has written into the
+ring and not yet read out towards the bridge. Words in the record crossing,
+the staging queue, the read buffer and the stream crossing are not included.
+The value is a copy taken in the SDRAM domain and is never more than 0.15 us
+old when the response word is formed. An empty ring reads 0, and a ring
+that the bridge keeps up with reads 0 apart from short bursts. A reset of
+the SDRAM domain empties the ring, so RING_LEVEL reads 0 from at most
+0.15 us after the DOMAIN_RESET write until the controller has initialized
+the device again and written the stream restart record.
 
 The gap log keeps the last 16 gap events, entry 0 the newest and entry 15
 the oldest. A new event pushes out the oldest. An entry that holds no event

@@ -138,9 +138,12 @@ FIFO, one EBR of 512 words of 28 bits, two words a frame, so it holds 256
 frames. Each frame carries a 12-bit stamp of its arrival, so the core
 compares it with G as it stood when the frame arrived (the current G less the
 time that the frame waited in the FIFO). The plausibility, drift, latency and
-join tests below all use that G. A frame that finds the FIFO full is dropped
-and the board is declared dead with cause bit 0. The board unit takes one
-frame every two core cycles (75 Mframe/s), well above the link's frame rate.
+join tests below all use that G. A frame that finds the FIFO full is dropped,
+counted in BOARD FRAME_OVERFLOWS and the board is declared dead with cause
+bit 0. The link side counts these losses in a free-running Gray counter, and
+the core adds up its steps in a counter of its own domain. The board unit
+takes one frame every two core cycles (75 Mframe/s), well above the link's
+frame rate.
 
 A CRC-valid frame whose coarse count differs from ``G_coarse`` by more than
 PLAUSIBLE coarse ticks (2,500 ticks, 10 us, at reset) is rejected and counted
@@ -465,7 +468,11 @@ CARRY adds 1 to the upper count modulo 2^30, CLEAR writes 0 and READ returns
 the upper count to the core, where the result ``(upper + flag) x 2^18 + low``
 is formed. Because the queue is in order, a READ sees exactly the carries
 that were pushed before its slot, so the result is the bin's count at that
-slot. BANK_HIGH_WATER records the largest occupancy of each bank queue.
+slot. BANK_HIGH_WATER records the largest occupancy of each bank queue since
+reset or the last counter clear. Increments take no queue entry, so only
+wraps, readouts and clears raise it. A clear or a long readout fills a bank
+queue to the 28 entries that its credit allows, so you read the mark of a
+run after the stop and before any readout.
 
 The sweeper visits the bank addresses in turn and moves to the next address
 after each SWEEP slot. At full increment load it passes each bin within
@@ -658,6 +665,25 @@ one READ or WRITE command a cycle, and it leaves rows open.
 The order in which the controller serves the stream writes, the stream reads
 and the upper requests is free, but each of the three keeps its own order.
 
+Ring level
+~~~~~~~~~~
+
+The controller keeps the ring level, the number of 32-bit words written into
+the ring and not yet read towards the bridge, two words a record. It changes
+by at most one word a cycle and lies between 0 and the 8,257,536 words of the
+ring. The core receives a copy through a request and answer handshake. The
+core toggles a request, the SDRAM side sees it through two flops, loads the
+copy and toggles its answer on the same edge, and the core sees the answer
+through two flops, takes the copy and toggles the next request. The copy
+therefore never changes while the core samples it. One round takes at most
+three SDRAM cycles and three core cycles (50 ns), so the copy that the core
+holds is at most two rounds old (100 ns). With the four core cycles of the
+read pipeline this gives the 0.15 us bound of RING_LEVEL.
+
+None of these flops is reset, so an SDRAM-domain reset cannot leave the
+request and the answer out of step. The reset clears the level itself, and
+the copy follows it.
+
 External timing budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -819,8 +845,10 @@ boards reach the floor by then.
   any time.
 * BIN_SHIFT stores a value above 12 as 12. DELAY reads back sign-extended.
   CONTROL reads back bits 0 and 5, and DOMAIN_RESET reads 0.
-* CONTROL bit 6 zeroes every counter, the gap log and CARRIES. The high-water
-  marks cannot be cleared.
+* CONTROL bit 6 zeroes every counter, the gap log and CARRIES, and it
+  restarts WALK_HIGH_WATER and BANK_HIGH_WATER from 0. Each mark then
+  follows its queues again from the next cycle. RING_LEVEL is a level and is
+  not cleared.
 
 Epoch
 -----
@@ -1044,6 +1072,15 @@ reset synchronizer of the receiving domain.
      - SDRAM, core
      - two-flop level synchronizer
      - 6.67 ns
+   * - ring level request
+     - core, SDRAM
+     - toggle, two-flop synchronizer
+     - 10 ns
+   * - ring level answer and copy, 23 bits
+     - SDRAM, core
+     - toggle through a two-flop synchronizer, copy held until the next
+       request is seen
+     - 6.67 ns
    * - SDRAM-domain reset (DOMAIN_RESET bit 4)
      - core, SDRAM
      - asynchronous assert, synchronized release
@@ -1120,7 +1157,8 @@ never reset, so no reset can produce a pulse.
        crossing, the controller's staging queue, the ring, its read buffer
        and the stream crossing. Records in the tag filter and in the bridge
        are kept. STATUS bit 3 is low from the DOMAIN_RESET write until the
-       next clear completes.
+       next clear completes. RING_LEVEL reads 0 from at most 0.15 us after
+       the request until the restart record is written.
      - ``sdram_cke`` is low, ``sdram_cs_n`` high and ``sdram_dq`` released
        until the initialization starts. The stream FIFO accepts nothing, so
        tags are dropped and counted. The banks keep counting until a bank

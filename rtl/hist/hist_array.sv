@@ -29,6 +29,7 @@ module hist_array
   output logic                      upper_resp_ready,
   output logic [31:0]               carries,
   output logic [31:0]               bank_high_water,
+  input  logic                      clear_high_water = 1'b0,
   output logic                      idle
 );
 
@@ -64,6 +65,7 @@ module hist_array
       .req_valid        (bank_req_valid[b]),
       .req_ready        (bank_req_ready[b]),
       .queue_high_water (bank_queue_high_water[b]),
+      .clear_high_water,
       .carry_pulse      (bank_carry_pulse[b]),
       .idle             (bank_idle[b])
     );

@@ -22,6 +22,7 @@ module hist_bank
   output logic                      req_valid,
   input  logic                      req_ready,
   output logic [7:0]                queue_high_water,
+  input  logic                      clear_high_water = 1'b0,
   output logic                      carry_pulse,
   output logic                      idle
 );
@@ -371,7 +372,9 @@ module hist_bank
       reserved    <= reserved + LEVEL_BITS'(take_any) - LEVEL_BITS'(pop)
                               - LEVEL_BITS'(done_without_entry);
       level_seen <= queue_level;
-      if (8'(level_seen) > queue_high_water)
+      if (clear_high_water)
+        queue_high_water <= '0;
+      else if (8'(level_seen) > queue_high_water)
         queue_high_water <= 8'(level_seen);
     end
   end

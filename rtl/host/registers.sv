@@ -59,6 +59,7 @@ module registers
   input  logic [31:0] deaths [BOARDS],
   input  logic [5:0]  cause [BOARDS],
   input  logic [15:0] latency [BOARDS],
+  input  logic [31:0] frame_overflows [BOARDS],
   input  logic [31:0] channel_tags [CHANNELS],
   input  logic [31:0] channel_tables [CHANNELS],
   input  logic [15:0] late_pulse,
@@ -69,6 +70,7 @@ module registers
   input  logic [7:0]  walk_high_water,
   input  logic [31:0] bank_high_water,
   input  logic [31:0] carries,
+  input  logic [22:0] ring_level,
 
   // gap events
   input  logic        gap_valid [BOARDS],
@@ -132,12 +134,15 @@ module registers
     return a[7:3] == 5'd0 && !(a[2] && a[1:0] != 2'd0);
   endfunction
 
+  // Bit 2 only selects among mapped words, so no rule reads it.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic counter_byte(input logic [7:0] a);
-    return (a[7:5] == 3'b000 && a[2:0] != 3'd7) ||
+    return a[7:5] == 3'b000 ||
            (a[7:6] == 2'b01 && a[1:0] != 2'd3) ||
-           (a[7:3] == 5'b10000 && a[2:0] != 3'd7) ||
+           a[7:3] == 5'b10000 ||
            a[7:4] == 4'h9 || a[7:4] == 4'hA;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // The 16-bit registers fill 80 entries: keys from 0, windows from 48, and
   // LATENCY, BIN_SHIFT, RAW_MASK and PLAUSIBLE in the four unused window places.
@@ -572,20 +577,20 @@ module registers
   // Every word has its own registered zero line, and the word is captured in
   // flip-flops whose synchronous reset is that line. The capture costs no LUT,
   // so only OR trees are left to merge the words.
-  localparam int BOARD_FIELDS = 7;
+  localparam int BOARD_FIELDS = 8;
 
   logic [31:0] status_word;
   logic [BOARD_FIELDS-1:0] board_zero [BOARDS];
   logic [1:0]  channel_zero [CHANNELS];
-  logic [6:0]  misc_zero;
+  logic [7:0]  misc_zero;
   logic [3:0]  fixed_zero;
   logic        narrow_zero, delay_zero, wide_zero, late_zero, gap_region, label_region;
   logic        high_word;
   logic [31:0] board_word [BOARDS][BOARD_FIELDS];
   logic [31:0] channel_word [CHANNELS][2];
-  logic [31:0] misc_word [7];
+  logic [31:0] misc_word [8];
   logic [31:0] fixed_word [4];
-  logic [31:0] misc_source [7];
+  logic [31:0] misc_source [8];
   logic [31:0] fixed_source [4];
   logic [15:0] narrow_read;
   logic [DELAY_BITS-1:0] delay_read;
@@ -634,7 +639,7 @@ module registers
       for (int f = 0; f < 2; f++)
         channel_zero[c][f] <= !(page_one && high_nibble[(64 + 4*c + 2*f) / 16] &&
                                 low_nibble[(64 + 4*c + 2*f) % 16]);
-    for (int f = 0; f < 7; f++)
+    for (int f = 0; f < 8; f++)
       misc_zero[f] <= !(page_one && high_nibble[8] && low_nibble[f]);
     for (int f = 0; f < 4; f++)
       fixed_zero[f] <= !(page_zero && high_nibble[0] && low_nibble[f]);
@@ -669,6 +674,7 @@ module registers
     misc_source[4]  = nfold_overflows;
     misc_source[5]  = stream_drops;
     misc_source[6]  = merged;
+    misc_source[7]  = {9'd0, ring_level};
     fixed_source[0] = ID;
     fixed_source[1] = VERSION;
     fixed_source[2] = {26'd0, stream_enable, 4'd0, run};
@@ -685,12 +691,13 @@ module registers
       board_word[b][4] <= board_zero[b][4] ? '0 : deaths[b];
       board_word[b][5] <= board_zero[b][5] ? '0 : {26'd0, cause[b]};
       board_word[b][6] <= board_zero[b][6] ? '0 : {16'd0, latency[b]};
+      board_word[b][7] <= board_zero[b][7] ? '0 : frame_overflows[b];
     end
     for (int c = 0; c < CHANNELS; c++) begin
       channel_word[c][0] <= channel_zero[c][0] ? '0 : channel_tags[c];
       channel_word[c][1] <= channel_zero[c][1] ? '0 : channel_tables[c];
     end
-    for (int f = 0; f < 7; f++)
+    for (int f = 0; f < 8; f++)
       misc_word[f] <= misc_zero[f] ? '0 : misc_source[f];
     for (int f = 0; f < 4; f++)
       fixed_word[f] <= fixed_zero[f] ? '0 : fixed_source[f];
@@ -731,7 +738,7 @@ module registers
     channel_high <= value;
 
     value = late_word | narrow_word | delay_word | wide_word | gap_word;
-    for (int f = 0; f < 7; f++)
+    for (int f = 0; f < 8; f++)
       value |= misc_word[f];
     for (int f = 0; f < 4; f++)
       value |= fixed_word[f];

@@ -17,6 +17,7 @@ module pair_unit
   input  logic        inc_ready [BANKS],
   output logic        overrun_pulse,
   output logic [7:0]  walk_high_water,
+  input  logic        clear_high_water = 1'b0,
   output logic        idle
 );
 
@@ -310,7 +311,8 @@ module pair_unit
 
   // Raise the high-water mark by one whenever a queue is above it. A queue
   // grows by at most one entry a cycle, so this tracks the maximum exactly,
-  // one cycle behind the registered occupancies.
+  // one cycle behind the registered occupancies. After a clear the mark climbs
+  // back to the current occupancy by one a cycle.
   logic [QUEUE_LOG2:0] occupancy_seen [CHANNELS];
   logic [CHANNELS-1:0] above_mark;
 
@@ -324,7 +326,8 @@ module pair_unit
       walk_high_water <= '0;
     end else begin
       occupancy_seen <= occupancy;
-      if (above_mark != '0) walk_high_water <= walk_high_water + 1'b1;
+      if (clear_high_water) walk_high_water <= '0;
+      else if (above_mark != '0) walk_high_water <= walk_high_water + 1'b1;
     end
   end
 

@@ -128,6 +128,7 @@ module sheave_top
   logic [31:0] frames [BOARDS], crc_errors [BOARDS], implausible [BOARDS];
   logic [31:0] sync_losses [BOARDS], deaths [BOARDS];
   logic [15:0] latency [BOARDS];
+  logic [31:0] frame_overflows [BOARDS];
   logic [3:0]  joined;
 
   chan_tag_t   head [CHANNELS];
@@ -146,8 +147,6 @@ module sheave_top
       assign channel_tables[4*b + i]    = board_channel_tables[b][i];
     end
 
-    // Frame FIFO overflows are left out of the register map.
-    /* verilator lint_off PINCONNECTEMPTY */
     link_unit #(.BOARD(b)) link (
       .core_clk(core_clk), .core_rst(core_rst),
       .link_reset_request(link_reset_request[b]),
@@ -163,8 +162,7 @@ module sheave_top
       .implausible(implausible[b]), .sync_losses(sync_losses[b]), .deaths(deaths[b]),
       .cause(cause[b]), .latency(latency[b]),
       .channel_tags(board_channel_tags[b]), .channel_tables(board_channel_tables[b]),
-      .frame_overflows());
-    /* verilator lint_on PINCONNECTEMPTY */
+      .frame_overflows(frame_overflows[b]));
   end
 
   // ---------------------------------------------------------------- merge
@@ -219,7 +217,8 @@ module sheave_top
     .tag(fork_tag), .tag_valid(pair_pending), .tag_ready(pair_ready), .stream_bound(fork_bound),
     .key(key), .bin_shift(bin_shift),
     .inc(increment), .inc_valid(increment_valid), .inc_ready(increment_ready),
-    .overrun_pulse(overrun_pulse), .walk_high_water(walk_high_water), .idle(pair_idle));
+    .overrun_pulse(overrun_pulse), .walk_high_water(walk_high_water),
+    .clear_high_water(clear_counters), .idle(pair_idle));
 
   logic        hist_read_valid, hist_read_ready, hist_count_valid, hist_count_ready;
   logic [5:0]  hist_read_hist;
@@ -242,7 +241,8 @@ module sheave_top
     .upper_valid_flag(upper_valid), .sdram_restarted(sdram_restarted),
     .upper_req(upper_req), .upper_req_valid(upper_req_valid), .upper_req_ready(upper_req_ready),
     .upper_resp(upper_resp), .upper_resp_valid(upper_resp_valid), .upper_resp_ready(upper_resp_ready),
-    .carries(carries), .bank_high_water(bank_high_water), .idle(hist_idle));
+    .carries(carries), .bank_high_water(bank_high_water), .clear_high_water(clear_counters),
+    .idle(hist_idle));
 
   // ---------------------------------------------------------------- N-fold and stream
   logic        nfold_clear_busy, nfold_idle, overflow_pulse;
@@ -289,9 +289,8 @@ module sheave_top
   logic        record_path_active, request_path_active, answer_path_active, sdram_path_active;
   logic [31:0] dq_out, dq_in;
   logic        dq_oe;
+  logic [22:0] ring_level, ring_level_core;
 
-  // Ring fill level is not part of the register map.
-  /* verilator lint_off PINCONNECTEMPTY */
   sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) sdram (
     .clk(sdram_clock), .rst(sdram_rst),
     .record(sdram_record), .record_valid(sdram_record_valid), .record_ready(sdram_record_ready),
@@ -301,11 +300,10 @@ module sheave_top
     .upper_resp_ready(sdram_upper_resp_ready),
     .stream_word(stream_word), .stream_word_valid(stream_word_valid),
     .stream_word_ready(stream_word_ready),
-    .ready(sdram_ready), .ring_level(),
+    .ready(sdram_ready), .ring_level(ring_level),
     .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
     .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
     .sdram_dqm(sdram_dqm), .dq_out(dq_out), .dq_oe(dq_oe), .dq_in(dq_in));
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // The SDRAM samples on the rising edge of its clock, half a cycle after the controller launches.
   ODDRX1F sdram_clock_register (
@@ -419,10 +417,11 @@ module sheave_top
     .board_alive(joined), .board_joined(joined),
     .frames(frames), .crc_errors(crc_errors), .implausible(implausible),
     .sync_losses(sync_losses), .deaths(deaths), .cause(cause), .latency(latency),
-    .channel_tags(channel_tags), .channel_tables(channel_tables),
+    .frame_overflows(frame_overflows), .channel_tags(channel_tags), .channel_tables(channel_tables),
     .late_pulse(late_pulse), .overrun_pulse(overrun_pulse), .overflow_pulse(overflow_pulse),
     .drop_pulse(drop_pulse), .merged_pulse(merged_pulse),
     .walk_high_water(walk_high_water), .bank_high_water(bank_high_water), .carries(carries),
+    .ring_level(ring_level_core),
     .gap_valid(gap_valid), .gap_kind(gap_kind), .gap_cause(gap_cause), .gap_coarse(gap_coarse),
     .hist_read_valid(hist_read_valid), .hist_read_hist(hist_read_hist),
     .hist_read_bin(hist_read_bin), .hist_read_ready(hist_read_ready),
@@ -482,6 +481,39 @@ module sheave_top
 
   sync_bits #(.WIDTH(1), .STAGES(2)) sdram_ready_sync (
     .clk(core_clk), .in(sdram_ready), .out(sdram_ready_core));
+
+  // Copy the ring level to the core by request and answer toggles. The SDRAM side
+  // loads the copy on the edge that toggles the answer, and the core takes it and
+  // asks again once it sees the answer, so the copy never changes while the core
+  // samples it. Nothing here is reset, so an SDRAM-domain reset cannot leave the
+  // two toggles out of step, and the copy simply follows the cleared level.
+  /* verilator lint_off PROCASSINIT */
+  logic        level_request = 1'b0;
+  logic        level_answer = 1'b0;
+  logic [22:0] level_copy = '0;
+  logic [22:0] level_taken = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic        level_request_seen, level_answer_seen;
+
+  sync_bits #(.WIDTH(1), .STAGES(2)) level_request_sync (
+    .clk(sdram_clock), .in(level_request), .out(level_request_seen));
+
+  always_ff @(posedge sdram_clock)
+    if (level_request_seen != level_answer) begin
+      level_copy   <= ring_level;
+      level_answer <= level_request_seen;
+    end
+
+  sync_bits #(.WIDTH(1), .STAGES(2)) level_answer_sync (
+    .clk(core_clk), .in(level_answer), .out(level_answer_seen));
+
+  always_ff @(posedge core_clk)
+    if (level_answer_seen == level_request) begin
+      level_taken   <= level_copy;
+      level_request <= !level_request;
+    end
+
+  assign ring_level_core = level_taken;
 
   // ---------------------------------------------------------------- indicators
   assign led = joined;

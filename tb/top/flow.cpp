@@ -521,6 +521,7 @@ void Flow::run_segment(size_t index)
         counters_cleared_ = host_->now();
         for (int board = 0; board < 4; ++board)
             frames_at_clear_[board] = bench_.board(board).frames_sent();
+        check_high_water_cleared();
     }
 
     // run
@@ -560,6 +561,10 @@ void Flow::run_segment(size_t index)
         record.last_sent[board] = bench_.board(board).sent().size();
     Log::get().note("segment %zu: stopped and idle", index);
 
+    // read the high-water marks of the traffic before a clear or a readout moves them
+    std::vector<uint32_t> marks = read_mapped(address::walk_high_water, 3);
+    Log::get().note("segment %zu: CARRIES %u after the traffic", index, marks[2]);
+
     // a clear right after the stop finds the flags of recent wraps still pending
     bool clear_next = index + 1 < spec_.segments.size() && spec_.segments[index + 1].clear_before;
     if (clear_next) {
@@ -571,7 +576,9 @@ void Flow::run_segment(size_t index)
 
     segments_.push_back(record);
     predict_segment(index);
+    check_high_water_after(index, marks[0], marks[1]);
     if (clear_next) {
+        cleared_since_counters_ = true;
         count_wraps();
         std::fill(total_.histogram.begin(), total_.histogram.end(), 0);
         total_.label.fill(0);
@@ -962,6 +969,7 @@ void Flow::check_histograms()
             failed += sheave::bins;
             continue;
         }
+        bank_read_[h / 12] = true;
         uint64_t wrong = 0;
         uint64_t total = 0;
         for (int bin = 0; bin < sheave::bins; ++bin) {
@@ -1022,16 +1030,38 @@ void Flow::check_counters()
     }
 
     // pair, bank, N-fold and stream counters
-    std::vector<uint32_t> misc = read_mapped(address::pair_overruns, 7);
+    std::vector<uint32_t> misc = read_mapped(address::pair_overruns, 8);
     expect("PAIR_OVERRUNS", 0, total_.counters.pair_overruns, misc[0]);
     expect("NFOLD_OVERFLOWS", 0, total_.counters.nfold_overflows, misc[4]);
     expect("STREAM_DROPS", 0, total_.counters.stream_drops, misc[5]);
     expect("MERGED", 0, total_.counters.merged, misc[6]);
-    set_high_water("walk queue", misc[1] & 0xFF);
     for (int bank = 0; bank < 4; ++bank)
-        set_high_water(("bank " + std::to_string(bank) + " queue").c_str(), (misc[2] >> (8 * bank)) & 0xFF);
-    Log::get().note("counters: WALK_HIGH_WATER %u, BANK_HIGH_WATER %02x %02x %02x %02x, CARRIES %u", misc[1] & 0xFF,
-                    misc[2] & 0xFF, (misc[2] >> 8) & 0xFF, (misc[2] >> 16) & 0xFF, misc[2] >> 24, misc[3]);
+        set_high_water("bank " + std::to_string(bank) + " queue, readout", (misc[2] >> (8 * bank)) & 0xFF);
+    Log::get().note("counters: WALK_HIGH_WATER %u, BANK_HIGH_WATER %02x %02x %02x %02x, CARRIES %u, RING_LEVEL %u",
+                    misc[1] & 0xFF, misc[2] & 0xFF, (misc[2] >> 8) & 0xFF, (misc[2] >> 16) & 0xFF, misc[2] >> 24,
+                    misc[3], misc[7]);
+
+    // after the readout, every bank that was read has held at least one READ
+    {
+        uint64_t marks_failed = 0;
+        uint32_t walk = misc[1];
+        bool walked = total_.increments > 0;
+        if (walk > size::walk_queue || (walked && walk == 0)) {
+            ++marks_failed;
+            mismatch("WALK_HIGH_WATER %u after the readout, expected %u to %u", walk, walked ? 1u : 0u,
+                     size::walk_queue);
+        }
+        for (int bank = 0; bank < 4; ++bank) {
+            uint32_t mark = (misc[2] >> (8 * bank)) & 0xFF;
+            if (mark > size::bank_queue || (bank_read_[bank] && mark == 0)) {
+                ++marks_failed;
+                mismatch("BANK_HIGH_WATER bank %d reads %u after the readout, expected %u to %u", bank, mark,
+                         bank_read_[bank] ? 1u : 0u, size::bank_queue);
+            }
+        }
+        note_check("high-water after readout", 5, marks_failed);
+    }
+    check_ring_level(misc[7]);
 
     // carries lie between the wraps less one per bin and the wraps
     if (!spec_.sdram_reset) {
@@ -1046,16 +1076,25 @@ void Flow::check_counters()
     }
 
     // board counters
+    uint64_t overflows_failed = 0;
     for (int b = 0; b < 4; ++b) {
-        std::vector<uint32_t> words = read_mapped(address::board_base + 8 * b, 7);
+        std::vector<uint32_t> words = read_mapped(address::board_base + 8 * b, 8);
         Board& board = bench_.board(b);
         bool disturbed = spec_.segments.size() > 1;
         for (const Segment& segment : spec_.segments)
             for (const Disturbance& event : segment.disturbances)
                 if (event.board == b)
                     disturbed = true;
-        Log::get().note("board %d: FRAMES %u CRC_ERRORS %u IMPLAUSIBLE %u SYNC_LOSSES %u DEATHS %u CAUSE %02x LATENCY %d",
-                        b, words[0], words[1], words[2], words[3], words[4], words[5], static_cast<int16_t>(words[6]));
+        Log::get().note("board %d: FRAMES %u CRC_ERRORS %u IMPLAUSIBLE %u SYNC_LOSSES %u DEATHS %u CAUSE %02x LATENCY %d "
+                        "FRAME_OVERFLOWS %u",
+                        b, words[0], words[1], words[2], words[3], words[4], words[5], static_cast<int16_t>(words[6]),
+                        words[7]);
+
+        // no frame FIFO overflows on a quiet board, nor on any board of a case without loss
+        if (words[7] != 0 && (!disturbed || !spec_.frame_loss)) {
+            ++overflows_failed;
+            mismatch("BOARD FRAME_OVERFLOWS[%d]: expected 0, got %u", b, words[7]);
+        }
         if (!disturbed) {
             expect("BOARD CRC_ERRORS", b, board.corrupted() - corrupted_at_clear_[b], words[1]);
             expect("BOARD IMPLAUSIBLE", b, 0, words[2]);
@@ -1080,7 +1119,80 @@ void Flow::check_counters()
             mismatch("BOARD LATENCY[%d] %d ticks, the board model keeps it between 0 and 200", b, latency);
         }
     }
+    note_check("frame overflows", 4, overflows_failed);
     note_check("counters", checked, failed);
+}
+
+// Both marks restart at a counter clear, and with run clear no queue holds an entry.
+void Flow::check_high_water_cleared()
+{
+    std::vector<uint32_t> marks = read_mapped(address::walk_high_water, 2);
+    uint64_t failed = 0;
+    if (marks[0] != 0 || marks[1] != 0) {
+        ++failed;
+        mismatch("WALK_HIGH_WATER %u and BANK_HIGH_WATER %08x right after the counter clear, expected 0", marks[0],
+                 marks[1]);
+    }
+    Log::get().note("counters: cleared, WALK_HIGH_WATER %u, BANK_HIGH_WATER %08x", marks[0], marks[1]);
+    note_check("high-water after clear", 1, failed);
+}
+
+// A bank queue holds only CARRY, READ and CLEAR requests. Since the counter clear, a segment without a
+// histogram clear, a readout or a wrap therefore leaves every bank mark at 0, whatever the increment load.
+void Flow::check_high_water_after(size_t index, uint32_t walk, uint32_t banks)
+{
+    const Segment& segment = spec_.segments[index];
+    bool walked = segments_[index].prediction.increments > 0;
+    bool wrapped = false;
+    for (uint64_t count : total_.histogram)
+        if (count >> 18)
+            wrapped = true;
+    bool bank_quiet = !cleared_since_counters_ && !segment.during && !wrapped;
+    Log::get().note("segment %zu: WALK_HIGH_WATER %u, BANK_HIGH_WATER %02x %02x %02x %02x after the traffic%s", index,
+                    walk, banks & 0xFF, (banks >> 8) & 0xFF, (banks >> 16) & 0xFF, banks >> 24,
+                    bank_quiet ? ", no bank request expected" : "");
+
+    set_high_water("walk queue", walk);
+    for (int bank = 0; bank < 4; ++bank)
+        set_high_water("bank " + std::to_string(bank) + " queue", (banks >> (8 * bank)) & 0xFF);
+
+    uint64_t failed = 0;
+    if (walk > size::walk_queue || (walked && walk == 0)) {
+        ++failed;
+        mismatch("segment %zu: WALK_HIGH_WATER %u after the traffic, expected %u to %u", index, walk,
+                 walked ? 1u : 0u, size::walk_queue);
+    }
+    for (int bank = 0; bank < 4; ++bank) {
+        uint32_t mark = (banks >> (8 * bank)) & 0xFF;
+        if (mark > size::bank_queue || (bank_quiet && mark != 0)) {
+            ++failed;
+            mismatch("segment %zu: BANK_HIGH_WATER bank %d reads %u after the traffic, expected %s", index, bank,
+                     mark, bank_quiet ? "0" : "at most the queue depth");
+        }
+    }
+    note_check("high-water after traffic", 5, failed);
+}
+
+// Once the stream is collected the ring is empty. A time record may pass through it at the moment of the
+// read, but those come 1.64 ms apart, so a second read shortly after must find it empty.
+void Flow::check_ring_level(uint32_t level)
+{
+    uint64_t failed = 0;
+    uint32_t again = level;
+    if (level != 0) {
+        host_->wait_ns(10000);
+        again = read_mapped(address::ring_level, 1)[0];
+    }
+    Log::get().note("stream: RING_LEVEL %u words after the stream was collected, %u on a second read", level, again);
+    if (level > size::ring_words || again > size::ring_words) {
+        ++failed;
+        mismatch("RING_LEVEL %u then %u words, more than the ring's %u", level, again, size::ring_words);
+    }
+    if (again != 0) {
+        ++failed;
+        mismatch("RING_LEVEL %u then %u words after the stream was collected, expected an empty ring", level, again);
+    }
+    note_check("ring level", 2, failed);
 }
 
 void Flow::check_gaps()

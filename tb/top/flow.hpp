@@ -20,6 +20,8 @@ constexpr uint32_t domain_reset = 0x0004;
 constexpr uint32_t board_base = 0x0100;
 constexpr uint32_t channel_base = 0x0140;
 constexpr uint32_t pair_overruns = 0x0180;
+constexpr uint32_t walk_high_water = 0x0181;
+constexpr uint32_t ring_level = 0x0187;
 constexpr uint32_t gap_log = 0x0190;
 constexpr uint32_t label_base = 0x1000;
 }  // namespace address
@@ -33,6 +35,13 @@ constexpr uint32_t restart_calibration = 1u << 4;
 constexpr uint32_t stream_enable = 1u << 5;
 constexpr uint32_t clear_counters = 1u << 6;
 }  // namespace control
+
+// Sizes that bound the high-water marks and the ring level
+namespace size {
+constexpr uint32_t walk_queue = 16;
+constexpr uint32_t bank_queue = 32;
+constexpr uint32_t ring_words = 8257536;
+}  // namespace size
 
 namespace status {
 constexpr uint32_t running = 1u << 0;
@@ -92,6 +101,7 @@ struct Case {
     std::vector<int> read_histograms;   // empty: every enabled key
     std::string missing;                // a unit the case needs that is not there yet
     bool check_frames = true;
+    bool frame_loss = false;            // a frame FIFO may overflow
     bool sdram_reset = false;
     std::function<void(Flow&)> setup;   // host actions after the first clear, while stopped
     std::function<void(Flow&)> after;   // extra checks at the end
@@ -158,6 +168,9 @@ private:
     void check_histograms();
     void check_labels();
     void check_counters();
+    void check_high_water_cleared();
+    void check_high_water_after(size_t index, uint32_t walk, uint32_t banks);
+    void check_ring_level(uint32_t level);
     void check_status();
 
     Bench& bench_;
@@ -186,6 +199,8 @@ private:
     std::vector<Miss> misses_;
     std::map<std::string, uint64_t> high_water_;
     bool stream_restarted_ = false;
+    bool cleared_since_counters_ = false;
+    std::array<bool, 4> bank_read_{};
     uint64_t carries_least_ = 0;
     uint64_t carries_most_ = 0;
 };
