@@ -249,13 +249,18 @@ the pack of the top level and by the top-level testbench.
        of the whole design in CI (exist).
    * - 2
      - A board within its contract at 32 Mtag/s sends idle frames that lag
-       by its own queue, up to about 80 ticks, so a test of each idle frame
-       against 64 ticks declares a healthy board dead at rated load.
+       by its own queue, so a test of each idle frame against 64 ticks
+       declares a healthy board dead at rated load. The smallest lag over a
+       window of 3.4 us still exceeds 88 ticks a few times a second.
      - serious
-     - The smallest lag over each window of 512 core cycles is tested
-       against 64 ticks, a lag below -64 ticks is a death at once, and a
-       rejoin needs 16 idle frames within 32 ticks.
-     - Top-level cases full_rate, drift and drift_30ppm (exist).
+     - Only an idle frame that follows an idle frame is tested against the
+       behind limit of 88 ticks, because an idle frame sent while tags wait
+       carries the oldest waiting tag's count and is followed by a tag. A
+       lag below -64 ticks is a death at once, and a rejoin needs 16 idle
+       frames within 32 ticks.
+     - Top-level cases full_rate, full_rate_long (8 ms), full_hammer_loaded
+       (the hammer with every board at 32 Mtag/s), drift and drift_30ppm
+       (exist).
    * - 3
      - An N-fold group that stays open for more than 64 merged tags stops
        the N-fold unit, because the stream bound cannot pass a tag that the

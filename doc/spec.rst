@@ -886,12 +886,20 @@ pins, the other channels keep counting, the gap is recorded, and the board
 rejoins on relock without host action.
 
 The drift test uses the lag of each idle frame,
-``lag = (G_coarse at the frame's arrival - latency) - coarse``, in ticks. A
-board within its contract sends idle frames that lag by its own queue, up to
-about 80 ticks at 32 Mtag/s, so a single frame cannot show drift. Queueing
-only adds lag, and at the rated 77% link load the board's queue empties
-within one drift window, so the smallest lag over a window shows the true
-offset.
+``lag = (G_coarse at the frame's arrival - latency) - coarse``, in ticks.
+Because G is taken at the arrival, the time that a frame waits in the frame
+FIFO is not part of its lag, and backpressure from the merge never shows as
+drift. An idle frame that a board sends while none of its tags waits carries
+its own time, and for a board on time its lag lies between 0 and 24 ticks.
+While tags wait, the board sends an idle frame only to keep one in every
+1 us. That frame carries the coarse count of the oldest waiting tag, so that
+no later frame falls below it, and the frame after it is a tag frame. Its lag
+includes the board's queue. At the rated 77% link load the queue stays above
+15 tags (90 ticks) for a whole 3.4 us a few times a second, so neither one
+such frame nor the smallest lag over a few microseconds can tell a busy board
+from one that has fallen behind. The behind limit is therefore tested only on
+an idle frame that follows an idle frame, which cannot be a queued one. The
+ahead limit is tested on every idle frame, because queueing only adds lag.
 
 .. list-table:: Death conditions
    :header-rows: 1
@@ -920,10 +928,10 @@ offset.
        cycles (3.2 us) must lie in 396 to 404 (400 expected)
      - two count windows, 6.4 us
    * - 5
-     - an idle frame with ``lag < -64``, at once (a board is never ahead),
-       or a window of 512 core cycles (3.4 us) whose smallest lag exceeds
-       +88 (64 plus one 24-tick step of G)
-     - two drift windows, 6.8 us
+     - an idle frame with ``lag < -64`` (a board is never ahead), or an
+       idle frame that follows an idle frame with ``lag > +88`` (64 plus one
+       24-tick step of G)
+     - the next such idle frame, 48 ns for a board with no tag waiting
 
 A board can die only while it is joined. All causes that hold in the cycle
 of the death are set in BOARD CAUSE. The clock-rate windows run freely from
@@ -933,11 +941,24 @@ judged, so a board is not declared dead a second time about 2 us after it has
 rejoined.
 
 A board that drifts without reporting it is caught by cause 5 once it is
-between 40 and 64 ticks ahead or between 88 and 112 ticks behind, depending
+between 40 and 64 ticks ahead or between 64 and 88 ticks behind, depending
 on the phase of G's 25-tick steps. At 30 ppm a board falling behind takes
-up to 15 ms, and the pairs of that board can be up to 448 ns off until
-then. A board at its rated load never reaches the behind limit, because its
-queue empties within each window.
+up to 12 ms, and the pairs of that board can be up to 352 ns off until
+then. A board at its rated load is never declared behind, whatever its queue
+and whatever the load downstream.
+
+A busy board shows whether it is behind only once its queue empties, because
+until then no frame carries its own time. At 32 Mtag/s the wait from a
+random moment to the next idle frame after an idle frame exceeds 1 us at 12%
+of moments, 3.8 us at 0.2% and 6 us at 0.01%, by a queue model of the board
+with Poisson tags (scripts/board_queue.cpp, one simulated second, seed 1). Each bound in the table holds from the frame's arrival at
+the correlator, and the frame's wait in the frame FIFO adds to it. That wait
+is about 0.12 us at the rated load and has reached 1.8 us while the merge
+was held back downstream. It can never exceed the 256 frames of the FIFO
+(6.1 us), because a frame that finds the FIFO full kills the board with
+cause 0. A board that falls behind with no tag waiting is thus declared dead
+within 6.2 us, and a busy one within 10 us unless its queue stays busy for
+more than 3.8 us.
 
 When a board dies, the following happens.
 

@@ -48,12 +48,11 @@ module board_unit
   localparam int IDLES_TO_JOIN   = 16;
   localparam int REJECTS_TO_LOSE = 4;
   localparam int QUIET_CYCLES    = 16;
-  localparam int DRIFT_WINDOW    = 512;
   localparam int RATE_SKIPPED    = 2;
 
   // Allow one 24-tick step of G above the 64-tick drift limit. The latency
-  // is taken at the bottom of a step, and a window with few idle frames can
-  // miss the bottom.
+  // is taken at the bottom of a step, and a single frame can fall anywhere
+  // on it.
   localparam int BEHIND_LIMIT    = 88;
 
   // Frame fields, bits 47:4 of the frame
@@ -82,7 +81,6 @@ module board_unit
   localparam tally_t QUIET_LAST   = tally_after(QUIET_CYCLES - 1);
   localparam tally_t SILENCE_LAST = tally_after(SILENCE_CYCLES - 1);
   localparam tally_t RATE_LAST    = tally_after(RATE_WINDOW - 1);
-  localparam tally_t DRIFT_LAST   = tally_after(DRIFT_WINDOW - 1);
 
   tally_t     quiet;
   logic       quiet_done;
@@ -229,6 +227,7 @@ module board_unit
   // the decision before the flush, because a stage refills only when empty.
   logic [5:0] frame_cause;
   logic       frame_fault;
+  logic       after_idle;
 
   assign frame_fault = run_lost || (idle && (!locked || !count_valid)) || (judged && r2_ahead);
 
@@ -237,15 +236,22 @@ module board_unit
     frame_cause[0] <= !rst && run_lost;
     frame_cause[2] <= !rst && idle && !locked;
     frame_cause[3] <= !rst && idle && !count_valid;
-    frame_cause[5] <= !rst && judged && r2_ahead;
+    frame_cause[5] <= !rst && judged && (r2_ahead || (after_idle && !r2_within));
   end
+
+  // Judge the behind limit only on an idle frame that follows an idle frame
+  // A board sends an idle frame while tags wait only to keep the idle rate,
+  // and it carries the oldest waiting tag's count. The next frame is then a
+  // tag, so an idle frame after an idle frame carries the board's own time.
+  always_ff @(posedge clk)
+    if (rst || flush) after_idle <= 1'b0;
+    else if (r2_done) after_idle <= idle;
 
   // Collect causes of death
   logic       pending_sync;
   logic       pending_rate;
   logic       pending_reset;
   logic       pending_lost;
-  logic       pending_behind;
   logic       silent;
   tally_t     silence;
   logic [5:0] death_cause;
@@ -255,7 +261,7 @@ module board_unit
     death_cause[0] = frame_cause[0] || pending_sync || pending_reset || pending_lost;
     death_cause[1] = silent;
     death_cause[4] = pending_rate;
-    death_cause[5] = frame_cause[5] || pending_behind;
+    death_cause[5] = frame_cause[5];
   end
 
   // An epoch leaves a joined board without a death, see the board state
@@ -422,33 +428,6 @@ module board_unit
     if (rst) rate_good <= 1'b0;
     else if (rate_judged) rate_good <= !rate_off;
 
-  // Test the smallest lag of each drift window
-  // Queueing in the board only adds lag, so a window in which no idle frame
-  // came within the limit means the board itself has fallen behind. Keeping
-  // whether any frame came within the limit is the same test as the minimum.
-  tally_t     drift_cycle;
-  logic       drift_end;
-  logic       drift_seen;
-  logic       drift_close;
-
-  assign drift_end = (drift_cycle == DRIFT_LAST);
-
-  always_ff @(posedge clk) begin
-    if (rst) drift_cycle <= '0;
-    else drift_cycle <= drift_end ? '0 : tally_step(drift_cycle);
-
-    if (rst || death || !joined) begin
-      drift_seen  <= 1'b0;
-      drift_close <= 1'b0;
-    end else if (drift_end) begin
-      drift_seen  <= r2_done && judged;
-      drift_close <= r2_done && judged && r2_within;
-    end else if (r2_done && judged) begin
-      drift_seen  <= 1'b1;
-      drift_close <= drift_close || r2_within;
-    end
-  end
-
   // Hold causes that arrive while the board is quiet
   always_ff @(posedge clk) begin
     if (rst || death || !joined) begin
@@ -456,13 +435,11 @@ module board_unit
       pending_rate   <= 1'b0;
       pending_reset  <= 1'b0;
       pending_lost   <= 1'b0;
-      pending_behind <= 1'b0;
     end else begin
       if (sync_loss_step != '0) pending_sync <= 1'b1;
       if (link_reset_request) pending_reset <= 1'b1;
       if (frame_lost) pending_lost <= 1'b1;
       if (rate_judged && rate_off) pending_rate <= 1'b1;
-      if (drift_end && drift_seen && !drift_close) pending_behind <= 1'b1;
     end
   end
 

@@ -410,6 +410,28 @@ Case full_hammer_case()
     return spec;
 }
 
+// The full_rate traffic for 8 ms, in which each board's own queue now and then stays deep for microseconds
+Case full_rate_long_case()
+{
+    Case spec = review1_case(8000, "full_rate_long", false, 3.7e6);
+    spec.title = "full_rate traffic for 8 ms, no board declared dead";
+    spec.after = full_rate_case().after;
+    return spec;
+}
+
+// The hammer of full_hammer with the other channels filled up to 32 Mtag/s a board, 128 Mtag/s in all
+Case full_hammer_loaded_case()
+{
+    Case spec = full_hammer_case();
+    spec.name = "full_hammer_loaded";
+    spec.title = "single-bin hammer at 111 M/s in bursts with every board at 32 Mtag/s, no board declared dead";
+    const double hammered = 10 / 0.9 * 1e6;
+    for (int channel = 0; channel < 16; ++channel)
+        if (channel != 0 && channel != 4)
+            spec.segments[0].hits.singles.push_back({channel, channel < 8 ? (32e6 - hammered) / 3 : 8e6});
+    return spec;
+}
+
 // Review finding 8: equal-time tags sent in reverse channel order
 Case review8_case()
 {
@@ -699,6 +721,8 @@ std::vector<Case> all_cases()
     cases.push_back(full_rate_case());
     cases.push_back(review2_case(2000, "full_review2"));
     cases.push_back(full_hammer_case());
+    cases.push_back(full_rate_long_case());
+    cases.push_back(full_hammer_loaded_case());
     cases.push_back(disturbance_case("drift_30ppm", "board 0 drifts 30 ppm without reporting it",
                                      Disturbance::drift, 0, 20, 12000, 30, true));
     cases.back().segments[0].hits.run_stop_ns = 12000000;
