@@ -103,8 +103,11 @@ Findings on the architecture
        restarts the stream with a gap record.
      - Top-level cases reset_link, reset_sdram and reset_sdram_in_clear, and
        bank case bank_restart_in_clear (exist). Formal proof of the crossing
-       FIFO, including no transfer in or right after a reset (exists). A
-       top-level access in the first cycle after each reset ends (planned).
+       FIFO, including no transfer in or right after a reset (exists). The
+       reset monitor of the top-level testbench checks every edge of the
+       SDRAM and link clocks at each crossing FIFO of those domains, and the
+       access in the first cycle after each reset ends in the three reset
+       cases (exists).
    * - 7
      - A board unlocked for 20 ms at 50 ppm is 1 us off, inside L, so it
        rejoins at once and its pairs with other boards are 1 us off until the

@@ -5,16 +5,16 @@ module cdc_fifo #(
   parameter int DEPTH_LOG2 = 8
 ) (
   input  logic             write_clk,
-  input  logic             write_rst,
-  input  logic             write_valid,
-  output logic             write_ready,
-  input  logic [WIDTH-1:0] write_data,
+  input  logic             write_rst /* verilator public_flat_rd */,
+  input  logic             write_valid /* verilator public_flat_rd */,
+  output logic             write_ready /* verilator public_flat_rd */,
+  input  logic [WIDTH-1:0] write_data /* verilator public_flat_rd */,
   input  logic             read_clk,
-  input  logic             read_rst,
-  output logic             read_valid,
-  input  logic             read_ready,
-  output logic [WIDTH-1:0] read_data,
-  output logic             write_active,
+  input  logic             read_rst /* verilator public_flat_rd */,
+  output logic             read_valid /* verilator public_flat_rd */,
+  input  logic             read_ready /* verilator public_flat_rd */,
+  output logic [WIDTH-1:0] read_data /* verilator public_flat_rd */,
+  output logic             write_active /* verilator public_flat_rd */,
   output logic             read_active
 );
 
@@ -44,10 +44,10 @@ module cdc_fifo #(
   // clock on the other side. They match the configured state of the FPGA.
   /* verilator lint_off PROCASSINIT */
   write_state_t write_state = W_REQUEST;
-  pointer_t     write_pointer = '0;
+  pointer_t     write_pointer /* verilator public_flat_rd */ = '0;
   pointer_t     write_gray = '0;
   read_state_t  read_state = R_REQUEST;
-  pointer_t     read_pointer = '0;
+  pointer_t     read_pointer /* verilator public_flat_rd */ = '0;
   pointer_t     read_gray = '0;
   /* verilator lint_on PROCASSINIT */
 

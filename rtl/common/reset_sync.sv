@@ -1,9 +1,9 @@
 // Reset synchronizer
 
 module reset_sync (
-  input  logic clk,
+  input  logic clk /* verilator public_flat_rd */,
   input  logic async_rst,
-  output logic rst
+  output logic rst /* verilator public_flat_rd */
 );
 
   (* async_reg = "true" *) logic [2:0] stages;

@@ -2,9 +2,386 @@
 
 #include "bench.hpp"
 
+#include <cstring>
 #include <limits>
 
+#include "verilated.h"
+#include "verilated_syms.h"
+
 namespace tb {
+
+uint64_t ResetMonitor::Probe::read() const
+{
+    switch (bytes) {
+    case 1: return *data;
+    case 2: return *reinterpret_cast<const uint16_t*>(data);
+    case 4: return *reinterpret_cast<const uint32_t*>(data);
+    default: return *reinterpret_cast<const uint64_t*>(data);
+    }
+}
+
+bool ResetMonitor::attach()
+{
+    const VerilatedScopeNameMap* scopes = Verilated::threadContextp()->scopeNameMap();
+    if (!scopes || scopes->empty())
+        return false;
+
+    // Scope names start with the model's own name, so match on the part below sheave_top.
+    auto scope = [&](const std::string& path) -> const VerilatedScope* {
+        std::string tail = ".sheave_top." + path;
+        for (const auto& entry : *scopes) {
+            size_t length = std::strlen(entry.first);
+            if (length >= tail.size() && std::strcmp(entry.first + length - tail.size(), tail.c_str()) == 0)
+                return entry.second;
+        }
+        return nullptr;
+    };
+    bool complete = true;
+    auto probe = [&](const std::string& path, const char* name) {
+        Probe found;
+        const VerilatedScope* where = scope(path);
+        const VerilatedVar* variable = where ? where->varFind(name) : nullptr;
+        if (!variable || variable->vltype() == VLVT_WDATA) {
+            Log::get().error("reset", "no probe %s.%s in the design", path.c_str(), name);
+            complete = false;
+            return found;
+        }
+        found.data = static_cast<const uint8_t*>(variable->datap());
+        found.bytes = variable->vltype() == VLVT_UINT8 ? 1 : variable->vltype() == VLVT_UINT16 ? 2
+                    : variable->vltype() == VLVT_UINT32 ? 4 : 8;
+        return found;
+    };
+
+    // domains by their reset synchronizers
+    auto add_domain = [&](const char* name, const std::string& path) {
+        Domain domain;
+        domain.name = name;
+        domain.clock = probe(path, "clk");
+        domain.reset = probe(path, "rst");
+        domains_.push_back(domain);
+        return static_cast<int>(domains_.size() - 1);
+    };
+    int core = add_domain("core", "core_reset");
+    int bridge = add_domain("bridge", "bridge_reset");
+    int sdram = add_domain("SDRAM", "sdram_reset");
+    std::array<int, 4> links{};
+    for (int board = 0; board < 4; ++board)
+        links[board] = add_domain(("link " + std::to_string(board)).c_str(),
+                                  "boards[" + std::to_string(board) + "].link.receiver.link_reset_sync");
+
+    // every crossing with one side in a domain that can be reset alone
+    auto add_crossing = [&](const std::string& name, const std::string& path, int write_domain, int read_domain) {
+        Crossing crossing;
+        crossing.name = name;
+        crossing.write_domain = write_domain;
+        crossing.read_domain = read_domain;
+        crossing.write_rst = probe(path, "write_rst");
+        crossing.write_valid = probe(path, "write_valid");
+        crossing.write_ready = probe(path, "write_ready");
+        crossing.write_active = probe(path, "write_active");
+        crossing.write_data = probe(path, "write_data");
+        crossing.write_pointer = probe(path, "write_pointer");
+        crossing.read_rst = probe(path, "read_rst");
+        crossing.read_valid = probe(path, "read_valid");
+        crossing.read_ready = probe(path, "read_ready");
+        crossing.read_data = probe(path, "read_data");
+        crossing.read_pointer = probe(path, "read_pointer");
+        crossings_.push_back(crossing);
+    };
+    add_crossing("record crossing", "record_crossing", core, sdram);
+    add_crossing("upper request crossing", "upper_request_crossing", core, sdram);
+    add_crossing("upper response crossing", "upper_response_crossing", sdram, core);
+    add_crossing("stream crossing", "stream_crossing", sdram, bridge);
+    for (int board = 0; board < 4; ++board)
+        add_crossing("frame FIFO " + std::to_string(board), "boards[" + std::to_string(board) + "].link.frame_fifo",
+                     links[board], core);
+
+    if (!complete) {
+        domains_.clear();
+        crossings_.clear();
+        return false;
+    }
+    for (Domain& domain : domains_) {
+        domain.clock_before = domain.clock.read() & 1;
+        domain.reset_before = domain.reset.read() & 1;
+    }
+    for (Crossing& crossing : crossings_)
+        crossing.before = read_ports(crossing);
+    Log::get().note("reset monitor: %zu crossings of the SDRAM and link domains probed", crossings_.size());
+    return true;
+}
+
+void ResetMonitor::domain_reset_written(uint32_t bits)
+{
+    if (domains_.empty()) {
+        if (bits & 0x1F)
+            Log::get().error("reset", "DOMAIN_RESET %02x written, but the design has no reset probes, so the first "
+                             "cycle after the reset cannot be checked", bits);
+        return;
+    }
+    for (Domain& domain : domains_) {
+        bool hit = (domain.name == "SDRAM" && (bits & 0x10)) ||
+                   (domain.name.rfind("link ", 0) == 0 && (bits >> (domain.name.back() - '0') & 1));
+        if (!hit)
+            continue;
+        domain.requested = true;
+        domain.asserted = false;
+        domain.released = false;
+        domain.first_cycle_checks = 0;
+        domain.passed = 0;
+    }
+}
+
+ResetMonitor::Ports ResetMonitor::read_ports(const Crossing& crossing) const
+{
+    Ports ports;
+    ports.write_rst = crossing.write_rst.read() & 1;
+    ports.write_valid = crossing.write_valid.read() & 1;
+    ports.write_ready = crossing.write_ready.read() & 1;
+    ports.write_active = crossing.write_active.read() & 1;
+    ports.write_data = crossing.write_data.read();
+    ports.write_pointer = static_cast<uint32_t>(crossing.write_pointer.read());
+    ports.read_rst = crossing.read_rst.read() & 1;
+    ports.read_valid = crossing.read_valid.read() & 1;
+    ports.read_ready = crossing.read_ready.read() & 1;
+    ports.read_data = crossing.read_data.read();
+    ports.read_pointer = static_cast<uint32_t>(crossing.read_pointer.read());
+    return ports;
+}
+
+// The values kept from the previous time step are those that each rising edge samples. Every probe changes
+// only at a rising edge of a monitored clock, because even the asynchronous resets are asserted from core
+// flops, so steps without such an edge are skipped.
+void ResetMonitor::sample()
+{
+    bool edge = false;
+    for (Domain& domain : domains_) {
+        uint8_t clock = *domain.clock.data & 1;
+        domain.rose = clock && !domain.clock_before;
+        domain.clock_before = clock;
+        edge = edge || domain.rose;
+    }
+    if (!edge)
+        return;
+
+    // follow each domain's reset and find the first cycle after its release
+    for (size_t index = 0; index < domains_.size(); ++index) {
+        Domain& domain = domains_[index];
+        if (!domain.rose)
+            continue;
+        ++domain.cycle;
+        bool reset_now = domain.reset.read() & 1;
+        if (domain.reset_before) {
+            if (domain.requested)
+                domain.asserted = true;
+            if (!reset_now && domain.requested && !domain.released) {
+                domain.released = true;
+                domain.release_cycle = domain.cycle;
+                Log::get().note("%s reset released at %s cycle %llu", domain.name.c_str(), domain.name.c_str(),
+                                static_cast<unsigned long long>(domain.cycle));
+            }
+        } else if (domain.released && domain.first_cycle_checks == 0 && domain.cycle == domain.release_cycle + 1) {
+            first_cycle(static_cast<int>(index));
+        }
+    }
+
+    for (Crossing& crossing : crossings_) {
+        Ports now = read_ports(crossing);
+        if (domains_[crossing.write_domain].rose)
+            check_write_edge(crossing, now);
+        if (domains_[crossing.read_domain].rose)
+            check_read_edge(crossing, now);
+        crossing.before = now;
+    }
+    for (Domain& domain : domains_)
+        domain.reset_before = domain.reset.read() & 1;
+}
+
+void ResetMonitor::first_cycle(int index)
+{
+    Domain& domain = domains_[index];
+    ++domain.first_cycle_checks;
+    int presented = 0;
+    for (Crossing& crossing : crossings_) {
+        if (crossing.write_domain != index && crossing.read_domain != index)
+            continue;
+        const Ports& ports = crossing.before;
+        const char* write_side = domains_[crossing.write_domain].name.c_str();
+        const char* read_side = domains_[crossing.read_domain].name.c_str();
+
+        // neither port may take a transfer before the handshake, which cannot be done one cycle after the release
+        if (ports.write_ready)
+            Log::get().error("reset", "%s: write side ready in the first cycle after the %s reset", crossing.name.c_str(),
+                             domain.name.c_str());
+        if (ports.read_valid)
+            Log::get().error("reset", "%s: read side shows data in the first cycle after the %s reset",
+                             crossing.name.c_str(), domain.name.c_str());
+        if (!ports.write_valid && !ports.read_ready) {
+            Log::get().note("first cycle after the %s reset: %s has no access presented", domain.name.c_str(),
+                            crossing.name.c_str());
+            continue;
+        }
+
+        ++presented;
+        Follow& follow = crossing.follow;
+        follow = Follow();
+        follow.active = true;
+        follow.domain = index;
+        follow.write_presented = ports.write_valid;
+        follow.presented = ports.write_data;
+        std::string text;
+        if (ports.write_valid)
+            text += std::string("write presented by the ") + write_side + " side and " +
+                    (ports.write_ready ? "accepted" : "refused by the handshake");
+        if (ports.read_ready)
+            text += std::string(text.empty() ? "" : ", ") + "read presented by the " + read_side + " side and " +
+                    (ports.read_valid ? "given data" : "given no data");
+        Log::get().note("first cycle after the %s reset (%s cycle %llu): %s %s", domain.name.c_str(),
+                        domain.name.c_str(), static_cast<unsigned long long>(domain.cycle), crossing.name.c_str(),
+                        text.c_str());
+    }
+    if (presented == 0)
+        Log::get().error("reset", "no access presented at any crossing in the first cycle after the %s reset",
+                         domain.name.c_str());
+}
+
+void ResetMonitor::end_follow(Crossing& crossing, bool completed, const char* why)
+{
+    Follow& follow = crossing.follow;
+    follow.active = false;
+    if (completed || follow.reads > 0)
+        return;
+    const Domain& domain = domains_[follow.domain];
+    if (follow.write_presented)
+        Log::get().error("reset", "first cycle after the %s reset: the write presented to the %s was not read out (%s)",
+                         domain.name.c_str(), crossing.name.c_str(), why);
+    else
+        Log::get().note("first cycle after the %s reset: no entry passed the %s (%s)", domain.name.c_str(),
+                        crossing.name.c_str(), why);
+}
+
+void ResetMonitor::check_write_edge(Crossing& crossing, const Ports& now)
+{
+    const Ports& before = crossing.before;
+    bool accept = before.write_valid && before.write_ready;
+    if (before.write_rst && accept)
+        Log::get().error("reset", "%s: write accepted while the write side is in reset", crossing.name.c_str());
+    else if (before.write_rst && now.write_pointer != before.write_pointer && now.write_pointer != 0)
+        Log::get().error("reset", "%s: write pointer moved to %u while the write side is in reset",
+                         crossing.name.c_str(), now.write_pointer);
+
+    Follow& follow = crossing.follow;
+    if (!follow.active)
+        return;
+    if (before.write_rst) {
+        end_follow(crossing, false, "write side reset again");
+        return;
+    }
+    const Domain& domain = domains_[follow.domain];
+    if (accept && follow.writes < 2) {
+        if (follow.writes == 0) {
+            follow.write_cycle = domains_[crossing.write_domain].cycle;
+            if (before.write_pointer != 0)
+                Log::get().error("reset", "%s: first write after the %s reset went to entry %u, not 0",
+                                 crossing.name.c_str(), domain.name.c_str(), before.write_pointer);
+            if (follow.write_presented && before.write_data != follow.presented)
+                Log::get().error("reset", "%s: the write presented in the first cycle after the %s reset (%016llx) "
+                                 "was not the first one accepted (%016llx)", crossing.name.c_str(),
+                                 domain.name.c_str(), static_cast<unsigned long long>(follow.presented),
+                                 static_cast<unsigned long long>(before.write_data));
+        }
+        follow.written[follow.writes++] = before.write_data;
+    } else if (follow.writes == 0 && follow.write_presented && before.write_valid && before.write_active) {
+        Log::get().error("reset", "%s: the write presented in the first cycle after the %s reset was refused after "
+                         "the handshake had completed", crossing.name.c_str(), domain.name.c_str());
+        follow.write_presented = false;
+    } else if (follow.writes == 0 && follow.write_presented && before.write_valid) {
+        ++follow.refused;
+    } else if (follow.writes == 0 && follow.write_presented && !before.write_valid) {
+        Log::get().error("reset", "%s: the write presented in the first cycle after the %s reset was withdrawn "
+                         "before it was accepted", crossing.name.c_str(), domain.name.c_str());
+        follow.write_presented = false;
+    }
+}
+
+void ResetMonitor::check_read_edge(Crossing& crossing, const Ports& now)
+{
+    const Ports& before = crossing.before;
+    bool accept = before.read_valid && before.read_ready;
+    if (before.read_rst && accept)
+        Log::get().error("reset", "%s: read accepted while the read side is in reset", crossing.name.c_str());
+    else if (before.read_rst && now.read_pointer != before.read_pointer && now.read_pointer != 0)
+        Log::get().error("reset", "%s: read pointer moved to %u while the read side is in reset",
+                         crossing.name.c_str(), now.read_pointer);
+
+    Follow& follow = crossing.follow;
+    if (!follow.active)
+        return;
+    if (before.read_rst) {
+        end_follow(crossing, false, "read side reset again");
+        return;
+    }
+    if (!accept)
+        return;
+
+    // the first two entries out must be the first two in, each once
+    Domain& domain = domains_[follow.domain];
+    ++follow.reads;
+    int entry = follow.reads - 1;
+    if (before.read_pointer != static_cast<uint32_t>(entry) || follow.writes <= entry ||
+        before.read_data != follow.written[entry]) {
+        Log::get().error("reset", "%s: read %d after the %s reset took entry %u (%016llx), but %d were written and "
+                         "entry %d was %016llx", crossing.name.c_str(), follow.reads, domain.name.c_str(),
+                         before.read_pointer, static_cast<unsigned long long>(before.read_data), follow.writes, entry,
+                         static_cast<unsigned long long>(follow.written[entry]));
+        end_follow(crossing, true, "");
+        return;
+    }
+    if (follow.reads == 1) {
+        ++domain.passed;
+        const char* write_side = domains_[crossing.write_domain].name.c_str();
+        const char* read_side = domains_[crossing.read_domain].name.c_str();
+        char access[120];
+        if (follow.write_presented)
+            std::snprintf(access, sizeof access, "write presented, refused by the handshake for %llu %s cycles, then",
+                          static_cast<unsigned long long>(follow.refused), write_side);
+        else
+            std::snprintf(access, sizeof access, "read presented, and the first entry");
+        Log::get().note("first cycle after the %s reset: %s %s accepted into entry 0 at %s cycle %llu and read once "
+                        "at %s cycle %llu (%016llx)", domain.name.c_str(), crossing.name.c_str(), access, write_side,
+                        static_cast<unsigned long long>(follow.write_cycle), read_side,
+                        static_cast<unsigned long long>(domains_[crossing.read_domain].cycle),
+                        static_cast<unsigned long long>(follow.written[0]));
+    } else {
+        end_follow(crossing, true, "");
+    }
+}
+
+void ResetMonitor::finish()
+{
+    for (Crossing& crossing : crossings_)
+        if (crossing.follow.active)
+            end_follow(crossing, false, "the run ended");
+    int checked = 0;
+    for (const Domain& domain : domains_) {
+        if (!domain.requested)
+            continue;
+        if (!domain.asserted)
+            Log::get().error("reset", "DOMAIN_RESET of the %s domain was written, but its reset never asserted",
+                             domain.name.c_str());
+        else if (!domain.released)
+            Log::get().error("reset", "the %s reset was never released", domain.name.c_str());
+        else if (domain.first_cycle_checks == 0)
+            Log::get().error("reset", "the %s clock stopped after the reset was released, so the first cycle after "
+                             "it could not be checked", domain.name.c_str());
+        else if (domain.passed == 0)
+            Log::get().error("reset", "no access presented in the first cycle after the %s reset passed through its "
+                             "crossing", domain.name.c_str());
+        else
+            ++checked;
+    }
+    Log::get().note("reset monitor: %d domain resets checked in their first cycle", checked);
+}
 
 Host::Host(Bench& bench) : bench_(bench) {}
 
@@ -133,6 +510,8 @@ Response Host::request(const std::vector<uint32_t>& packet, const PacketReader::
 
 uint32_t Host::write(uint32_t address, const std::vector<uint32_t>& values)
 {
+    if (address == 0x0004 && !values.empty())
+        bench_.resets().domain_reset_written(values[0]);
     uint32_t tag = next_tag_;
     next_tag_ = next_tag_ % 15 + 1;
     Response response = request(write_packet(tag, address, values), {op_write, tag, uint32_t(values.size())});
@@ -255,16 +634,19 @@ bool Bench::run(Picoseconds limit)
     for (auto& board : boards_)
         board->power_on();
 
+    monitored_ = resets_.attach();
+
     Picoseconds next_progress = scheduler_.now() + 10 * ps_per_us;
     const Picoseconds never = std::numeric_limits<Picoseconds>::max();
     while (!host_.finished()) {
         Picoseconds next = scheduler_.empty() ? never : scheduler_.next();
         if (device_.has_events())
             next = std::min(next, device_.next_event());
-        if (next == never || next > limit)
+        if (next == never || next > limit || device_.finished()) {
+            if (monitored_)
+                resets_.finish();
             return false;
-        if (device_.finished())
-            return false;
+        }
 
         scheduler_.set_now(next);
         device_.set_time(next);
@@ -274,6 +656,8 @@ bool Bench::run(Picoseconds limit)
         device_.eval();
         settle();
         settled_ = pins_;
+        if (monitored_)
+            resets_.sample();
 
         if (next >= next_progress) {
             next_progress += 10 * ps_per_us;
@@ -281,6 +665,8 @@ bool Bench::run(Picoseconds limit)
                 progress();
         }
     }
+    if (monitored_)
+        resets_.finish();
     return true;
 }
 

@@ -49,6 +49,85 @@ struct BenchSetup {
     ChipSetup chip;
 };
 
+// Reset and crossing probes inside the design, checked on every rising edge of each domain's clock
+class ResetMonitor {
+public:
+    // find the probes; false when the device has none, as in the self-test
+    bool attach();
+    void domain_reset_written(uint32_t bits);
+    void sample();
+    void finish();
+
+private:
+    struct Probe {
+        const uint8_t* data = nullptr;
+        int bytes = 0;
+        uint64_t read() const;
+    };
+
+    struct Domain {
+        std::string name;
+        Probe clock;
+        Probe reset;
+        uint8_t clock_before = 0;
+        bool reset_before = true;
+        bool rose = false;
+        uint64_t cycle = 0;
+        bool requested = false;
+        bool asserted = false;
+        bool released = false;
+        uint64_t release_cycle = 0;
+        int first_cycle_checks = 0;
+        int passed = 0;
+    };
+
+    struct Ports {
+        bool write_rst = true;
+        bool write_valid = false;
+        bool write_ready = false;
+        bool write_active = false;
+        uint64_t write_data = 0;
+        uint32_t write_pointer = 0;
+        bool read_rst = true;
+        bool read_valid = false;
+        bool read_ready = false;
+        uint64_t read_data = 0;
+        uint32_t read_pointer = 0;
+    };
+
+    // an access presented in the first cycle after a reset, followed until its entry leaves the crossing
+    struct Follow {
+        bool active = false;
+        int domain = -1;
+        bool write_presented = false;
+        uint64_t presented = 0;
+        int writes = 0;
+        uint64_t written[2] = {0, 0};
+        uint64_t write_cycle = 0;
+        uint64_t refused = 0;
+        int reads = 0;
+    };
+
+    struct Crossing {
+        std::string name;
+        int write_domain = 0;
+        int read_domain = 0;
+        Probe write_rst, write_valid, write_ready, write_active, write_data, write_pointer;
+        Probe read_rst, read_valid, read_ready, read_data, read_pointer;
+        Ports before;
+        Follow follow;
+    };
+
+    Ports read_ports(const Crossing& crossing) const;
+    void check_write_edge(Crossing& crossing, const Ports& ports);
+    void check_read_edge(Crossing& crossing, const Ports& ports);
+    void first_cycle(int domain);
+    void end_follow(Crossing& crossing, bool completed, const char* why);
+
+    std::vector<Domain> domains_;
+    std::vector<Crossing> crossings_;
+};
+
 class Bench;
 
 // Host software on the far side of the bridge chip, run as a thread in lockstep with the simulation
@@ -122,6 +201,7 @@ public:
     // epochs seen at the pins: start edge of every marker with index 0
     const std::vector<Picoseconds>& epoch_edges() const { return epoch_edges_; }
     uint64_t evaluations() const { return evaluations_; }
+    ResetMonitor& resets() { return resets_; }
 
     std::function<void()> progress;
 
@@ -142,6 +222,8 @@ private:
     MarkerDecoder pin_decoder_;
     std::vector<Picoseconds> epoch_edges_;
     uint64_t evaluations_ = 0;
+    ResetMonitor resets_;
+    bool monitored_ = false;
 };
 
 }  // namespace tb

@@ -7,7 +7,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${2:-$root/build/tb-top}
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
-jobs=$(nproc 2>/dev/null || echo 4)
+# SHEAVE_JOBS caps the parallel builds on a shared machine
+jobs=${SHEAVE_JOBS:-$(nproc 2>/dev/null || echo 4)}
 init_cycles=${SHEAVE_INIT_CYCLES:-500}
 cd "$root"
 
@@ -27,7 +28,7 @@ simlib=$(ls "$design"/sim/ecp5/*.v)
 vflags="--cc --timing --pins-inout-enables --timescale 1ns/1ps --top-module sheave_top \
   -GINIT_CYCLES=$init_cycles -O3 --x-assign fast --x-initial fast -Wno-fatal -Wno-lint -Wno-style \
   --output-split 3000 --output-split-cfuncs 300 \
-  --build -j $jobs -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O1"
+  --build -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O1"
 
 # cache the Verilator build by the content of the design and the options
 design_hash=$( { verilator --version; echo "$vflags"; for file in $rtl $simlib; do echo "$file"; cat "$file"; done; } \
@@ -41,7 +42,7 @@ else
   mkdir -p "$verilated"
   start=$(date +%s)
   # shellcheck disable=SC2086
-  if ! verilator $vflags -Mdir "$verilated/obj" $rtl $simlib > "$verilated/build.log" 2>&1; then
+  if ! verilator $vflags -j "$jobs" -Mdir "$verilated/obj" $rtl $simlib > "$verilated/build.log" 2>&1; then
     grep -E '%Error' "$verilated/build.log" | head -20
     step "the design does not build, so no case can run"
     echo "tb-top: 0 passed, 1 failed: the design does not build"
@@ -81,6 +82,7 @@ if [ ! -x "$binary" ] || [ ! -x "$selftest" ]; then
     # shellcheck disable=SC2086
     g++ $cxxflags -c "$source" -o "$object" &
     compiles="$compiles $!"
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 0.2; done
   done
   compiled=yes
   for compile in $compiles; do
@@ -95,7 +97,8 @@ if [ ! -x "$binary" ] || [ ! -x "$selftest" ]; then
   # shellcheck disable=SC2086
   if ! g++ -o "$binary" $common_objects "$build/obj/main_$tb_hash.o" "$verilated/obj/Vsheave_top__ALL.a" \
       "$verilated/obj/libverilated.a" "$build/model/libsheave_model.a" -pthread -latomic ||
-     ! g++ -o "$selftest" $common_objects "$build/obj/selftest_$tb_hash.o" "$build/model/libsheave_model.a" -pthread; then
+     ! g++ -o "$selftest" $common_objects "$build/obj/selftest_$tb_hash.o" "$build/model/libsheave_model.a" \
+       "$verilated/obj/libverilated.a" -pthread -latomic; then
     step "the testbench does not link"
     echo "tb-top: 0 passed, 1 failed: the testbench does not link"
     exit 1

@@ -88,15 +88,39 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `review3` | single-bin hammer at 100 M/s, readouts at each wrap, quiet and under load, clear right after the stop |
 | `review8` | equal-time tags sent highest channel first |
 | `review9` | pairs at both bin bounds and just outside |
-| `reset_link` | DOMAIN_RESET of one link in mid-traffic, the board rejoins |
-| `reset_sdram` | DOMAIN_RESET of the SDRAM domain, stream restart record, upper counts invalid until a clear |
-| `reset_sdram_in_clear` | DOMAIN_RESET of the SDRAM domain while a clear runs, then a clear and every bin |
+| `reset_link` | DOMAIN_RESET of one link in mid-traffic, the board rejoins, and the core's read of frame FIFO 1 in the first link cycle after the reset |
+| `reset_sdram` | DOMAIN_RESET of the SDRAM domain, stream restart record, upper counts invalid until a clear, and the write of the restart record in the first SDRAM cycle after the reset |
+| `reset_sdram_in_clear` | DOMAIN_RESET of the SDRAM domain while a clear runs, then a clear and every bin, and the accesses in the first SDRAM cycle after the reset |
 | `dropout_silent`, `dropout_noise` | an unplugged board, silent or chattering with CRC-valid garbage |
 | `unlock`, `drift`, `power_cycle` | a board that reports a loss of lock, drifts without reporting it, or is power-cycled |
 | `absent_at_epoch` | a board that joins after the epoch |
 | `nfold_windows` | groups that need every member's window |
 | `calibration` | a table swap after 2^16 + 1,024 tags, saturated entries, same-board pairs on a nonlinear table |
-| `full_rate`, `full_review2`, `full_hammer`, `drift_30ppm` | full-length runs, outside CI |
+| `full_rate` | `review1` for 2 ms with channels 0 and 9 at 3.7 Mtag/s, 128 Mtag/s and 113 M increments a second, outside CI |
+| `full_review2` | `review2` for 2 ms, outside CI |
+| `full_hammer` | `review3` for three wraps with a burst every 0.9 us, 109 M increments a second into one bin, outside CI |
+| `full_rate_long` | the `full_rate` traffic for 8 ms with no board declared dead, outside CI |
+| `full_hammer_loaded` | `full_hammer` with the other channels filled to 32 Mtag/s a board, no board declared dead, outside CI |
+| `drift_30ppm` | board 0 drifts 30 ppm for 12 ms without reporting it, outside CI |
+
+A reset monitor in the testbench probes the reset synchronizers of the SDRAM and link domains and both ports of
+every crossing FIFO with one side in those domains. At every rising edge of either clock of such a FIFO it
+fails the case if a write was accepted, or a read taken, on a side whose reset is asserted. After a
+DOMAIN_RESET write it notes the cycle in which the domain's reset is released and looks at the next edge of the
+domain's clock. There, every FIFO of the domain must refuse a write and show no data, because the handshake
+cannot have completed, and at least one FIFO must have a write or a read presented. Each presented access is
+then followed. A presented write must stay presented until it is accepted, must be the first write after the
+reset, must go to entry 0 in the first cycle that the handshake allows, and must be read exactly once. In every
+FIFO that had an access presented, the first two reads must take entries 0 and 1 and the words written there.
+No access in that cycle, a reset that never comes or ends, and a presented write that is never read out all
+fail the case. The log names each access, for example `first cycle after the SDRAM reset: record crossing write
+presented, refused by the handshake for 11 core cycles, then accepted into entry 0`.
+
+In `reset_sdram` and `reset_sdram_in_clear` the restart record is always the write presented in the first SDRAM
+cycle, because the tag filter puts it into its output while the record crossing is still in reset. The link side
+of a frame FIFO cannot present a write in the first link cycle, because the deframer hunts for frames after a
+restart, so in `reset_link` the presented access is the core's read, which must get the first frame of the
+restarted link.
 
 The hammer in `review3` pauses for 25 us shortly before and shortly after each wrap, and the bin is read
 10 us into each pause, five latency bounds after the last tag. Such a quiet readout must equal the model's
@@ -105,6 +129,21 @@ wraps the bin, while its increments are still arriving. The result of a readout 
 slot, which lies between the request and the response. It can be no less than the quiet count before it,
 because a count only grows until a clear, and no more than the model's count from the tags sent before the
 response. A readout that misses a pending flag reads 262,144 too few and falls below the lower bound.
+
+The rated load is shown by `full_rate` and `full_hammer`. In `full_rate` every board carries 32 Mtag/s and
+channels 0 and 9 carry 3.7 Mtag/s each, the pair at +1 us included. Every pair of their tags within the
+8.192 us range is counted, so chance pairs give 3.7^2 x 8.192 = 112 M increments a second and the pair adds
+1 M. The model counts 225,533 increments in the 2,000 us of traffic (112.8 M a second at 127.7 Mtag/s).
+`full_hammer` sends its burst of 100 increments every 0.9 us, which is 111 M increments a second into the
+bin while the bursts run and 108.8 M a second on average over the pauses at the wraps (787,800 increments
+in 7,242.8 us). Both cases print the tag and increment rates from the run start to the stop and fail when
+the increment rate is below 100 M a second. They also print the walk queue and bank queue high-water marks,
+which `full_hammer` reads right after its traffic, before the clear of its second segment.
+
+`full_rate_long` runs the `full_rate` traffic for 8 ms and `full_hammer_loaded` adds the other channels at
+32 Mtag/s a board to the hammer. Both once declared a healthy board dead with cause bit 5 (watermark), because
+an idle frame sent while the board's tags wait carries the oldest waiting tag's count, and both pass since the
+behind limit is tested only on an idle frame that follows an idle frame.
 
 The bank counterexamples in `tests/cases/` that can be reached from the pins are covered by `review3`
 (readout after a wrap, clear right after a stop with flags pending), `reset_sdram_in_clear` (SDRAM restart
