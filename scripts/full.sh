@@ -22,7 +22,6 @@ for seed in $seeds; do
     echo "nextpnr exit $? after $(( $(date +%s) - start )) s" > "$out/seed$seed/done.txt" ) &
 done
 
-
 # time every unit alone, side by side
 echo "full: out-of-context timing of every unit"
 while IFS=$'\t' read -r unit top freq files; do
