@@ -45,71 +45,76 @@ loaded the machine, and 11 minutes on a quieter machine.
 
 ## Status
 
-Test results come from commit c3f9e57, whose design and testbenches are unchanged in later commits
-apart from the shared unit testbench script; the unit timing comes from cbd7e92 and the later
-commits named in runs/2026-12-20-unit-timing, and the whole-design runs from the commits named in
-their records.
+Unit, top-level and CI results come from commit 6e60b88 unless a row names another; the unit timing
+and the whole-design runs come from the commits named in their records in runs/.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; every design review finding and the six second-review cases are rows |
-| Murphi models of the bank protocol | both pass, `make model` 4 min 16 s in all with its planted faults; nine planted faults caught, each a case in tests/cases |
+| Murphi models of the bank protocol | both pass, `make model` 4 min 16 s in all with its planted faults (at 61d1493; the bank protocol has not changed since); nine planted faults caught, each a case in tests/cases |
 | Model unit tests | 44 pass |
-| Unit testbenches (merge, pairs, N-fold, channel, bank) | all cases pass |
+| Unit testbenches (merge, pairs, N-fold, channel, bank) | all cases pass; tb/pairs has 15 cases, seven of them covering all 48 keys, duplicates, start equal to stop and disabled keys |
 | Crossing FIFO proof | control, data, bounded liveness and cover pass (211 to 321 s) |
-| Top-level testbench, CI case `short` | passes: every bin, label, record and predicted counter |
-| Review findings 1, 2, 3, 6 (link and SDRAM resets), 8, 9 | their top-level cases review1, review2, review3, reset_link, reset_sdram, review8 and review9 pass |
+| Top-level testbench, CI case `short` | passes: every bin, label, record and predicted counter, FRAME_OVERFLOWS, RING_LEVEL and the high-water marks |
+| Review findings 1, 2, 3, 6 (link and SDRAM resets), 8, 9 | their top-level cases review1, review2, review3, reset_link, reset_sdram, review8 and review9 pass; a reset monitor checks every crossing FIFO of a domain in reset and the access in the first cycle after release |
 | Board failures, epoch, calibration, N-fold windows | dropout_silent, dropout_noise, unlock, drift, drift_30ppm, power_cycle, absent_at_epoch, calibration, nfold_windows and reset_sdram_in_clear pass |
-| Full-length cases (outside CI) | full_rate (128 Mtag/s for 2 ms, 74 M increments a second), full_review2 (128 Mtag/s, 94 M increments a second, walk queue high-water 16) and full_hammer (one bin at 98.5 M increments a second for 8 ms) pass with no loss |
-| Lint, synthesis, pack with every pin | pass; 38,818 LUT4, 9,693 CCU2C, 55,824 FF, 181 DP16KD |
+| Full-length cases (outside CI) | full_rate (127.7 Mtag/s, 112.8 M increments a second for 2 ms), full_rate_long (128.3 Mtag/s, 114.7 M a second for 8 ms), full_review2 (94 M a second), full_hammer (108.8 M a second into one bin over three wraps) and full_hammer_loaded (the hammer with every board at 32 Mtag/s) pass with no loss |
+| Lint, synthesis, pack with every pin | pass; at 440fc65 29,115 LUT4, 8,217 CCU2C, 1,238 DPR16X4, 52,936 FF, 205 of 208 DP16KD, 56,321 logic cells (67%) after packing |
 | Planted faults | 4 of 4 caught, 1 more row shown equivalent |
-| Unit timing out of context | 6 of 11 units meet their targets; see Known issues |
-| Whole design place and route | placed at cbd7e92 (91% of logic cells; core clock estimate 56.7 MHz after placement); routing did not converge with router1 or router2 |
+| Unit timing out of context | 6 of 11 units meet their targets (runs/2026-12-20-area-pass); see Known issues |
+| Whole design place and route | places on every seed tried; routing has not converged with router1 or router2 at 91% or at 67% of logic cells; see Known issues |
 
 ## Known issues
 
-1. Five units miss their out-of-context targets (200 MHz core, 167 MHz link): the pair unit
-   reaches 101 to 105 MHz, below the 150 MHz core clock itself; the merge 165 to 175 MHz; the
-   histogram banks 156 to 158 MHz; the N-fold counter 161 to 171 MHz; the link unit's core side
-   156 to 168 MHz. Inferred block RAM reads skip the EBR output register, whose 4.26 ns clock to
-   out alone limits such paths to about 195 MHz. For the pair unit three attempts have missed
-   150 MHz: the first design (85 to 91 MHz), a pipelining pass of its sweep and arbiters (101 to
-   105 MHz), and a third pass over its round robin, walker stop decision, new-tag subtracts and
-   history write address, whose variants all ended between 98.5 and 112 MHz while adding up to
-   9,000 LUTs, so none was kept. Its best kept figure is 105.3 MHz. What limits it is routing
-   (70 to 85% of each critical path): every walker sits at its own block RAM across the device,
-   and the shared queues, arbiters and selection table are pulled between them. The next step is
-   registering every signal that crosses between a walker and the shared logic at both ends,
-   with credit handshakes, and placement regions.
-2. The design fills about 90% of the device's logic cells, against the 59% the requirements'
-   estimates imply. The pair unit is about 25,000 LUTs against its 9,000 estimate; one area pass
-   has been made (26,518 to 24,962).
-3. The whole design does not route yet: router1 (runs/2026-12-20-full-router1) and router2
-   (runs/2026-12-20-full-router2) did not converge at 91% logic fill, so no routed Fmax, crossing
-   delay or bitstream of the whole design exists. After placement nextpnr estimates core_clk
-   56.7 MHz (target 150), sdram_clock 82.7 (100), fifo_clk 75.7 (100), the link clocks 109.0 to
-   175.4 (125) and ref_clk 102.1 (10).
+1. The whole design does not route yet, so no routed Fmax, crossing delay or bitstream of the whole
+   design exists. At 91% of logic cells router1, router2 and the heap placer with router2 stalled
+   (runs/2026-12-20-full-router1, -full-router2, -area-pass). After the area pass the design fills
+   67%, places on four seeds in 9 to 12 minutes, and router2 still stalls at 11,000 to 22,000
+   overused wires and then grows them again on every seed; router1, placement for wire length
+   alone and router2's alternate weights did no better (runs/2026-12-20-full-router2-67pct). The congestion is spread over the whole device and is worst
+   along the block RAM rows, with 205 of the 208 blocks in use. The post-placement estimates are
+   core_clk 49.8 to 58.1 MHz against 150, sdram_clock 76.1 to 94.3 (100), fifo_clk 57.5 to 110.9
+   (100), the link clocks 67.5 to 175.0 (125) and ref_clk 96.6 to 108.3 (10).
+2. Five units miss their out-of-context targets (200 MHz core, 167 MHz link): the pair unit reaches
+   109 to 116 MHz, below the 150 MHz core clock itself; the merge 175 MHz; the histogram banks
+   156 MHz; the N-fold counter 175 to 178 MHz; the link unit's core side 168 to 180 MHz. Inferred
+   block RAM reads skip the EBR output register, whose 4.26 ns clock to out alone limits such paths
+   to about 195 MHz. For the pair unit three timing attempts have missed 150 MHz (85 to 91 MHz,
+   then 101 to 105 MHz, then a third pass whose variants ended between 98.5 and 112 MHz while adding
+   up to 9,000 LUTs), and the area pass raised it to 116.2 MHz. What limits it is routing between
+   the walkers at their block RAMs and the shared queues, selection and arbiters.
+3. The design is larger than the requirements' estimates: 56,321 logic cells against about 49,000
+   LUTs, and 205 block RAMs against 150. The pair unit is 15,382 logic cells against its 9,000
+   estimate. Three blocks are left for the move to grade 7.
 4. The flow runs nextpnr with `--timing-allow-fail` so that reports are written; the timing check
    script decides. A release must run without it.
 5. The crossing routed-delay check (scripts/timing_check.py) has not yet run on a routed design,
    and the reference and epoch clock delays have not been compared across seeds.
 6. Only the link and SDRAM domains can be reset alone; the core, reference and bridge domains
-   share the power-up reset. The first access after a domain reset is exercised by continuous
-   traffic, not by a directed check at that cycle.
+   share the power-up reset. In the first link cycle after a link reset the link side of the frame
+   FIFO cannot present a write (the deframer is still hunting), so that check rests on the core's
+   read; the upper response crossing never has an access in the first cycle in these cases.
 7. The histogram clear takes 2.3 ms in simulation.
 8. Not done yet: the four-state Icarus run, line coverage of the testbench, the smoke test on the
    synthesized netlist, the top-level quiet-channel case beyond the 33.55 ms history wrap (not
-   feasible in simulation; tb/pairs covers the rule), and a directed top-level case of the
-   48-tag N-fold close.
+   feasible in simulation; tb/pairs covers the rule), a directed top-level case of the 48-tag
+   N-fold close, and a top-level case with late tags (the LATE counters were checked only by a
+   separate comparison of the old and new register units).
 9. The model does not predict gap records, carries, board counters or high-water marks; the
-   testbench checks them against bounds from the specification. The bank queue high-water marks
-   read 28 in every case because the histogram clear fills the queues to the CLEAR limit; the
-   increment-only high-water is not reported separately. full_rate reaches 74 M increments a
-   second, short of the 100 M that the requirements name for the full-rate case.
-10. tb/pairs still passes when histogram 47 is left out of the selection table build.
-11. frame_overflows and the SDRAM ring level are not in the register map; STATUS bits 7:4 repeat
-    the joined bits 11:8.
-12. The histogram bank RTL was begun before the protocol models passed and was aligned with
-    their findings afterwards.
-13. The SDRAM timing budget and the link input capture rest on assumed figures; nextpnr does not
+   testbench checks them against bounds from the specification. Increments never enter the bank
+   queues, so BANK_HIGH_WATER shows wraps, readouts and clears only. The upper limits of the
+   high-water and RING_LEVEL checks have not been seen to fail on their own, and nothing checks
+   that RING_LEVEL reads 0 during an SDRAM-domain reset.
+10. A board at full load that falls behind is judged only once its tag queue empties, because until
+    then no frame carries its own time. By the board queue model that wait exceeds 3.8 us at 0.2%
+    and 6 us at 0.01% of moments, and its longest run in one simulated second was 10.4 us, so the
+    10 us bound is statistical for a busy board that drifts. A silent, unlocked or idle board is
+    declared dead within 6.2 us.
+11. The channel FIFO rebuilds time bits 43:35 of each head from the inside bound, which is exact
+    while a tag waits less than 8.4 ms; nothing in the RTL enforces that. The LATE counters assume
+    at most one late pulse a cycle, which the merge guarantees but no assertion checks.
+12. STATUS bits 7:4 repeat the joined bits 11:8, as the register map says.
+13. The histogram bank RTL was begun before the protocol models passed and was aligned with their
+    findings afterwards.
+14. The SDRAM timing budget and the link input capture rest on assumed figures; nextpnr does not
     analyse IDDRX2F capture at 500 Mb/s.
