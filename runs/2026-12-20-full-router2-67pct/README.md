@@ -44,7 +44,7 @@ because it found no legal slice for a flip-flop of the bridge reset synchronizer
 attempts, also with `--placer-heap-cell-placement-timeout 200000`. Two more seed 1 runs changed one
 setting each: `--no-tmdriv`, which placed for wire length alone in 291 s, reached 12,133 overused
 wires at the ninth iteration and then 14,203 at the twelfth, and `--router2-alt-weights`, which
-fell more slowly, to 20,159 at the ninth iteration.
+fell more slowly and stalled near 14,000 (13,739 at the 28th iteration, 14,137 at the 30th).
 
 placement.png shows the seed 1 placement, each logic tile shaded by its fill, block RAMs in red
 and I/O in blue, with the tiles that router2 had overused at its fourth iteration
