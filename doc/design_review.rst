@@ -73,9 +73,9 @@ Findings on the architecture
        bins slide by one every 50 ns meanwhile.
      - serious
      - Idle frames report lock and count validity, and a board reports a
-       loss of lock within 1 us. A board is dead on that report, or when the
-       smallest lag of its idle frames over a drift window exceeds 64 ticks
-       or any lag is below -64 ticks.
+       loss of lock within 1 us. A board is dead on that report, when an
+       idle frame that follows an idle frame lags by more than 88 ticks, or
+       when any idle frame's lag is below -64 ticks.
      - Top-level cases unlock (loss of lock reported), drift (5,000 ppm
        without a report, to shorten the run) and drift_30ppm (30 ppm without
        a report, full length). All exist.
