@@ -246,7 +246,8 @@ unit intervals of 2 ns (24 ns), so a link carries 41.67 Mframe/s.
      - zero
    * - 43:12
      - coarse count of the tag (4 ns)
-     - coarse count of the board's current time
+     - coarse count of the board's current time, or of its oldest waiting
+       tag while tags wait
    * - 11:4
      - raw fine code
      - zero

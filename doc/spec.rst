@@ -92,7 +92,9 @@ declared dead as described in `Dead boards, gaps and rejoin`_.
        may be sent in any channel order.
    * - Watermark
      - No frame, tag or idle, carries a coarse count below that of an earlier
-       frame of the board. An idle frame carries the board's current time.
+       frame of the board. An idle frame carries the board's current time,
+       or, while tags wait in the board, the coarse count of the oldest
+       waiting tag.
    * - Idle frames
      - At least one idle frame is sent in every 1 us.
    * - Lock
