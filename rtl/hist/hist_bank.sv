@@ -174,8 +174,12 @@ module hist_bank
   end
 
   for (genvar j = 0; j < FLAG_RAMS; j++) begin : flag_ram
+    // Start the flags at zero, as configuration loads the block RAM. The
+    // sweeper reads them from reset on, before any clear has written them.
+    /* verilator lint_off PROCASSINIT */
     (* no_rw_check *)
-    logic ram [1 << FLAG_BITS];
+    logic ram [1 << FLAG_BITS] = '{default: 1'b0};
+    /* verilator lint_on PROCASSINIT */
     logic data;
 
     always_ff @(posedge clk) begin
