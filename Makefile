@@ -8,7 +8,7 @@ LPF     := constraints/sheave.lpf
 CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 export TMPDIR := /tmp
 
-.PHONY: all ci lint test test-model test-units test-hist test-cdc test-top synth pack faults model full clean
+.PHONY: all ci lint test test-model test-units test-hist test-cdc test-top synth netlist-smoke pack faults model full fourstate clean
 
 all: ci
 
@@ -47,6 +47,10 @@ test-top:
 synth: $(LPF)
 	scripts/stage synth $(BUILD)/stamps $(RTL) scripts/synth.sh scripts/ecp5_io_cells.v -- scripts/synth.sh $(BUILD)/synth $(RTL)
 
+# top-level smoke test on the synthesized netlist, outside CI
+netlist-smoke: synth
+	tb/top/netlist.sh $(BUILD)/tb-netlist $(BUILD)/synth/$(TOP).json short
+
 # pack for the device with the real constraints
 pack: synth
 	scripts/stage pack $(BUILD)/stamps $(BUILD)/synth/$(TOP).json $(LPF) scripts/pack.sh -- scripts/pack.sh $(BUILD)/synth/$(TOP).json $(LPF) $(BUILD)/pack
@@ -63,6 +67,10 @@ model:
 # full-size runs, outside CI: unit timing, four seeds of the whole design, checks
 full: synth
 	scripts/full.sh $(BUILD)/full $(BUILD)/synth/$(TOP).json
+
+# four-state power-up run in Icarus, outside CI
+fourstate:
+	tb/fourstate/run.sh $(BUILD)/fourstate
 
 clean:
 	rm -rf $(BUILD)/*

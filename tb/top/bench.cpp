@@ -634,7 +634,12 @@ bool Bench::run(Picoseconds limit)
     for (auto& board : boards_)
         board->power_on();
 
+#ifdef SHEAVE_NO_PROBES
+    // A netlist has no reset or crossing probes, and a DOMAIN_RESET write then fails the case.
+    Log::get().note("reset monitor: off, the design has no reset or crossing probes");
+#else
     monitored_ = resets_.attach();
+#endif
 
     Picoseconds next_progress = scheduler_.now() + 10 * ps_per_us;
     const Picoseconds never = std::numeric_limits<Picoseconds>::max();

@@ -23,10 +23,30 @@ else
        $(find "$design/rtl" -name '*.sv' ! -name '*_pkg.sv' | sort)"
 fi
 simlib=$(ls "$design"/sim/ecp5/*.v)
+design_options="-GINIT_CYCLES=$init_cycles"
+probes=""
+
+# SHEAVE_TB_NETLIST runs a Verilog netlist instead, with the Yosys cell models and the block RAM model
+netlist=${SHEAVE_TB_NETLIST:-}
+if [ -n "$netlist" ]; then
+  if [ ! -f "$netlist" ]; then
+    step "no netlist at $netlist"
+    echo "tb-top: 0 passed, 1 failed: no netlist"
+    exit 1
+  fi
+  cells=$(yosys-config --datdir)/ecp5
+  rtl=$netlist
+  simlib="$cells/common_sim.vh $cells/ccu2c_sim.vh $simlib $root/tb/top/DP16KD.v"
+  # The Diamond cells that common_sim.vh would include are not used, and their BB would clash with ours.
+  design_options="+define+NO_INCLUDES"
+  # The netlist keeps no internal names, so the testbench is built without the reset monitor.
+  probes=-DSHEAVE_NO_PROBES
+  step "netlist $netlist, built for INIT_CYCLES $init_cycles, without the reset and crossing probes"
+fi
 
 # Small output files keep the C++ build parallel, which takes it from minutes to seconds.
 vflags="--cc --timing --pins-inout-enables --timescale 1ns/1ps --top-module sheave_top \
-  -GINIT_CYCLES=$init_cycles -O3 --x-assign fast --x-initial fast -Wno-fatal -Wno-lint -Wno-style \
+  $design_options -O3 --x-assign fast --x-initial fast -Wno-fatal -Wno-lint -Wno-style \
   --output-split 3000 --output-split-cfuncs 300 \
   --build -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O1"
 
@@ -64,7 +84,7 @@ fi
 # testbench and the self-test of its models, cached by their sources, the model and the design build
 common=$(ls tb/top/*.cpp | grep -v -e main.cpp -e selftest.cpp)
 headers=$(ls tb/top/*.hpp model/include/sheave/*.hpp)
-tb_hash=$( { echo "$design_hash $init_cycles"; cat tb/top/*.cpp $headers "$build/model/libsheave_model.a"; } \
+tb_hash=$( { echo "$design_hash $init_cycles $probes"; cat tb/top/*.cpp $headers "$build/model/libsheave_model.a"; } \
   | sha256sum | cut -c1-16)
 binary=$build/bin/sheave_tb_$tb_hash
 selftest=$build/bin/sheave_selftest_$tb_hash
@@ -73,7 +93,7 @@ if [ ! -x "$binary" ] || [ ! -x "$selftest" ]; then
   start=$(date +%s)
   mkdir -p "$build/bin" "$build/obj"
   root_include=$(verilator --getenv VERILATOR_ROOT)/include
-  cxxflags="-O2 -std=c++20 -fcoroutines -DSHEAVE_INIT_CYCLES=$init_cycles -I$verilated/obj -I$root_include \
+  cxxflags="-O2 -std=c++20 -fcoroutines -DSHEAVE_INIT_CYCLES=$init_cycles $probes -I$verilated/obj -I$root_include \
     -I$root_include/vltstd -Imodel/include -Wall -Wno-sign-compare -Wno-unused-parameter"
   # A bare wait returns 0 whatever its jobs did, so each compile is waited for by its own id.
   compiles=""

@@ -27,6 +27,8 @@ not install because the protocol models run outside CI.
 | `make faults` | plants every fault of tests/faults.tsv in a copy and checks that its test catches it |
 | `make model` | the Murphi models of the histogram bank protocol and their planted faults (outside CI) |
 | `make full` | out-of-context timing of every unit and four seeds of the whole design (outside CI) |
+| `make netlist-smoke` | the short top-level case on the synthesized netlist (outside CI, about 25 minutes) |
+| `make fourstate` | four-state power-up run of the whole design in Icarus, failing on any unknown control output after reset (outside CI, about 10 minutes) |
 
 The top-level testbench runs any of its cases with `tb/top/run.sh CASE BUILDDIR`; tb/top/README.md
 lists them. A stage is redone only when the content of its inputs changes. Make `build/` a link to
@@ -45,8 +47,10 @@ loaded the machine, and 11 minutes on a quieter machine.
 
 ## Status
 
-Unit, top-level and CI results come from commit 6e60b88 unless a row names another; the unit timing
-and the whole-design runs come from the commits named in their records in runs/.
+Unit and top-level results come from commit 6e60b88 unless a row names another. The only later
+design change, the zero start of the bank flag RAMs at 2c5ba33, was checked with tb/hist, the short
+case and the four-state run. The unit timing and the whole-design runs come from the commits named
+in their records in runs/.
 
 | Item | State |
 |---|---|
@@ -59,6 +63,8 @@ and the whole-design runs come from the commits named in their records in runs/.
 | Review findings 1, 2, 3, 6 (link and SDRAM resets), 8, 9 | their top-level cases review1, review2, review3, reset_link, reset_sdram, review8 and review9 pass; a reset monitor checks every crossing FIFO of a domain in reset and the access in the first cycle after release |
 | Board failures, epoch, calibration, N-fold windows | dropout_silent, dropout_noise, unlock, drift, drift_30ppm, power_cycle, absent_at_epoch, calibration, nfold_windows and reset_sdram_in_clear pass |
 | Full-length cases (outside CI) | full_rate (127.7 Mtag/s, 112.8 M increments a second for 2 ms), full_rate_long (128.3 Mtag/s, 114.7 M a second for 8 ms), full_review2 (94 M a second), full_hammer (108.8 M a second into one bin over three wraps) and full_hammer_loaded (the hammer with every board at 32 Mtag/s) pass with no loss |
+| Netlist smoke test (outside CI) | passes at 2c5ba33: the short case on the synthesized netlist makes every check of the RTL run |
+| Four-state run after reset (outside CI) | passes at 2c5ba33: no unknown control output in 2,000 cycles of every clock |
 | Lint, synthesis, pack with every pin | pass; at 440fc65 29,115 LUT4, 8,217 CCU2C, 1,238 DPR16X4, 52,936 FF, 205 of 208 DP16KD, 56,321 logic cells (67%) after packing |
 | Planted faults | 4 of 4 caught, 1 more row shown equivalent |
 | Unit timing out of context | 6 of 11 units meet their targets (runs/2026-12-20-area-pass); see Known issues |
@@ -95,11 +101,10 @@ and the whole-design runs come from the commits named in their records in runs/.
    FIFO cannot present a write (the deframer is still hunting), so that check rests on the core's
    read; the upper response crossing never has an access in the first cycle in these cases.
 7. The histogram clear takes 2.3 ms in simulation.
-8. Not done yet: the four-state Icarus run, line coverage of the testbench, the smoke test on the
-   synthesized netlist, the top-level quiet-channel case beyond the 33.55 ms history wrap (not
-   feasible in simulation; tb/pairs covers the rule), a directed top-level case of the 48-tag
-   N-fold close, and a top-level case with late tags (the LATE counters were checked only by a
-   separate comparison of the old and new register units).
+8. Not done yet: line coverage of the testbench, the top-level quiet-channel case beyond the 33.55
+   ms history wrap (not feasible in simulation; tb/pairs covers the rule), a directed top-level case
+   of the 48-tag N-fold close, and a top-level case with late tags (the LATE counters were checked
+   only by a separate comparison of the old and new register units).
 9. The model does not predict gap records, carries, board counters or high-water marks; the
    testbench checks them against bounds from the specification. Increments never enter the bank
    queues, so BANK_HIGH_WATER shows wraps, readouts and clears only. The upper limits of the
@@ -118,3 +123,10 @@ and the whole-design runs come from the commits named in their records in runs/.
     findings afterwards.
 14. The SDRAM timing budget and the link input capture rest on assumed figures; nextpnr does not
     analyse IDDRX2F capture at 500 Mb/s.
+15. The four-state run holds the link clocks low, so link-domain registers without a reset are not
+    checked, and its Yosys conversion still skips a memory write with an unknown enable or address
+    and does not take an asynchronous reset whose value is unknown. It relies on the block RAMs'
+    configuration zero only for the bank flag RAMs, which the RTL now states.
+16. The netlist smoke test runs only the short case, without the reset monitor, and its block RAM
+    model (tb/top/DP16KD.v) models neither output registers nor initial contents (a netlist that
+    uses them stops the run); it has no test of its own and `make lint` does not read it.

@@ -30,6 +30,27 @@ You can point the script at a copy of the design with `SHEAVE_RTL_ROOT`, which i
 run. `SHEAVE_TB_DUMP=DIR` writes the predicted and received stream records and the model's merged tags of each
 segment to `DIR`, and `--later-us N` on the testbench binary moves a case's traffic and events later.
 
+## Synthesized netlist
+
+    tb/top/netlist.sh [BUILDDIR [NETLIST [CASE]]]
+
+`make netlist-smoke` runs the `short` case on the netlist that `make synth` writes. The script converts the
+netlist to Verilog with Yosys and passes it to `run.sh` through `SHEAVE_TB_NETLIST`. It is simulated with the
+Yosys ECP5 cell models, the models in `sim/ecp5/` and the block RAM model `tb/top/DP16KD.v`, because Yosys
+ships DP16KD only as a black box. Verilator rejects the floating-T test in the Yosys TRELLIS_IO model, so the
+bidirectional pads are simulated with the BB model. The netlist keeps the design's INIT_CYCLES of 20,000, so
+the SDRAM power-up takes 200 us instead of 5 us.
+
+The testbench drives the same pins and makes the same checks as on the RTL. The netlist keeps no internal
+names, so the reset monitor is off, which the log states, and a case that writes DOMAIN_RESET fails on it.
+The simulation has no delays and checks no timing.
+
+A cold run takes about 25 minutes with 3 jobs and needs 4.8 GB of memory: 6 minutes of synthesis, 10 to
+build the netlist and 9 for the case, which runs at about 9 us of simulated time a second. It is therefore
+not part of CI. The case is limited to 3,600 s and the whole run to 7,200 s (`SHEAVE_CASE_TIMEOUT`,
+`SHEAVE_NETLIST_TIMEOUT`). The script ends with `netlist: PASS` or `netlist: FAIL` and the reason, and it
+exits non-zero on a missing netlist, a build error, a time-out or any missed check.
+
 ## Flow of a case
 
 The host reads ID and VERSION, waits for STATUS bit 2, writes and reads back the configuration, checks the
