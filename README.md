@@ -13,8 +13,8 @@ doc/interface.rst, and the review of its plan in doc/design_review.rst. Run reco
 ## Tools
 
 Yosys 0.69 with read_slang, nextpnr-ecp5 0.11 and ecppack, Verilator 5.046, SymbiYosys with
-Yices, g++ 12 and Python 3. `make model` also needs the Debian package rumur, which .ci/run does
-not install because the protocol models run outside CI.
+Yices, g++ 12 and Python 3. Outside CI, `make model` also needs the Debian package rumur and
+`make fourstate` needs Icarus Verilog 13; .ci/run installs neither.
 
 ## Build
 
@@ -42,8 +42,8 @@ The CI test command is:
 
 It lints, runs the model's unit tests, the unit testbenches, the crossing FIFO proof and the short
 top-level case, synthesizes and packs the whole design, and checks that every planted fault is
-caught. On a clean clone with an empty HOME it took 18 minutes 41 seconds here while other runs
-loaded the machine, and 11 minutes on a quieter machine.
+caught. On a clean clone with an empty HOME it took 9 minutes at b86e564, with other runs on the
+machine.
 
 ## Status
 
@@ -65,7 +65,7 @@ in their records in runs/.
 | Full-length cases (outside CI) | full_rate (127.7 Mtag/s, 112.8 M increments a second for 2 ms), full_rate_long (128.3 Mtag/s, 114.7 M a second for 8 ms), full_review2 (94 M a second), full_hammer (108.8 M a second into one bin over three wraps) and full_hammer_loaded (the hammer with every board at 32 Mtag/s) pass with no loss |
 | Netlist smoke test (outside CI) | passes at 2c5ba33: the short case on the synthesized netlist makes every check of the RTL run |
 | Four-state run after reset (outside CI) | passes at 2c5ba33: no unknown control output in 2,000 cycles of every clock |
-| Lint, synthesis, pack with every pin | pass; at 440fc65 29,115 LUT4, 8,217 CCU2C, 1,238 DPR16X4, 52,936 FF, 205 of 208 DP16KD, 56,321 logic cells (67%) after packing |
+| Lint, synthesis, pack with every pin | pass at b86e564; 29,143 LUT4, 8,272 CCU2C, 1,238 DPR16X4, 53,225 FF, 205 of 208 DP16KD, 56,471 logic cells (67%) after packing; the routed runs used the 440fc65 netlist (56,321 logic cells) |
 | Planted faults | 4 of 4 caught, 1 more row shown equivalent |
 | Unit timing out of context | 6 of 11 units meet their targets (runs/2026-12-20-area-pass); see Known issues |
 | Whole design place and route | places on every seed tried; routing has not converged with router1 or router2 at 91% or at 67% of logic cells; see Known issues |
@@ -89,7 +89,7 @@ in their records in runs/.
    then 101 to 105 MHz, then a third pass whose variants ended between 98.5 and 112 MHz while adding
    up to 9,000 LUTs), and the area pass raised it to 116.2 MHz. What limits it is routing between
    the walkers at their block RAMs and the shared queues, selection and arbiters.
-3. The design is larger than the requirements' estimates: 56,321 logic cells against about 49,000
+3. The design is larger than the requirements' estimates: 56,471 logic cells against about 49,000
    LUTs, and 205 block RAMs against 150. The pair unit is 15,382 logic cells against its 9,000
    estimate. Three blocks are left for the move to grade 7.
 4. The flow runs nextpnr with `--timing-allow-fail` so that reports are written; the timing check
