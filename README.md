@@ -65,7 +65,7 @@ in their records in runs/.
 | Full-length cases (outside CI) | full_rate (127.7 Mtag/s, 112.8 M increments a second for 2 ms), full_rate_long (128.3 Mtag/s, 114.7 M a second for 8 ms), full_review2 (94 M a second), full_hammer (108.8 M a second into one bin over three wraps) and full_hammer_loaded (the hammer with every board at 32 Mtag/s) pass with no loss |
 | Netlist smoke test (outside CI) | passes at 2c5ba33: the short case on the synthesized netlist makes every check of the RTL run |
 | Four-state run after reset (outside CI) | passes at 2c5ba33: no unknown control output in 2,000 cycles of every clock |
-| Lint, synthesis, pack with every pin | pass at b86e564; 29,143 LUT4, 8,272 CCU2C, 1,238 DPR16X4, 53,225 FF, 205 of 208 DP16KD, 56,471 logic cells (67%) after packing; the routed runs used the 440fc65 netlist (56,321 logic cells) |
+| Lint, synthesis, pack with every pin | pass at b86e564; 29,143 LUT4, 8,272 CCU2C, 1,238 DPR16X4, 53,225 FF, 205 of 208 DP16KD, 56,471 logic cells (67%) after packing; the place and route attempts used the 440fc65 netlist (56,321 logic cells) |
 | Planted faults | 4 of 4 caught, 1 more row shown equivalent |
 | Unit timing out of context | 6 of 11 units meet their targets (runs/2026-12-20-area-pass); see Known issues |
 | Whole design place and route | places on every seed tried; routing has not converged with router1 or router2 at 91% or at 67% of logic cells; see Known issues |
