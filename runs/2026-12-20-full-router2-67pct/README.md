@@ -53,7 +53,11 @@ and it is heaviest along the block RAM rows near Y = 20 and Y = 70 to 84, where 
 the device's blocks are in use. By wire type the overused wires are mostly slice and switch-box wires
 without a type (6,178), the short V02 and H02 segments (6,055 and 2,435) and the H06 segments
 (4,855). No single net dominates: the worst,
-core_rst with 11,180 loads, had 242 overused wires.
+core_rst with 11,180 loads, had 242 overused wires. At the twelfth iteration of the wire-length run
+the most overused nets after core_rst (146) and the constant nets (78 and 60) were broadcasts of
+the pair unit, the new tag's time bits behind the step test and the span mask bits (39 to 65 each),
+which reach 32 walkers spread over the block RAM rows. The 25 worst nets hold about 1,300 of the
+29,090 overused wires counted by net, so no small set of nets explains the congestion.
 
 The placement uses 10,340 of the 10,455 logic tiles, and 6,859 of them hold seven or eight logic
 cells or flip-flops, so the input wiring of nearly every tile is in demand at once. With 205 of
