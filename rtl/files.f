@@ -15,6 +15,7 @@ rtl/merge/merge_input.sv
 rtl/merge/merge_node.sv
 rtl/merge/merge.sv
 rtl/pairs/pair_queue.sv
+rtl/pairs/pair_round_robin.sv
 rtl/pairs/pair_arbiter.sv
 rtl/pairs/pair_group.sv
 rtl/pairs/pair_histogram.sv

@@ -14,31 +14,15 @@ module pair_arbiter #(
   output logic              busy
 );
 
-  logic [INPUTS-1:0] above, masked, candidates, lower, winner;
+  logic [INPUTS-1:0] winner;
   logic              found, decide, push, pop;
   logic [WIDTH-1:0]  chosen;
   logic [WIDTH-1:0]  slot [2];
   logic              write_pointer, read_pointer;
   logic [1:0]        stored;
 
-  // Pick the first request after the last winner, as the lowest set bit of
-  // the requests above it, else of all requests
-  assign masked     = request & above;
-  assign candidates = masked != '0 ? masked : request;
-  assign found      = request != '0;
-
-  // Find the lowest candidate and the inputs above it by prefix OR, which
-  // keeps the decision out of carry chains
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int index = 0; index < INPUTS; index++) begin
-      lower[index] = seen;
-      seen         = seen || candidates[index];
-    end
-  end
-
-  assign winner = candidates & ~lower;
+  pair_round_robin #(.INPUTS(INPUTS)) pick (
+    .clk, .rst, .request, .advance(decide), .winner, .found);
 
   // Decide only while the two-entry queue has room
   assign decide = found && !stored[1];
@@ -57,12 +41,10 @@ module pair_arbiter #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      above         <= '0;
       stored        <= '0;
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
     end else begin
-      if (decide) above <= lower;
       if (push) write_pointer <= !write_pointer;
       if (pop) read_pointer <= !read_pointer;
       stored <= stored + 2'(push) - 2'(pop);

@@ -30,7 +30,7 @@ module pair_group
   localparam int DEPTH_LOG2 = 3;
   localparam int DEPTH      = 2 ** DEPTH_LOG2;
 
-  logic [MEMBERS-1:0]    above, eligible, masked, candidates, lower, winner, decided;
+  logic [MEMBERS-1:0]    eligible, winner, decided;
   logic                  found, decide, push, pop, room, looking;
   offer_t                chosen;
   logic                  looked_reverse, looked_remainder;
@@ -45,24 +45,8 @@ module pair_group
   // Skip an input granted in the cycle before, as it still shows that request
   assign eligible = request & ~decided;
 
-  // Pick the first request after the last winner, as the lowest set bit of
-  // the requests above it, else of all requests
-  assign masked     = eligible & above;
-  assign candidates = masked != '0 ? masked : eligible;
-  assign found      = eligible != '0;
-
-  // Find the lowest candidate and the inputs above it by prefix OR, which
-  // keeps the decision out of carry chains
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int index = 0; index < MEMBERS; index++) begin
-      lower[index] = seen;
-      seen         = seen || candidates[index];
-    end
-  end
-
-  assign winner = candidates & ~lower;
+  pair_round_robin #(.INPUTS(MEMBERS)) pick (
+    .clk, .rst, .request(eligible), .advance(decide), .winner, .found);
 
   assign room   = !stored[3] && !(stored[2] && stored[1]);   // at most 5
   assign decide = found && room;
@@ -108,14 +92,12 @@ module pair_group
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      above         <= '0;
       decided       <= '0;
       looking       <= 1'b0;
       stored        <= '0;
       write_pointer <= '0;
       read_pointer  <= '0;
     end else begin
-      if (decide) above <= lower;
       decided <= decide ? winner : '0;
       looking <= decided != '0;
       if (push) write_pointer <= write_pointer + 1'b1;
