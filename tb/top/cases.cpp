@@ -169,6 +169,17 @@ Case review1_case(double length_us, const char* name, bool ci, double keyed_rate
     return spec;
 }
 
+// Report the walk and bank queue high-water marks that the flow read after the traffic
+void note_high_water(Flow& flow, const char* what)
+{
+    Log::get().note("%s: walk queue high-water %llu, bank queues %llu %llu %llu %llu", what,
+                    static_cast<unsigned long long>(flow.high_water("walk queue")),
+                    static_cast<unsigned long long>(flow.high_water("bank 0 queue")),
+                    static_cast<unsigned long long>(flow.high_water("bank 1 queue")),
+                    static_cast<unsigned long long>(flow.high_water("bank 2 queue")),
+                    static_cast<unsigned long long>(flow.high_water("bank 3 queue")));
+}
+
 // Review finding 2: start channel 0 at 3 Mtag/s, stops 1 to 12 at 125 Mtag/s, 48 histograms, k = 7
 Case review2_case(double length_us, const char* name)
 {
@@ -189,12 +200,7 @@ Case review2_case(double length_us, const char* name)
         segment.hits.singles.push_back({channel, channel <= 3 ? 29e6 / 3 : channel == 12 ? 32e6 : 8e6});
     spec.segments.push_back(segment);
     spec.after = [](Flow& flow) {
-        Log::get().note("review 2: walk queue high-water %llu, bank queues %llu %llu %llu %llu",
-                        static_cast<unsigned long long>(flow.high_water("walk queue")),
-                        static_cast<unsigned long long>(flow.high_water("bank 0 queue")),
-                        static_cast<unsigned long long>(flow.high_water("bank 1 queue")),
-                        static_cast<unsigned long long>(flow.high_water("bank 2 queue")),
-                        static_cast<unsigned long long>(flow.high_water("bank 3 queue")));
+        note_high_water(flow, "review 2");
     };
     return spec;
 }
@@ -234,12 +240,7 @@ Case full_rate_case()
         const sheave::GeneratorConfig& hits = flow.spec().segments[0].hits;
         double span_us = (hits.run_stop_ns - hits.run_start_ns) / 1000;
         check_increment_rate(flow, "full rate", tags_sent(flow), flow.prediction().increments, span_us);
-        Log::get().note("full rate: walk queue high-water %llu, bank queues %llu %llu %llu %llu",
-                        static_cast<unsigned long long>(flow.high_water("walk queue")),
-                        static_cast<unsigned long long>(flow.high_water("bank 0 queue")),
-                        static_cast<unsigned long long>(flow.high_water("bank 1 queue")),
-                        static_cast<unsigned long long>(flow.high_water("bank 2 queue")),
-                        static_cast<unsigned long long>(flow.high_water("bank 3 queue")));
+        note_high_water(flow, "full rate");
     };
     return spec;
 }
