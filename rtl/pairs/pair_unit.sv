@@ -218,16 +218,12 @@ module pair_unit
                                 && !measured_written && !check_channel[channel];
   end
 
-  // Write the new tag and drop older entries after a long gap
+  // Write the new tag and drop older entries after a long gap. Only the count
+  // and the flags are reset, because the rest of a channel's state is read
+  // only while filled, fresh or several says that a write has set it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        written[channel]      <= '0;
-        newest_index[channel] <= '1;
-        oldest_index[channel] <= '0;
-        newest[channel]       <= '0;
-        second[channel]       <= '0;
-      end
+      written <= '{default: '0};
       filled  <= '0;
       several <= '0;
     end else if (epoch) begin
@@ -320,15 +316,12 @@ module pair_unit
     for (int channel = 0; channel < CHANNELS; channel++)
       above_mark[channel] = greater(8'(occupancy_seen[channel]), walk_high_water);
 
+  // Copy the occupancies without a reset. The core reset lasts at least three
+  // cycles, and the queues are empty after its first.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      occupancy_seen  <= '{default: '0};
-      walk_high_water <= '0;
-    end else begin
-      occupancy_seen <= occupancy;
-      if (clear_high_water) walk_high_water <= '0;
-      else if (above_mark != '0) walk_high_water <= walk_high_water + 1'b1;
-    end
+    occupancy_seen <= occupancy;
+    if (rst || clear_high_water) walk_high_water <= '0;
+    else if (above_mark != '0) walk_high_water <= walk_high_water + 1'b1;
   end
 
   // History writes of the new tag

@@ -177,15 +177,15 @@ module pair_walker
     entry     <= {read_data[35], read_data[WALK_BITS-1:0]};
   end
 
+  // Reset only the valid bits, as every other field is read under them
   always_ff @(posedge clk) begin
+    first <= '{valid: issue, walk_id: walk_id, index: index, time_: walk_time,
+               channel: walk_channel, basis: walk_basis, enabled: walk_enabled};
+    second <= '{valid: first.valid, walk_id: first.walk_id, overrun: overwritten, time_: first.time_,
+                channel: first.channel, basis: first.basis, enabled: first.enabled};
     if (rst) begin
-      first  <= '0;
-      second <= '0;
-    end else begin
-      first <= '{valid: issue, walk_id: walk_id, index: index, time_: walk_time,
-                 channel: walk_channel, basis: walk_basis, enabled: walk_enabled};
-      second <= '{valid: first.valid, walk_id: first.walk_id, overrun: overwritten, time_: first.time_,
-                  channel: first.channel, basis: first.basis, enabled: first.enabled};
+      first.valid  <= 1'b0;
+      second.valid <= 1'b0;
     end
   end
 
@@ -204,24 +204,20 @@ module pair_walker
   assign at_span     = !delay[WALK_BITS-1] && delay[RANGE_BITS-1:SPAN_LOW] == span && delay[SPAN_LOW-1:0] == '0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      outcome <= '0;
-    end else begin
-      outcome.valid       <= second.valid;
-      outcome.walk_id     <= second.walk_id;
-      outcome.dead        <= (stopped_valid && stopped_walk == second.walk_id)
-                             || (outcome_live && outcome.stop && outcome.walk_id == second.walk_id);
-      outcome.stop        <= second.overrun || !(below_span || at_span);
-      outcome.overrun     <= second.overrun;
-      outcome.forward_in  <= below_span;
-      outcome.reverse_in  <= below_span || at_span;
-      outcome.delay       <= delay[RANGE_BITS-1:0];
-      outcome.forward     <= entry_basis ? second.enabled.forward1 : second.enabled.forward0;
-      outcome.reverse     <= entry_basis ? second.enabled.reverse1 : second.enabled.reverse0;
-      outcome.channel     <= second.channel;
-      outcome.basis       <= second.basis;
-      outcome.entry_basis <= entry_basis;
-    end
+    outcome.valid       <= !rst && second.valid;
+    outcome.walk_id     <= second.walk_id;
+    outcome.dead        <= (stopped_valid && stopped_walk == second.walk_id)
+                           || (outcome_live && outcome.stop && outcome.walk_id == second.walk_id);
+    outcome.stop        <= second.overrun || !(below_span || at_span);
+    outcome.overrun     <= second.overrun;
+    outcome.forward_in  <= below_span;
+    outcome.reverse_in  <= below_span || at_span;
+    outcome.delay       <= delay[RANGE_BITS-1:0];
+    outcome.forward     <= entry_basis ? second.enabled.forward1 : second.enabled.forward0;
+    outcome.reverse     <= entry_basis ? second.enabled.reverse1 : second.enabled.reverse0;
+    outcome.channel     <= second.channel;
+    outcome.basis       <= second.basis;
+    outcome.entry_basis <= entry_basis;
   end
 
   // Queue the increments of each entry in range
