@@ -10,13 +10,18 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 status=0
 
+# router2 doubles its weight on shared wires after every pass by default, and
+# on this design nets then detour so far after about 20 passes that overuse
+# grows again, so the weight rises more slowly
+python3 scripts/route_settings.py "$netlist" "$out/routing_input.json" router2/currCongWeightMult=1.3 || exit 1
+
 # place and route the whole design, one seed a core, started first as it takes longest
 echo "full: place and route of the whole design, seeds $seeds"
 for seed in $seeds; do
   mkdir -p "$out/seed$seed"
   ( start=$(date +%s)
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --router router2 --seed "$seed" \
-      --json "$netlist" --lpf "$lpf" --timing-allow-fail \
+    timeout "${ROUTE_LIMIT:-4h}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --router router2 --seed "$seed" \
+      --json "$out/routing_input.json" --lpf "$lpf" --pre-place scripts/floorplan.py --timing-allow-fail \
       --report "$out/seed$seed/report.json" --write "$out/seed$seed/routed.json" \
       --textcfg "$out/seed$seed/sheave_top.config" -l "$out/seed$seed/pnr.log" -q
     echo "nextpnr exit $? after $(( $(date +%s) - start )) s" > "$out/seed$seed/done.txt" ) &
