@@ -318,8 +318,8 @@ Internal tag formats
      - 49
      - time 44, channel 4, basis 1
    * - history entry
-     - 36
-     - basis 1, time bits 34:0
+     - 25
+     - basis 1, time bits 23:0
    * - increment
      - 15
      - histogram within the bank 4, bin 11

@@ -307,7 +307,7 @@ Search by time
 ~~~~~~~~~~~~~~
 
 Each merged tag is written into the history of its channel, 512 entries of
-36 bits (basis and time bits 34:0). Each history is held in two copies, one
+25 bits (basis and time bits 23:0). Each history is held in two copies, one
 EBR each, and each copy has its own walker. A tag enters the histories at one
 a clock whatever its matches.
 
@@ -347,8 +347,8 @@ this specification no overrun happens (see `Sizes and margins`_).
 History validity
 ~~~~~~~~~~~~~~~~
 
-A history entry stores only 35 bits of time, which wrap every 2^35 LSB
-(33.55 ms). Without a rule, the old entries of a channel that has been quiet
+A history entry stores only 24 bits of time, which wrap every 2^24 LSB
+(16.4 us). Without a rule, the old entries of a channel that has been quiet
 for about that long would come back into range and pair with new tags. Each
 channel therefore keeps the full 44-bit time of its newest entry, and the
 entries of channel ``c`` become invalid when either of these holds:
@@ -368,7 +368,7 @@ The first test takes only the step from the previous merged tag on the full
 the newest entry by a few cycles empties nothing. Because ``2^23`` exceeds
 twice the largest half-span (``2 x 2^22``), no pair in range is ever lost,
 and no entry older than about 2^23 LSB (8.2 us) is ever compared, so the
-stored 35 bits never alias.
+stored 24 bits never alias.
 
 Histogram bank
 --------------

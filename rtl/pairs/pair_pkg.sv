@@ -5,7 +5,6 @@ package pair_pkg;
   import sheave_pkg::*;
 
   localparam int INDEX_BITS       = 14;   // absolute history index, wraps
-  localparam int SPAN_BITS        = 35;   // stored history time
   localparam int WALK_BITS        = 24;   // time compared by a walk
   localparam int RANGE_BITS       = 23;   // in-range delay, 0..2^22
   localparam int SPAN_LOW         = 10;   // the span is at least 2^10

@@ -325,10 +325,10 @@ module pair_unit
   end
 
   // History writes of the new tag
-  logic [8:0]  write_address;
-  logic [35:0] write_data;
+  logic [8:0]         write_address;
+  logic [WALK_BITS:0] write_data;
   assign write_address = written[check_tag.channel][8:0];
-  assign write_data    = {check_tag.basis, check_tag.time_[SPAN_BITS-1:0]};
+  assign write_data    = {check_tag.basis, check_tag.time_[WALK_BITS-1:0]};
 
   // Waiting request of each walker
   always_ff @(posedge clk) begin
@@ -351,8 +351,7 @@ module pair_unit
       .write_address,
       .write_data,
       .written         (written[walker / 2]),
-      .span,
-      .below_span_mask,
+      .shift,
       .request         (pending[walker]),
       .request_valid   (pending_valid[walker]),
       .take            (take[walker]),

@@ -8,11 +8,9 @@ module pair_walker
   // history writes, shared by both copies
   input  logic        write_enable,
   input  logic [8:0]  write_address,
-  input  logic [35:0] write_data,
+  input  logic [WALK_BITS:0] write_data,   // basis and low time bits
   input  logic [INDEX_BITS-1:0] written,   // entries written so far
-  // range, from the bin shift
-  input  logic [RANGE_BITS-1:SPAN_LOW] span,
-  input  logic [RANGE_BITS-1:SPAN_LOW] below_span_mask,   // bits that must be clear below the span
+  input  logic [3:0]  shift,   // bin shift, at most BIN_SHIFT_MAX
   // walk requests
   input  walk_t       request,
   input  logic        request_valid,
@@ -29,13 +27,8 @@ module pair_walker
 
   // History copy. Reads that meet a write to the same slot are caught as
   // overruns, so the collision logic is left out.
-  (* no_rw_check *) logic [35:0] history [HISTORY_DEPTH];
-  logic [WALK_BITS:0] entry;
-
-  // Time bits above the walk width stay in the entry but are never compared
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] read_data;
-  /* verilator lint_on UNUSEDSIGNAL */
+  (* no_rw_check *) logic [WALK_BITS:0] history [HISTORY_DEPTH];
+  logic [WALK_BITS:0] read_data, entry;
 
   always_ff @(posedge clk)
     if (write_enable) history[write_address] <= write_data;
@@ -174,7 +167,7 @@ module pair_walker
   // Read the entry and carry the walk along
   always_ff @(posedge clk) begin
     read_data <= history[index[8:0]];
-    entry     <= {read_data[35], read_data[WALK_BITS-1:0]};
+    entry     <= read_data;
   end
 
   // Reset only the valid bits, as every other field is read under them
@@ -186,6 +179,29 @@ module pair_walker
     if (rst) begin
       first.valid  <= 1'b0;
       second.valid <= 1'b0;
+    end
+  end
+
+  // Range from the bin shift. Every walker keeps its own copy of the shift,
+  // because synthesis would otherwise merge the copies into one register and
+  // route the span and mask to all walkers again. The copy lags the range of
+  // the pair unit by a cycle, which no walk sees, as the shift changes only
+  // while the correlator is stopped.
+  localparam int SPAN_WIDTH = RANGE_BITS - SPAN_LOW;
+
+  logic [3:0]                   local_shift;
+  logic [RANGE_BITS-1:SPAN_LOW] span, below_span_mask;
+
+  (* keep *) always_ff @(posedge clk) local_shift <= shift;
+
+  // Decode the span bit and every bit above it, without a carry chain
+  always_ff @(posedge clk) begin
+    logic reached;
+    reached = 1'b0;
+    for (int position = 0; position < SPAN_WIDTH; position++) begin
+      reached = reached || local_shift == 4'(position);
+      span[SPAN_LOW + position]            <= local_shift == 4'(position);
+      below_span_mask[SPAN_LOW + position] <= reached;
     end
   end
 
