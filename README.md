@@ -26,7 +26,7 @@ Yices, g++ 12 and Python 3. Outside CI, `make model` also needs the Debian packa
 | `make pack` | pin and bank check, then `nextpnr-ecp5 --pack-only` with the real constraints |
 | `make faults` | plants every fault of tests/faults.tsv in a copy and checks that its test catches it |
 | `make model` | the Murphi models of the histogram bank protocol and their planted faults (outside CI) |
-| `make full` | out-of-context timing of every unit and four seeds of the whole design (outside CI) |
+| `make full` | out-of-context timing of every unit and four seeds of the whole design with the block RAM floorplan (outside CI) |
 | `make netlist-smoke` | the short top-level case on the synthesized netlist (outside CI, about 25 minutes) |
 | `make fourstate` | four-state power-up run of the whole design in Icarus, failing on any unknown control output after reset (outside CI, about 10 minutes) |
 
@@ -47,17 +47,17 @@ machine.
 
 ## Status
 
-Unit and top-level results come from commit 6e60b88 unless a row names another. The only later
-design change, the zero start of the bank flag RAMs at 2c5ba33, was checked with tb/hist, the short
-case and the four-state run. The unit timing and the whole-design runs come from the commits named
-in their records in runs/.
+Top-level results come from commit 1da94ce, where all 23 top-level cases pass; other rows name
+their commit. The pair unit changes of b2d1f0b and 1da94ce were also checked with tb/pairs, lint
+and the four-state run. The unit timing and the whole-design runs come from the commits named in
+their records in runs/.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; every design review finding and the six second-review cases are rows |
 | Murphi models of the bank protocol | both pass, `make model` 4 min 16 s in all with its planted faults (at 61d1493; the bank protocol has not changed since); nine planted faults caught, each a case in tests/cases |
 | Model unit tests | 44 pass |
-| Unit testbenches (merge, pairs, N-fold, channel, bank) | all cases pass; tb/pairs has 15 cases, seven of them covering all 48 keys, duplicates, start equal to stop and disabled keys |
+| Unit testbenches (merge, pairs, N-fold, channel, bank) | all cases pass (at 6e60b88; tb/pairs also at 1da94ce); tb/pairs has 15 cases, seven of them covering all 48 keys, duplicates, start equal to stop and disabled keys |
 | Crossing FIFO proof | control, data, bounded liveness and cover pass (211 to 321 s) |
 | Top-level testbench, CI case `short` | passes: every bin, label, record and predicted counter, FRAME_OVERFLOWS, RING_LEVEL and the high-water marks |
 | Review findings 1, 2, 3, 6 (link and SDRAM resets), 8, 9 | their top-level cases review1, review2, review3, reset_link, reset_sdram, review8 and review9 pass; a reset monitor checks every crossing FIFO of a domain in reset and the access in the first cycle after release |
@@ -65,37 +65,41 @@ in their records in runs/.
 | Full-length cases (outside CI) | full_rate (127.7 Mtag/s, 112.8 M increments a second for 2 ms), full_rate_long (128.3 Mtag/s, 114.7 M a second for 8 ms), full_review2 (94 M a second), full_hammer (108.8 M a second into one bin over three wraps) and full_hammer_loaded (the hammer with every board at 32 Mtag/s) pass with no loss |
 | Netlist smoke test (outside CI) | passes at 2c5ba33: the short case on the synthesized netlist makes every check of the RTL run |
 | Four-state run after reset (outside CI) | passes at 2c5ba33: no unknown control output in 2,000 cycles of every clock |
-| Lint, synthesis, pack with every pin | pass at b86e564; 29,143 LUT4, 8,272 CCU2C, 1,238 DPR16X4, 53,225 FF, 205 of 208 DP16KD, 56,471 logic cells (67%) after packing; the place and route attempts used the 440fc65 netlist (56,321 logic cells) |
+| Lint, synthesis, pack with every pin | pass at 1da94ce; 29,937 LUT4, 8,267 CCU2C, 1,238 DPR16X4, 54,153 FF, 205 of 208 DP16KD, 57,255 logic cells (68%) after placement |
 | Planted faults | 4 of 4 caught, 1 more row shown equivalent |
 | Unit timing out of context | 6 of 11 units meet their targets (runs/2026-12-20-area-pass); see Known issues |
-| Whole design place and route | places on every seed tried; routing has not converged with router1 or router2 at 91% or at 67% of logic cells; see Known issues |
+| Whole design place and route | routed at 1da94ce on seeds 1 and 5 with the block RAM floorplan and a slower router2 congestion weight; a bitstream packs; every crossing meets the shorter period; core_clk reaches 64.2 to 68.8 MHz against 150 (runs/2026-12-21-whole-route); see Known issues |
 
 ## Known issues
 
-1. The whole design does not route yet, so no routed Fmax, crossing delay or bitstream of the whole
-   design exists. At 91% of logic cells router1, router2 and the heap placer with router2 stalled
-   (runs/2026-12-20-full-router1, -full-router2, -area-pass). After the area pass the design fills
-   67%, places on four seeds in 9 to 12 minutes, and router2 still stalls at 11,000 to 22,000
-   overused wires and then grows them again on every seed; router1, placement for wire length
-   alone and router2's alternate weights did no better (runs/2026-12-20-full-router2-67pct). The congestion is spread over the whole device and is worst
-   along the block RAM rows, with 205 of the 208 blocks in use. The post-placement estimates are
-   core_clk 49.8 to 58.1 MHz against 150, sdram_clock 76.1 to 94.3 (100), fifo_clk 57.5 to 110.9
-   (100), the link clocks 67.5 to 175.0 (125) and ref_clk 96.6 to 108.3 (10).
+1. The whole design routes but misses its clocks. At 1da94ce, with the block RAM floorplan of
+   scripts/floorplan.py and router2's congestion weight rising by 1.3 a pass, seeds 1 and 5
+   routed (runs/2026-12-21-whole-route). core_clk reaches 68.8 and 64.2 MHz against 150, the
+   bridge clock 96.3 and 89.3 MHz against 100, and on seed 1 the boards[1] link clock 108.0 MHz
+   against 125; sdram_clock, ref_clk and the other link clocks meet theirs. The worst core path
+   (seed 1) is a register write from the register unit to a channel delay register, 14.53 ns with
+   13.78 ns of routing, so register writes need pipelining to the units. Routing still depends on
+   the seed: seed 4 stalled at 206 overused wires, and without the floorplan or at router2's default
+   weight no seed routed (runs/2026-12-20-full-router2-67pct and runs/2026-12-21-whole-route).
 2. Five units miss their out-of-context targets (200 MHz core, 167 MHz link): the pair unit reaches
-   109 to 116 MHz, below the 150 MHz core clock itself; the merge 175 MHz; the histogram banks
-   156 MHz; the N-fold counter 175 to 178 MHz; the link unit's core side 168 to 180 MHz. Inferred
-   block RAM reads skip the EBR output register, whose 4.26 ns clock to out alone limits such paths
-   to about 195 MHz. For the pair unit three timing attempts have missed 150 MHz (85 to 91 MHz,
-   then 101 to 105 MHz, then a third pass whose variants ended between 98.5 and 112 MHz while adding
-   up to 9,000 LUTs), and the area pass raised it to 116.2 MHz. What limits it is routing between
-   the walkers at their block RAMs and the shared queues, selection and arbiters.
-3. The design is larger than the requirements' estimates: 56,471 logic cells against about 49,000
-   LUTs, and 205 block RAMs against 150. The pair unit is 15,382 logic cells against its 9,000
-   estimate. Three blocks are left for the move to grade 7.
+   109 to 116 MHz, below the 150 MHz core clock itself; the merge 175 MHz; the histogram banks 156
+   MHz; the N-fold counter 175 to 178 MHz; the link unit's core side 168 to 180 MHz. Inferred block
+   RAM reads skip the EBR output register, whose 4.26 ns clock to out alone limits such paths to
+   about 195 MHz. For the pair unit three timing attempts have missed 150 MHz (85 to 91 MHz, then
+   101 to 105 MHz, then a third pass whose variants ended between 98.5 and 112 MHz while adding up
+   to 9,000 LUTs), and the area pass raised it to 116.2 MHz; at 1da94ce seed 1 gives 113.1 MHz.
+   What limits it is routing between the walkers at their block RAMs and the shared queues,
+   selection and arbiters.
+3. The design is larger than the requirements' estimates: 57,255 logic cells against about 49,000
+   LUTs, and 205 block RAMs against 150. The pair unit is 16,196 logic cells against its 9,000
+   estimate, of which about 800 decode the range in every walker to narrow the broadcast that
+   congested the route. Three blocks are left for the move to grade 7.
 4. The flow runs nextpnr with `--timing-allow-fail` so that reports are written; the timing check
    script decides. A release must run without it.
-5. The crossing routed-delay check (scripts/timing_check.py) has not yet run on a routed design,
-   and the reference and epoch clock delays have not been compared across seeds.
+5. The crossing routed-delay check (scripts/timing_check.py) passes on both routed seeds: every
+   path between two clocks is within the shorter period, the longest 3.64 ns against 6.67 ns. Paths
+   to and from pins are listed without a verdict, because no I/O timing is constrained, and the
+   reference and epoch output delays have not been compared across seeds.
 6. Only the link and SDRAM domains can be reset alone; the core, reference and bridge domains
    share the power-up reset. In the first link cycle after a link reset the link side of the frame
    FIFO cannot present a write (the deframer is still hunting), so that check rests on the core's
