@@ -1,6 +1,5 @@
 # Block RAM floorplan of the whole design
-# nextpnr-ecp5 --pre-place script: fixes every DP16KD on a site so that each
-# unit's blocks lie together in one of the four block RAM rows.
+# usage: nextpnr-ecp5 ... --pre-place scripts/floorplan.py
 import re
 
 # block RAM sites, by row and column
@@ -35,10 +34,11 @@ def run_of(*parts):
     return slots
 
 
-# Rows from the top: the walkers, the N-fold unit and the small buffers near
-# the SDRAM and bridge pins; histogram banks 0 and 1; then the link units at
-# both ends of the two lower rows, beside their pins, with histogram banks 2
-# and 3 between them, each bank split over both rows to halve its width.
+# The top row holds the walkers, the N-fold unit and the small buffers near
+# the SDRAM and bridge pins, and the second row histogram banks 0 and 1. The
+# two lower rows hold the link units at both ends, beside their pins, and
+# banks 2 and 3 between them, each bank split over both rows to halve its
+# width.
 top_row = run_of((0, pick(r"sdram\.|host_bridge\.|stream_crossing\.|record_crossing\.")),
                  (9, pick(r"pairs\.g_walker") + pick(r"pairs\.lookup")),
                  (42, pick(r"coincidences\.")))

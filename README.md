@@ -42,7 +42,7 @@ The CI test command is:
 
 It lints, runs the model's unit tests, the unit testbenches, the crossing FIFO proof and the short
 top-level case, synthesizes and packs the whole design, and checks that every planted fault is
-caught. On a clean clone with an empty HOME it took 9 minutes at b86e564, with other runs on the
+caught. On a clean clone with an empty HOME it took 12 minutes at d0bdc6e, with other runs on the
 machine.
 
 ## Status
@@ -79,8 +79,9 @@ their records in runs/.
    against 125; sdram_clock, ref_clk and the other link clocks meet theirs. The worst core path
    (seed 1) is a register write from the register unit to a channel delay register, 14.53 ns with
    13.78 ns of routing, so register writes need pipelining to the units. Routing still depends on
-   the seed: seed 4 stalled at 206 overused wires, and without the floorplan or at router2's default
-   weight no seed routed (runs/2026-12-20-full-router2-67pct and runs/2026-12-21-whole-route).
+   the seed: of seeds 1 to 7 only 1 and 5 routed, the others stalled between 37 and 517 overused
+   wires, and without the floorplan or at router2's default weight no seed routed
+   (runs/2026-12-20-full-router2-67pct and runs/2026-12-21-whole-route).
 2. Five units miss their out-of-context targets (200 MHz core, 167 MHz link): the pair unit reaches
    109 to 116 MHz, below the 150 MHz core clock itself; the merge 175 MHz; the histogram banks 156
    MHz; the N-fold counter 175 to 178 MHz; the link unit's core side 168 to 180 MHz. Inferred block

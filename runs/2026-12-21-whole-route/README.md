@@ -59,7 +59,9 @@ overuse to zero:
    overuse rise together. A factor of 1.3 moved the lowest overuse later and lower.
 3. The pair unit broadcast less to its walkers (commit 1da94ce): each history stores the 25 bits
    a walk reads, and each walker decodes span and mask from its own copy of the shift. Commit
-   b2d1f0b before it removed the reset from 5,047 pair unit data flip-flops.
+   b2d1f0b before it removed the reset from 5,047 pair unit data flip-flops. Out of context
+   (`scripts/ooc.sh pair_unit 200`, seed 1) the pair unit went from 15,387 logic cells and
+   111.2 MHz at b2d1f0b to 16,196 and 113.1 MHz at 1da94ce.
 
 Lowest router2 overuse (overused wires) by run, and the pass where it was reached:
 
@@ -75,7 +77,8 @@ Lowest router2 overuse (overused wires) by run, and the pass where it was reache
 | b2d1f0b | walkers in the top row, whole banks | 1.3 | 788 (36) | 622 (44) | |
 | b2d1f0b | walkers in the top row, split banks | 1.3 | 78 (117) | 518 (36) | 13, 22, 358, 294 |
 | 1da94ce | walkers in the top row, whole banks | 1.3 | | 160 (50) | |
-| 1da94ce | walkers in the top row, split banks | 1.3 | 0 (143) | | 206 (seed 4), 0 (seed 5, pass 201) |
+| 1da94ce | walkers in the top row, split banks | 1.3 | 0 (143) | 517 (41) | 197, 206, 0 (pass 201), 37; seed 7 415 |
+| 1da94ce | walkers in the top row, split banks | 1.2 | | | 61, 335 (seeds 3 and 4) |
 
 A weight factor of 1.5 gave 1,093 and 766 where 1.3 gave 737 and 622, and a factor of 1.2 gave 39
 where 1.3 gave 78. A history weight of 3 instead of 1 was worse (931 against 622). The heap
@@ -89,8 +92,9 @@ in red and I/O in blue. excerpt.txt has the router passes, the utilisation and t
 ## What failed or was not checked
 
 The core clock misses its target by more than half, the bridge clock misses on both seeds and one
-link clock on seed 1. Seed 4 stalled at 206 overused wires and grew again, and the runs of seeds
-2, 3, 6 and 7 and two runs with a factor of 1.2 were still routing when this record was written.
+link clock on seed 1. Of seeds 1 to 7 with the committed flow, only 1 and 5 routed. The others
+reached their lowest overuse (37 to 517 wires) and then grew it again until they were stopped, seed
+6 after 232 passes, so a route is not yet assured for any seed.
 The I/O timing, the reference and epoch output skew between seeds and the bitstream on hardware
 were not checked. The floorplan depends on the block RAM cell names of the netlist and stops with
 an error when a block RAM has no planned site.
