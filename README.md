@@ -63,8 +63,8 @@ their records in runs/.
 | Review findings 1, 2, 3, 6 (link and SDRAM resets), 8, 9 | their top-level cases review1, review2, review3, reset_link, reset_sdram, review8 and review9 pass; a reset monitor checks every crossing FIFO of a domain in reset and the access in the first cycle after release |
 | Board failures, epoch, calibration, N-fold windows | dropout_silent, dropout_noise, unlock, drift, drift_30ppm, power_cycle, absent_at_epoch, calibration, nfold_windows and reset_sdram_in_clear pass |
 | Full-length cases (outside CI) | full_rate (127.7 Mtag/s, 112.8 M increments a second for 2 ms), full_rate_long (128.3 Mtag/s, 114.7 M a second for 8 ms), full_review2 (94 M a second), full_hammer (108.8 M a second into one bin over three wraps) and full_hammer_loaded (the hammer with every board at 32 Mtag/s) pass with no loss |
-| Netlist smoke test (outside CI) | passes at 2c5ba33: the short case on the synthesized netlist makes every check of the RTL run |
-| Four-state run after reset (outside CI) | passes at 2c5ba33: no unknown control output in 2,000 cycles of every clock |
+| Netlist smoke test (outside CI) | passes at 1da94ce: the short case on the synthesized netlist makes every check of the RTL run |
+| Four-state run after reset (outside CI) | passes at 1da94ce: no unknown control output in 2,000 cycles of every clock |
 | Lint, synthesis, pack with every pin | pass at 1da94ce; 29,937 LUT4, 8,267 CCU2C, 1,238 DPR16X4, 54,153 FF, 205 of 208 DP16KD, 57,255 logic cells (68%) after placement |
 | Planted faults | 4 of 4 caught, 1 more row shown equivalent |
 | Unit timing out of context | 6 of 11 units meet their targets (runs/2026-12-20-area-pass); see Known issues |
