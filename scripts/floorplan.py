@@ -57,9 +57,9 @@ for y, slots in layout.items():
     if y not in rows:
         raise SystemExit("floorplan: no block RAM row at Y=%d" % y)
     for column, name in slots:
-        blocks[name].setAttr("BEL", rows[y][column][1])
         if name in fixed:
             raise SystemExit("floorplan: %s planned twice" % name)
+        blocks[name].setAttr("BEL", rows[y][column][1])
         fixed.add(name)
 left = [name for name in names if name not in fixed]
 if left:

@@ -29,17 +29,17 @@ def main():
         source, destination = path["from"], path["to"]
         if source == destination:
             continue
+        delay = sum(step["delay"] for step in path["path"])
+
         # paths to and from pins have no clock at the pin, and the I/O timing
         # is not constrained, so they are listed but not judged
         if "<async>" in (source, destination):
-            delay = sum(step["delay"] for step in path["path"])
             print(f"pin path {source} -> {destination}: {delay:.2f} ns, not checked")
             continue
         names = [name.split(" ", 1)[-1] for name in (source, destination)]
         if not all(name in periods for name in names):
             failed.append(f"crossing {source} -> {destination} names an unknown clock")
             continue
-        delay = sum(step["delay"] for step in path["path"])
         bound = min(periods[name] for name in names)
         verdict = "within" if delay <= bound else "OVER"
         if verdict != "within":
