@@ -31,6 +31,22 @@ package pair_pkg;
     end
   endfunction
 
+  // Span bit and the bits at or above it, from the bin shift, without a
+  // carry chain. Shifts of 13 and up give neither.
+  function automatic logic [RANGE_BITS-1:SPAN_LOW] span_of(input logic [3:0] shift);
+    for (int position = SPAN_LOW; position < RANGE_BITS; position++)
+      span_of[position] = shift == 4'(position - SPAN_LOW);
+  endfunction
+
+  function automatic logic [RANGE_BITS-1:SPAN_LOW] below_span_mask_of(input logic [3:0] shift);
+    logic reached;
+    reached = 1'b0;
+    for (int position = SPAN_LOW; position < RANGE_BITS; position++) begin
+      reached                      = reached || shift == 4'(position - SPAN_LOW);
+      below_span_mask_of[position] = reached;
+    end
+  endfunction
+
   // Enabled orientations of one partner for one new-tag channel and basis
   typedef struct packed {
     logic forward0;   // entry starts, new tag stops, entry basis 0

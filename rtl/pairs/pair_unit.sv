@@ -29,16 +29,14 @@ module pair_unit
   // Range from the bin shift. Shifts above 12 act as 12, because the
   // history invalidation gap of 2^23 covers twice the span only up to there.
   // The span is 2^(10 + shift), so only its bits from 10 up are kept.
-  localparam int SPAN_BITS_KEPT = RANGE_BITS - SPAN_LOW;
-
   logic [3:0]                        shift;
   logic [RANGE_BITS-1:SPAN_LOW]      span, below_span_mask;
   logic [11:0]                       round_up;
 
   always_ff @(posedge clk) begin
     shift           <= bin_shift > 4'(BIN_SHIFT_MAX) ? 4'(BIN_SHIFT_MAX) : bin_shift;
-    span            <= SPAN_BITS_KEPT'(1) << shift;
-    below_span_mask <= ~((SPAN_BITS_KEPT'(1) << shift) - 1'b1);
+    span            <= span_of(shift);
+    below_span_mask <= below_span_mask_of(shift);
     round_up        <= 12'((13'd1 << shift) - 1'b1);
   end
 

@@ -187,22 +187,14 @@ module pair_walker
   // route the span and mask to all walkers again. The copy lags the range of
   // the pair unit by a cycle, which no walk sees, as the shift changes only
   // while the correlator is stopped.
-  localparam int SPAN_WIDTH = RANGE_BITS - SPAN_LOW;
-
   logic [3:0]                   local_shift;
   logic [RANGE_BITS-1:SPAN_LOW] span, below_span_mask;
 
   (* keep *) always_ff @(posedge clk) local_shift <= shift;
 
-  // Decode the span bit and every bit above it, without a carry chain
   always_ff @(posedge clk) begin
-    logic reached;
-    reached = 1'b0;
-    for (int position = 0; position < SPAN_WIDTH; position++) begin
-      reached = reached || local_shift == 4'(position);
-      span[SPAN_LOW + position]            <= local_shift == 4'(position);
-      below_span_mask[SPAN_LOW + position] <= reached;
-    end
+    span            <= span_of(local_shift);
+    below_span_mask <= below_span_mask_of(local_shift);
   end
 
   // Delay from the entry to the new tag and its range, from 24 bits of the
