@@ -526,7 +526,8 @@ config register also reads back.
      - KEY[h]
      - config
      - bit 15 enable, bits 11:8 start channel, bits 7:4 stop channel, bit 1
-       start basis, bit 0 stop basis
+       start basis, bit 0 stop basis, 16 bits. Bits 14:12 and 3:2 have no
+       effect and read back as written.
    * - 0x0080 + p
      - WINDOW[p]
      - config
