@@ -821,7 +821,8 @@ status 0 that number is twice the bin count, and otherwise 0.
      - full
    * - 1
      - unknown operation
-     - none. The next host word is taken as a header.
+     - none. The header echoes the request's operation and tag, and the
+       next host word is taken as a header.
    * - 2
      - write refused because the correlator is not stopped
      - none
