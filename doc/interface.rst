@@ -766,7 +766,7 @@ Host packets
 Every packet is a sequence of 32-bit words on the bridge. A host packet begins
 with a header word: bits 31:28 operation, bits 27:24 a tag that the response
 echoes, bits 23:16 a count and bits 15:0 an address. A count of 0 is legal
-and transfers nothing.
+and transfers nothing. The address wraps from 0xFFFF to 0x0000.
 
 .. list-table:: Host to device
    :header-rows: 1
