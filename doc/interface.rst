@@ -783,8 +783,8 @@ and transfers nothing. The address wraps from 0xFFFF to 0x0000.
    * - 3
      - HIST_READ
      - one word: bits 29:24 histogram, bits 22:12 first bin, bits 11:0 bin
-       count (1 to 2,048). The count and address fields of the header are
-       ignored.
+       count (1 to 2,048). Bits 31:30 and 23 are ignored, and so are the
+       count and address fields of the header.
 
 .. list-table:: Device to host
    :header-rows: 1
