@@ -298,6 +298,12 @@ correlator sends when the host requests an epoch, and G restarts from zero at
 its start edge. A board sets its count valid once it has decoded a marker
 since it last locked.
 
+An epoch can cut off a marker in any period, and a start symbol looks like
+index bit 1. A start symbol is a high-high period followed by an idle one. A
+marker is complete only when the second period after its last index bit is
+idle. Otherwise an epoch cut it off or began right after it, and the last
+high-high period up to that second period is the epoch's start symbol.
+
 Internal tag formats
 --------------------
 
