@@ -221,8 +221,8 @@ accepts (run set, board joined) are numbered.
 A calibration restart acts on every channel at once. Numbering returns to 0
 and the linear table returns. Because CONTROL bit 4 is accepted only while
 the correlator is stopped, no tag is numbered around the restart. The
-channel accepts no tag until the 512-cycle clear of its code counts has
-ended.
+channel holds back its tags until the 512-cycle clear of its code counts has
+ended, and they wait in the frame FIFO.
 
 The code counts of the two windows in progress lie in the two halves of one
 count memory. When a window ends, its table is built in 256 steps, each of
