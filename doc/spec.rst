@@ -248,8 +248,9 @@ is the 20-bit signed DELAY register of the channel, from -2^19 to
 2^19 - 1 LSB (about +-512 ns).
 
 A tag whose calibrated time is below an earlier tag of its own channel is
-dropped and counted in CHANNEL LATE. This can happen after a table swap
-inside one coarse tick. Equal times are not late.
+dropped and counted in CHANNEL LATE, unless an epoch came between them (see
+`Epoch`_). This can happen after a table swap inside one coarse tick. Equal
+times are not late.
 
 Channel FIFO and bound
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1384,7 +1385,8 @@ other than +1 (except for the first value after reset) and gives one epoch
 pulse, at which:
 
 * The merge forgets its merge point and restarts its stream bound from the
-  floor, so the first tags after the epoch are not late.
+  floor, so the first tags after the epoch are not late, not even against
+  earlier tags of their own channel.
 * The pair search empties every history.
 * The N-fold counter forgets its open groups without counting them.
 * The tag filter sets the token bucket to 128, the time record index ``k`` to
