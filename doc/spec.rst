@@ -1486,7 +1486,10 @@ more than 3.8 us.
 
 When a board dies, the following happens.
 
-* Its frame FIFO and its four channel FIFOs are flushed.
+* Its frame FIFO and its four channel FIFOs are flushed. Tags that its board
+  unit delivered to the channels before the death are each merged, counted
+  in CHANNEL LATE, or flushed with the channel FIFOs after counting in
+  CHANNEL TAGS.
 * Its channels take the floor ``F`` as their bound, so the merge waits at most
   L for them and the other channels keep counting.
 * A gap event (kind 0, the cause, the G time) goes to the stream as a gap
