@@ -1355,6 +1355,9 @@ boards reach the floor by then.
 * A write to a configuration register is accepted only while the correlator
   is stopped. At any other time it is refused with status 2 and changes
   nothing.
+* A carry that the sweeper queues clears STATUS bit 13 for a few cycles, so
+  a write that needs the correlator stopped can be refused with status 2 in
+  the 164 us after a run whose bins wrapped. Repeat it.
 * A CONTROL write that sets any of bits 1 to 4 (epoch, clear histograms,
   clear labels, restart calibration) is accepted only while the correlator is
   stopped and only if it leaves bit 0 clear. A CONTROL write that sets bit 0
