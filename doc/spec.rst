@@ -1929,10 +1929,12 @@ Reference-domain reset
        next clear completes. RING_LEVEL reads 0 from at most 0.15 us after
        the request until the restart record is written.
      - ``sdram_cke`` is low, ``sdram_cs_n`` high and ``sdram_dq`` released
-       until the initialization starts. The stream FIFO accepts nothing, so
-       tags are dropped and counted. The banks keep counting until a bank
-       queue fills. The bridge sends no STREAM packets, and register access
-       works. A HIST_READ returns status 4 and no words.
+       until the initialization starts. The record crossing accepts nothing
+       from the request until its handshake completes, a few cycles after
+       the reset ends. It then holds up to 512 records until the device is
+       initialized, and tags are dropped once it is full. The banks keep
+       counting until a bank queue fills. The bridge sends no STREAM
+       packets, and register access works. A HIST_READ returns status 4 and no words.
    * - reference
      - G restarts as described above, and every unit acts on the epoch
        pulse. Every board loses lock, so it is not joined, and it rejoins
