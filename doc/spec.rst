@@ -1328,15 +1328,15 @@ sends the response header with the tag of the request.
 STREAM packets carry tag 0 and status 0 and an even number of words, so they
 hold whole records. A STREAM packet starts once 256 words are buffered, or
 once 2 or more are buffered and 4,096 cycles (41 us) have passed since the
-buffer first held a whole record or since the last STREAM packet ended.
-Responses do not restart that count, so a host that polls STATUS still gets
-its records. Every record reaches the host within about 48 us of leaving the
-tag filter while the host takes words, plus the length of a response packet
-already under way (up to 82 us for a HIST_READ of 2,048 bins). A response
-that is ready goes out before the next STREAM packet, and packets are never
-interleaved. The bridge announces a STREAM packet only for words that it
-already holds in its own buffer, so a reset of the SDRAM domain can never cut
-a packet short.
+later of these: the buffer came to hold a whole record, or the last word of
+the last STREAM packet left the bridge's buffer. Responses do not restart
+that count, so a host that polls STATUS still gets its records. Every record
+reaches the host within about 48 us of leaving the tag filter while the host
+takes words, plus the length of a response packet already under way (up to
+82 us for a HIST_READ of 2,048 bins). A response that is ready goes out
+before the next STREAM packet, and packets are never interleaved. The bridge
+announces a STREAM packet only for words that it already holds in its own
+buffer, so a reset of the SDRAM domain can never cut a packet short.
 
 Register rules
 ~~~~~~~~~~~~~~
