@@ -1330,13 +1330,26 @@ hold whole records. A STREAM packet starts once 256 words are buffered, or
 once 2 or more are buffered and 4,096 cycles (41 us) have passed since the
 later of these: the buffer came to hold a whole record, or the last word of
 the last STREAM packet left the bridge's buffer. Responses do not restart
-that count, so a host that polls STATUS still gets its records. Every record
-reaches the host within about 48 us of leaving the tag filter while the host
-takes words, plus the length of a response packet already under way (up to
-82 us for a HIST_READ of 2,048 bins). A response that is ready goes out
-before the next STREAM packet, and packets are never interleaved. The bridge
-announces a STREAM packet only for words that it already holds in its own
-buffer, so a reset of the SDRAM domain can never cut a packet short.
+that count, so a host that polls STATUS still gets its records. A response
+that is ready goes out before the next STREAM packet, and packets are never
+interleaved. The bridge announces a STREAM packet only for words that it
+already holds in its own buffer, so a reset of the SDRAM domain can never cut
+a packet short.
+
+While the host takes words, every record reaches the host within 84 us of
+leaving the tag filter, plus the length of a response packet already under
+way (up to 82 us for a HIST_READ of 2,048 bins). In the bridge's buffer a
+record can wait for a STREAM packet under way (a header and 256 words at one
+every second cycle, 5.14 us), then for the 4,096 cycles of the count
+(40.96 us) and then for its own packet (5.14 us), 51.24 us in all. Before
+that, it waits behind at most the 512 records of the record crossing and the
+15 of the controller's staging queue (1,054 words). The stream gets
+35 Mword/s of the 70 Mword/s that the SDRAM moves, because each word is
+written and read again, so these words have passed the ring within
+1,054 / 35 = 30.11 us. The record's own write job and read job of up to 64
+words each add 128 / 70 = 1.83 us. The read buffer and the stream crossing
+fill only while the bridge's buffer is full, and the two crossings add less
+than 0.1 us, so the bound is 51.24 + 30.11 + 1.83 + 0.1 = 83.28 us.
 
 Register rules
 ~~~~~~~~~~~~~~
