@@ -441,7 +441,8 @@ the fix of row 2 asks for.
      - The board contract asks for a latency below L less one step of G,
        and *Correlator interface*, register LATENCY, says to set L at least
        55 ticks above BOARD LATENCY (24 for the steps of G within a lag, 6
-       for an idle frame ahead of a tag and 25 for the floor's step).
+       for an idle frame ahead of a tag and 25 for the floor's step), and
+       350 ticks for a board whose tags queue at 32 Mtag/s.
        Keeping ``G_F`` at the arrival of the last frame held while a joined
        board's unit is empty cuts the loss of this case to 77 tags in a
        copy of the RTL, and the rest comes from the arrival G.

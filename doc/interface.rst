@@ -500,7 +500,9 @@ config register also reads back.
      - LATENCY
      - config
      - latency bound L in coarse ticks, 16 bits, 500 (2 us) at reset. Set
-       it at least 55 ticks above the largest BOARD[b] LATENCY (*Correlator
+       it above the largest BOARD[b] LATENCY by a margin that covers the
+       boards' queues, 350 ticks for a board at 32 Mtag/s and 55 ticks for
+       one that sends each tag within a frame of its detection (*Correlator
        specification*, Board contract).
    * - 0x0011
      - BIN_SHIFT

@@ -108,14 +108,59 @@ declared dead as described in `Dead boards, gaps and rejoin`_.
      - At most 32 Mtag/s over the four channels, in any split between them.
    * - Latency
      - The board's latency, ``G_coarse`` minus its coarse count, stays at
-       least 55 ticks below L (the LATENCY register), so its tags reach the
-       merge before the floor passes them.
+       least 25 ticks below L (the LATENCY register) in every frame, so its
+       tags reach the merge before the floor passes them. In a tag frame it
+       includes the time from the tag's detection to its frame, so the
+       board's queue counts.
 
-The 55 ticks of the latency rule are the steps of G within one reading of
-BOARD LATENCY (24), an idle frame sent ahead of a waiting tag (6), and the
-step of G by which the floor can pass a frame that is still on its way from
-the pins to its board unit (25). With a smaller margin the floor can pass
-tags of a board that keeps its latency, and they are dropped as late.
+BOARD LATENCY is the smallest latency over idle frames, so you set L above
+the largest BOARD[b] LATENCY by a margin of three parts: the steps of G within
+one reading of BOARD LATENCY (24 ticks), the step of G by which the floor can
+pass a frame that is still on its way from the pins to its board unit (25),
+and the longest time from a tag's detection to its frame. With a smaller
+margin the floor can pass tags of a board that keeps its latency, and they
+are dropped as late. A board that sends each tag within one frame (6 ticks)
+of its detection needs 55 ticks. The tags of a busy board wait in its queue
+as well. The board queue model of `Dead boards, gaps and rejoin`_ takes
+32 Mtag/s in Poisson arrivals over the four channels and 8 ticks from a
+tag's detection to the first frame that can carry it, so every one of its
+tags lies beyond 55 ticks. Over three runs of 200 simulated seconds (seeds 1
+to 3, run record "Margin of L for a board's queue") it gives the following.
+
+.. list-table:: Margin for a board at 32 Mtag/s
+   :header-rows: 1
+
+   * - Margin above BOARD LATENCY
+     - Tags beyond it, a second
+     - Bursts of such tags, a second
+   * - 100 ticks
+     - 1.15 M
+     - 193,000
+   * - 150 ticks
+     - 28,800
+     - 4,850
+   * - 200 ticks
+     - 703
+     - 119
+   * - 250 ticks
+     - 16.6
+     - 2.8
+   * - 300 ticks
+     - 0.37
+     - 0.053
+   * - 325 ticks
+     - 0.025
+     - 0.010
+   * - 350 ticks
+     - none in 600 s
+     - none in 600 s
+
+The longest time from detection to frame was 292 ticks, so a margin of 350
+ticks (1.4 us) covers a board at its rated load. A tag beyond the margin is
+late only when the steps of G also fall against it, so late tags are fewer
+than the table gives. Because L must stay below about 890 ticks (see `Frame
+FIFO`_), a board at its rated load can have a BOARD LATENCY of at most 540
+ticks (2.16 us).
 
 The board watermark after a frame is that frame's coarse count with a zero
 fine part (``coarse << 12``). It is formed from the coarse count alone and
