@@ -298,6 +298,12 @@ correlator sends when the host requests an epoch, and G restarts from zero at
 its start edge. A board sets its count valid once it has decoded a marker
 since it last locked.
 
+An epoch can cut off a marker in any period, and a start symbol looks like
+index bit 1. A start symbol is a high-high period followed by an idle one. A
+marker is complete only when the second period after its last index bit is
+idle. Otherwise an epoch cut it off or began right after it, and the last
+high-high period up to that second period is the epoch's start symbol.
+
 Internal tag formats
 --------------------
 
@@ -494,7 +500,9 @@ config register also reads back.
      - LATENCY
      - config
      - latency bound L in coarse ticks, 16 bits, 500 (2 us) at reset. Set
-       it at least 55 ticks above the largest BOARD[b] LATENCY (*Correlator
+       it above the largest BOARD[b] LATENCY by a margin that covers the
+       boards' queues, 350 ticks for a board at 32 Mtag/s and 55 ticks for
+       one that sends each tag within a frame of its detection (*Correlator
        specification*, Board contract).
    * - 0x0011
      - BIN_SHIFT
@@ -526,7 +534,8 @@ config register also reads back.
      - KEY[h]
      - config
      - bit 15 enable, bits 11:8 start channel, bits 7:4 stop channel, bit 1
-       start basis, bit 0 stop basis
+       start basis, bit 0 stop basis, 16 bits. Bits 14:12 and 3:2 have no
+       effect and read back as written.
    * - 0x0080 + p
      - WINDOW[p]
      - config
@@ -765,7 +774,7 @@ Host packets
 Every packet is a sequence of 32-bit words on the bridge. A host packet begins
 with a header word: bits 31:28 operation, bits 27:24 a tag that the response
 echoes, bits 23:16 a count and bits 15:0 an address. A count of 0 is legal
-and transfers nothing.
+and transfers nothing. The address wraps from 0xFFFF to 0x0000.
 
 .. list-table:: Host to device
    :header-rows: 1
@@ -782,8 +791,8 @@ and transfers nothing.
    * - 3
      - HIST_READ
      - one word: bits 29:24 histogram, bits 22:12 first bin, bits 11:0 bin
-       count (1 to 2,048). The count and address fields of the header are
-       ignored.
+       count (1 to 2,048). Bits 31:30 and 23 are ignored, and so are the
+       count and address fields of the header.
 
 .. list-table:: Device to host
    :header-rows: 1
@@ -820,7 +829,8 @@ status 0 that number is twice the bin count, and otherwise 0.
      - full
    * - 1
      - unknown operation
-     - none. The next host word is taken as a header.
+     - none. The header echoes the request's operation and tag, and the
+       next host word is taken as a header.
    * - 2
      - write refused because the correlator is not stopped
      - none

@@ -108,14 +108,59 @@ declared dead as described in `Dead boards, gaps and rejoin`_.
      - At most 32 Mtag/s over the four channels, in any split between them.
    * - Latency
      - The board's latency, ``G_coarse`` minus its coarse count, stays at
-       least 55 ticks below L (the LATENCY register), so its tags reach the
-       merge before the floor passes them.
+       least 25 ticks below L (the LATENCY register) in every frame, so its
+       tags reach the merge before the floor passes them. In a tag frame it
+       includes the time from the tag's detection to its frame, so the
+       board's queue counts.
 
-The 55 ticks of the latency rule are the steps of G within one reading of
-BOARD LATENCY (24), an idle frame sent ahead of a waiting tag (6), and the
-step of G by which the floor can pass a frame that is still on its way from
-the pins to its board unit (25). With a smaller margin the floor can pass
-tags of a board that keeps its latency, and they are dropped as late.
+BOARD LATENCY is the smallest latency over idle frames, so you set L above
+the largest BOARD[b] LATENCY by a margin of three parts: the steps of G within
+one reading of BOARD LATENCY (24 ticks), the step of G by which the floor can
+pass a frame that is still on its way from the pins to its board unit (25),
+and the longest time from a tag's detection to its frame. With a smaller
+margin the floor can pass tags of a board that keeps its latency, and they
+are dropped as late. A board that sends each tag within one frame (6 ticks)
+of its detection needs 55 ticks. The tags of a busy board wait in its queue
+as well. The board queue model of `Dead boards, gaps and rejoin`_ takes
+32 Mtag/s in Poisson arrivals over the four channels and 8 ticks from a
+tag's detection to the first frame that can carry it, so every one of its
+tags lies beyond 55 ticks. Over three runs of 200 simulated seconds (seeds 1
+to 3, run record "Margin of L for a board's queue") it gives the following.
+
+.. list-table:: Margin for a board at 32 Mtag/s
+   :header-rows: 1
+
+   * - Margin above BOARD LATENCY
+     - Tags beyond it, a second
+     - Bursts of such tags, a second
+   * - 100 ticks
+     - 1.15 M
+     - 193,000
+   * - 150 ticks
+     - 28,800
+     - 4,850
+   * - 200 ticks
+     - 703
+     - 119
+   * - 250 ticks
+     - 16.6
+     - 2.8
+   * - 300 ticks
+     - 0.37
+     - 0.053
+   * - 325 ticks
+     - 0.025
+     - 0.010
+   * - 350 ticks
+     - none in 600 s
+     - none in 600 s
+
+The longest time from detection to frame was 292 ticks, so a margin of 350
+ticks (1.4 us) covers a board at its rated load. A tag beyond the margin is
+late only when the steps of G also fall against it, so late tags are fewer
+than the table gives. Because L must stay below about 890 ticks (see `Frame
+FIFO`_), a board at its rated load can have a BOARD LATENCY of at most 540
+ticks (2.16 us).
 
 The board watermark after a frame is that frame's coarse count with a zero
 fine part (``coarse << 12``). It is formed from the coarse count alone and
@@ -221,8 +266,8 @@ accepts (run set, board joined) are numbered.
 A calibration restart acts on every channel at once. Numbering returns to 0
 and the linear table returns. Because CONTROL bit 4 is accepted only while
 the correlator is stopped, no tag is numbered around the restart. The
-channel accepts no tag until the 512-cycle clear of its code counts has
-ended.
+channel holds back its tags until the 512-cycle clear of its code counts has
+ended, and they wait in the frame FIFO.
 
 The code counts of the two windows in progress lie in the two halves of one
 count memory. When a window ends, its table is built in 256 steps, each of
@@ -248,8 +293,9 @@ is the 20-bit signed DELAY register of the channel, from -2^19 to
 2^19 - 1 LSB (about +-512 ns).
 
 A tag whose calibrated time is below an earlier tag of its own channel is
-dropped and counted in CHANNEL LATE. This can happen after a table swap
-inside one coarse tick. Equal times are not late.
+dropped and counted in CHANNEL LATE, unless an epoch came between them (see
+`Epoch`_). This can happen after a table swap inside one coarse tick. Equal
+times are not late.
 
 Channel FIFO and bound
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1327,15 +1373,28 @@ sends the response header with the tag of the request.
 STREAM packets carry tag 0 and status 0 and an even number of words, so they
 hold whole records. A STREAM packet starts once 256 words are buffered, or
 once 2 or more are buffered and 4,096 cycles (41 us) have passed since the
-buffer first held a whole record or since the last STREAM packet ended.
-Responses do not restart that count, so a host that polls STATUS still gets
-its records. Every record reaches the host within about 48 us of leaving the
-tag filter while the host takes words, plus the length of a response packet
-already under way (up to 82 us for a HIST_READ of 2,048 bins). A response
+later of these: the buffer came to hold a whole record, or the last word of
+the last STREAM packet left the bridge's buffer. Responses do not restart
+that count, so a host that polls STATUS still gets its records. A response
 that is ready goes out before the next STREAM packet, and packets are never
 interleaved. The bridge announces a STREAM packet only for words that it
 already holds in its own buffer, so a reset of the SDRAM domain can never cut
 a packet short.
+
+While the host takes words, every record reaches the host within 84 us of
+leaving the tag filter, plus the length of a response packet already under
+way (up to 82 us for a HIST_READ of 2,048 bins). In the bridge's buffer a
+record can wait for a STREAM packet under way (a header and 256 words at one
+every second cycle, 5.14 us), then for the 4,096 cycles of the count
+(40.96 us) and then for its own packet (5.14 us), 51.24 us in all. Before
+that, it waits behind at most the 512 records of the record crossing and the
+15 of the controller's staging queue (1,054 words). The stream gets
+35 Mword/s of the 70 Mword/s that the SDRAM moves, because each word is
+written and read again, so these words have passed the ring within
+1,054 / 35 = 30.11 us. The record's own write job and read job of up to 64
+words each add 128 / 70 = 1.83 us. The read buffer and the stream crossing
+fill only while the bridge's buffer is full, and the two crossings add less
+than 0.1 us, so the bound is 51.24 + 30.11 + 1.83 + 0.1 = 83.28 us.
 
 Register rules
 ~~~~~~~~~~~~~~
@@ -1354,6 +1413,9 @@ boards reach the floor by then.
 * A write to a configuration register is accepted only while the correlator
   is stopped. At any other time it is refused with status 2 and changes
   nothing.
+* A carry that the sweeper queues clears STATUS bit 13 for a few cycles, so
+  a write that needs the correlator stopped can be refused with status 2 in
+  the 164 us after a run whose bins wrapped. Repeat it.
 * A CONTROL write that sets any of bits 1 to 4 (epoch, clear histograms,
   clear labels, restart calibration) is accepted only while the correlator is
   stopped and only if it leaves bit 0 clear. A CONTROL write that sets bit 0
@@ -1384,7 +1446,8 @@ other than +1 (except for the first value after reset) and gives one epoch
 pulse, at which:
 
 * The merge forgets its merge point and restarts its stream bound from the
-  floor, so the first tags after the epoch are not late.
+  floor, so the first tags after the epoch are not late, not even against
+  earlier tags of their own channel.
 * The pair search empties every history.
 * The N-fold counter forgets its open groups without counting them.
 * The tag filter sets the token bucket to 128, the time record index ``k`` to
@@ -1484,7 +1547,10 @@ more than 3.8 us.
 
 When a board dies, the following happens.
 
-* Its frame FIFO and its four channel FIFOs are flushed.
+* Its frame FIFO and its four channel FIFOs are flushed. Tags that its board
+  unit delivered to the channels before the death are each merged, counted
+  in CHANNEL LATE, or flushed with the channel FIFOs after counting in
+  CHANNEL TAGS.
 * Its channels take the floor ``F`` as their bound, so the merge waits at most
   L for them and the other channels keep counting.
 * A gap event (kind 0, the cause, the G time) goes to the stream as a gap
@@ -1921,10 +1987,12 @@ Reference-domain reset
        next clear completes. RING_LEVEL reads 0 from at most 0.15 us after
        the request until the restart record is written.
      - ``sdram_cke`` is low, ``sdram_cs_n`` high and ``sdram_dq`` released
-       until the initialization starts. The stream FIFO accepts nothing, so
-       tags are dropped and counted. The banks keep counting until a bank
-       queue fills. The bridge sends no STREAM packets, and register access
-       works. A HIST_READ returns status 4 and no words.
+       until the initialization starts. The record crossing accepts nothing
+       from the request until its handshake completes, a few cycles after
+       the reset ends. It then holds up to 512 records until the device is
+       initialized, and tags are dropped once it is full. The banks keep
+       counting until a bank queue fills. The bridge sends no STREAM
+       packets, and register access works. A HIST_READ returns status 4 and no words.
    * - reference
      - G restarts as described above, and every unit acts on the epoch
        pulse. Every board loses lock, so it is not joined, and it rejoins
