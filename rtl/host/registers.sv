@@ -221,7 +221,7 @@ module registers
   logic target_slot_enable, target_plausible, target_delay, target_key, target_window;
   logic target_config, target_writable;
   logic target_narrow, target_wide;
-  logic control_pulses, write_refused, apply;
+  logic control_pulses, bin_shift_clamped, write_refused, apply;
   logic [31:0] shadow_data;
 
   always_ff @(posedge clk) begin
@@ -247,6 +247,7 @@ module registers
       target_writable    <= kept_address == 16'h0002 || kept_address == 16'h0004 ||
                             (kept_address[15:8] == 8'h00 && config_byte(kept_address[7:0]));
       control_pulses     <= |kept_data[4:1];
+      bin_shift_clamped  <= kept_data > 32'(BIN_SHIFT_MAX);
     end
   end
 
@@ -263,7 +264,7 @@ module registers
       if (target_latency || target_raw_mask || target_plausible || target_key || target_window)
         shadow_data <= {16'd0, kept_data[15:0]};
       else if (target_bin_shift)
-        shadow_data <= {28'd0, kept_data[3:0] > 4'd12 ? 4'd12 : kept_data[3:0]};
+        shadow_data <= {28'd0, bin_shift_clamped ? 4'(BIN_SHIFT_MAX) : kept_data[3:0]};
       else if (target_slot_enable)
         shadow_data <= {24'd0, kept_data[7:0]};
       else if (target_delay)
