@@ -721,10 +721,13 @@ The configuration registers sit next to the units that use them. The register
 unit applies each write in its own core cycle and sends it to them through two
 register stages, and CONTROL pulses and levels take the same time, so the
 units act on every write three core cycles (20 ns) after it is applied. The
-units therefore see writes in the order that you send them, and a write has
-taken effect before its response reaches the bridge. A READ that follows a
-write returns the new value, because every configuration register reads back
-from a copy in the register unit that the write updates at once.
+N-fold and pair units also keep copies of WINDOW, NFOLD_ENABLE and KEY that
+take in a write up to 140 core cycles after it reaches them, and the response
+of such a write is held until they have. The units therefore see writes in the
+order that you send them, and a write has taken effect before its response
+reaches the bridge. A READ that follows a write returns the new value, because
+every configuration register reads back from a copy in the register unit that
+the write updates at once.
 
 Values that the units report reach the register unit through register stages
 as well, so STATUS and the counters show each unit as it was a few core
@@ -738,6 +741,8 @@ units with the guards in the table.
      - What you see
    * - configuration, CONTROL or DOMAIN_RESET bits 3:0 write applied
      - the units act on it from cycle ``n + 3``
+   * - WINDOW, NFOLD_ENABLE or KEY write applied
+     - its response leaves the register unit in cycle ``n + 143``
    * - DOMAIN_RESET bit 4 or 5 applied
      - the SDRAM-domain or reference-domain reset is requested from cycle
        ``n + 2``, for 16 cycles
@@ -946,6 +951,9 @@ outcome that the table allows.
        calibration restart)
      - The units see the configuration first. Every write reaches them three
        core cycles after it is applied, so they see writes in request order.
+       The response of a WINDOW, NFOLD_ENABLE or KEY write is held until the
+       copy of the N-fold or pair unit includes it, and the CONTROL write is
+       taken only after that response.
    * - a CONTROL write that clears bit 0 and a configuration write right
        after it
      - The configuration write is refused with status 2 until STATUS bit 13

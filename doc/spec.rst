@@ -413,9 +413,10 @@ The pair search holds back the merge while any walk queue holds more than 9
 requests, from two cycles after the queue reached that level, and for about
 75 cycles after reset while it builds the selection table. It compares one
 key a clock with the keys that the table was built from, so it notices a KEY
-write within 52 cycles and then rebuilds the table in the same way. A tag
-takes about 30 core cycles from its acceptance to its first increment at a
-bank.
+write within 52 cycles and then rebuilds the table in the same way. The
+register unit holds the response of a KEY write until it has been noticed, so
+no tag of a later run meets the old table. A tag takes about 30 core cycles
+from its acceptance to its first increment at a bank.
 
 A walk that reaches an entry that was overwritten before the walk read it
 ends there, and PAIR_OVERRUNS counts it. An entry whose slot is written in
@@ -645,7 +646,9 @@ tag of that channel belongs to the lowest of them. The pair of slots
 from ``(0, 1) = 0`` to ``(6, 7) = 27``, and has the window WINDOW[p], 16 bits
 in LSB (0 to 64.0 ns). The unit keeps a copy of the windows by slot, which it
 rebuilds continuously, and a change of WINDOW or NFOLD_ENABLE reaches that
-copy within 140 core cycles.
+copy within 140 core cycles. The register unit holds the response of such a
+write until then, so the first tag of a later run already finds the new
+windows.
 
 Tags are taken in merged order. A tag of an enabled slot joins the oldest
 open group that does not yet hold its slot and in which it lies within the

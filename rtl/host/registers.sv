@@ -116,6 +116,14 @@ module registers
   // later.
   localparam int READ_WAIT_CYCLES = 8;
 
+  // The N-fold unit keeps a copy of WINDOW and NFOLD_ENABLE by slot, and the
+  // pair unit builds its selection table from KEY. Each copy takes in a write
+  // up to 140 cycles after the write reaches the unit, three cycles after it
+  // is applied. The response of such a write leaves 143 cycles after it is
+  // applied, so the write has taken effect in the copy before the bridge sees
+  // its status and before a later CONTROL write can set run.
+  localparam int COPY_HOLD_CYCLES = 141;
+
   // address decode, written with equality tests on the low byte of a page
   function automatic logic config_byte(input logic [7:0] a);
     return (a[7:3] == 5'b00010 && a[2:0] <= 3'd5) ||
@@ -170,8 +178,8 @@ module registers
   /* verilator lint_on UNUSEDSIGNAL */
 
   typedef enum logic [3:0] {
-    IDLE, WRITE_DECODE, WRITE_CHECK, WRITE_APPLY, WRITE_DONE, READ_CHECK, HIST_DECODE,
-    HIST_CHECK, RESPOND, READ_SETUP, READ_WAIT, READ_CAPTURE, READ_PUSH, HIST_RUN
+    IDLE, WRITE_DECODE, WRITE_CHECK, WRITE_APPLY, WRITE_HOLD, WRITE_DONE, READ_CHECK,
+    HIST_DECODE, HIST_CHECK, RESPOND, READ_SETUP, READ_WAIT, READ_CAPTURE, READ_PUSH, HIST_RUN
   } state_e;
 
   state_e      state;
@@ -184,7 +192,7 @@ module registers
   logic [8:0]  remaining;
   logic        remaining_zero, mapped, range_bad;
   logic [1:0]  check_phase;
-  logic [3:0]  wait_count;
+  logic [7:0]  wait_count;
   logic [3:0]  status;
   logic [31:0] read_word;
   logic [31:0] read_value;
@@ -813,8 +821,16 @@ module registers
           state  <= WRITE_APPLY;
         end
 
-        WRITE_APPLY:
-          state <= WRITE_DONE;
+        WRITE_APPLY: begin
+          wait_count <= 8'(COPY_HOLD_CYCLES);
+          state      <= apply && (target_window || target_slot_enable || target_key) ?
+                        WRITE_HOLD : WRITE_DONE;
+        end
+
+        WRITE_HOLD: begin
+          wait_count <= wait_count - 1'b1;
+          if (wait_count == 1) state <= WRITE_DONE;
+        end
 
         WRITE_DONE: begin
           bus_resp       <= {KIND_STATUS, status, 56'd0};
@@ -876,7 +892,7 @@ module registers
           end
 
         READ_SETUP: begin
-          wait_count <= 4'(READ_WAIT_CYCLES);
+          wait_count <= 8'(READ_WAIT_CYCLES);
           state      <= READ_WAIT;
         end
 

@@ -178,6 +178,47 @@ module nfold
     sh_longest = sh_row[SLOTS*WINDOW_BITS +: WINDOW_BITS];
   end
 
+`ifndef SYNTHESIS
+  // The register unit holds the response of a WINDOW or NFOLD_ENABLE write
+  // until the rows include it. Check that every row in use matches the
+  // registers once they have held still for that long.
+  localparam int COPY_CYCLES = 140;
+
+  window_t window_seen [NFOLD_PAIRS];
+  logic [7:0] enable_seen;
+  int unsigned steady_cycles;
+
+  always_ff @(posedge clk) begin
+    logic changed;
+    changed = slot_enable != enable_seen;
+    for (int p = 0; p < NFOLD_PAIRS; p++)
+      changed |= window[p] != window_seen[p];
+    window_seen <= window;
+    enable_seen <= slot_enable;
+    if (rst || changed)
+      steady_cycles <= 0;
+    else if (steady_cycles < COPY_CYCLES)
+      steady_cycles <= steady_cycles + 1;
+
+    if (!rst && !changed && steady_cycles == COPY_CYCLES)
+      for (int i = 0; i < SLOTS; i++) begin
+        window_t expected [SLOTS];
+        window_t longest;
+        longest = '0;
+        for (int m = 0; m < SLOTS; m++) begin
+          expected[m] = m == i ? '0 : window[m < i ? pair_number(m, i) : pair_number(i, m)];
+          if (slot_enable[m] && expected[m] > longest)
+            longest = expected[m];
+        end
+        if (row_table[{row_bank, 3'(i)}] != {longest, expected[7], expected[6], expected[5],
+                                              expected[4], expected[3], expected[2], expected[1],
+                                              expected[0]})
+          $fatal(1, "nfold %m: row of slot %0d out of date %0d cycles after a window change", i,
+                 COPY_CYCLES);
+      end
+  end
+`endif
+
   // ---------------------------------------------------------------- input and slot lookup
 
   logic [DELAY_DEPTH_LOG2:0] reserved;
