@@ -1006,5 +1006,7 @@ outcome that the table allows.
        the reset answers the first request sent after it.
    * - a reference-domain reset and an epoch request
      - One epoch in either order. A request that reaches the reference
-       domain during the reset is taken as served, and STATUS bit 1 can be
-       set before the marker of index 0 has left the pins.
+       domain during the reset is taken as served. One that reaches it in
+       the 16 dark periods after the reset is taken when they end, so the
+       whole marker of index 0 leaves the pins. In both cases STATUS bit 1
+       can be set before that marker has left the pins.

@@ -1380,7 +1380,8 @@ Epoch
 
 You request an epoch by setting CONTROL bit 1 while the correlator is
 stopped. The reference domain starts the epoch at the first reference period
-after the synchronized request, and it cuts off a marker in progress. The
+after the synchronized request in which its outputs run, and it cuts off a
+marker in progress. The
 epoch is the marker with index 0, and ``n`` restarts from zero at its start
 edge, so G does as well. The core recognizes the epoch as a change of ``n``
 other than +1 (except for the first value after reset) and gives one epoch
@@ -1939,8 +1940,12 @@ Reference-domain reset
        3 us before the reset. Histograms, labels, counters, configuration and
        the stream are kept. The time records count ``k`` again from the
        reset. An epoch request that reaches the reference domain during the
-       reset is taken as served, and STATUS bit 1 can then be set before the
-       marker of index 0 has left the pins.
+       reset is taken as served. One that reaches it in the 16 dark periods
+       after the reset, or after power-up, is taken when they end, so its
+       marker of index 0 starts one period after the outputs run again and
+       leaves the pins whole. Either way the boards see one epoch, and
+       STATUS bit 1 can be set before the marker of index 0 has left the
+       pins.
      - ``ref_out`` and ``epoch_out`` are low during the reset and for 16
        reference periods (1.6 us) after it. Tag frames are discarded and
        ``led`` is dark while the boards are not joined. The links, the SDRAM

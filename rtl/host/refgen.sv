@@ -32,18 +32,20 @@ module refgen
   sync_bits #(.WIDTH(1), .STAGES(2)) request_sync (
     .clk(clk), .in(epoch_request), .out(request_synced));
 
-  assign restart = request_synced != request_seen;
+  assign restart = request_synced != request_seen && quiet == 0;
   assign period_next = restart ? '0 : period + 1'b1;
 
   // Count reference periods since the epoch. A toggle seen during the reset is
-  // taken as served, since the reset restarts the count itself.
+  // taken as served, since the reset restarts the count itself. One seen while
+  // the outputs are still held low after a reset waits until they run again,
+  // or its marker would start in the dark and never reach a board.
   always_ff @(posedge clk) begin
     if (rst) begin
       request_seen <= request_synced;
       period       <= LEAD_START;
       period_gray  <= LEAD_START[31:0] ^ (LEAD_START[31:0] >> 1);
     end else begin
-      request_seen <= request_synced;
+      if (quiet == 0) request_seen <= request_synced;
       period       <= period_next;
       period_gray  <= period[31:0] ^ (period[31:0] >> 1);
     end
