@@ -459,9 +459,10 @@ The pair search holds back the merge while any walk queue holds more than 9
 requests, from two cycles after the queue reached that level, and for about
 75 cycles after reset while it builds the selection table. It compares one
 key a clock with the keys that the table was built from, so it notices a KEY
-write within 52 cycles and then rebuilds the table in the same way. A tag
-takes about 30 core cycles from its acceptance to its first increment at a
-bank.
+write within 52 cycles and then rebuilds the table in the same way. The
+register unit holds the response of a KEY write until it has been noticed, so
+no tag of a later run meets the old table. A tag takes about 30 core cycles
+from its acceptance to its first increment at a bank.
 
 A walk that reaches an entry that was overwritten before the walk read it
 ends there, and PAIR_OVERRUNS counts it. An entry whose slot is written in
@@ -691,7 +692,9 @@ tag of that channel belongs to the lowest of them. The pair of slots
 from ``(0, 1) = 0`` to ``(6, 7) = 27``, and has the window WINDOW[p], 16 bits
 in LSB (0 to 64.0 ns). The unit keeps a copy of the windows by slot, which it
 rebuilds continuously, and a change of WINDOW or NFOLD_ENABLE reaches that
-copy within 140 core cycles.
+copy within 140 core cycles. The register unit holds the response of such a
+write until then, so the first tag of a later run already finds the new
+windows.
 
 Tags are taken in merged order. A tag of an enabled slot joins the oldest
 open group that does not yet hold its slot and in which it lies within the
@@ -1439,7 +1442,8 @@ Epoch
 
 You request an epoch by setting CONTROL bit 1 while the correlator is
 stopped. The reference domain starts the epoch at the first reference period
-after the synchronized request, and it cuts off a marker in progress. The
+after the synchronized request in which its outputs run, and it cuts off a
+marker in progress. The
 epoch is the marker with index 0, and ``n`` restarts from zero at its start
 edge, so G does as well. The core recognizes the epoch as a change of ``n``
 other than +1 (except for the first value after reset) and gives one epoch
@@ -2004,8 +2008,12 @@ Reference-domain reset
        3 us before the reset. Histograms, labels, counters, configuration and
        the stream are kept. The time records count ``k`` again from the
        reset. An epoch request that reaches the reference domain during the
-       reset is taken as served, and STATUS bit 1 can then be set before the
-       marker of index 0 has left the pins.
+       reset is taken as served. One that reaches it in the 16 dark periods
+       after the reset, or after power-up, is taken when they end, so its
+       marker of index 0 starts one period after the outputs run again and
+       leaves the pins whole. Either way the boards see one epoch, and
+       STATUS bit 1 can be set before the marker of index 0 has left the
+       pins.
      - ``ref_out`` and ``epoch_out`` are low during the reset and for 16
        reference periods (1.6 us) after it. Tag frames are discarded and
        ``led`` is dark while the boards are not joined. The links, the SDRAM
