@@ -110,8 +110,8 @@ module pair_select
     current_index  <= group_index;
   end
 
-  // Copy of the keys as built. A change is seen up to 52 cycles late, which
-  // is harmless as keys are written only while the correlator is stopped.
+  // Copy of the keys as built. A change is seen up to 52 cycles late, so the
+  // register unit holds the response of a KEY write until the copy has it.
   field_t copy [HISTOGRAMS];
 
   always_ff @(posedge clk)
