@@ -919,6 +919,14 @@ void Bench::settle()
                 board->pins_changed(pins_.ref_out, pins_.epoch_out);
             pin_decoder_.ref_change(scheduler_.now(), pins_.ref_out & 1);
             pin_decoder_.epoch_change(scheduler_.now(), pins_.epoch_out & 1);
+
+            // a rise more than one and a half periods after the last one ends a pause
+            if ((pins_.ref_out & 1) && !(before.ref_out & 1)) {
+                Picoseconds now = scheduler_.now();
+                if (reference_starts_.empty() || now > last_reference_rise_ + 150 * ps_per_ns)
+                    reference_starts_.push_back(now);
+                last_reference_rise_ = now;
+            }
         }
 
         if (!chip_.pins_changed())
@@ -933,8 +941,9 @@ bool Bench::run(Picoseconds limit)
 {
     oscillator_.start();
     fifo_clock_.start();
-    for (auto& board : boards_)
-        board->power_on();
+    for (int index = 0; index < 4; ++index)
+        if (setup_.boards[index].plugged)
+            boards_[index]->power_on();
 
 #ifdef SHEAVE_NO_PROBES
     // A netlist has no reset or crossing probes, and a DOMAIN_RESET write then fails the case.

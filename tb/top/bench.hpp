@@ -265,6 +265,8 @@ public:
 
     // epochs seen at the pins: start edge of every marker with index 0
     const std::vector<Picoseconds>& epoch_edges() const { return epoch_edges_; }
+    // first rising edge of ref_out after power-up and after every pause of the reference, as at a reset
+    const std::vector<Picoseconds>& reference_starts() const { return reference_starts_; }
     uint64_t evaluations() const { return evaluations_; }
     ResetMonitor& resets() { return resets_; }
 
@@ -290,6 +292,8 @@ private:
     Host host_;
     MarkerDecoder pin_decoder_;
     std::vector<Picoseconds> epoch_edges_;
+    std::vector<Picoseconds> reference_starts_;
+    Picoseconds last_reference_rise_ = 0;
     uint64_t evaluations_ = 0;
     ResetMonitor resets_;
     bool monitored_ = false;

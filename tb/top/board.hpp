@@ -52,6 +52,7 @@ struct BoardSetup {
     double lock_time_ns = 2000;   // reference needed before lock
     double idle_interval_ns = 900;
     uint64_t seed = 1;
+    bool plugged = true;          // powered from the start of the run
 };
 
 // A tag as the board sent it

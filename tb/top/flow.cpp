@@ -128,6 +128,9 @@ void Flow::script(Host& host)
 
 void Flow::bring_up()
 {
+    if (spec_.power_up)
+        spec_.power_up(*this);
+
     Log::get().note("host: waiting for the bridge");
     uint32_t id = host_->read(address::id);
     if (id != id_value)
@@ -550,6 +553,9 @@ void Flow::run_segment(size_t index)
     }
 
     // run, right behind the writes that the segment makes at once before it
+    if (segment.run_after_us > 0)
+        wait_after_epoch(segment.run_after_us);
+    record.run_posted = host_->now();
     if (segment.registers_at_run.empty()) {
         host_->write_ok(address::control, control::run | control::stream_enable);
     } else {
@@ -579,7 +585,7 @@ void Flow::run_segment(size_t index)
         for (const sheave::RawTag& tag : segment.custom[board])
             first_tag_us = std::min(first_tag_us, static_cast<double>(tag.coarse) * tick_ns / 1000);
     }
-    if (g_us(record.run_set) > first_tag_us - 1.0)
+    if (!segment.run_in_traffic && g_us(record.run_set) > first_tag_us - 1.0)
         host_->fail("run was set %.2f us after the epoch, too late for the first tag at %.2f us",
                     g_us(record.run_set), first_tag_us);
     Log::get().note("segment %zu: running from %.2f us after the epoch", index, g_us(record.run_set));
@@ -656,6 +662,9 @@ void Flow::predict_segment(size_t index)
         }
     }
 
+    if (segment.run_in_traffic)
+        keep_tags_after_run(index, input);
+
     // a segment whose boards sent nothing would pass every count check without testing it
     note_check("tags sent", 1, sent == 0 ? 1 : 0);
     if (sent == 0)
@@ -718,6 +727,69 @@ void Flow::predict_segment(size_t index)
                     index, static_cast<unsigned long long>(sent), static_cast<unsigned long long>(accepted),
                     record.prediction.merged.size(), static_cast<unsigned long long>(record.prediction.increments),
                     record.prediction.records.size());
+}
+
+// Tags that reach a board unit before the run bit are discarded, and each channel counts only those after it, so
+// the model takes the last CHANNEL TAGS tags of each channel. Every tag sent before the run was posted, less the
+// 1 us that a frame may take to the board unit, must be among the discarded ones, and every tag sent after the
+// run was answered among the counted ones.
+void Flow::keep_tags_after_run(size_t index, sheave::ModelInput& input)
+{
+    const SegmentRecord& record = segments_[index];
+    uint64_t failed = 0;
+    uint64_t discarded_all = 0;
+    uint64_t counted_all = 0;
+    for (int board = 0; board < 4; ++board) {
+        const auto& list = bench_.board(board).sent();
+        std::array<uint64_t, 4> skip{};
+        for (int line = 0; line < 4; ++line) {
+            int channel = 4 * board + line;
+            uint32_t counted = read_mapped(address::channel_base + 4 * channel, 1)[0];
+            uint64_t sent = 0;
+            uint64_t before_post = 0;
+            uint64_t before_answer = 0;
+            for (size_t i = record.first_sent[board]; i < record.last_sent[board]; ++i) {
+                if (list[i].tag.channel != line)
+                    continue;
+                ++sent;
+                if (list[i].time + ps_per_us < record.run_posted)
+                    ++before_post;
+                if (list[i].time < record.run_set)
+                    ++before_answer;
+            }
+            uint64_t discarded = sent >= counted ? sent - counted : 0;
+            if (counted > sent || discarded < before_post || discarded > before_answer) {
+                ++failed;
+                mismatch("segment %zu channel %d: CHANNEL TAGS %u of %llu sent, expected %llu to %llu discarded "
+                         "before the run", index, channel, counted, static_cast<unsigned long long>(sent),
+                         static_cast<unsigned long long>(before_post), static_cast<unsigned long long>(before_answer));
+            }
+            skip[line] = discarded;
+            discarded_all += discarded;
+            counted_all += std::min<uint64_t>(counted, sent);
+        }
+
+        // the last tags of each channel, in the order sent
+        std::vector<sheave::RawTag> kept;
+        for (const sheave::RawTag& tag : input.board[board].tags) {
+            if (skip[tag.channel] > 0)
+                --skip[tag.channel];
+            else
+                kept.push_back(tag);
+        }
+        input.board[board].tags = kept;
+    }
+    Log::get().note("segment %zu: run set amid the traffic, %llu tags discarded before it and %llu counted", index,
+                    static_cast<unsigned long long>(discarded_all), static_cast<unsigned long long>(counted_all));
+
+    // a run set before the first tag or after the last would not test what the segment is for
+    if (discarded_all == 0 || counted_all == 0) {
+        ++failed;
+        mismatch("segment %zu: %llu tags discarded before the run and %llu counted, the run must fall inside the "
+                 "traffic", index, static_cast<unsigned long long>(discarded_all),
+                 static_cast<unsigned long long>(counted_all));
+    }
+    note_check("tags counted from the run", 16, failed);
 }
 
 // Predict one bin from the tags of the running segment sent so far and every segment since the clear
@@ -1465,9 +1537,10 @@ void Flow::check_status()
     uint32_t value = read_mapped(address::status, 1)[0];
     unsigned joined_expected = 0;
     for (int board = 0; board < 4; ++board) {
-        bool joined = true;
-        const Segment& last = spec_.segments.back();
-        for (const Disturbance& event : last.disturbances)
+        bool joined = spec_.bench.boards[board].plugged;
+        const std::vector<Disturbance> none;
+        const auto& events = spec_.segments.empty() ? none : spec_.segments.back().disturbances;
+        for (const Disturbance& event : events)
             if (event.board == board &&
                 (event.kind == Disturbance::unlock || event.kind == Disturbance::drift ||
                  event.kind == Disturbance::power_cycle))

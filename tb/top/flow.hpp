@@ -95,6 +95,8 @@ struct Segment {
     bool stream_tail_lost = false;                    // with stream_cut, the records after some point are lost
     bool clear_counters = false;                      // clear the counters again before run, as after a core reset
     bool core_reset = false;                          // the core is reset in the segment: marks and drops lost
+    bool run_in_traffic = false;                      // run is set while tags arrive, the earlier ones are discarded
+    double run_after_us = 0;                          // the least time from the epoch to the run
     double settle_us = 6;
 };
 
@@ -111,6 +113,7 @@ struct Case {
     bool check_frames = true;
     bool frame_loss = false;            // a frame FIFO may overflow
     bool sdram_reset = false;
+    std::function<void(Flow&)> power_up;  // host actions before the bring-up, from power-up on
     std::function<void(Flow&)> setup;   // host actions after the first clear, while stopped
     std::function<void(Flow&)> after;   // extra checks at the end
 };
@@ -148,6 +151,7 @@ public:
 private:
     struct SegmentRecord {
         Picoseconds epoch = 0;
+        Picoseconds run_posted = 0;
         Picoseconds run_set = 0;
         Picoseconds stopped = 0;
         size_t first_record = 0;
@@ -168,6 +172,7 @@ private:
     std::vector<std::pair<Picoseconds, Picoseconds>> quiet_windows(const Segment& segment, int board) const;
     std::vector<std::pair<Picoseconds, Picoseconds>> reject_windows(const Segment& segment, int board) const;
     void predict_segment(size_t index);
+    void keep_tags_after_run(size_t index, sheave::ModelInput& input);
     void add_prediction(const sheave::Prediction& part);
     void count_wraps();
     void wait_for_stream(size_t index);

@@ -141,6 +141,8 @@ void Sdram::clock_rise(const Pins& before)
         memory_[input.address] = value;
         bank_[input.bank].last_write = now;
         bank_[input.bank].wrote = true;
+        if (on_write)
+            on_write(input.address, now);
     }
 
     // DQM masks read data two edges later

@@ -3,6 +3,7 @@
 
 #include <array>
 #include <deque>
+#include <functional>
 #include <vector>
 
 #include "testbench.hpp"
@@ -56,6 +57,9 @@ public:
     int burst_length() const { return burst_length_; }
 
     enum Command { nop, active, read, write, precharge, refresh, mode_register, terminate, command_kinds };
+
+    // called with the word address and the time of every word written to the device
+    std::function<void(uint32_t, Picoseconds)> on_write;
 
 private:
     struct Bank {
