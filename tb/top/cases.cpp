@@ -1703,6 +1703,328 @@ Case floor_margin_rule_case()
     return spec;
 }
 
+// Time records written into the ring, read from the SDRAM pins as each high word is written
+struct RingTimeRecord {
+    uint64_t coarse = 0;
+    Picoseconds written = 0;
+};
+
+void watch_ring_time_records(Flow& flow, const std::shared_ptr<std::vector<RingTimeRecord>>& writes)
+{
+    constexpr uint32_t ring_start = 131072;
+    Sdram& sdram = flow.bench().sdram();
+    sdram.on_write = [&sdram, writes](uint32_t address, Picoseconds now) {
+        // the low word of a record goes to the even address, before its high word
+        if (address < ring_start || (address & 1) == 0)
+            return;
+        uint32_t high = sdram.word(address);
+        if ((high >> 28) != sheave::record_time)
+            return;
+        uint64_t time = uint64_t(high & 0xFFF) << 32 | sdram.word(address - 1);
+        writes->push_back({time >> sheave::fine_bits, now});
+    };
+}
+
+// With no board joined every channel has the floor as its bound, so the stream bound is at most G - L. G counts 25
+// ticks a reference period from the start edge of the last marker of index 0 at the pins, and before the first
+// such edge it lies below 0. One period more covers the registers between the count and the pins, and the
+// reference is taken 1 ppm faster than the oscillator offset of the bench.
+void check_time_records_unjoined(Flow& flow, const std::vector<RingTimeRecord>& writes, Picoseconds epoch)
+{
+    const auto& edges = flow.bench().epoch_edges();
+    double period_ps = 100000.0 / (1.0 + (std::fabs(flow.spec().bench.osc_ppm) + 1.0) * 1e-6);
+    int64_t latency = flow.config().latency;
+    uint64_t failed = 0;
+    uint64_t after_epoch = 0;
+    int64_t next_k = 0;
+    for (const RingTimeRecord& record : writes) {
+        Picoseconds edge = 0;
+        bool counted = false;
+        for (Picoseconds start : edges)
+            if (start <= record.written) {
+                edge = start;
+                counted = true;
+            }
+        int64_t k = static_cast<int64_t>(record.coarse / sheave::time_record_ticks);
+        if (!counted) {
+            ++failed;
+            flow.mismatch("time record T_%lld (%llu ticks) written at %.3f us, before any marker of index 0 had started "
+                          "at the pins, while G was below 0", static_cast<long long>(k),
+                          static_cast<unsigned long long>(record.coarse), to_us(record.written));
+            continue;
+        }
+        int64_t periods = static_cast<int64_t>(static_cast<double>(record.written - edge) / period_ps) + 1;
+        int64_t floor = 25 * periods - latency;
+        Log::get().note("time record T_%lld written at %.3f us, %.3f us after the marker of index 0, the floor G - L "
+                        "at most %lld ticks", static_cast<long long>(k), to_us(record.written),
+                        to_us(record.written - edge), static_cast<long long>(floor));
+        if (floor < static_cast<int64_t>(record.coarse)) {
+            ++failed;
+            flow.mismatch("time record T_%lld (%llu ticks) written %.3f us after the marker of index 0, while the "
+                          "stream bound was at most %lld ticks", static_cast<long long>(k),
+                          static_cast<unsigned long long>(record.coarse), to_us(record.written - edge),
+                          static_cast<long long>(floor));
+        }
+        if (edge >= epoch) {
+            ++after_epoch;
+            if (k != next_k) {
+                ++failed;
+                flow.mismatch("time record T_%lld after the epoch where T_%lld was due", static_cast<long long>(k),
+                              static_cast<long long>(next_k));
+            }
+            next_k = k + 1;
+        }
+    }
+
+    // every record that the floor has passed by more than 10 us must have been written
+    Picoseconds now = flow.host().now();
+    int64_t reached = 25 * static_cast<int64_t>(static_cast<double>(now - epoch) / 100000.0 * (1.0 - 1e-4)) - latency;
+    int64_t due = reached >= 2500 ? (reached - 2500) / sheave::time_record_ticks + 1 : 0;
+    Log::get().note("time records: %zu written, %llu since the epoch, %lld due by now", writes.size(),
+                    static_cast<unsigned long long>(after_epoch), static_cast<long long>(due));
+    if (static_cast<int64_t>(after_epoch) < due) {
+        ++failed;
+        flow.mismatch("%llu time records written since the epoch, %lld due", static_cast<unsigned long long>(after_epoch),
+                      static_cast<long long>(due));
+    }
+    flow.note_check("time records behind the bound", writes.size() + 1, failed);
+}
+
+// Power-up with no board plugged, then an epoch 20 us after the SDRAM is ready, while stopped. No board ever joins,
+// so the stream bound is the floor, and each time record must wait until G - L has reached it.
+Case time_record_bound_case()
+{
+    Case spec;
+    spec.name = "time_record_bound";
+    spec.title = "no board plugged, epoch 20 us after the SDRAM is ready, no time record ahead of the stream bound";
+    spec.bench = drifting_bench();
+    for (BoardSetup& board : spec.bench.boards)
+        board.plugged = false;
+    spec.limit_us = 10000;
+
+    auto writes = std::make_shared<std::vector<RingTimeRecord>>();
+    auto epoch = std::make_shared<Picoseconds>(0);
+    spec.power_up = [writes, epoch](Flow& flow) {
+        watch_ring_time_records(flow, writes);
+        flow.host().wait_status(status::sdram_ready, status::sdram_ready, 3000, "SDRAM initialization");
+        flow.host().wait_ns(20000);
+        Log::get().note("host: epoch requested 20 us after the SDRAM became ready");
+        Picoseconds asked = flow.host().now();
+        flow.host().write_ok(address::control, control::epoch);
+        flow.host().wait_status(status::epoch_done, status::epoch_done, 200, "epoch");
+        for (Picoseconds edge : flow.bench().epoch_edges())
+            if (edge > asked && *epoch == 0)
+                *epoch = edge;
+        if (*epoch == 0)
+            flow.host().fail("no marker of index 0 at the pins after the epoch request");
+        Log::get().note("host: epoch edge at %.3f us", to_us(*epoch));
+    };
+    spec.after = [writes, epoch](Flow& flow) { check_time_records_unjoined(flow, *writes, *epoch); };
+    return spec;
+}
+
+// BIN_SHIFT written above 12 while stopped, read back after each write, and the last value left for the traffic
+Case bin_shift_above_case()
+{
+    Case spec = short_case();
+    spec.name = "bin_shift_above";
+    spec.title = "BIN_SHIFT written as 16, 17, 100 and 0x100 reads 12, and the histograms are binned with k = 12";
+    spec.ci = false;
+    spec.read_histograms = {0, 1, 24, 36};
+    for (auto& entry : spec.registers)
+        if (entry.first == reg::bin_shift)
+            entry.second = 12;
+    spec.setup = [](Flow& flow) {
+        uint64_t failed = 0;
+        for (uint32_t value : {16u, 17u, 100u, 0x100u}) {
+            flow.host().write_ok(reg::bin_shift, value);
+            uint32_t stored = flow.host().read(reg::bin_shift);
+            Log::get().note("host: BIN_SHIFT written as %u reads %u", value, stored);
+            if (stored != 12) {
+                ++failed;
+                flow.mismatch("BIN_SHIFT written as %u reads %u, expected 12", value, stored);
+            }
+        }
+        flow.note_check("BIN_SHIFT above 12", 4, failed);
+    };
+    return spec;
+}
+
+// N-fold slots 0 and 1 on channels 0 and 4 at 14 Mtag/s each, every window 0. WINDOW[0] becomes 65535 in the
+// packet right before the run, which is set while the boards send, so the first tags counted reach the N-fold
+// unit right after both writes. Every tag of the run is grouped with the new window.
+Case window_at_run_case()
+{
+    Case spec;
+    spec.name = "window_at_run";
+    spec.title = "WINDOW[0] written in the packet before the run, amid 28 Mtag/s on two slots, label 3 from the start";
+    spec.bench = drifting_bench();
+    spec.limit_us = 20000;
+    const int slots[8] = {0, 4, 0, 0, 0, 0, 0, 0};
+    nfold_slots(spec, slots, 0x03, 0);
+    for (int word = 0; word < 8; ++word)
+        add(spec, reg::label_enable + word, 0xFFFFFFFF);
+
+    // The copy may lag a write by up to 140 core cycles, so each segment meets its rebuild at another phase.
+    for (int index = 0; index < 4; ++index) {
+        Segment segment;
+        segment.hits = hits(505 + index, 8, 40);
+        segment.run_after_us = 12;
+        segment.hits.singles.push_back({0, 14e6});
+        segment.hits.singles.push_back({4, 14e6});
+        segment.registers = {{reg::window + 0, 0}};
+        segment.registers_at_run = {{reg::window + 0, 65535}};
+        segment.run_in_traffic = true;
+        segment.clear_counters = true;
+        spec.segments.push_back(segment);
+    }
+
+    // the case tests the rule only if the model groups tags of both slots
+    spec.after = [](Flow& flow) {
+        uint64_t grouped = flow.prediction().label[3];
+        Log::get().note("window at run: %llu groups of label 3 predicted", static_cast<unsigned long long>(grouped));
+        if (grouped == 0)
+            flow.mismatch("no group of label 3 predicted, the case tests nothing");
+        flow.note_check("groups of both slots", 1, grouped == 0 ? 1 : 0);
+    };
+    return spec;
+}
+
+// Wait until one whole marker of index 0 has left the pins after SINCE and every board has joined again. With either
+// order of reset and request there is one epoch, at the latest the marker that ends the 2,048-period lead-in, so the
+// watch lasts the lead-in, the 16 quiet periods, the 18 of the marker and the 20 us of a rejoin.
+void check_one_epoch(Flow& flow, Picoseconds since, const char* what)
+{
+    Picoseconds until = since + from_ns((2048 + 16 + 18 + 2) * 100.0 + 20000);
+    Picoseconds joined = 0;
+    while (flow.host().now() < until) {
+        uint32_t status = flow.host().read(address::status);
+        if ((status & 0xF00) == 0xF00 && joined == 0)
+            joined = flow.host().now();
+        flow.host().wait_ns(2000);
+    }
+    std::vector<Picoseconds> markers;
+    for (Picoseconds edge : flow.bench().epoch_edges())
+        if (edge > since)
+            markers.push_back(edge);
+    uint64_t failed = 0;
+    if (markers.size() != 1) {
+        ++failed;
+        flow.mismatch("%zu markers of index 0 at the pins in the %.1f us %s, expected one", markers.size(),
+                      to_us(until - since), what);
+    }
+    if (joined == 0 || markers.empty() || joined > markers.front() + from_ns(1800 + 20000)) {
+        ++failed;
+        flow.mismatch("boards joined %s: %s, STATUS %08x, led %x", what,
+                      joined == 0 ? "not every board in the watch" : "later than 20 us after the marker",
+                      flow.host().read(address::status), flow.bench().pins().led & 0xF);
+    }
+    if (markers.empty())
+        Log::get().note("epoch %s: no marker of index 0 at the pins, boards %s", what,
+                        joined ? "joined" : "not joined");
+    else
+        Log::get().note("epoch %s: marker of index 0 at %.3f us, %.2f us after the start of the watch, boards joined "
+                        "%.2f us after it", what, to_us(markers.front()), to_us(markers.front() - since),
+                        joined ? to_us(joined - markers.front()) : -1.0);
+    flow.note_check("one epoch and a rejoin", 2, failed);
+}
+
+// An epoch requested right after a reset of the reference domain, while the outputs are still dark
+Case reference_reset_epoch_case()
+{
+    Case spec = short_case();
+    spec.name = "reset_reference_epoch";
+    // boards that lock within 1 us of a restarted reference can take a marker sent right after the quiet periods
+    for (BoardSetup& board : spec.bench.boards)
+        board.lock_time_ns = 1000;
+    spec.title = "DOMAIN_RESET of the reference domain and an epoch request after its response, one whole marker";
+    spec.ci = false;
+    spec.read_histograms = {0};
+    spec.setup = [](Flow& flow) {
+        flow.host().wait_status(0xF00, 0xF00, 300, "boards joined before the reference reset");
+        Log::get().note("host: DOMAIN_RESET of the reference domain, then the epoch request after its response");
+        size_t starts = flow.bench().reference_starts().size();
+        Picoseconds asked = flow.host().now();
+        flow.host().write_ok(address::domain_reset, 1u << 5);
+        Picoseconds answered = flow.host().now();
+        flow.host().write_ok(address::control, control::epoch);
+        Picoseconds epoch_answered = flow.host().now();
+        check_one_epoch(flow, asked, "after the reference reset");
+
+        // the outputs start again after the reset and the 16 quiet periods
+        const auto& restarts = flow.bench().reference_starts();
+        if (restarts.size() > starts)
+            Log::get().note("reference reset: written at %.3f us, answered %.3f us later, epoch request answered %.3f us "
+                            "after the write, reference back at %.3f us after the write", to_us(asked),
+                            to_us(answered - asked), to_us(epoch_answered - asked), to_us(restarts[starts] - asked));
+        else
+            flow.mismatch("the reference did not start again after its reset");
+    };
+    return spec;
+}
+
+// An epoch requested as soon as the reference domain leaves its power-up reset, in the 16 quiet periods that
+// follow it. The host watches the domain's reset synchronizer to time the request.
+Case power_up_epoch_case()
+{
+    Case spec = short_case();
+    spec.name = "power_up_epoch";
+    // boards that lock within 1 us of a restarted reference can take a marker sent right after the quiet periods
+    for (BoardSetup& board : spec.bench.boards)
+        board.lock_time_ns = 1000;
+    spec.title = "epoch requested in the quiet periods after power-up, one whole marker and every board joining";
+    spec.ci = false;
+    spec.read_histograms = {0};
+    spec.power_up = [](Flow& flow) {
+        Probe reset;
+        if (!find_probe("ref_reset", "rst", reset)) {
+            flow.mismatch("no probe of the reference domain reset, the request cannot be timed");
+            flow.note_check("epoch in the quiet periods", 1, 1);
+            return;
+        }
+        // wait for the power-up reset to assert and release
+        Picoseconds give_up = flow.host().now() + 500 * ps_per_us;
+        while (!(reset.read() & 1) && flow.host().now() < give_up)
+            flow.host().wait_ns(10);
+        Picoseconds asserted = flow.host().now();
+        while ((reset.read() & 1) && flow.host().now() < give_up)
+            flow.host().wait_ns(10);
+        Picoseconds released = flow.host().now();
+        Log::get().note("host: reference domain reset from %.3f us to %.3f us, epoch requested", to_us(asserted),
+                        to_us(released));
+
+        // the core may not report stopped yet, so a refused request is sent again
+        uint32_t result = 2;
+        Picoseconds answered = 0;
+        for (int attempt = 0; attempt < 50 && result == 2; ++attempt) {
+            flow.host().post_write(address::control, control::epoch);
+            std::vector<Response> answers = flow.host().collect(100);
+            result = answers.empty() ? 99 : answers.front().status;
+            answered = answers.empty() ? 0 : answers.front().time;
+        }
+        uint64_t failed = 0;
+        const auto& restarts = flow.bench().reference_starts();
+        Picoseconds dark_end = 0;
+        for (int wait = 0; wait < 100 && restarts.empty(); ++wait)
+            flow.host().wait_ns(100);
+        if (!restarts.empty())
+            dark_end = restarts.front();
+        Log::get().note("host: epoch request answered with status %u at %.3f us, the reference started at %.3f us",
+                        result, to_us(answered), to_us(dark_end));
+
+        // the request must reach the reference domain, three of its periods after the answer, before the outputs start
+        if (result != 0 || dark_end == 0 || released >= give_up || answered + from_ns(300) > dark_end) {
+            ++failed;
+            flow.mismatch("the epoch request was answered with status %u at %.3f us, not 0.3 us before the reference "
+                          "started at %.3f us, so it does not fall in the quiet periods", result, to_us(answered),
+                          to_us(dark_end));
+        }
+        flow.note_check("epoch in the quiet periods", 1, failed);
+        check_one_epoch(flow, released, "after power-up");
+    };
+    return spec;
+}
+
 }  // namespace
 
 std::vector<Case> all_cases()
@@ -1764,6 +2086,13 @@ std::vector<Case> all_cases()
     cases.push_back(core_reset_epoch_case());
     cases.push_back(core_reset_eager_case());
     cases.push_back(floor_margin_rule_case());
+
+    // time records, BIN_SHIFT, windows at the run and epochs in the dark periods
+    cases.push_back(time_record_bound_case());
+    cases.push_back(bin_shift_above_case());
+    cases.push_back(window_at_run_case());
+    cases.push_back(reference_reset_epoch_case());
+    cases.push_back(power_up_epoch_case());
     return cases;
 }
 

@@ -149,6 +149,11 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `reset_core_epoch` | before the first segment, one WRITE from CONTROL of the epoch request, a word to STATUS (status 3) and DOMAIN_RESET bit 6; STATUS bit 1 clear for 30 us after the reset whether or not the epoch takes place, then a new request, every board joining and a segment checked in full |
 | `reset_core_eager` | `reset_core` with two READs posted right behind the DOMAIN_RESET write, then a second core reset whose packet has a word to 0x0005 behind bit 6, and a third segment checked in full; every request must be answered by the restarted core (fails on b11fd78, see below) |
 | `floor_margin_rule` | the traffic of `floor_margin` with L exactly 55 ticks above BOARD LATENCY of board 0; no tag may be late |
+| `time_record_bound` | no board plugged and an epoch 20 us after the SDRAM is ready; every time record that reaches the SDRAM pins must lie at or below the floor G - L of that moment, and each one due must be written (fails on b819f15, see below) |
+| `bin_shift_above` | BIN_SHIFT written as 16, 17, 100 and 0x100 must read 12 each time, and the `short` traffic is binned with k = 12 (fails on b819f15) |
+| `window_at_run` | four segments in which WINDOW[0] goes from 0 to 65535 in the packet right before the run, set while channels 0 and 4 send 14 Mtag/s each; every tag record and label count follows the new window (fails on b819f15) |
+| `reset_reference_epoch` | DOMAIN_RESET of the reference domain and an epoch request right after its response; one whole marker of index 0 must leave the pins and every board must join again within 20 us of it (fails on b819f15) |
+| `power_up_epoch` | an epoch requested as the reference domain leaves its power-up reset, answered before the 16 quiet periods end; the same checks as `reset_reference_epoch` (fails on b819f15) |
 
 A reset monitor in the testbench probes the reset synchronizers of all eight domains and both ports of every
 crossing FIFO: the four frame FIFOs, the record, upper request, upper response and stream crossings, and the
@@ -278,6 +283,39 @@ that L is exactly 55 ticks above the latency in force during the traffic. The la
 board's clock phase at the epoch (405 and 407 ticks have both been seen), so a change of timing can fail the premise
 without any tag being late. At 1915741 the latency was 407 ticks at both joins, L was 462, and no tag was late.
 
+`time_record_bound` checks the Records rule of *Correlator specification* exactly, where the general stream check
+lets the time records of the count before the epoch and the epoch's T_0 lead. No board is plugged, so every channel
+has the floor as its bound and the stream bound is at most G - L. The SDRAM model reports every word written into the
+ring, and the case takes the time of each time record from the write of its high word. G counts 25 ticks a reference
+period from the start edge of the last marker of index 0 at the pins, counted with one period more for the output
+registers and the reference taken 1 ppm faster than the oscillator offset of the bench. A time record T_k written
+before any such edge, or while that G less L lies below T_k, was decided before the bound reached it. Each T_k that
+the floor passed more than 10 us before the end must have been written, once and in order. The tighter rule applies
+to this case alone, because with a board joined the bound follows its watermark and channel delays, which the flow
+does not follow. On b819f15 the case finds T_0 written at 6.5 us, before any marker, and again 0.13 us after the
+epoch's marker, while the floor was at most -450 ticks.
+
+`window_at_run` sets run while the boards send, because the N-fold copy of the windows may lag a write by 140 core
+cycles and a tag sent a microsecond after the run, as in the other cases, reaches the N-fold unit after that. Tags
+that reach a board unit before the run are discarded and not counted, so the model takes, for each channel, the last
+CHANNEL TAGS tags sent in the segment. Every tag sent more than 1 us before the run was posted must be among the
+discarded ones, and every tag sent after its response among the counted ones. Each of the four segments meets the
+rebuild of the copy at another phase. On b819f15 the first tag records of segments 0 to 2 carry label 1 or 2 where
+the model, with a window of 65535, predicts 3.
+
+`reset_reference_epoch` and `power_up_epoch` watch the pins for 2,084 reference periods and 20 us after the reset,
+long enough for the marker that ends the lead-in. Exactly one marker of index 0 must be decoded, with its start
+symbol, idle period and 16 index bits, and every board must have joined within 20 us after its end. The boards of
+both cases lock after 1 us of regular reference, so that they can take a marker sent right after the quiet periods. In
+`power_up_epoch` the host times its request by the reset synchronizer of the reference domain, and the case fails
+unless the request was answered 0.3 us before the first rise of `ref_out`, so that it reached the domain in its
+quiet periods. On b819f15 both cases see no marker of index 0 and no join in the whole watch, and in
+`reset_reference_epoch` the reset monitor also finds the count restarted at 0 right after the reset.
+On a copy of that RTL whose register unit saturates the whole written word and whose reference generator takes a
+request only once the quiet periods have ended, `bin_shift_above`, `reset_reference_epoch` and `power_up_epoch`
+pass, with the marker 2.40 us after the reset write and 1.90 us after the reset release, and the boards joined 3.05
+and 11.83 us after it.
+
 In `late` the model cannot see when a tag reaches the merge, so the case names the board whose latency
 exceeds L, and every tag of that board that its channels accept is predicted in CHANNEL LATE instead of the
 merged stream. The case also checks its premise: the board's LATENCY lies between the two values of L, and
@@ -358,6 +396,12 @@ bridge of 1334f5f.
 | a word behind bit 6 in its packet | the bridge of 1334f5f never releases its hold after the bit 6 word (its 1,024-cycle limit and its assertions removed), with the same-packet segment run first in a copy of the case | `reset_core_eager` | no response to the WRITE within 3,000 us |
 | no tag late with L 55 ticks above BOARD LATENCY | L set 32 ticks above it in a copy of the case | `floor_margin_rule` | CHANNEL LATE 79, 61, 80 and 61 on channels 0 to 3, MERGED 487 of 768 |
 | board latency premise of `floor_margin_rule` | a 400 ns reference cable for board 0 in a copy of the case | `floor_margin_rule` | LATENCY 107 ticks, the premise missed, and no tag late |
+| time records behind the stream bound | the RTL of b819f15 | `time_record_bound` | T_0 written at 6.535 us before any marker of index 0, and 0.130 us after the epoch's marker with the floor at most -450 ticks |
+| BIN_SHIFT above 12 stored as 12 | the RTL of b819f15 | `bin_shift_above` | 16, 17, 100 and 0x100 read 0, 1, 4 and 0, 2,013 of 8,192 bins wrong, WALK_HIGH_WATER 0 after the traffic |
+| labels of the tags right after a WINDOW write and the run | the RTL of b819f15 | `window_at_run` | label 1 or 2 instead of 3 on the first tag records of segments 0, 1 and 2, labels 1 to 3 wrong |
+| one marker of index 0 after a reference reset and an epoch request | the RTL of b819f15 | `reset_reference_epoch` | no marker of index 0 and no join in 228.4 us, led 0 |
+| one marker of index 0 after an epoch request in the quiet periods of power-up | the RTL of b819f15 | `power_up_epoch` | request answered at 1.696 us, `ref_out` started at 2.785 us, no marker of index 0 and no join in 228.4 us |
+| CHANNEL TAGS from the run | board 1 died and rejoined after the run in an early form of `window_at_run` | `window_at_run` | 31 tags of channel 4 discarded, at most 30 sent before the run was answered |
 
 The pair unit cases and `full_sifting_load` were run on the rebuilt pair unit as it stood in its own branch
 before it reached main, where they pass. `sifting_load` refuses tags for 2,666 of 19,717 cycles there, at most 15 in a row, and takes
