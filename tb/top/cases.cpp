@@ -1879,13 +1879,15 @@ Case window_at_run_case()
         spec.segments.push_back(segment);
     }
 
-    // the case tests the rule only if the model groups tags of both slots
+    // The case tests the rule only if the new window groups tags of both slots. With a window of 0 only tags at
+    // one time form such a group, which gives a handful in the four segments, against about 1,300 with 65535.
     spec.after = [](Flow& flow) {
         uint64_t grouped = flow.prediction().label[3];
         Log::get().note("window at run: %llu groups of label 3 predicted", static_cast<unsigned long long>(grouped));
-        if (grouped == 0)
-            flow.mismatch("no group of label 3 predicted, the case tests nothing");
-        flow.note_check("groups of both slots", 1, grouped == 0 ? 1 : 0);
+        if (grouped < 100)
+            flow.mismatch("%llu groups of label 3 predicted, fewer than 100, so the window is not tested",
+                          static_cast<unsigned long long>(grouped));
+        flow.note_check("groups of both slots", 1, grouped < 100 ? 1 : 0);
     };
     return spec;
 }

@@ -311,10 +311,15 @@ both cases lock after 1 us of regular reference, so that they can take a marker 
 unless the request was answered 0.3 us before the first rise of `ref_out`, so that it reached the domain in its
 quiet periods. On b819f15 both cases see no marker of index 0 and no join in the whole watch, and in
 `reset_reference_epoch` the reset monitor also finds the count restarted at 0 right after the reset.
-On a copy of that RTL whose register unit saturates the whole written word and whose reference generator takes a
-request only once the quiet periods have ended, `bin_shift_above`, `reset_reference_epoch` and `power_up_epoch`
-pass, with the marker 2.40 us after the reset write and 1.90 us after the reset release, and the boards joined 3.05
-and 11.83 us after it.
+Each of these cases was also run on a copy of that RTL with the fault removed, where it passes:
+
+| Case | Change in the copy | Result |
+|---|---|---|
+| `time_record_bound` | the tag filter takes a bound only if it lies at most 2^17 ticks behind G or 255 ahead, never in the epoch cycle | T_0 written 2.37 us after the marker, with the floor at most 100 ticks |
+| `bin_shift_above` | the register unit saturates the whole written word | every bin matches |
+| `window_at_run` | the N-fold unit refuses tags for 200 cycles after any change of a window or of NFOLD_ENABLE | every record and label count matches |
+| `reset_reference_epoch` | the reference generator takes a request only once the quiet periods have ended | marker 2.40 us after the reset write, boards joined 3.05 us after it |
+| `power_up_epoch` | the same | marker 1.90 us after the reset release, boards joined 11.83 us after it |
 
 In `late` the model cannot see when a tag reaches the merge, so the case names the board whose latency
 exceeds L, and every tag of that board that its channels accept is predicted in CHANNEL LATE instead of the
@@ -402,6 +407,9 @@ bridge of 1334f5f.
 | one marker of index 0 after a reference reset and an epoch request | the RTL of b819f15 | `reset_reference_epoch` | no marker of index 0 and no join in 228.4 us, led 0 |
 | one marker of index 0 after an epoch request in the quiet periods of power-up | the RTL of b819f15 | `power_up_epoch` | request answered at 1.696 us, `ref_out` started at 2.785 us, no marker of index 0 and no join in 228.4 us |
 | CHANNEL TAGS from the run | board 1 died and rejoined after the run in an early form of `window_at_run` | `window_at_run` | 31 tags of channel 4 discarded, at most 30 sent before the run was answered |
+| time records due are written | the tag filter never takes a bound, in a copy of the RTL of b819f15 | `time_record_bound` | 0 time records written since the epoch, 2 due |
+| premise of `window_at_run` | WINDOW[0] written as 0 at the run in a copy of the case | `window_at_run` | 1 group of label 3 predicted, fewer than 100 |
+| premise of `power_up_epoch` | the request sent 3 us after the reset release in a copy of the case | `power_up_epoch` | answered at 4.226 us, after `ref_out` started at 2.785 us |
 
 The pair unit cases and `full_sifting_load` were run on the rebuilt pair unit as it stood in its own branch
 before it reached main, where they pass. `sifting_load` refuses tags for 2,666 of 19,717 cycles there, at most 15 in a row, and takes
