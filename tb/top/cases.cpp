@@ -1703,6 +1703,297 @@ Case floor_margin_rule_case()
     return spec;
 }
 
+// Link clock stops and the board rejoins, and channel delays at the latency margin
+
+uint32_t channel_counts(Flow& flow, int board, int offset)
+{
+    uint32_t sum = 0;
+    for (int channel = 4 * board; channel < 4 * board + 4; ++channel)
+        sum += flow.host().read(address::channel_base + 4 * channel + offset);
+    return sum;
+}
+
+// A board whose forwarded clock and lanes stop for length_us from start_us after the epoch
+struct ClockStop {
+    int board = 0;
+    double start_us = 25;
+    double length_us = 5;
+    uint64_t seed = 1;
+};
+
+// A join needs a judged clock-rate window with a good count. The death comes within 1.2 us of the stop, and the
+// window of its link restart and the two after it are not judged, so the next one ends within 12.8 us of the
+// death. A judged window with a good count ends within two windows (6.4 us) of the clock's return. The board
+// sends no tag from the flush margin before the stop until the later of these bounds, with 0.5 us for the
+// crossing, so that every tag it sends must be accepted.
+double rejoin_bound_us(const ClockStop& stop)
+{
+    return std::max(stop.start_us + 1.2 + 12.8, stop.start_us + stop.length_us + 6.4) + 0.5;
+}
+
+constexpr double rejoin_tags_us = 25;
+
+// Stop the board's link, then check that every tag it sent was accepted and that the gap log holds one death
+// and one join since the stop
+void stop_and_rejoin(Flow& flow, const ClockStop& stop)
+{
+    Board& board = flow.bench().board(stop.board);
+    Scheduler& scheduler = flow.bench().scheduler();
+    int number = stop.board;
+    scheduler.at(flow.after_epoch(stop.start_us), [&board, number] {
+        Log::get().note("board %d: forwarded clock and lanes stop", number);
+        board.set_mode(Board::Mode::silent);
+    });
+    scheduler.at(flow.after_epoch(stop.start_us + stop.length_us), [&board, number] {
+        Log::get().note("board %d: forwarded clock and lanes run again, locked with a valid count", number);
+        board.set_mode(Board::Mode::normal);
+    });
+
+    // keep the counts and the newest gap log entry from before the stop
+    uint32_t tags_before = channel_counts(flow, number, 0);
+    size_t sent_before = board.sent().size();
+    std::vector<uint32_t> log_before = flow.host().read(address::gap_log, 2);
+
+    // count the accepted tags once the last one has passed
+    flow.wait_after_epoch(rejoin_bound_us(stop) + rejoin_tags_us + 5);
+    size_t sent = board.sent().size() - sent_before;
+    uint32_t accepted = channel_counts(flow, number, 0) - tags_before;
+    Log::get().note("board %d: %zu tags sent in the segment, CHANNEL TAGS rose by %u", number, sent, accepted);
+    uint64_t failed = 0;
+    if (accepted != sent || sent == 0) {
+        ++failed;
+        flow.mismatch("board %d: %u of %zu tags accepted around a link stop of %.1f us", number, accepted, sent,
+                      stop.length_us);
+    }
+    flow.note_check("tags of a rejoined board", 1, failed);
+
+    // find the gap log entries of the board since the stop, oldest first
+    std::vector<uint32_t> log = flow.host().read(address::gap_log, 32);
+    int newer = 16;
+    for (int entry = 0; entry < 16; ++entry)
+        if ((log_before[0] >> 31) && log[2 * entry] == log_before[0] && log[2 * entry + 1] == log_before[1]) {
+            newer = entry;
+            break;
+        }
+    std::vector<std::pair<int, unsigned>> events;
+    std::vector<double> times;
+    for (int entry = newer - 1; entry >= 0; --entry) {
+        uint32_t first = log[2 * entry];
+        uint32_t second = log[2 * entry + 1];
+        if (!(first >> 31) || static_cast<int>((first >> 16) & 3) != number)
+            continue;
+        double time_us = static_cast<double>((first & 0xFFFF) << 16 | (second & 0xFFFF)) * tick_ns / 1000;
+        events.push_back({static_cast<int>((first >> 24) & 1), (second >> 16) & 0x3F});
+        times.push_back(time_us);
+        Log::get().note("gap log: board %d %s, cause %02x, at %.2f us", number, events.back().first ? "joined" : "dead",
+                        events.back().second, time_us);
+    }
+
+    // expect one death by silence, sync or clock rate and one join
+    failed = 0;
+    bool one_each = events.size() == 2 && events[0].first == 0 && events[0].second != 0 &&
+                    (events[0].second & ~0x13u) == 0 && events[1].first == 1;
+    if (!one_each) {
+        ++failed;
+        for (size_t i = 1; i < events.size(); ++i)
+            if (events[i].first == 0 && events[i - 1].first == 1)
+                flow.mismatch("gap log: board %d dead again with cause %02x at %.2f us, %.2f us after its join",
+                              number, events[i].second, times[i], times[i] - times[i - 1]);
+        flow.mismatch("gap log: board %d has %zu events since its link stopped, expected one death and one join",
+                      number, events.size());
+    }
+    flow.note_check("one death and one join", 1, failed);
+}
+
+Segment clock_stop_segment(const ClockStop& stop)
+{
+    double end_us = stop.start_us + stop.length_us;
+    double resume_us = rejoin_bound_us(stop);
+    Segment segment;
+    segment.hits = hits(stop.seed, 12, resume_us + rejoin_tags_us + 2);
+    nonlinear_codes(segment.hits, stop.seed);
+    for (int channel = 0; channel < 16; ++channel)
+        if (channel / 4 != stop.board)
+            segment.hits.singles.push_back({channel, 1.5e6});
+    segment.hits.pairs.push_back({4 * ((stop.board + 1) % 4), 4 * ((stop.board + 2) % 4) + 1, 1e6, 20, 0.4});
+
+    // send the stopped board's tags up to the flush margin before the stop and from the rejoin bound on
+    std::mt19937_64 random(stop.seed);
+    for (int channel = 4 * stop.board; channel < 4 * stop.board + 4; ++channel) {
+        poisson_tags(segment, random, channel, 3e6, 12, stop.start_us - 3);
+        poisson_tags(segment, random, channel, 3e6, resume_us, resume_us + rejoin_tags_us);
+    }
+
+    ExpectedGap death;
+    death.board = stop.board;
+    death.kind = 0;
+    death.causes = 0x13;
+    death.from_us = stop.start_us;
+    death.to_us = stop.start_us + 10;
+    segment.gaps.push_back(death);
+    ExpectedGap join;
+    join.board = stop.board;
+    join.kind = 1;
+    join.from_us = end_us;
+    join.to_us = resume_us;
+    segment.gaps.push_back(join);
+    segment.during = [stop](Flow& flow) { stop_and_rejoin(flow, stop); };
+    return segment;
+}
+
+// Each board in turn stops its link for 4 to 11 us, at two phases half a clock-rate window apart
+Case clock_stop_case()
+{
+    Case spec;
+    spec.name = "clock_stop_rejoin";
+    spec.title = "link clocks stopped for 4 to 11 us, one death and one join each, no tag lost after the join";
+    spec.bench = drifting_bench();
+    spec.limit_us = 30000;
+    add(spec, reg::bin_shift, 10);
+    add(spec, reg::raw_mask, 0x1111);
+    add(spec, reg::key + 0, make_key(4, 0, 0, 0));
+    add(spec, reg::key + 1, make_key(1, 6, 1, 1));
+    add(spec, reg::key + 2, make_key(8, 13, 0, 1));
+    add(spec, reg::key + 3, make_key(12, 5, 1, 0));
+
+    const double lengths[4] = {4, 6.5, 9, 11};
+    for (int index = 0; index < 8; ++index) {
+        ClockStop stop;
+        stop.board = index % 4;
+        stop.start_us = index < 4 ? 25 : 26.6;
+        stop.length_us = lengths[index % 4];
+        stop.seed = 3101 + index;
+        spec.segments.push_back(clock_stop_segment(stop));
+    }
+    return spec;
+}
+
+// Board 2 at L 55 ticks above its latency, with channels 8 and 9 at the most negative DELAY and channels 10 and
+// 11 at the most positive one. It sends the tag of one channel every 82.5 ns, each channel's tags 330 ns apart,
+// so no tag waits in its queue.
+Case floor_delay_case()
+{
+    Case spec;
+    spec.name = "floor_delay";
+    spec.title = "board 2 with L 55 ticks above its latency and DELAY -2^19 and 2^19 - 1, no tag late";
+    spec.bench = drifting_bench();
+    spec.limit_us = 30000;
+    const int board = 2;
+    const int32_t delays[4] = {-(1 << 19), -(1 << 19), (1 << 19) - 1, (1 << 19) - 1};
+
+    // The board sends each tag as its count reaches the tag's own, so a tag frame lags G exactly as an idle frame.
+    spec.bench.boards[board].cable_ns = 1200;
+    spec.bench.boards[board].pipeline_ticks = 0;
+    add(spec, reg::bin_shift, 10);
+    add(spec, reg::raw_mask, 0xFFFF);
+    add(spec, reg::key + 0, make_key(8, 1, 0, 0));
+    add(spec, reg::key + 1, make_key(5, 10, 1, 0));
+    add(spec, reg::key + 2, make_key(11, 9, 1, 1));
+    for (int index = 0; index < 4; ++index)
+        add(spec, reg::delay + 4 * board + index, delay_value(delays[index]));
+
+    const double start_us = 12;
+    const uint64_t tags = 242;
+    Segment segment;
+    segment.hits = hits(5519, start_us, start_us + 22);
+    nonlinear_codes(segment.hits, 5519);
+    for (int channel = 0; channel < 16; ++channel)
+        if (channel / 4 != board)
+            segment.hits.singles.push_back({channel, 1.5e6 + 1e6 * (channel % 4)});
+    std::mt19937_64 random(5519);
+    uint64_t first = static_cast<uint64_t>(start_us * 1000 / tick_ns);
+    for (uint64_t index = 0; index < tags; ++index)
+        segment.custom[board].push_back({first + index * 165 / 8, static_cast<uint8_t>(random()),
+                                         static_cast<uint8_t>(index % 4), static_cast<uint8_t>(random() & 1)});
+
+    // count the late and accepted tags of each channel of the board
+    segment.during = [board, start_us, delays](Flow& flow) {
+        uint32_t limit = flow.host().read(reg::latency);
+        uint32_t latency = flow.host().read(address::board_base + 8 * board + 6) & 0xFFFF;
+        Log::get().note("floor delay: board %d LATENCY %u ticks after the epoch, L = %u", board, latency, limit);
+        uint64_t failed = 0;
+        if (latency + 55 > limit || latency + 58 < limit) {
+            ++failed;
+            flow.mismatch("board %d LATENCY %u ticks after the epoch with L = %u, the case needs L 55 to 58 ticks "
+                          "above it", board, latency, limit);
+        }
+        flow.note_check("floor delay premise", 1, failed);
+
+        auto sent_by_channel = [&flow, board] {
+            std::array<size_t, 4> sent{};
+            for (const SentTag& tag : flow.bench().board(board).sent())
+                ++sent[tag.tag.channel];
+            return sent;
+        };
+        std::array<size_t, 4> sent_before = sent_by_channel();
+        flow.wait_after_epoch(start_us + 30);
+        std::array<size_t, 4> sent_after = sent_by_channel();
+        failed = 0;
+        for (int index = 0; index < 4; ++index) {
+            int channel = 4 * board + index;
+            size_t count = sent_after[index] - sent_before[index];
+            uint32_t accepted = flow.host().read(address::channel_base + 4 * channel);
+            uint32_t late = flow.host().read(address::channel_base + 4 * channel + 1);
+            Log::get().note("floor delay: channel %d with DELAY %d, %zu tags sent, CHANNEL TAGS %u, LATE %u", channel,
+                            delays[index], count, accepted, late);
+            if (late != 0 || accepted != count || count == 0) {
+                ++failed;
+                flow.mismatch("channel %d with DELAY %d: %u of %zu tags late, %u accepted, L %u ticks above the "
+                              "board's latency", channel, delays[index], late, count, accepted, limit - latency);
+            }
+        }
+        flow.note_check("no late tag at the latency margin", 4, failed);
+    };
+    spec.segments.push_back(segment);
+
+    // set L 55 ticks above the latency of the board's join before the epoch
+    spec.setup = [board](Flow& flow) {
+        flow.host().wait_status(0xF00, 0xF00, 300, "every board joined before the epoch");
+        std::array<uint32_t, 4> latency{};
+        for (int index = 0; index < 4; ++index)
+            latency[index] = flow.host().read(address::board_base + 8 * index + 6) & 0xFFFF;
+        uint32_t limit = latency[board] + 55;
+        flow.host().write_ok(reg::latency, limit);
+        uint32_t got = flow.host().read(reg::latency);
+        Log::get().note("floor delay: BOARD LATENCY %u %u %u %u ticks before the epoch, L set to %u", latency[0],
+                        latency[1], latency[2], latency[3], limit);
+        uint64_t failed = 0;
+        if (got != limit) {
+            ++failed;
+            flow.mismatch("LATENCY reads %u after writing %u", got, limit);
+        }
+        if (latency[board] < 209 || latency[board] > 409) {
+            ++failed;
+            flow.mismatch("board %d LATENCY %u ticks, the case needs 209 to 409", board, latency[board]);
+        }
+        for (int index = 0; index < 4; ++index)
+            if (index != board && latency[index] + 200 > latency[board]) {
+                ++failed;
+                flow.mismatch("board %d LATENCY %u ticks, the case needs it 200 below board %d", index, latency[index],
+                              board);
+            }
+        flow.note_check("latency bound set", 5, failed);
+    };
+
+    // the model keeps every tag of a board within the contract, and no tag of the board waited behind another
+    spec.after = [board](Flow& flow) {
+        uint64_t late = 0;
+        for (int channel = 4 * board; channel < 4 * board + 4; ++channel)
+            late += flow.prediction().counters.channel_late[channel];
+        size_t queue = flow.bench().board(board).queue_high_water();
+        Log::get().note("floor delay: the model expects %llu late tags on board %d, its queue high-water %zu",
+                        static_cast<unsigned long long>(late), board, queue);
+        uint64_t failed = 0;
+        if (late != 0 || queue > 1) {
+            ++failed;
+            flow.mismatch("the model expects %llu late tags on board %d and its queue held %zu tags, the case needs "
+                          "none late and at most one due", static_cast<unsigned long long>(late), board, queue);
+        }
+        flow.note_check("floor delay model", 1, failed);
+    };
+    return spec;
+}
+
 }  // namespace
 
 std::vector<Case> all_cases()
@@ -1764,6 +2055,10 @@ std::vector<Case> all_cases()
     cases.push_back(core_reset_epoch_case());
     cases.push_back(core_reset_eager_case());
     cases.push_back(floor_margin_rule_case());
+
+    // link clock stops and delays at the latency margin
+    cases.push_back(clock_stop_case());
+    cases.push_back(floor_delay_case());
     return cases;
 }
 
