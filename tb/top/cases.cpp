@@ -1721,14 +1721,14 @@ struct ClockStop {
     uint64_t seed = 1;
 };
 
-// A join needs a judged clock-rate window with a good count. The death comes within 1.2 us of the stop, and the
-// window of its link restart and the two after it are not judged, so the next one ends within 12.8 us of the
-// death. A judged window with a good count ends within two windows (6.4 us) of the clock's return. The board
-// sends no tag from the flush margin before the stop until the later of these bounds, with 0.5 us for the
-// crossing, so that every tag it sends must be accepted.
+// A join needs a judged clock-rate window with a good count. The death comes within 1.2 us of the stop. Its
+// link restart takes 0.22 us and can hold two windows, which are not judged, nor are the two after them, so the
+// next judged window ends within 0.22 + 4 x 3.2 us of the death. A window with a good count is judged within
+// two windows (6.4 us) of the clock's return. The board sends no tag from the flush margin before the stop until
+// the later of these bounds, with 0.5 us for the crossing, so that every tag it sends must be accepted.
 double rejoin_bound_us(const ClockStop& stop)
 {
-    return std::max(stop.start_us + 1.2 + 12.8, stop.start_us + stop.length_us + 6.4) + 0.5;
+    return std::max(stop.start_us + 1.2 + 0.22 + 4 * 3.2, stop.start_us + stop.length_us + 6.4) + 0.5;
 }
 
 constexpr double rejoin_tags_us = 25;
@@ -1841,7 +1841,8 @@ Segment clock_stop_segment(const ClockStop& stop)
     return segment;
 }
 
-// Each board in turn stops its link for 4 to 11 us, at two phases half a clock-rate window apart
+// Each board in turn stops its link, for 4 and 6.5 us, then for 9 and 11 us at four phases a quarter of a
+// clock-rate window apart
 Case clock_stop_case()
 {
     Case spec;
@@ -1856,12 +1857,15 @@ Case clock_stop_case()
     add(spec, reg::key + 2, make_key(8, 13, 0, 1));
     add(spec, reg::key + 3, make_key(12, 5, 1, 0));
 
-    const double lengths[4] = {4, 6.5, 9, 11};
-    for (int index = 0; index < 8; ++index) {
+    std::vector<std::pair<double, double>> stops = {{4, 25}, {6.5, 25}};
+    for (double length : {9.0, 11.0})
+        for (int phase = 0; phase < 4; ++phase)
+            stops.push_back({length, 25 + 0.8 * phase});
+    for (size_t index = 0; index < stops.size(); ++index) {
         ClockStop stop;
-        stop.board = index % 4;
-        stop.start_us = index < 4 ? 25 : 26.6;
-        stop.length_us = lengths[index % 4];
+        stop.board = static_cast<int>(index % 4);
+        stop.length_us = stops[index].first;
+        stop.start_us = stops[index].second;
         stop.seed = 3101 + index;
         spec.segments.push_back(clock_stop_segment(stop));
     }

@@ -149,7 +149,7 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `reset_core_epoch` | before the first segment, one WRITE from CONTROL of the epoch request, a word to STATUS (status 3) and DOMAIN_RESET bit 6; STATUS bit 1 clear for 30 us after the reset whether or not the epoch takes place, then a new request, every board joining and a segment checked in full |
 | `reset_core_eager` | `reset_core` with two READs posted right behind the DOMAIN_RESET write, then a second core reset whose packet has a word to 0x0005 behind bit 6, and a third segment checked in full; every request must be answered by the restarted core (fails on b11fd78, see below) |
 | `floor_margin_rule` | the traffic of `floor_margin` with L exactly 55 ticks above BOARD LATENCY of board 0; no tag may be late |
-| `clock_stop_rejoin` | each board in turn stops its forwarded clock and lanes for 4, 6.5, 9 or 11 us at two phases; one death and one join in the gap log, and every tag that the board sent accepted (fails on b819f15, see below) |
+| `clock_stop_rejoin` | each board in turn stops its forwarded clock and lanes, for 4 and 6.5 us and for 9 and 11 us at four phases; one death and one join in the gap log, and every tag that the board sent accepted (fails on b819f15, see below) |
 | `floor_delay` | board 2 with L 55 ticks above its BOARD LATENCY of 305 ticks, channels 8 and 9 at DELAY -2^19 and 10 and 11 at 2^19 - 1, one tag every 82.5 ns; no tag may be late (fails on b819f15, see below) |
 
 A reset monitor in the testbench probes the reset synchronizers of all eight domains and both ports of every
@@ -280,19 +280,23 @@ that L is exactly 55 ticks above the latency in force during the traffic. The la
 board's clock phase at the epoch (405 and 407 ticks have both been seen), so a change of timing can fail the premise
 without any tag being late. At 1915741 the latency was 407 ticks at both joins, L was 462, and no tag was late.
 
-`clock_stop_rejoin` stops the forwarded clock and lanes of one board in each of eight segments, 25 or 26.6 us
-after the epoch, which is half a clock-rate window apart, for 4, 6.5, 9 or 11 us. The board keeps its lock and
-count, so its frames carry the right time when the clock returns. The board must die once and join once, because a
-window that started before a join is not judged. The board sends tags up to 3 us before the stop and again from a
-rejoin bound on, which is the later of 14.5 us after the stop and 6.9 us after the return. A join needs a judged
-window with a good count. The death comes within 1.2 us of the stop, the window of its link restart and the two
-after it are not judged, and the first window that lies wholly after the return ends within 6.4 us of it. Each
-segment checks that CHANNEL TAGS of the board rose by every tag that it sent, and that the gap log holds one death
-with cause bits 0, 1 or 4 and then one join since the stop. The flow fails any other gap record of the board as
-well. On b819f15 the four stops of 9 and 11 us fail. The board joins 0.9 us after its clock returns, dies again
-with cause 0x10 0.4 to 1.6 us later, when the window that held the silence ends, and joins again about 13 us
-after that, so 74 to 112 of its tags are lost. The stops of 4 and 6.5 us pass there, because the silence ends
-within the windows that follow the link restart.
+`clock_stop_rejoin` stops the forwarded clock and lanes of one board in each of ten segments, for 4 and 6.5 us
+from 25 us after the epoch, and for 9 and 11 us from 25, 25.8, 26.6 and 27.4 us, a quarter of a clock-rate window
+apart. The board keeps its lock and count, so its frames carry the right time when the clock returns. The board
+must die once and join once, because a window that started before a join is not judged. The board sends tags up
+to 3 us before the stop and again from a rejoin bound on, which is the later of 14.7 us after the stop and 6.9 us
+after the return. A join needs a judged window with a good count. The death comes within 1.2 us of the stop, its
+link restart of 0.22 us can hold two windows, neither they nor the two after them are judged, and the first
+window that lies wholly after the return ends within 6.4 us of it. Each segment checks that CHANNEL TAGS of the
+board rose by every tag that it sent, and that the gap log holds one death with cause bits 0, 1 or 4 and then one
+join since the stop. The flow fails any other gap record of the board as well. On b819f15 three stops fail, 9 us
+from 25 and 25.8 us and 11 us from 26.6 us. The board joins 0.9 us after its clock returns, dies again with cause
+0x10 0.3 to 1.7 us later, when the window that held the silence ends, and joins again 12.9 us after that, so 81
+to 103 of its tags are lost. The other stops pass there, because the silence ends within the windows that follow
+the link restart or the window that held it ends before the join. With the window in progress at a join left
+unjudged and the floor set by the board's time before the delay, in a copy of the RTL of b819f15 run through
+`SHEAVE_RTL_ROOT`, every check of `clock_stop_rejoin`, `floor_delay` and `floor_margin_rule` matched, and the
+latest join came 6.3 us after the return.
 
 `floor_delay` reads BOARD LATENCY of board 2 (a 1,200 ns reference cable, 305 ticks) from its join before the
 epoch and sets L 55 ticks above it. Board 2 sends a tag every 82.5 ns, each channel every 330 ns, so no tag waits
@@ -342,7 +346,7 @@ rewrite of a history entry on were planted in copies of the RTL of 11ee5d8 and r
 commit that added each row. The rows of `reset_core_epoch`, `reset_core_eager` and `floor_margin_rule` were run
 with the testbench of 1915741 on the RTL of b11fd78, apart from the word behind bit 6, which was planted in the
 bridge of 1334f5f. The rows of `clock_stop_rejoin` and `floor_delay` were run with the
-testbench of 0c07768, on the RTL of b819f15 or on copies of the case.
+testbench of the commit that last changed each case, on the RTL of b819f15 or on copies of the case.
 
 | Check | Bad input | Case | Result |
 |---|---|---|---|
@@ -386,8 +390,8 @@ testbench of 0c07768, on the RTL of b819f15 or on copies of the case.
 | a word behind bit 6 in its packet | the bridge of 1334f5f never releases its hold after the bit 6 word (its 1,024-cycle limit and its assertions removed), with the same-packet segment run first in a copy of the case | `reset_core_eager` | no response to the WRITE within 3,000 us |
 | no tag late with L 55 ticks above BOARD LATENCY | L set 32 ticks above it in a copy of the case | `floor_margin_rule` | CHANNEL LATE 79, 61, 80 and 61 on channels 0 to 3, MERGED 487 of 768 |
 | board latency premise of `floor_margin_rule` | a 400 ns reference cable for board 0 in a copy of the case | `floor_margin_rule` | LATENCY 107 ticks, the premise missed, and no tag late |
-| one death and one join after a link stop | the RTL of b819f15 | `clock_stop_rejoin` | the stops of 9 and 11 us at both phases: dead again with cause 10 0.4 to 1.6 us after the join |
-| every tag of a rejoined board accepted | the RTL of b819f15 | `clock_stop_rejoin` | 331 of 437, 339 of 434, 361 of 473 and 354 of 428 tags accepted in the same four stops |
+| one death and one join after a link stop | the RTL of b819f15 | `clock_stop_rejoin` | 9 us from 25 and 25.8 us and 11 us from 26.6 us: dead again with cause 10 1.3, 1.7 and 0.3 us after the join |
+| every tag of a rejoined board accepted | the RTL of b819f15 | `clock_stop_rejoin` | 336 of 437, 336 of 439 and 348 of 429 tags accepted in the same three stops |
 | no tag late at the margin with DELAY -2^19 or 2^19 - 1 | the RTL of b819f15 | `floor_delay` | CHANNEL LATE 61 of 61 on channels 8 and 9 |
 | board latency premise of `floor_delay` | a 400 ns reference cable for board 2 in a copy of the case | `floor_delay` | LATENCY 107 ticks, the premise missed |
 | L 55 to 58 ticks above the latency after the epoch | L raised by 5 ticks after it was set, in a copy of the case | `floor_delay` | L 60 ticks above LATENCY 305 |
