@@ -154,6 +154,8 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `window_at_run` | four segments in which WINDOW[0] goes from 0 to 65535 in the packet right before the run, set while channels 0 and 4 send 14 Mtag/s each; every tag record and label count follows the new window (fails on b819f15) |
 | `reset_reference_epoch` | DOMAIN_RESET of the reference domain and an epoch request right after its response; one whole marker of index 0 must leave the pins and every board must join again within 20 us of it (fails on b819f15) |
 | `power_up_epoch` | an epoch requested as the reference domain leaves its power-up reset, answered before the 16 quiet periods end; the same checks as `reset_reference_epoch` (fails on b819f15) |
+| `clock_stop_rejoin` | each board in turn stops its forwarded clock and lanes, for 4 and 6.5 us and for 9 and 11 us at four phases; one death and one join in the gap log, and every tag that the board sent accepted (fails on b819f15, see below) |
+| `floor_delay` | board 2 with L 55 ticks above its BOARD LATENCY of 305 ticks, channels 8 and 9 at DELAY -2^19 and 10 and 11 at 2^19 - 1, one tag every 82.5 ns; no tag may be late (fails on b819f15, see below) |
 
 A reset monitor in the testbench probes the reset synchronizers of all eight domains and both ports of every
 crossing FIFO: the four frame FIFOs, the record, upper request, upper response and stream crossings, and the
@@ -320,6 +322,34 @@ Each of these cases was also run on a copy of that RTL with the fault removed, w
 | `window_at_run` | the N-fold unit refuses tags for 200 cycles after any change of a window or of NFOLD_ENABLE | every record and label count matches |
 | `reset_reference_epoch` | the reference generator takes a request only once the quiet periods have ended | marker 2.40 us after the reset write, boards joined 3.05 us after it |
 | `power_up_epoch` | the same | marker 1.90 us after the reset release, boards joined 11.83 us after it |
+`clock_stop_rejoin` stops the forwarded clock and lanes of one board in each of ten segments, for 4 and 6.5 us
+from 25 us after the epoch, and for 9 and 11 us from 25, 25.8, 26.6 and 27.4 us, a quarter of a clock-rate window
+apart. The board keeps its lock and count, so its frames carry the right time when the clock returns. The board
+must die once and join once, because a window that started before a join is not judged. The board sends tags up
+to 3 us before the stop and again from a rejoin bound on, which is the later of 14.7 us after the stop and 6.9 us
+after the return. A join needs a judged window with a good count. The death comes within 1.2 us of the stop, its
+link restart of 0.22 us can hold two windows, neither they nor the two after them are judged, and the first
+window that lies wholly after the return ends within 6.4 us of it. Each segment checks that CHANNEL TAGS of the
+board rose by every tag that it sent, and that the gap log holds one death with cause bits 0, 1 or 4 and then one
+join since the stop. The flow fails any other gap record of the board as well. On b819f15 three stops fail, 9 us
+from 25 and 25.8 us and 11 us from 26.6 us. The board joins 0.9 us after its clock returns, dies again with cause
+0x10 0.3 to 1.7 us later, when the window that held the silence ends, and joins again 12.9 us after that, so 81
+to 103 of its tags are lost. The other stops pass there, because the silence ends within the windows that follow
+the link restart or the window that held it ends before the join. With the window in progress at a join left
+unjudged and the floor set by the board's time before the delay, in a copy of the RTL of b819f15 run through
+`SHEAVE_RTL_ROOT`, every check of `clock_stop_rejoin`, `floor_delay` and `floor_margin_rule` matched, and the
+latest join came 6.3 us after the return.
+
+`floor_delay` reads BOARD LATENCY of board 2 (a 1,200 ns reference cable, 305 ticks) from its join before the
+epoch and sets L 55 ticks above it. Board 2 sends a tag every 82.5 ns, each channel every 330 ns, so no tag waits
+behind another, and it sends each tag as its count reaches it, so its tag frames lag G as its idle frames do. Both
+delays share one segment, because L can only be set while stopped and the latency of a join after a second epoch
+can differ by a few ticks. The premise is a latency between 209 and 409 ticks, the other boards at least 200
+ticks below it, L 55 to 58 ticks above the latency after the epoch, at most one tag of board 2 due at a time and
+no late tag in the model, which drops a tag as late only below an earlier tag of its channel. The case counts
+the sent, accepted and late tags of each channel of board 2. On b819f15 all 61 tags of channels 8 and 9 are
+late and none of channels 10 and 11, because the floor is compared with the delayed time, and a tag 2^19 LSB
+(128 ticks) below its board's time falls below it.
 
 In `late` the model cannot see when a tag reaches the merge, so the case names the board whose latency
 exceeds L, and every tag of that board that its channels accept is predicted in CHANNEL LATE instead of the
@@ -357,7 +387,8 @@ and the row on tags sent was run with the testbench of 5e5093c changed in a copy
 rewrite of a history entry on were planted in copies of the RTL of 11ee5d8 and run with the testbench of the
 commit that added each row. The rows of `reset_core_epoch`, `reset_core_eager` and `floor_margin_rule` were run
 with the testbench of 1915741 on the RTL of b11fd78, apart from the word behind bit 6, which was planted in the
-bridge of 1334f5f.
+bridge of 1334f5f. The rows of `clock_stop_rejoin` and `floor_delay` were run with the
+testbench of the commit that last changed each case, on the RTL of b819f15 or on copies of the case.
 
 | Check | Bad input | Case | Result |
 |---|---|---|---|
@@ -410,6 +441,12 @@ bridge of 1334f5f.
 | time records due are written | the tag filter never takes a bound, in a copy of the RTL of b819f15 | `time_record_bound` | 0 time records written since the epoch, 2 due |
 | premise of `window_at_run` | WINDOW[0] written as 0 at the run in a copy of the case | `window_at_run` | 1 group of label 3 predicted, fewer than 100 |
 | premise of `power_up_epoch` | the request sent 3 us after the reset release in a copy of the case | `power_up_epoch` | answered at 4.226 us, after `ref_out` started at 2.785 us |
+| one death and one join after a link stop | the RTL of b819f15 | `clock_stop_rejoin` | 9 us from 25 and 25.8 us and 11 us from 26.6 us: dead again with cause 10 1.3, 1.7 and 0.3 us after the join |
+| every tag of a rejoined board accepted | the RTL of b819f15 | `clock_stop_rejoin` | 336 of 437, 336 of 439 and 348 of 429 tags accepted in the same three stops |
+| no tag late at the margin with DELAY -2^19 or 2^19 - 1 | the RTL of b819f15 | `floor_delay` | CHANNEL LATE 61 of 61 on channels 8 and 9 |
+| board latency premise of `floor_delay` | a 400 ns reference cable for board 2 in a copy of the case | `floor_delay` | LATENCY 107 ticks, the premise missed |
+| L 55 to 58 ticks above the latency after the epoch | L raised by 5 ticks after it was set, in a copy of the case | `floor_delay` | L 60 ticks above LATENCY 305 |
+| one tag of board 2 due at a time, no late tag in the model | the tags of the four channels at equal coarse counts, or a second tag of channel 8 with a lower code at the same count, in copies of the case | `floor_delay` | queue high-water 4; the model expects 1 late tag |
 
 The pair unit cases and `full_sifting_load` were run on the rebuilt pair unit as it stood in its own branch
 before it reached main, where they pass. `sifting_load` refuses tags for 2,666 of 19,717 cycles there, at most 15 in a row, and takes
