@@ -8,12 +8,12 @@ LPF     := constraints/sheave.lpf
 CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 export TMPDIR := /tmp
 
-.PHONY: all ci release regression lint test test-model test-units test-hist test-cdc test-top test-flow test-sta test-dp16kd synth netlist-smoke pack faults model full endpoint-timing fourstate coverage clean
+.PHONY: all ci release regression lint test test-model test-units test-hist test-cdc test-top test-flow test-sync test-sta test-dp16kd synth sync-check netlist-smoke pack faults model full endpoint-timing fourstate coverage clean
 
 all: ci
 
 # CI: everything below must pass within about twenty minutes
-ci: lint test synth pack faults
+ci: lint test synth sync-check pack faults
 
 # lint with Verilator and with Yosys read_slang
 lint:
@@ -25,7 +25,7 @@ lint:
 	verilator --lint-only -Wall --top-module DP16KD tb/top/DP16KD.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME --timing --top-module dp16kd_tb tb/dp16kd/dp16kd_tb.sv tb/top/DP16KD.v
 
-test: test-model test-units test-hist test-cdc test-top test-flow test-sta test-dp16kd
+test: test-model test-units test-hist test-cdc test-top test-flow test-sync test-sta test-dp16kd
 
 test-model:
 	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
@@ -51,6 +51,10 @@ test-top:
 test-flow:
 	tests/flow_checks.py $(BUILD)/flow-checks
 
+# planted failures of the synchronizer input check
+test-sync:
+	tests/sync_checks.py $(BUILD)/sync-checks
+
 # planted inputs of the endpoint timing report
 test-sta:
 	tests/sta_checks.py $(BUILD)/sta-checks
@@ -64,6 +68,10 @@ test-dp16kd:
 # synthesis of the whole design
 synth: $(LPF)
 	scripts/stage synth $(BUILD)/stamps $(RTL) scripts/synth.sh scripts/ecp5_io_cells.v -- scripts/synth.sh $(BUILD)/synth $(RTL)
+
+# first flop of every synchronizer fed by a flop
+sync-check: synth
+	scripts/sync_check.py $(BUILD)/synth/$(TOP).json
 
 # top-level smoke test on the synthesized netlist, outside CI
 netlist-smoke: synth
