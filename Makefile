@@ -8,7 +8,7 @@ LPF     := constraints/sheave.lpf
 CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 export TMPDIR := /tmp
 
-.PHONY: all ci release regression lint test test-model test-units test-hist test-cdc test-top test-flow test-sync test-sta test-dp16kd synth sync-check netlist-smoke pack faults model full endpoint-timing fourstate coverage clean
+.PHONY: all ci release regression lint test test-model test-units test-hist test-cdc test-cdc-reset test-top test-flow test-sync test-sta test-dp16kd synth sync-check netlist-smoke pack faults model full endpoint-timing fourstate coverage clean
 
 all: ci
 
@@ -25,7 +25,7 @@ lint:
 	verilator --lint-only -Wall --top-module DP16KD tb/top/DP16KD.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME --timing --top-module dp16kd_tb tb/dp16kd/dp16kd_tb.sv tb/top/DP16KD.v
 
-test: test-model test-units test-hist test-cdc test-top test-flow test-sync test-sta test-dp16kd
+test: test-model test-units test-hist test-cdc test-cdc-reset test-top test-flow test-sync test-sta test-dp16kd
 
 test-model:
 	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
@@ -43,6 +43,10 @@ test-hist:
 
 test-cdc:
 	formal/cdc_fifo/run.sh $(BUILD)/formal-cdc
+
+# crossing FIFO with one side in reset and its clock stopped
+test-cdc-reset:
+	tb/cdc/run.sh $(BUILD)/tb-cdc
 
 test-top:
 	SHEAVE_JOBS=$${SHEAVE_JOBS:-6} tb/top/run.sh "short reset_bridge" $(BUILD)/tb-top

@@ -22,8 +22,9 @@ Yices, g++ 12 and Python 3. Outside CI, `make model` also needs the Debian packa
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator `-Wall` and Yosys read_slang lint of the whole design and of the block RAM model |
-| `make test` | model unit tests, unit testbenches, the crossing FIFO proofs, the top-level cases `short` and `reset_bridge`, the flow and timing report checks with their planted failures, and the block RAM model against the wrapper |
+| `make test` | model unit tests, unit testbenches, the crossing FIFO proofs and its testbench with a stopped clock, the top-level cases `short` and `reset_bridge`, the flow, timing report and synchronizer checks with their planted failures, and the block RAM model against the wrapper |
 | `make synth` | synthesis of the whole design with `synth_ecp5 -nowidelut` |
+| `make sync-check` | fails when the first flop of a synchronizer in the synthesized netlist takes its input from anything but a flop (scripts/sync_check.py, about 5 s) |
 | `make pack` | pin and bank check, then `nextpnr-ecp5 --pack-only` with the real constraints |
 | `make faults` | plants every fault of tests/faults.tsv in a copy and checks that its test catches it |
 | `make model` | the Murphi models of the histogram bank protocol and their planted faults (outside CI) |
@@ -46,9 +47,20 @@ The CI test command is:
     make -j4 ci
 
 It lints, runs the model's unit tests, the unit testbenches, the crossing FIFO proofs, the
-top-level cases `short` and `reset_bridge`, the flow and timing report checks and the block RAM
-model test, synthesizes and packs the whole design, and checks that every planted fault is caught.
+top-level cases `short` and `reset_bridge`, the flow, timing report and synchronizer checks and the
+block RAM model test, synthesizes the whole design, checks its synchronizer inputs, packs it, and
+checks that every planted fault is caught.
 On a clean clone with an empty HOME it took 592 s at 0152536, with other runs on the machine.
+
+The synchronizer check finds the synchronizers by what synthesis keeps of them: the stages wires
+of each sync_bits instance beside its clk, in and out wires, and the async_reg wires and source
+lines of reset_sync. The first flop of a level synchronizer must take its D from the Q of another
+flop and have no enable or synchronous set or reset driven by logic. A flop output changes once at
+each edge of its clock, while a LUT, a carry or a distributed RAM can pulse between edges, and a
+constant means that nothing crosses. The first flop of a reset synchronizer takes the constant
+release level, because its crossing input is the asynchronous set. That input is listed and not
+checked. The check also fails when it finds no level or no reset synchronizer, or cannot read the
+netlist.
 
 ## Status
 
@@ -184,3 +196,10 @@ testbenches and flow are those of 4258b18.
 20. The link unit's core side reaches 205.8 MHz out of context on seed 1 (release run of 4258b18)
     but 197.7 MHz on seed 2 at 5540903, against 200, limited by the count memory read and its
     forwarding path and by the board unit.
+21. The crossing FIFO breaks two rules of *Correlator specification*, sections Crossings and Resets.
+    Its handshake signals write_request, read_request and read_ack are decoded from two-bit states,
+    so in the synthesized design a LUT4 feeds the first synchronizer flop of each, in all ten
+    crossing FIFOs: `make sync-check` fails 30 of 293 first flops in 20 synchronizers. A side whose
+    clock stops and whose reset asserts is not seen by the other side, which stays active: all six
+    tb/cdc cases fail, and in `read_stopped_256` the write side accepts 152 words during the reset.
+    `make ci` fails at both until the FIFO is mended.

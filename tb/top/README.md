@@ -149,6 +149,12 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `reset_core_epoch` | before the first segment, one WRITE from CONTROL of the epoch request, a word to STATUS (status 3) and DOMAIN_RESET bit 6; STATUS bit 1 clear for 30 us after the reset whether or not the epoch takes place, then a new request, every board joining and a segment checked in full |
 | `reset_core_eager` | `reset_core` with two READs posted right behind the DOMAIN_RESET write, then a second core reset whose packet has a word to 0x0005 behind bit 6, and a third segment checked in full; every request must be answered by the restarted core (fails on b11fd78, see below) |
 | `floor_margin_rule` | the traffic of `floor_margin` with L exactly 55 ticks above BOARD LATENCY of board 0; no tag may be late |
+| tb/cdc `read_stopped_256` | a crossing FIFO alone, depth 256, both clocks 100 MHz, the reader taking every second word, its read clock stopped and its read reset asserted in mid-traffic; the write side not ready and taking nothing, then the handshake and every later word read in order (fails on b819f15, CI) |
+| tb/cdc `write_stopped_256` | the same FIFO holding words when its write clock stops and its write reset asserts; the read side shows no data, then the handshake and every later word read in order (fails on b819f15, CI) |
+| tb/cdc `read_stopped_16` | `read_stopped_256` at depth 16 with a 150 MHz writer offering a word every second cycle and a 100 MHz reader taking every word (fails on b819f15, CI) |
+| tb/cdc `write_stopped_16` | `write_stopped_256` with the FIFO of `read_stopped_16` (fails on b819f15, CI) |
+| tb/cdc `read_stopped_frame` | `read_stopped_256` in the form of a frame FIFO: registered valid, depth 16, 125 MHz to 150 MHz, each side active every second cycle (fails on b819f15, CI) |
+| tb/cdc `write_stopped_frame` | `write_stopped_256` with the FIFO of `read_stopped_frame`, as on an unplugged link (fails on b819f15, CI) |
 
 A reset monitor in the testbench probes the reset synchronizers of all eight domains and both ports of every
 crossing FIFO: the four frame FIFOs, the record, upper request, upper response and stream crossings, and the
@@ -305,6 +311,29 @@ the core clock, by probes that `tb/top/probes.vlt` makes public:
 A broken assumption is an error from the source `assertion` and fails the case, and a missing probe fails it
 too. `--head-wait-us N` on the testbench binary lowers the allowed wait. Neither assertion runs on the netlist.
 
+## Crossing FIFO with a stopped clock
+
+    tb/cdc/run.sh [BUILDDIR]
+
+`make test` runs the six tb/cdc cases side by side in one Verilator simulation of about 10 us, which takes
+about 10 s to build and run. Each case has its own FIFO (32-bit words, sequence numbers as data) and clocks.
+The read clock starts 0.31 of a period late, so that equal clocks do not share their edges. After the
+power-up reset both sides run traffic for 2 us. Then one clock stops after a falling edge, and 200.37 ns later
+that side's reset asserts between edges, as the bridge clock watch does after its 0.85 us. The other side
+pauses until the reset, so a stopped reader leaves room in the FIFO and a stopped writer leaves words in it.
+The reset stays asserted for 5 us, the clock then runs again, and the reset is released after 10 cycles, as a
+reset synchronizer does.
+
+A reset reaches the other side about three of its cycles later (*Correlator specification*, section Resets),
+so each side may still transfer in its first four edges after the assertion, and at every later edge until
+the release the write side must be not ready and the read side must show no data. Words read in those four
+edges must follow in order. After the release the write side must become ready within 64 cycles of the slower
+clock, which allows four handshake phases and the pointer clear at about three cycles each, with room for
+another encoding. The first word read after the release must be the first written after it, every later word
+must follow in order, and all of them must be read, at least 50, before the case ends 6 us after the writer
+stops. No transfer may happen before the power-up reset has ended. Each case ends its log line with `RESULT`,
+and the script ends with `tb-cdc: N passed, M failed`; a build error, a missing result or a time-out fails it.
+
 ## Checks seen to fail
 
 Each of these checks was run once on a bad input, a fault planted in a copy of the RTL of 69fa1ed and run
@@ -314,7 +343,7 @@ and the row on tags sent was run with the testbench of 5e5093c changed in a copy
 rewrite of a history entry on were planted in copies of the RTL of 11ee5d8 and run with the testbench of the
 commit that added each row. The rows of `reset_core_epoch`, `reset_core_eager` and `floor_margin_rule` were run
 with the testbench of 1915741 on the RTL of b11fd78, apart from the word behind bit 6, which was planted in the
-bridge of 1334f5f.
+bridge of 1334f5f. The tb/cdc rows are the RTL of b819f15 itself, on which those cases fail.
 
 | Check | Bad input | Case | Result |
 |---|---|---|---|
@@ -358,6 +387,10 @@ bridge of 1334f5f.
 | a word behind bit 6 in its packet | the bridge of 1334f5f never releases its hold after the bit 6 word (its 1,024-cycle limit and its assertions removed), with the same-packet segment run first in a copy of the case | `reset_core_eager` | no response to the WRITE within 3,000 us |
 | no tag late with L 55 ticks above BOARD LATENCY | L set 32 ticks above it in a copy of the case | `floor_margin_rule` | CHANNEL LATE 79, 61, 80 and 61 on channels 0 to 3, MERGED 487 of 768 |
 | board latency premise of `floor_margin_rule` | a 400 ns reference cable for board 0 in a copy of the case | `floor_margin_rule` | LATENCY 107 ticks, the premise missed, and no tag late |
+| write side not ready while the read side is in reset without a clock | the RTL of b819f15 | tb/cdc `read_stopped_256` | write ready at 152 edges, 152 words accepted during the reset |
+| the same at depth 16 | the RTL of b819f15 | tb/cdc `read_stopped_16` and `read_stopped_frame` | 12 words accepted during the reset in each |
+| read side shows no data while the write side is in reset without a clock | the RTL of b819f15 | tb/cdc `write_stopped_256` | read valid at 226 edges, 113 words read during the reset |
+| the same at depth 16 | the RTL of b819f15 | tb/cdc `write_stopped_16` and `write_stopped_frame` | 13 and 14 words read during the reset |
 
 The pair unit cases and `full_sifting_load` were run on the rebuilt pair unit as it stood in its own branch
 before it reached main, where they pass. `sifting_load` refuses tags for 2,666 of 19,717 cycles there, at most 15 in a row, and takes
