@@ -33,7 +33,7 @@ module two_domains (
   logic [7:0] sum;
   assign sum = {count, count_gray} + {4'b0, count};
   assign request = sum[7];
-`elsif FLOP_REQUEST
+`else
   assign request = request_flop;
 `endif
 
