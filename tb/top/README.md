@@ -315,12 +315,13 @@ too. `--head-wait-us N` on the testbench binary lowers the allowed wait. Neither
 
     tb/cdc/run.sh [BUILDDIR]
 
-`make test` runs the six tb/cdc cases side by side in one Verilator simulation of about 10 us, which takes
+`make test` runs the six tb/cdc cases side by side in one Verilator simulation of about 16 us, which takes
 about 10 s to build and run. Each case has its own FIFO (32-bit words, sequence numbers as data) and clocks.
 The read clock starts 0.31 of a period late, so that equal clocks do not share their edges. After the
 power-up reset both sides run traffic for 2 us. Then one clock stops after a falling edge, and 200.37 ns later
-that side's reset asserts between edges, as the bridge clock watch does after its 0.85 us. The other side
-pauses until the reset, so a stopped reader leaves room in the FIFO and a stopped writer leaves words in it.
+that side's reset asserts between edges, as the bridge clock watch does after its 0.85 us. The writer
+pauses from a read-side stop until the reset, so the FIFO has room when the reset asserts. Before a
+write-side stop the reader pauses from 300 ns ahead of it until the reset, so the FIFO holds words.
 The reset stays asserted for 5 us, the clock then runs again, and the reset is released after 10 cycles, as a
 reset synchronizer does.
 
@@ -331,8 +332,8 @@ edges must follow in order. After the release the write side must become ready w
 clock, which allows four handshake phases and the pointer clear at about three cycles each, with room for
 another encoding. The first word read after the release must be the first written after it, every later word
 must follow in order, and all of them must be read, at least 50, before the case ends 6 us after the writer
-stops. No transfer may happen before the power-up reset has ended. Each case ends its log line with `RESULT`,
-and the script ends with `tb-cdc: N passed, M failed`; a build error, a missing result or a time-out fails it.
+stops. No transfer may happen before the power-up reset has ended. Each case prints its verdict on a `RESULT` line,
+and the script ends with `tb-cdc: N passed, M failed`. A build error, a missing result or a time-out fails it.
 
 ## Checks seen to fail
 
