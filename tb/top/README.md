@@ -156,6 +156,12 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `power_up_epoch` | an epoch requested as the reference domain leaves its power-up reset, answered before the 16 quiet periods end; the same checks as `reset_reference_epoch` (fails on b819f15) |
 | `clock_stop_rejoin` | each board in turn stops its forwarded clock and lanes, for 4 and 6.5 us and for 9 and 11 us at four phases; one death and one join in the gap log, and every tag that the board sent accepted (fails on b819f15, see below) |
 | `floor_delay` | board 2 with L 55 ticks above its BOARD LATENCY of 305 ticks, channels 8 and 9 at DELAY -2^19 and 10 and 11 at 2^19 - 1, one tag every 82.5 ns; no tag may be late (fails on b819f15, see below) |
+| tb/cdc `read_stopped_256` | a crossing FIFO alone, depth 256, both clocks 100 MHz, the reader taking every second word, its read clock stopped and its read reset asserted in mid-traffic; the write side not ready and taking nothing, then the handshake and every later word read in order (fails on b819f15, CI) |
+| tb/cdc `write_stopped_256` | the same FIFO holding words when its write clock stops and its write reset asserts; the read side shows no data, then the handshake and every later word read in order (fails on b819f15, CI) |
+| tb/cdc `read_stopped_16` | `read_stopped_256` at depth 16 with a 150 MHz writer offering a word every second cycle and a 100 MHz reader taking every word (fails on b819f15, CI) |
+| tb/cdc `write_stopped_16` | `write_stopped_256` with the FIFO of `read_stopped_16` (fails on b819f15, CI) |
+| tb/cdc `read_stopped_frame` | `read_stopped_256` in the form of a frame FIFO: registered valid, depth 16, 125 MHz to 150 MHz, each side active every second cycle (fails on b819f15, CI) |
+| tb/cdc `write_stopped_frame` | `write_stopped_256` with the FIFO of `read_stopped_frame`, as on an unplugged link (fails on b819f15, CI) |
 
 A reset monitor in the testbench probes the reset synchronizers of all eight domains and both ports of every
 crossing FIFO: the four frame FIFOs, the record, upper request, upper response and stream crossings, and the
@@ -378,6 +384,30 @@ the core clock, by probes that `tb/top/probes.vlt` makes public:
 A broken assumption is an error from the source `assertion` and fails the case, and a missing probe fails it
 too. `--head-wait-us N` on the testbench binary lowers the allowed wait. Neither assertion runs on the netlist.
 
+## Crossing FIFO with a stopped clock
+
+    tb/cdc/run.sh [BUILDDIR]
+
+`make test` runs the six tb/cdc cases side by side in one Verilator simulation of about 16 us, which takes
+about 10 s to build and run. Each case has its own FIFO (32-bit words, sequence numbers as data) and clocks.
+The read clock starts 0.31 of a period late, so that equal clocks do not share their edges. After the
+power-up reset both sides run traffic for 2 us. Then one clock stops after a falling edge, and 200.37 ns later
+that side's reset asserts between edges, as the bridge clock watch does after its 0.85 us. The writer
+pauses from a read-side stop until the reset, so the FIFO has room when the reset asserts. Before a
+write-side stop the reader pauses from 300 ns ahead of it until the reset, so the FIFO holds words.
+The reset stays asserted for 5 us, the clock then runs again, and the reset is released after 10 cycles, as a
+reset synchronizer does.
+
+A reset reaches the other side about three of its cycles later (*Correlator specification*, section Resets),
+so each side may still transfer in its first four edges after the assertion, and at every later edge until
+the release the write side must be not ready and the read side must show no data. Words read in those four
+edges must follow in order. After the release the write side must become ready within 64 cycles of the slower
+clock, which allows four handshake phases and the pointer clear at about three cycles each, with room for
+another encoding. The first word read after the release must be the first written after it, every later word
+must follow in order, and all of them must be read, at least 50, before the case ends 6 us after the writer
+stops. No transfer may happen before the power-up reset has ended. Each case prints its verdict on a `RESULT` line,
+and the script ends with `tb-cdc: N passed, M failed`. A build error, a missing result or a time-out fails it.
+
 ## Checks seen to fail
 
 Each of these checks was run once on a bad input, a fault planted in a copy of the RTL of 69fa1ed and run
@@ -388,7 +418,8 @@ rewrite of a history entry on were planted in copies of the RTL of 11ee5d8 and r
 commit that added each row. The rows of `reset_core_epoch`, `reset_core_eager` and `floor_margin_rule` were run
 with the testbench of 1915741 on the RTL of b11fd78, apart from the word behind bit 6, which was planted in the
 bridge of 1334f5f. The rows of `clock_stop_rejoin` and `floor_delay` were run with the
-testbench of the commit that last changed each case, on the RTL of b819f15 or on copies of the case.
+testbench of the commit that last changed each case, on the RTL of b819f15 or on copies of the case. The tb/cdc
+rows are the RTL of b819f15 itself, on which those cases fail.
 
 | Check | Bad input | Case | Result |
 |---|---|---|---|
@@ -447,6 +478,10 @@ testbench of the commit that last changed each case, on the RTL of b819f15 or on
 | board latency premise of `floor_delay` | a 400 ns reference cable for board 2 in a copy of the case | `floor_delay` | LATENCY 107 ticks, the premise missed |
 | L 55 to 58 ticks above the latency after the epoch | L raised by 5 ticks after it was set, in a copy of the case | `floor_delay` | L 60 ticks above LATENCY 305 |
 | one tag of board 2 due at a time, no late tag in the model | the tags of the four channels at equal coarse counts, or a second tag of channel 8 with a lower code at the same count, in copies of the case | `floor_delay` | queue high-water 4; the model expects 1 late tag |
+| write side not ready while the read side is in reset without a clock | the RTL of b819f15 | tb/cdc `read_stopped_256` | write ready at 152 edges, 152 words accepted during the reset |
+| the same at depth 16 | the RTL of b819f15 | tb/cdc `read_stopped_16` and `read_stopped_frame` | 12 words accepted during the reset in each |
+| read side shows no data while the write side is in reset without a clock | the RTL of b819f15 | tb/cdc `write_stopped_256` | read valid at 226 edges, 113 words read during the reset |
+| the same at depth 16 | the RTL of b819f15 | tb/cdc `write_stopped_16` and `write_stopped_frame` | 13 and 14 words read during the reset |
 
 The pair unit cases and `full_sifting_load` were run on the rebuilt pair unit as it stood in its own branch
 before it reached main, where they pass. `sifting_load` refuses tags for 2,666 of 19,717 cycles there, at most 15 in a row, and takes
