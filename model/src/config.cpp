@@ -13,7 +13,7 @@ bool Config::write(uint32_t address, uint32_t value)
     }
     switch (address) {
     case reg::latency: latency = value & 0xFFFF; return true;
-    case reg::bin_shift: bin_shift = value & 0xF; return true;
+    case reg::bin_shift: bin_shift = value > bin_shift_max ? bin_shift_max : value; return true;
     case reg::raw_mask: raw_mask = value & 0xFFFF; return true;
     case reg::nfold_channels: nfold_channels = value; return true;
     case reg::nfold_enable: nfold_enable = value & 0xFF; return true;

@@ -27,6 +27,18 @@ Prediction one_pair(unsigned bin_shift, int64_t coarse_step, int32_t delay, bool
 
 }  // namespace
 
+TEST(bin_shift_saturates)
+{
+    for (uint32_t value : {12u, 13u, 16u, 17u, 100u, 0x100u, 0xFFFFFFFFu}) {
+        Config config;
+        CHECK(config.write(reg::bin_shift, value));
+        CHECK_EQUAL(config.bin_shift, 12u);
+    }
+    Config config;
+    CHECK(config.write(reg::bin_shift, 5));
+    CHECK_EQUAL(config.bin_shift, 5u);
+}
+
 TEST(bin_rule)
 {
     CHECK_EQUAL(pair_bin(0, 0), 1024);
