@@ -409,14 +409,15 @@ valid never depends on ready. Gap events and pulses have no ready.
        idle
    * - ``nfold``
      - core
-     - merged tags, stream bound, slot channels and enables, 28 windows,
-       clear labels, label address, epoch
-     - merged tags with their final label, stream bound, label count,
-       overflow pulse, idle
+     - merged tags, stream bound and its valid flag, slot channels and
+       enables, 28 windows, clear labels, label address, epoch
+     - merged tags with their final label, stream bound and its valid flag,
+       label count, overflow pulse, idle
    * - ``tag_filter``
      - core
-     - tags with labels, stream bound, stream enable, raw mask, label
-       enables, gap events of four boards, stream restart, G, epoch
+     - tags with labels, stream bound and its valid flag, stream enable, raw
+       mask, label enables, gap events of four boards, stream restart, G,
+       epoch
      - 64-bit stream records, drop pulse, idle
    * - ``sdram_ctrl``
      - SDRAM

@@ -314,9 +314,10 @@ other, which the floor ensures.
 
 The merge also publishes a stream bound, a lower bound of the time of every
 tag that it releases later. It is the time of the oldest tag waiting at the
-output of the tree, or otherwise the time of the merge point. It is monotonic
-from the first cycle after reset, because it starts from the smallest input
-key and never from a reset value.
+output of the tree, or otherwise the time of the merge point. Until the
+merge's warm-up ends, 33 core cycles after reset or an epoch, it follows the
+reset value of G or the times before the epoch, so it is valid only from then
+on. It is monotonic while it is valid.
 
 The merge is a tree of 15 two-input nodes above 16 input buffers, one per
 channel. Each node holds, for either side, a head and the item behind it,
@@ -340,7 +341,12 @@ later.
 One tag stage follows the merge and feeds both the pair search and the N-fold
 counter. The bound that both see is the time of the tag held in that stage,
 or the merge's stream bound while the stage is empty, so the bound never
-exceeds the time of the tag that is presented with it. The merge releases at
+exceeds the time of the tag that is presented with it. A valid flag goes with
+the bound from the merge through this stage and the N-fold unit to the tag
+filter. It is clear from a reset or an epoch until the merge's stream bound is
+valid, and neither the N-fold unit nor the tag filter takes a bound while it
+is clear. The pair search needs no flag, because no tag reaches it before the
+bound is valid and its histories are empty until then. The merge releases at
 most one tag a clock. Each consumer can hold it back with its ready signal,
 and the backpressure reaches the channel and frame FIFOs.
 
@@ -694,8 +700,10 @@ the write of its own label takes the written count from the update pipeline.
 
 The N-fold unit passes each merged tag on to the tag filter in merged order
 with its group's final label (0 when it is in no group), together with a
-stream bound consistent with that output. A tag is held in the delay line
-until its group has closed, and all later tags wait behind it.
+stream bound consistent with that output. That bound is valid once the unit
+has released a tag or taken a valid input bound since the last reset or epoch.
+A tag is held in the delay line until its group has closed, and all later
+tags wait behind it.
 
 Stream
 ------
@@ -737,7 +745,7 @@ in *Correlator interface*, section Stream records.
   drop, and after any time record due before that tag.
 * The time record ``k`` carries ``T_k = k x 2^14 x 25`` coarse ticks (one
   each 1.64 ms, ``k`` counted from 0 at reset and at each epoch). It is
-  written once a tag has a coarse count at or after ``T_k``, or once the
+  written once a tag has a coarse count at or after ``T_k``, or once a valid
   stream bound is at or after ``T_k`` and within 2^20 ticks of ``G_coarse``.
   It therefore follows every tag record before ``T_k`` and precedes every tag
   record at or after ``T_k``.

@@ -13,6 +13,7 @@ module nfold
   input  logic                  tag_valid,
   output logic                  tag_ready,
   input  time_t                 stream_bound,
+  input  logic                  stream_bound_valid,
   input  logic [31:0]           slot_channels,
   input  logic [7:0]            slot_enable,
   input  logic [15:0]           window [NFOLD_PAIRS],
@@ -25,6 +26,7 @@ module nfold
   output logic                  out_valid,
   input  logic                  out_ready,
   output time_t                 out_bound,
+  output logic                  out_bound_valid,
   output logic                  overflow_pulse,
   output logic                  idle
 );
@@ -793,22 +795,25 @@ module nfold
   // is held. The input bound can trail tags already released, so it is taken
   // only when it is ahead. That test is registered and holds for the input
   // bound a cycle later, unless the output bound has changed meanwhile.
-  logic bound_known, bound_ahead, bound_changed;
+  logic bound_known, bound_ahead, bound_changed, bound_delay_valid;
+
+  assign out_bound_valid = bound_known;
 
   always_ff @(posedge clk) begin
-    bound_ahead <= reached(bound_delay[0], out_bound);
+    bound_delay_valid <= stream_bound_valid && !rst && !epoch;
+    bound_ahead       <= bound_delay_valid && reached(bound_delay[0], out_bound);
 
     bound_changed <= 1'b1;
     if (rst) begin
       bound_known <= 1'b0;
       out_bound   <= '0;
     end else if (epoch) begin
-      // time restarts at an epoch, so the next input bound is taken as it is
+      // time restarts at an epoch, so the next valid input bound is taken as it is
       bound_known <= 1'b0;
     end else if (release_now) begin
       bound_known <= 1'b1;
       out_bound   <= out_tag.time_;
-    end else if (reserved_none && !bound_known) begin
+    end else if (reserved_none && !bound_known && bound_delay_valid) begin
       bound_known <= 1'b1;
       out_bound   <= bound_delay[0];
     end else if (reserved_none && bound_ahead && !bound_changed) begin

@@ -14,6 +14,7 @@ module tag_filter
   /* verilator lint_off UNUSEDSIGNAL */
   input  time_t       stream_bound,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        stream_bound_valid,
   input  logic        stream_enable,
   input  logic [15:0] raw_mask,
   input  logic [255:0] label_enable,
@@ -53,7 +54,7 @@ module tag_filter
     taken.tag_valid   <= tag_valid && tag_ready && !rst;
     taken.tag         <= tag;
     taken.label       <= label;
-    taken.bound_valid <= !rst && !epoch;
+    taken.bound_valid <= stream_bound_valid && !rst && !epoch;
     taken.bound       <= stream_bound[TIME_BITS-1:FINE_BITS];
   end
 
@@ -354,15 +355,14 @@ module tag_filter
     else
       slot_due = stage[10].tag_valid && reached(stage[10].tag.time_[TIME_BITS-1:FINE_BITS], next_time);
 
-    // Ignore a bound far from G. The units ahead pass their old bound for some
-    // cycles after an epoch, and it would release a run of wrong time records.
-    // The window of 2^17 ticks (0.52 ms) holds the latency bound and the largest
-    // board lead, and an old bound falls inside it only after an epoch less than
-    // 0.78 ms after the last one, where it can release T_0 early at most.
+    // Ignore a bound far from G. The window of 2^17 ticks (0.52 ms) holds the
+    // latency bound and the largest board lead.
     from_g       = bound_done - g_now;
     bound_from_g <= from_g[31:17];
     bound_near   <= bound_done_valid && (bound_from_g == '0 || bound_from_g == '1);
     bound_due    = bound_near && reached(bound_done, next_time);
+    if (rst || epoch)
+      bound_near <= 1'b0;
 
     time_room = main_count <= 5'(QUEUE_DEPTH - 4);
     tag_room <= main_count <= 5'(QUEUE_DEPTH - 6);

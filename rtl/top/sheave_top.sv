@@ -428,6 +428,31 @@ module sheave_top
     .out_tag(merged_tag), .out_valid(merged_valid), .out_ready(merged_ready),
     .out_bound(merged_bound), .late_pulse(late_pulse), .idle(merge_idle));
 
+  // The merge passes bounds from the reset value of G, or from before an epoch,
+  // until its warm-up ends. Its bound therefore counts only from 33 cycles after
+  // a reset or an epoch, when the merge restarts its point.
+  localparam int MERGE_WARMUP = 33;
+
+  logic [5:0]  merge_settle;
+  logic        merged_bound_valid;
+
+  always_ff @(posedge core_clk)
+    if (core_rst || merge_epoch) begin
+      merge_settle       <= '0;
+      merged_bound_valid <= 1'b0;
+    end else if (!merged_bound_valid) begin
+      merge_settle       <= merge_settle + 1'b1;
+      merged_bound_valid <= merge_settle == 6'(MERGE_WARMUP - 1);
+    end
+
+`ifndef SYNTHESIS
+  // Check the warm-up count against the merge point
+  always_ff @(posedge core_clk)
+    if (!core_rst && merged_bound_valid != time_order.point_known)
+      $fatal(1, "sheave_top: merge bound valid %0d while the merge point known is %0d",
+             merged_bound_valid, time_order.point_known);
+`endif
+
   // Hand every merged tag to the pair unit and the N-fold counter. Each takes it in its
   // own cycle. The bound seen by both never passes the tag still held here. Once the
   // tag has left, the merge bound is at least its time, and it steps back only when
@@ -437,6 +462,7 @@ module sheave_top
   // of its own, which stops the unit's ready there.
   tag_t        fork_tag, spare_tag;
   time_t       fork_bound;
+  logic        fork_bound_valid;
   logic        pair_pending, nfold_pending, fork_drains;
   logic        spare_valid, merged_taken;
   logic        branch_ready [2];
@@ -474,11 +500,19 @@ module sheave_top
   always_ff @(posedge core_clk)
     if (merged_taken && !fork_drains) spare_tag <= merged_tag;
 
+  // Count a tag time as a valid bound, since no tag leaves the merge before its warm-up ends
+  always_ff @(posedge core_clk)
+    if (core_rst || merge_epoch)
+      fork_bound_valid <= 1'b0;
+    else if (fork_drains)
+      fork_bound_valid <= spare_valid || merged_valid || merged_bound_valid;
+
   // Slice 0 feeds the pair unit and slice 1 the N-fold counter. The bound of a
   // slice is the time of the tag at its output, or the fork bound while it is
   // empty, which no tag still to come can fall below.
   tag_t        branch_tag [2];
   time_t       branch_bound [2];
+  logic        nfold_bound_valid;
   logic        branch_valid [2], unit_ready [2], branch_empty [2];
   logic        pair_ready, nfold_ready;
 
@@ -505,6 +539,17 @@ module sheave_top
       end else if (offered && !spare_full) begin
         spare_full <= 1'b1;
       end
+    end
+
+    // Flag the bound of the N-fold slice only. The pair unit needs no flag, because
+    // no tag reaches it before the merge bound counts, and its histories are empty
+    // until then.
+    if (k == 1) begin : valid_flag
+      always_ff @(posedge core_clk)
+        if (core_rst || merge_epoch)
+          nfold_bound_valid <= 1'b0;
+        else if (!branch_valid[k] || unit_ready[k])
+          nfold_bound_valid <= spare_full || offered || fork_bound_valid;
     end
 
     always_ff @(posedge core_clk) begin
@@ -597,16 +642,17 @@ module sheave_top
   logic [7:0]  grouped_label;
   logic        grouped_valid, grouped_ready;
   time_t       grouped_bound;
+  logic        grouped_bound_valid;
 
   nfold coincidences (
     .clk(core_clk), .rst(core_unit_rst[6]), .epoch(nfold_epoch),
     .tag(branch_tag[1]), .tag_valid(branch_valid[1]), .tag_ready(nfold_ready),
-    .stream_bound(branch_bound[1]),
+    .stream_bound(branch_bound[1]), .stream_bound_valid(nfold_bound_valid),
     .slot_channels(slot_channels), .slot_enable(slot_enable), .window(window),
     .clear_labels(nfold_clear_labels), .clear_busy(nfold_clear_busy),
     .label_addr(label_addr), .label_count(label_count),
     .out_tag(grouped_tag), .out_label(grouped_label), .out_valid(grouped_valid),
-    .out_ready(grouped_ready), .out_bound(grouped_bound),
+    .out_ready(grouped_ready), .out_bound(grouped_bound), .out_bound_valid(grouped_bound_valid),
     .overflow_pulse(overflow_pulse), .idle(nfold_idle));
 
   logic [63:0] record;
@@ -615,8 +661,8 @@ module sheave_top
   tag_filter stream_filter (
     .clk(core_clk), .rst(core_unit_rst[7]), .epoch(filter_epoch),
     .tag(grouped_tag), .label(grouped_label), .tag_valid(grouped_valid), .tag_ready(grouped_ready),
-    .stream_bound(grouped_bound), .stream_enable(filter_stream_enable), .raw_mask(raw_mask),
-    .label_enable(label_enable),
+    .stream_bound(grouped_bound), .stream_bound_valid(grouped_bound_valid),
+    .stream_enable(filter_stream_enable), .raw_mask(raw_mask), .label_enable(label_enable),
     .gap_valid(filter_gap_valid), .gap_kind(filter_gap_kind), .gap_cause(filter_gap_cause),
     .gap_coarse(filter_gap_coarse),
     .stream_restart(filter_stream_restart), .g_coarse(filter_g_coarse),

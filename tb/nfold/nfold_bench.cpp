@@ -21,6 +21,9 @@ constexpr int reset_cycles = 8;
 // Tags start after the unit has settled on its configuration
 constexpr uint64_t first_offer = 400;
 
+// Before this cycle the input bound is flagged invalid and lies far ahead of every tag
+constexpr uint64_t first_valid_bound = 40;
+
 using unit::Offer;
 
 struct Stimulus {
@@ -102,7 +105,9 @@ Outcome simulate(const Stimulus& stimulus)
         top->tag_valid = offer;
         top->tag = offer ? (unit::wrap(tags[next].time) << 5) | uint64_t(tags[next].channel) << 1 | tags[next].basis
                          : 0;
-        top->stream_bound = unit::wrap(bound);
+        bool bound_valid = now >= first_valid_bound;
+        top->stream_bound = unit::wrap(bound_valid ? bound : bound + (int64_t(1) << 42));
+        top->stream_bound_valid = bound_valid;
         top->out_ready = !reset && random.chance(stimulus.ready_probability);
         top->clk = 0;
         top->eval();
@@ -123,7 +128,12 @@ Outcome simulate(const Stimulus& stimulus)
             }
             if (top->overflow_pulse)
                 ++outcome.overflows;
+            // the first valid input bound reaches the output two cycles later
+            if (now <= first_valid_bound + 1)
+                checker.expect(!top->out_bound_valid, "cycle %llu: out_bound valid before any valid input bound",
+                               (unsigned long long)now);
             if (now >= first_offer) {
+                checker.expect(top->out_bound_valid, "cycle %llu: out_bound not valid", (unsigned long long)now);
                 uint64_t out_bound = top->out_bound;
                 if (have_bound)
                     checker.expect(unit::at_or_after(out_bound, last_out_bound),
