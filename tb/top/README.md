@@ -314,7 +314,8 @@ and the row on tags sent was run with the testbench of 5e5093c changed in a copy
 rewrite of a history entry on were planted in copies of the RTL of 11ee5d8 and run with the testbench of the
 commit that added each row. The rows of `reset_core_epoch`, `reset_core_eager` and `floor_margin_rule` were run
 with the testbench of 1915741 on the RTL of b11fd78, apart from the word behind bit 6, which was planted in the
-bridge of 1334f5f.
+bridge of 1334f5f. The two rows of the stream bound's valid flag were planted in copies of
+the RTL of 821da24.
 
 | Check | Bad input | Case | Result |
 |---|---|---|---|
@@ -358,6 +359,8 @@ bridge of 1334f5f.
 | a word behind bit 6 in its packet | the bridge of 1334f5f never releases its hold after the bit 6 word (its 1,024-cycle limit and its assertions removed), with the same-packet segment run first in a copy of the case | `reset_core_eager` | no response to the WRITE within 3,000 us |
 | no tag late with L 55 ticks above BOARD LATENCY | L set 32 ticks above it in a copy of the case | `floor_margin_rule` | CHANNEL LATE 79, 61, 80 and 61 on channels 0 to 3, MERGED 487 of 768 |
 | board latency premise of `floor_margin_rule` | a 400 ns reference cable for board 0 in a copy of the case | `floor_margin_rule` | LATENCY 107 ticks, the premise missed, and no tag late |
+| stream bound valid from the end of the merge's warm-up | the flag set one cycle late (MERGE_WARMUP 34 in sheave_top) | `short` | stopped at 0.93 us: merge bound valid 0 while the merge point known is 1 |
+| N-fold output bound valid only after a valid input bound | the N-fold unit takes its first input bound whatever its flag | tb/nfold | every case fails: out_bound valid from cycle 9, and the invalid bound 2^42 LSB ahead taken, so the first tags leave below it |
 
 The pair unit cases and `full_sifting_load` were run on the rebuilt pair unit as it stood in its own branch
 before it reached main, where they pass. `sifting_load` refuses tags for 2,666 of 19,717 cycles there, at most 15 in a row, and takes
