@@ -419,7 +419,8 @@ commit that added each row. The rows of `reset_core_epoch`, `reset_core_eager` a
 with the testbench of 1915741 on the RTL of b11fd78, apart from the word behind bit 6, which was planted in the
 bridge of 1334f5f. The rows of `clock_stop_rejoin` and `floor_delay` were run with the
 testbench of the commit that last changed each case, on the RTL of b819f15 or on copies of the case. The tb/cdc
-rows are the RTL of b819f15 itself, on which those cases fail.
+rows are the RTL of b819f15 itself, on which those cases fail. The two rows of the stream bound's valid flag were
+planted in copies of the RTL of 821da24.
 
 | Check | Bad input | Case | Result |
 |---|---|---|---|
@@ -482,6 +483,8 @@ rows are the RTL of b819f15 itself, on which those cases fail.
 | the same at depth 16 | the RTL of b819f15 | tb/cdc `read_stopped_16` and `read_stopped_frame` | 12 words accepted during the reset in each |
 | read side shows no data while the write side is in reset without a clock | the RTL of b819f15 | tb/cdc `write_stopped_256` | read valid at 226 edges, 113 words read during the reset |
 | the same at depth 16 | the RTL of b819f15 | tb/cdc `write_stopped_16` and `write_stopped_frame` | 13 and 14 words read during the reset |
+| stream bound valid from the end of the merge's warm-up | the flag set one cycle late (MERGE_WARMUP 34 in sheave_top) | `short` | stopped at 0.93 us: merge bound valid 0 while the merge point known is 1 |
+| N-fold output bound valid only after a valid input bound | the N-fold unit takes its first input bound whatever its flag | tb/nfold | every case fails: out_bound valid from cycle 9, and the invalid bound 2^42 LSB ahead taken, so the first tags leave below it |
 
 The pair unit cases and `full_sifting_load` were run on the rebuilt pair unit as it stood in its own branch
 before it reached main, where they pass. `sifting_load` refuses tags for 2,666 of 19,717 cycles there, at most 15 in a row, and takes
