@@ -2023,6 +2023,10 @@ Case power_up_epoch_case()
         }
         flow.note_check("epoch in the quiet periods", 1, failed);
         check_one_epoch(flow, released, "after power-up");
+    };
+    return spec;
+}
+
 // Link clock stops and the board rejoins, and channel delays at the latency margin
 
 uint32_t channel_counts(Flow& flow, int board, int offset)
