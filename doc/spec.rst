@@ -795,7 +795,7 @@ in *Correlator interface*, section Stream records.
 * The time record ``k`` carries ``T_k = k x 2^14 x 25`` coarse ticks (one
   each 1.64 ms, ``k`` counted from 0 at reset and at each epoch). It is
   written once a tag has a coarse count at or after ``T_k``, or once a valid
-  stream bound is at or after ``T_k`` and within 2^20 ticks of ``G_coarse``.
+  stream bound is at or after ``T_k`` and within 2^17 ticks of ``G_coarse``.
   It therefore follows every tag record before ``T_k`` and precedes every tag
   record at or after ``T_k``.
 * Gap records are written where the event happens. Their position among the
