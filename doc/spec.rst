@@ -1566,9 +1566,12 @@ source register to its first destination register, setup included. The bound
 is the shorter of the two clock periods, which is never longer than the
 destination period. Each bit of a Gray-coded pointer or count must arrive
 within it, which keeps the bits of one Gray value from skewing into a later
-sample. The output of a two-flop synchronizer is not a timed path. A reset
-assertion is asynchronous and is not timed, and its release goes through the
-reset synchronizer of the receiving domain.
+sample. Every two-flop synchronizer takes its input straight from a register,
+because it would take a glitch of a decode for a level. Each handshake signal
+of a crossing FIFO is therefore a state bit of its own. The output of a
+two-flop synchronizer is not a timed path. A reset assertion is asynchronous
+and is not timed, and its release goes through the reset synchronizer of the
+receiving domain.
 
 The routed figure of a crossing is the worst delay between its two clocks
 over seeds 1 to 4 of commit 4258b18 (scripts/sta.py), from the table of clock

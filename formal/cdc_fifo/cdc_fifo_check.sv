@@ -18,6 +18,10 @@ module cdc_fifo_check (
   localparam int PAIR_STEPS = 90;
   localparam int READ_STEPS = 20;
 
+  // State encodings of the FIFO
+  localparam logic [1:0] W_ACTIVE = 2'b10;
+  localparam logic [1:0] R_ACTIVE = 2'b00;
+
   logic             write_ready;
   logic             read_valid;
   logic [WIDTH-1:0] read_data;
@@ -65,7 +69,7 @@ module cdc_fifo_check (
 
   // Until the reader pairs, the next entry it must see is the next write
   always @(posedge read_clk)
-    if (read_state != 2'd2) expected <= sequence_number;
+    if (read_state != R_ACTIVE) expected <= sequence_number;
     else if (read_valid && read_ready) expected <= expected + 1'b1;
 
   logic [DEPTH_LOG2:0] used;
@@ -74,20 +78,20 @@ module cdc_fifo_check (
 
   assign used         = write_pointer - read_pointer;
   assign expected_end = expected + WIDTH'(used);
-  assign paired       = (write_state == 2'd2) && (read_state == 2'd2);
+  assign paired       = (write_state == W_ACTIVE) && (read_state == R_ACTIVE);
 
 `ifndef LIVE
   // The data task asserts these facts again, because its proof runs faster
   // with them than with the facts assumed
   always @($global_clock) begin
     // Never a transfer in reset or unpaired
-    if (write_ready) assert (!write_rst && write_state == 2'd2);
-    if (read_valid) assert (!read_rst && read_state == 2'd2);
+    if (write_ready) assert (!write_rst && write_state == W_ACTIVE);
+    if (read_valid) assert (!read_rst && read_state == R_ACTIVE);
 
     // Pointers clear together
-    if (read_state == 2'd2 && $past(read_state) != 2'd2)
-      assert (write_pointer == '0 && read_pointer == '0 && write_state != 2'd2);
-    if (write_state == 2'd2 && $past(write_state) != 2'd2)
+    if (read_state == R_ACTIVE && $past(read_state) != R_ACTIVE)
+      assert (write_pointer == '0 && read_pointer == '0 && write_state != W_ACTIVE);
+    if (write_state == W_ACTIVE && $past(write_state) != W_ACTIVE)
       assert (write_pointer == '0 && read_pointer == '0);
     if (paired) assert (used <= (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2));
 

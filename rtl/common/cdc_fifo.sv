@@ -23,16 +23,18 @@ module cdc_fifo #(
 
   typedef logic [DEPTH_LOG2:0] pointer_t;
 
+  // Each handshake signal that crosses is a state bit of its own, because a
+  // decode of two bits can glitch into the synchronizer and be caught as a level.
   typedef enum logic [1:0] {
-    W_REQUEST = 2'd0,
-    W_CLEARED = 2'd1,
-    W_ACTIVE  = 2'd2
+    W_CLEARED = 2'b00,
+    W_REQUEST = 2'b01,
+    W_ACTIVE  = 2'b10
   } write_state_t;
 
   typedef enum logic [1:0] {
-    R_REQUEST = 2'd0,
-    R_ACK     = 2'd1,
-    R_ACTIVE  = 2'd2
+    R_ACTIVE  = 2'b00,
+    R_REQUEST = 2'b01,
+    R_ACK     = 2'b10
   } read_state_t;
 
   function automatic pointer_t to_gray(input pointer_t value);
@@ -44,10 +46,10 @@ module cdc_fifo #(
   // The power-up values stand in for a reset that may arrive without a
   // clock on the other side. They match the configured state of the FPGA.
   /* verilator lint_off PROCASSINIT */
-  write_state_t write_state = W_REQUEST;
+  (* fsm_encoding = "none" *) write_state_t write_state = W_REQUEST;
   pointer_t     write_pointer /* verilator public_flat_rd */ = '0;
   pointer_t     write_gray = '0;
-  read_state_t  read_state = R_REQUEST;
+  (* fsm_encoding = "none" *) read_state_t  read_state = R_REQUEST;
   pointer_t     read_pointer /* verilator public_flat_rd */ = '0;
   pointer_t     read_gray = '0;
   /* verilator lint_on PROCASSINIT */
@@ -61,9 +63,9 @@ module cdc_fifo #(
   pointer_t read_gray_seen;
   pointer_t write_gray_seen;
 
-  assign write_request = (write_state == W_REQUEST);
-  assign read_request  = (read_state == R_REQUEST);
-  assign read_ack      = (read_state == R_ACK);
+  assign write_request = write_state[0];
+  assign read_request  = read_state[0];
+  assign read_ack      = read_state[1];
 
   // Cross handshake and pointers
   sync_bits #(.WIDTH(1)) write_request_sync (
