@@ -1666,7 +1666,7 @@ clocks, so it bounds each crossing of that pair.
      - core, bridge
      - asynchronous assert, synchronized release
      - not timed
-   * - crossing FIFO reset handshake
+   * - crossing FIFO reset handshake, and the read reset to the write side
      - both sides of every crossing FIFO
      - four-phase handshake, two-flop synchronizers
      - within the figure of its FIFO's clock pair
@@ -1847,9 +1847,12 @@ both pointers clear together, and neither port accepts a transfer until both
 sides are out of reset and the handshake has completed. This also holds when
 one side has no clock, as on an unplugged link or a stopped bridge clock.
 While a FIFO is in this state its write side shows not ready and its read
-side shows no data. A write accepted in the few cycles before the reset
-reaches the write side is discarded with the rest of the contents, and
-entries written before a reset of the write side may still be read in order.
+side shows no data. The write side also samples the read reset through two
+flops of its own, so it shows not ready from the third write clock edge after
+a read reset asserts, even while the read clock is stopped. A write accepted
+in the few cycles before the reset reaches the write side is discarded with
+the rest of the contents, and entries written before a reset of the write side
+may still be read in order.
 At power-up the FIFOs rely on the device's initial register values. The
 toggle of a pulse synchronizer is never reset, so no reset can produce a
 pulse. The epoch request toggle is not reset either, for the same reason.

@@ -17,6 +17,7 @@ module cdc_fifo_check (
   localparam int DEPTH_LOG2 = 2;
   localparam int PAIR_STEPS = 90;
   localparam int READ_STEPS = 20;
+  localparam int READ_RESET_EDGES = 3;
 
   // State encodings of the FIFO
   localparam logic [1:0] W_ACTIVE = 2'b10;
@@ -57,10 +58,11 @@ module cdc_fifo_check (
     end
   endfunction
 
-  // Inputs change only with a rising edge of their own clock
+  // Inputs change only with a rising edge of their own clock, except that a
+  // reset asserts at any time, as its reset synchronizer does
   always @($global_clock) begin
-    if (!$rose(write_clk)) assume ($stable(write_rst) && $stable(write_valid));
-    if (!$rose(read_clk)) assume ($stable(read_rst) && $stable(read_ready));
+    if (!$rose(write_clk)) assume (!$fell(write_rst) && $stable(write_valid));
+    if (!$rose(read_clk)) assume (!$fell(read_rst) && $stable(read_ready));
   end
 
   // Number every accepted write
@@ -105,6 +107,18 @@ module cdc_fifo_check (
     end
   end
 
+  // Count the write clock edges that sample the read reset
+  logic [1:0] read_reset_edges = '0;
+
+  always @($global_clock)
+    if (!read_rst) read_reset_edges <= '0;
+    else if ($rose(write_clk) && $past(read_rst) && read_reset_edges != 2'(READ_RESET_EDGES))
+      read_reset_edges <= read_reset_edges + 2'd1;
+
+  // Refuse writes from the third write edge of a read reset, read clock or not
+  always @($global_clock)
+    if (read_reset_edges == 2'(READ_RESET_EDGES)) assert (!write_ready);
+
 `ifdef DATA
   // Every read is the next write of its session
   always @($global_clock) begin
@@ -119,6 +133,11 @@ module cdc_fifo_check (
     if (write_rst && paired) write_reset_seen <= 1'b1;
     cover (write_reset_seen && read_valid && read_ready && used == (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2));
   end
+
+  // Show the write side leaving its active state before the read state moves
+  always @($global_clock)
+    cover (read_rst && read_state == R_ACTIVE && !$past(write_rst) && $past(write_state) == W_ACTIVE &&
+           write_state != W_ACTIVE);
 `endif
 `else
   // Let each clock change at least every second step

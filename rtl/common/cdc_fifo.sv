@@ -60,6 +60,7 @@ module cdc_fifo #(
   logic     write_request_seen;
   logic     read_request_seen;
   logic     read_ack_seen;
+  logic     read_reset_seen;
   pointer_t read_gray_seen;
   pointer_t write_gray_seen;
 
@@ -81,6 +82,12 @@ module cdc_fifo #(
     .clk(write_clk), .in(read_gray), .out(read_gray_seen)
   );
 
+  // Watch the read reset from the write side, since a read side without a
+  // clock cannot raise its request
+  sync_bits #(.WIDTH(1)) read_reset_sync (
+    .clk(write_clk), .in(read_rst), .out(read_reset_seen)
+  );
+
   // Write side
   logic write_full;
   logic write_accept;
@@ -92,15 +99,17 @@ module cdc_fifo #(
 
   // A request is raised only after the last acknowledge was seen to fall,
   // and a reset never lowers it, so a stale acknowledge cannot end a new
-  // handshake.
+  // handshake. A read reset seen here always reaches the read state as well,
+  // because it is held until a read clock edge.
   always_ff @(posedge write_clk) begin
     case (write_state)
       W_ACTIVE:
-        if (write_rst || read_request_seen) write_state <= W_REQUEST;
+        if (write_rst || read_request_seen || read_reset_seen) write_state <= W_REQUEST;
       W_CLEARED:
         if (read_request_seen && !read_ack_seen)
           write_state <= W_REQUEST;
-        else if (!write_rst && !read_ack_seen && !read_request_seen && read_gray_seen == '0)
+        else if (!write_rst && !read_reset_seen && !read_ack_seen && !read_request_seen &&
+                 read_gray_seen == '0)
           write_state <= W_ACTIVE;
       default:
         if (read_ack_seen) write_state <= W_CLEARED;
