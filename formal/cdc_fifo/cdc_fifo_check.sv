@@ -17,6 +17,11 @@ module cdc_fifo_check (
   localparam int DEPTH_LOG2 = 2;
   localparam int PAIR_STEPS = 90;
   localparam int READ_STEPS = 20;
+  localparam int READ_RESET_EDGES = 3;
+
+  // State encodings of the FIFO
+  localparam logic [1:0] W_ACTIVE = 2'b10;
+  localparam logic [1:0] R_ACTIVE = 2'b00;
 
   logic             write_ready;
   logic             read_valid;
@@ -53,10 +58,11 @@ module cdc_fifo_check (
     end
   endfunction
 
-  // Inputs change only with a rising edge of their own clock
+  // Inputs change only with a rising edge of their own clock, except that a
+  // reset asserts at any time, as its reset synchronizer does
   always @($global_clock) begin
-    if (!$rose(write_clk)) assume ($stable(write_rst) && $stable(write_valid));
-    if (!$rose(read_clk)) assume ($stable(read_rst) && $stable(read_ready));
+    if (!$rose(write_clk)) assume (!$fell(write_rst) && $stable(write_valid));
+    if (!$rose(read_clk)) assume (!$fell(read_rst) && $stable(read_ready));
   end
 
   // Number every accepted write
@@ -65,7 +71,7 @@ module cdc_fifo_check (
 
   // Until the reader pairs, the next entry it must see is the next write
   always @(posedge read_clk)
-    if (read_state != 2'd2) expected <= sequence_number;
+    if (read_state != R_ACTIVE) expected <= sequence_number;
     else if (read_valid && read_ready) expected <= expected + 1'b1;
 
   logic [DEPTH_LOG2:0] used;
@@ -74,20 +80,20 @@ module cdc_fifo_check (
 
   assign used         = write_pointer - read_pointer;
   assign expected_end = expected + WIDTH'(used);
-  assign paired       = (write_state == 2'd2) && (read_state == 2'd2);
+  assign paired       = (write_state == W_ACTIVE) && (read_state == R_ACTIVE);
 
 `ifndef LIVE
   // The data task asserts these facts again, because its proof runs faster
   // with them than with the facts assumed
   always @($global_clock) begin
     // Never a transfer in reset or unpaired
-    if (write_ready) assert (!write_rst && write_state == 2'd2);
-    if (read_valid) assert (!read_rst && read_state == 2'd2);
+    if (write_ready) assert (!write_rst && write_state == W_ACTIVE);
+    if (read_valid) assert (!read_rst && read_state == R_ACTIVE);
 
     // Pointers clear together
-    if (read_state == 2'd2 && $past(read_state) != 2'd2)
-      assert (write_pointer == '0 && read_pointer == '0 && write_state != 2'd2);
-    if (write_state == 2'd2 && $past(write_state) != 2'd2)
+    if (read_state == R_ACTIVE && $past(read_state) != R_ACTIVE)
+      assert (write_pointer == '0 && read_pointer == '0 && write_state != W_ACTIVE);
+    if (write_state == W_ACTIVE && $past(write_state) != W_ACTIVE)
       assert (write_pointer == '0 && read_pointer == '0);
     if (paired) assert (used <= (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2));
 
@@ -100,6 +106,18 @@ module cdc_fifo_check (
       assert ((read_pointer - from_gray(read_gray_seen)) <= (write_pointer - from_gray(read_gray_seen)));
     end
   end
+
+  // Count the write clock edges that sample the read reset
+  logic [1:0] read_reset_edges = '0;
+
+  always @($global_clock)
+    if (!read_rst) read_reset_edges <= '0;
+    else if ($rose(write_clk) && $past(read_rst) && read_reset_edges != 2'(READ_RESET_EDGES))
+      read_reset_edges <= read_reset_edges + 2'd1;
+
+  // Refuse writes from the third write edge of a read reset, read clock or not
+  always @($global_clock)
+    if (read_reset_edges == 2'(READ_RESET_EDGES)) assert (!write_ready);
 
 `ifdef DATA
   // Every read is the next write of its session
@@ -115,6 +133,11 @@ module cdc_fifo_check (
     if (write_rst && paired) write_reset_seen <= 1'b1;
     cover (write_reset_seen && read_valid && read_ready && used == (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2));
   end
+
+  // Show the write side leaving its active state before the read state moves
+  always @($global_clock)
+    cover (read_rst && read_state == R_ACTIVE && !$past(write_rst) && $past(write_state) == W_ACTIVE &&
+           write_state != W_ACTIVE);
 `endif
 `else
   // Let each clock change at least every second step
