@@ -580,18 +580,25 @@ module board_unit
   end
 
   // Judge no window that holds a restart, nor the two after it, so that a
-  // count spanning the restart never kills a board that has just rejoined
+  // count spanning the restart never kills a board that has just rejoined.
+  // Judge no window that holds a join either, because it can span the time
+  // before the join in which the link clock was missing.
+  logic rate_joined;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rate_cycle  <= '0;
       rate_judged <= 1'b0;
       rate_clean  <= 1'b0;
       rate_primed <= 1'b0;
+      rate_joined <= 1'b0;
       rate_skip   <= 2'(RATE_SKIPPED);
     end else begin
       rate_cycle  <= rate_end ? '0 : tally_step(rate_cycle);
-      rate_judged <= rate_end && rate_primed && rate_clean && !restarting && (rate_skip == '0);
+      rate_judged <= rate_end && rate_primed && rate_clean && !restarting && !rate_joined && !join_now
+                  && (rate_skip == '0);
       rate_off    <= rate_outside;
+      rate_joined <= !rate_end && (rate_joined || join_now);
       if (restarting) rate_skip <= 2'(RATE_SKIPPED);
       else if (rate_end && rate_clean && rate_skip != '0) rate_skip <= rate_skip - 1'b1;
       if (rate_end) begin
