@@ -266,7 +266,7 @@ loads exactly as from a single FIFO. An entry keeps the basis and time bits
 34:0. The head takes bits 43:35 from the inside bound described below, which
 is correct while every tag inside lies within 2^33 LSB (8.4 ms) of that bound.
 A head waits in the merge for no more than ``L + 512`` coarse ticks plus
-``2^19`` LSB, far less.
+``2^20`` LSB, far less.
 
 With its head, each channel presents a bound, a time that no later tag of the
 channel can fall below. The bound must never pass a tag that is still inside
@@ -279,7 +279,10 @@ which the FIFO output is empty.
   the frame that entered while the unit was empty. A bound equal to the
   oldest tag's time is also correct.
 * While the unit is empty, the bound is the board watermark plus the
-  channel's delay, but never before the floor ``F = (G_F - L) << 12``.
+  channel's delay, but never before the channel's floor
+  ``F = ((G_F - L) << 12) + delay``. The floor applies to the board's time
+  before the delay is added, so a tag of a board that keeps its latency lies
+  above it at any delay.
 * A channel of a dead or not-joined board has the bound ``F``.
 
 L is the LATENCY register in coarse ticks (500, 2 us, at reset). ``G_F`` is
@@ -293,7 +296,8 @@ fall below a floor taken from ``G_coarse``, although the board met its
 latency, so the floor follows the frames' arrival instead. A table build
 holds back no frame (see `Channel calibration and delay`_). The 512-tick
 limit keeps a board whose channel FIFO is full from stalling the merge, so
-the merge waits at most ``L + 512`` coarse ticks for any board.
+no bound trails ``G_coarse`` by more than ``L + 512`` coarse ticks plus
+``2^19`` LSB.
 
 Time-order merge
 ----------------
@@ -1485,8 +1489,8 @@ more than 3.8 us.
 When a board dies, the following happens.
 
 * Its frame FIFO and its four channel FIFOs are flushed.
-* Its channels take the floor ``F`` as their bound, so the merge waits at most
-  L for them and the other channels keep counting.
+* Its channels take their floor ``F`` as their bound, so the merge waits at
+  most L plus 2^19 LSB for them and the other channels keep counting.
 * A gap event (kind 0, the cause, the G time) goes to the stream as a gap
   record and to GAP_LOG, and DEATHS counts it.
 * The link is restarted. Counted in core cycles from the death, ECLKSYNCB
@@ -2121,11 +2125,13 @@ Channel FIFO
 ~~~~~~~~~~~~
 
 The channel FIFO of one channel must hold the tags that arrive while its head
-waits for the other channels of its own board. A channel whose delay is
-larger than that of a sibling channel waits until the board watermark has
-moved past the difference, at most 2^20 LSB (1.024 us). If the FIFO filled
-first, it would block the frame FIFO, the sibling's watermark would stop, and
-the sibling's next tags would arrive below the floor and be dropped as late.
+waits for the other channels of its own board. A channel whose delay is larger
+than that of a sibling channel waits until the board watermark has moved past
+the difference, at most 2^20 LSB (1.024 us). The floor of each channel carries
+that channel's delay, so it does not change this wait for a board that keeps
+its latency. If the FIFO filled first, it would block the frame FIFO, the
+sibling's watermark would stop, and the sibling's next tags would arrive below
+the floor and be dropped as late.
 A link carries at most one frame every 24 ns, so when a board sends its tags
 as it detects them, ``D`` entries of one channel span at least
 ``(D - 1) x 24 ns`` of board time. 1.024 us needs 44 entries. The channel
@@ -2137,13 +2143,15 @@ delay.
 Frame FIFO
 ~~~~~~~~~~
 
-A head can wait in the merge for up to ``L + 512`` coarse ticks plus ``2^19``
-LSB, that is L, the limit of the floor's lag and the largest positive delay,
-4.56 us at the reset value of L. The frame FIFO holds
-264 frames, 256 in its store and 8 in its crossing. The store alone holds
-6.14 us of a link at its full frame rate, so it absorbs that wait without help
-from the channel FIFOs. You can raise L to about 3.6 us
-(890 ticks) before a board at full rate can overflow its frame FIFO.
+A head can wait in the merge for up to ``L + 512`` coarse ticks plus ``2^20``
+LSB, that is L, the limit of the floor's lag and the range of the delays. The
+head's own channel can have the largest positive delay while another channel
+rests at its floor with the largest negative delay. This is 5.07 us at the
+reset value of L. The frame FIFO holds 264 frames, 256 in its store and 8 in
+its crossing. The store alone holds 6.14 us of a link at its full frame rate,
+so it absorbs that wait without help from the channel FIFOs. You can raise L
+to about 3.0 us (760 ticks) before a board at full rate can overflow its frame
+FIFO.
 
 Histories
 ~~~~~~~~~

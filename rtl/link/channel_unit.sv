@@ -491,9 +491,9 @@ module channel_unit
   end
 
   // Track the latest frame of the board
-  time_t frame_bound;
-  time_t latest_bound;
-  logic  latest_joined;
+  time_t                  frame_bound;
+  logic [COARSE_BITS-1:0] latest_bound;
+  logic                   latest_joined;
 
   assign frame_bound = {s0_watermark + COARSE_BITS'($signed(delay[DELAY_BITS-1:FINE_BITS])), delay[FINE_BITS-1:0]};
 
@@ -501,7 +501,7 @@ module channel_unit
     if (rst || flush) begin
       latest_joined <= 1'b0;
     end else if (s0_valid) begin
-      latest_bound  <= frame_bound;
+      latest_bound  <= frame_bound[TIME_BITS-1:FINE_BITS];
       latest_joined <= s0_joined;
     end
 
@@ -528,7 +528,7 @@ module channel_unit
 
   // Rebuild the upper time bits of the next head
   // Every tag inside lies within 2^33 LSB (8.4 ms) of the inside bound,
-  // because a head leaves the merge within L + 512 ticks + 2^19 LSB
+  // because a head leaves the merge within L + 512 ticks + 2^20 LSB
   // (0.27 ms at the largest L). Bits 34:33 of the tag against those of the
   // bound then tell whether bits 43:35 step up or down from the bound's.
   logic [1:0] upper_step;
@@ -541,18 +541,19 @@ module channel_unit
 
   assign head_upper = inside_bound[TIME_BITS-1:KEPT_BITS] + {{(TIME_BITS - KEPT_BITS - 1){upper_step[1]}}, upper_step[0]};
 
-  // Bound, floored at G - L while the unit is empty
-  // The floor has a zero fine part, so its distance to the candidate is
-  // taken on the coarse bits, with a borrow when the candidate's fine part
-  // is not zero. Without the borrow, a zero distance is found by comparing
-  // the coarse parts in parallel with the subtraction, which keeps a 32-bit
-  // zero test off the select of the bound.
-  time_t                  candidate;
+  // Bound, floored at G - L plus the delay while the unit is empty
+  // The floor applies to the board's time before the delay, so a board that
+  // keeps its latency stays above it at any delay. The floor and the
+  // candidate both take the delay's fine part, so only their coarse parts
+  // are kept and compared. The delay less L is a setting and is taken a
+  // cycle ahead, which keeps one carry chain a stage.
+  localparam int OFFSET_BITS = 18;
+
+  logic [COARSE_BITS-1:0] candidate;
+  logic [OFFSET_BITS-1:0] floor_offset;
   logic [COARSE_BITS-1:0] floor_coarse;
-  logic [COARSE_BITS-1:0] floor_sum;
   logic [COARSE_BITS-1:0] floor_gap;
-  logic                   floor_borrow;
-  time_t                  candidate_held;
+  logic [COARSE_BITS-1:0] candidate_held;
   logic [COARSE_BITS-1:0] floor_held;
   time_t                  inside_last;
   logic                   bound_joined;
@@ -560,29 +561,26 @@ module channel_unit
   logic                   bound_inside;
   logic                   held_inside;
   logic                   floor_after;
-  logic                   fine_borrow;
   logic                   floor_equal;
 
-  assign floor_sum   = COARSE_BITS'(({floor_coarse, 1'b0} - {candidate[TIME_BITS-1:FINE_BITS], fine_borrow}) >> 1);
-  assign floor_after = !floor_gap[COARSE_BITS-1] && (!floor_equal || floor_borrow);
+  assign floor_after = !floor_gap[COARSE_BITS-1] && !floor_equal;
 
   always_ff @(posedge clk) begin
+    floor_offset   <= OFFSET_BITS'($signed(delay[DELAY_BITS-1:FINE_BITS])) - OFFSET_BITS'(latency_bound);
     candidate      <= latest_bound;
-    fine_borrow    <= (latest_bound[FINE_BITS-1:0] != '0);
-    floor_coarse   <= g_coarse - COARSE_BITS'(latency_bound);
+    floor_coarse   <= g_coarse + COARSE_BITS'($signed(floor_offset));
     bound_joined   <= latest_joined && !rst && !flush;
     bound_inside   <= !occupancy_none && !rst && !flush;
-    floor_gap      <= floor_sum;
-    floor_equal    <= (floor_coarse == candidate[TIME_BITS-1:FINE_BITS]);
-    floor_borrow   <= fine_borrow;
+    floor_gap      <= floor_coarse - candidate;
+    floor_equal    <= (floor_coarse == candidate);
     candidate_held <= candidate;
     floor_held     <= floor_coarse;
     held_joined    <= bound_joined && !rst && !flush;
     held_inside    <= bound_inside && !rst && !flush;
     inside_last    <= inside_bound;
     if (held_inside) bound <= inside_last;
-    else if (!held_joined || floor_after) bound <= {floor_held, FINE_BITS'(0)};
-    else bound <= candidate_held;
+    else if (!held_joined || floor_after) bound <= {floor_held, delay[FINE_BITS-1:0]};
+    else bound <= {candidate_held, delay[FINE_BITS-1:0]};
   end
 
   // Counters

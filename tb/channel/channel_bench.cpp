@@ -325,14 +325,15 @@ void run_delay_end(const char* name, int32_t delay, uint32_t first_coarse)
     checker.end();
 }
 
-// The floor G - L and the not-joined bound
-void run_floor()
+// The floor (G - L) << 12 plus the delay, and the not-joined bound
+void run_floor(const char* name, int32_t delay)
 {
-    checker.begin("floor");
-    const int32_t delay = -300000;
+    checker.begin(name);
     Bench bench(delay, 91);
     unit::Random random(92);
-    auto floor_time = [](uint32_t g_coarse) { return unit::wrap(int64_t(uint32_t(g_coarse - latency_bound)) << 12); };
+    auto floor_time = [&](uint32_t g_coarse) {
+        return unit::wrap((int64_t(uint32_t(g_coarse - latency_bound)) << 12) + delay);
+    };
     auto settled_bound = [&](const char* what, uint64_t want) {
         bench.idle(64, 1.0);
         checker.expect(bench.bound() == want, "%s: bound 0x%011llx, expected 0x%011llx", what,
@@ -357,6 +358,18 @@ void run_floor()
     bench.set_g_coarse(coarse + 100);
     bench.frame(false, coarse, 0, 0, 1.0);
     settled_bound("watermark ahead of the floor", unit::wrap((int64_t(coarse) << 12) + delay));
+
+    // watermark 40 ticks above G - L, below it once the delay is added: watermark plus delay
+    coarse += 1000;
+    bench.set_g_coarse(coarse + latency_bound - 40);
+    bench.frame(false, coarse, 0, 0, 1.0);
+    settled_bound("watermark just above G - L", unit::wrap((int64_t(coarse) << 12) + delay));
+
+    // watermark one tick below G - L: the floor
+    coarse += 1000;
+    bench.set_g_coarse(coarse + latency_bound + 1);
+    bench.frame(false, coarse, 0, 0, 1.0);
+    settled_bound("watermark just below G - L", floor_time(coarse + latency_bound + 1));
 
     // floor across the 2^32 wrap of G
     coarse = 0xFFFFFF00u;
@@ -438,7 +451,9 @@ int main(int argc, char** argv)
         {"saturation", run_saturation},
         {"delay_low", [] { run_delay_end("delay_low", -(1 << 19), 3); }},
         {"delay_high", [] { run_delay_end("delay_high", (1 << 19) - 1, 0xFFFFFF00u); }},
-        {"floor", run_floor},
+        {"floor", [] { run_floor("floor", -300000); }},
+        {"floor_delay_low", [] { run_floor("floor_delay_low", -(1 << 19)); }},
+        {"floor_delay_high", [] { run_floor("floor_delay_high", (1 << 19) - 1); }},
         {"bound_inside", run_bound_inside},
         {"guard", run_guard},
     };
