@@ -564,8 +564,8 @@ For the floor, a held frame at an epoch is ahead of the new G, so the floor
 takes G at once, and after more than 2^31 ticks without an epoch the 512-tick
 limit applies for the few cycles until the stale frames are discarded. A board
 that dies with a frame held is flushed, and its floor returns to G three cycles
-later. At the largest safe L of 890 ticks a head waits at most 1,530 ticks
-(6.12 us), inside the 6.14 us of the store.
+later. At the largest safe L of 760 ticks a head waits at most 1,528 ticks
+(6.11 us), inside the 6.14 us of the store.
 
 A core-domain reset while board 2 is unplugged, with its link clock stopped,
 leaves the link side of its frame FIFO in reset until the board returns. The

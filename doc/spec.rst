@@ -158,9 +158,9 @@ to 3, run record "Margin of L for a board's queue") it gives the following.
 The longest time from detection to frame was 292 ticks, so a margin of 350
 ticks (1.4 us) covers a board at its rated load. A tag beyond the margin is
 late only when the steps of G also fall against it, so late tags are fewer
-than the table gives. Because L must stay below about 890 ticks (see `Frame
-FIFO`_), a board at its rated load can have a BOARD LATENCY of at most 540
-ticks (2.16 us).
+than the table gives. Because L must stay below about 760 ticks (see `Frame
+FIFO`_), a board at its rated load can have a BOARD LATENCY of at most 410
+ticks (1.64 us).
 
 The board watermark after a frame is that frame's coarse count with a zero
 fine part (``coarse << 12``). It is formed from the coarse count alone and
