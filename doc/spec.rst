@@ -1748,7 +1748,7 @@ clocks, so it bounds each crossing of that pair.
      - core, bridge
      - asynchronous assert, synchronized release
      - not timed
-   * - crossing FIFO reset handshake, and the read reset to the write side
+   * - crossing FIFO reset handshake, and each side's reset to the other side
      - both sides of every crossing FIFO
      - four-phase handshake, two-flop synchronizers
      - within the figure of its FIFO's clock pair
@@ -1929,12 +1929,13 @@ both pointers clear together, and neither port accepts a transfer until both
 sides are out of reset and the handshake has completed. This also holds when
 one side has no clock, as on an unplugged link or a stopped bridge clock.
 While a FIFO is in this state its write side shows not ready and its read
-side shows no data. The write side also samples the read reset through two
-flops of its own, so it shows not ready from the third write clock edge after
-a read reset asserts, even while the read clock is stopped. A write accepted
-in the few cycles before the reset reaches the write side is discarded with
-the rest of the contents, and entries written before a reset of the write side
-may still be read in order.
+side shows no data. Each side also samples the other side's reset through
+two flops of its own, so from the third edge of its own clock after that reset
+asserts the write side shows not ready and the read side shows no data, even
+while the other side's clock is stopped. A write accepted in the few cycles
+before the reset reaches the write side is discarded with the rest of the
+contents, and so is every entry that a reset of the write side finds unread
+after those cycles.
 At power-up the FIFOs rely on the device's initial register values. The
 toggle of a pulse synchronizer is never reset, so no reset can produce a
 pulse. The epoch request toggle is not reset either, for the same reason.

@@ -119,6 +119,18 @@ module cdc_fifo_check (
   always @($global_clock)
     if (read_reset_edges == 2'(READ_RESET_EDGES)) assert (!write_ready);
 
+  // Count the read clock edges that sample the write reset
+  logic [1:0] write_reset_edges = '0;
+
+  always @($global_clock)
+    if (!write_rst) write_reset_edges <= '0;
+    else if ($rose(read_clk) && $past(write_rst) && write_reset_edges != 2'(READ_RESET_EDGES))
+      write_reset_edges <= write_reset_edges + 2'd1;
+
+  // Show no data from the third read edge of a write reset, write clock or not
+  always @($global_clock)
+    if (write_reset_edges == 2'(READ_RESET_EDGES)) assert (!read_valid);
+
 `ifdef DATA
   // Every read is the next write of its session
   always @($global_clock) begin
@@ -138,6 +150,11 @@ module cdc_fifo_check (
   always @($global_clock)
     cover (read_rst && read_state == R_ACTIVE && !$past(write_rst) && $past(write_state) == W_ACTIVE &&
            write_state != W_ACTIVE);
+
+  // Show the read side leaving its active state before the write state moves
+  always @($global_clock)
+    cover (write_rst && write_state == W_ACTIVE && !$past(read_rst) && $past(read_state) == R_ACTIVE &&
+           read_state != R_ACTIVE);
 `endif
 `else
   // Let each clock change at least every second step

@@ -61,6 +61,7 @@ module cdc_fifo #(
   logic     read_request_seen;
   logic     read_ack_seen;
   logic     read_reset_seen;
+  logic     write_reset_seen;
   pointer_t read_gray_seen;
   pointer_t write_gray_seen;
 
@@ -82,10 +83,13 @@ module cdc_fifo #(
     .clk(write_clk), .in(read_gray), .out(read_gray_seen)
   );
 
-  // Watch the read reset from the write side, since a read side without a
-  // clock cannot raise its request
+  // Watch each reset from the other side, since a side without a clock
+  // cannot raise its request
   sync_bits #(.WIDTH(1)) read_reset_sync (
     .clk(write_clk), .in(read_rst), .out(read_reset_seen)
+  );
+  sync_bits #(.WIDTH(1)) write_reset_sync (
+    .clk(read_clk), .in(write_rst), .out(write_reset_seen)
   );
 
   // Write side
@@ -145,13 +149,17 @@ module cdc_fifo #(
   assign read_after   = read_pointer + 1'b1;
   assign read_address = read_accept ? read_after[DEPTH_LOG2-1:0] : read_pointer[DEPTH_LOG2-1:0];
 
+  // A write reset seen here starts a handshake as a read reset does, and
+  // always reaches the write state as well, because it is held until a write
+  // clock edge.
   always_ff @(posedge read_clk) begin
     case (read_state)
       R_ACTIVE:
-        if (read_rst) read_state <= R_REQUEST;
+        if (read_rst || write_reset_seen) read_state <= R_REQUEST;
         else if (write_request_seen) read_state <= R_ACK;
       R_ACK:
-        if (!read_rst && !write_request_seen && write_gray_seen == '0) read_state <= R_ACTIVE;
+        if (!read_rst && !write_reset_seen && !write_request_seen && write_gray_seen == '0)
+          read_state <= R_ACTIVE;
       default:
         if (!read_rst && write_request_seen) read_state <= R_ACK;
     endcase
