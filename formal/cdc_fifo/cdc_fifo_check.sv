@@ -151,10 +151,10 @@ module cdc_fifo_check (
     cover (read_rst && read_state == R_ACTIVE && !$past(write_rst) && $past(write_state) == W_ACTIVE &&
            write_state != W_ACTIVE);
 
-  // Show the read side leaving its active state before the write state moves
+  // Show the read side hiding its data before the write state moves
   always @($global_clock)
-    cover (write_rst && write_state == W_ACTIVE && !$past(read_rst) && $past(read_state) == R_ACTIVE &&
-           read_state != R_ACTIVE);
+    cover (write_rst && write_state == W_ACTIVE && read_state == R_ACTIVE && !read_rst && $past(read_valid) &&
+           !read_valid && !read_ready);
 `endif
 `else
   // Let each clock change at least every second step

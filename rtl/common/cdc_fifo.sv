@@ -143,23 +143,30 @@ module cdc_fifo #(
 
   logic read_filled;
 
+  // Show no data while a write reset is seen, a write clock or not. The view
+  // is held a cycle longer, because the request that the write side raises
+  // in that reset can be seen a cycle after the reset is seen to end.
+  /* verilator lint_off PROCASSINIT */
+  logic write_reset_before = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic write_quiet;
+
+  always_ff @(posedge read_clk) write_reset_before <= write_reset_seen;
+
+  assign write_quiet  = !write_reset_seen && !write_reset_before && !write_request_seen;
   assign read_active  = (read_state == R_ACTIVE) && !read_rst;
-  assign read_valid   = read_active && read_filled;
+  assign read_valid   = read_active && read_filled && write_quiet;
   assign read_accept  = read_valid && read_ready;
   assign read_after   = read_pointer + 1'b1;
   assign read_address = read_accept ? read_after[DEPTH_LOG2-1:0] : read_pointer[DEPTH_LOG2-1:0];
 
-  // A write reset seen here starts a handshake as a read reset does, and
-  // always reaches the write state as well, because it is held until a write
-  // clock edge.
   always_ff @(posedge read_clk) begin
     case (read_state)
       R_ACTIVE:
-        if (read_rst || write_reset_seen) read_state <= R_REQUEST;
+        if (read_rst) read_state <= R_REQUEST;
         else if (write_request_seen) read_state <= R_ACK;
       R_ACK:
-        if (!read_rst && !write_reset_seen && !write_request_seen && write_gray_seen == '0)
-          read_state <= R_ACTIVE;
+        if (!read_rst && !write_request_seen && write_gray_seen == '0) read_state <= R_ACTIVE;
       default:
         if (!read_rst && write_request_seen) read_state <= R_ACK;
     endcase
