@@ -145,14 +145,21 @@ testbenches and flow are those of 4258b18.
 7. The bridge writes to the host every second cycle (50 Mword/s, 200 MB/s), because it learns a
    cycle late whether the chip took a word. The stream needs 32 Mword/s; no case streams at full
    rate through the bridge.
-8. The board floor lets the merge wait up to L + 512 ticks for a board whose frame is held, which
-   lowers the largest safe L to about 3.6 us (890 ticks). Since 5540903 a table build no longer
-   holds tags, so floor_builds passes. The floor can still pass a frame that is on its way from the
-   pins by one step of G, so L must lie at least 55 ticks above a board's latency (board contract);
-   floor_margin, at 32 ticks, stays a listed miss with 349 of 768 tags late, and floor_margin_rule at
-   55 ticks passes. The testbench's quiet windows (3 us) were not widened for the longer wait. That
-   the table build's 512-tag guard never acts in the whole design rests on the board unit's pace (one
-   frame every two cycles) and has no top-level check.
+8. The board floor lets the merge wait up to L + 512 ticks plus 2^20 LSB, the range of the delays,
+   for a board whose frame is held, so the largest safe L is about 3.0 us (760 ticks), set by the
+   256-frame store (*Correlator specification*, Frame FIFO). L must lie above BOARD LATENCY by a
+   margin that covers the board's queue: 55 ticks for a board that sends each tag within a frame of
+   its detection, and 350 ticks for a board at 32 Mtag/s by the board queue model
+   (runs/2026-12-22-board-queue-margin), so a board at its rated load can have a BOARD LATENCY of
+   at most 410 ticks. No case runs a Poisson board at 32 Mtag/s with L 350 ticks above its latency,
+   so that margin rests on the model. floor_margin, at 32 ticks, stays a listed miss with 349 of 768
+   tags late; floor_margin_rule and floor_delay, at 55 ticks, pass. With a latency reading of 405
+   ticks and L 55 ticks above it, 5 of 768 tags were late in one run, because the testbench's board
+   takes 8 ticks from detection to frame, more than the one frame that the 55 ticks allow.
+   floor_builds runs one segment at L = 890 ticks, above the largest safe L, and passes at its light
+   load. The testbench's quiet windows (3 us) were not widened for the longer wait. That the table
+   build's 512-tag guard never acts in the whole design rests on the board unit's pace (one frame
+   every two cycles) and has no top-level check.
 9. reset_core_unplugged, a core reset while board 2's link clock is stopped, matches every data,
    counter and gap check and board 2 rejoins, but it fails the reset monitor's rule of an access in
    the first link-2 cycle after the reset, because the core side is still in its handshake then. It
@@ -196,10 +203,22 @@ testbenches and flow are those of 4258b18.
 20. The link unit's core side reaches 205.8 MHz out of context on seed 1 (release run of 4258b18)
     but 197.7 MHz on seed 2 at 5540903, against 200, limited by the count memory read and its
     forwarding path and by the board unit.
-21. The crossing FIFO breaks two rules of *Correlator specification*, sections Crossings and Resets.
-    Its handshake signals write_request, read_request and read_ack are decoded from two-bit states,
-    so in the synthesized design a LUT4 feeds the first synchronizer flop of each, in all ten
-    crossing FIFOs: `make sync-check` fails 30 of 293 first flops in 20 synchronizers. A side whose
-    clock stops and whose reset asserts is not seen by the other side, which stays active: all six
-    tb/cdc cases fail, and in `read_stopped_256` the write side accepts 152 words during the reset.
-    `make ci` fails at both until the FIFO is mended.
+21. Six reset synchronizers (core, core power-up, bridge, bridge power-up, SDRAM and reference)
+    take their asynchronous set from a LUT that combines `!pll_locked` with a request flop.
+    `make sync-check` lists them and does not fail them, because an OR whose inputs both stay low
+    cannot pulse high and a short false release cannot pass the three stages; no proof or test
+    shows this. The check finds sync_bits instances by the names of their stage wires, so one
+    renamed instance would drop out unnoticed; only the loss of all of them fails it.
+22. Found by reasoning and not tested: after a DELAY write while stopped, an empty channel's bound
+    keeps the old delay until the board's next frame reaches the channel, so a run set right after
+    a DELAY was lowered could lose tags as late. The calibration clear can hold tags for up to 853
+    ticks while G_F trails G by at most 512, so a run started right after a calibration restart
+    can lose tags as late when L lies less than about 341 ticks above BOARD LATENCY. Drop records
+    spend no token, so at saturation the tag filter can write a tag and a drop record alternately,
+    more than the SDRAM stream budget.
+23. The pair unit and the N-fold unit's group closure take the stream bound without its valid
+    flag. Both are safe by order alone: no tag leaves the merge before the bound is valid, the
+    histories are empty at reset and one cycle after an epoch, and no group is open at an epoch,
+    which needs the correlator stopped. Nothing asserts that order. sheave_top counts the merge's
+    33-cycle warm-up itself to set the flag, and a simulation check compares that count with the
+    merge's own state every cycle.
