@@ -32,10 +32,11 @@ case " $seeds " in *" $committed "*) ;; *) say "committed seed $committed is not
 [ "$(wc -w <<< "$seeds")" -ge 2 ] || { say "at least two seeds are needed"; exit 1; }
 nextpnr-ecp5 --version > "$out/nextpnr_version.txt" 2>&1 || { say "nextpnr-ecp5 does not run"; exit 1; }
 
-# router2 adds currCongWeightMult (2.0 by default) to its weight on shared wires after every
-# pass. Where a region has fewer wires than its nets need, nets then detour further with each
-# pass and overuse grows again after about 20 passes, so the weight rises more slowly.
-python3 scripts/route_settings.py "$netlist" "$out/routing_input.json" router2/currCongWeightMult=1.3 || exit 1
+# router2 multiplies its weight on shared wires by currCongWeightMult (2.0 by default) after
+# every pass. Where a region has fewer wires than its nets need, nets then detour further with
+# each pass and overuse grows again, after about 20 passes at 2.0 and about 40 at 1.3, so the
+# weight rises more slowly still.
+python3 scripts/route_settings.py "$netlist" "$out/routing_input.json" router2/currCongWeightMult=1.15 || exit 1
 
 # Place and route the whole design, two threads a seed, started first as it takes longest. Router2
 # writes the overuse of every net and tile after each pass, to find what does not route.
