@@ -84,12 +84,32 @@ module cdc_fifo #(
   );
 
   // Watch each reset from the other side, since a side without a clock
-  // cannot raise its request
+  // cannot raise its request. The other side's reset sets a hold pair here at
+  // once, which releases at the second edge of this side's clock, and the
+  // pair's output is synchronized before use. No data path then leaves the
+  // other side's reset register, whose wires span its whole domain.
+  // Both resets come from registers, so their asynchronous use here cannot
+  // see a glitch.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] read_reset_hold = '1;
+  logic [1:0] write_reset_hold = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge write_clk or posedge read_rst)
+    if (read_rst) read_reset_hold <= '1;
+    else read_reset_hold <= {read_reset_hold[0], 1'b0};
+
+  always_ff @(posedge read_clk or posedge write_rst)
+    if (write_rst) write_reset_hold <= '1;
+    else write_reset_hold <= {write_reset_hold[0], 1'b0};
+  /* verilator lint_on SYNCASYNCNET */
+
   sync_bits #(.WIDTH(1)) read_reset_sync (
-    .clk(write_clk), .in(read_rst), .out(read_reset_seen)
+    .clk(write_clk), .in(read_reset_hold[1]), .out(read_reset_seen)
   );
   sync_bits #(.WIDTH(1)) write_reset_sync (
-    .clk(read_clk), .in(write_rst), .out(write_reset_seen)
+    .clk(read_clk), .in(write_reset_hold[1]), .out(write_reset_seen)
   );
 
   // Write side
