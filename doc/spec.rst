@@ -1750,7 +1750,8 @@ clocks, so it bounds each crossing of that pair.
      - not timed
    * - crossing FIFO reset handshake, and each side's reset to the other side
      - both sides of every crossing FIFO
-     - four-phase handshake, two-flop synchronizers
+     - four-phase handshake, two-flop synchronizers; the reset sets a hold
+       pair asynchronously, and the pair is synchronized
      - within the figure of its FIFO's clock pair
    * - power-up reset
      - PLL lock, every domain
@@ -1929,10 +1930,12 @@ both pointers clear together, and neither port accepts a transfer until both
 sides are out of reset and the handshake has completed. This also holds when
 one side has no clock, as on an unplugged link or a stopped bridge clock.
 While a FIFO is in this state its write side shows not ready and its read
-side shows no data. Each side also samples the other side's reset through
-two flops of its own, so from the third edge of its own clock after that reset
-asserts the write side shows not ready and the read side shows no data, even
-while the other side's clock is stopped. A write accepted in the few cycles
+side shows no data. The other side's reset also sets a hold pair on each
+side at once, which releases at the second edge of that side's own clock and
+is read through two synchronizer flops. So from the third edge of its own
+clock after that reset asserts the write side shows not ready and the read
+side shows no data, even while the other side's clock is stopped. No data path
+leaves a reset register for another clock. A write accepted in the few cycles
 before the reset reaches the write side is discarded with the rest of the
 contents, and so is every entry that a reset of the write side finds unread
 after those cycles.

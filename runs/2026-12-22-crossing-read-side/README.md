@@ -33,3 +33,22 @@ edge at which its reset ends, and the two synchronizers can resolve a cycle apar
 The assertion fails on the RTL of 3cc6520 (control task, step 28). The other seven reset cases
 were run on 3fef8a0 with `tb/top/run.sh` in seven streams: all pass except reset_core_unplugged,
 which fails as before on its two reset monitor errors.
+
+## The reset's wire to the other side
+
+In 3fef8a0 each side sampled the other side's reset directly. The routed seed 4 of the full-size
+run of ed722f5 (the same RTL, router2 weight 1.15) put two crossings over their bounds:
+
+    full: seed 4: crossing posedge $glbnet$core_clk -> posedge $glbnet$sdram_clock: 13.94 ns, bound 6.67 ns, OVER
+    full: seed 4: crossing posedge $glbnet$fifo_clk$TRELLIS_IO_IN -> posedge $glbnet$sdram_clock: 10.77 ns, bound 10.00 ns, OVER
+
+Both start at a domain reset register (`board_config[0].bus.rst`, which carries every core reset
+copy, and `bridge_reset.copy_stages`) and end at the first flop of `write_reset_sync` of the record
+crossing and `read_reset_sync` of the stream crossing. Those registers drive their whole domains,
+so their wires span the device. A copy flop per FIFO side, set by the reset, was tried first, but
+synthesis merged the copies of equal resets into 11 flops for 20 sides, keep or not. In de83694
+the other side's reset sets a hold pair on each side asynchronously, which releases at the second
+edge of that side's clock and is read through the two-flop synchronizer, so no data path leaves
+a reset register for another clock. The proofs pass 8 of 8 (461 s, the registered data task
+being the longest), tb/cdc 6 of 6, `make sync-check` 307 first flops, and short and the nine
+reset cases as before (reset_core_unplugged its listed miss).
