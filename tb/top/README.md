@@ -248,8 +248,9 @@ table build waited longer than the floor's limit of 512 ticks plus L less the bo
 build holds no tag and the case passes. `floor_margin` still fails. The floor follows G whenever the board unit
 holds no frame, a step of G past frames still between the pins and the board unit, and G at a frame's arrival,
 formed as the current G less its wait, can be a step high as well. 349 of the 768 tags are late with L = 437,
-none with L = 470. The board contract now asks for L at least 55 ticks above the board's latency, which L = 437
-breaks by 23 ticks, so the case stays as a listed miss that shows the loss inside that margin. Each case
+none with L = 470. The LATENCY register asks for L at least 55 ticks above BOARD LATENCY for a board that sends
+each tag within a frame of its detection, which L = 437 breaks by 23 ticks, so the case stays as a listed miss that
+shows the loss inside that margin. Each case
 checks its premise, BOARD LATENCY of board 0 between 300 and 480 ticks in `floor_builds` and between 396 and 406
 in `floor_margin`, and logs the late counts of both segments.
 
