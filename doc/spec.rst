@@ -1752,7 +1752,10 @@ clocks, so it bounds each crossing of that pair.
      - both sides of every crossing FIFO
      - four-phase handshake, two-flop synchronizers; the reset sets a hold
        pair asynchronously, and the pair is synchronized
-     - within the figure of its FIFO's clock pair
+     - handshake within the figure of its FIFO's clock pair; the wire from a
+       reset register to the other side's hold pair ends at an asynchronous
+       set and is not timed, and a longer wire only delays the other side's
+       view by a cycle
    * - power-up reset
      - PLL lock, every domain
      - asynchronous assert, synchronized release
@@ -1900,7 +1903,11 @@ clocks, so it bounds each crossing of that pair.
 
 Every crossing lies within its bound on every seed, and the longest is
 5.53 ns, from the core clock to the SDRAM clock on seed 1. At c96d7a7,
-placed for timing, the longest was 3.17 ns. Two
+placed for timing, the longest was 3.17 ns. Of de83694 only seed 7 routed.
+There every pair lies within its bound except the core and SDRAM clocks,
+whose worst paths in both directions (7.92 and 7.75 ns) are the wires from a
+reset register to the asynchronous set of a crossing FIFO's hold pair, which
+are not timed (run record "Release run of de83694"). Two
 parts of a crossing are not in these figures. The SDF has no path from the write port of a RAM to its
 read data, so the words of a crossing FIFO are not timed across the
 crossing. A word is written in the same edge as the pointer that announces
