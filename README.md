@@ -30,10 +30,10 @@ Yices, g++ 12 and Python 3. Outside CI, `make model` also needs the Debian packa
 | `make model` | the Murphi models of the histogram bank protocol and their planted faults (outside CI) |
 | `make full` | out-of-context timing of every unit and four seeds of the whole design with the block RAM floorplan, without `--timing-allow-fail`; it passes only if the committed seed and one other meet every clock and hold (outside CI, `FULL_DIAGNOSTIC=1` for a run that never counts) |
 | `make endpoint-timing` | failing endpoints by unit, pin paths and crossings of every routed seed from its SDF (scripts/sta.py) |
-| `make netlist-smoke` | the short top-level case on the synthesized netlist (outside CI, 29 minutes in the release run of 4258b18) |
+| `make netlist-smoke` | the short top-level case on the synthesized netlist (outside CI, 22 minutes in the release run of de83694) |
 | `make fourstate` | four-state power-up run of the whole design in Icarus, failing on any unknown control output after reset (outside CI, about 10 minutes) |
 | `make coverage` | line coverage of the RTL by the top-level cases (outside CI, about 25 minutes) |
-| `make regression` | every top-level case, the full-length ones too, three at a time (outside CI; 26 minutes in the release run of 4258b18, beside the full-size run) |
+| `make regression` | every top-level case, the full-length ones too, three at a time (outside CI; 21 minutes in the release run of de83694, beside the full-size run) |
 | `make release` | what a release needs from a clean checkout: `ci`, `full`, `regression`, `netlist-smoke`, `fourstate`, `coverage` and `model` (outside CI; `make -k -j4 release`) |
 
 The top-level testbench runs any of its cases with `tb/top/run.sh CASE BUILDDIR`; tb/top/README.md
@@ -64,46 +64,57 @@ netlist.
 
 ## Status
 
-Release 1.0 is the tag `v1.0` (d5ddfd3). Its RTL, testbenches and flow are those of 4258b18; the
-commits between them change documents and run records only, and a change tried after 4258b18
-(d57d9db) was reverted. After the tag, tb/top/cases.cpp lets reset_core share two helpers of the
-later reset cases, with the same checks. The release run of 4258b18 from a clean clone gives the
-figures below (runs/2026-12-21-release-4258b18). The clocks of the core, the bridge and one link
-are not met, so the release standard is not met; the release goes on because the whole design has
-had more than three well-founded attempts, each recorded in runs/ (see Known issues 1).
+Release 1.0 is the tag `v1.0` (d5ddfd3), whose RTL, testbenches and flow are those of 4258b18
+(runs/2026-12-21-release-4258b18). Since then eight faults of that RTL have been mended, each with a
+case that fails on the RTL of b819f15 and passes now: time records decided on bounds from before a
+reset or an epoch (`time_record_bound`), BIN_SHIFT above 12 (`bin_shift_above`, and the model's
+`bin_shift_saturates`), a second death after a rejoin (`clock_stop_rejoin`), the floor of channels
+with a negative DELAY (`floor_delay`, and tb/channel's `floor_delay_low` and `floor_delay_high`),
+WINDOW written right before the run (`window_at_run`), an epoch requested in the dark periods after a
+reference reset or power-up (`reset_reference_epoch`, `power_up_epoch`), crossing FIFO handshake
+signals decoded from two state bits (`make sync-check`) and a crossing FIFO that went on accepting
+or showing data while the other side was in reset without a clock (tb/cdc, and two new proof
+properties). The specification and interface were corrected where they were false or silent,
+among them the margin of L, which now covers the board's queue (350 ticks at 32 Mtag/s), the largest
+safe L of 760 ticks and the stream latency bound of 84 us. The figures below come from the release
+run of de83694 from a clean clone (runs/2026-12-22-release-de83694) unless another commit is named.
+The whole design at de83694 did not route, and no routed layout has met the core or bridge clock,
+so the release standard is not met (Known issues 1 and 2).
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, hand-off | written; doc/implementation.rst holds the pin and bank plan, the clock and reset plans and the floorplan; design_review.rst holds the architecture review, the second review, the pair unit rebuild's review (seven rows) and the review of the domain resets and the board floor (six rows, each with its fix and test) |
-| Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (`make model` in the release run of 4258b18); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
-| Model unit tests | 44 pass (CI at the release commit) |
-| Unit testbenches | merge 9, pairs 18, N-fold 9, channel 7 and SDRAM controller 1 cases and the bank testbench pass (CI at the release commit) |
-| Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain and the registered form (eight tasks, in CI) |
-| Top-level cases | `make regression` runs 38 cases; in the release run of 4258b18 36 pass and the two listed misses fail, floor_margin (Known issues 8) and reset_core_unplugged (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
-| Full-length cases (outside CI) | all seven pass in the release run of 4258b18: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (rates in tb/top/README.md; at 103cfcf full_rate ran at 127.73 Mtag/s with 112.77 M increments a second) |
-| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch and reset_core_eager pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release; a request sent right behind DOMAIN_RESET bit 6 now waits for the restarted core |
-| Line coverage (outside CI) | 98.4% of 3,776 lines over 33 cases in the release run of 4258b18 (`make coverage`, which exits non-zero because the two listed misses fail); runs/2026-12-21-coverage gives the figure per file and the reason for each of the 26 uncovered groups at the release |
-| Netlist smoke test (outside CI) | passes in the release run of 4258b18: the short case on the synthesized netlist, with the block RAM model's output registers (1,734 s) |
-| Four-state run after reset (outside CI) | passes in the release run of 4258b18 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
-| Lint, synthesis, pack with every pin | pass; at 4258b18 36,431 LUT4, 10,085 CCU2C, 60,263 FF, 205 of 208 DP16KD, and after placement 70,349 logic cells (84%) and 60,039 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell |
+| Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (release run of de83694); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
+| Model unit tests | 45 pass (release run of de83694, in CI) |
+| Unit testbenches | merge 9, pairs 18, N-fold 9, channel 9, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (release run of de83694, in CI) |
+| Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain and the registered form (eight tasks, in CI; 461 s on an idle machine, the registered data task the longest), with a write side that refuses and a read side that shows nothing from the third edge after the other side's reset, with or without the other clock |
+| Synchronizer inputs | `make sync-check` (in CI) passes: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
+| Top-level cases | `make regression` runs 45 cases; in the release run of de83694 43 pass and the two listed misses fail, floor_margin (Known issues 8) and reset_core_unplugged (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
+| Full-length cases (outside CI) | all seven pass in the release run of de83694: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
+| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager and reset_reference_epoch pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
+| Line coverage (outside CI) | COVERAGE_ROW |
+| Netlist smoke test (outside CI) | passes in the release run of de83694: the short case on the synthesized netlist, with the block RAM model's output registers (1,313 s) |
+| Four-state run after reset (outside CI) | passes in the release run of de83694 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
+| Lint, synthesis, pack with every pin | pass; at de83694 36,379 LUT4, 10,427 CCU2C, 60,796 FF, 205 of 208 DP16KD, and after packing 71,105 logic cells (85%) and 60,572 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell |
 | Planted faults | 4 of 4 run rows caught in CI (rows 1, 4, 5 and 6), row 2 shown equivalent; row 3 left the table when its line was removed |
-| Unit timing out of context | 10 of 11 units meet their targets in the release run of 4258b18, seed 1; the pair unit reaches 193.0 MHz against 200 |
-| Whole design place and route | the release run of 4258b18 routes all four seeds in 48 to 55 passes and packs every bitstream, with no hold violation and every crossing within the shorter period; core_clk 58.8 to 63.6 MHz against 150, the bridge clock 61.1 to 68.7 against 100, the SDRAM clock 69.3 to 104.7 against 100 (met on seed 1), boards[0]'s link clock 107.6 to 121.2 against 125, the other link clocks met on 10 of 12 seed-clock pairs, ref_clk met (runs/2026-12-21-release-4258b18); the best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
-| External timing budgets | the SDRAM budget closes on its assumed figures (smallest margin the read data hold, 0.35 ns); the bridge setups close and its input hold is open by 2.75 ns (Known issues 5) |
+| Unit timing out of context | 8 of 11 units meet their targets in the release run of de83694, seed 1; the pair unit reaches 193.0 MHz, the register unit 197.9 and the link unit's core side 195.8 against 200 (Known issues 3 and 20) |
+| Whole design place and route | at de83694 seeds 1 to 4 did not route in 33 minutes each, nor seeds 5, 6 and 8 in about 20 (router2's overuse grows again after pass 23 to 46); seed 7 routed in 90 passes and packed its bitstream, with no hold violation, every link clock met (128.5 to 146.4 MHz against 125), ref_clk met, core_clk 68.6 MHz against 150, the bridge clock 67.1 against 100 and the SDRAM clock 83.2 against 100; 13 of 15 clock pairs lie within their crossing bound, and core to SDRAM and back (7.92 and 7.75 ns against 6.67) are the untimed wires to the hold pairs' asynchronous set (Known issues 24; runs/2026-12-22-release-de83694). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
+| External timing budgets | the SDRAM budget closes on its assumed figures (smallest margin the read data hold, 0.35 ns); the bridge setups close and its input hold is open by 2.75 ns (Known issues 5); both were computed with the routed pin wires of 4258b18 |
 
-The CI test command passed on a clean clone with an empty HOME in 592 s at 0152536, whose RTL,
-testbenches and flow are those of 4258b18.
+CI_LINE
 
 ## Known issues
 
-1. No clock closure of the whole design. Six attempts at the whole design are recorded: 1da94ce
+1. No clock closure of the whole design. Nine attempts at the whole design are recorded: 1da94ce
    (runs/2026-12-21-whole-route), c96d7a7 (runs/2026-12-21-route-c96d7a7), cd48c9f and 6e1c464
    (runs/2026-12-21-route-cd48c9f, -6e1c464, neither routed), the release run of 4258b18
-   (runs/2026-12-21-release-4258b18) and that of d57d9db (runs/2026-12-21-release-d57d9db). The
+   (runs/2026-12-21-release-4258b18), that of d57d9db (runs/2026-12-21-release-d57d9db), 3fef8a0
+   and ed722f5 (runs/2026-12-22-router-weight; seed 4 of ed722f5 routed at 48.7 MHz) and the release
+   run of de83694 (runs/2026-12-22-release-de83694, not routed). The
    best core clock is still that of c96d7a7 with timing-driven placement at 73% of the logic cells:
    87.0 MHz on seed 2 (72.3 to 87.0 over four seeds) against 150, with the bridge clock at 72.0 to
    77.3 MHz against 100 and the SDRAM clock at 89.2 to 107.4 MHz against 100. The release run of
-   4258b18, which routes only with placement for wire length alone (issue 2), reaches 58.8 to 63.6
+   4258b18, which routes only with placement for wire length alone (Known issues 2), reaches 58.8 to 63.6
    MHz. Its worst core paths start at one register that carries all nine core reset copies, because
    Yosys merges the bits of one process, and the elements of one array, even when the process is
    marked keep; the pair unit's 16 per-channel copies of lower, gap and source are single registers
@@ -117,13 +128,18 @@ testbenches and flow are those of 4258b18.
    4258b18) misses in the fabric, not at its pins: the stream's ready passes without a register
    from the bridge's stream FIFO level through the record splitter into the stream crossing's
    read address.
-2. The whole design routes only with placement for wire length alone. At 83 to 84% of the logic
-   cells the timing-driven placement packs the link units, histogram banks 2 and 3 and the register
-   unit between the two lower block RAM rows more densely than router2 can route, so scripts/full.sh
-   places with `--no-tmdriv` (runs/2026-12-21-routability). That costs core clock (58.8 to 63.6 MHz
-   at 4258b18 against 72.3 to 87.0 at c96d7a7) and the link clocks, which were met with timing-driven
-   placement: the deframer's CRC check of boards[0] misses 125 MHz by 3 to 14% on every seed of
-   4258b18.
+2. The whole design routes only with placement for wire length alone, and at de83694 not even
+   then. At 83 to 84% of the logic cells the timing-driven placement packs the link units,
+   histogram banks 2 and 3 and the register unit between the two lower block RAM rows more densely
+   than router2 can route, so scripts/full.sh places with `--no-tmdriv` (runs/2026-12-21-routability).
+   That costs core clock (58.8 to 63.6 MHz at 4258b18 against 72.3 to 87.0 at c96d7a7) and the link
+   clocks, which were met with timing-driven placement: the deframer's CRC check of boards[0] misses
+   125 MHz by 3 to 14% on every seed of 4258b18. The mends since release 1.0 add about 770 logic
+   cells (85%), and then router2's overuse falls to a few dozen or hundred wires around the N-fold
+   unit in the middle of the device and grows again (runs/2026-12-22-router-weight). With its weight
+   rising by 1.15 a pass instead of 1.3, seed 4 of ed722f5 routed, whose RTL differs from de83694
+   only in the crossing FIFO's reset hold pair; of de83694 only seed 7 of eight routed. A placement
+   region for the N-fold unit and another place for its block RAMs have not been tried.
 3. The pair unit reaches 193.0 MHz out of context against 200 (4258b18, seed 1), after its
    rebuild in registered stages and a cell cut, and it takes 22,545 logic cells against the 9,000
    LUTs of its estimate. The rest of its area comes from its structure (four compares per history
@@ -140,7 +156,7 @@ testbenches and flow are those of 4258b18.
    assumed figures, because the SDF holds no I/O buffer, I/O register or clock tree delay, and
    nextpnr does not analyse IDDRX2F capture at 500 Mb/s.
 6. The reference and epoch outputs leave from I/O registers on one clock net, so their skew is zero
-   in the routed SDF of every seed of 4258b18 and d57d9db. The SDF has no clock tree or I/O delay,
+   in the routed SDF of every seed of 4258b18 and of seed 7 of de83694. The SDF has no clock tree or I/O delay,
    so this does not show that the skew is the same from one build to the next.
 7. The bridge writes to the host every second cycle (50 Mword/s, 200 MB/s), because it learns a
    cycle late whether the chip took a word. The stream needs 32 Mword/s; no case streams at full
@@ -200,9 +216,11 @@ testbenches and flow are those of 4258b18.
 19. The EHXPLLL simulation model keeps LOCK high when its input clock stops, and its outputs appear
     to rise one VCO period before the input edge. Neither matters with the one PLL of the design,
     whose input never stops.
-20. The link unit's core side reaches 205.8 MHz out of context on seed 1 (release run of 4258b18)
-    but 197.7 MHz on seed 2 at 5540903, against 200, limited by the count memory read and its
-    forwarding path and by the board unit.
+20. Out of context on seed 1 of the release run of de83694 the link unit's core side reaches
+    195.8 MHz and the register unit 197.9 MHz against 200 (205.8 and above 200 at 4258b18). The link
+    unit is limited by the count memory read and its forwarding path and by the board unit, and the
+    channel floor now adds the delay to G - L. The register unit gained the hold of slow-copy writes
+    and the saturation of BIN_SHIFT from the whole word.
 21. Six reset synchronizers (core, core power-up, bridge, bridge power-up, SDRAM and reference)
     take their asynchronous set from a LUT that combines `!pll_locked` with a request flop.
     `make sync-check` lists them and does not fail them, because an OR whose inputs both stay low
@@ -222,3 +240,8 @@ testbenches and flow are those of 4258b18.
     which needs the correlator stopped. Nothing asserts that order. sheave_top counts the merge's
     33-cycle warm-up itself to set the flag, and a simulation check compares that count with the
     merge's own state every cycle.
+24. scripts/timing_check.py and scripts/sta.py bound every path between two clocks by the shorter
+    period and cannot tell an asynchronous set from a data input. On seed 7 of de83694 the worst
+    paths from the core clock to the SDRAM clock and back (7.92 and 7.75 ns against 6.67) end at
+    the asynchronous set of a crossing FIFO's hold pair, which is not timed by design, so the full
+    run fails its crossing check there and the other paths of those two pairs are not reported.
