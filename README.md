@@ -78,8 +78,9 @@ properties). The specification and interface were corrected where they were fals
 among them the margin of L, which now covers the board's queue (350 ticks at 32 Mtag/s), the largest
 safe L of 760 ticks and the stream latency bound of 84 us. The figures below come from the release
 run of de83694 from a clean clone (runs/2026-12-22-release-de83694) unless another commit is named.
-The whole design at de83694 did not route, and no routed layout has met the core or bridge clock,
-so the release standard is not met (Known issues 1 and 2).
+Of eight seeds of de83694 one routed, and no routed layout has met the core or bridge clock, so the
+release standard is not met (Known issues 1 and 2). Every layout comes from a full run of
+`make full`; no ECO or patch of a routed design was made.
 
 | Item | State |
 |---|---|
