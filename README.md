@@ -93,7 +93,7 @@ release standard is not met (Known issues 1 and 2). Every layout comes from a fu
 | Top-level cases | `make regression` runs 45 cases; in the release run of de83694 43 pass and the two listed misses fail, floor_margin (Known issues 8) and reset_core_unplugged (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
 | Full-length cases (outside CI) | all seven pass in the release run of de83694: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
 | Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager and reset_reference_epoch pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
-| Line coverage (outside CI) | 98.5% of 3,837 lines over 40 cases in the release run of de83694 (`make coverage`, which exits non-zero because the two listed misses fail; per file in runs/2026-12-22-release-de83694); runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18 |
+| Line coverage (outside CI) | 98.5% of 3,837 lines over 40 cases in the release run of de83694 (`make coverage`, which exits non-zero because the two listed misses fail; per file in runs/2026-12-22-release-de83694); runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the 26 groups of de83694 were not compared with them line by line |
 | Netlist smoke test (outside CI) | passes in the release run of de83694: the short case on the synthesized netlist, with the block RAM model's output registers (1,313 s) |
 | Four-state run after reset (outside CI) | passes in the release run of de83694 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
 | Lint, synthesis, pack with every pin | pass; at de83694 36,379 LUT4, 10,427 CCU2C, 60,796 FF, 205 of 208 DP16KD, and after packing 71,105 logic cells (85%) and 60,572 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell |
