@@ -50,7 +50,7 @@ It lints, runs the model's unit tests, the unit testbenches, the crossing FIFO p
 top-level cases `short` and `reset_bridge`, the flow, timing report and synchronizer checks and the
 block RAM model test, synthesizes the whole design, checks its synchronizer inputs, packs it, and
 checks that every planted fault is caught.
-On a clean clone with an empty HOME it took 592 s at 0152536, with other runs on the machine.
+On a clean clone with an empty HOME it took 565 s at 67ab270.
 
 The synchronizer check finds the synchronizers by what synthesis keeps of them: the stages wires
 of each sync_bits instance beside its clk, in and out wires, and the async_reg wires and source
@@ -147,7 +147,7 @@ testbenches and flow are those of de83694.
    LUTs of its estimate. The rest of its area comes from its structure (four compares per history
    ring, a read pipeline per walker, 16-deep buffers at every arbiter input); cutting it further
    changes the architecture and needs a design review first.
-4. The design is larger than the requirements' estimates: about 70,000 logic cells against about
+4. The design is larger than the requirements' estimates: about 71,000 logic cells against about
    49,000 LUTs, and 205 block RAMs against 150. Three blocks are left for the move to grade 7.
 5. The bridge input hold does not close (Correlator specification, External timing budget): with its
    registers in the I/O cells the chip's next word can reach them 2.75 ns before the latest bridge
