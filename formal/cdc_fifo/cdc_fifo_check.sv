@@ -17,7 +17,7 @@ module cdc_fifo_check (
   localparam int DEPTH_LOG2 = 2;
   localparam int PAIR_STEPS = 90;
   localparam int READ_STEPS = 20;
-  localparam int READ_RESET_EDGES = 3;
+  localparam int RESET_EDGES = 3;
 
   // State encodings of the FIFO
   localparam logic [1:0] W_ACTIVE = 2'b10;
@@ -112,24 +112,24 @@ module cdc_fifo_check (
 
   always @($global_clock)
     if (!read_rst) read_reset_edges <= '0;
-    else if ($rose(write_clk) && $past(read_rst) && read_reset_edges != 2'(READ_RESET_EDGES))
+    else if ($rose(write_clk) && $past(read_rst) && read_reset_edges != 2'(RESET_EDGES))
       read_reset_edges <= read_reset_edges + 2'd1;
 
   // Refuse writes from the third write edge of a read reset, read clock or not
   always @($global_clock)
-    if (read_reset_edges == 2'(READ_RESET_EDGES)) assert (!write_ready);
+    if (read_reset_edges == 2'(RESET_EDGES)) assert (!write_ready);
 
   // Count the read clock edges that sample the write reset
   logic [1:0] write_reset_edges = '0;
 
   always @($global_clock)
     if (!write_rst) write_reset_edges <= '0;
-    else if ($rose(read_clk) && $past(write_rst) && write_reset_edges != 2'(READ_RESET_EDGES))
+    else if ($rose(read_clk) && $past(write_rst) && write_reset_edges != 2'(RESET_EDGES))
       write_reset_edges <= write_reset_edges + 2'd1;
 
   // Show no data from the third read edge of a write reset, write clock or not
   always @($global_clock)
-    if (write_reset_edges == 2'(READ_RESET_EDGES)) assert (!read_valid);
+    if (write_reset_edges == 2'(RESET_EDGES)) assert (!read_valid);
 
 `ifdef DATA
   // Every read is the next write of its session
