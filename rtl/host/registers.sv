@@ -756,7 +756,8 @@ module registers
   logic [10:0] hist_bin_next;
   logic [11:0] hist_issue_left, hist_result_left;
   logic [47:0] hist_hold;
-  logic        hist_hold_full, hist_hold_high, hist_last, hist_range_bad;
+  logic        hist_hold_full, hist_hold_high, hist_last;
+  logic        hist_bad_number, hist_bad_count, hist_bad_end;
 
   assign bus_req_ready = state == IDLE && !bus_resp_valid && !init_busy;
 
@@ -787,7 +788,9 @@ module registers
       hist_hold_full   <= 1'b0;
       hist_hold_high   <= 1'b0;
       hist_last        <= 1'b0;
-      hist_range_bad   <= 1'b0;
+      hist_bad_number  <= 1'b0;
+      hist_bad_count   <= 1'b0;
+      hist_bad_end     <= 1'b0;
     end else begin
       if (bus_resp_valid && bus_resp_ready) bus_resp_valid <= 1'b0;
 
@@ -859,14 +862,16 @@ module registers
           hist_bin_next    <= kept_data[22:12];
           hist_issue_left  <= kept_data[11:0];
           hist_result_left <= kept_data[11:0];
-          hist_range_bad   <= kept_data[29:24] >= 6'(HISTOGRAMS) || kept_data[11:0] == 0 ||
-                              kept_data[11:0] > 12'd2048 ||
-                              {1'b0, kept_data[22:12]} + kept_data[11:0] > 12'd2048;
+          // Each part of the range check in a register of its own, which keeps
+          // the sum's compare one LUT from the carry chain
+          hist_bad_number  <= kept_data[29:24] >= 6'(HISTOGRAMS);
+          hist_bad_count   <= kept_data[11:0] == 0 || kept_data[11:0] > 12'd2048;
+          hist_bad_end     <= {1'b0, kept_data[22:12]} + kept_data[11:0] > 12'd2048;
           state            <= HIST_CHECK;
         end
 
         HIST_CHECK: begin
-          if (hist_range_bad)
+          if (hist_bad_number || hist_bad_count || hist_bad_end)
             status <= STATUS_ADDRESS;
           else if (!counts_valid)
             status <= STATUS_NO_UPPER;

@@ -13,6 +13,7 @@ module channel_unit
   input  logic                         beat_joined,
   output logic                         tag_ready,
   input  logic signed [DELAY_BITS-1:0] delay,
+  input  logic                         delay_write,
   input  logic                         cal_restart,
   input  logic                         clear_counters,
   input  logic [COARSE_BITS-1:0]       g_coarse,
@@ -57,6 +58,7 @@ module channel_unit
 
   // Number the tag and pick its table
   logic                   clearing;
+  logic                   clear_hold;
   logic                   building;
   logic [CODE_BITS:0]     sweep_address;
   logic                   count_half;
@@ -93,9 +95,11 @@ module channel_unit
   localparam logic [15:0] WINDOW_SWAP_STATE = window_state(CAL_SWAP_DELAY - 1);
 
   // A build that is still running after 512 tags of the new window holds
-  // back the tags, so that it ends well before the swap at 1024. The board
-  // unit sends at most one tag every second cycle, so in the correlator the
-  // build ends after at most 256 tags and the guard never acts.
+  // back the tags, so that it ends well before the swap at 1024, and so does
+  // the clear of the second half after a restart, which must end before the
+  // first window does. The board unit sends at most one tag every second
+  // cycle, so in the correlator either ends after at most 256 tags and the
+  // guard never acts.
   localparam int          GUARD_TAGS         = 512;
   localparam logic [15:0] WINDOW_GUARD_STATE = window_state(GUARD_TAGS - 1);
 
@@ -111,7 +115,7 @@ module channel_unit
     else restart_delay <= {restart_delay[0], cal_restart};
 
   assign restart    = rst || restart_delay[1];
-  assign s0_counted = s0_own && !clearing;
+  assign s0_counted = s0_own && !clear_hold;
   assign swap       = s0_own && swap_armed;
   assign window_end = s0_counted && at_window_last;
 
@@ -146,6 +150,10 @@ module channel_unit
   // A counted tag takes the read port first and the build takes the cycles
   // left over. The build reads the finished half while new counts go to the
   // other half, so the two never meet on one address.
+  // A restart clears the half of the first window while the tags are held
+  // back, 256 cycles, and then the other half in the cycles that no tag
+  // takes, as a build does. The hold therefore stays below the 512 ticks by
+  // which the board's floor may trail G.
   always_comb begin
     c0_op = OP_NONE;
     if (s0_counted) c0_op = OP_COUNT;
@@ -158,6 +166,7 @@ module channel_unit
   always_ff @(posedge clk) begin
     if (restart) begin
       clearing        <= 1'b1;
+      clear_hold      <= 1'b1;
       sweep_address   <= '0;
       building        <= 1'b0;
       count_half      <= 1'b0;
@@ -171,6 +180,7 @@ module channel_unit
     end else begin
       if (c0_op == OP_ZERO || c0_op == OP_BUILD) sweep_address <= sweep_address + 1'b1;
       if (c0_op == OP_ZERO && &sweep_address) clearing <= 1'b0;
+      if (c0_op == OP_ZERO && &sweep_address[CODE_BITS-1:0]) clear_hold <= 1'b0;
       if (c0_op == OP_BUILD && &sweep_address[CODE_BITS-1:0]) building <= 1'b0;
 
       if (window_end) guard_passed <= 1'b0;
@@ -300,9 +310,9 @@ module channel_unit
 `ifndef SYNTHESIS
   // Check that every build ends before the next window end and the swap
   always_ff @(posedge clk)
-    if (reset_seen && !restart && window_end && (building || build_active))
-      $fatal(1, "channel_unit %m: window ended with the build still running, building %0d, active %0d",
-             building, build_active);
+    if (reset_seen && !restart && window_end && (building || build_active || clearing))
+      $fatal(1, "channel_unit %m: window ended with the build or clear still running, building %0d, active %0d, clearing %0d",
+             building, build_active, clearing);
 
   always_ff @(posedge clk)
     if (reset_seen && !restart && s0_counted && window_position == WINDOW_SWAP_STATE && build_active)
@@ -433,7 +443,8 @@ module channel_unit
   // Register the ready and leave room for the two tags that can still be
   // on their way from the board unit when it falls, at 62 of 64 entries
   always_ff @(posedge clk)
-    tag_ready <= !occupancy[FIFO_LOG2] && !(&occupancy[FIFO_LOG2-1:1]) && !clearing && !(building && guard_passed)
+    tag_ready <= !occupancy[FIFO_LOG2] && !(&occupancy[FIFO_LOG2-1:1]) && !clear_hold
+              && !((building || clearing) && guard_passed)
               && !restart && !cal_restart && !restart_delay[0] && !flush;
 
   // Write the front from the pipe or from the back
@@ -491,6 +502,8 @@ module channel_unit
   end
 
   // Track the latest frame of the board
+  // A DELAY write forgets the frame, whose bound carries the old delay, so
+  // that an empty channel falls back to its floor until the next frame.
   time_t                  frame_bound;
   logic [COARSE_BITS-1:0] latest_bound;
   logic                   latest_joined;
@@ -498,7 +511,7 @@ module channel_unit
   assign frame_bound = {s0_watermark + COARSE_BITS'($signed(delay[DELAY_BITS-1:FINE_BITS])), delay[FINE_BITS-1:0]};
 
   always_ff @(posedge clk)
-    if (rst || flush) begin
+    if (rst || flush || delay_write) begin
       latest_joined <= 1'b0;
     end else if (s0_valid) begin
       latest_bound  <= frame_bound[TIME_BITS-1:FINE_BITS];
@@ -552,7 +565,7 @@ module channel_unit
   logic [COARSE_BITS-1:0] candidate;
   logic [OFFSET_BITS-1:0] floor_offset;
   logic [COARSE_BITS-1:0] floor_coarse;
-  logic [COARSE_BITS-1:0] floor_gap;
+  logic [COARSE_BITS-1:0] candidate_gap;
   logic [COARSE_BITS-1:0] candidate_held;
   logic [COARSE_BITS-1:0] floor_held;
   time_t                  inside_last;
@@ -561,9 +574,10 @@ module channel_unit
   logic                   bound_inside;
   logic                   held_inside;
   logic                   floor_after;
-  logic                   floor_equal;
 
-  assign floor_after = !floor_gap[COARSE_BITS-1] && !floor_equal;
+  // The floor lies after the candidate when the candidate less the floor is
+  // negative, which needs no compare for equality
+  assign floor_after = candidate_gap[COARSE_BITS-1];
 
   always_ff @(posedge clk) begin
     floor_offset   <= OFFSET_BITS'($signed(delay[DELAY_BITS-1:FINE_BITS])) - OFFSET_BITS'(latency_bound);
@@ -571,8 +585,7 @@ module channel_unit
     floor_coarse   <= g_coarse + COARSE_BITS'($signed(floor_offset));
     bound_joined   <= latest_joined && !rst && !flush;
     bound_inside   <= !occupancy_none && !rst && !flush;
-    floor_gap      <= floor_coarse - candidate;
-    floor_equal    <= (floor_coarse == candidate);
+    candidate_gap  <= candidate - floor_coarse;
     candidate_held <= candidate;
     floor_held     <= floor_coarse;
     held_joined    <= bound_joined && !rst && !flush;

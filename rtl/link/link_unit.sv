@@ -16,6 +16,7 @@ module link_unit
   input  logic [15:0]                  latency_bound,
   input  logic [15:0]                  plausible_window,
   input  logic signed [DELAY_BITS-1:0] delay [4],
+  input  logic                         delay_write,
   input  logic                         cal_restart,
   input  logic                         clear_counters,
   output chan_tag_t                    head [4],
@@ -329,7 +330,7 @@ module link_unit
     channel_unit calibrator (
       .clk(core_clk), .rst(core_rst), .flush(channel_flush[i]), .beat_valid(beat_valid),
       .beat_tag(beat_tag[i]), .beat_raw(beat_raw), .beat_watermark(beat_watermark),
-      .beat_joined(beat_joined), .tag_ready(tag_ready[i]), .delay(delay[i]),
+      .beat_joined(beat_joined), .tag_ready(tag_ready[i]), .delay(delay[i]), .delay_write(delay_write),
       .cal_restart(cal_restart), .clear_counters(clear_counters), .g_coarse(floor_g),
       .latency_bound(latency_bound), .head(head[i]), .head_valid(head_valid[i]),
       .head_ready(head_ready[i]), .bound(bound[i]), .tags(channel_tags[i]),

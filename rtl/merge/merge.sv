@@ -5,7 +5,7 @@ module merge
   import merge_pkg::*;
 (
   input  logic        clk, rst,
-  input  logic        epoch = 1'b0,
+  input  logic        restart = 1'b0,
   input  chan_tag_t   head [16],
   input  logic        head_valid [16],
   output logic        head_ready [16],
@@ -18,15 +18,15 @@ module merge
   output logic        idle
 );
 
-  // Hold every take until bounds have reached the root after reset or an
-  // epoch. Ripe is set in the last cycle of the warm-up, and each node
+  // Hold every take until bounds have reached the root after reset or a
+  // restart, which comes with an epoch or a DELAY write. Ripe is set in the last cycle of the warm-up, and each node
   // derives its own copy of the warm flag from it.
   logic [4:0] warmup;
   logic       warm, ripe;
 
   always_ff @(posedge clk) begin
-    warm <= !(rst || epoch) && (warm || ripe);
-    if (rst || epoch) begin
+    warm <= !(rst || restart) && (warm || ripe);
+    if (rst || restart) begin
       warmup <= '0;
       ripe   <= 1'b0;
     end else if (!warm) begin
@@ -58,7 +58,7 @@ module merge
 
   for (genvar node = 0; node < 15; node++) begin : g_node
     merge_node tree_node (
-      .clk, .rst, .epoch, .warm, .ripe,
+      .clk, .rst, .restart, .warm, .ripe,
       .left        (item[2 * node + 1]),
       .left_ready  (ready[2 * node + 1]),
       .right       (item[2 * node + 2]),
@@ -100,7 +100,7 @@ module merge
       dropped   <= 1'b0;
       popped    <= 1'b0;
     end else begin
-      accept    <= warm && !epoch && in_flight <= 4'd6;
+      accept    <= warm && !restart && in_flight <= 4'd6;
       in_flight <= in_flight + 4'(item[0].valid && accept_copy) - 4'(dropped) - 4'(popped);
       dropped   <= root.valid && below_point;
       popped    <= pop;
@@ -111,7 +111,7 @@ module merge
   // apart from the flag for the tree, and is clear from the second cycle of
   // a reset on.
   always_ff @(posedge clk)
-    accept_copy <= warm && !epoch && in_flight <= 4'd6;
+    accept_copy <= warm && !restart && in_flight <= 4'd6;
 
   assign ready[0] = accept;
 
@@ -140,10 +140,10 @@ module merge
   end
 
   assign below_point = point_known && (moved ? before_root : before_point);
-  assign move        = !epoch && (warm || tracking) && !below_point;
+  assign move        = !restart && (warm || tracking) && !below_point;
 
   // The point follows the root through reset and warm-up, so the first
-  // stream bound is already the minimum of the channel keys. After an epoch
+  // stream bound is already the minimum of the channel keys. After a restart
   // it holds until warm and then restarts in one step from the new keys.
   // Build the late pulse a cycle later from the dropped flag and a copy of
   // the channel, so that the check of the point feeds a single flip-flop
@@ -158,7 +158,7 @@ module merge
       late_pulse  <= '0;
     end else begin
       moved <= move;
-      if (epoch) begin
+      if (restart) begin
         point_known <= 1'b0;
         tracking    <= 1'b0;
       end else if (move) begin

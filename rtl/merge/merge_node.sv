@@ -5,7 +5,7 @@ module merge_node
   import merge_pkg::*;
 (
   input  logic        clk, rst,
-  input  logic        epoch,
+  input  logic        restart,
   input  logic        warm,
   input  logic        ripe,
   input  merge_item_t left,
@@ -61,7 +61,7 @@ module merge_node
   // all of them
   logic warm_next, warm_here;
 
-  merge_lut #(16'h000E) warm_lut (.a(warm), .b(ripe), .c(rst), .d(epoch), .z(warm_next));
+  merge_lut #(16'h000E) warm_lut (.a(warm), .b(ripe), .c(rst), .d(restart), .z(warm_next));
 
   always_ff @(posedge clk) warm_here <= warm_next;
 

@@ -193,6 +193,12 @@ module sheave_top
 
   assign config_bus = {config_write, config_address, config_data};
 
+  // A DELAY write, 0x20 to 0x2F, which restarts the merge point and empties the
+  // pair histories, because the tags of the next run can lie below both
+  logic        delay_write;
+
+  assign delay_write = config_write && config_address[7:4] == 4'h2;
+
   // The epoch toggle passes a core-domain reset unchanged, or the reference
   // domain would see a request.
   register_chain #(.WIDTH(1), .STAGES(CONTROL_STAGES)) reference_request_copy (
@@ -204,6 +210,7 @@ module sheave_top
   logic [31:0] board_g_coarse [BOARDS];
   logic [15:0] board_latency_bound [BOARDS], board_plausible_window [BOARDS];
   logic signed [DELAY_BITS-1:0] board_delay [BOARDS][4];
+  logic        board_delay_write [BOARDS];
 
   for (genvar b = 0; b < BOARDS; b++) begin : board_config
     logic        write;
@@ -235,12 +242,15 @@ module sheave_top
         .clk(core_clk), .rst(core_unit_rst[b]), .write(write), .address(address), .data(data),
         .value(board_delay[b][i]));
     end
+
+    // Flag any DELAY write in the cycle that the new value appears
+    always_ff @(posedge core_clk) board_delay_write[b] <= write && address[7:4] == 4'h2;
   end
 
   // pair unit
   logic [15:0] key [HISTOGRAMS];
   logic [3:0]  bin_shift;
-  logic        pair_clear_high_water, pair_epoch;
+  logic        pair_clear_high_water, pair_restart;
 
   if (1) begin : pair_config
     logic        write;
@@ -253,8 +263,9 @@ module sheave_top
     register_chain #(.WIDTH(1), .STAGES(CONTROL_STAGES)) control (
       .clk(core_clk), .rst(core_unit_rst[4]), .in(clear_counters), .out(pair_clear_high_water));
 
+    // The histories are emptied at an epoch and at a DELAY write
     register_chain #(.WIDTH(1), .STAGES(TIME_STAGES)) time_copy (
-      .clk(core_clk), .rst(core_unit_rst[4]), .in(epoch), .out(pair_epoch));
+      .clk(core_clk), .rst(core_unit_rst[4]), .in(epoch || delay_write), .out(pair_restart));
 
     config_register #(.ADDRESS(8'h11), .WIDTH(4)) bin_shift_register (
       .clk(core_clk), .rst(core_unit_rst[4]), .write(write), .address(address), .data(data),
@@ -342,10 +353,13 @@ module sheave_top
   end
 
   // merge and register unit
-  logic        merge_epoch, registers_epoch;
+  // The merge restarts its point at an epoch and at a DELAY write, which the
+  // units see with the same latency as the new delay.
+  logic        merge_restart, registers_epoch;
 
   register_chain #(.WIDTH(2), .STAGES(TIME_STAGES)) epoch_copy (
-    .clk(core_clk), .rst(core_unit_rst[8]), .in({epoch, epoch}), .out({merge_epoch, registers_epoch}));
+    .clk(core_clk), .rst(core_unit_rst[8]), .in({epoch || delay_write, epoch}),
+    .out({merge_restart, registers_epoch}));
 
   // ---------------------------------------------------------------- links
   chan_tag_t   board_head [BOARDS][4];
@@ -382,7 +396,7 @@ module sheave_top
       .pad_clk(link_clk[b]), .pad_data(link_data[4*b +: 4]),
       .g_coarse(board_g_coarse[b]), .epoch(board_epoch[b]), .run(board_run[b]),
       .latency_bound(board_latency_bound[b]), .plausible_window(board_plausible_window[b]),
-      .delay(board_delay[b]), .cal_restart(board_cal_restart[b]),
+      .delay(board_delay[b]), .delay_write(board_delay_write[b]), .cal_restart(board_cal_restart[b]),
       .clear_counters(board_clear_counters[b]),
       .head(board_head[b]), .head_valid(board_head_valid[b]), .head_ready(board_head_ready[b]),
       .bound(board_bound[b]),
@@ -423,21 +437,21 @@ module sheave_top
   logic [15:0] late_pulse;
 
   merge time_order (
-    .clk(core_clk), .rst(core_unit_rst[8]), .epoch(merge_epoch),
+    .clk(core_clk), .rst(core_unit_rst[8]), .restart(merge_restart),
     .head(head), .head_valid(head_valid), .head_ready(head_ready), .bound(bound),
     .out_tag(merged_tag), .out_valid(merged_valid), .out_ready(merged_ready),
     .out_bound(merged_bound), .late_pulse(late_pulse), .idle(merge_idle));
 
-  // The merge passes bounds from the reset value of G, or from before an epoch,
-  // until its warm-up ends. Its bound therefore counts only from 33 cycles after
-  // a reset or an epoch, when the merge restarts its point.
+  // The merge passes bounds from the reset value of G, or from before an epoch or
+  // a DELAY write, until its warm-up ends. Its bound therefore counts only from 33
+  // cycles after a reset or a restart, when the merge restarts its point.
   localparam int MERGE_WARMUP = 33;
 
   logic [5:0]  merge_settle;
   logic        merged_bound_valid;
 
   always_ff @(posedge core_clk)
-    if (core_rst || merge_epoch) begin
+    if (core_rst || merge_restart) begin
       merge_settle       <= '0;
       merged_bound_valid <= 1'b0;
     end else if (!merged_bound_valid) begin
@@ -456,7 +470,7 @@ module sheave_top
   // Hand every merged tag to the pair unit and the N-fold counter. Each takes it in its
   // own cycle. The bound seen by both never passes the tag still held here. Once the
   // tag has left, the merge bound is at least its time, and it steps back only when
-  // the merge restarts it at an epoch.
+  // the merge restarts it at an epoch or a DELAY write.
   // A tag that arrives while the held one waits goes to a spare register, so the
   // ready towards the merge is a register. Each unit takes its tags from a slice
   // of its own, which stops the unit's ready there.
@@ -502,7 +516,7 @@ module sheave_top
 
   // Count a tag time as a valid bound, since no tag leaves the merge before its warm-up ends
   always_ff @(posedge core_clk)
-    if (core_rst || merge_epoch)
+    if (core_rst || merge_restart)
       fork_bound_valid <= 1'b0;
     else if (fork_drains)
       fork_bound_valid <= spare_valid || merged_valid || merged_bound_valid;
@@ -546,7 +560,7 @@ module sheave_top
     // until then.
     if (k == 1) begin : valid_flag
       always_ff @(posedge core_clk)
-        if (core_rst || merge_epoch)
+        if (core_rst || merge_restart)
           nfold_bound_valid <= 1'b0;
         else if (!branch_valid[k] || unit_ready[k])
           nfold_bound_valid <= spare_full || offered || fork_bound_valid;
@@ -567,7 +581,7 @@ module sheave_top
   logic [7:0]  walk_high_water;
 
   pair_unit pairs (
-    .clk(core_clk), .rst(core_unit_rst[4]), .epoch(pair_epoch),
+    .clk(core_clk), .rst(core_unit_rst[4]), .restart(pair_restart),
     .tag(branch_tag[0]), .tag_valid(branch_valid[0]), .tag_ready(pair_ready),
     .stream_bound(branch_bound[0]),
     .key(key), .bin_shift(bin_shift),

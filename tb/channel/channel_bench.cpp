@@ -403,8 +403,9 @@ void run_bound_inside()
     checker.end();
 }
 
-// A tag every cycle across two window ends, which leaves each build no free
-// cycle until the guard holds the tags after 512 of the new window
+// A tag every cycle from reset across two window ends, which leaves the clear
+// of the second half and each build no free cycle until the guard holds the
+// tags after 512 of the window
 void run_guard()
 {
     checker.begin("guard");
@@ -423,17 +424,21 @@ void run_guard()
     drain(bench);
     check_tables(bench, windows);
 
-    // expect the clear after reset, then one hold of about 256 cycles after tag 512 of each new window
+    // expect the held half of the clear after reset, the guard's hold for the other half after tag 512
+    // of the first window, and one hold of about 256 cycles after tag 512 of each new window
     const std::vector<std::pair<uint64_t, uint64_t>>& waits = bench.long_waits;
     for (const std::pair<uint64_t, uint64_t>& wait : waits)
         checker.note("tag %llu waited %llu cycles", (unsigned long long)wait.first, (unsigned long long)wait.second);
-    if (checker.expect(waits.size() == 3, "%zu long waits, expected 3", waits.size())) {
-        checker.expect(waits[0].first == 0, "the first long wait is not the clear after reset");
-        for (uint64_t w = 1; w <= 2; ++w) {
-            uint64_t after_end = waits[w].first - w * window;
-            checker.expect(waits[w].first >= w * window && after_end >= 512 && after_end <= 516,
+    if (checker.expect(waits.size() == 4, "%zu long waits, expected 4", waits.size())) {
+        checker.expect(waits[0].first == 0 && waits[0].second >= 256 && waits[0].second <= 270,
+                       "the first long wait, tag %llu for %llu cycles, is not the held half of the clear",
+                       (unsigned long long)waits[0].first, (unsigned long long)waits[0].second);
+        for (uint64_t w = 1; w <= 3; ++w) {
+            uint64_t window_start = (w - 1) * window;
+            uint64_t after_start = waits[w].first - window_start;
+            checker.expect(waits[w].first >= window_start && after_start >= 512 && after_start <= 516,
                            "hold %llu comes before tag %lld of its window, expected 512 to 516",
-                           (unsigned long long)w, (long long)waits[w].first - (long long)(w * window));
+                           (unsigned long long)w, (long long)waits[w].first - (long long)window_start);
             checker.expect(waits[w].second >= 256 && waits[w].second <= 270,
                            "hold %llu lasts %llu cycles, expected 256 to 270", (unsigned long long)w,
                            (unsigned long long)waits[w].second);
