@@ -530,7 +530,8 @@ config register also reads back.
      - DELAY[c]
      - config
      - signed channel delay, 20 bits, -2^19 to 2^19 - 1 LSB, read back
-       sign-extended to 32 bits
+       sign-extended to 32 bits. A write restarts the merge point
+       (*Correlator specification*, section Time-order merge).
    * - 0x0040 + h
      - KEY[h]
      - config

@@ -266,8 +266,13 @@ accepts (run set, board joined) are numbered.
 A calibration restart acts on every channel at once. Numbering returns to 0
 and the linear table returns. Because CONTROL bit 4 is accepted only while
 the correlator is stopped, no tag is numbered around the restart. The
-channel holds back its tags until the 512-cycle clear of its code counts has
-ended, and they wait in the frame FIFO.
+restart clears the code counts in two halves. The channel holds back its
+tags while the half of the first window is cleared, 256 core cycles (427
+coarse ticks), and the tags wait in the frame FIFO. That hold stays below
+the 512 ticks by which the board's floor may follow a held frame (see
+`Channel FIFO and bound`_), so the held tags are not late. The other half is
+cleared in the cycles in which no tag is counted, as a table build is, and
+the 512-tag guard below holds the tags if that clear has not ended by then.
 
 The code counts of the two windows in progress lie in the two halves of one
 count memory. When a window ends, its table is built in 256 steps, each of
@@ -293,7 +298,8 @@ is the 20-bit signed DELAY register of the channel, from -2^19 to
 2^19 - 1 LSB (about +-512 ns).
 
 A tag whose calibrated time is below an earlier tag of its own channel is
-dropped and counted in CHANNEL LATE, unless an epoch came between them (see
+dropped and counted in CHANNEL LATE, unless an epoch or a DELAY write came
+between them (see
 `Epoch`_). This can happen after a table swap inside one coarse tick. Equal
 times are not late.
 
@@ -330,6 +336,9 @@ which the FIFO output is empty.
   before the delay is added, so a tag of a board that keeps its latency lies
   above it at any delay.
 * A channel of a dead or not-joined board has the bound ``F``.
+* A DELAY write makes the channel forget the board's latest frame, whose
+  watermark carried the old delay, so an empty channel has the bound ``F``
+  with the new delay until the board's next frame.
 
 L is the LATENCY register in coarse ticks (500, 2 us, at reset). ``G_F`` is
 ``G_coarse`` while the board unit holds no frame. While it holds one, ``G_F``
@@ -339,8 +348,10 @@ tag frame while the channel unit of that tag holds 62 tags or more, two short
 of its FIFO's 64 entries, for example while the merge is held back
 downstream. The frames behind it wait in the frame FIFO. Their tags would
 fall below a floor taken from ``G_coarse``, although the board met its
-latency, so the floor follows the frames' arrival instead. A table build
-holds back no frame (see `Channel calibration and delay`_). The 512-tick
+latency, so the floor follows the frames' arrival instead. The clear after
+a calibration restart holds back frames for at most 256 core cycles (427
+ticks), within this limit, and a table build holds back no frame (see
+`Channel calibration and delay`_). The 512-tick
 limit keeps a board whose channel FIFO is full from stalling the merge, so
 no bound trails ``G_coarse`` by more than ``L + 512`` coarse ticks plus
 ``2^19`` LSB.
@@ -356,8 +367,9 @@ channel ``c`` leaves only when the keys of all lower-numbered channels are
 after ``T`` and those of all higher-numbered channels are at least ``T``.
 
 The merge point is the largest key that the merge has released or passed on
-as a bound. A head whose ``(time, channel)`` is below the merge point, judged
-at the output of the merge tree, is dropped and counted in CHANNEL LATE. The
+as a bound since the last reset, epoch or DELAY write. A head whose
+``(time, channel)`` is below the merge point, judged at the output of the
+merge tree, is dropped and counted in CHANNEL LATE. The
 late pulse follows the head by several cycles. Each compare uses the sign of
 the 44-bit difference, so the live keys must stay within 2^43 LSB of each
 other, which the floor ensures.
@@ -365,9 +377,18 @@ other, which the floor ensures.
 The merge also publishes a stream bound, a lower bound of the time of every
 tag that it releases later. It is the time of the oldest tag waiting at the
 output of the tree, or otherwise the time of the merge point. Until the
-merge's warm-up ends, 33 core cycles after reset or an epoch, it follows the
-reset value of G or the times before the epoch, so it is valid only from then
-on. It is monotonic while it is valid.
+merge's warm-up ends, 33 core cycles after reset, an epoch or a DELAY write,
+it follows the reset value of G or the times before the restart, so it is
+valid only from then on. It is monotonic while it is valid.
+
+A DELAY write restarts the merge point, because the tags of the next run can
+lie below it by as much as the delay was lowered. The correlator is stopped
+then, so no tag is in flight, and the warm-up ends long before a tag of a
+run that is set in the next packet reaches the merge. The first tags of that
+run can therefore lie below tags and a time record streamed before the DELAY
+write, by at most the amount by which the delay was lowered. The pair search
+then sees a step backwards from the previous merged tag, which empties every
+history (see `History validity`_), so no pair spans such a step.
 
 The merge is a tree of 15 two-input nodes above 16 input buffers, one per
 channel. Each node holds, for either side, a head and the item behind it,
@@ -393,7 +414,8 @@ counter. The bound that both see is the time of the tag held in that stage,
 or the merge's stream bound while the stage is empty, so the bound never
 exceeds the time of the tag that is presented with it. A valid flag goes with
 the bound from the merge through this stage and the N-fold unit to the tag
-filter. It is clear from a reset or an epoch until the merge's stream bound is
+filter. It is clear from a reset, an epoch or a DELAY write until the merge's
+stream bound is
 valid, and neither the N-fold unit nor the tag filter takes a bound while it
 is clear. The pair search needs no flag, because no tag reaches it before the
 bound is valid and its histories are empty until then. The merge releases at
@@ -1439,6 +1461,8 @@ boards reach the floor by then.
 * Clearing bit 0, bits 5 and 6 of CONTROL and all bits of DOMAIN_RESET act at
   any time.
 * BIN_SHIFT stores a value above 12 as 12. DELAY reads back sign-extended.
+* A DELAY write restarts the merge point (see `Time-order merge`_), and the
+  channel's bound takes the new delay at once.
   CONTROL reads back bits 0 and 5, and DOMAIN_RESET reads 0.
 * CONTROL bit 6 zeroes every counter, the gap log and CARRIES, and it
   restarts WALK_HIGH_WATER and BANK_HIGH_WATER from 0. Each mark then

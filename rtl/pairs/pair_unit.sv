@@ -5,7 +5,7 @@ module pair_unit
   import pair_pkg::*;
 (
   input  logic        clk, rst,
-  input  logic        restart = 1'b0,
+  input  logic        epoch = 1'b0,
   input  tag_t        tag,
   input  logic        tag_valid,
   output logic        tag_ready,
@@ -216,7 +216,7 @@ module pair_unit
       decide_live[channel]  <= !rst && measure_valid;
       decide_short[channel] <= measure_short;
       decide_write[channel] <= !rst && measure_valid && measure_one_hot[channel];
-      decide_wipe[channel]  <= restart || !table_ready;
+      decide_wipe[channel]  <= epoch || !table_ready;
       for (int entry_basis = 0; entry_basis < 2; entry_basis++)
         ring_write[2 * channel + entry_basis] <= !rst && measure_ring[2 * channel + entry_basis];
     end
@@ -339,7 +339,7 @@ module pair_unit
   end
 
   always_ff @(posedge clk)
-    if (!rst && !restart && decide_valid) newest_copy[decide_tag.channel] <= decide_tag.time_;
+    if (!rst && !epoch && decide_valid) newest_copy[decide_tag.channel] <= decide_tag.time_;
 
   always_ff @(posedge clk) begin
     if (rst) sweep <= '0;

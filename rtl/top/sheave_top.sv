@@ -193,8 +193,8 @@ module sheave_top
 
   assign config_bus = {config_write, config_address, config_data};
 
-  // A DELAY write, 0x20 to 0x2F, which restarts the merge point and empties the
-  // pair histories, because the tags of the next run can lie below both
+  // A DELAY write, 0x20 to 0x2F, restarts the merge point, because the tags of
+  // the next run can lie below it
   logic        delay_write;
 
   assign delay_write = config_write && config_address[7:4] == 4'h2;
@@ -250,7 +250,7 @@ module sheave_top
   // pair unit
   logic [15:0] key [HISTOGRAMS];
   logic [3:0]  bin_shift;
-  logic        pair_clear_high_water, pair_restart;
+  logic        pair_clear_high_water, pair_epoch;
 
   if (1) begin : pair_config
     logic        write;
@@ -263,9 +263,8 @@ module sheave_top
     register_chain #(.WIDTH(1), .STAGES(CONTROL_STAGES)) control (
       .clk(core_clk), .rst(core_unit_rst[4]), .in(clear_counters), .out(pair_clear_high_water));
 
-    // The histories are emptied at an epoch and at a DELAY write
     register_chain #(.WIDTH(1), .STAGES(TIME_STAGES)) time_copy (
-      .clk(core_clk), .rst(core_unit_rst[4]), .in(epoch || delay_write), .out(pair_restart));
+      .clk(core_clk), .rst(core_unit_rst[4]), .in(epoch), .out(pair_epoch));
 
     config_register #(.ADDRESS(8'h11), .WIDTH(4)) bin_shift_register (
       .clk(core_clk), .rst(core_unit_rst[4]), .write(write), .address(address), .data(data),
@@ -581,7 +580,7 @@ module sheave_top
   logic [7:0]  walk_high_water;
 
   pair_unit pairs (
-    .clk(core_clk), .rst(core_unit_rst[4]), .restart(pair_restart),
+    .clk(core_clk), .rst(core_unit_rst[4]), .epoch(pair_epoch),
     .tag(branch_tag[0]), .tag_valid(branch_valid[0]), .tag_ready(pair_ready),
     .stream_bound(branch_bound[0]),
     .key(key), .bin_shift(bin_shift),

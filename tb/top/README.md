@@ -506,8 +506,8 @@ when a counted idle frame starts a run or lowers its minimum and the next frame,
 old and the new minimum, moves up in the very next cycle. `drift` does not produce it either. A probe in a copy of the
 board unit found the flag set at a move once in 98,809 moves of board 3 in `short` (at 2,373.1 us, offset 29
 against a minimum of 10 either way), so only the broader fault of its row is caught, which picks that compare
-after every counted idle frame. The blocked check needs an idle frame whose channel refuses tags, which the 512-cycle clear of the
-calibration restart before the second segment of `late` gives while every channel refuses.
+after every counted idle frame. The blocked check needs an idle frame whose channel refuses tags, which the 256-cycle hold of the
+calibration restart's clear before the second segment of `late` gives while every channel refuses.
 
 `quiet_channel` needs both rules of *Correlator specification*, section History validity, removed to fail,
 and no top-level case can do better. The test at each merged tag empties the rings of channel 2 at the first
