@@ -75,14 +75,19 @@ done
 
 # Check timing, hold and crossings of every seed. Without --timing-allow-fail nextpnr exits 1 on
 # a missed clock or a hold violation but still writes the report, the routed netlist and the
-# configuration, so every seed is checked and packed.
+# configuration, so every seed is checked and packed. Crossings are judged path by path from the
+# endpoint timing of the SDF.
 passed=()
 for seed in $seeds; do
   run=$out/$folder$seed
   read -r code seconds < "$run/done.txt"
   echo "== $mode: seed $seed: nextpnr exit $code after $seconds s"
   [ "$code" = 124 ] && echo "$mode: seed $seed timed out"
-  if python3 scripts/timing_check.py "$run/report.json" "$run/pnr.log" "$out/nextpnr_version.txt" 2>&1 \
+  python3 scripts/sta.py "$run/routed.json" "$run/routed.sdf" "$run/report.json" --json "$run/endpoint_timing.json" \
+    > "$run/endpoint_timing.txt" 2>&1
+  tail -3 "$run/endpoint_timing.txt" | sed -e "s/^/$mode: seed $seed: /"
+  if python3 scripts/timing_check.py "$run/report.json" "$run/pnr.log" "$out/nextpnr_version.txt" \
+      --endpoints "$run/endpoint_timing.json" 2>&1 \
       | sed -e "s/^/$mode: seed $seed: /" | tee "$run/timing_check.txt"; \
       [ "${PIPESTATUS[0]}" = 0 ] && [ "$code" = 0 ]; then
     passed+=("$seed")

@@ -39,6 +39,7 @@ IOPATH = re.compile(rf"\(IOPATH (\w+) (\w+) {TRIPLE} {TRIPLE}\)$")
 SETUPHOLD = re.compile(rf"\(SETUPHOLD \((posedge|negedge) (\w+)\) \((posedge|negedge) (\w+)\) {TRIPLE} {TRIPLE}\)$")
 CELLTYPE = re.compile(r'\(CELLTYPE "(\w+)"\)$')
 INSTANCE = re.compile(r"\(INSTANCE ?(.*)\)$")
+HOLD_WIRE = re.compile(r"(.+)\.(read|write)_reset_hold(?:\[([01])\])?")
 HEADER = re.compile(r'\((DELAYFILE|SDFVERSION "[\d.]+"\)|DESIGN "\w+"\)|VENDOR "\w+"\)|PROGRAM "\w+"\)|DIVIDER /\)'
                     r"|TIMESCALE 1ps\)|CELL|DELAY|ABSOLUTE|TIMINGCHECK)$")
 
@@ -166,7 +167,82 @@ def read_netlist(path, sdf_cells):
             if not bits or bits[0] not in port_bits:
                 raise CheckError(f"pad {name} is not connected to a port")
             pads[name] = port_bits[bits[0]]
-    return cells, clock_nets, connections, upper_carry, pads
+    hold_flops = find_hold_pairs(cells, top["netnames"], clock_nets)
+    return cells, clock_nets, connections, upper_carry, pads, hold_flops
+
+
+def source_files(cell):
+    return {re.sub(r":[\d.-]+$", "", part).rsplit("/", 1)[-1]
+            for part in cell["attributes"].get("src", "").split("|") if part}
+
+
+def find_hold_pairs(cells, netnames, clock_nets):
+    """Every flop of a crossing FIFO's hold pairs, with the clock of the reset that sets it"""
+    wires = collections.defaultdict(set)
+    for name, net in netnames.items():
+        match = HOLD_WIRE.fullmatch(name)
+        if not match:
+            continue
+        indices = [0, 1] if match[3] is None else [int(match[3])]
+        if len(net["bits"]) != len(indices):
+            raise CheckError(f"the hold pair wire {name} has {len(net['bits'])} bits")
+        for index, bit in zip(indices, net["bits"]):
+            wires[bit].add((match[1], match[2], index))
+
+    # A hold pair flop drives a hold pair wire, comes from cdc_fifo.sv and is set asynchronously,
+    # and every asynchronously set flop of cdc_fifo.sv must be one.
+    fifo_cells = 0
+    flops = {}
+    driven = set()
+    unnamed = []
+    for name, cell in cells.items():
+        if "cdc_fifo.sv" not in source_files(cell):
+            continue
+        fifo_cells += 1
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        parameters = cell["parameters"]
+        asynchronous = (parameters.get("SRMODE") == "ASYNC" and parameters.get("REGSET") == "SET"
+                        and isinstance((cell["connections"].get("LSR") or [None])[0], int))
+        named = sorted(wires.get((cell["connections"].get("Q") or [None])[0], ()))
+        if asynchronous and not named:
+            unnamed.append(name)
+        if named and not asynchronous:
+            raise CheckError(f"{name} drives {named[0][0]}.{named[0][1]}_reset_hold but is not set asynchronously")
+        if named:
+            flops[name] = named
+            driven.add(cell["connections"]["Q"][0])
+    for bit, names in wires.items():
+        if bit not in driven:
+            scope, side, index = min(names)
+            raise CheckError(f"{scope}.{side}_reset_hold[{index}] is not driven by an asynchronously set flop of cdc_fifo.sv")
+    if fifo_cells and not flops:
+        raise CheckError(f"the netlist has {fifo_cells} cells of cdc_fifo.sv but no hold pair")
+    if unnamed:
+        raise CheckError(f"{unnamed[0]} is an asynchronously set flop of cdc_fifo.sv but drives no hold pair wire")
+
+    # each FIFO needs both bits of both pairs, each pair on one clock
+    sides = collections.defaultdict(dict)
+    for name, names in flops.items():
+        for scope, side, index in names:
+            sides[(scope, side)][index] = name
+    clocks = {}
+    for (scope, side), bits in sides.items():
+        other = "write" if side == "read" else "read"
+        if sorted(bits) != [0, 1] or (scope, other) not in sides:
+            raise CheckError(f"the hold pairs of {scope} are incomplete, so the clock of their reset is not known")
+        found = {clock_nets.get((name, "CLK")) for name in bits.values()}
+        if len(found) != 1 or None in found:
+            raise CheckError(f"the {side} reset hold pair of {scope} is clocked by {sorted(map(str, found))}")
+        clocks[(scope, side)] = found.pop()
+    result = {}
+    for name, names in flops.items():
+        setters = {clocks[(scope, "write" if side == "read" else "read")] for scope, side, _ in names}
+        if len(setters) != 1:
+            raise CheckError(f"{name} is set from two clocks {sorted(setters)}")
+        result[name] = {"wires": [f"{scope}.{side}_reset_hold[{index}]" for scope, side, index in names],
+                        "setter": setters.pop()}
+    return result
 
 
 def unit_of(instance):
@@ -304,7 +380,9 @@ def run(args):
     sdf_cells, nets, arcs, checks = read_sdf(args.sdf)
     say(f"{len(sdf_cells)} cells, {len(nets)} connections, {len(arcs)} cell arcs, {len(checks)} checked pins")
     say(f"reading {args.netlist}")
-    cells, clock_nets, connections, upper_carry, pads = read_netlist(args.netlist, sdf_cells)
+    cells, clock_nets, connections, upper_carry, pads, hold_flops = read_netlist(args.netlist, sdf_cells)
+    fifos = {wire.rsplit(".", 1)[0] for flop in hold_flops.values() for wire in flop["wires"]}
+    say(f"{len(hold_flops)} hold pair flops in {len(fifos)} crossing FIFOs")
     report = json.load(open(args.report))
     if not report.get("fmax"):
         raise CheckError(f"{args.report} has no fmax section")
@@ -328,7 +406,8 @@ def run(args):
 
     # judge every checked pin
     endpoints = []
-    crossings = collections.defaultdict(lambda: {"delay": 0.0, "count": 0, "over": 0, "worst": None})
+    crossings = collections.defaultdict(lambda: {"delay": 0.0, "count": 0, "over": 0, "worst": None,
+                                                 "paths": [], "hold_sets": []})
     pin_paths = []
     unconstrained = set()
     untimed = 0
@@ -350,10 +429,21 @@ def run(args):
                 if not bound:
                     unconstrained.update(name for name in (domain, clock) if name not in periods)
                 crossing = crossings[(domain, clock)]
+                crossing["bound"] = bound
+                steps = trace(arrival, (instance, pin), domain)
+                path = {"from": f"{steps[0][1][0]}/{steps[0][1][1]}", "to": f"{instance}/{pin}",
+                        "delay": round(late + setup, 3)}
+
+                # The other side's reset sets a hold pair at once and is released on the pair's own clock,
+                # so the wire to the asynchronous set is listed and not judged.
+                flop = hold_flops.get(instance)
+                if pin == "LSR" and flop and flop["setter"] == domain:
+                    crossing["hold_sets"].append({**path, "wires": flop["wires"]})
+                    continue
+                crossing["paths"].append(path)
                 crossing["count"] += 1
                 if late + setup > crossing["delay"]:
                     crossing["delay"], crossing["worst"] = late + setup, f"{instance}/{pin}"
-                crossing["bound"] = bound
                 if late + setup > bound:
                     crossing["over"] += 1
                 continue
@@ -366,7 +456,8 @@ def run(args):
     if unconstrained:
         failed.append(f"clocks without a constraint in the report: {sorted(unconstrained)}")
     say(f"{len(endpoints)} register endpoints within one clock, {sum(c['count'] for c in crossings.values())} "
-        f"crossing, {len(pin_paths)} from pins, {untimed} checked pins without a timed path")
+        f"crossing, {sum(len(c['hold_sets']) for c in crossings.values())} hold pair sets, {len(pin_paths)} from pins, "
+        f"{untimed} checked pins without a timed path")
 
     # per clock
     clocks = {}
@@ -470,19 +561,32 @@ def run(args):
 
     # crossings between clocks, bounded by the shorter period
     print()
-    print(f"{'from':40s} {'to':40s} {'paths':>6s} {'delay':>6s} {'bound':>6s} {'over':>5s}")
+    print(f"{'from':40s} {'to':40s} {'paths':>6s} {'delay':>6s} {'bound':>6s} {'over':>5s} {'sets':>5s}")
+    crossing_failed = []
     for (source, destination), crossing in sorted(crossings.items()):
         print(f"{source:40s} {destination:40s} {crossing['count']:6d} {crossing['delay']:6.2f} "
-              f"{crossing['bound']:6.2f} {crossing['over']:5d}")
+              f"{crossing['bound']:6.2f} {crossing['over']:5d} {len(crossing['hold_sets']):5d}")
         crossing["delay"] = round(crossing["delay"], 3)
         if crossing["over"]:
-            failed.append(f"{crossing['over']} paths {source} -> {destination} over {crossing['bound']:.2f} ns")
+            crossing_failed.append(f"{crossing['over']} paths {source} -> {destination} over {crossing['bound']:.2f} ns")
+
+    # every crossing path over its bound, then the hold pair sets
+    print()
+    for (source, destination), crossing in sorted(crossings.items()):
+        for path in sorted(crossing["paths"], key=lambda path: -path["delay"]):
+            if path["delay"] > crossing["bound"]:
+                print(f"OVER {path['delay']:6.2f} ns, bound {crossing['bound']:.2f}: {path['from']} -> {path['to']}")
+    for (source, destination), crossing in sorted(crossings.items()):
+        for path in sorted(crossing["hold_sets"], key=lambda path: -path["delay"]):
+            print(f"{path['delay']:6.2f} ns {source} -> {destination}: {path['from']} -> {path['to']} "
+                  f"({', '.join(path['wires'])}), not timed by design")
 
     # pin to register and register to pin
     ports = pin_report(sdf_cells, pads, nets, arrival, clock_nets, pin_paths, register_clocks)
 
     # agreement with nextpnr's worst crossing and pin path of each pair
-    ours = {pair: crossing["delay"] for pair, crossing in crossings.items()}
+    ours = {pair: max([crossing["delay"]] + [path["delay"] for path in crossing["hold_sets"]])
+            for pair, crossing in crossings.items()}
     for entry in ports["bits"].values():
         for path in entry["inputs"]:
             if path.get("register", "fabric") == "fabric":
@@ -516,10 +620,11 @@ def run(args):
                    "units": [{"clock": clock, "unit": unit, **figures} for (clock, unit), figures in failing_units],
                    "worst": worst, "crossings": [{"from": source, "to": destination, **crossing}
                                                  for (source, destination), crossing in sorted(crossings.items())],
-                   "ports": ports, "untimed_checks": untimed, "failed": failed}
+                   "ports": ports, "untimed_checks": untimed, "hold_pairs": sorted(fifos),
+                   "analysis_failed": failed, "failed": failed + crossing_failed}
         json.dump(summary, open(args.json, "w"), indent=1)
         say(f"results written to {args.json}")
-    return failed, clocks
+    return failed + crossing_failed, clocks
 
 
 def pin_report(sdf_cells, pads, nets, arrival, clock_nets, pin_paths, register_clocks):

@@ -112,12 +112,63 @@ def parse_log(lines):
     return result
 
 
+def judge_crossings(path, periods, reported):
+    """Every path between two clocks from the endpoint timing of the same run, and the hold pair sets"""
+    if not path:
+        return ["crossings are judged from the endpoint timing of scripts/sta.py (--endpoints), which was not given"], 0
+    try:
+        data = json.load(open(path))
+        crossings = {(crossing["from"], crossing["to"]): crossing for crossing in data["crossings"]}
+        agreement, problems = data["agreement"], data["analysis_failed"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return [f"cannot read the endpoint timing {path}: {error!r}"], 0
+    failed = [f"endpoint timing: {problem}" for problem in problems]
+
+    # nextpnr's worst path of each pair ties the endpoint timing to this run
+    for (source, destination), delay in sorted(reported.items()):
+        theirs = agreement.get(f"{source} -> {destination}", {}).get("nextpnr")
+        if theirs is None or abs(theirs - delay) > 0.002 or (source, destination) not in crossings:
+            failed.append(f"the endpoint timing is not of this run: nextpnr's worst {source} -> {destination} is "
+                          f"{delay:.3f} ns, the endpoint timing has {theirs}")
+
+    sets = 0
+    for (source, destination), crossing in sorted(crossings.items()):
+        if source not in periods or destination not in periods:
+            failed.append(f"crossing {source} -> {destination} names an unknown clock")
+            continue
+        bound = min(periods[source], periods[destination])
+        try:
+            paths = sorted(crossing["paths"], key=lambda entry: -entry["delay"])
+            over = [entry for entry in paths if entry["delay"] > bound]
+            for entry in over:
+                print(f"OVER crossing {source} -> {destination}: {entry['from']} -> {entry['to']}: "
+                      f"{entry['delay']:.2f} ns, bound {bound:.2f} ns")
+            worst = f"worst {paths[0]['delay']:.2f} ns" if paths else "no timed path"
+            print(f"crossing {source} -> {destination}: {len(paths)} paths, {worst}, bound {bound:.2f} ns, "
+                  f"{'OVER' if over else 'within'}")
+            for entry in crossing["hold_sets"]:
+                if not entry["to"].endswith("/LSR") or not entry["wires"]:
+                    failed.append(f"crossing {source} -> {destination}: cannot classify {entry}")
+                    continue
+                print(f"crossing {source} -> {destination}: {entry['from']} -> {entry['to']} "
+                      f"({', '.join(entry['wires'])}): {entry['delay']:.2f} ns, not timed by design")
+                sets += 1
+        except (KeyError, TypeError) as error:
+            failed.append(f"crossing {source} -> {destination}: cannot read its paths: {error!r}")
+            continue
+        if over:
+            failed.append(f"{len(over)} crossing paths {source} -> {destination} over {bound:.2f} ns, "
+                          f"the longest to {over[0]['to']}")
+    return failed, sets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="nextpnr --report JSON")
     parser.add_argument("log", help="nextpnr -l log of the same run")
     parser.add_argument("version", help="file holding the output of nextpnr-ecp5 --version")
     parser.add_argument("--clocks", type=int, default=8, help="constrained clocks expected")
+    parser.add_argument("--endpoints", help="scripts/sta.py --json results of the same run")
     args = parser.parse_args()
     failed = []
 
@@ -188,7 +239,8 @@ def main():
     else:
         print(f"hold: {tool[0]} lists no hold violation within a clock")
 
-    # crossings: the worst path of every clock pair within the shorter period
+    # crossings: nextpnr's worst path of each clock pair, then every path from the endpoint timing
+    reported_crossings = {}
     for path in report["critical_paths"]:
         source, destination = path["from"], path["to"]
         if source == destination:
@@ -204,11 +256,9 @@ def main():
         if not all(name in periods for name in names):
             failed.append(f"crossing {source} -> {destination} names an unknown clock")
             continue
-        bound = min(periods[name] for name in names)
-        verdict = "within" if delay <= bound else "OVER"
-        if verdict != "within":
-            failed.append(f"crossing {source} -> {destination}")
-        print(f"crossing {source} -> {destination}: {delay:.2f} ns, bound {bound:.2f} ns, {verdict}")
+        reported_crossings[tuple(names)] = delay
+    crossing_failed, sets = judge_crossings(args.endpoints, periods, reported_crossings)
+    failed += crossing_failed
 
     # every error nextpnr counted must be one of the failures above; the count line is left out when
     # there were no warnings and no errors
@@ -217,7 +267,7 @@ def main():
         failed.append(f"nextpnr counted {errors} errors that this check does not explain")
     if failed:
         sys.exit("timing_check: FAIL: " + "; ".join(failed))
-    print("timing_check: every clock, hold check and crossing meets its target")
+    print(f"timing_check: every clock, hold check and crossing meets its target, {sets} hold pair sets not timed by design")
 
 
 main()

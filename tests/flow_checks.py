@@ -21,17 +21,158 @@ def run(command, **options):
     return subprocess.run(command, capture_output=True, text=True, **options)
 
 
-def expect(name, result, needle):
-    """needle None: the check must pass; otherwise it must fail with needle in its message"""
+def expect(name, result, needle, shown=()):
+    """needle None: the check must pass; otherwise it must fail with needle in its message. Every line of
+    shown must appear in the output."""
     output = (result.stdout + result.stderr).strip()
     last = output.split("\n")[-1] if output else ""
     if needle is None:
         good = result.returncode == 0
     else:
         good = result.returncode != 0 and needle in output
+    missing = [text for text in shown if text not in output]
+    for text in missing:
+        step(f"     not shown: {text}")
+    good = good and not missing
     step(f"{'ok  ' if good else 'MISS'} {name}: exit {result.returncode}: {last[:160]}")
     if not good:
         failures.append(name)
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def lengthen(sdf_text, report_data, base, targets):
+    """Lengthen the wire into each target pin so that its path takes the given ns, in the SDF and in
+    nextpnr's worst path of the clock pair, as nextpnr would then report it"""
+    delays = {}
+    for crossing in base["crossings"]:
+        for path in crossing["paths"] + crossing["hold_sets"]:
+            delays[path["to"]] = [(crossing["from"], crossing["to"]), path["delay"]]
+    extra = {pin: total - delays[pin][1] for pin, total in targets.items()}
+    lines = []
+    for line in sdf_text.split("\n"):
+        match = re.match(r"(\s*\(INTERCONNECT \S+ )(\S+)( .*)$", line)
+        if match and unescape(match[2]) in extra:
+            added = round(1000 * extra[unescape(match[2])])
+            line = match[1] + match[2] + re.sub(r"-?\d+", lambda number: str(int(number[0]) + added), match[3])
+        lines.append(line)
+    for pin, total in targets.items():
+        delays[pin][1] = total
+    for path in report_data["critical_paths"]:
+        pair = tuple(name.split(" ", 1)[-1] for name in (path["from"], path["to"]))
+        worst = max((delay for other, delay in delays.values() if other == pair), default=None)
+        if worst is not None and any(delays[pin][0] == pair for pin in targets):
+            path["path"][-1]["delay"] += worst - sum(step["delay"] for step in path["path"])
+    return "\n".join(lines), report_data
+
+
+def crossing_fifo(build, check, sta, version):
+    """Routed crossing FIFO design with planted wire delays and netlists, through sta.py and the timing check"""
+    step("synthesizing and routing tests/cases/flow/fifo_crossing.sv")
+    folder = os.path.join(build, "fifo")
+    os.makedirs(folder)
+    netlist = os.path.join(folder, "fifo_crossing.json")
+    sources = " ".join(os.path.join(ROOT, name) for name in ("rtl/common/sync_bits.sv", "rtl/common/cdc_fifo.sv",
+                                                             "tests/cases/flow/fifo_crossing.sv"))
+    result = run(["yosys", "-q", "-p", f"read_slang --top fifo_crossing {sources}; synth_ecp5 -top fifo_crossing -json {netlist}"],
+                 cwd=ROOT)
+    if result.returncode:
+        sys.exit(f"flow_checks: FAIL (yosys: {result.stderr.strip()[-200:]})")
+    names = ("routed.json", "routed.sdf", "report.json", "pnr.log")
+    routed, sdf, report, log = (os.path.join(folder, name) for name in names)
+    result = run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json", netlist,
+                  "--lpf", f"{CASES}/two_clocks.lpf", "--report", report, "-l", log, "--write", routed, "--sdf", sdf, "-q"])
+    if result.returncode:
+        sys.exit(f"flow_checks: FAIL (nextpnr-ecp5 exit {result.returncode}: {result.stderr.strip()[-200:]})")
+    base_json = os.path.join(folder, "endpoints.json")
+    run(sta + [routed, sdf, report, "--json", base_json])
+    base = json.load(open(base_json)) if os.path.exists(base_json) else {"crossings": []}
+
+    def case(name, needle, shown=(), sdf_text=None, report_data=None, netlist_text=None, endpoints=None):
+        here = os.path.join(build, "fifo_" + re.sub(r"\W+", "_", name))
+        os.makedirs(here)
+        files = [os.path.join(here, name) for name in names]
+        open(files[0], "w").write(netlist_text if netlist_text is not None else open(routed).read())
+        if sdf_text != "remove":
+            open(files[1], "w").write(sdf_text if sdf_text is not None else open(sdf).read())
+        json.dump(report_data if report_data is not None else json.load(open(report)), open(files[2], "w"))
+        shutil.copy(log, files[3])
+        output = os.path.join(here, "endpoints.json")
+        analysis = ""
+        if endpoints is None:
+            result = run(sta + files[:3] + ["--json", output])
+            analysis = result.stdout + result.stderr
+        else:
+            json.dump(endpoints, open(output, "w"))
+        result = run(check + [files[2], files[3], version, "--clocks", "2", "--endpoints", output])
+        result.stdout = analysis + result.stdout
+        expect(name, result, needle, shown)
+
+    expect("sta.py on the crossing FIFO design", run(sta + [routed, sdf, report]), None,
+           ["4 hold pair flops in 1 crossing FIFOs"])
+    case("crossing FIFO design", None, ["crossing.read_reset_hold[1]): ", "crossing.write_reset_hold[0]): ",
+                                        "4 hold pair sets not timed by design"])
+
+    # the clock pairs, their bound, and which paths end at a hold pair's asynchronous set
+    pairs = {}
+    for crossing in base["crossings"]:
+        data = [path["to"] for path in crossing["paths"] if not path["to"].endswith("/LSR")]
+        other = [path["to"] for path in crossing["paths"] if path["to"].endswith("/LSR")]
+        sets = [path["to"] for path in crossing["hold_sets"]]
+        pairs["a_to_b" if "clk_a" in crossing["from"] else "b_to_a"] = (crossing["bound"], data, other, sets)
+    if sorted(pairs) != ["a_to_b", "b_to_a"] or len(pairs["a_to_b"][2]) != 1 or any(
+            len(sets) != 2 or not data for _, data, _, sets in pairs.values()):
+        step("MISS the crossing FIFO design does not have the paths the planted cases need")
+        failures.append("crossing FIFO design paths")
+        return
+    bound, data, _, sets = pairs["b_to_a"]
+
+    # a data path over its bound beside a longer hold pair set
+    planted_sdf, planted_report = lengthen(open(sdf).read(), json.load(open(report)), base,
+                                           {data[0]: bound + 1.0, sets[0]: bound + 2.0})
+    case("crossing data path over its bound", f"the longest to {data[0]}", [f"{sets[0]} (", "not timed by design"],
+         planted_sdf, planted_report)
+
+    # hold pair sets over their bound only
+    bound, _, flag, sets = pairs["a_to_b"]
+    planted_sdf, planted_report = lengthen(open(sdf).read(), json.load(open(report)), base,
+                                           {sets[0]: bound + 2.0, sets[1]: bound + 1.5})
+    case("hold pair set over its bound", None, [f"{sets[0]} (crossing.write_reset_hold", f"{bound + 2.0:.2f} ns, not timed by design"],
+         planted_sdf, planted_report)
+
+    # the asynchronous set of a flop that is not a hold pair
+    planted_sdf, planted_report = lengthen(open(sdf).read(), json.load(open(report)), base, {flag[0]: bound + 1.0})
+    case("asynchronous set of another flop over its bound", f"the longest to {flag[0]}", (), planted_sdf, planted_report)
+
+    # netlists in which the hold pairs cannot be found
+    text = open(routed).read()
+    case("no hold pair", "but no hold pair",
+         netlist_text=text.replace("reset_hold[", "reset_keep["))
+    case("one hold pair renamed", "drives no hold pair wire",
+         netlist_text=text.replace("write_reset_hold[", "write_reset_keep["))
+    design = json.loads(text)
+    for cell in design["modules"]["top"]["cells"].values():
+        if "cdc_fifo.sv:" in cell["attributes"].get("src", "") and cell["parameters"].get("SRMODE") == "ASYNC":
+            cell["parameters"]["SRMODE"] = "LSR_OVER_CE"
+    case("hold pair set synchronously", "is not set asynchronously", netlist_text=json.dumps(design))
+    design = json.loads(text)
+    for cell in design["modules"]["top"]["cells"].values():
+        if "cdc_fifo.sv:" in cell["attributes"].get("src", "") and cell["parameters"].get("SRMODE") == "ASYNC":
+            cell["attributes"]["src"] = cell["attributes"]["src"].replace("cdc_fifo.sv", "fifo_crossing.sv")
+    case("hold pair flop of another file", "is not driven by an asynchronously set flop of cdc_fifo.sv",
+         netlist_text=json.dumps(design))
+
+    # endpoint timing that is missing, of another run, or cannot be classified
+    case("SDF missing", "cannot read the endpoint timing", sdf_text="remove")
+    case("endpoint timing of another run", "is not of this run",
+         endpoints=json.load(open(os.path.join(build, "endpoints.json"))))
+    doctored = json.loads(json.dumps(base))
+    for crossing in doctored["crossings"]:
+        for path in crossing["hold_sets"]:
+            path["to"] = path["to"].replace("/LSR", "/M")
+    case("hold pair set at a data input", "cannot classify", endpoints=doctored)
 
 
 def main():
@@ -39,6 +180,7 @@ def main():
     shutil.rmtree(build, ignore_errors=True)
     os.makedirs(build)
     check = [sys.executable, os.path.join(ROOT, "scripts", "timing_check.py")]
+    sta = [sys.executable, os.path.join(ROOT, "scripts", "sta.py")]
 
     # place and route the two clock design
     step("synthesizing and routing tests/cases/flow/two_clocks.v")
@@ -47,13 +189,18 @@ def main():
     if result.returncode:
         sys.exit(f"flow_checks: FAIL (yosys: {result.stderr.strip()[-200:]})")
     report, log, version = (os.path.join(build, name) for name in ("report.json", "pnr.log", "version.txt"))
+    routed, sdf, endpoints = (os.path.join(build, name) for name in ("routed.json", "routed.sdf", "endpoints.json"))
     result = run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json", netlist,
-                  "--lpf", f"{CASES}/two_clocks.lpf", "--report", report, "-l", log, "-q"])
+                  "--lpf", f"{CASES}/two_clocks.lpf", "--report", report, "-l", log, "--write", routed, "--sdf", sdf, "-q"])
     if result.returncode:
         sys.exit(f"flow_checks: FAIL (nextpnr-ecp5 exit {result.returncode}: {result.stderr.strip()[-200:]})")
     open(version, "w").write(run(["nextpnr-ecp5", "--version"]).stdout + run(["nextpnr-ecp5", "--version"]).stderr)
+    result = run(sta + [routed, sdf, report, "--json", endpoints])
+    if result.returncode:
+        sys.exit(f"flow_checks: FAIL (sta.py on the two clock design: {(result.stdout + result.stderr).strip()[-300:]})")
     lines = open(log).read().split("\n")
-    expect("timing check of the routed run", run(check + [report, log, version, "--clocks", "2"]), None)
+    expect("timing check of the routed run", run(check + [report, log, version, "--clocks", "2", "--endpoints", endpoints]),
+           None)
 
     def planted(name, needle, log_lines=None, report_data=None, version_text=None):
         folder = os.path.join(build, re.sub(r"\W+", "_", name))
@@ -62,7 +209,7 @@ def main():
         json.dump(report_data if report_data is not None else json.load(open(report)), open(paths[0], "w"))
         open(paths[1], "w").write("\n".join(log_lines if log_lines is not None else lines))
         open(paths[2], "w").write(version_text if version_text is not None else open(version).read())
-        expect(name, run(check + paths + ["--clocks", "2"]), needle)
+        expect(name, run(check + paths + ["--clocks", "2", "--endpoints", endpoints]), needle)
 
     # plant a hold violation on the first register path of the final analysis, in nextpnr's format
     final = max(i for i, line in enumerate(lines) if line == "Info: Routing complete.")
@@ -93,6 +240,9 @@ def main():
             lines[:fmax_line] + ["Info: Hold slack of net a: 0.12 ns"] + lines[fmax_line:])
     planted("log of an unrouted run", "not of a routed run", lines[:final])
     planted("unknown nextpnr version", "is not known", version_text="(Version nextpnr-0.7)\n")
+    expect("no endpoint timing", run(check + [report, log, version, "--clocks", "2"]), "which was not given")
+
+    crossing_fifo(build, check, sta, version)
 
     # Floorplan of the block RAMs of the current netlist, listed by scripts/floorplan.py --list,
     # then doctored cell lists and plans.
