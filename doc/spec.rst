@@ -1655,6 +1655,12 @@ two-flop synchronizer is not a timed path. A reset assertion is asynchronous
 and is not timed, and its release goes through the reset synchronizer of the
 receiving domain.
 
+The full run judges every path between two clocks in the SDF of each seed
+against its bound. Only a path from the other side's clock to the
+asynchronous set of a crossing FIFO's hold pair is left out, and each such
+path is listed with its delay. The run fails if it finds no hold pair in a
+design that contains crossing FIFOs.
+
 The routed figure of a crossing is the worst delay between its two clocks
 over seeds 1 to 4 of commit 4258b18 (scripts/sta.py), from the table of clock
 pairs after it. A pair's worst delay covers every timed path between the two

@@ -28,8 +28,8 @@ Yices, g++ 12 and Python 3. Outside CI, `make model` also needs the Debian packa
 | `make pack` | pin and bank check, then `nextpnr-ecp5 --pack-only` with the real constraints |
 | `make faults` | plants every fault of tests/faults.tsv in a copy and checks that its test catches it |
 | `make model` | the Murphi models of the histogram bank protocol and their planted faults (outside CI) |
-| `make full` | out-of-context timing of every unit and four seeds of the whole design with the block RAM floorplan, without `--timing-allow-fail`; it passes only if the committed seed and one other meet every clock and hold (outside CI, `FULL_DIAGNOSTIC=1` for a run that never counts) |
-| `make endpoint-timing` | failing endpoints by unit, pin paths and crossings of every routed seed from its SDF (scripts/sta.py) |
+| `make full` | out-of-context timing of every unit and four seeds of the whole design with the block RAM floorplan, without `--timing-allow-fail`; it passes only if the committed seed and one other meet every clock and hold, and every path between two clocks in the SDF lies within the shorter period, except the listed wires to a hold pair's asynchronous set (outside CI, `FULL_DIAGNOSTIC=1` for a run that never counts) |
+| `make endpoint-timing` | failing endpoints by unit, pin paths and every path between two clocks of every routed seed from its SDF, with the wires to the hold pairs' asynchronous set listed apart (scripts/sta.py, which `make full` also runs) |
 | `make netlist-smoke` | the short top-level case on the synthesized netlist (outside CI, 22 minutes in the release run of de83694) |
 | `make fourstate` | four-state power-up run of the whole design in Icarus, failing on any unknown control output after reset (outside CI, about 10 minutes) |
 | `make coverage` | line coverage of the RTL by the top-level cases (outside CI, about 25 minutes) |
