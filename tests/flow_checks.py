@@ -146,6 +146,25 @@ def crossing_fifo(build, check, sta, version):
     planted_sdf, planted_report = lengthen(open(sdf).read(), json.load(open(report)), base, {flag[0]: bound + 1.0})
     case("asynchronous set of another flop over its bound", f"the longest to {flag[0]}", (), planted_sdf, planted_report)
 
+    # A write side hold pair moved to the clk_a clock makes clk_a the clock that sets the read side pair,
+    # so the clk_b reset's wire to the read side pair must be judged.
+    bound, _, _, sets = pairs["b_to_a"]
+    design = json.loads(open(routed).read())
+    cells, netnames = design["modules"]["top"]["cells"], design["modules"]["top"]["netnames"]
+    bits = {name: net["bits"][0] for name, net in netnames.items() if re.fullmatch(r"crossing\.\w+_reset_hold\[\d\]", name)}
+    reader = next(name for name, cell in cells.items() if cell["connections"].get("Q", [None])[0] == bits["crossing.read_reset_hold[0]"])
+    moved = [name for name, cell in cells.items()
+             if cell["connections"].get("Q", [None])[0] in (bits["crossing.write_reset_hold[0]"], bits["crossing.write_reset_hold[1]"])]
+    for name in moved:
+        cells[name]["connections"]["CLK"] = cells[reader]["connections"]["CLK"]
+    planted_sdf, planted_report = lengthen(open(sdf).read(), json.load(open(report)), base, {sets[0]: bound + 1.0})
+    clock_lines = {unescape(line.split()[2]): line.split()[1] for line in planted_sdf.split("\n") if "(INTERCONNECT" in line}
+    planted_sdf = "\n".join(
+        line.replace(line.split()[1], clock_lines[f"{reader}/CLK"]) if "(INTERCONNECT" in line and
+        unescape(line.split()[2]) in [f"{name}/CLK" for name in moved] else line for line in planted_sdf.split("\n"))
+    case("hold pair set from a clock not of its FIFO", f"the longest to {sets[0]}", (), planted_sdf, planted_report,
+         json.dumps(design))
+
     # netlists in which the hold pairs cannot be found
     text = open(routed).read()
     case("no hold pair", "but no hold pair",
