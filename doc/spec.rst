@@ -1461,9 +1461,9 @@ boards reach the floor by then.
 * Clearing bit 0, bits 5 and 6 of CONTROL and all bits of DOMAIN_RESET act at
   any time.
 * BIN_SHIFT stores a value above 12 as 12. DELAY reads back sign-extended.
+  CONTROL reads back bits 0 and 5, and DOMAIN_RESET reads 0.
 * A DELAY write restarts the merge point (see `Time-order merge`_), and the
   channel's bound takes the new delay at once.
-  CONTROL reads back bits 0 and 5, and DOMAIN_RESET reads 0.
 * CONTROL bit 6 zeroes every counter, the gap log and CARRIES, and it
   restarts WALK_HIGH_WATER and BANK_HIGH_WATER from 0. Each mark then
   follows its queues again from the next cycle. RING_LEVEL is a level and is
