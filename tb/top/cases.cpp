@@ -2322,6 +2322,276 @@ Case floor_delay_case()
     return spec;
 }
 
+// What a segment notes right before its run, to judge the tags sent from the run on
+struct RunEdge {
+    std::array<size_t, 4> first_sent{};
+    std::array<uint32_t, 16> late_before{};
+};
+
+// read every channel counter at once, the unmapped words between them answered as zeros with status 3
+std::array<uint32_t, 16> read_late(Flow& flow)
+{
+    uint32_t status = 0;
+    std::vector<uint32_t> words = flow.host().read(address::channel_base, 64, &status);
+    if ((status != 0 && status != 3) || words.size() != 64)
+        flow.host().fail("READ of the channel counters returned status %u and %zu words", status, words.size());
+    std::array<uint32_t, 16> late{};
+    for (int channel = 0; channel < 16; ++channel)
+        late[channel] = words.at(4 * channel + 1);
+    return late;
+}
+
+void note_before_run(Flow& flow, RunEdge& edge)
+{
+    for (int board = 0; board < 4; ++board)
+        edge.first_sent[board] = flow.bench().board(board).sent().size();
+    edge.late_before = read_late(flow);
+}
+
+// Every tag of the segment must leave its board after the run's response, the first tag of CHANNEL within
+// FIRST_US of it, and no channel may count a tag late.
+void check_run_edge(Flow& flow, const RunEdge& edge, int channel, double first_us, const char* what)
+{
+    Picoseconds answered = flow.run_answered();
+    uint64_t failed = 0;
+
+    // find tags sent before the run's response
+    size_t early = 0;
+    for (int board = 0; board < 4; ++board) {
+        const auto& sent = flow.bench().board(board).sent();
+        for (size_t i = edge.first_sent[board]; i < sent.size(); ++i)
+            if (sent[i].time < answered)
+                ++early;
+    }
+    if (early > 0) {
+        ++failed;
+        flow.mismatch("%s: %zu tags sent before the run's response", what, early);
+    }
+
+    // list the send times of the channel's tags from the response on
+    int board = channel / 4;
+    const auto& sent = flow.bench().board(board).sent();
+    std::string offsets;
+    bool seen = false;
+    double first = 0;
+    for (size_t i = edge.first_sent[board]; i < sent.size(); ++i) {
+        if (sent[i].tag.channel != channel % 4)
+            continue;
+        double offset = static_cast<double>(static_cast<int64_t>(sent[i].time - answered)) / ps_per_us;
+        if (!seen)
+            first = offset;
+        seen = true;
+        char text[16];
+        std::snprintf(text, sizeof text, " %.2f", offset);
+        offsets += text;
+    }
+    Log::get().note("%s: channel %d sent tags at%s us after the run's response", what, channel, offsets.c_str());
+    if (!seen || first < 0 || first > first_us) {
+        ++failed;
+        flow.mismatch("%s: the first tag of channel %d sent %.2f us from the run's response, the case needs 0 to "
+                      "%.2f us", what, channel, first, first_us);
+    }
+    flow.note_check("tags sent from the run's response", 2, failed);
+
+    // compare CHANNEL LATE with its value before the run
+    std::array<uint32_t, 16> late = read_late(flow);
+    failed = 0;
+    for (int index = 0; index < 16; ++index) {
+        uint32_t added = late[index] - edge.late_before[index];
+        if (added != 0) {
+            ++failed;
+            flow.mismatch("%s: CHANNEL[%d] LATE rose by %u in the segment", what, index, added);
+        }
+    }
+    Log::get().note("%s: CHANNEL[%d] LATE rose by %u, the sum over all channels by %u", what, channel,
+                    late[channel] - edge.late_before[channel], [&] {
+                        uint32_t sum = 0;
+                        for (int index = 0; index < 16; ++index)
+                            sum += late[index] - edge.late_before[index];
+                        return sum;
+                    }());
+    flow.note_check("no late tag from the run on", 16, failed);
+}
+
+// The model drops no tag as late, so a late tag of the device shows in the counters as well
+void check_model_on_time(Flow& flow)
+{
+    uint64_t late = 0;
+    for (int channel = 0; channel < 16; ++channel)
+        late += flow.prediction().counters.channel_late[channel];
+    if (late != 0)
+        flow.mismatch("the model expects %llu late tags, the case needs none", static_cast<unsigned long long>(late));
+    flow.note_check("no late tag in the model", 1, late != 0 ? 1 : 0);
+}
+
+// Time from the epoch at which the run is posted, and the time that its response takes
+constexpr double run_post_us = 20;
+constexpr double run_answer_us = 0.5;
+
+// Board 2 on a 1.2 us reference cable with L 55 ticks above its latency. A calibration restart is posted right
+// before the run, and from the run's response on one channel of board 2 sends a tag every 330 ns, each within a
+// frame of its detection, while boards 0, 1 and 3 send 3 Mtag/s a channel. Each segment uses another channel of
+// board 2 and starts its tags a quarter of their spacing later. Every tag carries basis 0, so one key takes every
+// pair of that channel with its partner.
+Case cal_restart_run_case()
+{
+    Case spec;
+    spec.name = "cal_restart_run";
+    spec.title = "calibration restart in the packet before the run, board 2 at L 55 ticks above its latency";
+    spec.bench = drifting_bench();
+    spec.limit_us = 20000;
+    const int board = 2;
+    spec.bench.boards[board].cable_ns = 1200;
+    spec.bench.boards[board].pipeline_ticks = 0;
+    add(spec, reg::bin_shift, 10);
+    add(spec, reg::raw_mask, 0xFFFF);
+    add(spec, reg::key + 0, make_key(8, 1, 0, 0));
+    add(spec, reg::key + 1, make_key(5, 9, 0, 0));
+    add(spec, reg::key + 2, make_key(10, 14, 0, 0));
+    add(spec, reg::key + 3, make_key(15, 11, 0, 0));
+
+    const double start_us = run_post_us + run_answer_us + 0.05;
+    const double length_us = 4;
+    const double lag_ticks = spec.bench.boards[board].cable_ns / tick_ns;
+    for (int index = 0; index < 4; ++index) {
+        int channel = 4 * board + index;
+        Segment segment;
+        segment.hits = hits(6601 + index, start_us, start_us + length_us);
+        nonlinear_codes(segment.hits, 6601 + index);
+        segment.hits.basis_one_probability = 0;
+        for (int other = 0; other < 16; ++other)
+            if (other / 4 != board)
+                segment.hits.singles.push_back({other, 3e6});
+
+        // place the tags by the board's count, which lags G by the cable
+        std::mt19937_64 random(6601 + index);
+        double first_ticks = (start_us + 0.0825 * index) * 1000 / tick_ns - lag_ticks;
+        for (uint64_t tag = 0; tag * 330 < length_us * 1000; ++tag)
+            segment.custom[board].push_back({static_cast<uint64_t>(first_ticks) + tag * 165 / 2,
+                                             static_cast<uint8_t>(random()), static_cast<uint8_t>(index), 0});
+        segment.run_after_us = run_post_us;
+        segment.run_lead_us = -(lag_ticks * tick_ns / 1000 + 0.1);
+        segment.registers_at_run = {{address::control, control::restart_calibration | control::stream_enable}};
+
+        // set L 55 ticks above the latency of board 2 after the epoch
+        auto edge = std::make_shared<RunEdge>();
+        segment.before_run = [edge, board](Flow& flow) {
+            std::array<uint32_t, 4> latency{};
+            for (int other = 0; other < 4; ++other)
+                latency[other] = flow.host().read(address::board_base + 8 * other + 6) & 0xFFFF;
+            uint32_t limit = latency[board] + 55;
+            flow.write_register(reg::latency, limit);
+            flow.host().write_ok(address::control, control::stream_enable);
+            Log::get().note("calibration restart: BOARD LATENCY %u %u %u %u ticks, L set to %u", latency[0],
+                            latency[1], latency[2], latency[3], limit);
+            uint64_t failed = 0;
+            if (latency[board] < 266 || latency[board] > 410) {
+                ++failed;
+                flow.mismatch("board %d LATENCY %u ticks, the case needs 266 to 410", board, latency[board]);
+            }
+            for (int other = 0; other < 4; ++other)
+                if (other != board && latency[other] > 30) {
+                    ++failed;
+                    flow.mismatch("board %d LATENCY %u ticks, the case needs at most 30", other, latency[other]);
+                }
+            flow.note_check("latency premise", 4, failed);
+            note_before_run(flow, *edge);
+        };
+        segment.during = [edge, channel, start_us, length_us](Flow& flow) {
+            flow.wait_after_epoch(start_us + length_us + 4);
+            check_run_edge(flow, *edge, channel, 0.45, "calibration restart");
+        };
+        spec.segments.push_back(segment);
+    }
+
+    // no tag of board 2 waited behind another
+    spec.after = [board](Flow& flow) {
+        check_model_on_time(flow);
+        size_t queue = flow.bench().board(board).queue_high_water();
+        if (queue > 1)
+            flow.mismatch("board %d held %zu tags due at once, the case needs at most one", board, queue);
+        flow.note_check("board queue", 1, queue > 1 ? 1 : 0);
+    };
+    return spec;
+}
+
+// Every DELAY at 2^19 - 1 LSB with 5 us without tags after the joins, then DELAY[c] = -2^19 in the packet right
+// before the run. From the run's response on, channel c sends a tag every 125 ns and every other channel 3 Mtag/s.
+// Each segment lowers the delay of a channel of another board and restores it before its epoch.
+Case delay_lowered_run_case()
+{
+    Case spec;
+    spec.name = "delay_lowered_run";
+    spec.title = "DELAY of one channel lowered from 2^19 - 1 to -2^19 in the packet before the run";
+    spec.bench = drifting_bench();
+    spec.limit_us = 20000;
+    add(spec, reg::latency, 500);
+    add(spec, reg::bin_shift, 10);
+    add(spec, reg::raw_mask, 0xFFFF);
+    for (int channel = 0; channel < 16; ++channel)
+        add(spec, reg::delay + channel, delay_value((1 << 19) - 1));
+    add(spec, reg::key + 0, make_key(1, 4, 0, 0));
+    add(spec, reg::key + 1, make_key(3, 6, 1, 0));
+    add(spec, reg::key + 2, make_key(11, 9, 0, 1));
+    add(spec, reg::key + 3, make_key(12, 2, 1, 1));
+
+    const double start_us = run_post_us + run_answer_us + 0.02;
+    const double length_us = 2;
+    const int lowered[4] = {1, 6, 11, 12};
+    for (int index = 0; index < 4; ++index) {
+        int channel = lowered[index];
+        Segment segment;
+        segment.hits = hits(7701 + index, start_us, start_us + length_us);
+        for (int other = 0; other < 16; ++other)
+            if (other != channel)
+                segment.hits.singles.push_back({other, 3e6});
+
+        // send a tag of the lowered channel every 125 ns from the start of the traffic
+        std::mt19937_64 random(7701 + index);
+        uint64_t first = static_cast<uint64_t>(start_us * 1000 / tick_ns);
+        for (uint64_t tag = 0; tag * 125 < length_us * 1000; ++tag)
+            segment.custom[channel / 4].push_back({first + tag * 125 / 4, static_cast<uint8_t>(random()),
+                                                   static_cast<uint8_t>(channel % 4),
+                                                   static_cast<uint8_t>(random() & 1)});
+        if (index > 0)
+            segment.registers = {{reg::delay + lowered[index - 1], delay_value((1 << 19) - 1)}};
+        segment.run_after_us = run_post_us;
+        segment.run_lead_us = 0;
+        segment.registers_at_run = {{reg::delay + channel, delay_value(-(1 << 19))}};
+
+        auto edge = std::make_shared<RunEdge>();
+        segment.before_run = [edge](Flow& flow) {
+            std::array<uint32_t, 4> latency{};
+            uint64_t failed = 0;
+            for (int board = 0; board < 4; ++board) {
+                latency[board] = flow.host().read(address::board_base + 8 * board + 6) & 0xFFFF;
+                if (latency[board] > 30) {
+                    ++failed;
+                    flow.mismatch("board %d LATENCY %u ticks, the case needs at most 30", board, latency[board]);
+                }
+            }
+            flow.host().write_ok(address::control, control::stream_enable);
+            Log::get().note("delay lowered: BOARD LATENCY %u %u %u %u ticks, no tag for 5 us", latency[0], latency[1],
+                            latency[2], latency[3]);
+            flow.host().wait_ns(5000);
+            if (flow.host().now() > flow.after_epoch(run_post_us)) {
+                ++failed;
+                flow.mismatch("the 5 us without tags ended %.2f us after the epoch, after the planned run",
+                              flow.g_us(flow.host().now()));
+            }
+            flow.note_check("premise before the run", 5, failed);
+            note_before_run(flow, *edge);
+        };
+        segment.during = [edge, channel, start_us, length_us](Flow& flow) {
+            flow.wait_after_epoch(start_us + length_us + 4);
+            check_run_edge(flow, *edge, channel, 0.45, "delay lowered");
+        };
+        spec.segments.push_back(segment);
+    }
+    spec.after = [](Flow& flow) { check_model_on_time(flow); };
+    return spec;
+}
+
 }  // namespace
 
 std::vector<Case> all_cases()
@@ -2394,6 +2664,10 @@ std::vector<Case> all_cases()
     // link clock stops and delays at the latency margin
     cases.push_back(clock_stop_case());
     cases.push_back(floor_delay_case());
+
+    // tags right after a calibration restart or a lowered delay at the run
+    cases.push_back(cal_restart_run_case());
+    cases.push_back(delay_lowered_run_case());
     return cases;
 }
 

@@ -167,6 +167,13 @@ void Flow::bring_up()
         spec_.setup(*this);
 }
 
+void Flow::write_register(uint32_t where, uint32_t value)
+{
+    host_->write_ok(where, value);
+    config_.write(where, value);
+    Log::get().note("host: register 0x%04x set to %u", where, value);
+}
+
 // Write the configuration, consecutive addresses in one packet
 void Flow::write_configuration()
 {
@@ -552,6 +559,9 @@ void Flow::run_segment(size_t index)
         check_high_water_cleared();
     }
 
+    if (segment.before_run)
+        segment.before_run(*this);
+
     // run, right behind the writes that the segment makes at once before it
     if (segment.run_after_us > 0)
         wait_after_epoch(segment.run_after_us);
@@ -578,6 +588,7 @@ void Flow::run_segment(size_t index)
         note_check("writes at the run", segment.registers_at_run.size() + 1, failed);
     }
     record.run_set = host_->now();
+    run_answered_ = record.run_set;
     double first_tag_us = 1e9;
     for (int board = 0; board < 4; ++board) {
         for (const sheave::RawTag& tag : scenario.input.board[board].tags)
@@ -585,7 +596,7 @@ void Flow::run_segment(size_t index)
         for (const sheave::RawTag& tag : segment.custom[board])
             first_tag_us = std::min(first_tag_us, static_cast<double>(tag.coarse) * tick_ns / 1000);
     }
-    if (!segment.run_in_traffic && g_us(record.run_set) > first_tag_us - 1.0)
+    if (!segment.run_in_traffic && g_us(record.run_set) > first_tag_us - segment.run_lead_us)
         host_->fail("run was set %.2f us after the epoch, too late for the first tag at %.2f us",
                     g_us(record.run_set), first_tag_us);
     Log::get().note("segment %zu: running from %.2f us after the epoch", index, g_us(record.run_set));

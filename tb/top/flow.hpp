@@ -84,6 +84,7 @@ struct Segment {
     std::vector<std::pair<double, int>> crc_errors;   // time after the epoch (us), board
     std::vector<std::pair<double, double>> stalls;    // start after the epoch and length (us)
     std::vector<ExpectedGap> gaps;                    // beyond those the disturbances imply
+    std::function<void(Flow&)> before_run;            // host actions after the joins, while stopped
     std::function<void(Flow&)> during;                // host actions while running
     std::array<std::vector<sheave::RawTag>, 4> custom;  // tags beyond the generated hits, coarse after the epoch
     std::vector<std::pair<uint32_t, uint32_t>> registers;  // written while stopped, before the segment's epoch
@@ -97,6 +98,7 @@ struct Segment {
     bool core_reset = false;                          // the core is reset in the segment: marks and drops lost
     bool run_in_traffic = false;                      // run is set while tags arrive, the earlier ones are discarded
     double run_after_us = 0;                          // the least time from the epoch to the run
+    double run_lead_us = 1;                           // the least time from the run's response to the first count
     double settle_us = 6;
 };
 
@@ -147,6 +149,10 @@ public:
     void set_high_water(const std::string& name, uint64_t value) { high_water_[name] = value; }
     void uppers_lost() { stream_restarted_ = true; }
     void write_configuration();
+    // a configuration write of a hook, which the model takes as well
+    void write_register(uint32_t where, uint32_t value);
+    // when the response of the running segment's run write reached the host
+    Picoseconds run_answered() const { return run_answered_; }
 
 private:
     struct SegmentRecord {
@@ -193,6 +199,7 @@ private:
     Host* host_ = nullptr;
     sheave::Config config_;
     Picoseconds epoch_ = 0;
+    Picoseconds run_answered_ = 0;
     Picoseconds counters_cleared_ = 0;
     Picoseconds counters_clear_sent_ = 0;
     std::vector<SegmentRecord> segments_;

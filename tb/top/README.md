@@ -156,6 +156,8 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `power_up_epoch` | an epoch requested as the reference domain leaves its power-up reset, answered before the 16 quiet periods end; the same checks as `reset_reference_epoch` (fails on b819f15) |
 | `clock_stop_rejoin` | each board in turn stops its forwarded clock and lanes, for 4 and 6.5 us and for 9 and 11 us at four phases; one death and one join in the gap log, and every tag that the board sent accepted (fails on b819f15, see below) |
 | `floor_delay` | board 2 with L 55 ticks above its BOARD LATENCY of 305 ticks, channels 8 and 9 at DELAY -2^19 and 10 and 11 at 2^19 - 1, one tag every 82.5 ns; no tag may be late (fails on b819f15, see below) |
+| `cal_restart_run` | board 2 with L 55 ticks above its BOARD LATENCY of 305 ticks, a calibration restart in the packet right before the run, then one channel of board 2 every 330 ns and 3 Mtag/s on each channel of the other boards from the run's response on, for channels 8 to 11 in turn; no tag may be late (fails on 35ff0c7, see below) |
+| `delay_lowered_run` | every DELAY at 2^19 - 1 and no tag for 5 us, then DELAY[c] = -2^19 in the packet right before the run, a tag of channel c every 125 ns and 3 Mtag/s on every other channel from the run's response on, for one channel of each board in turn; no tag may be late and every tag of c carries the new delay (fails on 35ff0c7, see below) |
 | tb/cdc `read_stopped_256` | a crossing FIFO alone, depth 256, both clocks 100 MHz, the reader taking every second word, its read clock stopped and its read reset asserted in mid-traffic; the write side not ready and taking nothing, then the handshake and every later word read in order (fails on b819f15, CI) |
 | tb/cdc `write_stopped_256` | the same FIFO holding words when its write clock stops and its write reset asserts; the read side shows no data, then the handshake and every later word read in order (fails on b819f15, CI) |
 | tb/cdc `read_stopped_16` | `read_stopped_256` at depth 16 with a 150 MHz writer offering a word every second cycle and a 100 MHz reader taking every word (fails on b819f15, CI) |
@@ -358,6 +360,34 @@ the sent, accepted and late tags of each channel of board 2. On b819f15 all 61 t
 late and none of channels 10 and 11, because the floor is compared with the delayed time, and a tag 2^19 LSB
 (128 ticks) below its board's time falls below it.
 
+`cal_restart_run` reads BOARD LATENCY after each epoch and sets L 55 ticks above that of board 2 (a 1,200 ns
+reference cable, 305 to 307 ticks), with the other boards at 8 to 14 ticks. It writes CONTROL 0x20 while
+stopped, then posts CONTROL 0x30 (calibration restart and stream enable) 20 us after the epoch and CONTROL 0x21
+in the next packet without waiting. The run's response arrives 0.50 us after the first post. Board 2 sends each
+tag as its count reaches it, as in `floor_delay`, and its first tag leaves 0.05, 0.13, 0.23 and 0.31 us after
+the response in the four segments, a quarter of the 330 ns spacing later each time. The channels hold their tags
+while the calibration clear runs, and a frame held longer than the floor's 512-tick limit plus the 55-tick
+margin has tags below the floor. Every tag carries basis 0, so one key per segment takes every pair of board 2's
+channel with its partner. Each segment checks that every tag left its board after the run's response and the
+first tag of board 2 within 0.45 us of it, and that CHANNEL LATE of no channel rose between the run and the end
+of the traffic. On 35ff0c7, whose hold lasts the whole 512-cycle clear (853 ticks), 6, 5, 4 and 4 tags of
+channels 8 to 11 are late. In the last two segments they are the first four, sent 0.23 to 1.21 and 0.31 to 1.30
+us after the response. Moving the traffic 0.04 or 0.12 us later with `--later-us` gives 3 to 5 late tags in
+every segment there, and none at 1912edc, where the hold lasts 256 core cycles (427 ticks). Both cases simulate
+about 3.8 ms, of which the bring-up clear and the readout take 3.4 ms, and each takes 38 to 50 s of wall time.
+They are left out of CI with the other cases of the latency margin.
+
+`delay_lowered_run` keeps L = 500 with every board at 8 to 18 ticks. Each segment writes CONTROL 0x20 after the
+joins and sends no tag for 5 us, so the merge point moves on with every channel at DELAY 2^19 - 1. It then posts
+DELAY[c] = -2^19 (0x80000) 20 us after the epoch and the run in the next packet without waiting. Channel c sends
+a tag every 125 ns (8 Mtag/s) from 0.07 to 0.11 us after the response on, for 2 us, beside 3 Mtag/s on every
+other channel. The channels c are 1, 6, 11 and 12, and each segment restores the delay of the previous one before
+its epoch. The model applies the new delay to every tag of c, so the stream records, the histograms of the keys
+on c and the counters check that the delay took effect from the first tag. On 35ff0c7 the first four tags of c
+are late in every segment, sent 0.07 to 0.47 us after the response, because the merge point and the bound of the
+empty channel still stood at the old delay, 2^20 LSB (256 ticks) above the new one. With the traffic 0.12 us
+later 3 tags a segment are late there.
+
 In `late` the model cannot see when a tag reaches the merge, so the case names the board whose latency
 exceeds L, and every tag of that board that its channels accept is predicted in CHANNEL LATE instead of the
 merged stream. The case also checks its premise: the board's LATENCY lies between the two values of L, and
@@ -421,7 +451,8 @@ with the testbench of 1915741 on the RTL of b11fd78, apart from the word behind 
 bridge of 1334f5f. The rows of `clock_stop_rejoin` and `floor_delay` were run with the
 testbench of the commit that last changed each case, on the RTL of b819f15 or on copies of the case. The tb/cdc
 rows are the RTL of b819f15 itself, on which those cases fail. The two rows of the stream bound's valid flag were
-planted in copies of the RTL of 821da24.
+planted in copies of the RTL of 821da24. The rows of `cal_restart_run` and `delay_lowered_run` were run with the
+testbench that added the cases, on the RTL of 35ff0c7 or, for copies of the cases, on that of 1912edc.
 
 | Check | Bad input | Case | Result |
 |---|---|---|---|
@@ -480,6 +511,11 @@ planted in copies of the RTL of 821da24.
 | board latency premise of `floor_delay` | a 400 ns reference cable for board 2 in a copy of the case | `floor_delay` | LATENCY 107 ticks, the premise missed |
 | L 55 to 58 ticks above the latency after the epoch | L raised by 5 ticks after it was set, in a copy of the case | `floor_delay` | L 60 ticks above LATENCY 305 |
 | one tag of board 2 due at a time, no late tag in the model | the tags of the four channels at equal coarse counts, or a second tag of channel 8 with a lower code at the same count, in copies of the case | `floor_delay` | queue high-water 4; the model expects 1 late tag |
+| no late tag from the run on, after a calibration restart | the RTL of 35ff0c7 | `cal_restart_run` | CHANNEL LATE 6, 5, 4 and 4 on channels 8 to 11, MERGED 544 of 563 |
+| no late tag from the run on, after a lowered DELAY | the RTL of 35ff0c7 | `delay_lowered_run` | CHANNEL LATE 4 on each of channels 1, 6, 11 and 12, MERGED 373 of 389 |
+| latency premise of `cal_restart_run` and `delay_lowered_run` | a 400 ns reference cable for board 0 or board 3 in copies of the cases | both | LATENCY 105 to 107 ticks, the premise missed in every segment |
+| every tag sent after the run's response, the first within 0.45 us | board 2's tags 0.2 us earlier in one segment of a copy of `cal_restart_run`, and channel c's tags 0.5 us later in one segment of a copy of `delay_lowered_run` | both | one tag sent 0.07 us before the response; the first tag 0.59 us after it |
+| one tag of board 2 due at a time, no late tag in the model | a second tag one tick behind each tag of board 2 in one segment, and board 2 named late in another, in a copy of `cal_restart_run` | `cal_restart_run` | queue high-water 2; the model expects 13 late tags |
 | write side not ready while the read side is in reset without a clock | the RTL of b819f15 | tb/cdc `read_stopped_256` | write ready at 152 edges, 152 words accepted during the reset |
 | the same at depth 16 | the RTL of b819f15 | tb/cdc `read_stopped_16` and `read_stopped_frame` | 12 words accepted during the reset in each |
 | read side shows no data while the write side is in reset without a clock | the RTL of b819f15 | tb/cdc `write_stopped_256` | read valid at 226 edges, 113 words read during the reset |
