@@ -32,10 +32,10 @@ case " $seeds " in *" $committed "*) ;; *) say "committed seed $committed is not
 [ "$(wc -w <<< "$seeds")" -ge 2 ] || { say "at least two seeds are needed"; exit 1; }
 nextpnr-ecp5 --version > "$out/nextpnr_version.txt" 2>&1 || { say "nextpnr-ecp5 does not run"; exit 1; }
 
-# router2 multiplies its weight on shared wires by currCongWeightMult (2.0 by default) after
-# every pass. Where a region has fewer wires than its nets need, nets then detour further with
-# each pass and overuse grows again, after about 20 passes at 2.0 and about 40 at 1.3, so the
-# weight rises more slowly still.
+# Route with router2's alternate weights, which start the cost of a shared wire at 5 and weigh
+# its history by 0.5, and let that cost rise by 1.15 a pass. With the default weights the cost
+# of sharing soon outgrows the history, nets around the N-fold unit detour further each pass and
+# overuse grows again after 30 to 40 passes.
 python3 scripts/route_settings.py "$netlist" "$out/routing_input.json" router2/currCongWeightMult=1.15 || exit 1
 
 # Place and route the whole design, two threads a seed, started first as it takes longest. Router2
@@ -51,7 +51,7 @@ for seed in $seeds; do
   [ -n "$allow_fail" ] && echo "$mode: routed with --timing-allow-fail" > "$run/DIAGNOSTIC.txt"
   ( start=$(date +%s)
     # shellcheck disable=SC2086
-    timeout "${ROUTE_LIMIT:-4h}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --router router2 --no-tmdriv --threads 2 --seed "$seed" \
+    timeout "${ROUTE_LIMIT:-4h}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --router router2 --router2-alt-weights --no-tmdriv --threads 2 --seed "$seed" \
       --json "$out/routing_input.json" --lpf "$lpf" --pre-place scripts/floorplan.py $allow_fail \
       --router2-heatmap "$run/heat" --report "$run/report.json" --write "$run/routed.json" --sdf "$run/routed.sdf" \
       --textcfg "$run/sheave_top.config" -l "$run/pnr.log" -q
