@@ -229,21 +229,21 @@ testbenches and flow are those of de83694.
     cannot pulse high and a short false release cannot pass the three stages; no proof or test
     shows this. The check finds sync_bits instances by the names of their stage wires, so one
     renamed instance would drop out unnoticed; only the loss of all of them fails it.
-22. Found by reasoning and not tested: after a DELAY write while stopped, an empty channel's bound
-    keeps the old delay until the board's next frame reaches the channel, so a run set right after
-    a DELAY was lowered could lose tags as late. The calibration clear can hold tags for up to 853
-    ticks while G_F trails G by at most 512, so a run started right after a calibration restart
-    can lose tags as late when L lies less than about 341 ticks above BOARD LATENCY. Drop records
-    spend no token, so at saturation the tag filter can write a tag and a drop record alternately,
-    more than the SDRAM stream budget.
+22. Found by reasoning and not tested: drop records spend no token, so at saturation the tag filter
+    can write a tag and a drop record alternately, more than the SDRAM stream budget. The first
+    tags of a run set right after a DELAY was lowered can lie below tags and a time record streamed
+    before the write, by at most the amount lowered (Correlator specification, Time-order merge);
+    no case streams across such a write.
 23. The pair unit and the N-fold unit's group closure take the stream bound without its valid
     flag. Both are safe by order alone: no tag leaves the merge before the bound is valid, the
     histories are empty at reset and one cycle after an epoch, and no group is open at an epoch,
-    which needs the correlator stopped. Nothing asserts that order. sheave_top counts the merge's
+    which needs the correlator stopped. After a DELAY write the bound can step back, and the pair
+    unit's sweep then finds its newest entries ahead of the bound and clears nothing, while the
+    first tag that steps back empties every history. Nothing asserts that order. sheave_top counts the merge's
     33-cycle warm-up itself to set the flag, and a simulation check compares that count with the
     merge's own state every cycle.
-24. scripts/timing_check.py and scripts/sta.py bound every path between two clocks by the shorter
-    period and cannot tell an asynchronous set from a data input. On seed 7 of de83694 the worst
-    paths from the core clock to the SDRAM clock and back (7.92 and 7.75 ns against 6.67) end at
-    the asynchronous set of a crossing FIFO's hold pair, which is not timed by design, so the full
-    run fails its crossing check there and the other paths of those two pairs are not reported.
+24. The crossing check finds the hold pairs of the crossing FIFOs by the names of their wires and
+    the source file of their flops, and leaves out only the wires from the other side's clock to
+    their asynchronous set. A hold pair whose names synthesis lost would be judged as data and
+    fail, not pass. Synthesis merges equal hold pairs of different crossing FIFOs (28 flops for 20
+    pairs in the netlist of 1912edc), and the check follows every such merge.
