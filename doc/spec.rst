@@ -284,8 +284,8 @@ A table build holds back no tag.
 
 The build must end before the swap at tag ``(w + 1) M + 1024``. If it is
 still running when 512 tags of the new window have been counted, the channel
-holds back its tags until the build ends. At most two more tags arrive after
-that point, so the table is complete more than 500 tags before the swap. The
+holds back its tags until the build ends. At most three more tags arrive
+after that point, so the table is complete more than 500 tags before the swap. The
 board unit takes one frame every two core cycles, so a build ends within 512
 core cycles of its window end, with at most 256 tags of the new window
 counted, and this hold never happens in the correlator. It happens only when

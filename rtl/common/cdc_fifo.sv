@@ -3,7 +3,8 @@
 module cdc_fifo #(
   parameter int WIDTH            = 48,
   parameter int DEPTH_LOG2       = 8,
-  parameter bit REGISTERED_VALID = 1'b0
+  parameter bit REGISTERED_VALID = 1'b0,
+  parameter bit REGISTERED_DATA  = 1'b1
 ) (
   input  logic             write_clk,
   input  logic             write_rst /* verilator public_flat_rd */,
@@ -155,13 +156,9 @@ module cdc_fifo #(
     if (write_accept) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
 
   // Read side
-  // The next pointer is added from the register alone and only selected by
-  // the handshake, which keeps the carry chain off the RAM address path.
-  logic                  read_accept;
-  pointer_t              read_after;
-  logic [DEPTH_LOG2-1:0] read_address;
-
-  logic read_filled;
+  logic     read_accept;
+  pointer_t read_after;
+  logic     read_filled;
 
   // Show no data while a write reset is seen, a write clock or not. The view
   // is held a cycle longer, because the request that the write side raises
@@ -175,10 +172,11 @@ module cdc_fifo #(
 
   assign write_quiet  = !write_reset_seen && !write_reset_before && !write_request_seen;
   assign read_active  = (read_state == R_ACTIVE) && !read_rst;
-  assign read_valid   = read_active && read_filled && write_quiet;
+  // A registered fill flag is set only for a cycle in which the read state
+  // stays active, so it stands for the state in the valid.
+  assign read_valid   = (REGISTERED_VALID ? !read_rst : read_active) && read_filled && write_quiet;
   assign read_accept  = read_valid && read_ready;
   assign read_after   = read_pointer + 1'b1;
-  assign read_address = read_accept ? read_after[DEPTH_LOG2-1:0] : read_pointer[DEPTH_LOG2-1:0];
 
   always_ff @(posedge read_clk) begin
     case (read_state)
@@ -203,7 +201,23 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge read_clk) read_data <= memory[read_address];
+  // Read the word at the pointer
+  // REGISTERED_DATA clear reads the memory without a register, for a reader
+  // that registers the word itself. The handshake then never reaches the
+  // address, and only a memory in distributed RAM can be read so. The word
+  // is stable whenever it is shown, because its write ended before its
+  // pointer crossed.
+  if (REGISTERED_DATA) begin : registered_data
+    // The next pointer is added from the register alone and only selected by
+    // the handshake, which keeps the carry chain off the RAM address path.
+    logic [DEPTH_LOG2-1:0] read_address;
+
+    assign read_address = read_accept ? read_after[DEPTH_LOG2-1:0] : read_pointer[DEPTH_LOG2-1:0];
+
+    always_ff @(posedge read_clk) read_data <= memory[read_address];
+  end else begin : direct_data
+    assign read_data = memory[read_pointer[DEPTH_LOG2-1:0]];
+  end
 
   // Compare the pointers a cycle ahead
   // REGISTERED_VALID takes the compare off the path from the write pointer's
@@ -212,12 +226,19 @@ module cdc_fifo #(
   // back while the read side is active.
   if (REGISTERED_VALID) begin : registered_valid
     /* verilator lint_off PROCASSINIT */
-    logic filled = 1'b0;
+    logic     filled = 1'b0;
+    pointer_t gray_after = pointer_t'(1);
     /* verilator lint_on PROCASSINIT */
 
+    // Keep the Gray code of the next pointer beside the pointer, which keeps
+    // the increment off the compare
     always_ff @(posedge read_clk)
-      if (read_state != R_ACTIVE) filled <= 1'b0;
-      else if (read_accept) filled <= to_gray(read_after) != write_gray_seen;
+      if (read_state == R_ACK) gray_after <= to_gray(pointer_t'(1));
+      else if (read_accept) gray_after <= to_gray(read_pointer + pointer_t'(2));
+
+    always_ff @(posedge read_clk)
+      if (read_state != R_ACTIVE || read_rst || write_request_seen) filled <= 1'b0;
+      else if (read_accept) filled <= gray_after != write_gray_seen;
       else filled <= read_gray != write_gray_seen;
 
     assign read_filled = filled;

@@ -11,6 +11,7 @@ module board_unit
   input  logic [COARSE_BITS-1:0] frame_g,
   input  logic [3:0]             crc_error_count,
   input  logic [3:0]             sync_loss_count,
+  input  logic                   sync_lost,
   input  logic [11:0]            link_cycle_count,
   input  logic                   restarting,
   input  logic                   link_reset_request,
@@ -79,11 +80,13 @@ module board_unit
     return state;
   endfunction
 
+  localparam tally_t QUIET_FIRST    = tally_after(1);
   localparam tally_t QUIET_LAST     = tally_after(QUIET_CYCLES - 1);
   localparam tally_t QUIET_BEFORE   = tally_after(QUIET_CYCLES - 2);
   localparam tally_t SILENCE_LAST   = tally_after(SILENCE_CYCLES - 1);
   localparam tally_t SILENCE_BEFORE = tally_after(SILENCE_CYCLES - 2);
-  localparam tally_t RATE_LAST    = tally_after(RATE_WINDOW - 1);
+  localparam tally_t RATE_LAST      = tally_after(RATE_WINDOW - 1);
+  localparam tally_t RATE_BEFORE    = tally_after(RATE_WINDOW - 2);
 
   tally_t     quiet;
   logic       quiet_done;
@@ -94,9 +97,9 @@ module board_unit
   logic       r2_valid;
   logic       r2_done;
   logic       flush;
-  logic       sync_lost;
   logic       rate_judged;
   logic       rate_off;
+  logic       rate_failed;
   logic       r1_below_lowest;
   logic       r1_below_r2;
   logic       lowest_moved;
@@ -143,17 +146,25 @@ module board_unit
   logic                   r2_near;
   logic                   r2_lower;
   logic                   r2_is_tag;
+  logic                   r2_tag;
+  logic                   r2_beat;
   logic                   r2_good_idle;
   logic [3:0]             r2_channel;
   logic [15:0]            r2_back;
-  logic [17:0]            r1_lag;
+  logic [17:0]            lag;
   logic                   r1_implausible;
   logic [15:0]            lowest_back;
   logic                   r2_run_lost;
   logic                   r2_bad_idle;
-  logic                   r2_judge_ahead;
-  logic                   r2_judge_behind;
-  logic                   r2_join_frame;
+  logic                   r2_cause;
+  logic                   r2_fault;
+  logic                   judge_ahead;
+  logic                   judge_behind;
+  logic                   after_idle;
+  logic                   r2_counts;
+  logic                   r2_breaks_run;
+  logic                   join_frame;
+  logic                   entry_stale;
   logic                   lag_ahead;
   logic                   lag_within;
   logic                   lag_near;
@@ -175,15 +186,50 @@ module board_unit
   // Find the lag behind G less the latency, and register both tests while
   // the frame waits its second cycle. The plausible window is a setting, so
   // a test a cycle old differs only in the cycle of a write to it.
+  // The lag is tested on its upper bits, with no second carry chain, and
+  // the pieces of each test are registered, so the tests on entry take one
+  // LUT level.
+  logic lag_negative;
+  logic lag_high_zero;
+  logic lag_high_ones;
+  logic lag_bit5;
+  logic lag_low_zero;
+  logic lag_upper_zero;
+  logic lag_low_within;
+
+  assign lag = r1_back[17:0] - {{2{latency[15]}}, latency};
+
   always_ff @(posedge clk) begin
-    r1_lag         <= r1_back[17:0] - {{2{latency[15]}}, latency};
     r1_implausible <= back_above || back_below;
+    lag_negative   <= lag[17];
+    lag_high_zero  <= (lag[17:6] == '0);
+    lag_high_ones  <= (lag[17:6] == '1);
+    lag_bit5       <= lag[5];
+    lag_low_zero   <= (lag[4:0] == '0);
+    lag_upper_zero <= (lag[17:7] == '0);
+    lag_low_within <= (lag[6:0] <= 7'(BEHIND_LIMIT));
   end
 
-  // Test the lag limits on its upper bits, with no second carry chain
-  assign lag_ahead  = r1_lag[17] && (r1_lag[17:6] != '1);
-  assign lag_within = r1_lag[17] || ((r1_lag[17:7] == '0) && (r1_lag[6:0] <= 7'(BEHIND_LIMIT)));
-  assign lag_near   = (r1_lag[17:5] == '0) || (r1_lag[17:5] == '1) || (r1_lag == 18'd32);
+  // Ahead by more than 64, behind by at most BEHIND_LIMIT, and within 32
+  assign lag_ahead  = lag_negative && !lag_high_ones;
+  assign lag_within = lag_negative || (lag_upper_zero && lag_low_within);
+  assign lag_near   = (lag_high_zero && (!lag_bit5 || lag_low_zero)) || (lag_high_ones && lag_bit5);
+
+  // A good idle frame that agrees with the latency counts towards a join
+  assign join_frame  = !r1_implausible && !r1_frame[P_KIND] && r1_frame[P_LOCKED] && r1_frame[P_VALID]
+                    && (!latency_known || lag_near);
+  assign entry_stale = (r1_generation != generation) || epoch;
+
+  // Tests that decide a death
+  logic run_lost_frame;
+  logic bad_idle_frame;
+  logic entry_fault;
+
+  assign run_lost_frame = r1_implausible && (reject_run == 2'(REJECTS_TO_LOSE - 1));
+  assign bad_idle_frame = !r1_implausible && !r1_frame[P_KIND] && !(r1_frame[P_LOCKED] && r1_frame[P_VALID]);
+  assign judge_ahead    = !r1_implausible && !r1_frame[P_KIND] && latency_known && lag_ahead;
+  assign judge_behind   = !r1_implausible && !r1_frame[P_KIND] && latency_known && !lag_within;
+  assign entry_fault    = run_lost_frame || bad_idle_frame || (!entry_stale && judge_ahead);
 
   always_ff @(posedge clk) begin
     if (rst || flush) r2_valid <= 1'b0;
@@ -202,28 +248,41 @@ module board_unit
       // a frame moves up only into an empty stage
       r2_lower       <= lowest_moved ? r1_below_r2 : r1_below_lowest;
       r2_is_tag      <= r1_frame[P_KIND];
+      r2_tag         <= !r1_implausible && r1_frame[P_KIND];
       r2_good_idle   <= !r1_frame[P_KIND] && r1_frame[P_LOCKED] && r1_frame[P_VALID];
       r2_channel     <= 4'b0001 << r1_frame[P_CHAN +: 2];
       // Combine the tests that decide a death or a join. The state they read
       // changes only when a frame is decided or at an epoch, which marks the
       // frame stale, so they hold until this frame is decided.
-      r2_run_lost     <= r1_implausible && (reject_run == 2'(REJECTS_TO_LOSE - 1));
-      r2_bad_idle     <= !r1_implausible && !r1_frame[P_KIND] && !(r1_frame[P_LOCKED] && r1_frame[P_VALID]);
-      r2_judge_ahead  <= !r1_implausible && !r1_frame[P_KIND] && latency_known && lag_ahead;
-      r2_judge_behind <= !r1_implausible && !r1_frame[P_KIND] && latency_known && !lag_within;
-      r2_join_frame   <= !r1_implausible && !r1_frame[P_KIND] && r1_frame[P_LOCKED] && r1_frame[P_VALID]
-                      && (!latency_known || lag_near);
+      r2_run_lost     <= run_lost_frame;
+      r2_bad_idle     <= bad_idle_frame;
     end
 
-    if (r1_move) r2_stale <= (r1_generation != generation) || epoch;
-    else if (epoch) r2_stale <= 1'b1;
+    // Decide on entry whether the frame extends the run of good idle frames
+    // or breaks it, and whether it causes a death or carries a fault. An
+    // epoch settles them as for a stale frame. The idle frame before stays
+    // decided until this one is.
+    if (r1_move) begin
+      r2_stale      <= entry_stale;
+      r2_counts     <= join_frame && !entry_stale;
+      r2_breaks_run <= r1_implausible || (!r1_frame[P_KIND] && !(join_frame && !entry_stale));
+      r2_cause      <= entry_fault || (!entry_stale && after_idle && judge_behind);
+      r2_fault      <= entry_fault;
+      r2_beat       <= !r1_implausible && !entry_fault;
+    end else if (epoch) begin
+      r2_stale      <= 1'b1;
+      r2_counts     <= 1'b0;
+      r2_breaks_run <= r2_implausible || !r2_is_tag;
+      r2_cause      <= r2_run_lost || r2_bad_idle;
+      r2_fault      <= r2_run_lost || r2_bad_idle;
+      r2_beat       <= !r2_implausible && !r2_bad_idle;
+    end
   end
 
   // Decode the frame under decision
   // The run of good idle frames is a thermometer code, one flop a frame,
   // which saturates at IDLES_TO_JOIN by itself.
   logic                     plausible;
-  logic [1:0]               channel;
   logic                     locked;
   logic                     count_valid;
   logic [COARSE_BITS-1:0]   coarse;
@@ -231,7 +290,6 @@ module board_unit
   logic                     almost_joined;
   logic [15:0]              lowest_next;
 
-  assign channel     = r2_frame[P_CHAN +: 2];
   assign locked      = r2_frame[P_LOCKED];
   assign count_valid = r2_frame[P_VALID];
   assign coarse      = r2_frame[P_COARSE +: COARSE_BITS];
@@ -244,8 +302,6 @@ module board_unit
   logic run_lost;
   logic deliver;
   logic blocked;
-  logic good_idle;
-  logic agrees;
   logic counted;
   logic rate_good;
   logic joining;
@@ -257,13 +313,11 @@ module board_unit
   assign idle       = considered && plausible && !r2_is_tag;
   assign judged     = idle && latency_known && !r2_stale;
   assign run_lost   = considered && r2_run_lost;
-  assign deliver    = considered && plausible && r2_is_tag && joined && run;
-  assign blocked    = plausible && r2_is_tag && joined && run && ((r2_channel & tag_ready) == '0);
-  assign good_idle  = considered && plausible && r2_good_idle;
-  assign agrees     = !latency_known || r2_near;
-  assign counted    = good_idle && agrees && !r2_stale;
-  assign joining    = !joined && considered && r2_join_frame && almost_joined && !r2_stale && rate_good;
-  assign recording  = good_idle && !r2_stale && !latency_known && (joined || almost_joined);
+  assign deliver    = considered && r2_tag && joined && run;
+  assign blocked    = r2_tag && joined && run && ((r2_channel & tag_ready) == '0);
+  assign counted    = considered && r2_counts;
+  assign joining    = !joined && counted && almost_joined && rate_good;
+  assign recording  = counted && !latency_known && (joined || almost_joined);
   assign r2_done    = considered && !blocked;
 
   // Compare the offset with the run minimum a cycle ahead, and with the
@@ -292,9 +346,8 @@ module board_unit
   // the decision before the flush, because a stage refills only when empty.
   logic [5:0] frame_cause;
   logic       frame_fault;
-  logic       after_idle;
 
-  assign frame_fault = run_lost || (idle && (!locked || !count_valid)) || (judged && r2_ahead);
+  assign frame_fault = considered && r2_fault;
 
   always_ff @(posedge clk) begin
     frame_cause    <= '0;
@@ -308,15 +361,18 @@ module board_unit
   // A board sends an idle frame while tags wait only to keep the idle rate,
   // and it carries the oldest waiting tag's count. The next frame is then a
   // tag, so an idle frame after an idle frame carries the board's own time.
+  // The flag updates on every frame considered, as a blocked tag clears it
+  // again when it is decided, which leaves out the tag ready.
   always_ff @(posedge clk)
     if (rst || flush) after_idle <= 1'b0;
-    else if (r2_done) after_idle <= idle;
+    else if (considered) after_idle <= idle;
 
   // Collect causes of death
   logic       pending_sync;
   logic       pending_rate;
   logic       pending_reset;
   logic       pending_lost;
+  logic       pending_any;
   logic       silent;
   tally_t     silence;
   logic [5:0] death_cause;
@@ -346,10 +402,8 @@ module board_unit
   logic death_ahead_state;
   logic death_state;
 
-  assign frame_cause_next = considered && (r2_run_lost || r2_bad_idle
-                                           || (!r2_stale && (r2_judge_ahead || (after_idle && r2_judge_behind))));
-  assign pending_next     = pending_sync || pending_rate || pending_reset || pending_lost || sync_lost
-                         || link_reset_request || frame_lost || (rate_judged && rate_off);
+  assign frame_cause_next = considered && r2_cause;
+  assign pending_next     = pending_any || sync_lost || link_reset_request || frame_lost || rate_failed;
   assign silent_next      = !(frame_valid || r1_valid || r2_valid) && (silent || silence_last);
   assign quiet_next       = quiet_done || quiet_last;
   assign death_next       = !rst && !epoch && !death_ahead && joined && quiet_next
@@ -369,6 +423,14 @@ module board_unit
   /* verilator lint_off PROCASSINIT */
   logic reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic        good_idle;
+  logic        agrees;
+  logic [17:0] lag_last;
+
+  always_ff @(posedge clk) lag_last <= lag;
+
+  assign good_idle = considered && plausible && r2_good_idle;
+  assign agrees    = !latency_known || r2_near;
 
   always_ff @(posedge clk) begin
     if (rst) reset_seen <= 1'b1;
@@ -383,10 +445,33 @@ module board_unit
       $fatal(1, "board_unit %m: a rejected or idle frame was blocked");
     if (reset_seen && !rst && joining != (!joined && good_idle && agrees && almost_joined && !r2_stale && rate_good))
       $fatal(1, "board_unit %m: join %0d does not follow its frame", joining);
+    if (reset_seen && !rst && considered && (counted != (good_idle && agrees && !r2_stale)
+                                             || r2_breaks_run != (rejected || (idle && !counted))))
+      $fatal(1, "board_unit %m: run flags %0d %0d do not follow the frame", r2_counts, r2_breaks_run);
+    if (reset_seen && !rst && recording != (good_idle && !r2_stale && !latency_known && (joined || almost_joined)))
+      $fatal(1, "board_unit %m: recording %0d does not follow the frame", recording);
+    if (reset_seen && !rst && (frame_fault != (run_lost || (idle && (!locked || !count_valid)) || (judged && r2_ahead))
+                               || frame_cause_next != (run_lost || (idle && (!locked || !count_valid))
+                                                       || (judged && (r2_ahead || (after_idle && !r2_within))))))
+      $fatal(1, "board_unit %m: frame fault %0d or cause %0d does not follow the frame", frame_fault,
+             frame_cause_next);
+    if (reset_seen && !rst && r2_valid && (r2_tag != (plausible && r2_is_tag) || r2_beat != (plausible && !r2_fault)))
+      $fatal(1, "board_unit %m: entry flags %0d %0d do not follow the frame", r2_tag, r2_beat);
+    if (reset_seen && !rst && pending_any != (pending_sync || pending_rate || pending_reset || pending_lost))
+      $fatal(1, "board_unit %m: pending flag %0d does not follow the causes", pending_any);
+    if (reset_seen && !rst && r1_valid && (lag_ahead != (lag_last[17] && (lag_last[17:6] != '1))
+                                           || lag_within != (lag_last[17] || ((lag_last[17:7] == '0)
+                                                                              && (lag_last[6:0] <= 7'(BEHIND_LIMIT))))
+                                           || lag_near != ((lag_last[17:5] == '0) || (lag_last[17:5] == '1)
+                                                           || (lag_last == 18'd32))))
+      $fatal(1, "board_unit %m: lag tests %0d %0d %0d do not follow the lag %0d", lag_ahead, lag_within, lag_near,
+             $signed(lag_last));
     if (reset_seen && !rst && quiet_last != (quiet == QUIET_LAST) && !quiet_done)
       $fatal(1, "board_unit %m: quiet count flag %0d at %0d", quiet_last, quiet);
     if (reset_seen && !rst && silence_last != (silence == SILENCE_LAST) && !silent)
       $fatal(1, "board_unit %m: silence count flag %0d at %0d", silence_last, silence);
+    if (reset_seen && !rst && (rate_end != (rate_cycle == RATE_LAST) || rate_failed != (rate_judged && rate_off)))
+      $fatal(1, "board_unit %m: rate window flag %0d at %0d, failed %0d", rate_end, rate_cycle, rate_failed);
   end
 `endif
 
@@ -433,11 +518,11 @@ module board_unit
     else if (tested_far) floor_g <= tested_limit;
     else floor_g <= tested_held;
 
-  // Drive the channel units
+  // Drive the channel units, an own tag only with its beat
+  // Each channel's tag is decided from its own ready alone.
   always_ff @(posedge clk) begin
-    beat_valid        <= !rst && r2_done && plausible && !frame_fault && !flush;
-    beat_tag          <= '0;
-    beat_tag[channel] <= deliver && !flush;
+    beat_valid <= !rst && !flush && considered && !blocked && r2_beat;
+    for (int i = 0; i < 4; i++) beat_tag[i] <= !rst && !flush && deliver && r2_channel[i] && tag_ready[i];
     beat_raw.coarse   <= coarse;
     beat_raw.code     <= r2_frame[CODE_BITS-1:0];
     beat_raw.basis    <= r2_frame[P_BASIS];
@@ -454,9 +539,6 @@ module board_unit
   assign sync_loss_step = sync_loss_count - sync_loss_last;
   assign crc_error_step = crc_error_count - crc_error_last;
 
-  // Tell a new loss of sync by comparing the counts, without the subtraction
-  assign sync_lost = (sync_loss_count != sync_loss_last);
-
   always_ff @(posedge clk) begin
     crc_error_last <= crc_error_count;
     sync_loss_last <= sync_loss_count;
@@ -470,6 +552,34 @@ module board_unit
     gap_coarse <= g_coarse;
   end
 
+  // Restart the quiet count a cycle after a death or a join
+  // Until then the count stands at a state that neither test takes, so the
+  // death and the join stay off the reset of its registers. It restarts at
+  // its first step to keep the quiet time.
+  logic quiet_restart;
+
+  always_ff @(posedge clk) begin
+    quiet_restart <= death || join_now;
+    if (rst || quiet_restart) quiet <= QUIET_FIRST;
+    else if (!quiet_done) quiet <= tally_step(quiet);
+  end
+
+`ifndef SYNTHESIS
+  // Check that the board is quiet for exactly QUIET_CYCLES after a death or a join
+  /* verilator lint_off PROCASSINIT */
+  int quiet_cycles = 0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (death || join_now) quiet_cycles <= 0;
+    else if (!quiet_done) quiet_cycles <= quiet_cycles + 1;
+    if (reset_seen && !rst && (quiet_done ? quiet_cycles > QUIET_CYCLES : quiet_cycles >= QUIET_CYCLES))
+      $fatal(1, "board_unit %m: quiet for %0d cycles, %0d expected", quiet_cycles, QUIET_CYCLES);
+    if (reset_seen && !rst && !quiet_done && quiet_last && quiet_cycles != QUIET_CYCLES - 1)
+      $fatal(1, "board_unit %m: quiet time ends after %0d cycles, %0d expected", quiet_cycles + 1, QUIET_CYCLES);
+  end
+`endif
+
   // Board state
   always_ff @(posedge clk) begin
     gap_valid <= 1'b0;
@@ -481,33 +591,32 @@ module board_unit
       reject_run    <= '0;
       good_idles    <= '0;
       almost_joined <= 1'b0;
-      quiet         <= '0;
       quiet_done    <= 1'b1;
       quiet_last    <= 1'b0;
       latency       <= '0;
       cause         <= '0;
     end else begin
-      // Flag the last count a cycle ahead. It is read only before the count
-      // is done, and a death or a join starts the count again.
-      if (!quiet_done) begin
-        quiet      <= tally_step(quiet);
-        quiet_done <= (quiet == QUIET_LAST);
-      end
-      quiet_last <= !quiet_done && (quiet == QUIET_BEFORE) && !death && !join_now;
+      // Flag the last count a cycle ahead. A death or a join finds the count
+      // done, so it never meets the flag.
+      if (!quiet_done) quiet_done <= (quiet == QUIET_LAST);
+      quiet_last <= !quiet_done && (quiet == QUIET_BEFORE);
 
-      if (r2_done) begin
+      // A blocked frame is a tag, which clears the run again when it is
+      // decided, so the run updates on every frame considered and leaves out
+      // the tag ready
+      if (considered) begin
         if (rejected) reject_run <= run_lost ? '0 : reject_run + 1'b1;
         else reject_run <= '0;
       end
 
       // A rejected or idle frame is never blocked, so the updates that only
       // such a frame makes leave out the tag ready
-      if (rejected) begin
+      if (considered && r2_breaks_run) begin
         good_idles    <= '0;
         almost_joined <= 1'b0;
-      end else if (idle) begin
-        good_idles    <= counted ? {good_idles[IDLES_TO_JOIN-2:0], 1'b1} : '0;
-        almost_joined <= counted && good_idles[IDLES_TO_JOIN-3];
+      end else if (counted) begin
+        good_idles    <= {good_idles[IDLES_TO_JOIN-2:0], 1'b1};
+        almost_joined <= good_idles[IDLES_TO_JOIN-3];
       end
 
       if (counted) lowest_back <= lowest_next;
@@ -533,12 +642,10 @@ module board_unit
 
       if (death) begin
         cause         <= death_cause;
-        quiet         <= '0;
         quiet_done    <= 1'b0;
         gap_valid     <= 1'b1;
       end else if (join_now) begin
         joined        <= 1'b1;
-        quiet         <= '0;
         quiet_done    <= 1'b0;
         gap_valid     <= 1'b1;
       end
@@ -558,22 +665,29 @@ module board_unit
   // Check the link clock rate
   tally_t      rate_cycle;
   logic [11:0] rate_last;
-  logic [11:0] rate_count;
+  logic [11:0] rate_span;
   logic        rate_clean;
   logic        rate_primed;
   logic [1:0]  rate_skip;
   logic        rate_end;
 
-  assign rate_end   = (rate_cycle == RATE_LAST);
-  assign rate_count = link_cycle_count - rate_last;
+  // Count the link cycles of each window a core cycle before its end
+  // The count is registered before it is judged at the end, which keeps the
+  // subtraction and the judgment in two stages. The link cycles counted
+  // therefore lie a core cycle earlier than the window, over the same span.
+  always_ff @(posedge clk) rate_span <= link_cycle_count - rate_last;
 
   // Judge the count on its bits above 5 and its low 5 bits, which holds
   // while both limits lie in one step of 32 cycles. The verdict is
   // registered in place of the count.
   logic rate_outside;
 
-  assign rate_outside = (rate_count[11:5] != 7'(RATE_LOW / 32)) || (rate_count[4:0] < 5'(RATE_LOW % 32))
-                     || (rate_count[4:0] > 5'(RATE_HIGH % 32));
+  assign rate_outside = (rate_span[11:5] != 7'(RATE_LOW / 32)) || (rate_span[4:0] < 5'(RATE_LOW % 32))
+                     || (rate_span[4:0] > 5'(RATE_HIGH % 32));
+
+  if (QUIET_CYCLES < 4) begin : gen_quiet_check
+    $error("board_unit: the quiet count needs at least four cycles");
+  end
 
   if (RATE_LOW / 32 != RATE_HIGH / 32) begin : gen_rate_check
     $error("board_unit: the rate limits must lie in one step of 32 cycles");
@@ -582,27 +696,33 @@ module board_unit
   // Judge no window that holds a restart, nor the two after it, so that a
   // count spanning the restart never kills a board that has just rejoined.
   // Judge no window that holds a join either, because it can span the time
-  // before the join in which the link clock was missing.
+  // before the join in which the link clock was missing. A restart or a join
+  // in the cycle of the window end falls after the link cycles counted, so
+  // it is taken into the next window.
   logic rate_joined;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rate_cycle  <= '0;
+      rate_end    <= 1'b0;
       rate_judged <= 1'b0;
+      rate_failed <= 1'b0;
       rate_clean  <= 1'b0;
       rate_primed <= 1'b0;
       rate_joined <= 1'b0;
       rate_skip   <= 2'(RATE_SKIPPED);
     end else begin
+      // Flag the window end a cycle ahead
       rate_cycle  <= rate_end ? '0 : tally_step(rate_cycle);
-      rate_judged <= rate_end && rate_primed && rate_clean && !restarting && !rate_joined && !join_now
-                  && (rate_skip == '0);
+      rate_end    <= (rate_cycle == RATE_BEFORE);
+      rate_judged <= rate_end && rate_primed && rate_clean && !rate_joined && (rate_skip == '0);
+      rate_failed <= rate_end && rate_primed && rate_clean && !rate_joined && (rate_skip == '0) && rate_outside;
       rate_off    <= rate_outside;
-      rate_joined <= !rate_end && (rate_joined || join_now);
+      rate_joined <= (rate_joined && !rate_end) || join_now;
       if (restarting) rate_skip <= 2'(RATE_SKIPPED);
       else if (rate_end && rate_clean && rate_skip != '0) rate_skip <= rate_skip - 1'b1;
+      if (rate_cycle == RATE_BEFORE) rate_last <= link_cycle_count;
       if (rate_end) begin
-        rate_last   <= link_cycle_count;
         rate_primed <= 1'b1;
         rate_clean  <= !restarting;
       end else if (restarting) begin
@@ -616,18 +736,20 @@ module board_unit
     if (rst) rate_good <= 1'b0;
     else if (rate_judged) rate_good <= !rate_off;
 
-  // Hold causes that arrive while the board is quiet
+  // Hold causes that arrive while the board is quiet, and whether any is held
   always_ff @(posedge clk) begin
     if (rst || death_state || !joined) begin
       pending_sync   <= 1'b0;
       pending_rate   <= 1'b0;
       pending_reset  <= 1'b0;
       pending_lost   <= 1'b0;
+      pending_any    <= 1'b0;
     end else begin
       if (sync_lost) pending_sync <= 1'b1;
       if (link_reset_request) pending_reset <= 1'b1;
       if (frame_lost) pending_lost <= 1'b1;
-      if (rate_judged && rate_off) pending_rate <= 1'b1;
+      if (rate_failed) pending_rate <= 1'b1;
+      if (sync_lost || link_reset_request || frame_lost || rate_failed) pending_any <= 1'b1;
     end
   end
 
@@ -647,15 +769,20 @@ module board_unit
   end
 
   // Counters
-  // A run lost counts as a loss of sync. It is added to the step first to
-  // keep one carry chain on the count, and both steps are registered before
-  // the counts, which therefore follow their events a cycle later.
+  // A run lost counts as a loss of sync. Both steps and the lost run are
+  // registered before the counts, which therefore follow their events a
+  // cycle later, and the lost run is added to its step after the register.
+  logic [3:0] sync_loss_taken;
+  logic       run_lost_taken;
   logic [4:0] sync_loss_add;
   logic [3:0] crc_error_add;
 
+  assign sync_loss_add = 5'(sync_loss_taken) + 5'(run_lost_taken);
+
   always_ff @(posedge clk) begin
-    sync_loss_add <= 5'(sync_loss_step) + 5'(run_lost);
-    crc_error_add <= crc_error_step;
+    sync_loss_taken <= sync_loss_step;
+    run_lost_taken  <= run_lost;
+    crc_error_add   <= crc_error_step;
   end
 
   always_ff @(posedge clk) begin

@@ -50,7 +50,7 @@ module channel_unit
   always_ff @(posedge clk) begin
     s0_valid     <= beat_valid && !flush && !rst;
     s0_tag       <= beat_tag;
-    s0_own       <= beat_valid && beat_tag && !flush && !rst;
+    s0_own       <= beat_tag && !flush && !rst;
     s0_raw       <= beat_raw;
     s0_watermark <= beat_watermark;
     s0_joined    <= beat_joined;
@@ -69,11 +69,12 @@ module channel_unit
   logic                   table_done;
   logic                   restart;
   logic [1:0]             restart_delay;
-  logic                   s0_counted;
   logic                   swap;
   logic                   window_end;
   logic                   at_window_last;
   logic                   at_swap_position;
+  logic                   at_swap_state;
+  logic                   at_guard_state;
   logic                   swap_armed;
   logic                   guard_passed;
 
@@ -91,8 +92,9 @@ module channel_unit
     return state;
   endfunction
 
-  localparam logic [15:0] WINDOW_LAST_STATE = 16'h8000;
-  localparam logic [15:0] WINDOW_SWAP_STATE = window_state(CAL_SWAP_DELAY - 1);
+  localparam logic [15:0] WINDOW_LAST_STATE   = 16'h8000;
+  localparam logic [15:0] WINDOW_SWAP_STATE   = window_state(CAL_SWAP_DELAY - 1);
+  localparam logic [15:0] WINDOW_SWAP_BEFORE  = window_state(CAL_SWAP_DELAY - 2);
 
   // A build that is still running after 512 tags of the new window holds
   // back the tags, so that it ends well before the swap at 1024, and so does
@@ -100,10 +102,12 @@ module channel_unit
   // first window does. The board unit sends at most one tag every second
   // cycle, so in the correlator either ends after at most 256 tags and the
   // guard never acts.
-  localparam int          GUARD_TAGS         = 512;
-  localparam logic [15:0] WINDOW_GUARD_STATE = window_state(GUARD_TAGS - 1);
+  localparam int          GUARD_TAGS          = 512;
+  localparam logic [15:0] WINDOW_GUARD_STATE  = window_state(GUARD_TAGS - 1);
+  localparam logic [15:0] WINDOW_GUARD_BEFORE = window_state(GUARD_TAGS - 2);
 
-  if (CAL_WINDOW_LOG2 != 16 || window_step(WINDOW_LAST_STATE) != '0) begin : gen_window_check
+  if (CAL_WINDOW_LOG2 != 16 || window_step(WINDOW_LAST_STATE) != '0 || CAL_SWAP_DELAY < 2
+      || WINDOW_SWAP_BEFORE == '0 || WINDOW_GUARD_BEFORE == '0) begin : gen_window_check
     $error("channel_unit: the window LFSR needs a 2^16 window");
   end
 
@@ -114,10 +118,12 @@ module channel_unit
     if (rst) restart_delay <= '0;
     else restart_delay <= {restart_delay[0], cal_restart};
 
+  // Count every own tag
+  // The ready holds own tags back from a restart until the first half is
+  // cleared, so no own tag meets the hold and the tag alone decides.
   assign restart    = rst || restart_delay[1];
-  assign s0_counted = s0_own && !clear_hold;
   assign swap       = s0_own && swap_armed;
-  assign window_end = s0_counted && at_window_last;
+  assign window_end = s0_own && at_window_last;
 
   // Arm the swap a cycle ahead
   // A table is pending only after a window has ended, which cannot happen
@@ -125,8 +131,7 @@ module channel_unit
   // register. This keeps the bank select one LUT from the table RAM.
   always_ff @(posedge clk)
     if (restart) swap_armed <= 1'b0;
-    else swap_armed <= !swap && (table_done || table_pending)
-                    && (s0_counted ? window_position == WINDOW_SWAP_STATE : at_swap_position);
+    else swap_armed <= !swap && (table_done || table_pending) && (s0_own ? at_swap_state : at_swap_position);
 
 `ifndef SYNTHESIS
   // Check the armed swap against the state it stands for, once reset
@@ -141,6 +146,15 @@ module channel_unit
     if (reset_seen && !rst && (swap_armed != (table_pending && at_swap_position) || (table_pending && clearing)))
       $fatal(1, "channel_unit %m: swap armed %0d with table pending %0d, swap position %0d, clearing %0d",
              swap_armed, table_pending, at_swap_position, clearing);
+
+  // Check the position flags against the position, and that no own tag
+  // meets the hold, as the board unit sends one only on the ready
+  always_ff @(posedge clk)
+    if (reset_seen && !rst && (at_swap_state != (window_position == WINDOW_SWAP_STATE)
+                               || at_guard_state != (window_position == WINDOW_GUARD_STATE)
+                               || (s0_own && clear_hold)))
+      $fatal(1, "channel_unit %m: position flags %0d %0d at position %04x, own tag %0d in the hold %0d",
+             at_swap_state, at_guard_state, window_position, s0_own, clear_hold);
 `endif
 
   count_op_t      c0_op;
@@ -156,12 +170,12 @@ module channel_unit
   // which the board's floor may trail G.
   always_comb begin
     c0_op = OP_NONE;
-    if (s0_counted) c0_op = OP_COUNT;
+    if (s0_own) c0_op = OP_COUNT;
     else if (clearing) c0_op = OP_ZERO;
     else if (building) c0_op = OP_BUILD;
   end
 
-  assign c0_address = s0_counted ? {count_half, s0_raw.code} : sweep_address;
+  assign c0_address = s0_own ? {count_half, s0_raw.code} : sweep_address;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -173,6 +187,8 @@ module channel_unit
       window_position <= '0;
       at_window_last  <= 1'b0;
       at_swap_position <= 1'b0;
+      at_swap_state   <= 1'b0;
+      at_guard_state  <= 1'b0;
       guard_passed    <= 1'b0;
       linear          <= 1'b1;
       table_pending   <= 1'b0;
@@ -184,12 +200,17 @@ module channel_unit
       if (c0_op == OP_BUILD && &sweep_address[CODE_BITS-1:0]) building <= 1'b0;
 
       if (window_end) guard_passed <= 1'b0;
-      else if (s0_counted && window_position == WINDOW_GUARD_STATE) guard_passed <= 1'b1;
+      else if (s0_own && at_guard_state) guard_passed <= 1'b1;
 
-      if (s0_counted) begin
+      // Flag the swap and guard states a count ahead, which keeps their
+      // compares off the tag. A window end finds the position at zero, as
+      // it steps from the last state, so it needs no term here.
+      if (s0_own) begin
         window_position  <= window_end ? '0 : window_step(window_position);
         at_window_last   <= (window_position == WINDOW_LAST_STATE);
-        at_swap_position <= (window_position == WINDOW_SWAP_STATE);
+        at_swap_position <= at_swap_state;
+        at_swap_state    <= (window_position == WINDOW_SWAP_BEFORE);
+        at_guard_state   <= (window_position == WINDOW_GUARD_BEFORE);
       end
 
       if (window_end) begin
@@ -208,68 +229,69 @@ module channel_unit
     end
   end
 
-  // Count memory, read through three stages with forwarding
-  // Each result is written as soon as it is computed, in the third stage.
-  // A read that meets a write of the same address returns the old count and
-  // is forwarded below.
+  // Count memory, read through three stages and written in the fourth
+  // The RAM's word is taken into an operand register first, so the carry
+  // chain runs from a register into the RAM. A read misses the writes of the
+  // three operations ahead of it, whose results are forwarded into the
+  // operand, youngest first. A clear or a build writes zero, so its operand
+  // is zero, and the build takes the whole value from a register beside it.
   count_op_t      c1_op;
   count_address_t c1_address;
   count_op_t      c2_op;
   count_address_t c2_address;
   count_t         c2_read;
-  count_t         c2_value;
-  count_t         c2_count;
-  count_t         c2_result;
   count_op_t      c3_op;
   count_address_t c3_address;
+  count_t         c2_value;
   count_t         c3_value;
+  count_t         c3_operand;
   count_t         c3_result;
+  logic           c3_counting;
+  count_op_t      c4_op;
+  count_address_t c4_address;
+  count_t         c4_result;
+  count_t         c5_result;
 
   // Both block RAMs are given one address bit more than they use, which keeps
   // them in the 18-bit form, read through port B alone.
   block_ram #(.WIDTH(COUNT_BITS_HERE), .ADDR_BITS(CODE_BITS + 2)) count_memory (
-    .write_clk(clk), .write_enable(c2_op != OP_NONE), .write_address({1'b0, c2_address}),
-    .write_data(c2_result), .read_clk(clk), .read_enable(1'b1), .output_enable(1'b1),
+    .write_clk(clk), .write_enable(c3_op != OP_NONE), .write_address({1'b0, c3_address}),
+    .write_data(c3_result), .read_clk(clk), .read_enable(1'b1), .output_enable(1'b1),
     .read_address({1'b0, c0_address}), .read_data(c2_read)
   );
 
-  // Match one stage early against the two results that the read missed,
-  // youngest first, and hold the one that matches
-  // The held value is taken from the sum being written or the result before
-  // it, so that one LUT level lies between the RAM and the carry chain.
-  logic   c1_from_c2;
-  logic   c1_from_c3;
-  logic   c2_forwarded;
-  logic   c2_counting;
-  logic   c2_count_forward;
-  logic   c2_count_read;
-  count_t c2_forward;
+  // Match against the three operations ahead a stage early
+  logic c1_from_c2;
+  logic c1_from_c3;
+  logic c1_from_c4;
+  logic c2_from_c3;
+  logic c2_from_c4;
+  logic c2_from_c5;
 
   assign c1_from_c2 = (c2_op != OP_NONE) && (c2_address == c1_address);
   assign c1_from_c3 = (c3_op != OP_NONE) && (c3_address == c1_address);
-  assign c2_value   = c2_forwarded ? c2_forward : c2_read;
+  assign c1_from_c4 = (c4_op != OP_NONE) && (c4_address == c1_address);
 
-  // Zero the operand rather than the sum, which keeps the mux ahead of the
-  // carry chain on the way into the RAM. Both selects are registered, so the
-  // operand takes one LUT a bit.
-  assign c2_count  = ({COUNT_BITS_HERE{c2_count_forward}} & c2_forward)
-                   | ({COUNT_BITS_HERE{c2_count_read}} & c2_read);
-  assign c2_result = c2_count + COUNT_BITS_HERE'(c2_counting);
+  assign c2_value  = c2_from_c3 ? c3_result : c2_from_c4 ? c4_result : c2_from_c5 ? c5_result : c2_read;
+  assign c3_result = c3_operand + COUNT_BITS_HERE'(c3_counting);
 
   always_ff @(posedge clk) begin
-    c1_op            <= rst ? OP_NONE : c0_op;
-    c1_address       <= c0_address;
-    c2_op            <= rst ? OP_NONE : c1_op;
-    c2_address       <= c1_address;
-    c2_counting      <= !rst && (c1_op == OP_COUNT);
-    c2_forwarded     <= c1_from_c2 || c1_from_c3;
-    c2_count_forward <= !rst && (c1_op == OP_COUNT) && (c1_from_c2 || c1_from_c3);
-    c2_count_read    <= !rst && (c1_op == OP_COUNT) && !(c1_from_c2 || c1_from_c3);
-    c2_forward       <= c1_from_c2 ? c2_result : c3_result;
-    c3_op            <= rst ? OP_NONE : c2_op;
-    c3_address       <= c2_address;
-    c3_value         <= c2_value;
-    c3_result        <= c2_result;
+    c1_op       <= rst ? OP_NONE : c0_op;
+    c1_address  <= c0_address;
+    c2_op       <= rst ? OP_NONE : c1_op;
+    c2_address  <= c1_address;
+    c2_from_c3  <= c1_from_c2;
+    c2_from_c4  <= c1_from_c3;
+    c2_from_c5  <= c1_from_c4;
+    c3_op       <= rst ? OP_NONE : c2_op;
+    c3_address  <= c2_address;
+    c3_counting <= !rst && (c2_op == OP_COUNT);
+    c3_value    <= c2_value;
+    c3_operand  <= (!rst && c2_op == OP_COUNT) ? c2_value : '0;
+    c4_op       <= rst ? OP_NONE : c3_op;
+    c4_address  <= c3_address;
+    c4_result   <= c3_result;
+    c5_result   <= c4_result;
   end
 
   // Build the table from the finished window
@@ -294,11 +316,16 @@ module channel_unit
   end
 
   // A window never ends while a build runs, because the guard ends every
-  // build within 512 tags and a few in flight
+  // build within 512 tags and a few in flight. The build takes the window
+  // end a cycle late, still three cycles before its first count reaches the
+  // sum, which keeps the tag off the enable of the sum.
+  logic window_ended;
+
   always_ff @(posedge clk) begin
+    window_ended <= window_end && !restart;
     if (restart) begin
       build_active <= 1'b0;
-    end else if (window_end) begin
+    end else if (window_ended) begin
       build_active <= 1'b1;
       build_sum    <= '0;
     end else if (build_step) begin
@@ -315,7 +342,7 @@ module channel_unit
              building, build_active, clearing);
 
   always_ff @(posedge clk)
-    if (reset_seen && !restart && s0_counted && window_position == WINDOW_SWAP_STATE && build_active)
+    if (reset_seen && !restart && s0_own && window_position == WINDOW_SWAP_STATE && build_active)
       $fatal(1, "channel_unit %m: swap position reached with the build still running at address %0d",
              sweep_address[CODE_BITS-1:0]);
 `endif
@@ -343,32 +370,26 @@ module channel_unit
     logic [KEPT_BITS-1:0] time_;
   } entry_t;
 
-  logic                   p1_valid;
-  logic                   p1_tag;
+  logic                   p1_own;
   logic                   p1_linear;
   raw_tag_t               p1_raw;
-  logic                   p2_valid;
-  logic                   p2_tag;
+  logic                   p2_own;
   logic                   p2_linear;
   raw_tag_t               p2_raw;
-  logic                   p3_valid;
-  logic                   p3_tag;
+  logic                   p3_own;
   entry_t                 p3_entry;
   logic [FINE_BITS-1:0]   p2_entry;
 
   assign p2_entry = p2_linear ? {p2_raw.code, 4'b0000} : p2_table;
 
   always_ff @(posedge clk) begin
-    p1_valid       <= s0_valid && !flush && !rst;
-    p1_tag         <= s0_tag;
+    p1_own         <= s0_own && !flush && !rst;
     p1_linear      <= linear && !swap;
     p1_raw         <= s0_raw;
-    p2_valid       <= p1_valid && !flush && !rst;
-    p2_tag         <= p1_tag;
+    p2_own         <= p1_own && !flush && !rst;
     p2_linear      <= p1_linear;
     p2_raw         <= p1_raw;
-    p3_valid       <= p2_valid && !flush && !rst;
-    p3_tag         <= p2_tag;
+    p3_own         <= p2_own && !flush && !rst;
     p3_entry.time_ <= KEPT_BITS'({p2_raw.coarse, p2_entry}) + KEPT_BITS'(delay);
     p3_entry.basis <= p2_raw.basis;
   end
@@ -416,22 +437,25 @@ module channel_unit
   logic [FIFO_LOG2:0]    occupancy;
   logic                  occupancy_none;
   logic                  occupancy_one;
+  logic                  occupancy_two;
+  logic                  occupancy_high;
   logic                  fifo_load;
   logic                  head_pop;
   logic                  fifo_push;
   logic                  front_any;
 
   assign head_pop    = head_valid && head_ready;
-  assign fifo_push   = p3_valid && p3_tag;
+  assign fifo_push   = p3_own;
   assign fifo_load   = front_any && (!head_valid || head_ready);
-  assign back_busy   = back_any || fetch_read || fetch_held;
   assign to_back     = fifo_push && (back_busy || front_level[FRONT_LOG2 -: 2] != '0);
   assign to_front    = fifo_push && !to_back;
   assign fetch       = back_any && !front_level[FRONT_LOG2];
   assign front_entry = front_memory[front_read[FRONT_LOG2-1:0]];
 
   // Keep whether the front and the back hold an entry in two flags, which
-  // follow the pointers exactly and keep their compares off the loads
+  // follow the pointers exactly and keep their compares off the loads. The
+  // back is busy while it holds an entry or a fetch is on its way, which is
+  // registered from the same terms a cycle ahead.
   logic front_in;
   logic front_last;
   logic back_last;
@@ -440,12 +464,27 @@ module channel_unit
   assign front_last = (front_read + 1'b1 == front_write);
   assign back_last  = (next_back(back_read) == back_write);
 
+  // Flag an occupancy of 62 or more, two short of the depth, as it will be
+  // after a push, now, and after a pop
+  logic high_after_push;
+  logic high_now;
+  logic high_after_pop;
+
+  assign high_after_push = occupancy[FIFO_LOG2] || (&occupancy[FIFO_LOG2-1:2] && |occupancy[1:0]);
+  assign high_now        = occupancy[FIFO_LOG2] || &occupancy[FIFO_LOG2-1:1];
+  assign high_after_pop  = occupancy[FIFO_LOG2] || &occupancy[FIFO_LOG2-1:0];
+
   // Register the ready and leave room for the two tags that can still be
   // on their way from the board unit when it falls, at 62 of 64 entries
-  always_ff @(posedge clk)
-    tag_ready <= !occupancy[FIFO_LOG2] && !(&occupancy[FIFO_LOG2-1:1]) && !clear_hold
-              && !((building || clearing) && guard_passed)
-              && !restart && !cal_restart && !restart_delay[0] && !flush;
+  // The guard's hold is taken a cycle late, which lets at most one more tag
+  // of the 512 pass and keeps the build state off the ready.
+  logic guard_hold;
+
+  always_ff @(posedge clk) begin
+    guard_hold <= (building || clearing) && guard_passed;
+    tag_ready  <= !occupancy_high && !clear_hold && !guard_hold && !restart && !cal_restart && !restart_delay[0]
+               && !flush;
+  end
 
   // Write the front from the pipe or from the back
   always_ff @(posedge clk)
@@ -467,6 +506,7 @@ module channel_unit
       front_loaded <= 1'b0;
       front_any    <= 1'b0;
       back_any     <= 1'b0;
+      back_busy    <= 1'b0;
       back_write   <= BACK_LOG2'(1);
       back_read    <= BACK_LOG2'(1);
       fetch_read   <= 1'b0;
@@ -474,6 +514,8 @@ module channel_unit
       occupancy    <= '0;
       occupancy_none <= 1'b1;
       occupancy_one  <= 1'b0;
+      occupancy_two  <= 1'b0;
+      occupancy_high <= 1'b0;
       head_valid   <= 1'b0;
     end else begin
       fetch_read   <= fetch;
@@ -482,15 +524,18 @@ module channel_unit
       front_level  <= front_level + (FRONT_LOG2 + 1)'(step(to_front || fetch, front_loaded));
       front_any    <= front_in || (front_any && !(fifo_load && front_last));
       back_any     <= to_back || (back_any && !(fetch && back_last));
+      back_busy    <= back_any || to_back || fetch_read;
       if (front_in) front_write <= front_write + 1'b1;
       if (to_back) back_write <= next_back(back_write);
       if (fetch) back_read <= next_back(back_read);
-      occupancy <= occupancy + (FIFO_LOG2 + 1)'(step(beat_valid && beat_tag, head_pop));
-      occupancy_none <= occupancy_none ? (beat_valid && beat_tag) == head_pop
-                                       : occupancy_one && head_pop && !(beat_valid && beat_tag);
-      occupancy_one  <= occupancy_one ? (beat_valid && beat_tag) == head_pop
-                                      : (occupancy_none && beat_valid && beat_tag && !head_pop)
-                                        || (occupancy == (FIFO_LOG2 + 1)'(2) && head_pop && !(beat_valid && beat_tag));
+      occupancy <= occupancy + (FIFO_LOG2 + 1)'(step(beat_tag, head_pop));
+      occupancy_none <= occupancy_none ? beat_tag == head_pop : occupancy_one && head_pop && !beat_tag;
+      occupancy_one  <= occupancy_one ? beat_tag == head_pop
+                                      : (occupancy_none && beat_tag && !head_pop) || (occupancy_two && head_pop && !beat_tag);
+      occupancy_two  <= occupancy_two ? beat_tag == head_pop
+                                      : (occupancy_one && beat_tag && !head_pop)
+                                        || (occupancy == (FIFO_LOG2 + 1)'(3) && head_pop && !beat_tag);
+      occupancy_high <= (beat_tag && !head_pop) ? high_after_push : (head_pop && !beat_tag) ? high_after_pop : high_now;
       if (fifo_load) begin
         head       <= {head_upper, front_entry.time_, front_entry.basis};
         head_valid <= 1'b1;
@@ -510,19 +555,21 @@ module channel_unit
 
   assign frame_bound = {s0_watermark + COARSE_BITS'($signed(delay[DELAY_BITS-1:FINE_BITS])), delay[FINE_BITS-1:0]};
 
+  // The bound loads on every beat, which keeps the flush off its enable. It
+  // is read only while the joined flag is set, which a later beat sets.
   always_ff @(posedge clk)
-    if (rst || flush || delay_write) begin
-      latest_joined <= 1'b0;
-    end else if (s0_valid) begin
-      latest_bound  <= frame_bound[TIME_BITS-1:FINE_BITS];
-      latest_joined <= s0_joined;
-    end
+    if (s0_valid) latest_bound <= frame_bound[TIME_BITS-1:FINE_BITS];
+
+  always_ff @(posedge clk)
+    if (rst || flush || delay_write) latest_joined <= 1'b0;
+    else if (s0_valid) latest_joined <= s0_joined;
 
   // Keep a bound below every tag inside
   // Tags of one channel arrive in coarse order, and a fine part is at most
   // 4095, so a popped head less 4095 lies below every tag behind it. The
-  // counts of none and one tag inside are kept as flags beside the
-  // occupancy, which keeps its compares off the enable of the bound.
+  // counts of none, one and two tags inside are kept as flags beside the
+  // occupancy, which keeps its compares off the enable of the bound and off
+  // the flags themselves.
   time_t inside_bound;
 
   always_ff @(posedge clk)
@@ -534,9 +581,21 @@ module channel_unit
 `ifndef SYNTHESIS
   // Check the flags against the occupancy
   always_ff @(posedge clk)
-    if (reset_seen && !rst && (occupancy_none != (occupancy == '0) || occupancy_one != (occupancy == (FIFO_LOG2 + 1)'(1))))
-      $fatal(1, "channel_unit %m: occupancy flags %0d %0d at occupancy %0d", occupancy_none, occupancy_one,
-             occupancy);
+    if (reset_seen && !rst && (occupancy_none != (occupancy == '0) || occupancy_one != (occupancy == (FIFO_LOG2 + 1)'(1))
+                               || occupancy_two != (occupancy == (FIFO_LOG2 + 1)'(2))
+                               || occupancy_high != (occupancy >= (FIFO_LOG2 + 1)'((1 << FIFO_LOG2) - 2))))
+      $fatal(1, "channel_unit %m: occupancy flags %0d %0d %0d %0d at occupancy %0d", occupancy_none, occupancy_one,
+             occupancy_two, occupancy_high, occupancy);
+
+  // Check the busy flag of the back
+  always_ff @(posedge clk)
+    if (reset_seen && !rst && back_busy != (back_any || fetch_read || fetch_held))
+      $fatal(1, "channel_unit %m: back busy flag %0d out of step", back_busy);
+
+  // Check that an own tag comes only with a beat
+  always_ff @(posedge clk)
+    if (reset_seen && beat_tag && !beat_valid)
+      $fatal(1, "channel_unit %m: own tag without a beat");
 `endif
 
   // Rebuild the upper time bits of the next head

@@ -172,8 +172,13 @@ module link_unit
   assign counts_binary  = {crc_error_wide[3:0], sync_loss_wide[3:0], dropped_wide[3:0],
                            from_gray(counts_gray_seen[11:0])};
 
-  always_ff @(posedge core_clk)
+  // Tell a new loss of sync as its count is taken, by comparing the counts
+  logic sync_lost;
+
+  always_ff @(posedge core_clk) begin
     {crc_error_count, sync_loss_count, dropped_count, link_cycle_count} <= counts_binary;
+    sync_lost <= (sync_loss_wide[3:0] != sync_loss_count);
+  end
 
   // Count lost frames, each a death
   // The step is held in its own 4-bit register, because a cast would widen
@@ -193,13 +198,14 @@ module link_unit
   // The crossing holds eight frames in distributed RAM and only bridges the
   // clocks. The frames wait in the store, which is emptied whenever the
   // crossing's read side leaves its active state, as after a reset of either
-  // domain.
+  // domain. The crossing's word is read without a register, because the
+  // store registers every word that it takes.
   logic                 crossed_valid;
   logic                 crossed_ready;
   logic                 read_active;
   logic [WORD_BITS-1:0] crossed_data;
 
-  cdc_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(4), .REGISTERED_VALID(1'b1)) frame_fifo (
+  cdc_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(4), .REGISTERED_VALID(1'b1), .REGISTERED_DATA(1'b0)) frame_fifo (
     .write_clk(link_clk), .write_rst(link_rst), .write_valid(write_valid), .write_ready(write_ready),
     .write_data(write_data), .read_clk(core_clk), .read_rst(read_reset),
     .read_valid(crossed_valid), .read_ready(crossed_ready), .read_data(crossed_data),
@@ -262,14 +268,19 @@ module link_unit
   logic [PAYLOAD_BITS-1:0] aged_frame;
   logic [COARSE_BITS-1:0]  aged_g;
 
+  // Move a frame up only into an empty stage
+  // Each stage then passes a frame every second cycle, the rate at which the
+  // board unit takes them, and loads on its own valid flag alone, so no
+  // ready runs back through the stages.
   assign age          = link_cycle_count - whole_stamp;
-  assign whole_ready  = !staged_valid || staged_ready;
-  assign staged_ready = !aged_valid || aged_ready;
+  assign whole_ready  = !staged_valid;
+  assign staged_ready = !aged_valid;
 
   always_ff @(posedge core_clk) begin
     if (core_rst || flush) staged_valid <= 1'b0;
-    else if (whole_ready) staged_valid <= whole_valid;
-    if (whole_ready) begin
+    else if (!staged_valid) staged_valid <= whole_valid;
+    else if (staged_ready) staged_valid <= 1'b0;
+    if (!staged_valid) begin
       staged_frame <= whole_frame;
       staged_now   <= g_coarse;
       staged_ticks <= age[STAMP_BITS-1] ? '0 : {age, 1'b0};
@@ -278,8 +289,9 @@ module link_unit
 
   always_ff @(posedge core_clk) begin
     if (core_rst || flush) aged_valid <= 1'b0;
-    else if (staged_ready) aged_valid <= staged_valid;
-    if (staged_ready) begin
+    else if (!aged_valid) aged_valid <= staged_valid;
+    else if (aged_ready) aged_valid <= 1'b0;
+    if (!aged_valid) begin
       aged_frame <= staged_frame;
       aged_g     <= staged_now - COARSE_BITS'(staged_ticks);
     end
@@ -315,7 +327,7 @@ module link_unit
   board_unit tracker (
     .clk(core_clk), .rst(core_rst), .frame(aged_frame), .frame_valid(aged_valid && !flush),
     .frame_ready(aged_ready), .frame_g(aged_g), .crc_error_count(crc_error_count), .sync_loss_count(sync_loss_count),
-    .link_cycle_count(link_cycle_count), .restarting(restarting),
+    .sync_lost(sync_lost), .link_cycle_count(link_cycle_count), .restarting(restarting),
     .link_reset_request(link_reset_request), .frame_lost(frame_lost), .g_coarse(g_coarse), .epoch(epoch), .run(run),
     .plausible_window(plausible_window), .clear_counters(clear_counters), .death(death),
     .beat_valid(beat_valid), .beat_tag(beat_tag), .beat_raw(beat_raw),

@@ -23,11 +23,11 @@ module cdc_fifo_tb;
   cdc_reset_case #(.NAME("write_stopped_16"), .DEPTH_LOG2(4), .WRITE_PERIOD(20.0 / 3.0), .READ_PERIOD(10.0),
                    .WRITE_EVERY(2), .READ_EVERY(1), .STOP_READ(1'b0))
     write_stopped_16 (.done(done[3]), .passed(passed[3]));
-  cdc_reset_case #(.NAME("read_stopped_frame"), .DEPTH_LOG2(4), .REGISTERED_VALID(1'b1), .WRITE_PERIOD(8.0),
-                   .READ_PERIOD(20.0 / 3.0), .WRITE_EVERY(2), .READ_EVERY(2), .STOP_READ(1'b1))
+  cdc_reset_case #(.NAME("read_stopped_frame"), .DEPTH_LOG2(4), .REGISTERED_VALID(1'b1), .REGISTERED_DATA(1'b0),
+                   .WRITE_PERIOD(8.0), .READ_PERIOD(20.0 / 3.0), .WRITE_EVERY(2), .READ_EVERY(2), .STOP_READ(1'b1))
     read_stopped_frame (.done(done[4]), .passed(passed[4]));
-  cdc_reset_case #(.NAME("write_stopped_frame"), .DEPTH_LOG2(4), .REGISTERED_VALID(1'b1), .WRITE_PERIOD(8.0),
-                   .READ_PERIOD(20.0 / 3.0), .WRITE_EVERY(2), .READ_EVERY(2), .STOP_READ(1'b0))
+  cdc_reset_case #(.NAME("write_stopped_frame"), .DEPTH_LOG2(4), .REGISTERED_VALID(1'b1), .REGISTERED_DATA(1'b0),
+                   .WRITE_PERIOD(8.0), .READ_PERIOD(20.0 / 3.0), .WRITE_EVERY(2), .READ_EVERY(2), .STOP_READ(1'b0))
     write_stopped_frame (.done(done[4+1]), .passed(passed[4+1]));
 
   // wait for every case, then sum up
@@ -48,6 +48,7 @@ module cdc_reset_case #(
   parameter string NAME             = "case",
   parameter int    DEPTH_LOG2       = 8,
   parameter bit    REGISTERED_VALID = 1'b0,
+  parameter bit    REGISTERED_DATA  = 1'b1,
   parameter real   WRITE_PERIOD     = 10.0,
   parameter real   READ_PERIOD      = 10.0,
   parameter int    WRITE_EVERY      = 1,
@@ -79,7 +80,8 @@ module cdc_reset_case #(
   logic        write_active;
   logic        read_active;
 
-  cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .REGISTERED_VALID(REGISTERED_VALID)) fifo (.*);
+  cdc_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .REGISTERED_VALID(REGISTERED_VALID),
+             .REGISTERED_DATA(REGISTERED_DATA)) fifo (.*);
 
   // run the clocks, each stopped only after a falling edge
   logic write_running = 1'b1;

@@ -22,7 +22,7 @@ Yices, g++ 12 and Python 3. Outside CI, `make model` also needs the Debian packa
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator `-Wall` and Yosys read_slang lint of the whole design and of the block RAM model |
-| `make test` | model unit tests, unit testbenches, the crossing FIFO proofs and its testbench with a stopped clock, the top-level cases `short` and `reset_bridge`, the flow, timing report and synchronizer checks with their planted failures, and the block RAM model against the wrapper |
+| `make test` | model unit tests, unit testbenches (frame store included), the crossing FIFO proofs and its testbench with a stopped clock, the top-level cases `short` and `reset_bridge`, the flow, timing report and synchronizer checks with their planted failures, and the block RAM model against the wrapper |
 | `make synth` | synthesis of the whole design with `synth_ecp5 -nowidelut` |
 | `make sync-check` | fails when the first flop of a synchronizer in the synthesized netlist takes its input from anything but a flop (scripts/sync_check.py, about 5 s) |
 | `make pack` | pin and bank check, then `nextpnr-ecp5 --pack-only` with the real constraints |
