@@ -570,11 +570,9 @@ later. At the largest safe L of 760 ticks a head waits at most 1,528 ticks
 A core-domain reset while board 2 is unplugged, with its link clock stopped,
 leaves the link side of its frame FIFO in reset until the board returns. The
 board then rejoins, and every count, bin and record matches (top-level case
-reset_core_unplugged). The case still fails on the reset monitor, which asks
-for an access in the first link cycle after the reset, because the core side
-is then still in the handshake that the returning clock has just started. The
-requirements ask for that access after a reset alone, so the monitor's rule is
-stricter than needed for overlapping resets. A link reset restarts ECLKSYNCB
+reset_core_unplugged). The core side presents its read in the first link
+cycle after the reset and is given no data, which meets the reset monitor's
+rule of an access in that cycle. A link reset restarts ECLKSYNCB
 and CLKDIVF even when the link clock is absent, and nothing repeats that
 sequence when the clock returns. The simulation models do not show whether the
 capture then aligns, so that case is not checked.

@@ -65,41 +65,50 @@ netlist.
 ## Status
 
 Release 1.0 is the tag `v1.0` (d5ddfd3), whose RTL, testbenches and flow are those of 4258b18
-(runs/2026-12-21-release-4258b18). Since then eight faults of that RTL have been mended, each with a
-case that fails on the RTL of b819f15 and passes now: time records decided on bounds from before a
-reset or an epoch (`time_record_bound`), BIN_SHIFT above 12 (`bin_shift_above`, and the model's
+(runs/2026-12-21-release-4258b18). Since then ten faults of that RTL have been mended. Eight have
+a case that fails on the RTL of b819f15 and passes now: time records decided on bounds from before
+a reset or an epoch (`time_record_bound`), BIN_SHIFT above 12 (`bin_shift_above`, and the model's
 `bin_shift_saturates`), a second death after a rejoin (`clock_stop_rejoin`), the floor of channels
 with a negative DELAY (`floor_delay`, and tb/channel's `floor_delay_low` and `floor_delay_high`),
 WINDOW written right before the run (`window_at_run`), an epoch requested in the dark periods after a
 reference reset or power-up (`reset_reference_epoch`, `power_up_epoch`), crossing FIFO handshake
 signals decoded from two state bits (`make sync-check`) and a crossing FIFO that went on accepting
 or showing data while the other side was in reset without a clock (tb/cdc, and two new proof
-properties). The specification and interface were corrected where they were false or silent,
-among them the margin of L, which now covers the board's queue (350 ticks at 32 Mtag/s), the largest
-safe L of 760 ticks and the stream latency bound of 84 us. The figures below come from the release
-run of de83694 from a clean clone (runs/2026-12-22-release-de83694) unless another commit is named.
-Of eight seeds of de83694 one routed, and no routed layout has met the core or bridge clock, so the
-release standard is not met (Known issues 1 and 2). Every layout comes from a full run of
-`make full`; no ECO or patch of a routed design was made.
+properties). Two more have a case that fails on 35ff0c7 and passes now: tags held back in the
+calibration clear and then dropped as late (`cal_restart_run`; the clear now holds tags for 256
+core cycles, within the floor's 512 ticks) and tags of a channel whose DELAY was lowered right
+before the run dropped as late (`delay_lowered_run`; a DELAY write now restarts the merge point and
+the channel's bound). The specification and interface were corrected where they were false or
+silent, among them the margin of L, which now covers the board's queue (350 ticks at 32 Mtag/s),
+the largest safe L of 760 ticks and the stream latency bound of 84 us. The register unit and the
+link unit's core side meet 200 MHz out of context again on seeds 1 to 3, and the crossing check
+judges every path between two clocks, leaving out only the wires to the crossing FIFOs' hold pairs.
+
+The figures below come from the release run of ccf99e7 from a clean clone
+(runs/2026-12-22-release-ccf99e7) unless another commit is named. Later commits change documents
+and run records only. Of four seeds of ccf99e7 one, seed 4, routed, and no routed layout has met
+the core or bridge clock, so the release standard is not met (Known issues 1 and 2). Every layout
+comes from a full run of `make full`; no ECO or patch of a routed design was made, and no ECO
+script exists.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, hand-off | written; doc/implementation.rst holds the pin and bank plan, the clock and reset plans and the floorplan; design_review.rst holds the architecture review, the second review, the pair unit rebuild's review (seven rows) and the review of the domain resets and the board floor (six rows, each with its fix and test) |
-| Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (release run of de83694); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
-| Model unit tests | 45 pass (release run of de83694, in CI) |
-| Unit testbenches | merge 9, pairs 18, N-fold 9, channel 9, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (release run of de83694, in CI) |
-| Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain and the registered form (eight tasks, in CI; 461 s on an idle machine, the registered data task the longest), with a write side that refuses and a read side that shows nothing from the third edge after the other side's reset, with or without the other clock |
-| Synchronizer inputs | `make sync-check` (in CI) passes: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
-| Top-level cases | `make regression` runs 45 cases; in the release run of de83694 43 pass and the two listed misses fail, floor_margin (Known issues 8) and reset_core_unplugged (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
-| Full-length cases (outside CI) | all seven pass in the release run of de83694: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
-| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager and reset_reference_epoch pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
+| Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (release run of ccf99e7); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
+| Model unit tests | 45 pass (release run of ccf99e7, in CI) |
+| Unit testbenches | merge 9, pairs 18, N-fold 9, channel 9, frame store 4, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (release run of ccf99e7, in CI) |
+| Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain form and for the registered-valid form with the direct read that the frame crossing uses (eight tasks, in CI; 611 s beside the other release pieces), with a write side that refuses and a read side that shows nothing from the third edge after the other side's reset, with or without the other clock |
+| Synchronizer inputs | `make sync-check` (in CI) passes at ccf99e7: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
+| Top-level cases | `make regression` runs 47 cases; in the release run of ccf99e7 46 pass and floor_margin fails as a listed miss (Known issues 8); reset_core_unplugged, listed as a miss until 35ff0c7, passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
+| Full-length cases (outside CI) | all seven pass in the release run of ccf99e7: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
+| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_reference_epoch and reset_core_unplugged pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
 | Line coverage (outside CI) | 98.5% of 3,837 lines over 40 cases in the release run of de83694 (`make coverage`, which exits non-zero because the two listed misses fail; per file in runs/2026-12-22-release-de83694); runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the 26 groups of de83694 were not compared with them line by line |
-| Netlist smoke test (outside CI) | passes in the release run of de83694: the short case on the synthesized netlist, with the block RAM model's output registers (1,313 s) |
-| Four-state run after reset (outside CI) | passes in the release run of de83694 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
-| Lint, synthesis, pack with every pin | pass; at de83694 36,379 LUT4, 10,427 CCU2C, 60,796 FF, 205 of 208 DP16KD, and after packing 71,105 logic cells (85%) and 60,572 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell |
+| Netlist smoke test (outside CI) | passes in the release run of ccf99e7: the short case on the synthesized netlist, with the block RAM model's output registers (1,284 s) |
+| Four-state run after reset (outside CI) | passes in the release run of ccf99e7 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
+| Lint, synthesis, pack with every pin | pass; at ccf99e7 36,179 LUT4, 10,386 CCU2C, 61,096 FF, 205 of 208 DP16KD, and after packing 70,787 logic cells (84%) and 60,872 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell |
 | Planted faults | 4 of 4 run rows caught in CI (rows 1, 4, 5 and 6), row 2 shown equivalent; row 3 left the table when its line was removed |
-| Unit timing out of context | 8 of 11 units meet their targets in the release run of de83694, seed 1; the pair unit reaches 193.0 MHz, the register unit 197.9 and the link unit's core side 195.8 against 200 (Known issues 3 and 20) |
-| Whole design place and route | at de83694 seeds 1 to 4 did not route in 33 minutes each, nor seeds 5, 6 and 8 in about 20 (router2's overuse grows again after pass 23 to 46); seed 7 routed in 90 passes and packed its bitstream, with no hold violation, every link clock met (128.5 to 146.4 MHz against 125), ref_clk met, core_clk 68.6 MHz against 150, the bridge clock 67.1 against 100 and the SDRAM clock 83.2 against 100; 13 of 15 clock pairs lie within their crossing bound, and core to SDRAM and back (7.92 and 7.75 ns against 6.67) are the untimed wires to the hold pairs' asynchronous set (Known issues 24; runs/2026-12-22-release-de83694). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
+| Unit timing out of context | 10 of 11 units meet their targets in the release run of ccf99e7, seed 1; the pair unit reaches 193.0 MHz against 200 (Known issues 3). Apart from that run, from ccf99e7, the link unit's core side reaches 211.4, 210.0 and 205.1 MHz on seeds 1 to 3 and the register unit 216.2, 220.0 and 218.1 |
+| Whole design place and route | at ccf99e7 seed 4 routed in 88 passes and packed its bitstream, with no hold violation, link clocks 0 to 2 met (131.8 to 159.2 MHz against 125) and link clock 3 at 112.3, ref_clk met, core_clk 66.4 MHz against 150, the bridge clock 65.0 against 100 and the SDRAM clock 86.6 against 100; every path between two clocks lies within its bound on all 15 pairs (worst core to SDRAM, 4.67 ns against 6.67), with the wires to the hold pairs' asynchronous set listed apart. Seeds 1 to 3 did not route: their overuse grew again after pass 24 to 39 (runs/2026-12-22-release-ccf99e7; Known issues 2). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
 | External timing budgets | the SDRAM budget closes on its assumed figures (smallest margin the read data hold, 0.35 ns); the bridge setups close and its input hold is open by 2.75 ns (Known issues 5); both were computed with the routed pin wires of 4258b18 |
 
 The CI test command passed on a clean clone with an empty HOME in 565 s at 67ab270, whose RTL,
@@ -107,12 +116,13 @@ testbenches and flow are those of de83694.
 
 ## Known issues
 
-1. No clock closure of the whole design. Nine attempts at the whole design are recorded: 1da94ce
+1. No clock closure of the whole design. Ten attempts at the whole design are recorded: 1da94ce
    (runs/2026-12-21-whole-route), c96d7a7 (runs/2026-12-21-route-c96d7a7), cd48c9f and 6e1c464
    (runs/2026-12-21-route-cd48c9f, -6e1c464, neither routed), the release run of 4258b18
    (runs/2026-12-21-release-4258b18), that of d57d9db (runs/2026-12-21-release-d57d9db), 3fef8a0
    and ed722f5 (runs/2026-12-22-router-weight; seed 4 of ed722f5 routed at 48.7 MHz) and the release
-   run of de83694 (runs/2026-12-22-release-de83694, not routed). The
+   run of de83694 (runs/2026-12-22-release-de83694, one seed of eight routed at 68.6 MHz) and the
+   release run of ccf99e7 (runs/2026-12-22-release-ccf99e7, seed 4 routed at 66.4 MHz). The
    best core clock is still that of c96d7a7 with timing-driven placement at 73% of the logic cells:
    87.0 MHz on seed 2 (72.3 to 87.0 over four seeds) against 150, with the bridge clock at 72.0 to
    77.3 MHz against 100 and the SDRAM clock at 89.2 to 107.4 MHz against 100. The release run of
@@ -130,18 +140,25 @@ testbenches and flow are those of de83694.
    4258b18) misses in the fabric, not at its pins: the stream's ready passes without a register
    from the bridge's stream FIFO level through the record splitter into the stream crossing's
    read address.
-2. The whole design routes only with placement for wire length alone, and at de83694 not even
-   then. At 83 to 84% of the logic cells the timing-driven placement packs the link units,
+2. The whole design routes only with placement for wire length alone, and at ccf99e7 on one seed
+   of four. At 83 to 84% of the logic cells the timing-driven placement packs the link units,
    histogram banks 2 and 3 and the register unit between the two lower block RAM rows more densely
    than router2 can route, so scripts/full.sh places with `--no-tmdriv` (runs/2026-12-21-routability).
    That costs core clock (58.8 to 63.6 MHz at 4258b18 against 72.3 to 87.0 at c96d7a7) and the link
-   clocks, which were met with timing-driven placement: the deframer's CRC check of boards[0] misses
-   125 MHz by 3 to 14% on every seed of 4258b18. The mends since release 1.0 add about 770 logic
-   cells (85%), and then router2's overuse falls to a few dozen or hundred wires around the N-fold
-   unit in the middle of the device and grows again (runs/2026-12-22-router-weight). With its weight
-   rising by 1.15 a pass instead of 1.3, seed 4 of ed722f5 routed, whose RTL differs from de83694
-   only in the crossing FIFO's reset hold pair; of de83694 only seed 7 of eight routed. A placement
-   region for the N-fold unit and another place for its block RAMs have not been tried.
+   clocks, which were met with timing-driven placement. The mends since release 1.0 add logic around
+   the N-fold unit in the middle of the device, where router2's overuse falls to a few dozen or
+   hundred wires and then grows again (runs/2026-12-22-router-weight). Three changes of the router
+   were tried: a slower rise of its sharing cost (1.15 a pass instead of 1.3; one seed of eight of
+   de83694 routed), the alternate weights (seeds 2 to 4 of 1912edc routed, seed 1 stayed at one
+   overused wire), and the alternate weights with a bounding-box margin of 6 (all four seeds of
+   1912edc routed; runs/2026-12-22-router-alt-weights). The link unit's timing changes of ccf99e7
+   then added 292 flip-flops, and with the last setting only seed 4 of ccf99e7 routed while the
+   overuse of seeds 1 to 3 grew again after pass 24 to 39 (runs/2026-12-22-release-ccf99e7). The
+   committed seed therefore does not route, against the standard of the committed seed and one
+   other. What limits it is the density of the placement for wire length around the N-fold unit;
+   a placement region for the N-fold unit, another place for its block RAMs and the alternate
+   weights without any rise of the sharing cost over more passes than one run allows have not been
+   tried to the end.
 3. The pair unit reaches 193.0 MHz out of context against 200 (4258b18, seed 1), after its
    rebuild in registered stages and a cell cut, and it takes 22,545 logic cells against the 9,000
    LUTs of its estimate. The rest of its area comes from its structure (four compares per history
@@ -178,10 +195,12 @@ testbenches and flow are those of de83694.
    load. The testbench's quiet windows (3 us) were not widened for the longer wait. That the table
    build's 512-tag guard never acts in the whole design rests on the board unit's pace (one frame
    every two cycles) and has no top-level check.
-9. reset_core_unplugged, a core reset while board 2's link clock is stopped, matches every data,
-   counter and gap check and board 2 rejoins, but it fails the reset monitor's rule of an access in
-   the first link-2 cycle after the reset, because the core side is still in its handshake then. It
-   stays a listed miss. Nothing repeats the link restart's ECLKSYNCB and CLKDIVF sequence when a
+9. reset_core_unplugged, a core reset while board 2's link clock is stopped, failed the reset
+   monitor's rule of an access in the first link-2 cycle after the reset up to 35ff0c7, because the
+   core side was still in its handshake then. It passes in the release run of ccf99e7: the core side
+   now presents its read in that cycle and is given no data, after the frame store's ready stopped
+   waiting on its clear. That change was made for timing, and no case was written for it. Nothing
+   repeats the link restart's ECLKSYNCB and CLKDIVF sequence when a
    missing link clock returns, because the simulation models cannot show whether capture then
    aligns.
 10. The histogram clear takes 2.3 ms in simulation, and the SDRAM controller's registered decisions
@@ -218,11 +237,12 @@ testbenches and flow are those of de83694.
 19. The EHXPLLL simulation model keeps LOCK high when its input clock stops, and its outputs appear
     to rise one VCO period before the input edge. Neither matters with the one PLL of the design,
     whose input never stops.
-20. Out of context on seed 1 of the release run of de83694 the link unit's core side reaches
-    195.8 MHz and the register unit 197.9 MHz against 200 (205.8 and above 200 at 4258b18). The link
-    unit is limited by the count memory read and its forwarding path and by the board unit, and the
-    channel floor now adds the delay to G - L. The register unit gained the hold of slow-copy writes
-    and the saturation of BIN_SHIFT from the whole word.
+20. The link unit's core side reaches 205.1 MHz out of context on seed 3 of ccf99e7, 2.5% above
+    its target, limited by the board unit's 18-bit lag subtraction and compare (4.88 ns), with the
+    channel's table RAM into the 35-bit time sum next at about 4.7 ns
+    (runs/2026-12-22-link-ooc-closure). The link unit's changes of ccf99e7 moved two internal cycles
+    that no test looks at: a restart in the very cycle of a window end, and the rate window's link
+    count, taken one core cycle before the window ends.
 21. Six reset synchronizers (core, core power-up, bridge, bridge power-up, SDRAM and reference)
     take their asynchronous set from a LUT that combines `!pll_locked` with a request flop.
     `make sync-check` lists them and does not fail them, because an OR whose inputs both stay low

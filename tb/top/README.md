@@ -145,7 +145,7 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `floor_builds` | channels 0 and 1 of board 0 at 15.6 Mtag/s each end their first calibration window 0.5 us apart, so a frame waits about 3 us behind two table builds, with BOARD LATENCY 405 ticks and L = 500, then the same with L = 890; no tag may be late |
 | `floor_margin` | board 0 with BOARD LATENCY 405 ticks sends 768 tags 52 ns apart, none behind another, with L = 437 and then 470; no tag may be late (fails: L = 437 lies only 32 ticks above BOARD LATENCY, inside the 55-tick margin, see below) |
 | `reset_sdram_core` | before the first segment, an SDRAM-domain reset and a core-domain reset as soon as it is answered, then the same pair 20 us apart; only the second pair's restart record may reach the host |
-| `reset_core_unplugged` | `reset_core` with board 2 unplugged, its link clock stopped, from 5 us before the core reset to 15 us after it (fails on the reset monitor, see below) |
+| `reset_core_unplugged` | `reset_core` with board 2 unplugged, its link clock stopped, from 5 us before the core reset to 15 us after it |
 | `reset_core_epoch` | before the first segment, one WRITE from CONTROL of the epoch request, a word to STATUS (status 3) and DOMAIN_RESET bit 6; STATUS bit 1 clear for 30 us after the reset whether or not the epoch takes place, then a new request, every board joining and a segment checked in full |
 | `reset_core_eager` | `reset_core` with two READs posted right behind the DOMAIN_RESET write, then a second core reset whose packet has a word to 0x0005 behind bit 6, and a third segment checked in full; every request must be answered by the restarted core (fails on b11fd78, see below) |
 | `floor_margin_rule` | the traffic of `floor_margin` with L exactly 55 ticks above BOARD LATENCY of board 0; no tag may be late |
@@ -263,10 +263,9 @@ that reach the host before and after the second pair began, and expects none and
 
 In `reset_core_unplugged` the core side of frame FIFO 2 leaves reset while its link side has no clock, and the
 handshake completes only when board 2 is plugged in again. Every histogram, label count, stream record, counter
-and gap record matches, and board 2 rejoins. The case fails only on the reset monitor's rule that an access be
-presented in the first cycle after each reset: in the first link 2 cycle after its reset the core side is still
-in its handshake, which the returning clock started three link cycles earlier, so its frame store holds the read
-back.
+and gap record matches, and board 2 rejoins. In the first link 2 cycle after its reset the core side presents
+its read and is given no data, which meets the reset monitor's rule that an access be presented in the first
+cycle after each reset.
 
 In `reset_core_epoch` the core reset comes about 20 core cycles after the epoch request, before the reference
 domain has taken it. The epoch toggle is kept through the reset, so the marker of index 0 can still go out, but the
