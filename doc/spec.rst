@@ -1933,11 +1933,12 @@ clocks, so it bounds each crossing of that pair.
 
 Every crossing lies within its bound on every seed, and the longest is
 5.53 ns, from the core clock to the SDRAM clock on seed 1. At c96d7a7,
-placed for timing, the longest was 3.17 ns. Of de83694 only seed 7 routed.
-There every pair lies within its bound except the core and SDRAM clocks,
-whose worst paths in both directions (7.92 and 7.75 ns) are the wires from a
-reset register to the asynchronous set of a crossing FIFO's hold pair, which
-are not timed (run record "Release run of de83694"). Two
+placed for timing, the longest was 3.17 ns. Of ccf99e7 only seed 4 routed.
+There every path of all 15 pairs lies within its bound, the longest 4.67 ns
+from the core clock to the SDRAM clock, and the wires from a reset register
+to the asynchronous set of a crossing FIFO's hold pair are listed apart, the
+longest 10.74 ns (run record "Release run of ccf99e7"). The table keeps the
+figures of 4258b18, the last commit that routed on four seeds. Two
 parts of a crossing are not in these figures. The SDF has no path from the write port of a RAM to its
 read data, so the words of a crossing FIFO are not timed across the
 crossing. A word is written in the same edge as the pointer that announces
