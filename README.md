@@ -50,7 +50,7 @@ It lints, runs the model's unit tests, the unit testbenches, the crossing FIFO p
 top-level cases `short` and `reset_bridge`, the flow, timing report and synchronizer checks and the
 block RAM model test, synthesizes the whole design, checks its synchronizer inputs, packs it, and
 checks that every planted fault is caught.
-On a clean clone with an empty HOME it took 565 s at 67ab270.
+On a clean clone with an empty HOME it took 494 s at 65f52c0.
 
 The synchronizer check finds the synchronizers by what synthesis keeps of them: the stages wires
 of each sync_bits instance beside its clk, in and out wires, and the async_reg wires and source
@@ -102,7 +102,7 @@ script exists.
 | Top-level cases | `make regression` runs 47 cases; in the release run of ccf99e7 46 pass and floor_margin fails as a listed miss (Known issues 8); reset_core_unplugged, listed as a miss until 35ff0c7, passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
 | Full-length cases (outside CI) | all seven pass in the release run of ccf99e7: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
 | Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_reference_epoch and reset_core_unplugged pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
-| Line coverage (outside CI) | 98.5% of 3,837 lines over 40 cases in the release run of de83694 (`make coverage`, which exits non-zero because the two listed misses fail; per file in runs/2026-12-22-release-de83694); runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the 26 groups of de83694 were not compared with them line by line |
+| Line coverage (outside CI) | 98.6% of 3,923 lines over 41 cases in the release run of ccf99e7 (`make coverage`, which exits non-zero because the listed miss fails; per file and the 24 uncovered groups in runs/2026-12-22-release-ccf99e7); runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the groups of ccf99e7 were not compared with them line by line |
 | Netlist smoke test (outside CI) | passes in the release run of ccf99e7: the short case on the synthesized netlist, with the block RAM model's output registers (1,284 s) |
 | Four-state run after reset (outside CI) | passes in the release run of ccf99e7 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
 | Lint, synthesis, pack with every pin | pass; at ccf99e7 36,179 LUT4, 10,386 CCU2C, 61,096 FF, 205 of 208 DP16KD, and after packing 70,787 logic cells (84%) and 60,872 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell |
@@ -111,8 +111,8 @@ script exists.
 | Whole design place and route | at ccf99e7 seed 4 routed in 88 passes and packed its bitstream, with no hold violation, link clocks 0 to 2 met (131.8 to 159.2 MHz against 125) and link clock 3 at 112.3, ref_clk met, core_clk 66.4 MHz against 150, the bridge clock 65.0 against 100 and the SDRAM clock 86.6 against 100; every path between two clocks lies within its bound on all 15 pairs (worst core to SDRAM, 4.67 ns against 6.67), with the wires to the hold pairs' asynchronous set listed apart. Seeds 1 to 3 did not route: their overuse grew again after pass 24 to 39 (runs/2026-12-22-release-ccf99e7; Known issues 2). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
 | External timing budgets | the SDRAM budget closes on its assumed figures (smallest margin the read data hold, 0.35 ns); the bridge setups close and its input hold is open by 2.75 ns (Known issues 5); both were computed with the routed pin wires of 4258b18 |
 
-The CI test command passed on a clean clone with an empty HOME in 565 s at 67ab270, whose RTL,
-testbenches and flow are those of de83694.
+The CI test command passed on a clean clone with an empty HOME in 494 s at 65f52c0, whose RTL,
+testbenches and flow are those of ccf99e7.
 
 ## Known issues
 
