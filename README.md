@@ -158,7 +158,7 @@ testbenches and flow are those of ccf99e7.
    other. What limits it is the density of the placement for wire length around the N-fold unit;
    a placement region for the N-fold unit, another place for its block RAMs and the alternate
    weights without any rise of the sharing cost over more passes than one run allows have not been
-   tried to the end.
+   tried to the end (a rise of 0.5 a pass grew again as well).
 3. The pair unit reaches 193.0 MHz out of context against 200 (4258b18, seed 1), after its
    rebuild in registered stages and a cell cut, and it takes 22,545 logic cells against the 9,000
    LUTs of its estimate. The rest of its area comes from its structure (four compares per history
