@@ -85,8 +85,8 @@ link unit's core side meet 200 MHz out of context again on seeds 1 to 3, and the
 judges every path between two clocks, leaving out only the wires to the crossing FIFOs' hold pairs.
 
 The figures below come from the release run of ccf99e7 from a clean clone
-(runs/2026-12-22-release-ccf99e7) unless another commit is named. Later commits change documents
-and run records only. Of four seeds of ccf99e7 one, seed 4, routed, and no routed layout has met
+(runs/2026-12-22-release-ccf99e7) unless another commit is named. Later commits change documents,
+run records and the run scripts of tb/cdc and tb/store (68e3738, one shared script, same checks). Of four seeds of ccf99e7 one, seed 4, routed, and no routed layout has met
 the core or bridge clock, so the release standard is not met (Known issues 1 and 2). Every layout
 comes from a full run of `make full`; no ECO or patch of a routed design was made, and no ECO
 script exists.
