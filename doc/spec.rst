@@ -800,8 +800,8 @@ tokens, capped at 128, where ``tprev`` is the coarse count of the previous
 candidate. Both counts are taken without the 2^32 wrap. The hardware keeps a
 count of the wraps of G since reset or the last epoch for this purpose, so
 the wrap is not a period boundary of its own. The first candidate after reset
-or an epoch, and every candidate 2,048 ticks or more after the previous one,
-refill the bucket to 128, which is what the formula gives.
+or an epoch, every candidate 2,048 ticks or more after the previous one and
+every candidate before the previous one refill the bucket to 128.
 
 A candidate with a token spends it and is written. A candidate without one is
 dropped and counted in STREAM_DROPS. A candidate that gets a token but finds
@@ -823,7 +823,9 @@ in *Correlator interface*, section Stream records.
   written once a tag has a coarse count at or after ``T_k``, or once a valid
   stream bound is at or after ``T_k`` and within 2^17 ticks of ``G_coarse``.
   It therefore follows every tag record before ``T_k`` and precedes every tag
-  record at or after ``T_k``.
+  record at or after ``T_k``. The first tags of a run set right after a DELAY
+  was lowered are the exception, and can follow a time record that lies above
+  them by at most the amount lowered (see `Time-order merge`_).
 * Gap records are written where the event happens. Their position among the
   tag records depends on timing, so the testbench checks them apart from the
   tags.
