@@ -504,7 +504,8 @@ config register also reads back.
        it above the largest BOARD[b] LATENCY by a margin that covers the
        boards' queues, 350 ticks for a board at 32 Mtag/s and 55 ticks for
        one that sends each tag within a frame of its detection (*Correlator
-       specification*, Board contract).
+       specification*, Board contract). L also sets the settle point after
+       an epoch (*Correlator specification*, Epoch).
    * - 0x0011
      - BIN_SHIFT
      - config
@@ -979,7 +980,8 @@ outcome that the table allows.
      - Dropped. The first epoch completes as requested.
    * - an epoch and a joined board
      - The board becomes not joined without a death, a DEATHS count or a
-       dead gap record, and joins again with a rejoin gap record.
+       dead gap record, and joins again with a rejoin gap record on frames
+       that arrive after the epoch's settle point.
    * - a label count update and a register read of that label
      - The read returns the count before or after the update. Either is
        correct.

@@ -103,7 +103,9 @@ declared dead as described in `Dead boards, gaps and rejoin`_.
        of lock is reported within 1 us.
    * - Count valid
      - Idle frame bit 45 is set once the board has decoded a marker since it
-       last locked, so its coarse count equals G minus its latency.
+       last locked, so its coarse count equals G minus its latency. A board
+       takes the count of a marker into its frames within 100 ticks (0.4 us)
+       after the marker is complete.
    * - Rate
      - At most 32 Mtag/s over the four channels, in any split between them.
    * - Latency
@@ -1500,6 +1502,17 @@ pulse, at which:
   then join by the rule in `Dead boards, gaps and rejoin`_, each with a
   rejoin gap record.
 
+A board goes on sending the count that it had before the epoch until it has
+decoded the epoch's marker, and that count can lie within PLAUSIBLE of the new
+G, for example when the previous epoch or a decoded marker of index 0 was
+less than 10 us earlier. After the pulse a frame therefore counts towards a
+join, and can record a latency, only once G and the G at its arrival have
+both reached the settle point of L + 600 ticks. The marker is complete 20 reference periods (500
+ticks) after its start, a board's frames take its latency to arrive, which
+stays 25 ticks below L, and the board contract gives the board 100 ticks to
+take the new count. At the reset value of L (500 ticks) the settle point
+lies 4.4 us after the epoch's start, and the boards join after it.
+
 STATUS bit 1 is set 300 core cycles (2 us) after the epoch pulse, once the
 marker has left the pins, and is cleared by the next request. A second
 request before the first is done is dropped.
@@ -1614,10 +1627,12 @@ agree with G:
   a board on time lies between 0 and 24 ticks plus its queue delay.
 * Otherwise, as for the first join after reset or an epoch, or a board that
   was absent at the epoch, the frames need only be plausible, and the latency
-  is recorded when the join completes.
+  is recorded when the join completes. After an epoch they must also have
+  arrived at or after its settle point (see `Epoch`_).
 
-The run of 16 is broken by a bad idle frame, an implausible frame, a loss of
-sync in the deframer or a death. Tag frames do not break it. A gap event of
+The run of 16 is broken by a bad idle frame, an implausible frame, an idle
+frame that arrived before an epoch's settle point, a loss of sync in the
+deframer or a death. Tag frames do not break it. A gap event of
 kind 1 with cause 0 and the G time is then emitted, and the board's tag
 frames are accepted again. Every join, the first after reset included, emits
 one. A board that was power-cycled recovers its count at the next marker, at

@@ -20,6 +20,7 @@ module board_unit
   input  logic                   epoch,
   input  logic                   run,
   input  logic [15:0]            plausible_window,
+  input  logic [15:0]            latency_bound,
   input  logic                   clear_counters,
   output logic                   death,
   output logic                   beat_valid,
@@ -56,6 +57,12 @@ module board_unit
   // is taken at the bottom of a step, and a single frame can fall anywhere
   // on it.
   localparam int BEHIND_LIMIT    = 88;
+
+  // A board takes the epoch's count only once the epoch marker is complete,
+  // 20 reference periods (500 ticks) after its start, and its frames need up
+  // to L less 25 ticks to arrive. The rest allows 100 ticks for the board to
+  // take the new count.
+  localparam int SETTLE_TICKS    = 600;
 
   // Frame fields, bits 47:4 of the frame
   localparam int P_KIND   = F_KIND - 4;
@@ -210,6 +217,32 @@ module board_unit
     lag_low_within <= (lag[6:0] <= 7'(BEHIND_LIMIT));
   end
 
+  // Hold off the join after an epoch until frames carry its count
+  // Until then a board's frames still carry its count from before the epoch,
+  // which can lie within PLAUSIBLE of the new G. A frame is early while the
+  // board settles unless both it and G have passed the settle point, so that
+  // a frame stamped against G from before the epoch is early as well. The
+  // settle point lies below 2^17, so a time at or after it is positive and
+  // either has a bit above 16 set or passes a 17-bit compare.
+  localparam int SETTLE_BITS = 17;
+
+  logic [SETTLE_BITS-1:0] settle_g;
+  logic                   settling;
+  logic                   g_settled;
+  logic                   r1_early;
+
+  function automatic logic passed_settle(input logic [COARSE_BITS-1:0] time_g,
+                                         input logic [SETTLE_BITS-1:0] point);
+    return !time_g[COARSE_BITS-1]
+        && ((time_g[COARSE_BITS-2:SETTLE_BITS] != '0) || (time_g[SETTLE_BITS-1:0] >= point));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    settle_g  <= SETTLE_BITS'(latency_bound) + SETTLE_BITS'(SETTLE_TICKS);
+    g_settled <= passed_settle(g_coarse, settle_g);
+    r1_early  <= settling && !(g_settled && passed_settle(r1_g, settle_g));
+  end
+
   // Ahead by more than 64, behind by at most BEHIND_LIMIT, and within 32
   assign lag_ahead  = lag_negative && !lag_high_ones;
   assign lag_within = lag_negative || (lag_upper_zero && lag_low_within);
@@ -218,7 +251,7 @@ module board_unit
   // A good idle frame that agrees with the latency counts towards a join
   assign join_frame  = !r1_implausible && !r1_frame[P_KIND] && r1_frame[P_LOCKED] && r1_frame[P_VALID]
                     && (!latency_known || lag_near);
-  assign entry_stale = (r1_generation != generation) || epoch;
+  assign entry_stale = (r1_generation != generation) || epoch || r1_early;
 
   // Tests that decide a death
   logic run_lost_frame;
@@ -588,6 +621,7 @@ module board_unit
       joined        <= 1'b0;
       latency_known <= 1'b0;
       generation    <= 1'b0;
+      settling      <= 1'b0;
       reject_run    <= '0;
       good_idles    <= '0;
       almost_joined <= 1'b0;
@@ -650,9 +684,13 @@ module board_unit
         gap_valid     <= 1'b1;
       end
 
+      // The first frame past the settle point ends the settling
+      if (r1_move && !r1_early) settling <= 1'b0;
+
       // Leave every board not joined at an epoch, with no death and no gap
       // event, so that it joins again by the rule against the new G
       if (epoch) begin
+        settling      <= 1'b1;
         generation    <= !generation;
         latency_known <= 1'b0;
         joined        <= 1'b0;
