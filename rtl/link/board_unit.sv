@@ -126,10 +126,14 @@ module board_unit
   assign r1_move     = r1_valid && !r2_valid && r1_tested;
   assign frame_ready = !r1_valid || r1_move;
 
-  // Hold the frame a cycle longer after a new latency, so that its lag is
-  // taken against the latency of the cycle in which it moves up
-  always_ff @(posedge clk)
-    r1_tested <= !frame_ready && !latency_written;
+  // Hold the frame two cycles longer after a new latency, so that its lag is
+  // taken again against that latency and tested before it moves up
+  logic latency_fresh;
+
+  always_ff @(posedge clk) begin
+    latency_fresh <= latency_written;
+    r1_tested     <= !frame_ready && !latency_written && !latency_fresh;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || flush) r1_valid <= 1'b0;
@@ -156,7 +160,7 @@ module board_unit
   logic                   r2_tag;
   logic                   r2_beat;
   logic                   r2_good_idle;
-  logic [3:0]             r2_channel;
+  logic [1:0]             r2_channel;
   logic [15:0]            r2_back;
   logic [17:0]            lag;
   logic                   r1_implausible;
@@ -204,7 +208,10 @@ module board_unit
   logic lag_upper_zero;
   logic lag_low_within;
 
-  assign lag = r1_back[17:0] - {{2{latency[15]}}, latency};
+  // Take the lag on entry, which leaves its tests a cycle of their own
+  always_ff @(posedge clk)
+    if (frame_ready) lag <= frame_g[17:0] - frame[P_COARSE +: 18] - {{2{latency[15]}}, latency};
+    else if (latency_fresh) lag <= r1_back[17:0] - {{2{latency[15]}}, latency};
 
   always_ff @(posedge clk) begin
     r1_implausible <= back_above || back_below;
@@ -237,10 +244,14 @@ module board_unit
         && ((time_g[COARSE_BITS-2:SETTLE_BITS] != '0) || (time_g[SETTLE_BITS-1:0] >= point));
   endfunction
 
+  // The frame's test is taken on entry and combined in its second cycle
+  logic r1_past_point;
+
   always_ff @(posedge clk) begin
     settle_g  <= SETTLE_BITS'(latency_bound) + SETTLE_BITS'(SETTLE_TICKS);
     g_settled <= passed_settle(g_coarse, settle_g);
-    r1_early  <= settling && !(g_settled && passed_settle(r1_g, settle_g));
+    if (frame_ready) r1_past_point <= passed_settle(frame_g, settle_g);
+    r1_early  <= settling && !(g_settled && r1_past_point);
   end
 
   // Ahead by more than 64, behind by at most BEHIND_LIMIT, and within 32
@@ -283,7 +294,7 @@ module board_unit
       r2_is_tag      <= r1_frame[P_KIND];
       r2_tag         <= !r1_implausible && r1_frame[P_KIND];
       r2_good_idle   <= !r1_frame[P_KIND] && r1_frame[P_LOCKED] && r1_frame[P_VALID];
-      r2_channel     <= 4'b0001 << r1_frame[P_CHAN +: 2];
+      r2_channel     <= r1_frame[P_CHAN +: 2];
       // Combine the tests that decide a death or a join. The state they read
       // changes only when a frame is decided or at an epoch, which marks the
       // frame stale, so they hold until this frame is decided.
@@ -340,14 +351,15 @@ module board_unit
   logic joining;
   logic recording;
   logic join_now;
+  logic accepting;
 
   assign considered = r2_valid && quiet_done;
   assign rejected   = considered && r2_implausible;
   assign idle       = considered && plausible && !r2_is_tag;
   assign judged     = idle && latency_known && !r2_stale;
   assign run_lost   = considered && r2_run_lost;
-  assign deliver    = considered && r2_tag && joined && run;
-  assign blocked    = r2_tag && joined && run && ((r2_channel & tag_ready) == '0);
+  assign deliver    = considered && r2_tag && accepting;
+  assign blocked    = accepting && r2_tag && !tag_ready[r2_channel];
   assign counted    = considered && r2_counts;
   assign joining    = !joined && counted && almost_joined && rate_good;
   assign recording  = counted && !latency_known && (joined || almost_joined);
@@ -451,6 +463,13 @@ module board_unit
   assign flush       = death_ahead_flush && !epoch;
   assign death_state = death_ahead_state;
 
+  // Accept tags on a copy of the next joined state, taken with the run
+  // The ready test then takes one LUT level less. Run enters a cycle later,
+  // as if its register chain were a stage longer.
+  always_ff @(posedge clk)
+    if (rst) accepting <= 1'b0;
+    else accepting <= run && !epoch && !death_state && (joined || join_now);
+
 `ifndef SYNTHESIS
   // Check the decision against its causes once the unit has been reset
   /* verilator lint_off PROCASSINIT */
@@ -459,8 +478,10 @@ module board_unit
   logic        good_idle;
   logic        agrees;
   logic [17:0] lag_last;
+  logic        run_last;
 
   always_ff @(posedge clk) lag_last <= lag;
+  always_ff @(posedge clk) run_last <= run;
 
   assign good_idle = considered && plausible && r2_good_idle;
   assign agrees    = !latency_known || r2_near;
@@ -490,6 +511,8 @@ module board_unit
              frame_cause_next);
     if (reset_seen && !rst && r2_valid && (r2_tag != (plausible && r2_is_tag) || r2_beat != (plausible && !r2_fault)))
       $fatal(1, "board_unit %m: entry flags %0d %0d do not follow the frame", r2_tag, r2_beat);
+    if (reset_seen && !rst && accepting != (joined && run_last))
+      $fatal(1, "board_unit %m: accepting %0d does not follow the joined state %0d", accepting, joined);
     if (reset_seen && !rst && pending_any != (pending_sync || pending_rate || pending_reset || pending_lost))
       $fatal(1, "board_unit %m: pending flag %0d does not follow the causes", pending_any);
     if (reset_seen && !rst && r1_valid && (lag_ahead != (lag_last[17] && (lag_last[17:6] != '1))
@@ -555,7 +578,7 @@ module board_unit
   // Each channel's tag is decided from its own ready alone.
   always_ff @(posedge clk) begin
     beat_valid <= !rst && !flush && considered && !blocked && r2_beat;
-    for (int i = 0; i < 4; i++) beat_tag[i] <= !rst && !flush && deliver && r2_channel[i] && tag_ready[i];
+    for (int i = 0; i < 4; i++) beat_tag[i] <= !rst && !flush && deliver && (r2_channel == 2'(i)) && tag_ready[i];
     beat_raw.coarse   <= coarse;
     beat_raw.code     <= r2_frame[CODE_BITS-1:0];
     beat_raw.basis    <= r2_frame[P_BASIS];
@@ -807,9 +830,10 @@ module board_unit
   end
 
   // Counters
-  // A run lost counts as a loss of sync. Both steps and the lost run are
-  // registered before the counts, which therefore follow their events a
-  // cycle later, and the lost run is added to its step after the register.
+  // A run lost counts as a loss of sync. Both steps, the lost run and the
+  // frame taken are registered before the counts, which therefore follow
+  // their events a cycle later, and the lost run is added to its step after
+  // the register.
   logic [3:0] sync_loss_taken;
   logic       run_lost_taken;
   logic [4:0] sync_loss_add;
@@ -817,10 +841,13 @@ module board_unit
 
   assign sync_loss_add = 5'(sync_loss_taken) + 5'(run_lost_taken);
 
+  logic frame_taken;
+
   always_ff @(posedge clk) begin
     sync_loss_taken <= sync_loss_step;
     run_lost_taken  <= run_lost;
     crc_error_add   <= crc_error_step;
+    frame_taken     <= r2_done;
   end
 
   always_ff @(posedge clk) begin
@@ -831,7 +858,7 @@ module board_unit
       sync_losses <= '0;
       deaths      <= '0;
     end else begin
-      if (r2_done) frames <= frames + 1'b1;
+      if (frame_taken) frames <= frames + 1'b1;
       if (rejected) implausible <= implausible + 1'b1;
       crc_errors  <= crc_errors + 32'(crc_error_add);
       sync_losses <= sync_losses + 32'(sync_loss_add);
