@@ -352,6 +352,9 @@ void Flow::run_segment(size_t index)
         Log::get().note("host: register 0x%04x set to %u for segment %zu", where, value, index);
     }
 
+    if (segment.before_epoch)
+        segment.before_epoch(*this);
+
     // epoch
     uint32_t before = host_->read(address::status);
     Picoseconds asked = host_->now();
@@ -542,6 +545,9 @@ void Flow::run_segment(size_t index)
                 early.segment = -1;
                 gaps_.push_back(early);
             }
+
+    if (segment.after_marker)
+        segment.after_marker(*this);
 
     host_->wait_status(0xF00, present << 8, 60, "boards joining after the epoch");
     Log::get().note("segment %zu: boards %x joined", index, present);

@@ -84,6 +84,8 @@ struct Segment {
     std::vector<std::pair<double, int>> crc_errors;   // time after the epoch (us), board
     std::vector<std::pair<double, double>> stalls;    // start after the epoch and length (us)
     std::vector<ExpectedGap> gaps;                    // beyond those the disturbances imply
+    std::function<void(Flow&)> before_epoch;          // host actions right before the epoch request, while stopped
+    std::function<void(Flow&)> after_marker;          // host actions once the epoch's marker has left the pins
     std::function<void(Flow&)> before_run;            // host actions after the joins, while stopped
     std::function<void(Flow&)> during;                // host actions while running
     std::array<std::vector<sheave::RawTag>, 4> custom;  // tags beyond the generated hits, coarse after the epoch
