@@ -2592,6 +2592,323 @@ Case delay_lowered_run_case()
     return spec;
 }
 
+// Epoch requested again soon after the first one is done
+
+// Board registers and joined boards as the host reads them around an epoch
+struct BoardState {
+    std::array<int, 4> latency{};
+    std::array<uint32_t, 4> deaths{};
+    std::array<uint32_t, 4> cause{};
+    uint32_t joined = 0;
+};
+
+BoardState read_boards(Flow& flow)
+{
+    BoardState state;
+    std::vector<uint32_t> words = flow.host().read(address::board_base, 32);
+    for (int board = 0; board < 4; ++board) {
+        state.deaths[board] = words[8 * board + 4];
+        state.cause[board] = words[8 * board + 5];
+        state.latency[board] = static_cast<int16_t>(words[8 * board + 6]);
+    }
+    state.joined = (flow.host().read(address::status) >> 8) & 0xF;
+    return state;
+}
+
+void note_boards(const char* when, const BoardState& state)
+{
+    Log::get().note("%s: BOARD LATENCY %d %d %d %d ticks, DEATHS %u %u %u %u, CAUSE %02x %02x %02x %02x, joined %x",
+                    when, state.latency[0], state.latency[1], state.latency[2], state.latency[3], state.deaths[0],
+                    state.deaths[1], state.deaths[2], state.deaths[3], state.cause[0], state.cause[1], state.cause[2],
+                    state.cause[3], state.joined);
+}
+
+// An idle board lags G by its reference cable and the way of a frame to its board unit, which is less than one
+// step of G.
+bool latency_of_idle_board(const Flow& flow, int board, int latency)
+{
+    int cable = static_cast<int>(flow.spec().bench.boards[board].cable_ns / tick_ns);
+    return latency >= cable && latency <= cable + 25;
+}
+
+struct GapEntry {
+    int board = 0;
+    int kind = 0;
+    unsigned cause = 0;
+    uint32_t coarse = 0;
+};
+
+// Gap records that reached the host from record FIRST on, oldest first, and the newest GAP_LOG entries, which must
+// be the same events. Equal events recur at equal G times after each epoch, so the log alone cannot tell which of
+// its entries are new.
+std::vector<GapEntry> gaps_since(Flow& flow, size_t first, uint64_t& failed)
+{
+    std::vector<GapEntry> entries;
+    const auto& records = flow.host().records();
+    for (size_t i = first; i < records.size(); ++i) {
+        uint64_t value = records[i].value;
+        if ((value >> 60) != sheave::record_gap)
+            continue;
+        GapEntry gap;
+        gap.board = static_cast<int>(value >> 58) & 3;
+        gap.kind = static_cast<int>(value >> 57) & 1;
+        gap.cause = static_cast<unsigned>(value >> 48) & 0x3F;
+        gap.coarse = static_cast<uint32_t>((value & sheave::time_mask) >> 12);
+        entries.push_back(gap);
+    }
+
+    std::vector<uint32_t> log = flow.host().read(address::gap_log, 32);
+    size_t shown = std::min<size_t>(entries.size(), 16);
+    for (size_t newer = 0; newer < shown; ++newer) {
+        const GapEntry& gap = entries[entries.size() - 1 - newer];
+        uint32_t word0 = log[2 * newer];
+        uint32_t word1 = log[2 * newer + 1];
+        uint32_t expected0 = 1u << 31 | static_cast<uint32_t>(gap.kind) << 24 | static_cast<uint32_t>(gap.board) << 16 |
+                             gap.coarse >> 16;
+        uint32_t expected1 = gap.cause << 16 | (gap.coarse & 0xFFFF);
+        if (word0 != expected0 || word1 != expected1) {
+            ++failed;
+            flow.mismatch("GAP_LOG[%zu] words %08x %08x, the stream's gap record gives %08x %08x", newer, word0, word1,
+                          expected0, expected1);
+        }
+    }
+    return entries;
+}
+
+// The latency moves with the phase of the board's frames against the 25-tick steps of G. Joins 20 us apart gave
+// values up to 4 ticks apart, so one frame (6 ticks) is allowed.
+constexpr int latency_spread_ticks = 6;
+
+// What the host saw around the first of two epochs
+struct RepeatedEpoch {
+    double extra_us = 0;
+    BoardState before;
+    size_t records_before = 0;
+    Picoseconds first_edge = 0;
+};
+
+// Request an epoch, read STATUS until bit 1 is set and wait EXTRA_US more, so that the flow's own request is the
+// second epoch
+void first_epoch(Flow& flow, RepeatedEpoch& state)
+{
+    Host& host = flow.host();
+    state.before = read_boards(flow);
+    note_boards("repeated epoch: before the first epoch", state.before);
+    state.records_before = host.records().size();
+
+    size_t edges = flow.bench().epoch_edges().size();
+    Picoseconds asked = host.now();
+    uint32_t result = host.write(address::control, {control::epoch | control::stream_enable});
+    uint32_t status = 0;
+    Picoseconds give_up = asked + 200 * ps_per_us;
+    while (!(status & status::epoch_done) && host.now() < give_up)
+        status = host.read(address::status);
+    Picoseconds done = host.now();
+    const auto& list = flow.bench().epoch_edges();
+    state.first_edge = list.size() > edges ? list[edges] : 0;
+    host.wait_ns(state.extra_us * 1000);
+    Log::get().note("repeated epoch: first request answered with status %u, STATUS bit 1 read %.3f us after the "
+                    "epoch edge at %.3f us, second request %.1f us later", result,
+                    state.first_edge ? to_us(done - state.first_edge) : -1.0, to_us(state.first_edge),
+                    state.extra_us);
+
+    uint64_t failed = 0;
+    if (result != 0 || !(status & status::epoch_done) || state.first_edge == 0) {
+        ++failed;
+        flow.mismatch("first epoch: request status %u, STATUS %08x, %s", result, status,
+                      state.first_edge ? "marker seen" : "no marker of index 0 at the pins");
+    }
+    flow.note_check("first epoch", 1, failed);
+}
+
+// After the second epoch every board must join again with the latency that it had before the first, without a
+// death, although its count stepped back by the time between the epochs when it decoded the second marker.
+void check_repeated_epoch(Flow& flow, const RepeatedEpoch& state, int index, double low_us, double high_us)
+{
+    // Accept the joins of the first epoch in the gap records of the previous segment, or of this one when a record
+    // arrives after the second epoch. They go behind the flow's own expectations, which match first.
+    for (int board = 0; board < 4; ++board)
+        for (int segment : {index - 1, index}) {
+            ExpectedGap join;
+            join.board = board;
+            join.kind = 1;
+            join.from_us = 0;
+            join.to_us = 20;
+            join.required = false;
+            join.segment = segment;
+            flow.add_gap(join);
+        }
+
+    double apart_us = state.first_edge ? to_us(flow.epoch() - state.first_edge) : -1;
+    Log::get().note("repeated epoch: second epoch edge %.3f us after the first, %.1f us after STATUS bit 1", apart_us,
+                    state.extra_us);
+    uint64_t failed = 0;
+    if (apart_us < low_us || apart_us > high_us) {
+        ++failed;
+        flow.mismatch("the second epoch came %.3f us after the first, the case needs %.1f to %.1f us", apart_us,
+                      low_us, high_us);
+    }
+    flow.note_check("epochs apart", 1, failed);
+
+    flow.wait_after_epoch(60);
+    BoardState after = read_boards(flow);
+    note_boards("repeated epoch: 60 us after the second epoch", after);
+    uint64_t log_failed = 0;
+    std::vector<GapEntry> gaps = gaps_since(flow, state.records_before, log_failed);
+    for (const GapEntry& gap : gaps)
+        Log::get().note("gap record: board %d %s, cause %02x, at G %.3f us", gap.board, gap.kind ? "joined" : "dead",
+                        gap.cause, gap.coarse * tick_ns / 1000);
+
+    uint64_t latency_failed = 0;
+    uint64_t deaths_failed = 0;
+    for (int board = 0; board < 4; ++board) {
+        int before = state.before.latency[board];
+        int latency = after.latency[board];
+        if (std::abs(latency - before) > latency_spread_ticks || !latency_of_idle_board(flow, board, latency)) {
+            ++latency_failed;
+            flow.mismatch("board %d LATENCY %d ticks after the second epoch, %d before the first", board, latency,
+                          before);
+        }
+        if (after.deaths[board] != state.before.deaths[board]) {
+            ++deaths_failed;
+            flow.mismatch("board %d DEATHS %u after the second epoch, %u before the first, CAUSE %02x", board,
+                          after.deaths[board], state.before.deaths[board], after.cause[board]);
+        }
+        int joins = 0;
+        int deaths = 0;
+        for (const GapEntry& gap : gaps)
+            if (gap.board == board)
+                ++(gap.kind ? joins : deaths);
+        if (deaths > 0 || joins < 1 || joins > 2) {
+            ++log_failed;
+            flow.mismatch("board %d died %d times and joined %d times since the first epoch, expected no death and "
+                          "one join after each epoch", board, deaths, joins);
+        }
+    }
+    if (after.joined != 0xF) {
+        ++log_failed;
+        flow.mismatch("boards joined %x 60 us after the second epoch, expected f", after.joined);
+    }
+    flow.note_check("latency after two epochs", 4, latency_failed);
+    flow.note_check("deaths after two epochs", 4, deaths_failed);
+    flow.note_check("gaps after two epochs", 5 + std::min<size_t>(gaps.size(), 16), log_failed);
+}
+
+// Request an epoch as soon as the marker that ends the lead-in after power-up has been seen whole at the pins,
+// while every board still counts from that marker
+void epoch_after_first_marker(Flow& flow)
+{
+    Host& host = flow.host();
+    const auto& edges = flow.bench().epoch_edges();
+    Picoseconds give_up = host.now() + 400 * ps_per_us;
+    while (edges.empty() && host.now() < give_up)
+        host.wait_ns(50);
+    if (edges.empty()) {
+        flow.mismatch("no marker of index 0 at the pins within 400 us of power-up");
+        flow.note_check("epoch after the first marker", 1, 1);
+        return;
+    }
+    Picoseconds marker = edges.front();
+    Picoseconds seen = host.now();
+
+    // the core may refuse the request until it reports stopped
+    uint32_t result = 2;
+    Picoseconds answered = 0;
+    for (int attempt = 0; attempt < 50 && result == 2; ++attempt) {
+        host.post_write(address::control, control::epoch);
+        std::vector<Response> answers = host.collect(100);
+        result = answers.empty() ? 99 : answers.front().status;
+        answered = answers.empty() ? 0 : answers.front().time;
+    }
+    for (int wait = 0; wait < 40 && edges.size() < 2; ++wait)
+        host.wait_ns(500);
+    Picoseconds epoch = edges.size() > 1 ? edges[1] : 0;
+    Log::get().note("power-up: marker of index 0 at %.3f us seen whole %.3f us after its start, epoch request answered "
+                    "with status %u at %.3f us, epoch edge at %.3f us, %.0f periods after the marker's last index bit",
+                    to_us(marker), to_us(seen - marker), result, to_us(answered), to_us(epoch),
+                    epoch ? static_cast<double>(epoch - marker) / 100000 - 18 : -1.0);
+
+    uint64_t failed = 0;
+    if (result != 0 || epoch == 0 || epoch > marker + 10 * ps_per_us) {
+        ++failed;
+        flow.mismatch("power-up epoch: request status %u, epoch edge at %.3f us, the case needs one within 10 us of "
+                      "the marker at %.3f us", result, to_us(epoch), to_us(marker));
+    }
+    flow.note_check("epoch after the first marker", 1, failed);
+
+    host.wait_until(std::max(epoch, seen) + 30 * ps_per_us);
+    BoardState after = read_boards(flow);
+    note_boards("power-up: 30 us after the epoch", after);
+    uint64_t latency_failed = 0;
+    uint64_t deaths_failed = 0;
+    for (int board = 0; board < 4; ++board) {
+        if (!latency_of_idle_board(flow, board, after.latency[board])) {
+            ++latency_failed;
+            flow.mismatch("board %d LATENCY %d ticks 30 us after the epoch that followed the first marker", board,
+                          after.latency[board]);
+        }
+        if (after.deaths[board] != 0) {
+            ++deaths_failed;
+            flow.mismatch("board %d DEATHS %u, CAUSE %02x after the epoch that followed the first marker", board,
+                          after.deaths[board], after.cause[board]);
+        }
+    }
+    if (after.joined != 0xF) {
+        ++deaths_failed;
+        flow.mismatch("boards joined %x 30 us after the epoch that followed the first marker, expected f",
+                      after.joined);
+    }
+    flow.note_check("latency after the first marker", 4, latency_failed);
+    flow.note_check("deaths after the first marker", 5, deaths_failed);
+}
+
+// Boards at latencies of about 15, 75, 130 and 190 ticks. Each segment requests an epoch, waits for STATUS bit 1
+// and a further 1 to 6.2 us, and then the flow requests its own, 4.2 to 9.4 us after the first. Before the first
+// segment, an epoch follows the marker that ends the lead-in after power-up.
+Case epoch_repeat_case()
+{
+    Case spec;
+    spec.name = "epoch_repeat";
+    spec.title = "a second epoch 4 to 10 us after the first, every board joining again with its latency";
+    spec.bench = drifting_bench();
+    spec.limit_us = 20000;
+    const double cables[4] = {40, 280, 500, 740};
+    for (int board = 0; board < 4; ++board)
+        spec.bench.boards[board].cable_ns = cables[board];
+    add(spec, reg::bin_shift, 10);
+    add(spec, reg::key + 0, make_key(0, 6, 0, 0));
+    add(spec, reg::key + 1, make_key(9, 3, 1, 1));
+    add(spec, reg::key + 2, make_key(13, 10, 0, 1));
+    add(spec, reg::key + 3, make_key(4, 15, 1, 0));
+    const int slots[8] = {0, 6, 9, 3, 13, 10, 4, 15};
+    nfold_slots(spec, slots, 0xFF, 50000);
+    stream_coincidences(spec);
+
+    const double epoch_low_us = 4.0;
+    const double epoch_high_us = 9.8;
+    const double extras[5] = {1, 2.3, 3.6, 4.9, 6.2};
+    for (int index = 0; index < 5; ++index) {
+        Segment segment;
+        segment.hits = hits(8801 + index, 80, 110);
+        nonlinear_codes(segment.hits, 8801 + index);
+        for (int channel = 0; channel < 16; ++channel)
+            segment.hits.singles.push_back({channel, 1.5e6});
+        segment.hits.pairs.push_back({0, 6, 1.0e6, 25, 0.4});
+        segment.hits.pairs.push_back({9, 3, 1.0e6, -15, 0.3});
+        segment.hits.pairs.push_back({13, 10, 0.5e6, 40, 0.5});
+
+        auto state = std::make_shared<RepeatedEpoch>();
+        state->extra_us = extras[index];
+        segment.before_epoch = [state](Flow& flow) { first_epoch(flow, *state); };
+        segment.after_marker = [state, index, epoch_low_us, epoch_high_us](Flow& flow) {
+            check_repeated_epoch(flow, *state, index, epoch_low_us, epoch_high_us);
+        };
+        spec.segments.push_back(segment);
+    }
+    spec.power_up = epoch_after_first_marker;
+    return spec;
+}
+
 }  // namespace
 
 std::vector<Case> all_cases()
@@ -2668,6 +2985,9 @@ std::vector<Case> all_cases()
     // tags right after a calibration restart or a lowered delay at the run
     cases.push_back(cal_restart_run_case());
     cases.push_back(delay_lowered_run_case());
+
+    // an epoch soon after another, or after the first marker
+    cases.push_back(epoch_repeat_case());
     return cases;
 }
 
