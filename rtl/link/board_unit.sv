@@ -707,8 +707,9 @@ module board_unit
         gap_valid     <= 1'b1;
       end
 
-      // The first frame past the settle point ends the settling
-      if (r1_move && !r1_early) settling <= 1'b0;
+      // The first frame past the settle point ends the settling. A frame of
+      // the cycle after the epoch is stale and was tested before it.
+      if (r1_move && !entry_stale) settling <= 1'b0;
 
       // Leave every board not joined at an epoch, with no death and no gap
       // event, so that it joins again by the rule against the new G
