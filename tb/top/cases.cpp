@@ -1656,8 +1656,9 @@ Case core_reset_eager_case()
 }
 
 // Review of the board floor: the traffic and board latency of floor_margin with L set exactly 55 ticks above
-// BOARD LATENCY, the margin that the LATENCY register asks for. The latency is read from the board's join before
-// the first epoch, and the case fails unless the join after the epoch reports the same value.
+// BOARD LATENCY, the margin that the LATENCY register asks for. L is set from the board's join after the epoch,
+// while stopped, because the latency is the smallest offset over the 16 joining frames and moves by a tick or two
+// with their phase against the steps of G from one join to the next.
 Case floor_margin_rule_case()
 {
     Case spec = floor_margin_case();
@@ -1665,20 +1666,14 @@ Case floor_margin_rule_case()
     spec.title = "board 0 of floor_margin with L exactly 55 ticks above BOARD LATENCY, no tag late";
     spec.segments.resize(1);
     spec.segments[0].during = nullptr;
-    spec.registers.erase(std::remove_if(spec.registers.begin(), spec.registers.end(),
-                                        [](const std::pair<uint32_t, uint32_t>& entry) {
-                                            return entry.first == reg::latency;
-                                        }),
-                         spec.registers.end());
 
     auto joined_latency = std::make_shared<uint32_t>(0);
-    spec.setup = [joined_latency](Flow& flow) {
-        flow.host().wait_status(1u << 8, 1u << 8, 300, "board 0 joined before the epoch");
+    spec.segments[0].before_run = [joined_latency](Flow& flow) {
         *joined_latency = flow.host().read(address::board_base + 6) & 0xFFFF;
         uint32_t limit = *joined_latency + 55;
-        flow.host().write_ok(reg::latency, limit);
+        flow.write_register(reg::latency, limit);
         uint32_t got = flow.host().read(reg::latency);
-        Log::get().note("floor rule: board 0 LATENCY %u ticks before the epoch, L set to %u", *joined_latency, limit);
+        Log::get().note("floor rule: board 0 LATENCY %u ticks after the epoch, L set to %u", *joined_latency, limit);
         if (got != limit)
             flow.mismatch("LATENCY reads %u after writing %u", got, limit);
         flow.note_check("latency bound set", 1, got != limit ? 1 : 0);
@@ -1690,12 +1685,12 @@ Case floor_margin_rule_case()
         uint32_t late = 0;
         for (int channel = 0; channel < 4; ++channel)
             late += flow.host().read(address::channel_base + 4 * channel + 1);
-        Log::get().note("floor rule: board 0 LATENCY %u ticks after the epoch, L = %u, %u tags of board 0 late",
-                        latency, limit, late);
+        Log::get().note("floor rule: board 0 LATENCY %u ticks at the end, L = %u, %u tags of board 0 late", latency,
+                        limit, late);
         uint64_t failed = 0;
         if (latency != *joined_latency || limit != latency + 55 || latency < 396 || latency > 416) {
             ++failed;
-            flow.mismatch("board 0 LATENCY %u ticks after the epoch and %u before it with L = %u, the case needs L "
+            flow.mismatch("board 0 LATENCY %u ticks at the end and %u before the run with L = %u, the case needs L "
                           "exactly 55 above a latency between 396 and 416", latency, *joined_latency, limit);
         }
         flow.note_check("floor rule premise", 1, failed);

@@ -158,7 +158,7 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `floor_delay` | board 2 with L 55 ticks above its BOARD LATENCY of 305 ticks, channels 8 and 9 at DELAY -2^19 and 10 and 11 at 2^19 - 1, one tag every 82.5 ns; no tag may be late (fails on b819f15, see below) |
 | `cal_restart_run` | board 2 with L 55 ticks above its BOARD LATENCY of 305 ticks, a calibration restart in the packet right before the run, then one channel of board 2 every 330 ns and 3 Mtag/s on each channel of the other boards from the run's response on, for channels 8 to 11 in turn; no tag may be late (fails on 35ff0c7, see below) |
 | `delay_lowered_run` | every DELAY at 2^19 - 1 and no tag for 5 us, then DELAY[c] = -2^19 in the packet right before the run, a tag of channel c every 125 ns and 3 Mtag/s on every other channel from the run's response on, for one channel of each board in turn; no tag may be late and every tag of c carries the new delay (fails on 35ff0c7, see below) |
-| `epoch_repeat` | boards at latencies of about 15 to 190 ticks, and in each of five segments an epoch, STATUS bit 1, 1 to 6.2 us more and a second epoch 4.2 to 9.4 us after the first; every board joined again with its latency within 6 ticks, no death, and before the bring-up an epoch right after the first marker of index 0 with the same checks (fails on 6792e94 and 04b3725, see below) |
+| `epoch_repeat` | boards at latencies of about 15 to 190 ticks, and in each of five segments an epoch, STATUS bit 1, 1 to 6.2 us more and a second epoch 4.2 to 9.4 us after the first; every board joined again with its latency within 6 ticks, no death, and before the bring-up an epoch right after the first marker of index 0 with the same checks (fails on 6792e94, see below) |
 | tb/cdc `read_stopped_256` | a crossing FIFO alone, depth 256, both clocks 100 MHz, the reader taking every second word, its read clock stopped and its read reset asserted in mid-traffic; the write side not ready and taking nothing, then the handshake and every later word read in order (fails on b819f15, CI) |
 | tb/cdc `write_stopped_256` | the same FIFO holding words when its write clock stops and its write reset asserts; the read side shows no data, then the handshake and every later word read in order (fails on b819f15, CI) |
 | tb/cdc `read_stopped_16` | `read_stopped_256` at depth 16 with a 150 MHz writer offering a word every second cycle and a 100 MHz reader taking every word (fails on b819f15, CI) |
@@ -288,11 +288,10 @@ passes no request after a word that sets bit 6 until its side of the request cro
 answered 2.5 us after the write. The bridge of 1334f5f alone took the next header during the hold and stopped the
 simulation on its own assertion that no request passes while a core reset is pending.
 
-`floor_margin_rule` reads BOARD LATENCY of board 0 from its join before the first epoch and sets L 55 ticks above
-it. As its premise it checks that the join after the epoch reports the same latency, between 396 and 416 ticks, so
-that L is exactly 55 ticks above the latency in force during the traffic. The latency moves by a tick or two with the
-board's clock phase at the epoch (405 and 407 ticks have both been seen), so a change of timing can fail the premise
-without any tag being late. At 1915741 the latency was 407 ticks at both joins, L was 462, and no tag was late.
+`floor_margin_rule` reads BOARD LATENCY of board 0 once it has joined after the epoch and, while stopped, sets L
+55 ticks above it. As its premise it checks that the latency is unchanged at the end, between 396 and 416 ticks, so
+that L is exactly 55 ticks above the latency in force during the traffic. The latency moves by a tick or two with
+the board's clock phase from one join to the next, so it is taken from the join that the traffic runs on.
 
 `time_record_bound` checks the Records rule of *Correlator specification* exactly, where the general stream check
 lets the time records of the count before the epoch and the epoch's T_0 lead. No board is plugged, so every channel
@@ -408,12 +407,8 @@ On 6792e94 every board joins 0.3 to 0.4 us after the second epoch on the old cou
 time between the epochs (-1,034 to -859 ticks 4.2 us apart, -2,334 to -2,160 ticks 9.4 us apart). It dies with
 cause 01 at the count's step back, 2.0 to 2.7 us after the epoch, and stays dead. Each of the five gaps fails as
 the first segment of a copy of the case, and with the epochs 11.2 us apart every board joins with its latency.
-After power-up the latencies are -584, -524, -470 and -410 ticks and every board is dead. On 04b3725, whose
-boards wait after an epoch until G and the frame have passed L + 600 ticks, a frame that moves up in the core
-cycle right after the epoch pulse still ends the wait, because the flag that marks a frame early is registered
-from the state before the pulse. One or two boards then join on the old count and die, at four of the five gaps
-run first, depending on the phase of their frames. A copy of that RTL that ends no wait in that cycle passed
-every check. The case simulates 4.6 ms in about 50 s of wall time and is left out of CI.
+After power-up the latencies are -584, -524, -470 and -410 ticks and every board is dead. The case simulates
+4.6 ms in about 50 s of wall time and is left out of CI.
 
 In `late` the model cannot see when a tag reaches the merge, so the case names the board whose latency
 exceeds L, and every tag of that board that its channels accept is predicted in CHANNEL LATE instead of the
@@ -546,7 +541,6 @@ testbench that added the cases, on the RTL of 35ff0c7 or, for copies of the case
 | one tag of board 2 due at a time, no late tag in the model | a second tag one tick behind each tag of board 2 in one segment, and board 2 named late in another, in a copy of `cal_restart_run` | `cal_restart_run` | queue high-water 2; the model expects 13 late tags |
 | joins after an epoch 4 to 10 us after another | the RTL of 6792e94 | `epoch_repeat` | LATENCY -1,034, -975, -918 and -859 ticks 4.2 us apart, DEATHS up by 1 with cause 01, no board joined 60 us after the epoch |
 | joins after an epoch right after the first marker | the RTL of 6792e94 | `epoch_repeat` | LATENCY -584, -524, -470 and -410 ticks, DEATHS 1 with cause 01, no board joined 30 us after the epoch |
-| the wait for the epoch's count from the first cycle after the pulse | the RTL of 04b3725 | `epoch_repeat` | boards 1 and 3 at LATENCY -975 and -859 ticks with DEATHS 1 in the first segment; with each gap run first, 2, 1, 1 and 1 boards dead at 5.5 to 9.4 us |
 | write side not ready while the read side is in reset without a clock | the RTL of b819f15 | tb/cdc `read_stopped_256` | write ready at 152 edges, 152 words accepted during the reset |
 | the same at depth 16 | the RTL of b819f15 | tb/cdc `read_stopped_16` and `read_stopped_frame` | 12 words accepted during the reset in each |
 | read side shows no data while the write side is in reset without a clock | the RTL of b819f15 | tb/cdc `write_stopped_256` | read valid at 226 edges, 113 words read during the reset |
