@@ -32,12 +32,14 @@ case " $seeds " in *" $committed "*) ;; *) say "committed seed $committed is not
 [ "$(wc -w <<< "$seeds")" -ge 2 ] || { say "at least two seeds are needed"; exit 1; }
 nextpnr-ecp5 --version > "$out/nextpnr_version.txt" 2>&1 || { say "nextpnr-ecp5 does not run"; exit 1; }
 
-# Route with router2's alternate weights, which start the cost of a shared wire at 5 and weigh
-# its history by 0.5, and let that cost rise by 1.15 a pass. With the default weights the cost
-# of sharing soon outgrows the history, nets around the N-fold unit detour further each pass and
-# overuse grows again after 30 to 40 passes. Each net may leave its bounding box by 6 tiles
-# instead of 3, so that the last few nets in the crowded tiles find another way.
-python3 scripts/route_settings.py "$netlist" "$out/routing_input.json" router2/currCongWeightMult=1.15 \
+# Route with router2's alternate weights, which keep the cost of a shared wire at 5 and weigh its
+# history by 0.5. A cost that rises each pass (1.15 a pass, added) sends the nets around the
+# N-fold unit on ever longer detours once it passes about 30, and the overuse then grows again
+# after 25 to 70 passes; a higher fixed cost settles at more overused wires. The fixed cost of 5
+# converges slowly but without growing again, so it takes several hundred passes. Each net may
+# leave its bounding box by 6 tiles instead of 3, so that the last few nets in the crowded tiles
+# find another way.
+python3 scripts/route_settings.py "$netlist" "$out/routing_input.json" \
   router2/bbMargin/x=6 router2/bbMargin/y=6 || exit 1
 
 # Place and route the whole design, two threads a seed, started first as it takes longest. Router2
