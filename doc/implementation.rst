@@ -408,11 +408,12 @@ rows more densely than the router can route, so ``scripts/full.sh`` places
 and routes for wire length alone (``--no-tmdriv``). With that and the N-fold
 unit in the middle of the top row, all four seeds of 4258b18 routed, at a
 lower core clock than c96d7a7 (run record "Release run of 4258b18"). The
-mends after 4258b18 added logic around the N-fold unit, and router2's
-default weights then let the overuse there grow again after 30 to 60 passes.
-The script therefore routes with router2's alternate weights and a
-bounding-box margin of 6 tiles, with which all four seeds of 1912edc routed
-(run record "Router2 alternate weights").
+mends after 4258b18 added logic around the N-fold unit, where router2's
+overuse falls to a few hundred wires and then grows again once the cost of a
+shared wire has risen past about 30. The script therefore routes with
+router2's alternate weights at their fixed sharing cost of 5 and a
+bounding-box margin of 6 tiles (run record "Release run of f408095"), which
+converges slowly and needs several hundred passes.
 
 The floorplan finds its block RAMs by name, so it stops the run with an error
 when a block RAM matches no group or two, lies outside the units that its

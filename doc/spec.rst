@@ -1507,11 +1507,14 @@ decoded the epoch's marker, and that count can lie within PLAUSIBLE of the new
 G, for example when the previous epoch or a decoded marker of index 0 was
 less than 10 us earlier. After the pulse a frame therefore counts towards a
 join, and can record a latency, only once G and the G at its arrival have
-both reached the settle point of L + 600 ticks. The marker is complete 20 reference periods (500
-ticks) after its start, a board's frames take its latency to arrive, which
-stays 25 ticks below L, and the board contract gives the board 100 ticks to
-take the new count. At the reset value of L (500 ticks) the settle point
-lies 4.4 us after the epoch's start, and the boards join after it.
+both reached the settle point of L + 600 ticks. The marker is complete 20
+reference periods (500 ticks) after its start, a board's frames take its
+latency to arrive, which stays 25 ticks below L, and the board contract
+gives the board 100 ticks to take the new count. At the reset value of L
+(500 ticks) the settle point lies 4.4 us after the epoch's start, and the
+boards join after it. A reset of the reference domain also gives an epoch
+pulse, and G then reaches the settle point only after the marker of index 0
+that follows the 2,048 periods of the count's lead-in.
 
 STATUS bit 1 is set 300 core cycles (2 us) after the epoch pulse, once the
 marker has left the pins, and is cleared by the next request. A second
