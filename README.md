@@ -50,7 +50,7 @@ It lints, runs the model's unit tests, the unit testbenches, the crossing FIFO p
 top-level cases `short` and `reset_bridge`, the flow, timing report and synchronizer checks and the
 block RAM model test, synthesizes the whole design, checks its synchronizer inputs, packs it, and
 checks that every planted fault is caught.
-On a clean clone with an empty HOME it took 494 s at 65f52c0.
+On a clean clone with an empty HOME it took 641 s at 0071248, beside a full-size run.
 
 The synchronizer check finds the synchronizers by what synthesis keeps of them: the stages wires
 of each sync_bits instance beside its clk, in and out wires, and the async_reg wires and source
@@ -65,64 +65,75 @@ netlist.
 ## Status
 
 Release 1.0 is the tag `v1.0` (d5ddfd3), whose RTL, testbenches and flow are those of 4258b18
-(runs/2026-12-21-release-4258b18). Since then ten faults of that RTL have been mended. Eight have
-a case that fails on the RTL of b819f15 and passes now: time records decided on bounds from before
-a reset or an epoch (`time_record_bound`), BIN_SHIFT above 12 (`bin_shift_above`, and the model's
-`bin_shift_saturates`), a second death after a rejoin (`clock_stop_rejoin`), the floor of channels
-with a negative DELAY (`floor_delay`, and tb/channel's `floor_delay_low` and `floor_delay_high`),
-WINDOW written right before the run (`window_at_run`), an epoch requested in the dark periods after a
-reference reset or power-up (`reset_reference_epoch`, `power_up_epoch`), crossing FIFO handshake
-signals decoded from two state bits (`make sync-check`) and a crossing FIFO that went on accepting
-or showing data while the other side was in reset without a clock (tb/cdc, and two new proof
-properties). Two more have a case that fails on 35ff0c7 and passes now: tags held back in the
-calibration clear and then dropped as late (`cal_restart_run`; the clear now holds tags for 256
-core cycles, within the floor's 512 ticks) and tags of a channel whose DELAY was lowered right
-before the run dropped as late (`delay_lowered_run`; a DELAY write now restarts the merge point and
-the channel's bound). The specification and interface were corrected where they were false or
-silent, among them the margin of L, which now covers the board's queue (350 ticks at 32 Mtag/s),
-the largest safe L of 760 ticks and the stream latency bound of 84 us. The register unit and the
-link unit's core side meet 200 MHz out of context again on seeds 1 to 3, and the crossing check
-judges every path between two clocks, leaving out only the wires to the crossing FIFOs' hold pairs.
+(runs/2026-12-21-release-4258b18). Eleven faults of that RTL have been mended since. Each has a
+case that fails on the commit named and passes now.
 
-The figures below come from the release run of ccf99e7 from a clean clone
-(runs/2026-12-22-release-ccf99e7) unless another commit is named. Later commits change documents,
-run records and the run scripts of tb/cdc and tb/store (68e3738, one shared script, same checks). Of four seeds of ccf99e7 one, seed 4, routed, and no routed layout has met
-the core or bridge clock, so the release standard is not met (Known issues 1 and 2). Every layout
-comes from a full run of `make full`; no ECO or patch of a routed design was made, and no ECO
-script exists.
+| Fault | Case | Fails on |
+|---|---|---|
+| time records decided on bounds from before a reset or an epoch | `time_record_bound` | b819f15 |
+| BIN_SHIFT above 12 | `bin_shift_above`, the model's `bin_shift_saturates` | b819f15 |
+| a second death after a rejoin | `clock_stop_rejoin` | b819f15 |
+| the floor of channels with a negative DELAY | `floor_delay`, tb/channel's `floor_delay_low` and `floor_delay_high` | b819f15 |
+| WINDOW written right before the run | `window_at_run` | b819f15 |
+| an epoch requested in the dark periods after a reference reset or power-up | `reset_reference_epoch`, `power_up_epoch` | b819f15 |
+| crossing FIFO handshake signals decoded from two state bits | `make sync-check` | b819f15 |
+| a crossing FIFO that accepts or shows data while the other side is in reset without a clock | tb/cdc, two proof properties | b819f15 |
+| tags held back in the calibration clear and then dropped as late | `cal_restart_run` | 35ff0c7 |
+| tags of a channel whose DELAY was lowered right before the run dropped as late | `delay_lowered_run` | 35ff0c7 |
+| boards that join after an epoch on the count of the time before it, when the previous epoch or a decoded marker of index 0 lies less than 10 us back, and then die for good | `epoch_repeat` | 6792e94 |
+
+A board now counts a frame towards its join after an epoch only once G and the frame's arrival
+have passed the settle point, L + 600 ticks (*Correlator specification*, Epoch). The calibration
+clear holds tags for 256 core cycles, within the floor's 512 ticks, and a DELAY write restarts the
+merge point and the channel's bound. The register unit and the link unit's core side meet 200 MHz
+out of context on seeds 1 to 3, and the crossing check judges every path between two clocks,
+leaving out only the wires to the crossing FIFOs' hold pairs.
+
+The figures below come from the release run of f408095 from a clean clone
+(runs/2026-12-22-release-f408095) unless another commit is named. The commits after it change
+floor_margin_rule's set-up (d62daaf), the full-size run's router setting (c202de8), documents and
+run records; the RTL is that of f408095. No seed of f408095 routed with the router setting of that
+commit, so the layout comes from `make full` on a clean clone of c202de8, which routes with
+router2's alternate weights at their fixed sharing cost (runs/2026-12-23-full-c202de8).
+Seeds 1, 2 and 4 of that run routed, the committed seed 1 among them, and seeds 3, 5 and 6 were
+stopped by hand. No routed layout has met the core or bridge clock, so the release standard is
+not met (Known issues 1 and 2). Every layout comes from a full run of `make full`; no ECO or patch
+of a routed design was made, and no ECO script exists.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, hand-off | written; doc/implementation.rst holds the pin and bank plan, the clock and reset plans and the floorplan; design_review.rst holds the architecture review, the second review, the pair unit rebuild's review (seven rows) and the review of the domain resets and the board floor (six rows, each with its fix and test) |
-| Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (release run of ccf99e7); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
-| Model unit tests | 45 pass (release run of ccf99e7, in CI) |
-| Unit testbenches | merge 9, pairs 18, N-fold 9, channel 9, frame store 4, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (release run of ccf99e7, in CI) |
-| Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain form and for the registered-valid form with the direct read that the frame crossing uses (eight tasks, in CI; 611 s beside the other release pieces), with a write side that refuses and a read side that shows nothing from the third edge after the other side's reset, with or without the other clock |
-| Synchronizer inputs | `make sync-check` (in CI) passes at ccf99e7: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
-| Top-level cases | `make regression` runs 47 cases; in the release run of ccf99e7 46 pass and floor_margin fails as a listed miss (Known issues 8); reset_core_unplugged, listed as a miss until 35ff0c7, passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
-| Full-length cases (outside CI) | all seven pass in the release run of ccf99e7: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
+| Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (release run of f408095); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
+| Model unit tests | 45 pass (release run of f408095, in CI) |
+| Unit testbenches | merge 9, pairs 18, N-fold 9, channel 9, frame store 4, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (release run of f408095, in CI) |
+| Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain form and for the registered-valid form with the direct read that the frame crossing uses (eight tasks, in CI; 651 s beside the other release pieces of f408095), with a write side that refuses and a read side that shows nothing from the third edge after the other side's reset, with or without the other clock |
+| Synchronizer inputs | `make sync-check` (in CI) passes at f408095: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
+| Top-level cases | `make regression` runs 48 cases; in the release run of f408095 46 pass, floor_margin fails as a listed miss (Known issues 8) and floor_margin_rule failed its premise, L exactly 55 ticks above a latency that read 407 ticks before the epoch and 408 after it, with no tag late; d62daaf sets L from the join after the epoch, and the case passes there (408 ticks, L 463, no tag late); reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
+| Full-length cases (outside CI) | all seven pass in the release run of f408095: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
 | Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_reference_epoch and reset_core_unplugged pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
 | Line coverage (outside CI) | 98.6% of 3,923 lines over 41 cases in the release run of ccf99e7 (`make coverage`, which exits non-zero because the listed miss fails; per file and the 24 uncovered groups in runs/2026-12-22-release-ccf99e7); runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the groups of ccf99e7 were not compared with them line by line |
-| Netlist smoke test (outside CI) | passes in the release run of ccf99e7: the short case on the synthesized netlist, with the block RAM model's output registers (1,284 s) |
-| Four-state run after reset (outside CI) | passes in the release run of ccf99e7 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
-| Lint, synthesis, pack with every pin | pass; at ccf99e7 36,179 LUT4, 10,386 CCU2C, 61,096 FF, 205 of 208 DP16KD, and after packing 70,787 logic cells (84%) and 60,872 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell |
+| Netlist smoke test (outside CI) | passes in the release run of f408095: the short case on the synthesized netlist, with the block RAM model's output registers (1,217 s) |
+| Four-state run after reset (outside CI) | passes in the release run of f408095 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
+| Lint, synthesis, pack with every pin | pass; at f408095 36,508 LUT4, 10,516 CCU2C, 61,248 FF, 205 of 208 DP16KD, and after packing 71,444 logic cells (85%) and 61,024 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell |
 | Planted faults | 4 of 4 run rows caught in CI (rows 1, 4, 5 and 6), row 2 shown equivalent; row 3 left the table when its line was removed |
-| Unit timing out of context | 10 of 11 units meet their targets in the release run of ccf99e7, seed 1; the pair unit reaches 193.0 MHz against 200 (Known issues 3). Apart from that run, from ccf99e7, the link unit's core side reaches 211.4, 210.0 and 205.1 MHz on seeds 1 to 3 and the register unit 216.2, 220.0 and 218.1 |
-| Whole design place and route | at ccf99e7 seed 4 routed in 88 passes and packed its bitstream, with no hold violation, link clocks 0 to 2 met (131.8 to 159.2 MHz against 125) and link clock 3 at 112.3, ref_clk met, core_clk 66.4 MHz against 150, the bridge clock 65.0 against 100 and the SDRAM clock 86.6 against 100; every path between two clocks lies within its bound on all 15 pairs (worst core to SDRAM, 4.67 ns against 6.67), with the wires to the hold pairs' asynchronous set listed apart. Seeds 1 to 3 did not route: their overuse grew again after pass 24 to 39 (runs/2026-12-22-release-ccf99e7; Known issues 2). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
+| Unit timing out of context | 10 of 11 units meet their targets in the release run of f408095, seed 1, the link unit's core side at 210.5 MHz; the pair unit reaches 193.0 MHz against 200 (Known issues 3). Apart from that run, the link unit's core side reaches 216.5, 215.3 and 201.9 MHz on seeds 1 to 3 at 2c347d3 (runs/2026-12-22-board-unit-settle), and the register unit 216.2, 220.0 and 218.1 at ccf99e7 |
+| Whole design place and route | at c202de8 seeds 1 (committed), 2 and 4 routed, in 3,777, 2,502 and 2,221 passes, and packed their bitstreams, with no hold violation; core_clk 50.8, 50.2 and 50.4 MHz against 150, the bridge clock 59.1, 52.6 and 54.7 against 100, the SDRAM clock 72.0, 82.0 and 93.8 against 100, ref_clk met, two or three of the four link clocks met on each seed and the others at 111.8 to 123.5 against 125; every path between two clocks lies within its bound on all 16 pairs (worst core to SDRAM, 4.03 to 4.74 ns against 6.67), with the wires to the hold pairs' asynchronous set listed apart, the longest 9.38 to 10.68 ns. Seeds 3, 5 and 6 were stopped by hand at 57, 52 and 40 overused wires at best, 36 minutes before the run's limit (runs/2026-12-23-full-c202de8; Known issues 2). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
 | External timing budgets | the SDRAM budget closes on its assumed figures (smallest margin the read data hold, 0.35 ns); the bridge setups close and its input hold is open by 2.75 ns (Known issues 5); both were computed with the routed pin wires of 4258b18 |
 
-The CI test command passed on a clean clone with an empty HOME in 494 s at 65f52c0, whose RTL,
-testbenches and flow are those of ccf99e7.
+The CI test command passed on a clean clone with an empty HOME in 641 s at 0071248, beside the
+full-size run of c202de8; its RTL, testbenches and flow are those of the commits named above.
 
 ## Known issues
 
-1. No clock closure of the whole design. Ten attempts at the whole design are recorded: 1da94ce
+1. No clock closure of the whole design. Twelve attempts at the whole design are recorded: 1da94ce
    (runs/2026-12-21-whole-route), c96d7a7 (runs/2026-12-21-route-c96d7a7), cd48c9f and 6e1c464
    (runs/2026-12-21-route-cd48c9f, -6e1c464, neither routed), the release run of 4258b18
    (runs/2026-12-21-release-4258b18), that of d57d9db (runs/2026-12-21-release-d57d9db), 3fef8a0
    and ed722f5 (runs/2026-12-22-router-weight; seed 4 of ed722f5 routed at 48.7 MHz) and the release
    run of de83694 (runs/2026-12-22-release-de83694, one seed of eight routed at 68.6 MHz) and the
-   release run of ccf99e7 (runs/2026-12-22-release-ccf99e7, seed 4 routed at 66.4 MHz). The
+   release run of ccf99e7 (runs/2026-12-22-release-ccf99e7, seed 4 routed at 66.4 MHz) and the
+   release run of f408095 (runs/2026-12-22-release-f408095, no seed routed) and the full-size run
+   of c202de8 (runs/2026-12-23-full-c202de8, seeds 1, 2 and 4 at 50.2 to 50.8 MHz). The
    best core clock is still that of c96d7a7 with timing-driven placement at 73% of the logic cells:
    87.0 MHz on seed 2 (72.3 to 87.0 over four seeds) against 150, with the bridge clock at 72.0 to
    77.3 MHz against 100 and the SDRAM clock at 89.2 to 107.4 MHz against 100. The release run of
@@ -140,25 +151,25 @@ testbenches and flow are those of ccf99e7.
    4258b18) misses in the fabric, not at its pins: the stream's ready passes without a register
    from the bridge's stream FIFO level through the record splitter into the stream crossing's
    read address.
-2. The whole design routes only with placement for wire length alone, and at ccf99e7 on one seed
-   of four. At 83 to 84% of the logic cells the timing-driven placement packs the link units,
-   histogram banks 2 and 3 and the register unit between the two lower block RAM rows more densely
-   than router2 can route, so scripts/full.sh places with `--no-tmdriv` (runs/2026-12-21-routability).
-   That costs core clock (58.8 to 63.6 MHz at 4258b18 against 72.3 to 87.0 at c96d7a7) and the link
-   clocks, which were met with timing-driven placement. The mends since release 1.0 add logic around
-   the N-fold unit in the middle of the device, where router2's overuse falls to a few dozen or
-   hundred wires and then grows again (runs/2026-12-22-router-weight). Three changes of the router
-   were tried: a slower rise of its sharing cost (1.15 a pass instead of 1.3; one seed of eight of
-   de83694 routed), the alternate weights (seeds 2 to 4 of 1912edc routed, seed 1 stayed at one
-   overused wire), and the alternate weights with a bounding-box margin of 6 (all four seeds of
-   1912edc routed; runs/2026-12-22-router-alt-weights). The link unit's timing changes of ccf99e7
-   then added 292 flip-flops, and with the last setting only seed 4 of ccf99e7 routed while the
-   overuse of seeds 1 to 3 grew again after pass 24 to 39 (runs/2026-12-22-release-ccf99e7). The
-   committed seed therefore does not route, against the standard of the committed seed and one
-   other. What limits it is the density of the placement for wire length around the N-fold unit;
-   a placement region for the N-fold unit, another place for its block RAMs and the alternate
-   weights without any rise of the sharing cost over more passes than one run allows have not been
-   tried to the end (a rise of 0.5 a pass grew again as well).
+2. The whole design routes only with placement for wire length alone, and then only slowly. At
+   83 to 85% of the logic cells the timing-driven placement packs the link units, histogram banks
+   2 and 3 and the register unit between the two lower block RAM rows more densely than router2
+   can route, so scripts/full.sh places with `--no-tmdriv` (runs/2026-12-21-routability). That
+   costs core clock (58.8 to 63.6 MHz at 4258b18 against 72.3 to 87.0 at c96d7a7) and the link
+   clocks, which were met with timing-driven placement. The mends since release 1.0 add logic
+   around the N-fold unit in the middle of the device, where router2's overuse falls to a few
+   dozen or hundred wires and then grows again once the cost of a shared wire has risen past about
+   30. Three earlier changes of the router (a slower rise, the alternate weights, a bounding-box
+   margin of 6) routed all four seeds of 1912edc and one of ccf99e7
+   (runs/2026-12-22-router-alt-weights, runs/2026-12-22-release-ccf99e7), and none of eight seeds
+   of f408095; wider margins, higher fixed costs, a heavier history and two other places for the
+   N-fold unit's block RAMs did not help (runs/2026-12-22-release-f408095). The alternate weights'
+   fixed sharing cost of 5, which c202de8 uses, converges without growing again but needs 2,000
+   passes or more, and its longer routes cost core clock (50.2 to 50.4 MHz on the routed seeds of
+   c202de8 against 66.4 on seed 4 of ccf99e7). Seeds 1, 2 and 4 of c202de8 routed in 2,221 to
+   3,777 passes (57 to 111 minutes), and three more were stopped unrouted. What limits it is the density of the
+   placement for wire length around the N-fold unit; a placement region for the N-fold unit or
+   changes of its logic have not been tried.
 3. The pair unit reaches 193.0 MHz out of context against 200 (4258b18, seed 1), after its
    rebuild in registered stages and a cell cut, and it takes 22,545 logic cells against the 9,000
    LUTs of its estimate. The rest of its area comes from its structure (four compares per history
@@ -237,12 +248,13 @@ testbenches and flow are those of ccf99e7.
 19. The EHXPLLL simulation model keeps LOCK high when its input clock stops, and its outputs appear
     to rise one VCO period before the input edge. Neither matters with the one PLL of the design,
     whose input never stops.
-20. The link unit's core side reaches 205.1 MHz out of context on seed 3 of ccf99e7, 2.5% above
-    its target, limited by the board unit's 18-bit lag subtraction and compare (4.88 ns), with the
-    channel's table RAM into the 35-bit time sum next at about 4.7 ns
-    (runs/2026-12-22-link-ooc-closure). The link unit's changes of ccf99e7 moved two internal cycles
-    that no test looks at: a restart in the very cycle of a window end, and the rate window's link
-    count, taken one core cycle before the window ends.
+20. The link unit's core side reaches 201.9 MHz out of context on seed 3 of 2c347d3, 0.9% above its
+    target, on five LUT levels of the channel unit's back-queue flag with 3.66 ns of its 4.95 ns in
+    routing. From one seed to the next the routing of the board unit's paths moved by up to a
+    nanosecond while the settle test was added, so this margin is set as much by the placer as by
+    the logic (runs/2026-12-22-board-unit-settle). Cycles that no test looks at: a restart in the
+    very cycle of a window end, the rate window's link count, taken one core cycle before the
+    window ends, and the run bit, which the board unit's tag acceptance takes a cycle late.
 21. Six reset synchronizers (core, core power-up, bridge, bridge power-up, SDRAM and reference)
     take their asynchronous set from a LUT that combines `!pll_locked` with a request flop.
     `make sync-check` lists them and does not fail them, because an OR whose inputs both stay low
@@ -267,3 +279,11 @@ testbenches and flow are those of ccf99e7.
     their asynchronous set. A hold pair whose names synthesis lost would be judged as data and
     fail, not pass. Synthesis merges equal hold pairs of different crossing FIFOs (28 flops for 20
     pairs in the netlist of 1912edc), and the check follows every such merge.
+25. The settle point after an epoch, L + 600 ticks, rests on two figures of the board contract: a
+    latency at least 25 ticks below L, and the count of a marker taken into the board's frames
+    within 100 ticks after the marker is complete. The testbench's boards take it at the end of the
+    marker's last index bit, two reference periods earlier, so no case runs a board that takes the
+    full 100 ticks. A board whose latency lies above L can still join on the count from before the
+    epoch. At the reset value of L the boards join about 4.8 us after the epoch's start. In
+    epoch_repeat the latencies after a second epoch lie within 4 ticks of those after the first, not
+    at the same value, because the joining frames meet the steps of G at another phase.
