@@ -413,7 +413,8 @@ overuse falls to a few hundred wires and then grows again once the cost of a
 shared wire has risen past about 30. The script therefore routes with
 router2's alternate weights at their fixed sharing cost of 5 and a
 bounding-box margin of 6 tiles (run record "Release run of f408095"), which
-converges slowly and needs several hundred passes.
+converges slowly: the routed seeds of c202de8 took 2,221 to 3,777 passes
+(run record "Full-size run of c202de8").
 
 The floorplan finds its block RAMs by name, so it stops the run with an error
 when a block RAM matches no group or two, lies outside the units that its

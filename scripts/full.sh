@@ -36,9 +36,9 @@ nextpnr-ecp5 --version > "$out/nextpnr_version.txt" 2>&1 || { say "nextpnr-ecp5 
 # history by 0.5. A cost that rises each pass (1.15 a pass, added) sends the nets around the
 # N-fold unit on ever longer detours once it passes about 30, and the overuse then grows again
 # after 25 to 70 passes; a higher fixed cost settles at more overused wires. The fixed cost of 5
-# converges slowly but without growing again, so it takes several hundred passes. Each net may
-# leave its bounding box by 6 tiles instead of 3, so that the last few nets in the crowded tiles
-# find another way.
+# converges slowly but without growing again: the routed seeds of c202de8 took 2,221 to 3,777
+# passes, one to two hours each. Each net may leave its bounding box by 6 tiles instead of 3, so
+# that the last few nets in the crowded tiles find another way.
 python3 scripts/route_settings.py "$netlist" "$out/routing_input.json" \
   router2/bbMargin/x=6 router2/bbMargin/y=6 || exit 1
 

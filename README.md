@@ -165,7 +165,7 @@ full-size run of c202de8; its RTL, testbenches and flow are those of the commits
    of f408095; wider margins, higher fixed costs, a heavier history and two other places for the
    N-fold unit's block RAMs did not help (runs/2026-12-22-release-f408095). The alternate weights'
    fixed sharing cost of 5, which c202de8 uses, converges without growing again but needs 2,000
-   passes or more, and its longer routes cost core clock (50.2 to 50.4 MHz on the routed seeds of
+   passes or more, and its longer routes cost core clock (50.2 to 50.8 MHz on the routed seeds of
    c202de8 against 66.4 on seed 4 of ccf99e7). Seeds 1, 2 and 4 of c202de8 routed in 2,221 to
    3,777 passes (57 to 111 minutes), and three more were stopped unrouted. What limits it is the density of the
    placement for wire length around the N-fold unit; a placement region for the N-fold unit or
