@@ -30,6 +30,10 @@ say() { echo "$mode: $*"; }
 # check the seed list
 case " $seeds " in *" $committed "*) ;; *) say "committed seed $committed is not among seeds $seeds"; exit 1 ;; esac
 [ "$(wc -w <<< "$seeds")" -ge 2 ] || { say "at least two seeds are needed"; exit 1; }
+
+# check the route limit before any seed starts, because timeout takes a number with one unit
+route_limit=${ROUTE_LIMIT:-4h}
+timeout "$route_limit" true 2> /dev/null || { say "ROUTE_LIMIT $route_limit is not a timeout interval (such as 150m)"; exit 1; }
 nextpnr-ecp5 --version > "$out/nextpnr_version.txt" 2>&1 || { say "nextpnr-ecp5 does not run"; exit 1; }
 
 # Route with router2's alternate weights, which keep the cost of a shared wire at 5 and weigh its
@@ -55,7 +59,7 @@ for seed in $seeds; do
   [ -n "$allow_fail" ] && echo "$mode: routed with --timing-allow-fail" > "$run/DIAGNOSTIC.txt"
   ( start=$(date +%s)
     # shellcheck disable=SC2086
-    timeout "${ROUTE_LIMIT:-4h}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --router router2 --router2-alt-weights --no-tmdriv --threads 2 --seed "$seed" \
+    timeout "$route_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --router router2 --router2-alt-weights --no-tmdriv --threads 2 --seed "$seed" \
       --json "$out/routing_input.json" --lpf "$lpf" --pre-place scripts/floorplan.py $allow_fail \
       --router2-heatmap "$run/heat" --report "$run/report.json" --write "$run/routed.json" --sdf "$run/routed.sdf" \
       --textcfg "$run/sheave_top.config" -l "$run/pnr.log" -q
