@@ -765,8 +765,10 @@ afterwards.
 
 The label counts use the same merge-around-latency update as the histogram
 banks and live in EBR only. CONTROL bit 3 zeroes them, while the correlator
-is stopped. Reading LABEL[l] returns bits 31:0 and latches bits 47:32, which
-the next read of LABEL[l] high returns.
+is stopped. The clear writes one label a core cycle in ascending order, from
+label 0 to label 255, so it takes about 260 core cycles (1.7 us). Reading
+LABEL[l] returns bits 31:0 and latches bits 47:32, which the next read of
+LABEL[l] high returns.
 
 The update copy and the host copy of the counts are both read through the
 output register of their EBR, so an update takes its count from up to four
@@ -2125,10 +2127,12 @@ Reference-domain reset
        link-domain reset, and each board rejoins by the rule above with a
        join gap record. G goes on, because the reference domain keeps its
        count. The histogram and label memories keep what they held, but a
-       count being updated at the reset can be wrong. A HIST_READ returns
-       status 4 until a histogram clear (CONTROL bit 2) has completed, and
-       the label counts need a clear (CONTROL bit 3) before they can be
-       trusted. Records in the tag filter and the record crossing are lost.
+       count being updated at the reset can be wrong. A clear that runs at
+       the reset stops there, so STATUS bit 12 is clear after the reset and
+       the labels that a label clear had not reached keep their counts. A
+       HIST_READ returns status 4 until a histogram clear (CONTROL bit 2) has
+       completed, and the label counts need a clear (CONTROL bit 3) before
+       they can be trusted. Records in the tag filter and the record crossing are lost.
        Those already in the SDRAM domain are kept and streamed in order, so
        the stream holds the records up to some point before the reset and
        then the time and gap records of the restarted core. No restart
