@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <array>
+#include <functional>
 #include <memory>
 
 #include "Vnfold.h"
@@ -51,7 +52,34 @@ struct Outcome {
 
 unit::Checker checker("tb-nfold");
 
-Outcome simulate(const Stimulus& stimulus)
+using Counts = std::array<uint64_t, labels>;
+
+// One clock cycle, inputs set before it
+void edge(Vnfold& top)
+{
+    top.clk = 1;
+    top.eval();
+    top.clk = 0;
+    top.eval();
+}
+
+// Read every label count through the port, three cycles after its address
+Counts read_labels(Vnfold& top)
+{
+    Counts counts{};
+    for (int label = 0; label < labels; ++label) {
+        top.label_addr = static_cast<uint8_t>(label);
+        edge(top);
+        edge(top);
+        edge(top);
+        counts[label] = top.label_count;
+    }
+    return counts;
+}
+
+// after_readout acts on the unit once the counts have been read, before it is closed
+Outcome simulate(const Stimulus& stimulus,
+                 const std::function<void(Vnfold&, const Outcome&)>& after_readout = nullptr)
 {
     auto context = std::make_unique<VerilatedContext>();
     auto top = std::make_unique<Vnfold>(context.get());
@@ -74,12 +102,6 @@ Outcome simulate(const Stimulus& stimulus)
     uint64_t last_out_bound = 0;
     uint64_t quiet = 0;
     const uint64_t limit = (tags.empty() ? 0 : tags.back().earliest) + tags.size() * 8 + 20000;
-    auto cycle = [&]() {
-        top->clk = 1;
-        top->eval();
-        top->clk = 0;
-        top->eval();
-    };
 
     uint64_t now = 0;
     for (; now < limit; ++now) {
@@ -160,18 +182,14 @@ Outcome simulate(const Stimulus& stimulus)
     }
     outcome.cycles = now;
 
-    // read every label count through the port, three cycles after its address
+    // read every label count
     top->out_ready = 0;
     top->tag_valid = 0;
     top->clk = 0;
     top->eval();
-    for (int label = 0; label < labels; ++label) {
-        top->label_addr = static_cast<uint8_t>(label);
-        cycle();
-        cycle();
-        cycle();
-        outcome.counts[label] = top->label_count;
-    }
+    outcome.counts = read_labels(*top);
+    if (after_readout)
+        after_readout(*top, outcome);
     top->final();
     return outcome;
 }
@@ -421,6 +439,146 @@ void run_close_just_opened()
     checker.end();
 }
 
+// Start a label clear, reset the unit for length cycles from cut cycles after the clear's first edge, and check
+// the counts that are left against before. Returns the counts read after the reset.
+Counts cut_clear(Vnfold& top, const Counts& before, int cut, int length)
+{
+    checker.note("clear cut by a %d-cycle reset %d cycles after its start", length, cut);
+
+    // start the clear
+    top.clear_labels = 1;
+    edge(top);
+    top.clear_labels = 0;
+    for (int cycle = 1; cycle < cut; ++cycle)
+        edge(top);
+    checker.expect(top.clear_busy, "clear_busy low %d cycles into the clear, before the reset", cut);
+
+    // reset part-way through
+    top.rst = 1;
+    for (int cycle = 0; cycle < length; ++cycle)
+        edge(top);
+    top.rst = 0;
+    top.eval();
+
+    // clear_busy low from the first cycle after the reset
+    const int watched = 400;
+    int busy = 0;
+    int first_busy = -1;
+    for (int cycle = 0; cycle < watched; ++cycle) {
+        if (top.clear_busy) {
+            ++busy;
+            if (first_busy < 0)
+                first_busy = cycle;
+        }
+        edge(top);
+    }
+    checker.expect(busy == 0, "clear_busy high in %d of the %d cycles after the reset, first in cycle %d after it",
+                   busy, watched, first_busy);
+
+    // The clear writes one label a cycle from label 0, so no label above cut can have been reached. Below
+    // that the zeroed labels form a prefix, and the first label after it may hold any count, because it can
+    // have been written at the reset.
+    Counts after = read_labels(top);
+    bool in_prefix = true;
+    int zeroed = 0;
+    int kept = 0;
+    int first_kept = -1;
+    for (int label = 0; label < labels; ++label) {
+        uint64_t was = before[label];
+        uint64_t now = after[label];
+        zeroed += was != 0 && now == 0;
+        if (was != 0 && now == was) {
+            ++kept;
+            if (first_kept < 0)
+                first_kept = label;
+        }
+        if (in_prefix && now == 0 && (was == 0 || label <= cut))
+            continue;
+        if (in_prefix) {
+            in_prefix = false;
+            if (label <= cut)
+                continue;
+        }
+        checker.expect(now == was, "label 0x%02x reads %llu after a reset %d cycles into the clear, expected its "
+                       "count %llu", label, (unsigned long long)now, cut, (unsigned long long)was);
+    }
+    if (first_kept >= 0)
+        checker.note("%d counted labels read 0 and %d kept their counts, the first kept label 0x%02x", zeroed, kept,
+                     first_kept);
+    else
+        checker.note("%d counted labels read 0 and none kept its count", zeroed);
+    return after;
+}
+
+// Labels with counts at and below a cut point and above it
+int counted(const Counts& counts, int from, int to)
+{
+    int found = 0;
+    for (int label = from; label <= to; ++label)
+        found += counts[label] != 0;
+    return found;
+}
+
+// A reset part-way through a label clear stops the clear, and a full clear afterwards zeroes every label
+void run_clear_reset()
+{
+    checker.begin("clear_reset");
+    Stimulus stimulus;
+    stimulus.seed = 71;
+    stimulus.ready_probability = 0.9;
+    sheave::Config& config = stimulus.config;
+    const std::vector<int> channel_of_slot = {1, 4, 6, 9, 10, 12, 13, 15};
+    set_slots(config, channel_of_slot, 0xFF);
+    for (int p = 0; p < pairs; ++p)
+        config.window[p] = 24000;
+
+    // groups of every size, and lone tags of every slot between them
+    unit::Random random(stimulus.seed);
+    std::vector<Offer>& tags = stimulus.tags;
+    int64_t time = (int64_t(1) << 44) - (int64_t(1) << 23);
+    for (int i = 0; i < 5000; ++i) {
+        time += random.chance(0.25) ? 80000 : static_cast<int64_t>(random.exponential(5000));
+        int channel = random.chance(0.85) ? channel_of_slot[random.below(slots)] : int(random.below(channels));
+        tags.push_back({time, uint8_t(channel), uint8_t(random.below(2)), 0});
+    }
+    schedule(tags, random, 0.002);
+
+    const int first_cut = 23;
+    const int second_cut = 58;
+    const int full_clear_limit = 300;
+    Outcome outcome = simulate(stimulus, [&](Vnfold& top, const Outcome& counted_run) {
+        const Counts& counts = counted_run.counts;
+        bool spread = counts[128] != 0 && counted(counts, 1, first_cut) >= 4 &&
+                      counted(counts, first_cut + 1, second_cut) >= 4 && counted(counts, second_cut + 1, 255) >= 4;
+        checker.expect(spread, "counted labels: %d in 0x01 to 0x%02x, %d in 0x%02x to 0x%02x and %d above, label "
+                       "0x80 at %llu; the case needs 4 in each range and label 0x80", counted(counts, 1, first_cut),
+                       first_cut, counted(counts, first_cut + 1, second_cut), first_cut + 1, second_cut,
+                       counted(counts, second_cut + 1, 255), (unsigned long long)counts[128]);
+
+        Counts left = cut_clear(top, counts, first_cut, 16);
+        cut_clear(top, left, second_cut, 1);
+
+        // a full clear, about 260 cycles
+        top.clear_labels = 1;
+        edge(top);
+        top.clear_labels = 0;
+        int cycles = 1;
+        while (top.clear_busy && cycles < 1000) {
+            edge(top);
+            ++cycles;
+        }
+        checker.expect(cycles <= full_clear_limit, "the full clear kept clear_busy high for %d cycles, expected "
+                       "about 260 and at most %d", cycles, full_clear_limit);
+        Counts cleared = read_labels(top);
+        for (int label = 0; label < labels; ++label)
+            checker.expect(cleared[label] == 0, "label 0x%02x reads %llu after a full clear", label,
+                           (unsigned long long)cleared[label]);
+        checker.note("full clear in %d cycles", cycles);
+    });
+    compare(stimulus, outcome);
+    checker.end();
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -435,6 +593,7 @@ int main(int argc, char** argv)
         {"overflow_run_wrap", [] { run_overflow_run("overflow_run_wrap", 17592169271196LL); }},
         {"overflow_run", [] { run_overflow_run("overflow_run", (int64_t(1) << 40) + 3); }},
         {"close_just_opened", run_close_just_opened},
+        {"clear_reset", run_clear_reset},
     };
     return unit::run_cases(checker, cases, argc, argv);
 }

@@ -775,14 +775,14 @@ std::vector<uint32_t> Host::read(uint32_t address, uint32_t count, uint32_t* sta
     return response.body;
 }
 
-void Host::post_write(uint32_t address, uint32_t value)
+void Host::post_write(uint32_t address, const std::vector<uint32_t>& values)
 {
-    if (address == 0x0004)
-        bench_.resets().domain_reset_written(value);
+    if (address == 0x0004 && !values.empty())
+        bench_.resets().domain_reset_written(values[0]);
     uint32_t tag = next_tag_;
     next_tag_ = next_tag_ % 15 + 1;
-    bench_.chip().reader().expect({op_write, tag, 1});
-    bench_.chip().send(write_packet(tag, address, {value}));
+    bench_.chip().reader().expect({op_write, tag, uint32_t(values.size())});
+    bench_.chip().send(write_packet(tag, address, values));
     ++posted_;
 }
 

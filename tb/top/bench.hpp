@@ -212,7 +212,8 @@ public:
 
     // Send a WRITE or READ without waiting for its response, as a host does while it stalls the stream.
     // collect() then returns the responses of every posted request in order.
-    void post_write(uint32_t address, uint32_t value);
+    void post_write(uint32_t address, uint32_t value) { post_write(address, std::vector<uint32_t>{value}); }
+    void post_write(uint32_t address, const std::vector<uint32_t>& values);
     void post_read(uint32_t address);
     void post_hist_read(uint32_t histogram, uint32_t first, uint32_t bins);
     // forget the posted requests, whose responses a reconnect has lost

@@ -1655,6 +1655,260 @@ Case core_reset_eager_case()
     return spec;
 }
 
+using LabelCounts = std::array<uint64_t, sheave::labels>;
+
+// Every label count, low word then the latched high word
+LabelCounts read_label_counts(Flow& flow)
+{
+    LabelCounts counts{};
+    for (int first = 0; first < sheave::labels; first += 64) {
+        std::vector<uint32_t> words = flow.host().read(address::label_base + 2 * first, 128);
+        for (int i = 0; i < 64; ++i)
+            counts[first + i] = uint64_t(words[2 * i + 1] & 0xFFFF) << 32 | words[2 * i];
+    }
+    return counts;
+}
+
+// Times at which the core takes a CONTROL write from the request crossing, its reset asserts and ends, and it
+// takes the first READ of STATUS after that, from the probes of the reset monitor
+struct CoreResetTiming {
+    Probe reset, valid, ready, data;
+    bool probed = false;
+    Picoseconds control = 0;
+    Picoseconds asserted = 0;
+    Picoseconds released = 0;
+    Picoseconds status_read = 0;
+    Picoseconds until = 0;
+};
+
+constexpr double core_period_ns = 1000.0 / 150.0;
+
+double core_cycles(Picoseconds from, Picoseconds to)
+{
+    return static_cast<double>(to - from) / 1000.0 / core_period_ns;
+}
+
+// Sample the probes every nanosecond, which sees every phase of the core clock
+void sample_core_reset(Scheduler& scheduler, const std::shared_ptr<CoreResetTiming>& timing)
+{
+    CoreResetTiming& watch = *timing;
+    Picoseconds now = scheduler.now();
+    bool taken = (watch.valid.read() & 1) && (watch.ready.read() & 1);
+    uint64_t word = watch.data.read();
+    uint32_t operation = static_cast<uint32_t>(word >> 60);
+    uint32_t where = static_cast<uint32_t>(word >> 32) & 0xFFFF;
+    bool reset = watch.reset.read() & 1;
+    if (watch.control == 0) {
+        if (taken && operation == op_write && where == address::control)
+            watch.control = now;
+    } else if (watch.asserted == 0) {
+        if (reset)
+            watch.asserted = now;
+    } else if (watch.released == 0) {
+        if (!reset)
+            watch.released = now;
+    } else if (taken && operation == op_read && where == address::status) {
+        watch.status_read = now;
+        return;
+    }
+    if (now < watch.until)
+        scheduler.at(now + ps_per_ns, [&scheduler, timing] { sample_core_reset(scheduler, timing); });
+}
+
+std::shared_ptr<CoreResetTiming> watch_core_reset(Flow& flow, double for_us)
+{
+    auto timing = std::make_shared<CoreResetTiming>();
+    timing->probed = find_probe("core_reset", "rst", timing->reset) &&
+                     find_probe("request_crossing", "read_valid", timing->valid) &&
+                     find_probe("request_crossing", "read_ready", timing->ready) &&
+                     find_probe("request_crossing", "read_data", timing->data);
+    if (!timing->probed)
+        return timing;
+    Scheduler& scheduler = flow.bench().scheduler();
+    timing->until = scheduler.now() + from_ns(for_us * 1000);
+    scheduler.at(scheduler.now() + ps_per_ns, [&scheduler, timing] { sample_core_reset(scheduler, timing); });
+    return timing;
+}
+
+// A clear zeroes label k no earlier than k + 3 core cycles after its CONTROL word is applied. The reset asserts
+// seven core cycles after the response of the DOMAIN_RESET word, two words later in the same WRITE, has entered
+// the response crossing, and nothing bounds the passage of those words but the bridge's one word a bridge cycle.
+// The case allows 64 core cycles from the CONTROL word to the reset, more than twice the 24 that the probes see,
+// and checks the probed figure, so every label above 64 must keep its count.
+constexpr int label_clear_reach = 64;
+
+// STATUS shows the units as they were three or four cycles before, and a clear runs for 256 labels
+constexpr int status_read_limit = 250;
+
+// A label clear cut by a core-domain reset, after the first segment: STATUS bit 12 clear in the first READ after
+// the reset, the labels that the clear reached zeroed in label order and the others kept, then the state after
+// bring-up again and a clear that zeroes every label
+void cut_label_clear(Flow& flow)
+{
+    LabelCounts before = read_label_counts(flow);
+    uint64_t failed = 0;
+    int above = 0;
+    for (int label = 0; label < sheave::labels; ++label) {
+        if (before[label] != flow.prediction().label[label] && ++failed <= 10)
+            flow.mismatch("label %d: expected %" PRIu64 " before the cut clear, got %" PRIu64, label,
+                          flow.prediction().label[label], before[label]);
+        if (label > label_clear_reach && before[label] != 0)
+            ++above;
+    }
+    flow.note_check("label counts before the cut clear", sheave::labels, failed);
+
+    // labels above the clear's reach must hold counts, or the case checks nothing
+    flow.note_check("counted labels above the clear's reach", 1, above == 0 ? 1 : 0);
+    if (above == 0)
+        flow.mismatch("no label above %d holds a count before the cut clear", label_clear_reach);
+    Log::get().note("labels: %d above %d hold counts before the cut clear, label 128 %" PRIu64 ", label 192 %" PRIu64,
+                    above, label_clear_reach, before[128], before[192]);
+
+    // clear, refused STATUS word and core reset in one WRITE, and a READ of STATUS right behind it
+    Log::get().note("host: one WRITE of the label clear to CONTROL, a word to STATUS and DOMAIN_RESET bit 6, and a "
+                    "READ of STATUS right behind it");
+    auto timing = watch_core_reset(flow, 20);
+    double reset_us = flow.g_us(flow.host().now());
+    Picoseconds sent = flow.host().now();
+    flow.bench().resets().domain_reset_written(1u << 6);
+    flow.host().post_write(address::control, {control::clear_labels, 0, 1u << 6});
+    flow.host().post_read(address::status);
+    std::vector<Response> responses = flow.host().collect(200);
+
+    failed = 0;
+    if (responses.size() != 2 || responses[0].status != 3 || responses[1].status != 0 ||
+        responses[1].body.size() != 1) {
+        ++failed;
+        flow.mismatch("%zu responses to the WRITE and the READ, expected status 3 for the STATUS word and a READ of "
+                      "one word", responses.size());
+    } else {
+        uint32_t status = responses[1].body[0];
+        if (status & status::clear_busy) {
+            ++failed;
+            flow.mismatch("STATUS %08x in the first READ after the core reset, bit 12 set by a clear that the reset "
+                          "should have stopped", status);
+        }
+        if (status & (status::running | status::upper_valid)) {
+            ++failed;
+            flow.mismatch("STATUS %08x in the first READ after the core reset, expected stopped with the upper counts "
+                          "not valid", status);
+        }
+        Log::get().note("host: STATUS %08x after the core reset, answered %.2f us after the WRITE was sent", status,
+                        to_us(responses[1].time - sent));
+    }
+    flow.note_check("STATUS right after a core reset in a label clear", 2, failed);
+
+    // clear and reset as the probes saw them
+    failed = 0;
+    if (!timing->probed || timing->status_read == 0) {
+        failed += 2;
+        flow.mismatch("the probes of the core reset and the request crossing %s, so the clear's reach is unchecked",
+                      timing->probed ? "did not see the reset and the READ" : "are missing");
+    } else {
+        double into_clear = core_cycles(timing->control, timing->asserted);
+        double status_after = core_cycles(timing->released, timing->status_read);
+        Log::get().note("core: reset asserted %.1f core cycles after the CONTROL word was taken, for %.1f cycles; "
+                        "STATUS read %.1f cycles after the reset ended",
+                        into_clear, core_cycles(timing->asserted, timing->released), status_after);
+        if (into_clear > label_clear_reach) {
+            ++failed;
+            flow.mismatch("the core reset came %.1f core cycles after the CONTROL word, beyond the %d that the "
+                          "case allows the clear", into_clear, label_clear_reach);
+        }
+
+        // A READ after a whole clear's length would find bit 12 clear even if the reset had not stopped the clear.
+        if (status_after > status_read_limit) {
+            ++failed;
+            flow.mismatch("the core took the READ of STATUS %.1f core cycles after the reset, later than the %d "
+                          "in which a clear would still run", status_after, status_read_limit);
+        }
+    }
+    flow.note_check("core reset and READ within the clear's length", 2, failed);
+
+    // every board rejoins after the reset
+    for (int board = 0; board < 4; ++board) {
+        ExpectedGap join;
+        join.board = board;
+        join.kind = 1;
+        join.from_us = reset_us - 1;
+        join.to_us = reset_us + 40;
+        flow.add_gap(join);
+        ExpectedGap death = join;
+        death.kind = 0;
+        death.causes = 0x3F;
+        death.required = false;
+        flow.add_gap(death);
+    }
+
+    // The zeroed labels form a prefix, and the first label after it may hold any count, because it can have been
+    // written at the reset. No label above the reach may change.
+    LabelCounts after = read_label_counts(flow);
+    failed = 0;
+    bool in_prefix = true;
+    int zeroed = 0;
+    int kept = 0;
+    int first_kept = -1;
+    for (int label = 0; label < sheave::labels; ++label) {
+        uint64_t was = before[label];
+        uint64_t now = after[label];
+        zeroed += was != 0 && now == 0;
+        if (was != 0 && now == was) {
+            ++kept;
+            if (first_kept < 0)
+                first_kept = label;
+        }
+        if (in_prefix && now == 0 && (was == 0 || label <= label_clear_reach))
+            continue;
+        if (in_prefix) {
+            in_prefix = false;
+            if (label <= label_clear_reach)
+                continue;
+        }
+        if (now != was && ++failed <= 10)
+            flow.mismatch("label %d reads %" PRIu64 " after the core reset, expected its count %" PRIu64
+                          " before the cut clear", label, now, was);
+    }
+    Log::get().note("labels: %d counted labels read 0 after the cut clear and %d kept their counts, the first kept "
+                    "label %d (-1 for none)", zeroed, kept, first_kept);
+    flow.note_check("labels after a label clear cut by a core reset", sheave::labels, failed);
+
+    // back to the state after bring-up, with a clear that zeroes every label
+    flow.host().wait_status(status::pipeline_idle, status::pipeline_idle, 100, "stopped after the core reset");
+    flow.write_configuration();
+    flow.host().write_ok(address::control, control::restart_calibration);
+    flow.host().write_ok(address::control, control::clear_histograms | control::clear_labels);
+    flow.host().wait_status(status::clear_busy | status::upper_valid, status::upper_valid, 20000,
+                            "clear after the core reset");
+    LabelCounts cleared = read_label_counts(flow);
+    failed = 0;
+    for (int label = 0; label < sheave::labels; ++label)
+        if (cleared[label] != 0 && ++failed <= 10)
+            flow.mismatch("label %d reads %" PRIu64 " after a clear", label, cleared[label]);
+    flow.note_check("labels after the clear that follows the reset", sheave::labels, failed);
+    flow.prediction().label.fill(0);
+    std::fill(flow.prediction().histogram.begin(), flow.prediction().histogram.end(), 0);
+    flow.host().wait_status(0xF00, 0xF00, 60, "boards joining after the core reset");
+}
+
+// A label clear cut by a core-domain reset: after a segment, one WRITE starts a label clear, writes STATUS, which is
+// refused, and resets the core domain a few dozen core cycles into the clear. A clear and a full segment follow.
+Case core_reset_label_clear_case()
+{
+    Case spec = short_case();
+    spec.name = "reset_core_label_clear";
+    spec.title = "label clear, STATUS and DOMAIN_RESET bit 6 in one WRITE after a segment, then a clear and a full "
+                 "segment";
+    spec.ci = false;
+    spec.limit_us = 40000;
+    Segment second = following_segment(spec.segments[0], 20261224);
+    second.crc_errors.clear();
+    second.stalls.clear();
+    second.clear_counters = true;
+    second.before_epoch = cut_label_clear;
+    spec.segments.push_back(second);
+    return spec;
+}
+
 // Review of the board floor: the traffic and board latency of floor_margin with L set exactly 55 ticks above
 // BOARD LATENCY, the margin that the LATENCY register asks for. L is set from the board's join after the epoch,
 // while stopped, because the latency is the smallest offset over the 16 joining frames and moves by a tick or two
@@ -2964,6 +3218,7 @@ std::vector<Case> all_cases()
     // planned cases of the reset and floor review
     cases.push_back(core_reset_epoch_case());
     cases.push_back(core_reset_eager_case());
+    cases.push_back(core_reset_label_clear_case());
     cases.push_back(floor_margin_rule_case());
 
     // time records, BIN_SHIFT, windows at the run and epochs in the dark periods

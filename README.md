@@ -110,7 +110,7 @@ of a routed design was made, and no ECO script exists.
 | Synchronizer inputs | `make sync-check` (in CI) passes at f408095: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
 | Top-level cases | `make regression` runs 48 cases; in the release run of f408095 46 pass, floor_margin fails as a listed miss (Known issues 8) and floor_margin_rule failed its premise, L exactly 55 ticks above a latency that read 407 ticks before the epoch and 408 after it, with no tag late; d62daaf sets L from the join after the epoch, and the case passes there (408 ticks, L 463, no tag late); reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
 | Full-length cases (outside CI) | all seven pass in the release run of f408095: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
-| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_reference_epoch and reset_core_unplugged pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
+| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_core_label_clear, reset_reference_epoch and reset_core_unplugged pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
 | Line coverage (outside CI) | 98.6% of 3,944 lines over 43 cases in the release run of f408095 (`make coverage`, which exits non-zero because floor_margin and floor_margin_rule failed there; per file and the 24 uncovered groups in runs/2026-12-22-release-f408095); runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the groups of f408095 were not compared with them line by line |
 | Netlist smoke test (outside CI) | passes in the release run of f408095: the short case on the synthesized netlist, with the block RAM model's output registers (1,217 s) |
 | Four-state run after reset (outside CI) | passes in the release run of f408095 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |

@@ -148,6 +148,7 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `reset_core_unplugged` | `reset_core` with board 2 unplugged, its link clock stopped, from 5 us before the core reset to 15 us after it |
 | `reset_core_epoch` | before the first segment, one WRITE from CONTROL of the epoch request, a word to STATUS (status 3) and DOMAIN_RESET bit 6; STATUS bit 1 clear for 30 us after the reset whether or not the epoch takes place, then a new request, every board joining and a segment checked in full |
 | `reset_core_eager` | `reset_core` with two READs posted right behind the DOMAIN_RESET write, then a second core reset whose packet has a word to 0x0005 behind bit 6, and a third segment checked in full; every request must be answered by the restarted core (fails on b11fd78, see below) |
+| `reset_core_label_clear` | after a segment, one WRITE of the label clear to CONTROL, a word to STATUS (status 3) and DOMAIN_RESET bit 6, with a READ of STATUS right behind it; STATUS bit 12 clear in that READ, the labels that the clear reached zeroed in label order and every label above 64 kept, then a clear that zeroes every label and a second segment checked in full |
 | `floor_margin_rule` | the traffic of `floor_margin` with L exactly 55 ticks above BOARD LATENCY of board 0; no tag may be late |
 | `time_record_bound` | no board plugged and an epoch 20 us after the SDRAM is ready; every time record that reaches the SDRAM pins must lie at or below the floor G - L of that moment, and each one due must be written (fails on b819f15, see below) |
 | `bin_shift_above` | BIN_SHIFT written as 16, 17, 100 and 0x100 must read 12 each time, and the `short` traffic is binned with k = 12 (fails on b819f15) |
@@ -165,6 +166,7 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | tb/cdc `write_stopped_16` | `write_stopped_256` with the FIFO of `read_stopped_16` (fails on b819f15, CI) |
 | tb/cdc `read_stopped_frame` | `read_stopped_256` in the form of a frame FIFO: registered valid, depth 16, 125 MHz to 150 MHz, each side active every second cycle (fails on b819f15, CI) |
 | tb/cdc `write_stopped_frame` | `write_stopped_256` with the FIFO of `read_stopped_frame`, as on an unplugged link (fails on b819f15, CI) |
+| tb/nfold `clear_reset` | a 16-cycle reset 23 cycles into a label clear and a 1-cycle reset 58 cycles into the next; `clear_busy` low in the 400 cycles from the first after each reset, the zeroed labels a prefix and every label above the cut kept, then a full clear within 300 cycles that zeroes every label (CI) |
 
 A reset monitor in the testbench probes the reset synchronizers of all eight domains and both ports of every
 crossing FIFO: the four frame FIFOs, the record, upper request, upper response and stream crossings, and the
@@ -287,6 +289,30 @@ passes no request after a word that sets bit 6 until its side of the request cro
 (the bridge of 1334f5f with its header step held as well, run through `SHEAVE_RTL_ROOT`), and the posted READs were
 answered 2.5 us after the write. The bridge of 1334f5f alone took the next header during the hold and stopped the
 simulation on its own assertion that no request passes while a core reset is pending.
+
+In `reset_core_label_clear` the first segment is that of `short`. Once it has been checked, before the second
+segment's epoch, the host reads every label count, which must match the model, and then sends one WRITE of CONTROL
+0x08, a word to STATUS and DOMAIN_RESET bit 6, with a READ of STATUS posted right behind it. The clear starts three
+core cycles after its CONTROL word is applied and zeroes one label a cycle from label 0, so it cannot reach a label
+above the number of core cycles between that word and the reset. Nothing in the specification bounds that time but
+the bridge's one word a bridge cycle, so the case allows 64 core cycles and checks the figure through the probes
+of the reset monitor. Every label must then read its count from before the clear or 0, the labels that read 0 must
+form a prefix, the first label after it may hold any count, because it can have been written at the reset, and
+every label above 64 must keep its count. The READ must find STATUS bit 12 clear and the upper counts not valid,
+and the case fails unless the core takes it within 250 core cycles of the reset's end, since after a whole clear's
+length bit 12 would be clear even if the reset had not stopped the clear. The host then writes the configuration
+again, restarts the calibration, clears the histograms and labels, requires every label to read 0, waits for every
+board to rejoin, and runs the second segment, which is checked in full.
+
+In the run that added the case the reset asserted 24 core cycles after the core took the CONTROL word, and 12
+counted labels read 0 with label 14 the first that kept its count. 45 labels above 64 held counts, 128 and 192
+among them. The core took the READ of STATUS 128 core cycles after the reset ended, because the register unit loads
+the reset values of its shadow registers for 128 cycles before it takes a request, and STATUS read 0x00002004. A
+fault that keeps bit 12 set for less than that after a core reset therefore passes this case, and only tb/nfold
+`clear_reset`, which watches `clear_busy` in every cycle, would find it. The label check allows the clear to run
+to label 64, about 50 labels beyond where it stopped. The case simulates 7.5 ms and takes 85 to 101 s of wall
+time, so it stays out of CI with the other core-reset cases, and tb/nfold `clear_reset` checks the same rule in
+CI.
 
 `floor_margin_rule` reads BOARD LATENCY of board 0 once it has joined after the epoch and, while stopped, sets L
 55 ticks above it. As its premise it checks that the latency is unchanged at the end, between 396 and 416 ticks, so
@@ -475,7 +501,8 @@ testbench of the commit that last changed each case, on the RTL of b819f15 or on
 rows are the RTL of b819f15 itself, on which those cases fail. The two rows of the stream bound's valid flag were
 planted in copies of the RTL of 821da24. The rows of `cal_restart_run` and `delay_lowered_run` were run with the
 testbench that added the cases, on the RTL of 35ff0c7 or, for copies of the cases, on that of 1912edc. The rows of
-`epoch_repeat` were run with the testbench that added the case.
+`epoch_repeat` were run with the testbench that added the case. The rows of a label clear cut by a core reset were run with
+the testbench that added them, on a copy of the RTL of dfcf33a with the fault planted or on copies of the cases.
 
 | Check | Bad input | Case | Result |
 |---|---|---|---|
@@ -528,6 +555,11 @@ testbench that added the cases, on the RTL of 35ff0c7 or, for copies of the case
 | time records due are written | the tag filter never takes a bound, in a copy of the RTL of b819f15 | `time_record_bound` | 0 time records written since the epoch, 2 due |
 | premise of `window_at_run` | WINDOW[0] written as 0 at the run in a copy of the case | `window_at_run` | 1 group of label 3 predicted, fewer than 100 |
 | premise of `power_up_epoch` | the request sent 3 us after the reset release in a copy of the case | `power_up_epoch` | answered at 4.226 us, after `ref_out` started at 2.785 us |
+| STATUS bit 12 and the labels after a core reset in a label clear | the N-fold clear sequencer keeps its running flag through a reset, so the clear starts again from label 0 | `reset_core_label_clear` | STATUS 00001004 in the READ 128 core cycles after the reset, and all 45 counted labels above 64 read 0 |
+| `clear_busy` and the labels after a reset in a label clear | the same | tb/nfold `clear_reset` | `clear_busy` high in 259 of the 400 cycles after the reset, from the first, and every counted label from 0x18 on read 0 (205 of 50,986 checks missed) |
+| premises of `reset_core_label_clear` | the reach raised to 250 and the READ limit lowered to 100 core cycles in a copy of the case | `reset_core_label_clear` | no label above 250 holds a count, and the READ of STATUS taken 127.9 core cycles after the reset |
+| reach of the clear and labels after the clear that follows the reset | the reach lowered to 16 core cycles, and the clear after the reset without CONTROL bit 3, in a copy of the case | `reset_core_label_clear` | the reset 24.0 core cycles after the CONTROL word, and labels from 14 on still at their counts after that clear |
+| premises and full clear of tb/nfold `clear_reset` | in copies of the case: 300 counted labels above 0x3a asked for and the full clear allowed 250 cycles; the first reset 300 cycles into the clear; the full clear left out | tb/nfold `clear_reset` | the label spread and the 260-cycle clear missed; `clear_busy` low before the reset; labels from 0x36 on not zeroed |
 | one death and one join after a link stop | the RTL of b819f15 | `clock_stop_rejoin` | 9 us from 25 and 25.8 us and 11 us from 26.6 us: dead again with cause 10 1.3, 1.7 and 0.3 us after the join |
 | every tag of a rejoined board accepted | the RTL of b819f15 | `clock_stop_rejoin` | 336 of 437, 336 of 439 and 348 of 429 tags accepted in the same three stops |
 | no tag late at the margin with DELAY -2^19 or 2^19 - 1 | the RTL of b819f15 | `floor_delay` | CHANNEL LATE 61 of 61 on channels 8 and 9 |
