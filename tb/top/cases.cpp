@@ -1898,7 +1898,7 @@ Case core_reset_label_clear_case()
     spec.name = "reset_core_label_clear";
     spec.title = "label clear, STATUS and DOMAIN_RESET bit 6 in one WRITE after a segment, then a clear and a full "
                  "segment";
-    spec.ci = false;
+    spec.ci = true;
     spec.limit_us = 40000;
     Segment second = following_segment(spec.segments[0], 20261224);
     second.crc_errors.clear();

@@ -22,7 +22,7 @@ Yices, g++ 12 and Python 3. Outside CI, `make model` also needs the Debian packa
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator `-Wall` and Yosys read_slang lint of the whole design and of the block RAM model |
-| `make test` | model unit tests, unit testbenches (frame store included), the crossing FIFO proofs and its testbench with a stopped clock, the top-level cases `short` and `reset_bridge`, the flow, timing report and synchronizer checks with their planted failures, and the block RAM model against the wrapper |
+| `make test` | model unit tests, unit testbenches (frame store included), the crossing FIFO proofs and its testbench with a stopped clock, the top-level cases `short`, `reset_bridge` and `reset_core_label_clear`, the flow, timing report and synchronizer checks with their planted failures, and the block RAM model against the wrapper |
 | `make synth` | synthesis of the whole design with `synth_ecp5 -nowidelut` |
 | `make sync-check` | fails when the first flop of a synchronizer in the synthesized netlist takes its input from anything but a flop (scripts/sync_check.py, about 5 s) |
 | `make pack` | pin and bank check, then `nextpnr-ecp5 --pack-only` with the real constraints |
@@ -47,9 +47,9 @@ The CI test command is:
     make -j4 ci
 
 It lints, runs the model's unit tests, the unit testbenches, the crossing FIFO proofs, the
-top-level cases `short` and `reset_bridge`, the flow, timing report and synchronizer checks and the
-block RAM model test, synthesizes the whole design, checks its synchronizer inputs, packs it, and
-checks that every planted fault is caught.
+top-level cases `short`, `reset_bridge` and `reset_core_label_clear`, the flow, timing report and
+synchronizer checks and the block RAM model test, synthesizes the whole design, checks its
+synchronizer inputs, packs it, and checks that every planted fault is caught.
 On a clean clone with an empty HOME it took 641 s at 0071248, beside a full-size run.
 
 The synchronizer check finds the synchronizers by what synthesis keeps of them: the stages wires
@@ -110,7 +110,7 @@ of a routed design was made, and no ECO script exists.
 | Synchronizer inputs | `make sync-check` (in CI) passes at f408095: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
 | Top-level cases | `make regression` runs 48 cases; in the release run of f408095 46 pass, floor_margin fails as a listed miss (Known issues 8) and floor_margin_rule failed its premise, L exactly 55 ticks above a latency that read 407 ticks before the epoch and 408 after it, with no tag late; d62daaf sets L from the join after the epoch, and the case passes there (408 ticks, L 463, no tag late); reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
 | Full-length cases (outside CI) | all seven pass in the release run of f408095: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
-| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_core_label_clear, reset_reference_epoch and reset_core_unplugged pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
+| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_core_label_clear (in CI), reset_reference_epoch and reset_core_unplugged pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
 | Line coverage (outside CI) | 98.6% of 3,944 lines over 43 cases in the release run of f408095 (`make coverage`, which exits non-zero because floor_margin and floor_margin_rule failed there; per file and the 24 uncovered groups in runs/2026-12-22-release-f408095); runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the groups of f408095 were not compared with them line by line |
 | Netlist smoke test (outside CI) | passes in the release run of f408095: the short case on the synthesized netlist, with the block RAM model's output registers (1,217 s) |
 | Four-state run after reset (outside CI) | passes in the release run of f408095 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |

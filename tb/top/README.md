@@ -12,7 +12,7 @@ records and counters from the tags that the boards actually sent.
     tb/top/run.sh CASE [BUILDDIR]
 
 `CASE` is the name of one case, several names in one quoted argument, `ci` for every case marked for CI, or
-`all`. `make test` runs `short` and `reset_bridge`. The
+`all`. `make test` runs `short`, `reset_bridge` and `reset_core_label_clear`. The
 build directory defaults to `build/tb-top`. The script verilates the design with `INIT_CYCLES` 500 (5 us
 instead of 200 us), caches that build under a hash of the design files and options, builds the model
 library and the testbench, runs the self-test of the board, bridge chip and SDRAM models, and then runs each
@@ -148,7 +148,7 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `reset_core_unplugged` | `reset_core` with board 2 unplugged, its link clock stopped, from 5 us before the core reset to 15 us after it |
 | `reset_core_epoch` | before the first segment, one WRITE from CONTROL of the epoch request, a word to STATUS (status 3) and DOMAIN_RESET bit 6; STATUS bit 1 clear for 30 us after the reset whether or not the epoch takes place, then a new request, every board joining and a segment checked in full |
 | `reset_core_eager` | `reset_core` with two READs posted right behind the DOMAIN_RESET write, then a second core reset whose packet has a word to 0x0005 behind bit 6, and a third segment checked in full; every request must be answered by the restarted core (fails on b11fd78, see below) |
-| `reset_core_label_clear` | after a segment, one WRITE of the label clear to CONTROL, a word to STATUS (status 3) and DOMAIN_RESET bit 6, with a READ of STATUS right behind it; STATUS bit 12 clear in that READ, the labels that the clear reached zeroed in label order and every label above 64 kept, then a clear that zeroes every label and a second segment checked in full |
+| `reset_core_label_clear` | after a segment, one WRITE of the label clear to CONTROL, a word to STATUS (status 3) and DOMAIN_RESET bit 6, with a READ of STATUS right behind it; STATUS bit 12 clear in that READ, the labels that the clear reached zeroed in label order and every label above 64 kept, then a clear that zeroes every label and a second segment checked in full (CI) |
 | `floor_margin_rule` | the traffic of `floor_margin` with L exactly 55 ticks above BOARD LATENCY of board 0; no tag may be late |
 | `time_record_bound` | no board plugged and an epoch 20 us after the SDRAM is ready; every time record that reaches the SDRAM pins must lie at or below the floor G - L of that moment, and each one due must be written (fails on b819f15, see below) |
 | `bin_shift_above` | BIN_SHIFT written as 16, 17, 100 and 0x100 must read 12 each time, and the `short` traffic is binned with k = 12 (fails on b819f15) |
@@ -311,8 +311,7 @@ the reset values of its shadow registers for 128 cycles before it takes a reques
 fault that keeps bit 12 set for less than that after a core reset therefore passes this case, and only tb/nfold
 `clear_reset`, which watches `clear_busy` in every cycle, would find it. The label check allows the clear to run
 to label 64, about 50 labels beyond where it stopped. The case simulates 7.5 ms and takes 85 to 101 s of wall
-time, so it stays out of CI with the other core-reset cases, and tb/nfold `clear_reset` checks the same rule in
-CI.
+time. It runs in CI beside `short` and `reset_bridge`, and so does tb/nfold `clear_reset`.
 
 `floor_margin_rule` reads BOARD LATENCY of board 0 once it has joined after the epoch and, while stopped, sets L
 55 ticks above it. As its premise it checks that the latency is unchanged at the end, between 396 and 416 ticks, so
