@@ -50,7 +50,7 @@ It lints, runs the model's unit tests, the unit testbenches, the crossing FIFO p
 top-level cases `short`, `reset_bridge` and `reset_core_label_clear`, the flow, timing report and
 synchronizer checks and the block RAM model test, synthesizes the whole design, checks its
 synchronizer inputs, packs it, and checks that every planted fault is caught.
-On a clean clone with an empty HOME it took 641 s at 0071248, beside a full-size run.
+On a clean clone with an empty HOME it took 702 s at a37a211.
 
 The synchronizer check finds the synchronizers by what synthesis keeps of them: the stages wires
 of each sync_bits instance beside its clk, in and out wires, and the async_reg wires and source
@@ -105,23 +105,24 @@ of a routed design was made, and no ECO script exists.
 | Specification, interface, review table, hand-off | written; doc/implementation.rst holds the pin and bank plan, the clock and reset plans and the floorplan; design_review.rst holds the architecture review, the second review, the pair unit rebuild's review (seven rows) and the review of the domain resets and the board floor (six rows, each with its fix and test) |
 | Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (release run of f408095); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
 | Model unit tests | 45 pass (release run of f408095, in CI) |
-| Unit testbenches | merge 9, pairs 18, N-fold 9, channel 9, frame store 4, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (release run of f408095, in CI) |
+| Unit testbenches | merge 9, pairs 18, N-fold 9, channel 9, frame store 4, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (release run of f408095, in CI); the tenth N-fold case, clear_reset, passes in CI at a37a211 |
 | Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain form and for the registered-valid form with the direct read that the frame crossing uses (eight tasks, in CI; 651 s beside the other release pieces of f408095), with a write side that refuses and a read side that shows nothing from the third edge after the other side's reset, with or without the other clock |
 | Synchronizer inputs | `make sync-check` (in CI) passes at f408095: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
-| Top-level cases | `make regression` runs 48 cases; in the release run of f408095 46 pass, floor_margin fails as a listed miss (Known issues 8) and floor_margin_rule failed its premise, L exactly 55 ticks above a latency that read 407 ticks before the epoch and 408 after it, with no tag late; d62daaf sets L from the join after the epoch, and the case passes there (408 ticks, L 463, no tag late); reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
+| Top-level cases | `make regression` runs 49 cases at a37a211, which adds reset_core_label_clear; in the release run of f408095, of 48 cases, 46 pass, floor_margin fails as a listed miss (Known issues 8) and floor_margin_rule failed its premise, L exactly 55 ticks above a latency that read 407 ticks before the epoch and 408 after it, with no tag late; d62daaf sets L from the join after the epoch, and the case passes there (408 ticks, L 463, no tag late); reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
 | Full-length cases (outside CI) | all seven pass in the release run of f408095: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
-| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_core_label_clear (in CI), reset_reference_epoch and reset_core_unplugged pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
+| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_core_label_clear (in CI, at a37a211), reset_reference_epoch and reset_core_unplugged pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
 | Line coverage (outside CI) | 98.6% of 3,944 lines over 43 cases in the release run of f408095 (`make coverage`, which exits non-zero because floor_margin and floor_margin_rule failed there; per file and the 24 uncovered groups in runs/2026-12-22-release-f408095); runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the groups of f408095 were not compared with them line by line |
 | Netlist smoke test (outside CI) | passes in the release run of f408095: the short case on the synthesized netlist, with the block RAM model's output registers (1,217 s) |
 | Four-state run after reset (outside CI) | passes in the release run of f408095 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
 | Lint, synthesis, pack with every pin | pass; at f408095 36,508 LUT4, 10,516 CCU2C, 61,248 FF, 205 of 208 DP16KD, and after packing 71,444 logic cells (85%) and 61,024 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell |
-| Planted faults | 4 of 4 run rows caught in CI (rows 1, 4, 5 and 6), row 2 shown equivalent; row 3 left the table when its line was removed |
+| Planted faults | 5 of 5 run rows caught in CI at a37a211 (rows 1, 4, 5, 6 and 7), row 2 shown equivalent; row 3 left the table when its line was removed |
 | Unit timing out of context | 10 of 11 units meet their targets in the release run of f408095, seed 1, the link unit's core side at 210.5 MHz; the pair unit reaches 193.0 MHz against 200 (Known issues 3). Apart from that run, the link unit's core side reaches 216.5, 215.3 and 201.9 MHz on seeds 1 to 3 at 2c347d3 (runs/2026-12-22-board-unit-settle), and the register unit 216.2, 220.0 and 218.1 at ccf99e7 |
 | Whole design place and route | at c202de8 seeds 1 (committed), 2 and 4 routed, in 3,777, 2,502 and 2,221 passes, and packed their bitstreams, with no hold violation; core_clk 50.8, 50.2 and 50.4 MHz against 150, the bridge clock 59.1, 52.6 and 54.7 against 100, the SDRAM clock 72.0, 82.0 and 93.8 against 100, ref_clk met, two or three of the four link clocks met on each seed and the others at 111.8 to 123.5 against 125; every path between two clocks lies within its bound on all 16 pairs (worst core to SDRAM, 4.03 to 4.74 ns against 6.67), with the wires to the hold pairs' asynchronous set listed apart, the longest 9.38 to 10.68 ns. Seeds 3, 5 and 6 were stopped by hand at 57, 52 and 40 overused wires at best, 36 minutes before the run's limit (runs/2026-12-23-full-c202de8; Known issues 2). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
 | External timing budgets | the SDRAM budget closes on its assumed figures (smallest margin the read data hold, 0.35 ns); the bridge setups close and its input hold is open by 2.75 ns (Known issues 5); both were computed with the routed pin wires of 4258b18 |
 
-The CI test command passed on a clean clone with an empty HOME in 641 s at 0071248, beside the
-full-size run of c202de8; its RTL, testbenches and flow are those of the commits named above.
+The CI test command passed on a clean clone with an empty HOME in 702 s at a37a211. The RTL and
+flow of a37a211 are those of the commits named above; a37a211 adds test cases, a fault row and
+specification text.
 
 ## Known issues
 
@@ -223,7 +224,11 @@ full-size run of c202de8; its RTL, testbenches and flow are those of the commits
     its bank cannot be reached from the pins, so only tb/sdram covers it. quiet_channel passes with
     either history validity rule removed, because at the pins either rule alone empties the channel
     in time; each rule alone fails unit cases of tb/pairs. In reset_core_eager the word behind bit 6
-    addresses an unmapped register, so it cannot show which core served it.
+    addresses an unmapped register, so it cannot show which core served it. In
+    reset_core_label_clear the core takes the first READ 128 core cycles after the reset ends, so a
+    clear-busy flag that outlives the reset by less than that passes at the pins (tb/nfold
+    `clear_reset` watches every cycle); the case lets the cut clear reach label 64 where it stopped
+    at label 14, and it needs the RTL probes, so it cannot run on the netlist.
 12. The model does not predict gap records, carries, board counters or high-water marks; the
     testbench checks them against bounds from the specification. No CI case reaches the SDRAM carry
     write of the upper counts; full_hammer does.
