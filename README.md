@@ -108,7 +108,7 @@ of a routed design was made, and no ECO script exists.
 | Unit testbenches | merge 9, pairs 18, N-fold 9, channel 9, frame store 4, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (release run of f408095, in CI); the tenth N-fold case, clear_reset, passes in CI at a37a211 |
 | Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain form and for the registered-valid form with the direct read that the frame crossing uses (eight tasks, in CI; 651 s beside the other release pieces of f408095), with a write side that refuses and a read side that shows nothing from the third edge after the other side's reset, with or without the other clock |
 | Synchronizer inputs | `make sync-check` (in CI) passes at f408095: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
-| Top-level cases | `make regression` runs 49 cases at a37a211, which adds reset_core_label_clear; in the release run of f408095, of 48 cases, 46 pass, floor_margin fails as a listed miss (Known issues 8) and floor_margin_rule failed its premise, L exactly 55 ticks above a latency that read 407 ticks before the epoch and 408 after it, with no tag late; d62daaf sets L from the join after the epoch, and the case passes there (408 ticks, L 463, no tag late); reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
+| Top-level cases | `make regression` runs 49 cases; at 51324b4 48 pass and floor_margin fails as a listed miss (Known issues 8), floor_margin_rule and reset_core_label_clear included (23 min); in the release run of f408095, of 48 cases, 46 pass, floor_margin fails as a listed miss (Known issues 8) and floor_margin_rule failed its premise, L exactly 55 ticks above a latency that read 407 ticks before the epoch and 408 after it, with no tag late; d62daaf sets L from the join after the epoch, and the case passes there (408 ticks, L 463, no tag late); reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
 | Full-length cases (outside CI) | all seven pass in the release run of f408095: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
 | Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_core_label_clear (in CI, at a37a211), reset_reference_epoch and reset_core_unplugged pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
 | Line coverage (outside CI) | 98.6% of 3,944 lines over 43 cases in the release run of f408095 (`make coverage`, which exits non-zero because floor_margin and floor_margin_rule failed there; per file and the 24 uncovered groups in runs/2026-12-22-release-f408095); runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the groups of f408095 were not compared with them line by line |
