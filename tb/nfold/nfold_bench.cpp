@@ -8,6 +8,7 @@
 #include "Vnfold.h"
 #include "verilated.h"
 
+#include "label_clear.hpp"
 #include "sheave/model.hpp"
 #include "unit_bench.hpp"
 
@@ -475,38 +476,18 @@ Counts cut_clear(Vnfold& top, const Counts& before, int cut, int length)
     checker.expect(busy == 0, "clear_busy high in %d of the %d cycles after the reset, first in cycle %d after it",
                    busy, watched, first_busy);
 
-    // The clear writes one label a cycle from label 0, so no label above cut can have been reached. Below
-    // that the zeroed labels form a prefix, and the first label after it may hold any count, because it can
-    // have been written at the reset.
+    // The clear writes one label a cycle from label 0, so no label above cut can have been reached.
     Counts after = read_labels(top);
-    bool in_prefix = true;
-    int zeroed = 0;
-    int kept = 0;
-    int first_kept = -1;
-    for (int label = 0; label < labels; ++label) {
-        uint64_t was = before[label];
-        uint64_t now = after[label];
-        zeroed += was != 0 && now == 0;
-        if (was != 0 && now == was) {
-            ++kept;
-            if (first_kept < 0)
-                first_kept = label;
-        }
-        if (in_prefix && now == 0 && (was == 0 || label <= cut))
-            continue;
-        if (in_prefix) {
-            in_prefix = false;
-            if (label <= cut)
-                continue;
-        }
-        checker.expect(now == was, "label 0x%02x reads %llu after a reset %d cycles into the clear, expected its "
-                       "count %llu", label, (unsigned long long)now, cut, (unsigned long long)was);
-    }
-    if (first_kept >= 0)
-        checker.note("%d counted labels read 0 and %d kept their counts, the first kept label 0x%02x", zeroed, kept,
-                     first_kept);
+    label_clear::Cut left = label_clear::after_cut(before, after, cut);
+    for (int label : left.held)
+        checker.expect(after[label] == before[label], "label 0x%02x reads %llu after a reset %d cycles into the "
+                       "clear, expected its count %llu", label, (unsigned long long)after[label], cut,
+                       (unsigned long long)before[label]);
+    if (left.first_kept >= 0)
+        checker.note("%d counted labels read 0 and %d kept their counts, the first kept label 0x%02x", left.zeroed,
+                     left.kept, left.first_kept);
     else
-        checker.note("%d counted labels read 0 and none kept its count", zeroed);
+        checker.note("%d counted labels read 0 and none kept its count", left.zeroed);
     return after;
 }
 

@@ -744,10 +744,16 @@ Response Host::request(const std::vector<uint32_t>& packet, const PacketReader::
     return response_;
 }
 
+// Tell the reset monitor of the DOMAIN_RESET word in a WRITE, wherever it lies in the packet
+void Host::announce_resets(uint32_t address, const std::vector<uint32_t>& values)
+{
+    if (address <= 0x0004 && 0x0004 - address < values.size())
+        bench_.resets().domain_reset_written(values[0x0004 - address]);
+}
+
 uint32_t Host::write(uint32_t address, const std::vector<uint32_t>& values)
 {
-    if (address == 0x0004 && !values.empty())
-        bench_.resets().domain_reset_written(values[0]);
+    announce_resets(address, values);
     uint32_t tag = next_tag_;
     next_tag_ = next_tag_ % 15 + 1;
     Response response = request(write_packet(tag, address, values), {op_write, tag, uint32_t(values.size())});
@@ -777,8 +783,7 @@ std::vector<uint32_t> Host::read(uint32_t address, uint32_t count, uint32_t* sta
 
 void Host::post_write(uint32_t address, const std::vector<uint32_t>& values)
 {
-    if (address == 0x0004 && !values.empty())
-        bench_.resets().domain_reset_written(values[0]);
+    announce_resets(address, values);
     uint32_t tag = next_tag_;
     next_tag_ = next_tag_ % 15 + 1;
     bench_.chip().reader().expect({op_write, tag, uint32_t(values.size())});

@@ -225,6 +225,7 @@ public:
     uint64_t responses() const { return responses_; }
 
 private:
+    void announce_resets(uint32_t address, const std::vector<uint32_t>& values);
     friend class Bench;
     void resume();
     void yield();

@@ -7,6 +7,7 @@
 #include <random>
 
 #include "flow.hpp"
+#include "label_clear.hpp"
 #include "sheave/frame.hpp"
 
 namespace tb {
@@ -1515,8 +1516,6 @@ Case core_reset_epoch_case()
         Log::get().note("host: one WRITE of the epoch request to CONTROL, a word to STATUS and DOMAIN_RESET bit 6");
         size_t edges = flow.bench().epoch_edges().size();
         Picoseconds sent = flow.host().now();
-        // Announce the reset to the monitor, which the host does only for a WRITE that starts at DOMAIN_RESET.
-        flow.bench().resets().domain_reset_written(1u << 6);
         uint32_t result = flow.host().write(address::control, {control::epoch, 0, 1u << 6});
 
         // The READ goes out as soon as the response has arrived, so it waits at the request crossing.
@@ -1657,18 +1656,6 @@ Case core_reset_eager_case()
 
 using LabelCounts = std::array<uint64_t, sheave::labels>;
 
-// Every label count, low word then the latched high word
-LabelCounts read_label_counts(Flow& flow)
-{
-    LabelCounts counts{};
-    for (int first = 0; first < sheave::labels; first += 64) {
-        std::vector<uint32_t> words = flow.host().read(address::label_base + 2 * first, 128);
-        for (int i = 0; i < 64; ++i)
-            counts[first + i] = uint64_t(words[2 * i + 1] & 0xFFFF) << 32 | words[2 * i];
-    }
-    return counts;
-}
-
 // Times at which the core takes a CONTROL write from the request crossing, its reset asserts and ends, and it
 // takes the first READ of STATUS after that, from the probes of the reset monitor
 struct CoreResetTiming {
@@ -1745,7 +1732,7 @@ constexpr int status_read_limit = 250;
 // bring-up again and a clear that zeroes every label
 void cut_label_clear(Flow& flow)
 {
-    LabelCounts before = read_label_counts(flow);
+    LabelCounts before = flow.read_labels();
     uint64_t failed = 0;
     int above = 0;
     for (int label = 0; label < sheave::labels; ++label) {
@@ -1770,7 +1757,6 @@ void cut_label_clear(Flow& flow)
     auto timing = watch_core_reset(flow, 20);
     double reset_us = flow.g_us(flow.host().now());
     Picoseconds sent = flow.host().now();
-    flow.bench().resets().domain_reset_written(1u << 6);
     flow.host().post_write(address::control, {control::clear_labels, 0, 1u << 6});
     flow.host().post_read(address::status);
     std::vector<Response> responses = flow.host().collect(200);
@@ -1840,36 +1826,16 @@ void cut_label_clear(Flow& flow)
         flow.add_gap(death);
     }
 
-    // The zeroed labels form a prefix, and the first label after it may hold any count, because it can have been
-    // written at the reset. No label above the reach may change.
-    LabelCounts after = read_label_counts(flow);
+    // check the labels that the cut clear left
+    LabelCounts after = flow.read_labels();
+    label_clear::Cut left = label_clear::after_cut(before, after, label_clear_reach);
     failed = 0;
-    bool in_prefix = true;
-    int zeroed = 0;
-    int kept = 0;
-    int first_kept = -1;
-    for (int label = 0; label < sheave::labels; ++label) {
-        uint64_t was = before[label];
-        uint64_t now = after[label];
-        zeroed += was != 0 && now == 0;
-        if (was != 0 && now == was) {
-            ++kept;
-            if (first_kept < 0)
-                first_kept = label;
-        }
-        if (in_prefix && now == 0 && (was == 0 || label <= label_clear_reach))
-            continue;
-        if (in_prefix) {
-            in_prefix = false;
-            if (label <= label_clear_reach)
-                continue;
-        }
-        if (now != was && ++failed <= 10)
+    for (int label : left.held)
+        if (after[label] != before[label] && ++failed <= 10)
             flow.mismatch("label %d reads %" PRIu64 " after the core reset, expected its count %" PRIu64
-                          " before the cut clear", label, now, was);
-    }
+                          " before the cut clear", label, after[label], before[label]);
     Log::get().note("labels: %d counted labels read 0 after the cut clear and %d kept their counts, the first kept "
-                    "label %d (-1 for none)", zeroed, kept, first_kept);
+                    "label %d (-1 for none)", left.zeroed, left.kept, left.first_kept);
     flow.note_check("labels after a label clear cut by a core reset", sheave::labels, failed);
 
     // back to the state after bring-up, with a clear that zeroes every label
@@ -1879,7 +1845,7 @@ void cut_label_clear(Flow& flow)
     flow.host().write_ok(address::control, control::clear_histograms | control::clear_labels);
     flow.host().wait_status(status::clear_busy | status::upper_valid, status::upper_valid, 20000,
                             "clear after the core reset");
-    LabelCounts cleared = read_label_counts(flow);
+    LabelCounts cleared = flow.read_labels();
     failed = 0;
     for (int label = 0; label < sheave::labels; ++label)
         if (cleared[label] != 0 && ++failed <= 10)

@@ -1230,20 +1230,29 @@ void Flow::check_histograms()
     note_check("histogram bins", checked, failed);
 }
 
+// Every label count, low word then the latched high word
+std::array<uint64_t, sheave::labels> Flow::read_labels()
+{
+    std::array<uint64_t, sheave::labels> counts{};
+    for (int first = 0; first < sheave::labels; first += 64) {
+        std::vector<uint32_t> words = read_mapped(address::label_base + 2 * first, 128);
+        for (int i = 0; i < 64; ++i)
+            counts[first + i] = uint64_t(words[2 * i + 1] & 0xFFFF) << 32 | words[2 * i];
+    }
+    return counts;
+}
+
 void Flow::check_labels()
 {
     uint64_t failed = 0;
-    for (int first = 0; first < sheave::labels; first += 64) {
-        std::vector<uint32_t> words = read_mapped(address::label_base + 2 * first, 128);
-        for (int i = 0; i < 64; ++i) {
-            int label = first + i;
-            uint64_t have = uint64_t(words[2 * i + 1] & 0xFFFF) << 32 | words[2 * i];
-            uint64_t want = total_.label[label];
-            if (have != want) {
-                ++failed;
-                if (failed <= 10)
-                    mismatch("label %d: expected %" PRIu64 ", got %" PRIu64, label, want, have);
-            }
+    std::array<uint64_t, sheave::labels> counts = read_labels();
+    for (int label = 0; label < sheave::labels; ++label) {
+        uint64_t have = counts[label];
+        uint64_t want = total_.label[label];
+        if (have != want) {
+            ++failed;
+            if (failed <= 10)
+                mismatch("label %d: expected %" PRIu64 ", got %" PRIu64, label, want, have);
         }
     }
     note_check("label counts", sheave::labels, failed);

@@ -144,6 +144,7 @@ public:
     void note_check(const char* what, uint64_t checked, uint64_t failed);
     void add_gap(const ExpectedGap& gap) { gaps_.push_back(gap); }
     std::vector<uint64_t> read_histogram(int histogram, uint32_t* status);
+    std::array<uint64_t, sheave::labels> read_labels();
     const sheave::Config& config() const { return config_; }
     sheave::Prediction& prediction() { return total_; }
     uint64_t predict_bin(int histogram, int bin, Picoseconds sent_before);

@@ -98,7 +98,7 @@ fi
 
 # testbench and the self-test of its models, cached by their sources, the model and the design build
 common=$(ls tb/top/*.cpp | grep -v -e main.cpp -e selftest.cpp)
-headers=$(ls tb/top/*.hpp model/include/sheave/*.hpp)
+headers=$(ls tb/top/*.hpp model/include/sheave/*.hpp tb/common/label_clear.hpp)
 tb_hash=$( { echo "$design_hash $init_cycles $probes $coverage_define"; cat tb/top/*.cpp $headers "$build/model/libsheave_model.a"; } \
   | sha256sum | cut -c1-16)
 binary=$build/bin/sheave_tb_$tb_hash
@@ -109,7 +109,7 @@ if [ ! -x "$binary" ] || [ ! -x "$selftest" ]; then
   mkdir -p "$build/bin" "$build/obj"
   root_include=$(verilator --getenv VERILATOR_ROOT)/include
   cxxflags="-O2 -std=c++20 -fcoroutines -DSHEAVE_INIT_CYCLES=$init_cycles $probes $coverage_define -I$verilated/obj -I$root_include \
-    -I$root_include/vltstd -Imodel/include -Wall -Wno-sign-compare -Wno-unused-parameter"
+    -I$root_include/vltstd -Imodel/include -Itb/common -Wall -Wno-sign-compare -Wno-unused-parameter"
   # A bare wait returns 0 whatever its jobs did, so each compile is waited for by its own id.
   compiles=""
   for source in $common tb/top/main.cpp tb/top/selftest.cpp; do
