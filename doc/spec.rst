@@ -1518,6 +1518,14 @@ boards join after it. A reset of the reference domain also gives an epoch
 pulse, and G then reaches the settle point only after the marker of index 0
 that follows the 2,048 periods of the count's lead-in.
 
+The settle test ends once G reaches 2^17 ticks (0.52 ms after the epoch's
+start), whether or not a frame has arrived. The 12-bit stamp puts a frame's
+arrival at most 4,096 ticks before the G at which it leaves the FIFO (a frame
+that waited longer is judged as arriving then), so every frame taken from
+then on arrived after any settle point. A board that was absent at the epoch
+therefore joins by the rule in `Dead boards, gaps and rejoin`_ whenever it
+returns, also after G has passed 2^31.
+
 STATUS bit 1 is set 300 core cycles (2 us) after the epoch pulse, once the
 marker has left the pins, and is cleared by the next request. A second
 request before the first is done is dropped.

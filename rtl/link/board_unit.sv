@@ -231,11 +231,19 @@ module board_unit
   // a frame stamped against G from before the epoch is early as well. The
   // settle point lies below 2^17, so a time at or after it is positive and
   // either has a bit above 16 set or passes a 17-bit compare.
+  //
+  // The compare with the settle point holds only while G lies below 2^31, so
+  // the settling ends by itself once G has reached 2^17 (0.52 ms after the
+  // epoch's start). A frame's arrival G lies at most 4,096 ticks below the G
+  // at which it leaves the FIFO (the link unit's 12-bit stamp), so every
+  // frame that enters from then on arrived after any settle point, and a
+  // board that is absent until G has passed 2^31 is not held off.
   localparam int SETTLE_BITS = 17;
 
   logic [SETTLE_BITS-1:0] settle_g;
   logic                   settling;
   logic                   g_settled;
+  logic                   g_beyond_settle;
   logic                   r1_early;
 
   function automatic logic passed_settle(input logic [COARSE_BITS-1:0] time_g,
@@ -250,6 +258,8 @@ module board_unit
   always_ff @(posedge clk) begin
     settle_g  <= SETTLE_BITS'(latency_bound) + SETTLE_BITS'(SETTLE_TICKS);
     g_settled <= passed_settle(g_coarse, settle_g);
+    // G at or above 2^17 and positive, beyond every settle point
+    g_beyond_settle <= !g_coarse[COARSE_BITS-1] && (g_coarse[COARSE_BITS-2:SETTLE_BITS] != '0);
     if (frame_ready) r1_past_point <= passed_settle(frame_g, settle_g);
     r1_early  <= settling && !(g_settled && r1_past_point);
   end
@@ -707,9 +717,11 @@ module board_unit
         gap_valid     <= 1'b1;
       end
 
-      // The first frame past the settle point ends the settling. A frame of
-      // the cycle after the epoch is stale and was tested before it.
-      if (r1_move && !entry_stale) settling <= 1'b0;
+      // The first frame past the settle point ends the settling, and so does
+      // G beyond every settle point. A frame of the cycle after the epoch is
+      // stale and was tested before it, and G of that cycle is the G that the
+      // epoch restarted.
+      if ((r1_move && !entry_stale) || g_beyond_settle) settling <= 1'b0;
 
       // Leave every board not joined at an epoch, with no death and no gap
       // event, so that it joins again by the rule against the new G
