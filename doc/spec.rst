@@ -841,7 +841,10 @@ or not stream enable is set.
 Tag, time and drop records pass through a queue of 16 records. Each board has
 one holding register for its gap record, and the gap records enter a queue of
 16 records of their own, lowest board first. While the stream FIFO is full,
-tags are dropped and counted, and gap, time and drop records wait.
+tags are dropped and counted, and gap, time and drop records wait. The tag
+filter counts the time records that the stream bound passes while they wait,
+so a wait of any length, also beyond 2^31 ticks, ends with every record that
+fell due written in order of ``k`` ahead of the next tag.
 
 SDRAM controller
 ----------------

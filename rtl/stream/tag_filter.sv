@@ -325,6 +325,8 @@ module tag_filter
   // change of that time, like a drop record, costs one cycle in which nothing is
   // decided.
   logic [31:0] next_time, bound_done;
+  logic [31:0] bound_point, records_owed;
+  logic        bound_passes;
   logic        bound_done_valid, free;
   logic        time_go, bound_near;
   logic [14:0] bound_from_g;
@@ -341,6 +343,25 @@ module tag_filter
   function automatic logic reached(input logic [31:0] coarse, input logic [31:0] due);
     return 32'(coarse - due) < 32'h8000_0000;
   endfunction
+
+  // Count the time records that the bound has passed and that are not written
+  // The bound point follows the bound one period at a time whether or not the
+  // records find room, and the bound stays within 2^17 ticks of G, so this
+  // compare holds however long the stream FIFO stays full. A compare of the
+  // bound with the waiting record would fail once it lies 2^31 ticks back. A
+  // record written for a tag before the bound reaches it counts as -1 until
+  // the bound passes its time.
+  assign bound_passes = bound_near && reached(bound_done, bound_point);
+
+  always_ff @(posedge clk) begin
+    if (bound_passes)
+      bound_point <= bound_point + TIME_PERIOD;
+    records_owed <= records_owed + 32'(bound_passes) - 32'(write_time);
+    if (rst || epoch) begin
+      bound_point  <= '0;
+      records_owed <= '0;
+    end
+  end
 
   // Judge room from last cycle's count, which can be one short of the push in
   // flight. A time record needs one free entry, a drop record and its tag two more.
@@ -360,7 +381,7 @@ module tag_filter
     from_g       = bound_done - g_now;
     bound_from_g <= from_g[31:17];
     bound_near   <= bound_done_valid && (bound_from_g == '0 || bound_from_g == '1);
-    bound_due    = bound_near && reached(bound_done, next_time);
+    bound_due    = !records_owed[31] && records_owed != '0;
     if (rst || epoch)
       bound_near <= 1'b0;
 
