@@ -36,6 +36,7 @@ test-units:
 	tb/pairs/run.sh $(BUILD)/tb-pairs
 	tb/nfold/run.sh $(BUILD)/tb-nfold
 	tb/channel/run.sh $(BUILD)/tb-channel
+	tb/board/run.sh $(BUILD)/tb-board
 	tb/store/run.sh $(BUILD)/tb-store
 	tb/sdram/run.sh $(BUILD)/tb-sdram
 

@@ -65,7 +65,7 @@ netlist.
 ## Status
 
 Release 1.0 is the tag `v1.0` (d5ddfd3), whose RTL, testbenches and flow are those of 4258b18
-(runs/2026-12-21-release-4258b18). Eleven faults of that RTL have been mended since. Each has a
+(runs/2026-12-21-release-4258b18). Twelve faults of that RTL have been mended since. Each has a
 case that fails on the commit named and passes now.
 
 | Fault | Case | Fails on |
@@ -81,11 +81,12 @@ case that fails on the commit named and passes now.
 | tags held back in the calibration clear and then dropped as late | `cal_restart_run` | 35ff0c7 |
 | tags of a channel whose DELAY was lowered right before the run dropped as late | `delay_lowered_run` | 35ff0c7 |
 | boards that join after an epoch on the count of the time before it, when the previous epoch or a decoded marker of index 0 lies less than 10 us back, and then die for good | `epoch_repeat` | 6792e94 |
+| a board absent at an epoch that returns once G has passed 2^31 waits up to 8.6 s more for its join | tb/board `late_return` | de4abd9 |
 
 A board now counts a frame towards its join after an epoch only once G and the frame's arrival
-have passed the settle point, L + 600 ticks (*Correlator specification*, Epoch). The calibration
-clear holds tags for 256 core cycles, within the floor's 512 ticks, and a DELAY write restarts the
-merge point and the channel's bound. The register unit and the link unit's core side meet 200 MHz
+have passed the settle point, L + 600 ticks, and the settle test ends once G reaches 2^17 ticks
+(*Correlator specification*, Epoch). The calibration clear holds tags for 256 core cycles, within
+the floor's 512 ticks, and a DELAY write restarts the merge point and the channel's bound. The register unit and the link unit's core side meet 200 MHz
 out of context on seeds 1 to 3, and the crossing check judges every path between two clocks,
 leaving out only the wires to the crossing FIFOs' hold pairs.
 
@@ -105,7 +106,7 @@ of a routed design was made, and no ECO script exists.
 | Specification, interface, review table, hand-off | written; doc/implementation.rst holds the pin and bank plan, the clock and reset plans and the floorplan; design_review.rst holds the architecture review, the second review, the pair unit rebuild's review (seven rows) and the review of the domain resets and the board floor (six rows, each with its fix and test) |
 | Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (release run of f408095); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
 | Model unit tests | 45 pass (release run of f408095, in CI) |
-| Unit testbenches | merge 9, pairs 18, N-fold 9, channel 9, frame store 4, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (release run of f408095, in CI); the tenth N-fold case, clear_reset, passes in CI at a37a211 |
+| Unit testbenches | merge 9, pairs 18, N-fold 9, channel 9, frame store 4, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (release run of f408095, in CI); the tenth N-fold case, clear_reset, passes in CI at a37a211; the six board unit cases of tb/board pass on the RTL of ecd6873 and three of them fail on that of de4abd9 |
 | Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain form and for the registered-valid form with the direct read that the frame crossing uses (eight tasks, in CI; 651 s beside the other release pieces of f408095), with a write side that refuses and a read side that shows nothing from the third edge after the other side's reset, with or without the other clock |
 | Synchronizer inputs | `make sync-check` (in CI) passes at f408095: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
 | Top-level cases | `make regression` runs 49 cases; at 51324b4 48 pass and floor_margin fails as a listed miss (Known issues 8), floor_margin_rule and reset_core_label_clear included (23 min); in the release run of f408095, of 48 cases, 46 pass, floor_margin fails as a listed miss (Known issues 8) and floor_margin_rule failed its premise, L exactly 55 ticks above a latency that read 407 ticks before the epoch and 408 after it, with no tag late; d62daaf sets L from the join after the epoch, and the case passes there (408 ticks, L 463, no tag late); reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |

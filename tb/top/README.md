@@ -166,6 +166,9 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | tb/cdc `write_stopped_16` | `write_stopped_256` with the FIFO of `read_stopped_16` (fails on b819f15, CI) |
 | tb/cdc `read_stopped_frame` | `read_stopped_256` in the form of a frame FIFO: registered valid, depth 16, 125 MHz to 150 MHz, each side active every second cycle (fails on b819f15, CI) |
 | tb/cdc `write_stopped_frame` | `write_stopped_256` with the FIFO of `read_stopped_frame`, as on an unplugged link (fails on b819f15, CI) |
+| tb/board `late_return_80000000`, `late_return_c0000000`, `late_return_fffff000`, `late_return_7fff0000` | the board unit alone: a joined board unplugged, an epoch while it is absent, G at its own pace past 2^17 and then moved to the G in the case name, and the board back; it must join within 13.2 us of its first frame (the first three fail on de4abd9, CI, see Board unit alone) |
+| tb/board `present_epoch` | the board unit alone: a joined board sending through an epoch on its old count, which lies within PLAUSIBLE of the new G; no join before 16 frames that arrived past the settle point, and a join within 11.2 us of the epoch (CI) |
+| tb/board `lead_in` | the board unit alone: an epoch with G at -51,200 ticks, as after a reference reset, and frames on the old count; no join in the lead-in, and a join within 11.2 us of G passing 0 (CI) |
 | tb/nfold `clear_reset` | a 16-cycle reset 23 cycles into a label clear and a 1-cycle reset 58 cycles into the next; `clear_busy` low in the 400 cycles from the first after each reset, the zeroed labels a prefix and every label above the cut kept, then a full clear within 300 cycles that zeroes every label (CI) |
 
 A reset monitor in the testbench probes the reset synchronizers of all eight domains and both ports of every
@@ -486,6 +489,67 @@ must follow in order, and all of them must be read, at least 50, before the case
 stops. No transfer may happen before the power-up reset has ended. Each case prints its verdict on a `RESULT` line,
 and the script ends with `tb-cdc: N passed, M failed`. A build error, a missing result or a time-out fails it.
 
+## Board unit alone
+
+    tb/board/run.sh BUILDDIR [CASE...]
+
+The board testbench drives rtl/link/board_unit.sv alone in Verilator, the way the link unit drives it, and
+`make test` runs its six cases. Naming `late_return` runs the four cases of that name. The build takes about
+6 s and the six cases, 2.6 ms of simulated time in all, run in under a second.
+
+G steps by 25 ticks every 15 core cycles, and an epoch pulse comes in the cycle that first shows the
+restarted G. A board that is present sends an idle frame every 400 ns with lock and count valid set, which
+reaches the unit with the G of its arrival, and its link clock count grows by 400 in every 3.2 us window.
+The frame carries G less the board's latency of 130 ticks, or the count from before an epoch where a case
+says so. An absent board sends nothing, and its link clock count stands still. A death empties the frames
+in flight a cycle later and starts the link restart of 32 core cycles, with the link clock stopped for the
+first 24 and no frame until it ends. L is 500 ticks and PLAUSIBLE 2,500.
+
+Each case begins with a join after reset. At every join the testbench checks that a gap event of kind 1
+and cause 0 comes with it, and that the board sent 16 frames in a row that may count. From an epoch until
+G reaches 2^17, a frame may count only if its arrival G and G have both reached the settle point, L + 600
+ticks. Every gap event must carry G or the G one step before it. After the join LATENCY must read 130, the
+board must stay joined for 10 us with no death and no further gap event, and IMPLAUSIBLE must read 0.
+
+In the `late_return` cases the board is unplugged 100 core cycles into a clock-rate window, so silence kills
+it before that window is judged, and it must die within 1.2 us with cause 02 and one gap event of kind 0.
+An epoch restarts G at 0 5 us later. G then runs at its own pace to 2^17 + 4,000 ticks, which stands for
+the first 0.52 ms of the absence, and jumps to the G of the case name for the rest of it. No gap event and
+no join may come until the board returns, which it does 20, 140, 260 and 380 cycles into a window in the
+four cases. G must pass 2^17 at its own pace before the jump, because G runs through every value in the
+design. A jump from 100,000 ticks straight to 0x80000000 leaves the mended unit settling too (the G limit
+row below).
+
+In `present_epoch` the board joins with G starting at -2,200 ticks, and the epoch comes at G = 1,800, as
+7.2 us after a marker of index 0. Its frames carry the old count, 1,800 ticks ahead of the new G and within
+PLAUSIBLE, until they arrive at G = 730, which is when a board that takes the marker's count at 600 ticks
+with a latency of 130 sends them. `lead_in` gives the epoch pulse 2.4 us after reset with G at -51,200, the
+2,048 periods of a reference lead-in, the frames again 1,800 ticks ahead until G = 730.
+
+| Bound | Value | Derivation |
+|---|---|---|
+| join after reset | 13.6 us | the fourth clock-rate window is the first judged after reset (12.8 us), plus two frame intervals |
+| join after a return, from the first frame | 13.2 us | a clean window is judged within two windows of the link clock's return (6.4 us), the 16 frames take 6.4 us, and one frame interval more |
+| join after an epoch, from the pulse or from G = 0 after a lead-in | 11.2 us | the settle point of 1,100 ticks lies 44 periods (4.4 us) on, and 17 frame intervals (6.8 us) cover the phase of the first frame that counts and the 16 frames |
+| death after the unplug | 1.2 us | 150 core cycles of silence and 30 for the unit's stages |
+
+The return bound adds the two waits, though they overlap, so it holds at any phase of the window and has
+about 7 us in hand. On the RTL of ecd6873 every case passes:
+
+| Case | Join |
+|---|---|
+| every case, after reset | 12.92 us |
+| `late_return_80000000`, back 20 cycles into a window | 6.42 us after the first frame |
+| the other three `late_return` cases | 6.02 us after the first frame |
+| `present_epoch` | 10.57 us after the epoch, at G = 2,625 |
+| `lead_in` | 10.51 us after G passed 0, at G = 2,625 |
+
+The board dies 0.86 us after the unplug. On the board unit of de4abd9, which left a board settling until a
+frame arrived past the settle point while G was below 2^31, `late_return_80000000` and
+`late_return_c0000000` find no join 73.2 us after the first frame, and `late_return_fffff000` a join after
+24.82 us, once G has wrapped through 0 and passed the settle point. `late_return_7fff0000`, `present_epoch`
+and `lead_in` pass there.
+
 ## Checks seen to fail
 
 Each of these checks was run once on a bad input, a fault planted in a copy of the RTL of 69fa1ed and run
@@ -501,7 +565,9 @@ rows are the RTL of b819f15 itself, on which those cases fail. The two rows of t
 planted in copies of the RTL of 821da24. The rows of `cal_restart_run` and `delay_lowered_run` were run with the
 testbench that added the cases, on the RTL of 35ff0c7 or, for copies of the cases, on that of 1912edc. The rows of
 `epoch_repeat` were run with the testbench that added the case. The rows of a label clear cut by a core reset were run with
-the testbench that added them, on a copy of the RTL of dfcf33a with the fault planted or on copies of the cases.
+the testbench that added them, on a copy of the RTL of dfcf33a with the fault planted or on copies of the cases. The tb/board rows
+were run with the testbench that added it, on the board unit of de4abd9, on copies of that of ecd6873 with
+the fault planted, or on copies of the testbench.
 
 | Check | Bad input | Case | Result |
 |---|---|---|---|
@@ -578,6 +644,22 @@ the testbench that added them, on a copy of the RTL of dfcf33a with the fault pl
 | the same at depth 16 | the RTL of b819f15 | tb/cdc `write_stopped_16` and `write_stopped_frame` | 13 and 14 words read during the reset |
 | stream bound valid from the end of the merge's warm-up | the flag set one cycle late (MERGE_WARMUP 34 in sheave_top) | `short` | stopped at 0.93 us: merge bound valid 0 while the merge point known is 1 |
 | N-fold output bound valid only after a valid input bound | the N-fold unit takes its first input bound whatever its flag | tb/nfold | every case fails: out_bound valid from cycle 9, and the invalid bound 2^42 LSB ahead taken, so the first tags leave below it |
+| join of a board that returns after an epoch in its absence, G past 2^31 | the board unit of de4abd9 | tb/board `late_return` | not joined 73.2 us after the first frame back at G 0x8000039d and at G 0xc0000145; joined 24.82 us after the first frame back at G 0xfffff20d, bound 13.2 us |
+| no join before 16 frames that arrived past the settle point | the settle test never holds a frame back | tb/board `present_epoch`, `lead_in` | joined 22.12 us after reset (G 0x5f5) after 5 such frames with LATENCY -1,670, then dead; joined in the lead-in at G 0xffff4241 after none, and no join 74.2 us after G passed 0 |
+| the same in the lead-in | the settle compare reads G as unsigned | tb/board `lead_in` | joined in the lead-in at G 0xffff4241 after no such frame, and no join 74.2 us after G passed 0 |
+| not joined at an epoch, with no death or gap event | no epoch pulse, in a copy of the testbench | tb/board `present_epoch` | still joined after the epoch, then 2 gap events at the join after 13 such frames, and DEATHS 1 |
+| a gap event of kind 1 with every join | the gap kind always 0 | tb/board, every case | joined without a gap event of kind 1 and cause 0, and a gap event of kind 0 at the join |
+| gap event G | the gap G 100 ticks low | tb/board, every case | gap event at G 0x00100c35, more than one step before G 0x00100c99, and the like at every event |
+| join within 13.6 us of reset | the bound lowered to 10.4 us in a copy of the testbench | tb/board, five cases | premise: no join within 10.4 us of reset |
+| LATENCY 130 | frames 131 ticks behind G, in a copy of the testbench | tb/board, every case | LATENCY 131 after reset and after the join |
+| joined for 10 us after the join | the board unplugged at the join, in a copy of the testbench | tb/board, every case | not joined for 10 us after the join, DEATHS up by 1 |
+| IMPLAUSIBLE 0 | the epoch at G 3,000, in a copy of the testbench | tb/board `present_epoch` | IMPLAUSIBLE 8 |
+| death within 10 us of the unplug | the unplug leaves the board running, in a copy of the testbench | tb/board `late_return` | no death within 10 us of the unplug |
+| death within 1.2 us of the unplug | the bound lowered to 0.8 us in a copy of the testbench | tb/board `late_return` | dead 0.86 us after the unplug |
+| cause 02 and one gap event at the death | the unplug 400 cycles into a window, in a copy of the testbench | tb/board `late_return` | gap event of kind 0 cause 10, CAUSE 10 |
+| G past 2^17 before the jump | the run before the jump cut to 400 us, in a copy of the testbench | tb/board `late_return` | G only at 0x000186a0, and then no join in 73.2 us, or a join after 25.22 us for 0xfffff000, on the mended unit too |
+| no gap event or join while absent | the board back 100 us after the epoch, in a copy of the testbench | tb/board `late_return` | 1 further gap event and joined while absent |
+| join within 11.2 us after an epoch | the bound lowered to 10.4 us in a copy of the testbench | tb/board `present_epoch`, `lead_in` | joined 10.57 us after the epoch and 10.51 us after G passed 0 |
 
 The pair unit cases and `full_sifting_load` were run on the rebuilt pair unit as it stood in its own branch
 before it reached main, where they pass. `sifting_load` refuses tags for 2,666 of 19,717 cycles there, at most 15 in a row, and takes
