@@ -1521,8 +1521,8 @@ boards join after it. A reset of the reference domain also gives an epoch
 pulse, and G then reaches the settle point only after the marker of index 0
 that follows the 2,048 periods of the count's lead-in.
 
-The settle test ends once G reaches 2^17 ticks (0.52 ms after the epoch's
-start), whether or not a frame has arrived. The 12-bit stamp puts a frame's
+The settle test ends once G reaches 2^17 ticks (0.52 ms after G passes 0),
+whether or not a frame has arrived. The 12-bit stamp puts a frame's
 arrival at most 4,096 ticks before the G at which it leaves the FIFO (a frame
 that waited longer is judged as arriving then), so every frame taken from
 then on arrived after any settle point. A board that was absent at the epoch
