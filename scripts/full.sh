@@ -40,17 +40,19 @@ nextpnr-ecp5 --version > "$out/nextpnr_version.txt" 2>&1 || { say "nextpnr-ecp5 
 # history by 0.5. A cost that rises each pass (1.15 a pass, added) sends the nets around the
 # N-fold unit on ever longer detours once it passes about 30, and the overuse then grows again
 # after 25 to 70 passes; a higher fixed cost settles at more overused wires. The fixed cost of 5
-# converges slowly but without growing again: the routed seeds of c202de8 took 2,221 to 3,777
-# passes, one to two hours each. Each net may leave its bounding box by 6 tiles instead of 3, so
-# that the last few nets in the crowded tiles find another way.
+# converges slowly, in several hundred passes or more, but without growing again. Each net may
+# leave its bounding box by 6 tiles instead of 3, so that the last few nets in the crowded tiles
+# find another way.
 python3 scripts/route_settings.py "$netlist" "$out/routing_input.json" \
   router2/bbMargin/x=6 router2/bbMargin/y=6 || exit 1
 
-# Place and route the whole design, two threads a seed, started first as it takes longest. Router2
-# writes the overuse of every net and tile after each pass, to find what does not route.
-# Placement and routing are for wire length alone (--no-tmdriv), because the timing-driven
-# placement packs the link units, banks 2 and 3 and the register unit between the two lower
-# block RAM rows more densely than router2 can route.
+# Place and route the whole design, two threads a seed, started first as it takes longest. The
+# placement is for wire length alone (--no-tmdriv), because the timing-driven placement packs the
+# link units, banks 2 and 3 and the register unit between the two lower block RAM rows more densely
+# than router2 can route. The routing is timing-driven, which nextpnr allows only in a process of
+# its own, since one setting drives both: the placed netlist is routed with timing_driven set and
+# its clock constraints put back by scripts/route_clocks.py. Router2 writes the overuse of every
+# net and tile after each pass, to find what does not route.
 say "place and route of the whole design, seeds $seeds, committed seed $committed"
 for seed in $seeds; do
   run=$out/$folder$seed
@@ -59,11 +61,25 @@ for seed in $seeds; do
   [ -n "$allow_fail" ] && echo "$mode: routed with --timing-allow-fail" > "$run/DIAGNOSTIC.txt"
   ( start=$(date +%s)
     # shellcheck disable=SC2086
-    timeout "$route_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --router router2 --router2-alt-weights --no-tmdriv --threads 2 --seed "$seed" \
-      --json "$out/routing_input.json" --lpf "$lpf" --pre-place scripts/floorplan.py $allow_fail \
-      --router2-heatmap "$run/heat" --report "$run/report.json" --write "$run/routed.json" --sdf "$run/routed.sdf" \
-      --textcfg "$run/sheave_top.config" -l "$run/pnr.log" -q
-    echo "$? $(( $(date +%s) - start ))" > "$run/done.txt" ) &
+    timeout "$route_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --no-tmdriv --threads 2 --seed "$seed" \
+      --json "$out/routing_input.json" --lpf "$lpf" --pre-place scripts/floorplan.py --no-route \
+      --write "$run/placed.json" -l "$run/place.log" -q
+    code=$?
+    if [ $code = 0 ]; then
+      python3 scripts/route_clocks.py "$run/place.log" "$lpf" "$run/clocks.txt" \
+        && python3 scripts/route_settings.py "$run/placed.json" "$run/route_input.json" \
+             timing_driven=00000000000000000000000000000001 > /dev/null
+      code=$?
+    fi
+    if [ $code = 0 ]; then
+      # shellcheck disable=SC2086
+      SHEAVE_CLOCKS=$run/clocks.txt timeout "$route_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --router router2 --router2-alt-weights \
+        --threads 2 --seed "$seed" --json "$run/route_input.json" --lpf "$lpf" --no-pack --no-place --pre-route scripts/route_clocks.py $allow_fail \
+        --router2-heatmap "$run/heat" --report "$run/report.json" --write "$run/routed.json" --sdf "$run/routed.sdf" \
+        --textcfg "$run/sheave_top.config" -l "$run/pnr.log" -q
+      code=$?
+    fi
+    echo "$code $(( $(date +%s) - start ))" > "$run/done.txt" ) &
 done
 
 # time every unit alone, side by side
@@ -95,7 +111,7 @@ for seed in $seeds; do
     > "$run/endpoint_timing.txt" 2>&1
   tail -3 "$run/endpoint_timing.txt" | sed -e "s/^/$mode: seed $seed: /"
   if python3 scripts/timing_check.py "$run/report.json" "$run/pnr.log" "$out/nextpnr_version.txt" \
-      --endpoints "$run/endpoint_timing.json" 2>&1 \
+      --endpoints "$run/endpoint_timing.json" --targets "$run/clocks.txt" 2>&1 \
       | sed -e "s/^/$mode: seed $seed: /" | tee "$run/timing_check.txt"; \
       [ "${PIPESTATUS[0]}" = 0 ] && [ "$code" = 0 ]; then
     passed+=("$seed")

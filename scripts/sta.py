@@ -160,6 +160,15 @@ def read_netlist(path, sdf_cells):
     for port, entry in top["ports"].items():
         for index, bit in enumerate(entry["bits"]):
             port_bits[bit] = f"{port}[{index}]" if len(entry["bits"]) > 1 else port
+
+    # A netlist routed in a process of its own, from a placed netlist, lists no ports, but each
+    # pad's net keeps the name of its port bit.
+    if not top["ports"]:
+        pad_bits = {bit for cell in cells.values() if cell["type"] == "TRELLIS_IO"
+                    for bit in cell["connections"].get("B") or [] if isinstance(bit, int)}
+        for name, entry in top["netnames"].items():
+            if len(entry["bits"]) == 1 and entry["bits"][0] in pad_bits:
+                port_bits[entry["bits"][0]] = name
     pads = {}
     for name, cell in cells.items():
         if cell["type"] == "TRELLIS_IO":

@@ -169,6 +169,7 @@ def main():
     parser.add_argument("version", help="file holding the output of nextpnr-ecp5 --version")
     parser.add_argument("--clocks", type=int, default=8, help="constrained clocks expected")
     parser.add_argument("--endpoints", help="scripts/sta.py --json results of the same run")
+    parser.add_argument("--targets", help="clock list of scripts/route_clocks.py, for a run routed on its own")
     args = parser.parse_args()
     failed = []
 
@@ -217,6 +218,19 @@ def main():
         failed.append(f"the log and the report name different clocks: {sorted(set(log['fmax']) ^ set(fmax))}")
     if len(fmax) != args.clocks:
         failed.append(f"{len(fmax)} clocks constrained, {args.clocks} expected")
+
+    # a run routed on its own has its clock constraints put back, so check each against the list
+    if args.targets:
+        try:
+            targets = dict((name, float(value)) for name, value in (line.split() for line in open(args.targets)))
+        except (OSError, ValueError) as error:
+            sys.exit(f"timing_check: cannot read the clock list: {error}")
+        for clock, figures in sorted(fmax.items()):
+            base = re.fullmatch(r"(?:\$glbnet\$)?(.+?)(?:\$TRELLIS_IO_IN|\$eclk\d+_\d+)?", clock)[1]
+            wanted = targets.get(clock, targets.get(base))
+            # a constraint is kept as a whole number of picoseconds, so 150 MHz comes back as 150.015
+            if wanted is None or abs(wanted - figures["constraint"]) > 0.0002 * wanted:
+                failed.append(f"{clock} timed against {figures['constraint']:.1f} MHz, the clock list gives {wanted}")
     reported = {path["clocks"][0] for path in log["paths"] if path["clocks"][0] == path["clocks"][1]}
     unreported = [clock for clock in fmax if clock not in reported]
     if unreported:

@@ -194,6 +194,52 @@ def crossing_fifo(build, check, sta, version):
     case("hold pair set at a data input", "cannot classify", endpoints=doctored)
 
 
+def split_route(build, netlist, check, sta, version):
+    """Placement and routing in two processes, with the clocks put back by scripts/route_clocks.py"""
+    step("placing tests/cases/flow/two_clocks.v, then routing it on its own")
+    folder = os.path.join(build, "split_route")
+    os.makedirs(folder)
+    placed, placed_log, clocks, route_input = (os.path.join(folder, name) for name in
+                                               ("placed.json", "place.log", "clocks.txt", "route_input.json"))
+    lpf = f"{CASES}/two_clocks.lpf"
+    result = run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json", netlist, "--lpf", lpf,
+                  "--no-tmdriv", "--no-route", "--write", placed, "-l", placed_log, "-q"])
+    if result.returncode:
+        sys.exit(f"flow_checks: FAIL (placement: {result.stderr.strip()[-200:]})")
+    expect("clock list of the placement", run([sys.executable, os.path.join(ROOT, "scripts", "route_clocks.py"),
+                                               placed_log, lpf, clocks]), None)
+    expect("timing-driven setting", run([sys.executable, os.path.join(ROOT, "scripts", "route_settings.py"), placed,
+                                         route_input, "timing_driven=00000000000000000000000000000001"]), None)
+
+    def route(name, clock_list):
+        paths = [os.path.join(folder, f"{name}_{file}") for file in ("report.json", "pnr.log", "routed.json", "routed.sdf")]
+        result = run(["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json", route_input, "--lpf", lpf,
+                      "--no-pack", "--no-place", "--pre-route", os.path.join(ROOT, "scripts", "route_clocks.py"),
+                      "--report", paths[0], "-l", paths[1], "--write", paths[2], "--sdf", paths[3], "-q"],
+                     env=dict(os.environ, SHEAVE_CLOCKS=clock_list))
+        return result, paths
+
+    result, paths = route("split", clocks)
+    if result.returncode:
+        sys.exit(f"flow_checks: FAIL (routing on its own: {(result.stdout + result.stderr).strip()[-300:]})")
+    endpoints = os.path.join(folder, "endpoints.json")
+    # On this design nextpnr times one carry chain of the separately routed netlist 0.17 ns (8%)
+    # longer than its own SDF gives, so the agreement is judged more loosely here.
+    result = run(sta + [paths[2], paths[3], paths[0], "--json", endpoints, "--tolerance", "10"])
+    if result.returncode:
+        sys.exit(f"flow_checks: FAIL (sta.py on the split route: {(result.stdout + result.stderr).strip()[-300:]})")
+    targets = [paths[0], paths[1], version, "--clocks", "2", "--endpoints", endpoints, "--targets"]
+    expect("timing check of the split route", run(check + targets + [clocks]), None)
+
+    # a clock list with a wrong frequency, and one naming a clock that no net carries
+    wrong = os.path.join(folder, "clocks_wrong.txt")
+    open(wrong, "w").write(open(clocks).read().replace("clk_b 25.0", "clk_b 20.0"))
+    expect("clock timed against another frequency", run(check + targets + [wrong]), "the clock list gives 20.0")
+    absent = os.path.join(folder, "clocks_absent.txt")
+    open(absent, "w").write(open(clocks).read() + "clk_c 50.0\n")
+    expect("clock that no net carries", route("absent", absent)[0], "no net carries clk_c")
+
+
 def main():
     build = os.path.abspath(sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "flow-checks"))
     shutil.rmtree(build, ignore_errors=True)
@@ -262,6 +308,7 @@ def main():
     expect("no endpoint timing", run(check + [report, log, version, "--clocks", "2"]), "which was not given")
 
     crossing_fifo(build, check, sta, version)
+    split_route(build, netlist, check, sta, version)
 
     # Floorplan of the block RAMs of the current netlist, listed by scripts/floorplan.py --list,
     # then doctored cell lists and plans.
