@@ -37,6 +37,7 @@ test-units:
 	tb/nfold/run.sh $(BUILD)/tb-nfold
 	tb/channel/run.sh $(BUILD)/tb-channel
 	tb/store/run.sh $(BUILD)/tb-store
+	tb/filter/run.sh $(BUILD)/tb-filter
 	tb/sdram/run.sh $(BUILD)/tb-sdram
 
 test-hist:

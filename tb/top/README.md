@@ -166,6 +166,9 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | tb/cdc `write_stopped_16` | `write_stopped_256` with the FIFO of `read_stopped_16` (fails on b819f15, CI) |
 | tb/cdc `read_stopped_frame` | `read_stopped_256` in the form of a frame FIFO: registered valid, depth 16, 125 MHz to 150 MHz, each side active every second cycle (fails on b819f15, CI) |
 | tb/cdc `write_stopped_frame` | `write_stopped_256` with the FIFO of `read_stopped_frame`, as on an unplugged link (fails on b819f15, CI) |
+| tb/filter `long_stall` | the tag filter alone, tags of one channel past T_0 to T_3, then `record_ready` low while G and the bound advance 3 x 10^9 ticks with tags still arriving, then reading again; every time record that the bound passed written once in order of k ahead of the drop record after the stall, which counts the tags of the stall, and every tag record behind exactly the time records at or below it (fails on de4abd9, CI) |
+| tb/filter `short_stall` | `long_stall` with a stall of 10^9 ticks (CI) |
+| tb/filter `tag_first` | a tag at or just past T_k while the bound is held 300 ticks below T_k, four times as records are read and seven times while the stream FIFO is full behind 8 to 16 tags; record k written ahead of the tag and never again once the bound passes T_k (CI) |
 | tb/nfold `clear_reset` | a 16-cycle reset 23 cycles into a label clear and a 1-cycle reset 58 cycles into the next; `clear_busy` low in the 400 cycles from the first after each reset, the zeroed labels a prefix and every label above the cut kept, then a full clear within 300 cycles that zeroes every label (CI) |
 
 A reset monitor in the testbench probes the reset synchronizers of all eight domains and both ports of every
@@ -462,6 +465,51 @@ the core clock, by probes that `tb/top/probes.vlt` makes public:
 A broken assumption is an error from the source `assertion` and fails the case, and a missing probe fails it
 too. `--head-wait-us N` on the testbench binary lowers the allowed wait. Neither assertion runs on the netlist.
 
+## Tag filter unit
+
+    tb/filter/run.sh [BUILDDIR] [CASE...]
+
+tb/filter drives the ports of `tag_filter` directly in Verilator: `g_coarse`, the stream bound and its valid
+flag, tags of channel 5 with random labels, and `record_ready`. RAW_MASK holds channel 5 and LABEL_ENABLE is
+clear, so every tag is a candidate and every tag record carries label 0. G starts where it stands before the
+first epoch, 51,200 ticks below the 2^32 wrap, and steps by 25 ticks every 15 cycles, as it does at the
+150 MHz core clock. The bound trails G by 300 ticks, never passes a tag still to be offered and never moves
+back. In the first 40 cycles after reset it is flagged invalid and lies 2^16 ticks ahead of G, past T_0. A tag
+comes on one G step in four on average, so the token bucket never runs dry. The cases take about 30 s and the
+build about 6 s. `SHEAVE_RTL_ROOT` selects another copy of the design.
+
+While `record_ready` is low, G steps every cycle to keep the run short. The filter counts the wraps of G only
+on 25-tick steps, and no stall passes the wrap, so this changes nothing that the cases check. After the release
+G steps at its real rate again, because the first tag then waits behind every record owed and the bound
+waits at that tag. With a step each cycle the bound would fall more than 2^17 ticks behind G and be ignored.
+
+Every case checks the whole record stream against the rules of *Correlator specification*, sections Records
+and Tag filter, and *Correlator interface*, section Stream records:
+
+* The n-th time record carries T = n x 409,600 modulo 2^32, so each k appears once and in order, and their
+  number equals the number of T_k at or below the final bound, which ends at least 20,000 ticks past the last.
+* Each tag record follows exactly the time records at or below its coarse count.
+* Each tag record is a tag that the filter took, in order, with its channel, basis, label 0 and time. The tags
+  skipped since the previous tag record equal the count of a drop record right in front of it, with no time
+  record between the two, and the drop pulses equal the tags not written.
+* Only tag, drop and time records appear, with every unnamed bit zero, and by the end every tag is taken, and
+  written or counted.
+* The premises hold: no tag is queued below the bound, and the bound stays within 2^17 ticks of G.
+
+The stall cases also expect no drop record before the stall and at most 17 tags of the stall written, the 16
+entries of the record queue and the record on the port. The first drop record after the release must count
+every other tag of the stall and follow every time record that the bound had passed at the release.
+
+| Case | RTL of 5675602 | RTL of de4abd9 |
+|---|---|---|
+| `long_stall` | passes: 7,330 time records, T_4 to T_7327 ahead of the drop record of 1,875,930 tags after the release | fails: 6 time records of 7,330, and every tag after the release follows 6 where 7,328 are due |
+| `short_stall` | passes: 2,447 time records, T_4 to T_2444 ahead of the drop record of 624,784 tags | passes, the same |
+| `tag_first` | passes: 12 time records, each T_k of the eleven approaches once | passes, the same |
+
+After the release of `long_stall` a tag waits up to 13,253 cycles for `tag_ready` (4,012 in `short_stall`),
+because the filter writes the 7,324 records owed at one every two cycles ahead of the next tag. No limit is
+specified for that wait, so the testbench only prints it.
+
 ## Crossing FIFO with a stopped clock
 
     tb/cdc/run.sh [BUILDDIR]
@@ -552,6 +600,31 @@ the testbench that added them, on a copy of the RTL of dfcf33a with the fault pl
 | one marker of index 0 after an epoch request in the quiet periods of power-up | the RTL of b819f15 | `power_up_epoch` | request answered at 1.696 us, `ref_out` started at 2.785 us, no marker of index 0 and no join in 228.4 us |
 | CHANNEL TAGS from the run | board 1 died and rejoined after the run in an early form of `window_at_run` | `window_at_run` | 31 tags of channel 4 discarded, at most 30 sent before the run was answered |
 | time records due are written | the tag filter never takes a bound, in a copy of the RTL of b819f15 | `time_record_bound` | 0 time records written since the epoch, 2 due |
+| time records that the bound passed in a stall beyond 2^31 ticks | the RTL of de4abd9, with the testbench that added tb/filter | tb/filter `long_stall` | `6 time records written, the bound at coarse 3002257500 passed 7330 (T_0 to T_7329)`; the first drop record after the release follows 6 time records where the bound had passed 7,328, and 8,145 tag records follow too few |
+| tb/filter count of time records | in a copy of the testbench, as are the rows below: the count compared with the bound one period further on | tb/filter `tag_first` | `12 time records written, the bound at coarse 4715100 passed 13 (T_0 to T_12)` |
+| tb/filter sequence of time records, each T_k once | T_3 turned into T_4 before the check | tb/filter `tag_first` | time record 3 carries T_4; T_3 written 0 times and T_4 2 times |
+| tb/filter time records ahead of each tag record | the first tag record at or after T_5 moved ahead of T_5 | tb/filter `tag_first` | `tag at coarse 2048003 (0x001f4003) follows 5 time records, expected 6` |
+| tb/filter drop record right in front of its tag | a drop record swapped with the time record ahead of it | tb/filter `short_stall` | `time record between a drop record and its tag` |
+| tb/filter one drop record for each run of drops | a drop record doubled | tb/filter `short_stall` | `two drop records in a row` |
+| tb/filter unnamed bits of a drop record | bit 50 set in a drop record | tb/filter `short_stall` | `drop record 0x2004000000098890` |
+| tb/filter tag records of taken tags, in order | a tag record's time raised by 1 LSB | tb/filter `tag_first` | `matches no tag taken`, then 1 tag skipped with no drop record and 6 drop pulses for 7 tags not written |
+| tb/filter fields of a tag record | a tag record's basis bit flipped | tb/filter `tag_first` | `tag record 0x05000ffff5c35a57, expected 0x05800ffff5c35a57` |
+| tb/filter count of a drop record | a drop record's count raised by 1 | tb/filter `short_stall` | `624784 tags not written since the previous tag record, drop record says 624785` |
+| tb/filter record types | a gap record inserted | tb/filter `tag_first` | `record 0x1000000000000000 of type 1` |
+| tb/filter tag behind the last drop record | a drop record appended | tb/filter `tag_first` | `the last drop record has no tag record behind it` |
+| tb/filter every tag written or counted | the last tag record removed | tb/filter `tag_first` | `1 tags taken after the last tag record, neither written nor counted` |
+| tb/filter drop pulses | pulses counted only while `record_ready` is high | tb/filter `short_stall` | `0 drop pulses for 624784 tags not written` |
+| tb/filter every tag taken | a tag queued after the run | tb/filter `tag_first` | `1 tags never taken` |
+| tb/filter no drop before the stall | `record_ready` low for 2,000 cycles at T_2 | tb/filter `short_stall` | `1 drop records before the stall` |
+| tb/filter at most 17 tags of the stall written | the limit lowered to 5 | tb/filter `short_stall` | `13 of the 624797 tags taken in the stall written` |
+| tb/filter records owed ahead of the drop record after the stall | one more record asked for | tb/filter `short_stall` | `the first drop record after the release follows 2445 time records, the bound had passed 2445` |
+| tb/filter drop record after the stall | the limit lowered to 5 | tb/filter `short_stall` | `drop record after the stall counts 624784 of 624797 tags` |
+| tb/filter record k written for a tag | the first tag at T_1 - 1 instead of T_1 | tb/filter `tag_first` | `T_1 + -1: time record not written within 400 cycles with the bound held below T_k` |
+| tb/filter record k and its tag ahead of the bound | the bound asked to lie 400 ticks below T_k | tb/filter `tag_first` | `T_1 + 0: time record at 4634, tag record at 4635, bound -300 ticks from T_k`, and T_2 to T_4 |
+| tb/filter bound past T_k in the stall | the bound held until the release | tb/filter `tag_first` | `T_5: bound at coarse 2047700 before the release`, and T_6 to T_11 |
+| tb/filter premise, tags above the bound | the bound held at T_k + 100 instead of T_k - 300 | tb/filter `tag_first` | `95 tags lay below the bound when they were queued` |
+| tb/filter premise, bound within 2^17 ticks of G | the bound 140,000 ticks behind G | tb/filter `tag_first` | `the bound lay up to 141050 ticks below G` |
+| tb/filter bound ignored while its flag is clear | the tag filter takes the bound whatever its flag, in a copy of the RTL of 5675602 | tb/filter `tag_first` | `tag at coarse -51200 (0xffff3800) follows 1 time records, expected 0`, and every tag up to T_0 |
 | premise of `window_at_run` | WINDOW[0] written as 0 at the run in a copy of the case | `window_at_run` | 1 group of label 3 predicted, fewer than 100 |
 | premise of `power_up_epoch` | the request sent 3 us after the reset release in a copy of the case | `power_up_epoch` | answered at 4.226 us, after `ref_out` started at 2.785 us |
 | STATUS bit 12 and the labels after a core reset in a label clear | the N-fold clear sequencer keeps its running flag through a reset, so the clear starts again from label 0 | `reset_core_label_clear` | STATUS 00001004 in the READ 128 core cycles after the reset, and all 45 counted labels above 64 read 0 |
