@@ -38,6 +38,7 @@ test-units:
 	tb/channel/run.sh $(BUILD)/tb-channel
 	tb/board/run.sh $(BUILD)/tb-board
 	tb/store/run.sh $(BUILD)/tb-store
+	tb/filter/run.sh $(BUILD)/tb-filter
 	tb/sdram/run.sh $(BUILD)/tb-sdram
 
 test-hist:
