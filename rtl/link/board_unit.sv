@@ -252,16 +252,24 @@ module board_unit
         && ((time_g[COARSE_BITS-2:SETTLE_BITS] != '0) || (time_g[SETTLE_BITS-1:0] >= point));
   endfunction
 
-  // The frame's test is taken on entry and combined in its second cycle
-  logic r1_past_point;
+  // The frame's test is taken on entry in three pieces, the sign, the bits
+  // above the point's width and the compare of the bits below, and combined in
+  // its second cycle, so the compare's carry chain ends in a flop.
+  logic r1_negative;
+  logic r1_high;
+  logic r1_low_past;
 
   always_ff @(posedge clk) begin
     settle_g  <= SETTLE_BITS'(latency_bound) + SETTLE_BITS'(SETTLE_TICKS);
     g_settled <= passed_settle(g_coarse, settle_g);
     // G at or above 2^17 and positive, beyond every settle point
     g_beyond_settle <= !g_coarse[COARSE_BITS-1] && (g_coarse[COARSE_BITS-2:SETTLE_BITS] != '0);
-    if (frame_ready) r1_past_point <= passed_settle(frame_g, settle_g);
-    r1_early  <= settling && !(g_settled && r1_past_point);
+    if (frame_ready) begin
+      r1_negative <= frame_g[COARSE_BITS-1];
+      r1_high     <= frame_g[COARSE_BITS-2:SETTLE_BITS] != '0;
+      r1_low_past <= frame_g[SETTLE_BITS-1:0] >= settle_g;
+    end
+    r1_early  <= settling && !(g_settled && !r1_negative && (r1_high || r1_low_past));
   end
 
   // Ahead by more than 64, behind by at most BEHIND_LIMIT, and within 32

@@ -326,7 +326,7 @@ module tag_filter
   // decided.
   logic [31:0] next_time, bound_done;
   logic [31:0] bound_point, records_owed;
-  logic        bound_passes;
+  logic        bound_passes, bound_passed;
   logic        bound_done_valid, free;
   logic        time_go, bound_near;
   logic [14:0] bound_from_g;
@@ -350,15 +350,21 @@ module tag_filter
   // compare holds however long the stream FIFO stays full. A compare of the
   // bound with the waiting record would fail once it lies 2^31 ticks back. A
   // record written for a tag before the bound reaches it counts as -1 until
-  // the bound passes its time.
+  // the bound passes its time. The pass is registered before it is counted,
+  // which keeps the compare and the count in separate carry chains.
+  logic [31:0] owed_step;
+
   assign bound_passes = bound_near && reached(bound_done, bound_point);
+  assign owed_step    = (bound_passed == write_time) ? '0 : write_time ? '1 : 32'd1;
 
   always_ff @(posedge clk) begin
     if (bound_passes)
       bound_point <= bound_point + TIME_PERIOD;
-    records_owed <= records_owed + 32'(bound_passes) - 32'(write_time);
+    bound_passed <= bound_passes;
+    records_owed <= records_owed + owed_step;
     if (rst || epoch) begin
       bound_point  <= '0;
+      bound_passed <= 1'b0;
       records_owed <= '0;
     end
   end
