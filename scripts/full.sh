@@ -60,8 +60,11 @@ for seed in $seeds; do
   mkdir -p "$run"
   [ -n "$allow_fail" ] && echo "$mode: routed with --timing-allow-fail" > "$run/DIAGNOSTIC.txt"
   ( start=$(date +%s)
+    # The placed netlist carries this run's settings, and they take precedence over the routing
+    # run's command line, so the router is chosen here.
     # shellcheck disable=SC2086
-    timeout "$route_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --no-tmdriv --threads 2 --seed "$seed" \
+    timeout "$route_limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --router router2 --router2-alt-weights --no-tmdriv \
+      --threads 2 --seed "$seed" \
       --json "$out/routing_input.json" --lpf "$lpf" --pre-place scripts/floorplan.py --no-route \
       --write "$run/placed.json" -l "$run/place.log" -q
     code=$?
@@ -78,6 +81,7 @@ for seed in $seeds; do
         --router2-heatmap "$run/heat" --report "$run/report.json" --write "$run/routed.json" --sdf "$run/routed.sdf" \
         --textcfg "$run/sheave_top.config" -l "$run/pnr.log" -q
       code=$?
+      grep -q "^Info: Running router2\.\.\.$" "$run/pnr.log" || { echo "$mode: seed $seed was not routed by router2"; code=1; }
     fi
     echo "$code $(( $(date +%s) - start ))" > "$run/done.txt" ) &
 done
