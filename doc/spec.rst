@@ -2584,8 +2584,9 @@ The rules above are written so that the bit-exact model can predict each bin,
 label count, counter and tag, time and drop record. Gap records, STREAM
 packet boundaries and the cycle in which a running readout samples a bin
 depend on timing and are checked apart. The checks that exist are the model's
-unit tests, the unit testbenches of the channel unit, the merge, the pair
-search, the N-fold counter and the histogram banks, the proof of the crossing
+unit tests, the unit testbenches of the board unit, the channel unit, the
+frame store, the merge, the pair search, the N-fold counter, the tag filter,
+the SDRAM controller and the histogram banks, the proof of the crossing
 FIFO, the Murphi models and the top-level testbench. *Design review* names the
 test that covers each case of the review. The project's README keeps the
 state of each check.
