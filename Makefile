@@ -104,7 +104,7 @@ regression:
 # what a release needs from a clean checkout, outside CI
 release: ci full regression netlist-smoke fourstate coverage model
 
-# full-size runs, outside CI: unit timing, four seeds of the whole design, checks;
+# full-size runs, outside CI: unit timing, eight seeds of the whole design, checks;
 # FULL_DIAGNOSTIC=1 writes reports on missed timing and never counts towards the release
 full: synth
 	scripts/full.sh $(BUILD)/full $(BUILD)/synth/$(TOP).json

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Full-size runs: unit timing and four seeds of the whole design
+# Full-size runs: unit timing and eight seeds of the whole design
 # usage: scripts/full.sh OUTDIR NETLIST
-#   SEEDS         seeds to route, "1 2 3 4" by default
+#   SEEDS         seeds to route, "1 2 3 4 5 6 7 8" by default
 #   COMMITTED_SEED  the seed the release is built from, 1 by default
 #   FULL_DIAGNOSTIC=1  lets nextpnr finish and write its reports on missed timing; such a run
 #                    never counts towards the release standard
@@ -9,7 +9,7 @@ set -uo pipefail
 out=$1
 netlist=$2
 lpf=constraints/sheave.lpf
-seeds=${SEEDS:-"1 2 3 4"}
+seeds=${SEEDS:-"1 2 3 4 5 6 7 8"}
 committed=${COMMITTED_SEED:-1}
 mkdir -p "$out"
 export TMPDIR=/tmp
