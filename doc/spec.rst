@@ -991,7 +991,8 @@ fixed wire wherever the logic behind it is placed. The routed design of
 4258b18 shows exactly that on all four seeds: every SDRAM, bridge, link,
 reference and epoch pin has its 0.05 or 0.10 ns wire, and only
 ``fifo_reset_n`` and the LEDs leave from fabric registers (run record
-"Release run of 4258b18"). The budgets below are therefore recomputed for
+"Release run of 4258b18"), and the eight seeds of 2407f7a show the same (run
+record "Full-size run of 2407f7a"). The budgets below are therefore recomputed for
 03a81ba from the fixed wires and the assumed figures alone, and each table
 gives the margin of c96d7a7, where the SDRAM pins and part of the bridge pins
 still had registers in the fabric, beside it.
@@ -1719,8 +1720,8 @@ path is listed with its delay. The run fails if it finds no hold pair in a
 design that contains crossing FIFOs.
 
 The routed figure of a crossing is the worst delay between its two clocks
-over seeds 1 to 4 of commit 4258b18 (scripts/sta.py), from the table of clock
-pairs after it. A pair's worst delay covers every timed path between the two
+over seeds 1 to 8 of the full-size run of 2407f7a (scripts/sta.py), from the
+table of clock pairs after it. A pair's worst delay covers every timed path between the two
 clocks, so it bounds each crossing of that pair.
 
 .. list-table:: Clock crossings
@@ -1729,19 +1730,19 @@ clocks, so it bounds each crossing of that pair.
    * - Crossing
      - From, to
      - Synchronizer
-     - Routed worst at 4258b18, bound
+     - Routed worst at 2407f7a, bound
    * - frame FIFO crossing, 16 x 28 (8 frames)
      - link ``b``, core
      - crossing FIFO, Gray pointers
-     - write pointer 3.30 ns of 6.67 ns, read pointer 4.25 ns of 6.67 ns
+     - write pointer 2.11 ns of 6.67 ns, read pointer 4.22 ns of 6.67 ns
    * - link event counts (CRC errors, sync losses, overflows)
      - link ``b``, core
      - free-running Gray counters, two flops
-     - 3.30 ns of 6.67 ns
+     - 2.11 ns of 6.67 ns
    * - link cycle count for the rate check
      - link ``b``, core
      - 12-bit Gray counter, two flops
-     - 3.30 ns of 6.67 ns
+     - 2.11 ns of 6.67 ns
    * - restart sequence (ECLKSYNCB STOP, CLKDIVF RST)
      - core, link clock primitives
      - each step held 8 core cycles or longer
@@ -1754,11 +1755,11 @@ clocks, so it bounds each crossing of that pair.
    * - reference period count ``n``
      - reference, core
      - 32-bit Gray count, two flops, two agreeing samples
-     - 2.84 ns of 6.67 ns
+     - 1.64 ns of 6.67 ns
    * - epoch request
      - core, reference
      - toggle, two flops
-     - 2.86 ns of 6.67 ns
+     - 2.64 ns of 6.67 ns
    * - reference-domain reset (DOMAIN_RESET bit 5)
      - core, reference
      - asynchronous assert, synchronized release
@@ -1766,27 +1767,27 @@ clocks, so it bounds each crossing of that pair.
    * - stream records, 64 x 512
      - core, SDRAM
      - crossing FIFO, Gray pointers
-     - write pointer 5.53 ns, read pointer 3.33 ns, of 6.67 ns
+     - write pointer 4.59 ns, read pointer 4.54 ns, of 6.67 ns
    * - upper requests, 38 x 16
      - core, SDRAM
      - crossing FIFO, Gray pointers
-     - write pointer 5.53 ns, read pointer 3.33 ns, of 6.67 ns
+     - write pointer 4.59 ns, read pointer 4.54 ns, of 6.67 ns
    * - upper responses, 30 x 16
      - SDRAM, core
      - crossing FIFO, Gray pointers
-     - write pointer 3.33 ns, read pointer 5.53 ns, of 6.67 ns
+     - write pointer 4.54 ns, read pointer 4.59 ns, of 6.67 ns
    * - SDRAM ready
      - SDRAM, core
      - two-flop level synchronizer
-     - 3.33 ns of 6.67 ns
+     - 4.54 ns of 6.67 ns
    * - ring level request
      - core, SDRAM
      - toggle, two flops
-     - 5.53 ns of 6.67 ns
+     - 4.59 ns of 6.67 ns
    * - ring level answer and copy, 23 bits
      - SDRAM, core
      - toggle through two flops, copy held until the next request is seen
-     - 3.33 ns of 6.67 ns
+     - 4.54 ns of 6.67 ns
    * - SDRAM-domain reset (DOMAIN_RESET bit 4)
      - core, SDRAM
      - asynchronous assert, synchronized release
@@ -1794,15 +1795,15 @@ clocks, so it bounds each crossing of that pair.
    * - stream records, 64 x 256
      - SDRAM, bridge
      - crossing FIFO, Gray pointers
-     - write pointer 2.18 ns, read pointer 2.46 ns, of 10 ns
+     - write pointer 2.42 ns, read pointer 2.18 ns, of 10 ns
    * - register requests, 64 x 16
      - bridge, core
      - crossing FIFO, Gray pointers
-     - write pointer 3.10 ns, read pointer 3.00 ns, of 6.67 ns
+     - write pointer 1.78 ns, read pointer 3.09 ns, of 6.67 ns
    * - register responses, 64 x 32
      - core, bridge
      - crossing FIFO, Gray pointers
-     - write pointer 3.00 ns, read pointer 3.10 ns, of 6.67 ns
+     - write pointer 3.09 ns, read pointer 1.78 ns, of 6.67 ns
    * - bridge clock watch
      - bridge, core
      - bit toggling every two bridge cycles, two flops
@@ -1824,7 +1825,7 @@ clocks, so it bounds each crossing of that pair.
      - asynchronous assert, synchronized release
      - not timed
 
-.. list-table:: Worst crossing delay by clock pair at 4258b18 (scripts/sta.py), ns
+.. list-table:: Worst crossing delay by clock pair at 2407f7a (scripts/sta.py), ns
    :header-rows: 1
 
    * - From
@@ -1834,145 +1835,209 @@ clocks, so it bounds each crossing of that pair.
      - Seed 2
      - Seed 3
      - Seed 4
+     - Seed 5
+     - Seed 6
+     - Seed 7
+     - Seed 8
      - Bound
    * - link, board 0
      - core
      - 30
-     - 1.74
-     - 1.54
-     - 1.65
+     - 1.43
      - 1.58
+     - 1.59
+     - 1.58
+     - 1.80
+     - 1.58
+     - 1.56
+     - 1.60
      - 6.67
    * - link, board 1
      - core
      - 30
-     - 1.83
-     - 2.00
-     - 2.32
-     - 3.30
+     - 1.80
+     - 1.59
+     - 1.61
+     - 1.68
+     - 1.61
+     - 1.62
+     - 1.63
+     - 1.87
      - 6.67
    * - link, board 2
      - core
      - 30
-     - 2.50
-     - 2.35
-     - 2.15
-     - 2.63
+     - 1.90
+     - 1.93
+     - 2.11
+     - 1.86
+     - 1.69
+     - 1.84
+     - 1.92
+     - 1.90
      - 6.67
    * - link, board 3
      - core
      - 30
-     - 1.86
-     - 2.64
-     - 2.06
-     - 2.31
+     - 1.38
+     - 1.73
+     - 1.59
+     - 1.32
+     - 1.56
+     - 1.91
+     - 1.74
+     - 1.94
      - 6.67
    * - core
      - link, board 0
      - 14
-     - 2.31
      - 1.86
-     - 2.13
-     - 2.25
+     - 1.78
+     - 2.05
+     - 1.86
+     - 1.73
+     - 3.01
+     - 2.51
+     - 1.85
      - 6.67
    * - core
      - link, board 1
      - 14
-     - 2.81
-     - 2.44
-     - 4.25
-     - 3.83
+     - 1.83
+     - 1.68
+     - 1.72
+     - 1.75
+     - 2.03
+     - 1.80
+     - 1.62
+     - 2.06
      - 6.67
    * - core
      - link, board 2
      - 14
-     - 3.38
-     - 3.56
-     - 4.12
-     - 3.30
+     - 1.91
+     - 2.36
+     - 4.22
+     - 2.36
+     - 2.19
+     - 2.06
+     - 3.31
+     - 2.74
      - 6.67
    * - core
      - link, board 3
      - 14
-     - 2.91
-     - 3.03
-     - 3.04
-     - 2.81
-     - 6.67
-   * - reference
-     - core
-     - 32
-     - 1.57
-     - 1.66
+     - 1.84
+     - 2.25
+     - 1.83
+     - 1.84
+     - 2.93
+     - 2.20
      - 2.04
+     - 2.16
+     - 6.67
+   * - core
+     - SDRAM
+     - 28
+     - 3.52
+     - 4.03
+     - 4.36
+     - 3.34
+     - 3.75
+     - 4.59
+     - 3.98
+     - 3.71
+     - 6.67
+   * - core
+     - bridge
+     - 17
+     - 2.45
+     - 3.09
+     - 2.58
+     - 3.09
+     - 2.61
+     - 2.30
+     - 2.19
      - 2.84
      - 6.67
    * - core
      - reference
      - 4
-     - 2.86
-     - 2.33
-     - 2.34
-     - 2.67
-     - 6.67
-   * - core
-     - SDRAM
-     - 28
-     - 5.53
-     - 4.03
-     - 3.80
-     - 4.83
+     - 2.26
+     - 1.98
+     - 1.99
+     - 1.82
+     - 1.96
+     - 2.64
+     - 1.72
+     - 2.64
      - 6.67
    * - SDRAM
      - core
      - 50
-     - 2.79
-     - 2.64
-     - 2.42
-     - 3.33
+     - 3.17
+     - 3.45
+     - 4.17
+     - 3.79
+     - 4.13
+     - 4.06
+     - 4.54
+     - 3.77
      - 6.67
    * - SDRAM
      - bridge
      - 10
-     - 2.18
-     - 1.71
-     - 2.04
-     - 1.60
-     - 10.00
-   * - bridge
-     - SDRAM
-     - 11
-     - 1.90
+     - 1.83
      - 2.13
-     - 1.75
-     - 2.46
+     - 1.81
+     - 2.42
+     - 1.76
+     - 2.01
+     - 2.32
+     - 1.81
      - 10.00
-   * - core
-     - bridge
-     - 17
-     - 3.00
-     - 2.39
-     - 2.23
-     - 2.68
-     - 6.67
    * - bridge
      - core
      - 15
-     - 2.43
-     - 2.20
-     - 3.10
-     - 1.96
+     - 1.35
+     - 1.78
+     - 1.53
+     - 1.38
+     - 1.54
+     - 1.35
+     - 1.32
+     - 1.72
+     - 6.67
+   * - bridge
+     - SDRAM
+     - 11
+     - 1.50
+     - 2.01
+     - 1.92
+     - 2.18
+     - 1.61
+     - 1.78
+     - 1.60
+     - 1.38
+     - 10.00
+   * - reference
+     - core
+     - 32
+     - 1.57
+     - 1.45
+     - 1.54
+     - 1.43
+     - 1.45
+     - 1.54
+     - 1.55
+     - 1.64
      - 6.67
 
 Every crossing lies within its bound on every seed, and the longest is
-5.53 ns, from the core clock to the SDRAM clock on seed 1. At c96d7a7,
-placed for timing, the longest was 3.17 ns. Of ccf99e7 only seed 4 routed.
-There every path of all 15 pairs lies within its bound, the longest 4.67 ns
-from the core clock to the SDRAM clock, and the wires from a reset register
-to the asynchronous set of a crossing FIFO's hold pair are listed apart, the
-longest 10.74 ns (run record "Release run of ccf99e7"). The table keeps the
-figures of 4258b18, the last commit that routed on four seeds. Two
-parts of a crossing are not in these figures. The SDF has no path from the write port of a RAM to its
+4.59 ns, from the core clock to the SDRAM clock on seed 6. The wires from a
+reset register to the asynchronous set of a crossing FIFO's hold pair are
+listed apart, the longest 11.28 ns (run record "Full-size run of 2407f7a").
+Two parts of a crossing are not in these figures. The SDF has no path from the write port of a RAM to its
 read data, so the words of a crossing FIFO are not timed across the
 crossing. A word is written in the same edge as the pointer that announces
 it, and that pointer passes two destination flops, so the word has at least
