@@ -413,8 +413,11 @@ overuse falls to a few hundred wires and then grows again once the cost of a
 shared wire has risen past about 30. The script therefore routes with
 router2's alternate weights at their fixed sharing cost of 5 and a
 bounding-box margin of 6 tiles (run record "Release run of f408095"), which
-converges slowly: the routed seeds of c202de8 took 2,221 to 3,777 passes
-(run record "Full-size run of c202de8").
+converges slowly but without growing again. nextpnr takes ``--no-tmdriv`` for
+the router as well, so the script places in one process and routes the placed
+netlist in a second one with timing-driven routing, its clock constraints put
+back by ``scripts/route_clocks.py``. All eight seeds of 2407f7a routed that
+way in 504 to 952 passes (run record "Full-size run of 2407f7a").
 
 The floorplan finds its block RAMs by name, so it stops the run with an error
 when a block RAM matches no group or two, lies outside the units that its
