@@ -233,8 +233,8 @@ module board_unit
   // either has a bit above 16 set or passes a 17-bit compare.
   //
   // The compare with the settle point holds only while G lies below 2^31, so
-  // the settling ends by itself once G has reached 2^17 (0.52 ms after the
-  // epoch's start). A frame's arrival G lies at most 4,096 ticks below the G
+  // the settling ends by itself once G has reached 2^17 (0.52 ms after G
+  // passes 0). A frame's arrival G lies at most 4,096 ticks below the G
   // at which it leaves the FIFO (the link unit's 12-bit stamp), so every
   // frame that enters from then on arrived after any settle point, and a
   // board that is absent until G has passed 2^31 is not held off.
