@@ -28,7 +28,7 @@ Yices, g++ 12 and Python 3. Outside CI, `make model` also needs the Debian packa
 | `make pack` | pin and bank check, then `nextpnr-ecp5 --pack-only` with the real constraints |
 | `make faults` | plants every fault of tests/faults.tsv in a copy and checks that its test catches it |
 | `make model` | the Murphi models of the histogram bank protocol and their planted faults (outside CI) |
-| `make full` | out-of-context timing of every unit and four seeds of the whole design with the block RAM floorplan, without `--timing-allow-fail`; it passes only if the committed seed and one other meet every clock and hold, and every path between two clocks in the SDF lies within the shorter period, except the listed wires to a hold pair's asynchronous set (outside CI, `FULL_DIAGNOSTIC=1` for a run that never counts) |
+| `make full` | out-of-context timing of every unit and eight seeds of the whole design with the block RAM floorplan, each placed for wire length and then routed timing-driven in a second nextpnr process, without `--timing-allow-fail`; it passes only if the committed seed and one other meet every clock and hold, and every path between two clocks in the SDF lies within the shorter period, except the listed wires to a hold pair's asynchronous set (outside CI, `FULL_DIAGNOSTIC=1` for a run that never counts) |
 | `make endpoint-timing` | failing endpoints by unit, pin paths and every path between two clocks of every routed seed from its SDF, with the wires to the hold pairs' asynchronous set listed apart (scripts/sta.py, which `make full` also runs) |
 | `make netlist-smoke` | the short top-level case on the synthesized netlist (outside CI, 22 minutes in the release run of de83694) |
 | `make fourstate` | four-state power-up run of the whole design in Icarus, failing on any unknown control output after reset (outside CI, about 10 minutes) |
@@ -50,7 +50,7 @@ It lints, runs the model's unit tests, the unit testbenches, the crossing FIFO p
 top-level cases `short`, `reset_bridge` and `reset_core_label_clear`, the flow, timing report and
 synchronizer checks and the block RAM model test, synthesizes the whole design, checks its
 synchronizer inputs, packs it, and checks that every planted fault is caught.
-On a clean clone with an empty HOME it took 702 s at a37a211.
+On a clean clone with an empty HOME it took 684 s at bd0ccb1.
 
 The synchronizer check finds the synchronizers by what synthesis keeps of them: the stages wires
 of each sync_bits instance beside its clk, in and out wires, and the async_reg wires and source
@@ -65,7 +65,7 @@ netlist.
 ## Status
 
 Release 1.0 is the tag `v1.0` (d5ddfd3), whose RTL, testbenches and flow are those of 4258b18
-(runs/2026-12-21-release-4258b18). Twelve faults of that RTL have been mended since. Each has a
+(runs/2026-12-21-release-4258b18). Thirteen faults of that RTL have been mended since. Each has a
 case that fails on the commit named and passes now.
 
 | Fault | Case | Fails on |
@@ -82,96 +82,98 @@ case that fails on the commit named and passes now.
 | tags of a channel whose DELAY was lowered right before the run dropped as late | `delay_lowered_run` | 35ff0c7 |
 | boards that join after an epoch on the count of the time before it, when the previous epoch or a decoded marker of index 0 lies less than 10 us back, and then die for good | `epoch_repeat` | 6792e94 |
 | a board absent at an epoch that returns once G has passed 2^31 waits up to 8.6 s more for its join | tb/board `late_return` | de4abd9 |
+| time records that wait more than 2^31 ticks for room in the stream FIFO stop, and come out 17.2 s late | tb/filter `long_stall` | de4abd9 |
 
 A board now counts a frame towards its join after an epoch only once G and the frame's arrival
 have passed the settle point, L + 600 ticks, and the settle test ends once G reaches 2^17 ticks
-(*Correlator specification*, Epoch). The calibration clear holds tags for 256 core cycles, within
-the floor's 512 ticks, and a DELAY write restarts the merge point and the channel's bound. The register unit and the link unit's core side meet 200 MHz
-out of context on seeds 1 to 3, and the crossing check judges every path between two clocks,
-leaving out only the wires to the crossing FIFOs' hold pairs.
+(*Correlator specification*, Epoch). The tag filter counts the time records that the stream bound
+passes while they wait for room, so a stream FIFO full for any time ends with every record due
+written in order (*Correlator specification*, Records). The calibration clear holds tags for 256
+core cycles, within the floor's 512 ticks, and a DELAY write restarts the merge point and the
+channel's bound. The crossing check judges every path between two clocks, leaving out only the
+wires to the crossing FIFOs' hold pairs.
 
-The figures below come from the release run of f408095 from a clean clone
-(runs/2026-12-22-release-f408095) unless another commit is named. The commits after it change
-floor_margin_rule's set-up (d62daaf), the full-size run's router setting (c202de8), documents and
-run records; the RTL is that of f408095. No seed of f408095 routed with the router setting of that
-commit, so the layout comes from `make full` on a clean clone of c202de8, which routes with
-router2's alternate weights at their fixed sharing cost (runs/2026-12-23-full-c202de8).
-Seeds 1, 2 and 4 of that run routed, the committed seed 1 among them, and seeds 3, 5 and 6 were
-stopped by hand. No routed layout has met the core or bridge clock, so the release standard is
-not met (Known issues 1 and 2). Every layout comes from a full run of `make full`; no ECO or patch
-of a routed design was made, and no ECO script exists.
+The layout comes from `make full` on a clean clone of 2407f7a with eight seeds
+(runs/2026-12-24-full-2407f7a). Each seed is placed for wire length and then routed timing-driven
+in a second nextpnr process (runs/2026-12-24-timing-driven-route). All eight routed with no hold
+violation and every crossing within its bound. The committed seed 1 and seed 4 reach core_clk 64.0
+and 65.3 MHz, the bridge clock 88.2 and 83.2 MHz and the SDRAM clock 80.3 and 95.8 MHz, at or
+above the figures of release 1.0 for every clock; the other six seeds reach core_clk 52.6 to 58.7
+MHz. No seed meets the core, bridge or SDRAM clock, so the release standard is not met (Known
+issues 1 and 2). The simulation pieces of the release ran from a clean clone of 9a58611, whose
+RTL and testbenches are those of 2407f7a (the commits between change the flow); the figures below
+name their commit. Every layout comes from a full run of `make full`; no ECO or patch of a routed
+design was made, and no ECO script exists.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, hand-off | written; doc/implementation.rst holds the pin and bank plan, the clock and reset plans and the floorplan; design_review.rst holds the architecture review, the second review, the pair unit rebuild's review (seven rows) and the review of the domain resets and the board floor (six rows, each with its fix and test) |
-| Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (release run of f408095); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
-| Model unit tests | 45 pass (release run of f408095, in CI) |
-| Unit testbenches | merge 9, pairs 18, N-fold 9, channel 9, frame store 4, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (release run of f408095, in CI); the tenth N-fold case, clear_reset, passes in CI at a37a211; the six board unit cases of tb/board pass on the RTL of ecd6873 and three of them fail on that of de4abd9 |
-| Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain form and for the registered-valid form with the direct read that the frame crossing uses (eight tasks, in CI; 651 s beside the other release pieces of f408095), with a write side that refuses and a read side that shows nothing from the third edge after the other side's reset, with or without the other clock |
-| Synchronizer inputs | `make sync-check` (in CI) passes at f408095: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
-| Top-level cases | `make regression` runs 49 cases; at 51324b4 48 pass and floor_margin fails as a listed miss (Known issues 8), floor_margin_rule and reset_core_label_clear included (23 min); in the release run of f408095, of 48 cases, 46 pass, floor_margin fails as a listed miss (Known issues 8) and floor_margin_rule failed its premise, L exactly 55 ticks above a latency that read 407 ticks before the epoch and 408 after it, with no tag late; d62daaf sets L from the join after the epoch, and the case passes there (408 ticks, L 463, no tag late); reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
-| Full-length cases (outside CI) | all seven pass in the release run of f408095: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
-| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_core_label_clear (in CI, at a37a211), reset_reference_epoch and reset_core_unplugged pass under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
-| Line coverage (outside CI) | 98.6% of 3,944 lines over 43 cases in the release run of f408095 (`make coverage`, which exits non-zero because floor_margin and floor_margin_rule failed there; per file and the 24 uncovered groups in runs/2026-12-22-release-f408095); runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the groups of f408095 were not compared with them line by line |
-| Netlist smoke test (outside CI) | passes in the release run of f408095: the short case on the synthesized netlist, with the block RAM model's output registers (1,217 s) |
-| Four-state run after reset (outside CI) | passes in the release run of f408095 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
-| Lint, synthesis, pack with every pin | pass; at f408095 36,508 LUT4, 10,516 CCU2C, 61,248 FF, 205 of 208 DP16KD, and after packing 71,444 logic cells (85%) and 61,024 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell |
-| Planted faults | 5 of 5 run rows caught in CI at a37a211 (rows 1, 4, 5, 6 and 7), row 2 shown equivalent; row 3 left the table when its line was removed |
-| Unit timing out of context | 10 of 11 units meet their targets in the release run of f408095, seed 1, the link unit's core side at 210.5 MHz; the pair unit reaches 193.0 MHz against 200 (Known issues 3). Apart from that run, the link unit's core side reaches 216.5, 215.3 and 201.9 MHz on seeds 1 to 3 at 2c347d3 (runs/2026-12-22-board-unit-settle), and the register unit 216.2, 220.0 and 218.1 at ccf99e7 |
-| Whole design place and route | at c202de8 seeds 1 (committed), 2 and 4 routed, in 3,777, 2,502 and 2,221 passes, and packed their bitstreams, with no hold violation; core_clk 50.8, 50.2 and 50.4 MHz against 150, the bridge clock 59.1, 52.6 and 54.7 against 100, the SDRAM clock 72.0, 82.0 and 93.8 against 100, ref_clk met, two or three of the four link clocks met on each seed and the others at 111.8 to 123.5 against 125; every path between two clocks lies within its bound on all 16 pairs (worst core to SDRAM, 4.03 to 4.74 ns against 6.67), with the wires to the hold pairs' asynchronous set listed apart, the longest 9.38 to 10.68 ns. Seeds 3, 5 and 6 were stopped by hand at 57, 52 and 40 overused wires at best, 36 minutes before the run's limit (runs/2026-12-23-full-c202de8; Known issues 2). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
-| External timing budgets | the SDRAM budget closes on its assumed figures (smallest margin the read data hold, 0.35 ns); the bridge setups close and its input hold is open by 2.75 ns (Known issues 5); both were computed with the routed pin wires of 4258b18 |
+| Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (clean clone of 9a58611); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
+| Model unit tests | 45 pass (in CI at bd0ccb1) |
+| Unit testbenches | merge 9, pairs 18, N-fold 10, channel 9, board unit 6, frame store 4, tag filter 3, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (in CI at bd0ccb1); tb/board `late_return` fails on the board unit of de4abd9 at three of its four values of G and tb/filter `long_stall` on the tag filter of de4abd9 |
+| Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain form and for the registered-valid form with the direct read that the frame crossing uses (eight tasks, in CI at bd0ccb1), with a write side that refuses and a read side that shows nothing from the third edge after the other side's reset, with or without the other clock |
+| Synchronizer inputs | `make sync-check` (in CI) passes at bd0ccb1: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
+| Top-level cases | `make regression` on a clean clone of 9a58611 runs 49 cases; 48 pass and floor_margin fails as a listed miss (Known issues 8); reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
+| Full-length cases (outside CI) | all seven pass in the regression of 9a58611: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
+| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_core_label_clear (in CI), reset_reference_epoch and reset_core_unplugged pass at 9a58611 under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
+| Line coverage (outside CI) | 98.6% of 3,958 lines over 44 cases at 9a58611 (`make coverage`, which exits non-zero because floor_margin fails there); 24 uncovered groups; runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the groups of 9a58611 were not compared with them line by line |
+| Netlist smoke test (outside CI) | passes at 9a58611: the short case on the synthesized netlist, with the block RAM model's output registers (1,481 s) |
+| Four-state run after reset (outside CI) | passes at 9a58611 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
+| Lint, synthesis, pack with every pin | pass; at 2407f7a 36,445 LUT4, 10,539 CCU2C, 61,307 FF, 205 of 208 DP16KD, and after packing 71,431 logic cells (85%) and 61,083 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell on all eight seeds |
+| Planted faults | 5 of 5 run rows caught in CI at bd0ccb1 (rows 1, 4, 5, 6 and 7), row 2 shown equivalent; row 3 left the table when its line was removed |
+| Unit timing out of context | 10 of 11 units meet their targets in the full-size run of 2407f7a, seed 1, the link unit's core side at 212.6 MHz and the tag filter at 218.6; the pair unit reaches 193.0 MHz against 200 (Known issues 3). The link unit's core side reaches 212.6, 215.9 and 220.4 MHz and the tag filter 218.6, 207.1 and 221.6 MHz on seeds 1 to 3 at 9a58611 |
+| Whole design place and route | at 2407f7a all eight seeds routed, in 504 to 952 passes (32 to 43 minutes with placement), and packed their bitstreams, with no hold violation. Seeds 1 (committed) and 4: core_clk 64.0 and 65.3 MHz against 150, the bridge clock 88.2 and 83.2 against 100, the SDRAM clock 80.3 and 95.8 against 100, boards[0]'s link clock 120.7 and 109.4 and the other link clocks 147.7 to 164.2 against 125, ref_clk met. The other seeds: core_clk 52.6 to 58.7 MHz, the bridge clock 79.6 to 88.2, the SDRAM clock 64.9 to 104.1. Every path between two clocks lies within its bound on all 16 pairs on every seed (worst 3.52 to 4.59 ns, core to SDRAM or back, against 6.67), with the wires to the hold pairs' asynchronous set listed apart, the longest 7.75 to 11.28 ns (runs/2026-12-24-full-2407f7a; Known issues 1 and 2). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
+| External timing budgets | the SDRAM budget closes on its assumed figures (smallest margin the read data hold, 0.35 ns); the bridge setups close and its input hold is open by 2.75 ns (Known issues 5); both rest on the fixed I/O-cell wires, which the eight seeds of 2407f7a show unchanged, and were not recomputed |
 
-The CI test command passed on a clean clone with an empty HOME in 702 s at a37a211. The RTL and
-flow of a37a211 are those of the commits named above; a37a211 adds test cases, a fault row and
-specification text.
+The CI test command passed on a clean clone with an empty HOME in 684 s at bd0ccb1. The commits
+after it change a comment of the board unit, the testbench README and this README.
 
 ## Known issues
 
-1. No clock closure of the whole design. Twelve attempts at the whole design are recorded: 1da94ce
+1. No clock closure of the whole design. Thirteen attempts at the whole design are recorded: 1da94ce
    (runs/2026-12-21-whole-route), c96d7a7 (runs/2026-12-21-route-c96d7a7), cd48c9f and 6e1c464
    (runs/2026-12-21-route-cd48c9f, -6e1c464, neither routed), the release run of 4258b18
    (runs/2026-12-21-release-4258b18), that of d57d9db (runs/2026-12-21-release-d57d9db), 3fef8a0
    and ed722f5 (runs/2026-12-22-router-weight; seed 4 of ed722f5 routed at 48.7 MHz) and the release
    run of de83694 (runs/2026-12-22-release-de83694, one seed of eight routed at 68.6 MHz) and the
    release run of ccf99e7 (runs/2026-12-22-release-ccf99e7, seed 4 routed at 66.4 MHz) and the
-   release run of f408095 (runs/2026-12-22-release-f408095, no seed routed) and the full-size run
-   of c202de8 (runs/2026-12-23-full-c202de8, seeds 1, 2 and 4 at 50.2 to 50.8 MHz). The
-   best core clock is still that of c96d7a7 with timing-driven placement at 73% of the logic cells:
-   87.0 MHz on seed 2 (72.3 to 87.0 over four seeds) against 150, with the bridge clock at 72.0 to
-   77.3 MHz against 100 and the SDRAM clock at 89.2 to 107.4 MHz against 100. The release run of
-   4258b18, which routes only with placement for wire length alone (Known issues 2), reaches 58.8 to 63.6
-   MHz. Its worst core paths start at one register that carries all nine core reset copies, because
-   Yosys merges the bits of one process, and the elements of one array, even when the process is
-   marked keep; the pair unit's 16 per-channel copies of lower, gap and source are single registers
-   for the same reason. d57d9db kept every copy apart (nine reset registers with 446 to 3,836 loads),
-   but the static placer's strict legalisation did not end on any of four seeds (stopped after 54 to
-   95 minutes), so it was reverted (runs/2026-12-21-release-d57d9db). Built alone, the separate
-   reset copies stall the legaliser as well, and the separate pair unit copies place but do not
-   route and lower the pair unit to 174.3 MHz out of context. Beyond the reset, what limits core_clk
-   is spread over the device: 11,000 to 14,000 endpoints fail on each seed, in every unit, although
-   ten of eleven units meet their target out of context. The bridge clock (61.1 to 68.7 MHz at
-   4258b18) misses in the fabric, not at its pins: the stream's ready passes without a register
-   from the bridge's stream FIFO level through the record splitter into the stream crossing's
-   read address.
-2. The whole design routes only with placement for wire length alone, and then only slowly. At
-   83 to 85% of the logic cells the timing-driven placement packs the link units, histogram banks
-   2 and 3 and the register unit between the two lower block RAM rows more densely than router2
-   can route, so scripts/full.sh places with `--no-tmdriv` (runs/2026-12-21-routability). That
-   costs core clock (58.8 to 63.6 MHz at 4258b18 against 72.3 to 87.0 at c96d7a7) and the link
-   clocks, which were met with timing-driven placement. The mends since release 1.0 add logic
-   around the N-fold unit in the middle of the device, where router2's overuse falls to a few
-   dozen or hundred wires and then grows again once the cost of a shared wire has risen past about
-   30. Three earlier changes of the router (a slower rise, the alternate weights, a bounding-box
-   margin of 6) routed all four seeds of 1912edc and one of ccf99e7
-   (runs/2026-12-22-router-alt-weights, runs/2026-12-22-release-ccf99e7), and none of eight seeds
-   of f408095; wider margins, higher fixed costs, a heavier history and two other places for the
-   N-fold unit's block RAMs did not help (runs/2026-12-22-release-f408095). The alternate weights'
-   fixed sharing cost of 5, which c202de8 uses, converges without growing again but needs 2,000
-   passes or more, and its longer routes cost core clock (50.2 to 50.8 MHz on the routed seeds of
-   c202de8 against 66.4 on seed 4 of ccf99e7). Seeds 1, 2 and 4 of c202de8 routed in 2,221 to
-   3,777 passes (57 to 111 minutes), and three more were stopped unrouted. What limits it is the density of the
-   placement for wire length around the N-fold unit; a placement region for the N-fold unit or
-   changes of its logic have not been tried.
+   release run of f408095 (runs/2026-12-22-release-f408095, no seed routed), the full-size run
+   of c202de8 (runs/2026-12-23-full-c202de8, seeds 1, 2 and 4 at 50.2 to 50.8 MHz) and the
+   full-size run of 2407f7a (runs/2026-12-24-full-2407f7a, all eight seeds routed, 52.6 to 65.3
+   MHz). The best core clock is still that of c96d7a7 with timing-driven placement at 73% of the
+   logic cells: 87.0 MHz on seed 2 (72.3 to 87.0 over four seeds) against 150, with the bridge
+   clock at 72.0 to 77.3 MHz against 100 and the SDRAM clock at 89.2 to 107.4 MHz against 100. At
+   85% of the logic cells, 2407f7a reaches 64.0 and 65.3 MHz on seeds 1 and 4 and 52.6 to 58.7 MHz
+   on the other six. On every seed its worst core path starts at one register that carries all
+   nine core reset copies (`board_config[0].bus.rst`) and crosses the device on its first wire (8.8
+   to 11.6 ns), because Yosys merges the bits of one process, and the elements of one array, even
+   when the process is marked keep; the pair unit's 16 per-channel copies of lower, gap and source
+   are single registers for the same reason. d57d9db kept every copy apart (nine reset registers
+   with 446 to 3,836 loads), but the static placer's strict legalisation did not end on any of four
+   seeds (stopped after 54 to 95 minutes), so it was reverted (runs/2026-12-21-release-d57d9db).
+   Built alone, the separate reset copies stall the legaliser as well, and the separate pair unit
+   copies place but do not route and lower the pair unit to 174.3 MHz out of context. Beyond the
+   reset, what limits core_clk is spread over the device: 12,000 to 19,000 endpoints fail on each
+   seed of 2407f7a, in every unit, although ten of eleven units meet their target out of context.
+   The SDRAM clock's worst path starts at the SDRAM domain's reset copy on every seed. The bridge
+   clock misses in the fabric, not at its pins, from the bridge's response FIFO valid flag or its
+   reset copy.
+2. The whole design routes only with placement for wire length alone. At 83 to 85% of the logic
+   cells the timing-driven placement packs the link units, histogram banks 2 and 3 and the
+   register unit between the two lower block RAM rows more densely than router2 can route
+   (runs/2026-12-21-routability; runs/2026-12-24-timing-driven-route), so scripts/full.sh places
+   with `--no-tmdriv`, which costs core clock against c96d7a7's 72.3 to 87.0 MHz. nextpnr reads one
+   setting for timing-driven placement and routing, so the script routes the placed netlist in a
+   second process with timing-driven routing. Around the N-fold unit in the middle of the device
+   router2's overuse grows again once the cost of a shared wire has risen past about 30, so the
+   router runs with its alternate weights at their fixed sharing cost of 5 and a bounding-box
+   margin of 6 (runs/2026-12-22-release-f408095), and the eight seeds of 2407f7a take 504 to 952
+   passes (32 to 43 minutes with placement). 36% of the overuse left after 300 passes lies in the
+   N-fold unit; a placement region for the N-fold unit or changes of its logic have not been
+   tried. The routing process writes no port list into its netlist, so scripts/sta.py takes each
+   pad's port from its net's name there. On the two-clock test design of tests/flow_checks.py
+   nextpnr times one carry chain of such a netlist 0.17 ns (8%) longer than its SDF gives, so that
+   test allows 10% between the two; on the whole design every clock's figure agreed.
 3. The pair unit reaches 193.0 MHz out of context against 200 (4258b18, seed 1), after its
    rebuild in registered stages and a cell cut, and it takes 22,545 logic cells against the 9,000
    LUTs of its estimate. The rest of its area comes from its structure (four compares per history
@@ -254,11 +256,10 @@ specification text.
 19. The EHXPLLL simulation model keeps LOCK high when its input clock stops, and its outputs appear
     to rise one VCO period before the input edge. Neither matters with the one PLL of the design,
     whose input never stops.
-20. The link unit's core side reaches 201.9 MHz out of context on seed 3 of 2c347d3, 0.9% above its
-    target, on five LUT levels of the channel unit's back-queue flag with 3.66 ns of its 4.95 ns in
-    routing. From one seed to the next the routing of the board unit's paths moved by up to a
-    nanosecond while the settle test was added, so this margin is set as much by the placer as by
-    the logic (runs/2026-12-22-board-unit-settle). Cycles that no test looks at: a restart in the
+20. The link unit's core side reaches 212.6, 215.9 and 220.4 MHz out of context on seeds 1 to 3 of
+    9a58611, 6% above its target at the least. From one seed and RTL change to the next its
+    routing moves by up to a nanosecond (runs/2026-12-22-board-unit-settle), so the margin is set
+    as much by the placer as by the logic. Cycles that no test looks at: a restart in the
     very cycle of a window end, the rate window's link count, taken one core cycle before the
     window ends, and the run bit, which the board unit's tag acceptance takes a cycle late.
 21. Six reset synchronizers (core, core power-up, bridge, bridge power-up, SDRAM and reference)
@@ -293,3 +294,26 @@ specification text.
     epoch. At the reset value of L the boards join about 4.8 us after the epoch's start. In
     epoch_repeat the latencies after a second epoch lie within 4 ticks of those after the first, not
     at the same value, because the joining frames meet the steps of G at another phase.
+26. Found by reading the RTL, not simulated and not mended: a reset of the reference domain while
+    tags wait. G restarts at -51,200 ticks, and a tag that waits in its channel FIFO at the reset
+    lies ahead of every new floor by the modular compare, so it holds its channel until G passes
+    its time, up to 8.6 s, and STATUS bit 13 stays clear meanwhile. The N-fold unit does the same
+    with a group open at the reset, because it keeps its open groups at an epoch pulse, where the
+    Epoch section says that it forgets them; at an epoch that the host requests the correlator is
+    stopped and no group is open.
+27. Found by reading the RTL, not simulated: the timebase takes a restart of the reference count
+    `n` from a value whose low 32 bits are all ones for a step of +1, so an epoch or a reference
+    reset that lands in that 100 ns period, once every 429.5 s after the previous epoch, gives no
+    epoch pulse.
+28. The channel unit keeps its latest joined watermark across an epoch. No case shows whether a
+    board unplugged less than 1 us before the epoch pulse then holds the merge on the old time.
+29. After the stream FIFO has been full, the tag filter writes every time record that fell due,
+    one every two cycles, before the next tag, and holds the tag path meanwhile: 4,012 cycles
+    after a stall of 10^9 ticks and 13,253 cycles (88 us) after 3 x 10^9 ticks in tb/filter. A hold
+    longer than about 6.3 us at full link rate can fill a frame FIFO and kill its board. The tag
+    filter of de4abd9 did the same after a stall below 2^31 ticks. No case runs full link rate
+    across such a stall.
+30. The settle test's end needs G to pass through 2^17 to 2^31 - 1 at its own pace, which G does
+    in the whole design; in tb/board a G moved straight from below 2^17 into the upper half keeps
+    a returning board out, and tb/board's return bound (13.2 us) is about 7 us looser than the
+    joins it sees (6.0 to 6.4 us).

@@ -503,7 +503,7 @@ The stall cases also expect no drop record before the stall and at most 17 tags 
 entries of the record queue and the record on the port. The first drop record after the release must count
 every other tag of the stall and follow every time record that the bound had passed at the release.
 
-| Case | RTL of 5675602 | RTL of de4abd9 |
+| Case | RTL of 9a58611 | RTL of de4abd9 |
 |---|---|---|
 | `long_stall` | passes: 7,330 time records, T_4 to T_7327 ahead of the drop record of 1,875,930 tags after the release | fails: 6 time records of 7,330, and every tag after the release follows 6 where 7,328 are due |
 | `short_stall` | passes: 2,447 time records, T_4 to T_2444 ahead of the drop record of 624,784 tags | passes, the same |
@@ -582,7 +582,7 @@ with a latency of 130 sends them. `lead_in` gives the epoch pulse 2.4 us after r
 | death after the unplug | 1.2 us | 150 core cycles of silence and 30 for the unit's stages |
 
 The return bound adds the two waits, though they overlap, so it holds at any phase of the window and has
-about 7 us in hand. On the RTL of ecd6873 every case passes:
+about 7 us in hand. On the RTL of 9a58611 every case passes, with the figures that the RTL of ecd6873 gave:
 
 | Case | Join |
 |---|---|
