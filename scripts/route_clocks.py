@@ -16,6 +16,12 @@ DERIVED = re.compile(r"^Info:\s+Derived frequency constraint of ([\d.]+) MHz for
 COPY = re.compile(r"^(?:\$glbnet\$)?(.+?)(?:\$TRELLIS_IO_IN|\$eclk\d+_\d+)?$")
 
 
+def listed_clock(net, clocks):
+    """The name under which a net's clock stands in the list, or None"""
+    base = net if net in clocks else COPY.match(net)[1]
+    return base if base in clocks else None
+
+
 def list_clocks(place_log, lpf, target):
     clocks = {}
     for line in open(lpf):
@@ -54,8 +60,8 @@ def constrain(context):
     # constrain each net that carries a listed clock
     found = {name: 0 for name in clocks}
     for net in names:
-        base = net if net in clocks else COPY.match(net)[1]
-        if base in clocks:
+        base = listed_clock(net, clocks)
+        if base:
             context.addClock(net, clocks[base])
             found[base] += 1
             print(f"route_clocks: {net} at {clocks[base]:.1f} MHz")

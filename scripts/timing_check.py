@@ -5,6 +5,8 @@ import json
 import re
 import sys
 
+from route_clocks import listed_clock
+
 # nextpnr versions whose final timing analysis is known to list hold violations in the log
 HOLD_VERSIONS = re.compile(r"nextpnr-0\.11\.\d+")
 
@@ -226,8 +228,7 @@ def main():
         except (OSError, ValueError) as error:
             sys.exit(f"timing_check: cannot read the clock list: {error}")
         for clock, figures in sorted(fmax.items()):
-            base = re.fullmatch(r"(?:\$glbnet\$)?(.+?)(?:\$TRELLIS_IO_IN|\$eclk\d+_\d+)?", clock)[1]
-            wanted = targets.get(clock, targets.get(base))
+            wanted = targets.get(listed_clock(clock, targets))
             # a constraint is kept as a whole number of picoseconds, so 150 MHz comes back as 150.015
             if wanted is None or abs(wanted - figures["constraint"]) > 0.0002 * wanted:
                 failed.append(f"{clock} timed against {figures['constraint']:.1f} MHz, the clock list gives {wanted}")
