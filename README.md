@@ -125,8 +125,10 @@ design was made, and no ECO script exists.
 | Whole design place and route | at 2407f7a all eight seeds routed, in 504 to 952 passes (32 to 43 minutes with placement), and packed their bitstreams, with no hold violation. Seeds 1 (committed) and 4: core_clk 64.0 and 65.3 MHz against 150, the bridge clock 88.2 and 83.2 against 100, the SDRAM clock 80.3 and 95.8 against 100, boards[0]'s link clock 120.7 and 109.4 and the other link clocks 147.7 to 164.2 against 125, ref_clk met. The other seeds: core_clk 52.6 to 58.7 MHz, the bridge clock 79.6 to 88.2, the SDRAM clock 64.9 to 104.1. Every path between two clocks lies within its bound on all 16 pairs on every seed (worst 3.52 to 4.59 ns, core to SDRAM or back, against 6.67), with the wires to the hold pairs' asynchronous set listed apart, the longest 7.75 to 11.28 ns (runs/2026-12-24-full-2407f7a; Known issues 1 and 2). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
 | External timing budgets | the SDRAM budget closes on its assumed figures (smallest margin the read data hold, 0.35 ns); the bridge setups close and its input hold is open by 2.75 ns (Known issues 5); both rest on the fixed I/O-cell wires, which the eight seeds of 2407f7a show unchanged, and were not recomputed |
 
-The CI test command passed on a clean clone with an empty HOME in 684 s at bd0ccb1. The commits
-after it change a comment of the board unit, the testbench README and this README.
+The CI test command passed on a clean clone with an empty HOME in 684 s at bd0ccb1 and in 802 s at
+6dd363f, which adds a comment of the board unit, the testbench README and this README. 3754f35
+gives the flow scripts one rule for matching a clock net to the clock list; `make test-flow`
+passes there.
 
 ## Known issues
 
