@@ -11,7 +11,8 @@ module refgen
   input  logic        epoch_request,
   output logic [1:0]  ref_halves,
   output logic [1:0]  epoch_halves,
-  output logic [31:0] period_gray
+  output logic [31:0] period_gray,
+  output logic        period_restart
 );
 
   localparam int PERIOD_BITS = MARKER_PERIOD_LOG2 + 16;
@@ -21,7 +22,7 @@ module refgen
   localparam logic [PERIOD_BITS-1:0] LEAD_START = PERIOD_BITS'(-LEAD_PERIODS);
 
   logic                   request_synced, request_seen;
-  logic                   restart;
+  logic                   restart, restarted;
   logic [PERIOD_BITS-1:0] period, period_next;
   logic [MARKER_PERIOD_LOG2-1:0] phase;
   logic [15:0]            marker_index;
@@ -39,15 +40,22 @@ module refgen
   // taken as served, since the reset restarts the count itself. One seen while
   // the outputs are still held low after a reset waits until they run again,
   // or its marker would start in the dark and never reach a board.
+  // Flag the first count after every restart beside the Gray count, because
+  // a restart can land on the value that counting would give next, and only
+  // 32 of the 36 bits cross.
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_seen <= request_synced;
-      period       <= LEAD_START;
-      period_gray  <= LEAD_START[31:0] ^ (LEAD_START[31:0] >> 1);
+      request_seen   <= request_synced;
+      period         <= LEAD_START;
+      restarted      <= 1'b1;
+      period_gray    <= LEAD_START[31:0] ^ (LEAD_START[31:0] >> 1);
+      period_restart <= 1'b1;
     end else begin
       if (quiet == 0) request_seen <= request_synced;
-      period       <= period_next;
-      period_gray  <= period[31:0] ^ (period[31:0] >> 1);
+      period         <= period_next;
+      restarted      <= restart;
+      period_gray    <= period[31:0] ^ (period[31:0] >> 1);
+      period_restart <= restarted;
     end
   end
 

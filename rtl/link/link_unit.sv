@@ -299,7 +299,9 @@ module link_unit
 
   // Flush the crossing and the stages a cycle after the death, and hold back
   // the frame that moved up meanwhile. Each channel unit takes its own copy
-  // of the flush, which spreads its fanout.
+  // of the flush, which spreads its fanout. The channels are flushed after an
+  // epoch pulse as well, because the tags inside carry times from before G
+  // restarted and would wait at the head until G passes them again.
   logic channel_flush [4];
 
   always_ff @(posedge core_clk) flush <= death;
@@ -307,7 +309,7 @@ module link_unit
   for (genvar i = 0; i < 4; i++) begin : gen_flush
     logic copy;
 
-    (* keep *) always_ff @(posedge core_clk) copy <= death;
+    (* keep *) always_ff @(posedge core_clk) copy <= death || epoch;
     assign channel_flush[i] = copy;
   end
 

@@ -151,14 +151,17 @@ module sheave_top
   // ---------------------------------------------------------------- reference and time
   logic [1:0]  ref_halves, epoch_halves;
   logic [31:0] period_gray, g_coarse;
+  logic        period_restart;
   logic        epoch, epoch_request, reference_request;
 
   refgen reference (
     .clk(ref_clk), .rst(ref_rst), .epoch_request(reference_request),
-    .ref_halves(ref_halves), .epoch_halves(epoch_halves), .period_gray(period_gray));
+    .ref_halves(ref_halves), .epoch_halves(epoch_halves), .period_gray(period_gray),
+    .period_restart(period_restart));
 
   timebase time_base (
-    .clk(core_clk), .rst(core_rst), .period_gray(period_gray), .g_coarse(g_coarse), .epoch(epoch));
+    .clk(core_clk), .rst(core_rst), .period_gray(period_gray), .period_restart(period_restart),
+    .g_coarse(g_coarse), .epoch(epoch));
 
   // Every reference and epoch output is launched by its own IO register on the one
   // reference clock net, so reset and placement never change their relative skew.
@@ -354,11 +357,23 @@ module sheave_top
   // merge and register unit
   // The merge restarts its point at an epoch and at a DELAY write, which the
   // units see with the same latency as the new delay.
-  logic        merge_restart, registers_epoch;
+  logic        merge_restart, registers_epoch, merge_epoch;
 
-  register_chain #(.WIDTH(2), .STAGES(TIME_STAGES)) epoch_copy (
-    .clk(core_clk), .rst(core_unit_rst[8]), .in({epoch || delay_write, epoch}),
-    .out({merge_restart, registers_epoch}));
+  register_chain #(.WIDTH(3), .STAGES(TIME_STAGES)) epoch_copy (
+    .clk(core_clk), .rst(core_unit_rst[8]), .in({epoch || delay_write, epoch, epoch}),
+    .out({merge_restart, registers_epoch, merge_epoch}));
+
+  // Reset the merge and the fork behind it for four cycles after each epoch
+  // pulse as well. This discards the tags inside, whose times are from before
+  // G restarted, because each of them would wait until G passes its time
+  // again and hold every tag behind it.
+  logic [2:0] merge_flush;
+  logic       merge_rst;
+
+  always_ff @(posedge core_clk) begin
+    merge_flush <= core_unit_rst[8] ? '0 : {merge_flush[1:0], merge_epoch};
+    merge_rst   <= core_unit_rst[8] || merge_epoch || merge_flush != '0;
+  end
 
   // ---------------------------------------------------------------- links
   chan_tag_t   board_head [BOARDS][4];
@@ -436,7 +451,7 @@ module sheave_top
   logic [15:0] late_pulse;
 
   merge time_order (
-    .clk(core_clk), .rst(core_unit_rst[8]), .restart(merge_restart),
+    .clk(core_clk), .rst(merge_rst), .restart(merge_restart),
     .head(head), .head_valid(head_valid), .head_ready(head_ready), .bound(bound),
     .out_tag(merged_tag), .out_valid(merged_valid), .out_ready(merged_ready),
     .out_bound(merged_bound), .late_pulse(late_pulse), .idle(merge_idle));
@@ -450,7 +465,7 @@ module sheave_top
   logic        merged_bound_valid;
 
   always_ff @(posedge core_clk)
-    if (core_rst || merge_restart) begin
+    if (merge_rst || merge_restart) begin
       merge_settle       <= '0;
       merged_bound_valid <= 1'b0;
     end else if (!merged_bound_valid) begin
@@ -461,7 +476,7 @@ module sheave_top
 `ifndef SYNTHESIS
   // Check the warm-up count against the merge point
   always_ff @(posedge core_clk)
-    if (!core_rst && merged_bound_valid != time_order.point_known)
+    if (!merge_rst && merged_bound_valid != time_order.point_known)
       $fatal(1, "sheave_top: merge bound valid %0d while the merge point known is %0d",
              merged_bound_valid, time_order.point_known);
 `endif
@@ -486,23 +501,27 @@ module sheave_top
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      fork_tag      <= '0;
-      fork_bound    <= '0;
+      fork_tag   <= '0;
+      fork_bound <= '0;
+    end else if (fork_drains) begin
+      if (spare_valid || merged_valid) begin
+        fork_tag   <= spare_valid ? spare_tag : merged_tag;
+        fork_bound <= spare_valid ? spare_tag.time_ : merged_tag.time_;
+      end else begin
+        fork_bound <= merged_bound;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (merge_rst) begin
       pair_pending  <= 1'b0;
       nfold_pending <= 1'b0;
       spare_valid   <= 1'b0;
     end else if (fork_drains) begin
-      if (spare_valid || merged_valid) begin
-        fork_tag      <= spare_valid ? spare_tag : merged_tag;
-        fork_bound    <= spare_valid ? spare_tag.time_ : merged_tag.time_;
-        pair_pending  <= 1'b1;
-        nfold_pending <= 1'b1;
-      end else begin
-        fork_bound    <= merged_bound;
-        pair_pending  <= 1'b0;
-        nfold_pending <= 1'b0;
-      end
-      spare_valid <= 1'b0;
+      pair_pending  <= spare_valid || merged_valid;
+      nfold_pending <= spare_valid || merged_valid;
+      spare_valid   <= 1'b0;
     end else begin
       if (branch_ready[0]) pair_pending  <= 1'b0;
       if (branch_ready[1]) nfold_pending <= 1'b0;
@@ -541,18 +560,22 @@ module sheave_top
     assign branch_empty[k] = !branch_valid[k] && !spare_full;
 
     always_ff @(posedge core_clk) begin
-      if (core_rst) begin
+      if (merge_rst) begin
         branch_valid[k] <= 1'b0;
-        branch_bound[k] <= '0;
         spare_full      <= 1'b0;
       end else if (!branch_valid[k] || unit_ready[k]) begin
         branch_valid[k] <= spare_full || offered;
-        branch_bound[k] <= spare_full ? spare.time_ : offered ? fork_tag.time_ : fork_bound;
         spare_full      <= 1'b0;
       end else if (offered && !spare_full) begin
         spare_full <= 1'b1;
       end
     end
+
+    always_ff @(posedge core_clk)
+      if (core_rst)
+        branch_bound[k] <= '0;
+      else if (!branch_valid[k] || unit_ready[k])
+        branch_bound[k] <= spare_full ? spare.time_ : offered ? fork_tag.time_ : fork_bound;
 
     // Flag the bound of the N-fold slice only. The pair unit needs no flag, because
     // no tag reaches it before the merge bound counts, and its histories are empty
