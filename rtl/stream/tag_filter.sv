@@ -49,9 +49,11 @@ module tag_filter
   slot_t taken, entering;
   slot_t stage [1:10];
 
-  // register the input port
+  // Register the input port
+  // A tag taken in the cycle of an epoch pulse carries a time from before it, so
+  // it is dropped with the tags inside.
   always_ff @(posedge clk) begin
-    taken.tag_valid   <= tag_valid && tag_ready && !rst;
+    taken.tag_valid   <= tag_valid && tag_ready && !rst && !epoch;
     taken.tag         <= tag;
     taken.label       <= label;
     taken.bound_valid <= stream_bound_valid && !rst && !epoch;
@@ -65,8 +67,8 @@ module tag_filter
   logic [4:0] waiting_count;
 
   stream_queue #(.WIDTH($bits(slot_t)), .DEPTH_LOG2(4)) waiting (
-    .clk(clk), .rst(rst), .flush(1'b0),
-    .push(taken.tag_valid && (waiting_any || !advance)), .push_data(taken),
+    .clk(clk), .rst(rst), .flush(epoch),
+    .push(taken.tag_valid && (waiting_any || !advance) && !epoch), .push_data(taken),
     .pop(advance && waiting_any), .head(waiting_head), .not_empty(waiting_any),
     .count(waiting_count));
 
@@ -167,7 +169,7 @@ module tag_filter
   logic [10:0] octet_5;
   logic [11:0] total_6;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (advance) begin
       candidate_3 <= stage[2].tag_valid && enabled && (raw_hit || label_hit);
       for (int index = 0; index < 4; index++)
@@ -190,12 +192,19 @@ module tag_filter
       total_6     <= 12'(octet_5) + 12'(offset_5);
       wrap_6      <= wrap_5;
     end
+    if (rst || epoch) begin
+      candidate_3 <= 1'b0;
+      candidate_4 <= 1'b0;
+      candidate_5 <= 1'b0;
+      candidate_6 <= 1'b0;
+    end
+  end
 
   // Stage 7: the multiple of 250 in the total of at most 2,241, low five bits only.
   // The next stage keeps the low five bits of the unwrapped coarse count mod 250.
   logic [4:0] multiple_low_7, low_7;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (advance) begin
       multiple_low_7 <= '0;
       for (int multiple = 1; multiple <= 8; multiple++)
@@ -205,6 +214,9 @@ module tag_filter
       candidate_7 <= candidate_6;
       wrap_7      <= wrap_6;
     end
+    if (rst || epoch)
+      candidate_7 <= 1'b0;
+  end
 
   // Stage 8: distance from the previous candidate, unwrapped
   logic [47:0] previous_time;
@@ -237,8 +249,10 @@ module tag_filter
         first_candidate  <= 1'b0;
       end
     end
-    if (rst || epoch)
+    if (rst || epoch) begin
       first_candidate <= 1'b1;
+      candidate_8     <= 1'b0;
+    end
     if (rst) begin
       previous_time    <= '0;
       previous_residue <= '0;
@@ -251,7 +265,7 @@ module tag_filter
   logic       candidate_9, refill_any_9;
   logic [7:0] refill_9;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (advance) begin
       // Bit 0 of the sum is always zero.
       /* verilator lint_off UNUSEDSIGNAL */
@@ -275,6 +289,9 @@ module tag_filter
       refill_9     <= first_8 || distance_high_8 != '0 || periods[3] ? 8'd128
                                                                       : {1'b0, periods[2:0], 4'b0000};
     end
+    if (rst || epoch)
+      candidate_9 <= 1'b0;
+  end
 
   // Charge the token bucket as a slot enters the decision stage. Every candidate is
   // charged once, whether or not it later finds room.
@@ -295,8 +312,9 @@ module tag_filter
       end
     end
     if (rst || epoch) begin
-      tokens     <= 8'(TOKENS_FULL);
-      tokens_any <= 1'b1;
+      tokens       <= 8'(TOKENS_FULL);
+      tokens_any   <= 1'b1;
+      candidate_10 <= 1'b0;
     end
   end
 
@@ -311,10 +329,9 @@ module tag_filter
       if (!label_hit)
         stage[3].label <= 8'd0;
     end
-    if (epoch)
-      for (int index = 1; index <= 10; index++)
-        stage[index].bound_valid <= 1'b0;
-    if (rst)
+    // Drop the tags inside at an epoch pulse, whose times are from before G
+    // restarted, or the next time record would fall due only when G passes them
+    if (rst || epoch)
       for (int index = 1; index <= 10; index++) begin
         stage[index].tag_valid   <= 1'b0;
         stage[index].bound_valid <= 1'b0;

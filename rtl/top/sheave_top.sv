@@ -534,7 +534,7 @@ module sheave_top
 
   // Count a tag time as a valid bound, since no tag leaves the merge before its warm-up ends
   always_ff @(posedge core_clk)
-    if (core_rst || merge_restart)
+    if (merge_rst || merge_restart)
       fork_bound_valid <= 1'b0;
     else if (fork_drains)
       fork_bound_valid <= spare_valid || merged_valid || merged_bound_valid;
@@ -582,7 +582,7 @@ module sheave_top
     // until then.
     if (k == 1) begin : valid_flag
       always_ff @(posedge core_clk)
-        if (core_rst || merge_restart)
+        if (merge_rst || merge_restart)
           nfold_bound_valid <= 1'b0;
         else if (!branch_valid[k] || unit_ready[k])
           nfold_bound_valid <= spare_full || offered || fork_bound_valid;
