@@ -38,8 +38,9 @@ within 2^43 LSB (8.6 s) of each other.
 
 G is the correlator's own time. The reference domain counts reference periods
 ``n`` of 100 ns in a 36-bit counter, and the core sees the low 32 bits of
-``n`` through a Gray-coded crossing. ``G_coarse = 25 n mod 2^32`` and the G
-time is ``G_coarse << 12``. The core takes a Gray sample only when two
+``n`` through a Gray-coded crossing, together with a restart flag that is set
+for the first count after each restart of ``n``. ``G_coarse = 25 n mod 2^32``
+and the G time is ``G_coarse << 12``. The core takes a sample only when two
 consecutive samples agree. Before the first epoch, ``n`` counts up from
 2^36 - 2,048 at the end of the power-up reset (see `Resets`_).
 
@@ -1491,15 +1492,23 @@ stopped. The reference domain starts the epoch at the first reference period
 after the synchronized request in which its outputs run, and it cuts off a
 marker in progress. The
 epoch is the marker with index 0, and ``n`` restarts from zero at its start
-edge, so G does as well. The core recognizes the epoch as a change of ``n``
-other than +1 (except for the first value after reset) and gives one epoch
-pulse, at which:
+edge, so G does as well. The core recognizes the epoch by the restart flag
+(except on the first value after reset) and gives one epoch pulse, at which:
 
+* Every tag inside the tag path is discarded, because its time is from before
+  G restarted and every later compare would place it ahead of the new G. The
+  channel FIFOs are flushed as at a death, and the merge, the fork behind it,
+  the N-fold counter and the tag filter drop the tags that they hold and those
+  that reach them in the few cycles after the pulse. Each discarded tag has
+  been counted in CHANNEL TAGS, and in MERGED if it had left the merge. Tags
+  that the pair search had already taken can still be paired with each other,
+  but not with later tags.
 * The merge forgets its merge point and restarts its stream bound from the
   floor, so the first tags after the epoch are not late, not even against
   earlier tags of their own channel.
 * The pair search empties every history.
-* The N-fold counter forgets its open groups without counting them.
+* The N-fold counter forgets its open groups without counting them. Groups
+  that had closed before the pulse are counted.
 * The tag filter sets the token bucket to 128, the time record index ``k`` to
   0 and its wrap count to 0.
 * Every board becomes not joined without a death. No DEATHS count and no
@@ -1754,7 +1763,7 @@ clocks, so it bounds each crossing of that pair.
      - not timed
    * - reference period count ``n``
      - reference, core
-     - 32-bit Gray count, two flops, two agreeing samples
+     - 32-bit Gray count and restart flag, two flops, two agreeing samples
      - 1.64 ns of 6.67 ns
    * - epoch request
      - core, reference
@@ -2115,9 +2124,9 @@ Reference-domain reset
     The reset restarts the period count ``n`` at 2^36 - 2,048, and so it
     restarts G. The marker of index 0 then follows 2,048 reference periods
     (204.8 us) after the reset ends, which leaves the boards time to lock
-    again. The same start applies at power-up. The core takes the jump of
-    ``n`` as an epoch and gives the epoch pulse of section `Epoch`_, also
-    while running.
+    again. The same start applies at power-up. The core takes the restart
+    flag that comes with the new count as an epoch and gives the epoch pulse
+    of section `Epoch`_, also while running.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -2160,10 +2169,11 @@ Reference-domain reset
        pulse. Every board loses lock, so it is not joined, and it rejoins
        without host action at the marker of index 0 if it has locked again
        by then, or otherwise at the next marker, 0.105 s later. Tags that are
-       inside the correlator when G restarts are compared with the new G and
-       can be dropped as late, merged out of order or paired across the
-       restart. To keep every count exact, send no tag in the last L plus
-       3 us before the reset. Histograms, labels, counters, configuration and
+       inside the correlator when G restarts are discarded at the epoch pulse,
+       as `Epoch`_ describes, so none of them is streamed, counted in a label
+       or paired with a tag after the reset. Records that the tag filter had
+       written before the pulse are streamed. To keep every count exact, send
+       no tag in the last L plus 3 us before the reset. Histograms, labels, counters, configuration and
        the stream are kept. The time records count ``k`` again from the
        reset. An epoch request that reaches the reference domain during the
        reset is taken as served. One that reaches it in the 16 dark periods
