@@ -560,6 +560,453 @@ void run_clear_reset()
     checker.end();
 }
 
+
+// Tags and bounds around an epoch pulse. The stream bound restarts far below
+// the times of the tags ahead of the pulse, as after a reference-domain reset.
+struct EpochStimulus {
+    sheave::Config config;
+    std::vector<Offer> before;    // groups that close ahead of the pulse, then groups still open at it
+    size_t closed = 0;            // leading tags of before whose groups close ahead of the pulse
+    std::vector<Offer> leftover;  // old tags that reach the input just after the pulse
+    std::vector<Offer> after;     // new tags, earliest counted in cycles from the restart
+    int64_t floor = 0;            // first stream bound after the restart
+};
+
+struct EpochOutcome {
+    std::vector<Released> released;
+    std::vector<uint64_t> taken_before, taken_after;
+    Counts counts{};
+    uint64_t overflows = 0;
+    uint64_t pulse = 0;
+    uint64_t restart = 0;
+    size_t out_at_pulse = 0;
+    uint64_t last_taken = 0;
+    uint64_t idle_from = 0;
+    bool finished = false;
+    uint64_t cycles = 0;
+};
+
+// Cycles from the pulse to the first valid bound after it, as the merge's warm-up gives
+constexpr uint64_t epoch_dark_cycles = 36;
+
+// Cycles from the last tag ahead of the pulse to the pulse
+constexpr uint64_t epoch_lead_cycles = 32;
+
+// A tag leaves within this many cycles of being taken when its group closes on time. The
+// widest span is 65,535 LSB, under 10 cycles of a bound that follows real time, and the
+// unit's own pipeline adds about 20.
+constexpr uint64_t epoch_latency_limit = 64;
+
+bool same_tag(const Released& got, const Offer& want)
+{
+    return got.time == unit::wrap(want.time) && got.channel == want.channel && got.basis == want.basis;
+}
+
+EpochOutcome simulate_epoch(const EpochStimulus& stimulus)
+{
+    auto context = std::make_unique<VerilatedContext>();
+    auto top = std::make_unique<Vnfold>(context.get());
+    EpochOutcome outcome;
+    const sheave::Config& config = stimulus.config;
+
+    top->slot_channels = config.nfold_channels;
+    top->slot_enable = config.nfold_enable;
+    for (int p = 0; p < pairs; ++p)
+        top->window[p] = config.window[p];
+    top->clear_labels = 0;
+    top->label_addr = 0;
+    top->epoch = 0;
+
+    enum class Phase { before, lead, leftover, dark, after } phase = Phase::before;
+    const std::vector<Offer>& before = stimulus.before;
+    const std::vector<Offer>& leftover = stimulus.leftover;
+    const std::vector<Offer>& after = stimulus.after;
+    size_t next = 0;
+    size_t new_out = 0;
+    int64_t previous_time = before.front().time - 70000;
+    uint64_t previous_cycle = reset_cycles;
+    int64_t old_bound = 0;
+    bool have_bound = false;
+    uint64_t last_out_bound = 0;
+    uint64_t quiet = 0;
+    const uint64_t rate = unit::lsb_per_cycle;
+    const uint64_t limit = 100000;
+
+    uint64_t now = 0;
+    for (; now < limit; ++now) {
+        bool reset = now < reset_cycles;
+
+        // choose the tag, bound and pulse of this cycle
+        const Offer* offered = nullptr;
+        int64_t bound = previous_time;
+        bool bound_valid = now >= first_valid_bound;
+        bool pulse = false;
+        switch (phase) {
+        case Phase::before: {
+            const Offer& tag = before[next];
+            if (!reset && now >= first_offer && tag.earliest <= now)
+                offered = &tag;
+            bound = std::min(tag.time, previous_time + int64_t((now - previous_cycle) * rate));
+            if (!bound_valid)
+                bound += int64_t(1) << 42;
+            break;
+        }
+        case Phase::lead:
+            pulse = now == outcome.pulse;
+            break;
+        case Phase::leftover:
+            // the first old tag comes while the bound flag is clear, a later one brings its own time as the bound
+            offered = &leftover[next];
+            bound = offered->time;
+            bound_valid = now > outcome.pulse + 1;
+            break;
+        case Phase::dark:
+            bound = now < outcome.pulse + epoch_dark_cycles / 2 ? old_bound : stimulus.floor;
+            bound_valid = false;
+            break;
+        case Phase::after:
+            if (next < after.size()) {
+                const Offer& tag = after[next];
+                if (outcome.restart + tag.earliest <= now)
+                    offered = &tag;
+                bound = std::min(tag.time, previous_time + int64_t((now - previous_cycle) * rate));
+            } else {
+                bound = previous_time + int64_t((now - previous_cycle) * rate);
+            }
+            break;
+        }
+
+        top->rst = reset;
+        top->epoch = pulse;
+        top->tag_valid = offered != nullptr;
+        top->tag = offered ? (unit::wrap(offered->time) << 5) | uint64_t(offered->channel) << 1 | offered->basis : 0;
+        top->stream_bound = unit::wrap(bound);
+        top->stream_bound_valid = bound_valid;
+        top->out_ready = !reset;
+        top->clk = 0;
+        top->eval();
+
+        // sample before the edge
+        bool taken = offered && top->tag_ready;
+        if (!reset) {
+            // follow out_bound ahead of the pulse, and again from the cycle after the first new tag leaves
+            bool watched = phase == Phase::before || (phase == Phase::lead && !pulse) || new_out > 0;
+            if (top->out_valid && top->out_ready) {
+                uint64_t word = top->out_tag;
+                Released tag{now, word >> 5, int((word >> 1) & 0xF), int(word & 1), int(top->out_label)};
+                bool fresh = phase == Phase::after && new_out < after.size() && same_tag(tag, after[new_out]);
+                if (have_bound && (watched || fresh))
+                    checker.expect(unit::at_or_after(tag.time, last_out_bound),
+                                   "cycle %llu: tag 0x%011llx of channel %d released below an earlier out_bound "
+                                   "0x%011llx",
+                                   (unsigned long long)now, (unsigned long long)tag.time, tag.channel,
+                                   (unsigned long long)last_out_bound);
+                new_out += fresh;
+                outcome.released.push_back(tag);
+            }
+            if (top->overflow_pulse)
+                ++outcome.overflows;
+
+            if (watched && top->out_bound_valid && now >= first_offer) {
+                uint64_t out_bound = top->out_bound;
+                if (have_bound)
+                    checker.expect(unit::at_or_after(out_bound, last_out_bound),
+                                   "cycle %llu: out_bound moved back from 0x%011llx to 0x%011llx",
+                                   (unsigned long long)now, (unsigned long long)last_out_bound,
+                                   (unsigned long long)out_bound);
+                have_bound = true;
+                last_out_bound = out_bound;
+            }
+        }
+        top->clk = 1;
+        top->eval();
+
+        // step the phase after the edge
+        switch (phase) {
+        case Phase::before:
+            if (taken) {
+                previous_time = offered->time;
+                previous_cycle = now;
+                outcome.taken_before.push_back(now);
+                if (++next == before.size()) {
+                    phase = Phase::lead;
+                    outcome.pulse = now + epoch_lead_cycles;
+                    old_bound = previous_time;
+                }
+            }
+            break;
+        case Phase::lead:
+            if (pulse) {
+                outcome.out_at_pulse = outcome.released.size();
+                have_bound = false;
+                next = 0;
+                phase = leftover.empty() ? Phase::dark : Phase::leftover;
+            }
+            break;
+        case Phase::leftover:
+            if (taken && ++next == leftover.size())
+                phase = Phase::dark;
+            break;
+        case Phase::dark:
+            if (now + 1 >= outcome.pulse + epoch_dark_cycles) {
+                phase = Phase::after;
+                outcome.restart = now + 1;
+                next = 0;
+                previous_time = stimulus.floor;
+                previous_cycle = now + 1;
+            }
+            break;
+        case Phase::after:
+            if (taken) {
+                previous_time = offered->time;
+                previous_cycle = now;
+                outcome.taken_after.push_back(now);
+                outcome.last_taken = now;
+                ++next;
+            }
+            break;
+        }
+
+        // stop once every new tag is out and the unit has stayed idle
+        bool drained = phase == Phase::after && new_out == after.size() && top->idle;
+        if (drained && quiet == 0)
+            outcome.idle_from = now;
+        quiet = drained ? quiet + 1 : 0;
+        if (quiet > 32) {
+            outcome.finished = true;
+            break;
+        }
+        if (phase == Phase::after && now > outcome.restart + after.back().earliest + 4000)
+            break;
+    }
+    outcome.cycles = now;
+
+    // read every label count
+    top->out_ready = 0;
+    top->tag_valid = 0;
+    top->clk = 0;
+    top->eval();
+    outcome.counts = read_labels(*top);
+    top->final();
+    return outcome;
+}
+
+int members(int label)
+{
+    return __builtin_popcount(unsigned(label));
+}
+
+void check_epoch(const EpochStimulus& stimulus, const EpochOutcome& outcome)
+{
+    const sheave::Config& config = stimulus.config;
+
+    // groups that close ahead of the pulse, then those still open at it
+    sheave::NfoldCounter old_model(config);
+    for (const Offer& tag : stimulus.before)
+        old_model.add({tag.time, tag.channel, tag.basis, 0});
+    const Counts closed_counts = old_model.counts();
+    uint64_t closed_overflows = old_model.overflows();
+    old_model.finish();
+    int open_groups = 0, open_members = 0;
+    for (int label = 0; label < labels; ++label) {
+        uint64_t open = old_model.counts()[label] - closed_counts[label];
+        open_groups += int(open);
+        if (open && members(label) >= 2)
+            open_members += int(open);
+    }
+    checker.expect(open_groups >= 3 && open_members >= 2, "the model leaves %d groups open at the pulse, %d of "
+                   "them with two members or more; the case needs 3 and 2", open_groups, open_members);
+
+    // new tags on their own
+    sheave::NfoldCounter new_model(config);
+    for (const Offer& tag : stimulus.after)
+        new_model.add({tag.time, tag.channel, tag.basis, 0});
+    new_model.finish();
+
+    checker.expect(outcome.pulse != 0, "the pulse was never given, %zu of %zu tags ahead of it taken",
+                   outcome.taken_before.size(), stimulus.before.size());
+    checker.expect(outcome.out_at_pulse >= stimulus.closed, "%zu tags out ahead of the pulse, the %zu of closed "
+                   "groups expected", outcome.out_at_pulse, stimulus.closed);
+
+    // tags of groups closed ahead of the pulse, first and with their labels
+    const std::vector<Released>& released = outcome.released;
+    size_t index = 0;
+    for (; index < stimulus.closed && index < released.size(); ++index) {
+        const Offer& want = stimulus.before[index];
+        const Released& got = released[index];
+        if (!checker.expect(same_tag(got, want), "output %zu: expected time 0x%011llx channel %d basis %d, got "
+                            "time 0x%011llx channel %d basis %d", index, (unsigned long long)unit::wrap(want.time),
+                            want.channel, want.basis, (unsigned long long)got.time, got.channel, got.basis)) {
+            index = released.size();
+            break;
+        }
+        checker.expect(got.label == old_model.label_of(index), "output %zu (time 0x%011llx channel %d): expected "
+                       "label 0x%02x, got 0x%02x", index, (unsigned long long)got.time, got.channel,
+                       old_model.label_of(index), got.label);
+    }
+
+    // Old tags may leave or not, in any label. New tags leave in order, with the
+    // labels of the new tags alone and within the usual latency.
+    std::vector<bool> old_out(stimulus.before.size() + stimulus.leftover.size(), false);
+    uint8_t leftover_slots = 0;
+    for (const Offer& tag : stimulus.leftover)
+        if (new_model.slot_of(tag.channel) >= 0)
+            leftover_slots |= uint8_t(1) << new_model.slot_of(tag.channel);
+    size_t new_out = 0, old_after = 0;
+    uint64_t slowest = 0;
+    for (; index < released.size(); ++index) {
+        const Released& got = released[index];
+        if (new_out < stimulus.after.size() && same_tag(got, stimulus.after[new_out])) {
+            checker.expect(got.label == new_model.label_of(new_out), "new tag %zu (time 0x%011llx channel %d): "
+                           "expected label 0x%02x, got 0x%02x", new_out, (unsigned long long)got.time, got.channel,
+                           new_model.label_of(new_out), got.label);
+            uint64_t latency = got.cycle - outcome.taken_after[new_out];
+            slowest = std::max(slowest, latency);
+            checker.expect(latency <= epoch_latency_limit, "new tag %zu (time 0x%011llx channel %d) left %llu "
+                           "cycles after it was taken, limit %llu", new_out, (unsigned long long)got.time,
+                           got.channel, (unsigned long long)latency, (unsigned long long)epoch_latency_limit);
+            ++new_out;
+            continue;
+        }
+        bool known = false;
+        for (size_t i = stimulus.closed; i < old_out.size() && !known; ++i) {
+            bool is_leftover = i >= stimulus.before.size();
+            const Offer& want = is_leftover ? stimulus.leftover[i - stimulus.before.size()] : stimulus.before[i];
+            if (old_out[i] || !same_tag(got, want))
+                continue;
+            known = true;
+            old_out[i] = true;
+            ++old_after;
+            if (is_leftover)
+                checker.expect((got.label & ~leftover_slots) == 0, "old tag of channel %d taken after the pulse "
+                               "left with label 0x%02x, outside the slots 0x%02x of the old tags", got.channel,
+                               got.label, leftover_slots);
+        }
+        checker.expect(known, "output %zu: time 0x%011llx channel %d basis %d is no tag that was offered, or "
+                       "not in order", index, (unsigned long long)got.time, got.channel, got.basis);
+    }
+    checker.expect(new_out == stimulus.after.size(), "%zu of %zu new tags out in %llu cycles after the restart",
+                   new_out, stimulus.after.size(), (unsigned long long)(outcome.cycles - outcome.restart));
+
+    // idle soon after the new traffic, and staying so
+    checker.expect(outcome.finished, "the unit was not idle with every new tag out %llu cycles after the last "
+                   "new tag was taken", (unsigned long long)(outcome.cycles - outcome.last_taken));
+    if (outcome.finished)
+        checker.expect(outcome.idle_from <= outcome.last_taken + epoch_latency_limit, "the unit went idle %llu "
+                       "cycles after the last new tag was taken, limit %llu",
+                       (unsigned long long)(outcome.idle_from - outcome.last_taken),
+                       (unsigned long long)epoch_latency_limit);
+
+    // Label counts are those of closed groups and of the new tags. Old tags taken
+    // after the pulse may add groups of their own slots, each tag to one group.
+    int spare = int(stimulus.leftover.size());
+    for (int label = 0; label < labels; ++label) {
+        uint64_t want = closed_counts[label] + new_model.counts()[label];
+        uint64_t got = outcome.counts[label];
+        bool own = label != 0 && (label & ~leftover_slots) == 0 && got > want &&
+                   uint64_t(spare) >= (got - want) * members(label);
+        if (own) {
+            spare -= int(got - want) * members(label);
+            continue;
+        }
+        checker.expect(got == want, "label 0x%02x: expected count %llu (%llu closed ahead of the pulse, %llu of new "
+                       "tags), got %llu", label, (unsigned long long)want, (unsigned long long)closed_counts[label],
+                       (unsigned long long)new_model.counts()[label], (unsigned long long)got);
+    }
+    if (stimulus.leftover.empty())
+        checker.expect(outcome.overflows == closed_overflows + new_model.overflows(), "%llu overflow pulses, "
+                       "expected %llu", (unsigned long long)outcome.overflows,
+                       (unsigned long long)(closed_overflows + new_model.overflows()));
+
+    uint64_t groups = 0;
+    for (int label = 0; label < labels; ++label)
+        groups += closed_counts[label] + new_model.counts()[label];
+    checker.note("%zu tags ahead of the pulse, %d groups open at it, %zu old tags after it (%d counted in groups of "
+                 "their own), %zu new tags", stimulus.before.size(), open_groups, stimulus.leftover.size(),
+                 int(stimulus.leftover.size()) - spare, stimulus.after.size());
+    checker.note("%llu groups counted, %zu old tags out after the pulse, slowest new tag %llu cycles, %llu cycles",
+                 (unsigned long long)groups, old_after, (unsigned long long)slowest,
+                 (unsigned long long)outcome.cycles);
+}
+
+// Random tags over every channel, slot channels busier
+std::vector<Offer> random_tags(unit::Random& random, const std::vector<int>& channel_of_slot, int64_t start,
+                               int count, double mean_gap)
+{
+    std::vector<Offer> tags;
+    int64_t time = start;
+    for (int i = 0; i < count; ++i) {
+        time += 1 + static_cast<int64_t>(random.exponential(mean_gap));
+        int channel = random.chance(0.8) ? channel_of_slot[random.below(channel_of_slot.size())]
+                                         : int(random.below(channels));
+        tags.push_back({time, uint8_t(channel), uint8_t(random.below(2)), 0});
+    }
+    return tags;
+}
+
+// Groups open at an epoch pulse are forgotten, and new tags after a restart far
+// below the old times are counted and leave as usual
+void run_epoch(const char* name, uint64_t seed, int leftovers, bool burst)
+{
+    checker.begin(name);
+    unit::Random random(seed);
+    EpochStimulus stimulus;
+    sheave::Config& config = stimulus.config;
+    const std::vector<int> channel_of_slot = {2, 5, 7, 8, 11, 14};
+    set_slots(config, channel_of_slot, 0x3F);
+    for (int p = 0; p < pairs; ++p)
+        config.window[p] = uint16_t(random.between(16000, 60000));
+
+    // tags near G 150,000 ticks whose groups close before the pulse
+    const int64_t tick = 4096;
+    stimulus.before = random_tags(random, channel_of_slot, 150000 * tick, 300, 9000);
+    stimulus.closed = stimulus.before.size();
+    schedule(stimulus.before, random, 0.0);
+
+    // Repeated slots open three groups within 9,000 LSB, well inside every window
+    int64_t opener = stimulus.before.back().time + 200000;
+    const int open_slots[] = {0, 1, 0, 2, 1, -1, 3, 0, 2};
+    uint64_t earliest = stimulus.before.back().earliest + 40;
+    for (int slot : open_slots) {
+        int channel = slot < 0 ? 0 : channel_of_slot[slot];
+        stimulus.before.push_back({opener, uint8_t(channel), uint8_t(random.below(2)), earliest});
+        opener += 1000;
+        ++earliest;
+    }
+
+    // old tags still in front of the unit, inside the windows of the open groups
+    for (int i = 0; i < leftovers; ++i) {
+        stimulus.leftover.push_back({opener, uint8_t(channel_of_slot[4 + i]), 0, 0});
+        opener += 1000;
+    }
+
+    // G restarts at -51,200 ticks, and the new tags start near G 1,000 ticks
+    stimulus.floor = -(51200 + 500) * tick;
+    if (!burst) {
+        stimulus.after = random_tags(random, channel_of_slot, 1000 * tick, 400, 12000);
+    } else {
+        // Place a short burst where the low 18 bits of its times lie 32,768 to 65,536 LSB below
+        // those of every old group end. A compare of the low bits alone then finds no end passed.
+        int64_t span = 0;
+        for (int j = 1; j < slots; ++j)
+            if (config.slot_enabled(j))
+                span = std::max<int64_t>(span, config.window[sheave::nfold_pair(0, j)]);
+        const int64_t low = int64_t(1) << 18;
+        int64_t first_end = stimulus.before[stimulus.closed].time + span + 1;
+        int64_t start = 1000 * tick;
+        start += (((first_end - 65536 - start) % low) + low) % low;
+        stimulus.after = random_tags(random, channel_of_slot, start, 6, 4000);
+        checker.expect(stimulus.after.back().time - start < 32768, "the burst spans %lld LSB, the case needs less "
+                       "than 32,768", (long long)(stimulus.after.back().time - start));
+    }
+    for (Offer& tag : stimulus.after)
+        tag.earliest = uint64_t(tag.time - stimulus.floor) / unit::lsb_per_cycle;
+
+    EpochOutcome outcome = simulate_epoch(stimulus);
+    check_epoch(stimulus, outcome);
+    checker.end();
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -575,6 +1022,10 @@ int main(int argc, char** argv)
         {"overflow_run", [] { run_overflow_run("overflow_run", (int64_t(1) << 40) + 3); }},
         {"close_just_opened", run_close_just_opened},
         {"clear_reset", run_clear_reset},
+        {"epoch_open_groups", [] { run_epoch("epoch_open_groups", 81, 0, false); }},
+        {"epoch_open_groups_burst", [] { run_epoch("epoch_open_groups_burst", 83, 0, true); }},
+        {"epoch_old_tags", [] { run_epoch("epoch_old_tags", 82, 2, false); }},
+        {"epoch_old_tags_burst", [] { run_epoch("epoch_old_tags_burst", 84, 2, true); }},
     };
     return unit::run_cases(checker, cases, argc, argv);
 }
