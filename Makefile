@@ -40,6 +40,7 @@ test-units:
 	tb/store/run.sh $(BUILD)/tb-store
 	tb/filter/run.sh $(BUILD)/tb-filter
 	tb/sdram/run.sh $(BUILD)/tb-sdram
+	tb/timebase/run.sh $(BUILD)/tb-timebase
 
 test-hist:
 	HIST_TB_OUT=$(abspath $(BUILD))/tb-hist tb/hist/run.sh

@@ -173,6 +173,11 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | tb/filter `short_stall` | `long_stall` with a stall of 10^9 ticks (CI) |
 | tb/filter `tag_first` | a tag at or just past T_k while the bound is held 300 ticks below T_k, four times as records are read and seven times while the stream FIFO is full behind 8 to 16 tags; record k written ahead of the tag and never again once the bound passes T_k (CI) |
 | tb/nfold `clear_reset` | a 16-cycle reset 23 cycles into a label clear and a 1-cycle reset 58 cycles into the next; `clear_busy` low in the 400 cycles from the first after each reset, the zeroed labels a prefix and every label above the cut kept, then a full clear within 300 cycles that zeroes every label (CI) |
+| tb/timebase `epoch_from_ffffffff`, `epoch_from_1ffffffff`, `epoch_from_7ffffffff`, `epoch_from_ffffffff_64mhz` | the reference generator and the time base alone, an epoch that restarts n from a value whose low 32 bits are all ones, so that they step by one; exactly one epoch pulse, in the cycle that first shows G = 0 (fail on cbcc95f, CI, see Time base and reference generator) |
+| tb/timebase `lead_in_epoch` | a reference reset, then an epoch that restarts n from 2^36 - 1, the last value of the lead-in; one epoch pulse for each (fails on cbcc95f, CI) |
+| tb/timebase `reset_from_fffff7ff`, `reset_from_ffffff7ff`, `reset_from_fffff7ff_64mhz` | a reference reset that cuts n off one below 2^36 - 2,048 in its low 32 bits or in all 36; exactly one epoch pulse (fail on cbcc95f, CI) |
+| tb/timebase `epoch_from_123456`, `epoch_from_fffffffe`, `reset_from_123456`, `reset_from_fffffffe` and the `_64mhz` forms | the same restarts from values that do not step by one; exactly one epoch pulse (CI) |
+| tb/timebase `count_from_ffffffe0`, `count_from_7ffffffe0`, `count_from_fffffffe0`, `count_from_ffffffe0_64mhz`, `lead_in_wrap`, `core_reset`, `core_reset_64mhz` | n counting across 2^32, 2^35 and 2^36, through the whole lead-in after a reset, and through core resets; G = 25 n for every value and no epoch pulse other than the reset's (CI) |
 
 A reset monitor in the testbench probes the reset synchronizers of all eight domains and both ports of every
 crossing FIFO: the four frame FIFOs, the record, upper request, upper response and stream crossings, and the
@@ -598,6 +603,53 @@ frame arrived past the settle point while G was below 2^31, `late_return_8000000
 24.82 us, once G has wrapped through 0 and passed the settle point. `late_return_7fff0000`, `present_epoch`
 and `lead_in` pass there.
 
+## Time base and reference generator
+
+    tb/timebase/run.sh BUILDDIR [CASE...]
+
+tb/timebase runs rtl/host/refgen.sv on the 10 MHz reference clock and rtl/host/timebase.sv on the core clock in
+Verilator, joined as in the top level by tb/timebase/timebase_tb.sv, and `make test` runs its 21 cases. The
+build takes about 10 s, and the cases, about 0.6 ms of simulated time in all, run in under a second.
+`SHEAVE_RTL_ROOT` selects another copy of the design. The wrapper connects each module by name apart from its
+clock and reset, so a crossing signal `period_restart` is joined once both modules have that port.
+
+The core clock runs at 150 MHz, about 15 cycles a reference period, or at 64 MHz in the cases named `_64mhz`.
+Its first edge comes 1.234 ns after the reference clock's, so that no two edges meet at 64 MHz. Each case
+holds both domains in reset, releases the reference domain and waits out its 16 quiet periods. Then it loads
+the 36-bit period count of refgen through tb/timebase/probes.vlt, 24 periods below the value of interest,
+and releases the core reset three periods later, so the first value that the core takes lies past the load.
+The lead-in cases reach 2^36 - 1 by counting, 2,047 periods (205 us) after the reset.
+
+| Stimulus | How it is given |
+|---|---|
+| epoch from n = F | `epoch_request` toggles after the reference edge that brings the count to F - 2, because the request passes two synchronizer stages |
+| reference reset from n = F | `rst` of refgen is held from the edge after F was sent, for the 16 core cycles of the request and the 3 reference cycles of the release, 5 edges at 150 MHz and 6 at 64 MHz |
+
+The testbench follows n as it is sent, bits 31:0 from `period_gray` and bits 35:32 from the period count.
+Every case checks:
+
+* The premises. Each restart is the one that the case intends, by cause and by the value that it cuts off,
+  an epoch restarts n at 0 and a reset at 2^36 - 2,048, and n otherwise steps by one modulo 2^36. A request
+  that lands one period early or late therefore fails the case. The restart of an epoch is read from
+  refgen's `restart`, since one from 2^36 - 1 leaves no mark in n.
+* Every G after a core reset is 25 n modulo 2^32 of the values sent, in order and none missed.
+* Exactly one epoch pulse at each restart, in the cycle that first shows the restarted G, and no other. None
+  comes in a core reset or at the first value after it.
+
+| Case | n before the restart | RTL of cbcc95f |
+|---|---|---|
+| `epoch_from_123456`, `epoch_from_fffffffe`, `epoch_from_fffffffe_64mhz` | epoch from 0x123456 and 0xFFFFFFFE | passes, one pulse |
+| `epoch_from_ffffffff`, `epoch_from_1ffffffff`, `epoch_from_7ffffffff`, `epoch_from_ffffffff_64mhz` | epoch from 0xFFFFFFFF, 0x1FFFFFFFF and 0x7FFFFFFFF | fails, no pulse, G steps from 0xFFFFFFE7 to 0 |
+| `lead_in_epoch` | reset from 0x123456, then epoch from 2^36 - 1 | fails, a pulse at the reset and none at the epoch |
+| `reset_from_123456`, `reset_from_fffffffe`, `reset_from_fffffffe_64mhz` | reset from 0x123456 and 0xFFFFFFFE | passes, one pulse |
+| `reset_from_fffff7ff`, `reset_from_fffff7ff_64mhz`, `reset_from_ffffff7ff` | reset from 0xFFFFF7FF and 2^36 - 2,049 | fails, no pulse, G steps from 0xFFFF37E7 to 0xFFFF3800 |
+| `count_from_ffffffe0`, `count_from_7ffffffe0`, `count_from_fffffffe0`, `count_from_ffffffe0_64mhz` | none, 80 periods across 2^32, 2^35 and 2^36 | passes, no pulse |
+| `lead_in_wrap` | reset from 0x123456, then the lead-in's own wrap to 0 | passes, a pulse at the reset only |
+| `core_reset`, `core_reset_64mhz` | none, core resets in mid-count and after the count was loaded with 0xFFFFFFFE during the reset | passes, no pulse |
+
+An epoch that restarts n from 0, as one can just after the lead-in's wrap, sends the same value twice. The
+testbench follows n by its changes, so it has no case for that restart.
+
 ## Checks seen to fail
 
 Each of these checks was run once on a bad input, a fault planted in a copy of the RTL of 69fa1ed and run
@@ -615,7 +667,8 @@ testbench that added the cases, on the RTL of 35ff0c7 or, for copies of the case
 `epoch_repeat` were run with the testbench that added the case. The rows of a label clear cut by a core reset were run with
 the testbench that added them, on a copy of the RTL of dfcf33a with the fault planted or on copies of the cases. The tb/board rows
 were run with the testbench that added it, on the board unit of de4abd9, on copies of that of ecd6873 with
-the fault planted, or on copies of the testbench.
+the fault planted, or on copies of the testbench. The tb/timebase rows were run with the testbench that added it, on
+the RTL of cbcc95f or on copies of it with the fault planted.
 
 | Check | Bad input | Case | Result |
 |---|---|---|---|
@@ -733,6 +786,12 @@ the fault planted, or on copies of the testbench.
 | G past 2^17 before the jump | the run before the jump cut to 400 us, in a copy of the testbench | tb/board `late_return` | G only at 0x000186a0, and then no join in 73.2 us, or a join after 25.22 us for 0xfffff000, on the mended unit too |
 | no gap event or join while absent | the board back 100 us after the epoch, in a copy of the testbench | tb/board `late_return` | 1 further gap event and joined while absent |
 | join within 11.2 us after an epoch | the bound lowered to 10.4 us in a copy of the testbench | tb/board `present_epoch`, `lead_in` | joined 10.57 us after the epoch and 10.51 us after G passed 0 |
+| one epoch pulse at each restart of n | the RTL of cbcc95f | tb/timebase `epoch_from_ffffffff` | `epoch restart from n 0x0ffffffff to 0x000000000 gives 0 epoch pulses, expected 1` |
+| no epoch pulse without a restart | the time base also pulses at the first value after its reset | every tb/timebase case | `epoch pulse at G 0xfffffdc1 (n 0x0ffffffe9) with no restart` |
+| G = 25 n for every value | G one tick high at n = 16 | 18 of the 21 tb/timebase cases | `G 0x00000191 where n 0x000000010 gives 0x00000190` |
+| the pulse in the cycle that first shows the restarted G | the pulse one cycle late | tb/timebase `epoch_from_123456` and every other case with a pulse | `epoch pulse 1 core cycles after G first showed 0x00000000, expected in that cycle` |
+| no epoch pulse in the core reset | the time base's reset sets the pulse | every tb/timebase case | `epoch pulse in the core reset, cycle 1` |
+| restart from the intended value | three synchronizer stages on the epoch request | every tb/timebase case with an epoch | `premise: restart by epoch from n 0x000123457, expected by epoch from 0x000123456` |
 
 The pair unit cases and `full_sifting_load` were run on the rebuilt pair unit as it stood in its own branch
 before it reached main, where they pass. `sifting_load` refuses tags for 2,666 of 19,717 cycles there, at most 15 in a row, and takes
