@@ -227,30 +227,27 @@ module nfold
   logic                      accept;
   logic                      release_now;
 
-  // Drop every tag held at an epoch pulse and every tag taken in its cycle and
-  // the 16 after it, and take no bound meanwhile. Their times are from before
-  // G restarted, so a group or a head that kept one would wait until G passed
-  // it again. No tag of the new epoch leaves the merge that early. The close
-  // queue keeps draining, so a group closed before the pulse is counted, and
-  // it is empty before the window ends, which drops its done marks.
-  localparam int FLUSH_CYCLES = 16;
+  // Clear the tags held and the groups open from the cycle after an epoch pulse
+  // or a reset for 16 cycles, and take no tag and no bound meanwhile. The times
+  // are from before G restarted, so a group or a head that kept one would wait
+  // until G passed it again. No tag of the new epoch leaves the merge that
+  // early. The close queue keeps draining, so a group closed by then is
+  // counted, and it is empty before the clear ends, which drops its done marks.
+  // The clear comes from one flop, as the reset did, to keep a LUT off its
+  // fanout.
+  localparam int CLEAR_CYCLES = 16;
 
-  logic [3:0] flush_count;
-  logic       flushing, flush;
-
-  assign flush = epoch || flushing;
+  logic [3:0] clear_count;
+  logic       clearing;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      flush_count <= '0;
-      flushing    <= 1'b0;
-    end else if (epoch) begin
-      flush_count <= 4'(FLUSH_CYCLES - 1);
-      flushing    <= 1'b1;
-    end else if (flush_count != '0) begin
-      flush_count <= flush_count - 4'd1;
+    if (rst || epoch) begin
+      clear_count <= 4'(CLEAR_CYCLES - 1);
+      clearing    <= 1'b1;
+    end else if (clear_count != '0) begin
+      clear_count <= clear_count - 4'd1;
     end else begin
-      flushing <= 1'b0;
+      clearing <= 1'b0;
     end
 
   assign tag_ready = reserved < (DELAY_DEPTH_LOG2 + 1)'(DEPTH);
@@ -264,7 +261,7 @@ module nfold
   logic [2:0]       lookup_slot;
 
   always_ff @(posedge clk) begin
-    s0_valid <= rst || flush ? 1'b0 : accept;
+    s0_valid <= clearing ? 1'b0 : accept;
     s0_tag   <= tag;
     for (int i = 0; i < SLOTS; i++)
       s0_hit[i] <= slot_enable[i] && slot_channels[4*i +: 4] == tag.channel;
@@ -283,7 +280,7 @@ module nfold
 
   always_ff @(posedge clk) begin
     sh_row   <= row_table[{row_bank, lookup_slot}];
-    sh_valid <= rst || flush ? 1'b0 : s0_valid;
+    sh_valid <= clearing ? 1'b0 : s0_valid;
     sh_tag   <= s0_tag;
     sh_hit   <= s0_hit;
   end
@@ -318,7 +315,7 @@ module nfold
     for (int m = 0; m < SLOTS; m++)
       if (s1_slot[m])
         window_ahead |= row_value[m];
-    s1_valid          <= rst || flush ? 1'b0 : sh_valid;
+    s1_valid          <= clearing ? 1'b0 : sh_valid;
     s1_tag            <= sh_tag;
     s1_member         <= |sh_hit;
     s1_slot           <= first;
@@ -418,7 +415,7 @@ module nfold
       s2_end_written[g]  <= free[g];
     end
 
-    s2_valid   <= rst || flush ? 1'b0 : s1_valid;
+    s2_valid   <= clearing ? 1'b0 : s1_valid;
     s2_tag     <= s1_tag;
     s2_member  <= s1_member;
     s2_slot    <= s1_slot;
@@ -454,9 +451,9 @@ module nfold
     s3_fit_ahead    <= fits_ahead && !same_slot;
     s3_fit_opened   <= s2_valid && s2_member && fits_ahead && !same_slot && !passes_ahead;
     s3_close_opened <= s2_valid && passes_ahead;
-    s3_placed       <= !rst && !flush && s2_valid && s2_member;
+    s3_placed       <= !clearing && s2_valid && s2_member;
 
-    s3_valid  <= rst || flush ? 1'b0 : s2_valid;
+    s3_valid  <= clearing ? 1'b0 : s2_valid;
     s3_tag    <= s2_tag;
     s3_slot   <= s2_slot;
     s3_end    <= s2_tag.time_ + time_t'(s2_longest) + time_t'(1);
@@ -520,7 +517,7 @@ module nfold
     for (int g = 0; g < GROUPS; g++) begin
       // Write the open flag without a feedback mux, so it does not become a
       // clock enable behind the decision
-      group_open[g] <= !rst && !flush && (!free[g] || open_now[g]);
+      group_open[g] <= !clearing && (!free[g] || open_now[g]);
 
       group_has[g] <= members[g];
 
@@ -544,7 +541,7 @@ module nfold
       group_older[g] <= rst ? '0 : older_now[g];
     end
 
-    if (rst || flush) begin
+    if (clearing) begin
       opened_last   <= '0;
       joined_last   <= '0;
       sequence_next <= '0;
@@ -561,7 +558,7 @@ module nfold
   tag_t       s4_tag;
 
   always_ff @(posedge clk) begin
-    s4_valid       <= rst || flush ? 1'b0 : s3_valid;
+    s4_valid       <= clearing ? 1'b0 : s3_valid;
     s4_tag         <= s3_tag;
     s4_slot        <= s3_slot;
     overflow_pulse <= rst ? 1'b0 : overflows;
@@ -753,7 +750,7 @@ module nfold
 
   always_ff @(posedge clk) begin
     set_relative <= drain_sequence - ring_front;
-    if (rst || flush) begin
+    if (clearing) begin
       set_valid   <= 1'b0;
       set_moved   <= 1'b0;
       done_set    <= '0;
@@ -776,7 +773,7 @@ module nfold
   assign count_down = delay_count - (DELAY_DEPTH_LOG2 + 1)'(1);
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (clearing) begin
       delay_write   <= '0;
       delay_read    <= '0;
       delay_count   <= '0;
@@ -849,7 +846,7 @@ module nfold
   logic reserved_none;
 
   always_ff @(posedge clk)
-    if (rst || flush) begin
+    if (clearing) begin
       reserved      <= '0;
       reserved_none <= 1'b1;
     end else begin
@@ -867,14 +864,14 @@ module nfold
   assign out_bound_valid = bound_known;
 
   always_ff @(posedge clk) begin
-    bound_delay_valid <= stream_bound_valid && !rst && !flush;
+    bound_delay_valid <= stream_bound_valid && !clearing;
     bound_ahead       <= bound_delay_valid && reached(bound_delay[0], out_bound);
 
     bound_changed <= 1'b1;
     if (rst) begin
       bound_known <= 1'b0;
       out_bound   <= '0;
-    end else if (flush) begin
+    end else if (clearing) begin
       // time restarts at an epoch, so the next valid input bound is taken as it is
       bound_known <= 1'b0;
     end else if (release_now) begin

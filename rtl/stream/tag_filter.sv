@@ -50,10 +50,13 @@ module tag_filter
   slot_t stage [1:10];
 
   // Register the input port
-  // A tag taken in the cycle of an epoch pulse carries a time from before it, so
-  // it is dropped with the tags inside.
+  // A tag taken in the cycle of an epoch pulse or in the cycle after it carries
+  // a time from before the pulse, so it is dropped with the tags inside. The
+  // N-fold counter passes on no such tag later.
+  logic waiting_clear;
+
   always_ff @(posedge clk) begin
-    taken.tag_valid   <= tag_valid && tag_ready && !rst && !epoch;
+    taken.tag_valid   <= tag_valid && tag_ready && !rst && !epoch && !waiting_clear;
     taken.tag         <= tag;
     taken.label       <= label;
     taken.bound_valid <= stream_bound_valid && !rst && !epoch;
@@ -62,13 +65,17 @@ module tag_filter
 
   // Hold taken tags while the decision stage waits. The queue is sized so that
   // tag_ready depends on flops only.
+  // The queue is reset in the cycle after an epoch pulse, when no tag is pushed,
+  // which drops the tags inside without a flush term on the push.
   slot_t waiting_head;
   logic  waiting_any;
   logic [4:0] waiting_count;
 
+  always_ff @(posedge clk) waiting_clear <= rst || epoch;
+
   stream_queue #(.WIDTH($bits(slot_t)), .DEPTH_LOG2(4)) waiting (
-    .clk(clk), .rst(rst), .flush(epoch),
-    .push(taken.tag_valid && (waiting_any || !advance) && !epoch), .push_data(taken),
+    .clk(clk), .rst(waiting_clear), .flush(1'b0),
+    .push(taken.tag_valid && (waiting_any || !advance)), .push_data(taken),
     .pop(advance && waiting_any), .head(waiting_head), .not_empty(waiting_any),
     .count(waiting_count));
 
@@ -329,9 +336,11 @@ module tag_filter
       if (!label_hit)
         stage[3].label <= 8'd0;
     end
-    // Drop the tags inside at an epoch pulse, whose times are from before G
-    // restarted, or the next time record would fall due only when G passes them
-    if (rst || epoch)
+    // Drop the tags inside at an epoch pulse and in the cycle after it, when the
+    // waiting queue still hands on its last entry. Their times are from before
+    // G restarted, so the next time record would fall due only when G passes
+    // them again.
+    if (rst || epoch || waiting_clear)
       for (int index = 1; index <= 10; index++) begin
         stage[index].tag_valid   <= 1'b0;
         stage[index].bound_valid <= 1'b0;
