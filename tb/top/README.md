@@ -172,6 +172,9 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | tb/filter `long_stall` | the tag filter alone, tags of one channel past T_0 to T_3, then `record_ready` low while G and the bound advance 3 x 10^9 ticks with tags still arriving, then reading again; every time record that the bound passed written once in order of k ahead of the drop record after the stall, which counts the tags of the stall, and every tag record behind exactly the time records at or below it (fails on de4abd9, CI) |
 | tb/filter `short_stall` | `long_stall` with a stall of 10^9 ticks (CI) |
 | tb/filter `tag_first` | a tag at or just past T_k while the bound is held 300 ticks below T_k, four times as records are read and seven times while the stream FIFO is full behind 8 to 16 tags; record k written ahead of the tag and never again once the bound passes T_k (CI) |
+| tb/filter `epoch_entering` | an epoch pulse that restarts G at -51,200 ticks, as a reference reset does, while tags near G 150,000 enter the filter back to back, then new tags until the bound passes T_2; T_0 to T_2 each written once due and within 64 cycles of the bound, every new tag behind exactly the time records at or below it, and no old tag after the first record written after the pulse (fails on cbcc95f, CI, see Tag filter unit) |
+| tb/filter `epoch_entering_full` | `epoch_entering` with the record queue nearly full at the pulse, `record_ready` high one cycle in four (fails on cbcc95f, CI) |
+| tb/filter `epoch_waiting`, `epoch_late` | the pulse with G at 10^8 and 2 x 10^9 ticks, while 16 tags wait in the filter behind the time records owed after a stall; the checks of `epoch_entering` (fail on cbcc95f, CI) |
 | tb/nfold `clear_reset` | a 16-cycle reset 23 cycles into a label clear and a 1-cycle reset 58 cycles into the next; `clear_busy` low in the 400 cycles from the first after each reset, the zeroed labels a prefix and every label above the cut kept, then a full clear within 300 cycles that zeroes every label (CI) |
 
 A reset monitor in the testbench probes the reset synchronizers of all eight domains and both ports of every
@@ -513,6 +516,51 @@ After the release of `long_stall` a tag waits up to 13,253 cycles for `tag_ready
 because the filter writes the 7,324 records owed at one every two cycles ahead of the next tag. No limit is
 specified for that wait, so the testbench only prints it.
 
+### Epoch pulse with tags inside
+
+The four epoch cases give the epoch pulse while tags are inside the filter, with G and the bound restarting
+far below them, as at a reference-domain reset. G restarts at -51,200 ticks in the cycle of the pulse and
+then steps at its real rate. For 40 cycles the bound is flagged invalid and still shows its value from before
+the pulse, and then it trails the new G by 300 ticks. The tags from before the pulse come on channel 12 and
+the new tags on channel 5, and RAW_MASK holds both, so that every record can be told apart by its channel.
+Tags from before the pulse are offered up to the cycle after it, and the testbench withdraws those still
+queued then, as the units in front of the filter drop them. New tags are offered from the end of the bound's
+warm-up. No tag is sent from T_1 - 2,000 to T_1 + 2,000, so the bound alone makes T_1 due.
+
+| Case | Tags inside at the pulse | G before the pulse |
+|---|---|---|
+| `epoch_entering` | a burst of 52 tags offered one a cycle, the pulse 24 cycles into it, so the input register and all ten stages hold tags | 150,025 |
+| `epoch_entering_full` | the same burst with `record_ready` high one cycle in four from the burst to 24 cycles after the pulse, so the record queue has room for a time record but not for a tag | 150,050 |
+| `epoch_waiting` | a stall while the bound passes 40 time records, then 48 tags offered as `record_ready` rises and the pulse 50 cycles later, with 16 tags in the waiting queue | 10^8 |
+| `epoch_late` | as `epoch_waiting` | 2 x 10^9 |
+
+Before the stall of `epoch_waiting` and `epoch_late`, G runs ahead in steps of 100 periods a cycle without
+tags, and in the stall it steps 10 periods a cycle. Both keep the bound well within 2^17 ticks of G and no
+wrap is passed. The records that leave from the pulse on are checked against *Correlator specification*,
+sections Records and Epoch:
+
+* Records written before the pulse can still leave after it. Then T_0, T_1 and T_2 follow in order of k, each
+  no earlier than the cycle in which the bound or a new tag that the filter took reaches T_k, and at most 64
+  cycles after the bound passes it. The specification gives no latency, so 64 cycles is the testbench's
+  limit, the filter's stages and a full record queue of 16. Their number equals the number of T_k at or
+  below the final bound.
+* Every new tag is written, in order, behind exactly the time records at or below it.
+* No old tag record follows the first record written after the pulse. The old tags are not required to be
+  written or counted.
+* Every drop record is followed by its tag record, and the drop records count every drop pulse.
+* The premises hold: at least 12 tags taken in the 12 cycles before the pulse in `epoch_entering`, a tag
+  dropped for want of room before it in `epoch_entering_full`, and `tag_ready` low for 16 cycles or more at
+  the pulse in the other two.
+
+| Case | RTL of cbcc95f | RTL of 7580b0a |
+|---|---|---|
+| `epoch_entering` | fails: T_0 written 5 cycles after the pulse with the bound at -51,500, 12 old tags behind it, and 526 new tags before T_0 written after it | passes: 3 time records, at most 18 cycles after the bound, 8,864 new tags, 4 old tags written before the first new record |
+| `epoch_entering_full` | fails: T_0 written 30 cycles after the pulse, 2 old tags behind it, 516 new tags misplaced | passes: 9,019 new tags, 12 old tags written before the first new record |
+| `epoch_waiting` | fails: T_0 to T_244 written from 5 cycles after the pulse, then 24 old tags, and no time record as the bound passes T_0 to T_2, so every new tag follows 245 | passes: 8,967 new tags, no old tag written |
+| `epoch_late` | fails: T_0 to T_4882 written from 5 cycles after the pulse, the new tags held 9,798 cycles behind them and the old tags | passes: 9,000 new tags, no old tag written |
+
+The four cases add about 2 s to the run of tb/filter.
+
 ## Crossing FIFO with a stopped clock
 
     tb/cdc/run.sh [BUILDDIR]
@@ -691,6 +739,18 @@ the fault planted, or on copies of the testbench.
 | tb/filter premise, tags above the bound | the bound held at T_k + 100 instead of T_k - 300 | tb/filter `tag_first` | `95 tags lay below the bound when they were queued` |
 | tb/filter premise, bound within 2^17 ticks of G | the bound 140,000 ticks behind G | tb/filter `tag_first` | `the bound lay up to 141050 ticks below G` |
 | tb/filter bound ignored while its flag is clear | the tag filter takes the bound whatever its flag, in a copy of the RTL of 5675602 | tb/filter `tag_first` | `tag at coarse -51200 (0xffff3800) follows 1 time records, expected 0`, and every tag up to T_0 |
+| tb/filter epoch: no time record before it is due | the RTL of cbcc95f | tb/filter `epoch_entering` | `1 time records written before the bound or a new tag reached them, the first T_0 at cycle 120749 (5 after the pulse) with the bound at coarse -51500` |
+| tb/filter epoch: new tags behind the time records at or below them | the RTL of cbcc95f | tb/filter `epoch_entering` | `526 new tag records after the wrong number of time records, the first tag at coarse -51354 after 1 time records` |
+| tb/filter epoch: no old tag after the first record written after the pulse | the RTL of cbcc95f | tb/filter `epoch_entering` | `12 old tag records after the first record written after the pulse` |
+| tb/filter epoch: count of time records | the RTL of cbcc95f | tb/filter `epoch_waiting` | `245 time records written after the pulse, the bound at coarse 853900 passed 3` |
+| tb/filter epoch: T_k within 64 cycles of the bound | in a copy of the RTL of 7580b0a, as are the rows below: the bound taken as past T_k only 2,000 ticks beyond it | tb/filter `epoch_entering` | `2 time records written more than 64 cycles after the bound passed them, the first T_1 at cycle 398498, 1094 cycles after the bound passed it` |
+| tb/filter epoch: time records in order of k | T_2 skipped | tb/filter `epoch_entering` | `1 time records out of the order of k after the pulse, the first 0x300000012c000000 at cycle 643182 where T_2 was next` |
+| tb/filter epoch: new tags in order, none skipped | every tag whose time bits 15:8 are 0x5a dropped at the input | tb/filter `epoch_entering` | `22 new tag records out of order or with new tags skipped` |
+| tb/filter epoch: tag records of tags taken | the basis flipped in the tag records of those tags | tb/filter `epoch_entering` | `37 records of no tag taken or of an unexpected type` |
+| tb/filter epoch: every new tag written | tags from coarse 786,432 to 1,048,575 dropped at the input | tb/filter `epoch_entering` | `607 new tags taken after the last new tag record` |
+| tb/filter epoch: drop record followed by its tag | the tag record behind a drop record replaced by a copy of the drop record | tb/filter `epoch_waiting` | `1 drop records not followed by their tag record`, and the drop records count 16238 tags for 8119 drop pulses |
+| tb/filter epoch: drop records against drop pulses | no drop pulse while the drop count ends in 5 | tb/filter `epoch_waiting` | `drop records count 8119 tags, 7611 drop pulses` |
+| tb/filter epoch: premises of tags inside at the pulse | `tag_ready` low in the cycle after each tag taken | tb/filter epoch cases | `only 6 tags taken in the 12 cycles before the pulse`, `no tag dropped for want of room before the pulse`, `a tag waited only 7 cycles for tag_ready before the pulse` |
 | premise of `window_at_run` | WINDOW[0] written as 0 at the run in a copy of the case | `window_at_run` | 1 group of label 3 predicted, fewer than 100 |
 | premise of `power_up_epoch` | the request sent 3 us after the reset release in a copy of the case | `power_up_epoch` | answered at 4.226 us, after `ref_out` started at 2.785 us |
 | STATUS bit 12 and the labels after a core reset in a label clear | the N-fold clear sequencer keeps its running flag through a reset, so the clear starts again from label 0 | `reset_core_label_clear` | STATUS 00001004 in the READ 128 core cycles after the reset, and all 45 counted labels above 64 read 0 |
