@@ -50,13 +50,15 @@ module tag_filter
   slot_t stage [1:10];
 
   // Register the input port
-  // A tag taken in the cycle of an epoch pulse or in the cycle after it carries
-  // a time from before the pulse, so it is dropped with the tags inside. The
-  // N-fold counter passes on no such tag later.
-  logic waiting_clear;
+  // The tags inside at an epoch pulse, and those taken in its cycle and the two
+  // after it, carry times from before G restarted, and each would make the
+  // time records fall due at its old time. One clear flop drops them from the
+  // cycle after the pulse on, which keeps the clear off the push and the
+  // advance. The N-fold counter passes on no such tag later.
+  logic waiting_clear, epoch_last;
 
   always_ff @(posedge clk) begin
-    taken.tag_valid   <= tag_valid && tag_ready && !rst && !epoch && !waiting_clear;
+    taken.tag_valid   <= tag_valid && tag_ready && !waiting_clear;
     taken.tag         <= tag;
     taken.label       <= label;
     taken.bound_valid <= stream_bound_valid && !rst && !epoch;
@@ -65,13 +67,14 @@ module tag_filter
 
   // Hold taken tags while the decision stage waits. The queue is sized so that
   // tag_ready depends on flops only.
-  // The queue is reset in the cycle after an epoch pulse, when no tag is pushed,
-  // which drops the tags inside without a flush term on the push.
   slot_t waiting_head;
   logic  waiting_any;
   logic [4:0] waiting_count;
 
-  always_ff @(posedge clk) waiting_clear <= rst || epoch;
+  always_ff @(posedge clk) begin
+    epoch_last    <= epoch;
+    waiting_clear <= rst || epoch || epoch_last;
+  end
 
   stream_queue #(.WIDTH($bits(slot_t)), .DEPTH_LOG2(4)) waiting (
     .clk(clk), .rst(waiting_clear), .flush(1'b0),
@@ -199,7 +202,7 @@ module tag_filter
       total_6     <= 12'(octet_5) + 12'(offset_5);
       wrap_6      <= wrap_5;
     end
-    if (rst || epoch) begin
+    if (waiting_clear) begin
       candidate_3 <= 1'b0;
       candidate_4 <= 1'b0;
       candidate_5 <= 1'b0;
@@ -221,7 +224,7 @@ module tag_filter
       candidate_7 <= candidate_6;
       wrap_7      <= wrap_6;
     end
-    if (rst || epoch)
+    if (waiting_clear)
       candidate_7 <= 1'b0;
   end
 
@@ -256,10 +259,10 @@ module tag_filter
         first_candidate  <= 1'b0;
       end
     end
-    if (rst || epoch) begin
+    if (rst || epoch)
       first_candidate <= 1'b1;
-      candidate_8     <= 1'b0;
-    end
+    if (waiting_clear)
+      candidate_8 <= 1'b0;
     if (rst) begin
       previous_time    <= '0;
       previous_residue <= '0;
@@ -296,7 +299,7 @@ module tag_filter
       refill_9     <= first_8 || distance_high_8 != '0 || periods[3] ? 8'd128
                                                                       : {1'b0, periods[2:0], 4'b0000};
     end
-    if (rst || epoch)
+    if (waiting_clear)
       candidate_9 <= 1'b0;
   end
 
@@ -319,10 +322,11 @@ module tag_filter
       end
     end
     if (rst || epoch) begin
-      tokens       <= 8'(TOKENS_FULL);
-      tokens_any   <= 1'b1;
-      candidate_10 <= 1'b0;
+      tokens     <= 8'(TOKENS_FULL);
+      tokens_any <= 1'b1;
     end
+    if (waiting_clear)
+      candidate_10 <= 1'b0;
   end
 
   // move the slots
@@ -336,11 +340,10 @@ module tag_filter
       if (!label_hit)
         stage[3].label <= 8'd0;
     end
-    // Drop the tags inside at an epoch pulse and in the cycle after it, when the
-    // waiting queue still hands on its last entry. Their times are from before
-    // G restarted, so the next time record would fall due only when G passes
-    // them again.
-    if (rst || epoch || waiting_clear)
+    if (epoch)
+      for (int index = 1; index <= 10; index++)
+        stage[index].bound_valid <= 1'b0;
+    if (waiting_clear)
       for (int index = 1; index <= 10; index++) begin
         stage[index].tag_valid   <= 1'b0;
         stage[index].bound_valid <= 1'b0;
@@ -419,7 +422,7 @@ module tag_filter
 
     time_room = main_count <= 5'(QUEUE_DEPTH - 4);
     tag_room <= main_count <= 5'(QUEUE_DEPTH - 6);
-    time_go  <= !rst && !epoch && (bound_due || slot_due) && time_room;
+    time_go  <= !waiting_clear && !epoch && (bound_due || slot_due) && time_room;
   end
 
   assign write_time = free && time_go;
