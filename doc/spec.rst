@@ -1507,8 +1507,8 @@ edge, so G does as well. The core recognizes the epoch by the restart flag
   floor, so the first tags after the epoch are not late, not even against
   earlier tags of their own channel.
 * The pair search empties every history.
-* The N-fold counter forgets its open groups without counting them. Groups
-  that had closed before the pulse are counted.
+* The N-fold counter forgets the groups still open a cycle after the pulse
+  without counting them. Groups that closed earlier are counted.
 * The tag filter sets the token bucket to 128, the time record index ``k`` to
   0 and its wrap count to 0.
 * Every board becomes not joined without a death. No DEATHS count and no
@@ -2661,7 +2661,8 @@ packet boundaries and the cycle in which a running readout samples a bin
 depend on timing and are checked apart. The checks that exist are the model's
 unit tests, the unit testbenches of the board unit, the channel unit, the
 frame store, the merge, the pair search, the N-fold counter, the tag filter,
-the SDRAM controller and the histogram banks, the proof of the crossing
+the SDRAM controller, the histogram banks and the reference generator with
+the time base, the proof of the crossing
 FIFO, the Murphi models and the top-level testbench. *Design review* names the
 test that covers each case of the review. The project's README keeps the
 state of each check.
