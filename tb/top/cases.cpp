@@ -3124,6 +3124,158 @@ Case epoch_repeat_case()
     return spec;
 }
 
+// A reference-domain reset while every channel sends. The boards stop at its response, rejoin at the marker that
+// ends the lead-in, and send again with the run still set, before G has passed the times of the tags sent before.
+struct TrafficReset {
+    double reset_us = 0;
+    uint64_t seed = 0;
+};
+
+void reset_in_traffic(Flow& flow, const TrafficReset& plan)
+{
+    Host& host = flow.host();
+    Bench& bench = flow.bench();
+    flow.wait_after_epoch(plan.reset_us);
+
+    // reset while tags flow, and stop the boards at its response
+    Picoseconds written = host.now();
+    size_t recent = 0;
+    for (int board = 0; board < 4; ++board)
+        for (const SentTag& sent : bench.board(board).sent())
+            if (sent.time + ps_per_us > written)
+                ++recent;
+    Log::get().note("host: DOMAIN_RESET of the reference domain at G %.0f ticks", to_us(written - flow.epoch()) * 250);
+    host.write_ok(address::domain_reset, 1u << 5);
+    size_t held = 0;
+    for (int board = 0; board < 4; ++board) {
+        held += bench.board(board).pending();
+        bench.board(board).drop_pending();
+    }
+    Log::get().note("host: reset answered after %.2f us, %zu tags sent in the us before it, %zu tags not sent",
+                    to_us(host.now() - written), recent, held);
+    uint64_t failed = 0;
+    if (recent == 0 || held == 0) {
+        ++failed;
+        flow.mismatch("%zu tags sent in the us before the reset and %zu left after it, so the reset does not fall "
+                      "inside the traffic", recent, held);
+    }
+    flow.note_check("tags flowing at the reset", 1, failed);
+
+    // every board rejoins at the marker of index 0 after the lead-in
+    host.wait_status(0xF00, 0xF00, 400, "boards rejoining after the reference reset");
+    Picoseconds marker = 0;
+    for (Picoseconds edge : bench.epoch_edges())
+        if (edge > written && marker == 0)
+            marker = edge;
+    if (marker == 0)
+        host.fail("no marker of index 0 at the pins after the reference reset");
+    Log::get().note("host: every board joined again %.1f us after the reset, %.1f us after the marker at %.3f us",
+                    to_us(host.now() - written), to_us(host.now() - marker), to_us(marker));
+    flow.predict_from_now(marker);
+
+    // send 8 us of tags with basis 1 in the count that starts at the marker
+    double from_us = to_us(host.now() - marker) + 2;
+    double until_us = from_us + 8;
+    sheave::GeneratorConfig config = hits(plan.seed + 1, from_us, until_us);
+    config.basis_one_probability = 1;
+    nonlinear_codes(config, plan.seed);
+    std::mt19937_64 random(plan.seed + 1);
+    std::uniform_real_distribution<double> light(0.2e6, 0.6e6);
+    const double pair_rate = 0.25e6;
+    const int pairs[4][2] = {{0, 5}, {2, 9}, {12, 3}, {6, 14}};
+    const double delays_ns[4] = {30, 20, 10, 25};
+    for (int channel = 0; channel < 16; ++channel) {
+        double rate = light(random);
+        for (const auto& pair : pairs)
+            if (pair[0] == channel || pair[1] == channel)
+                rate = std::max(0.0, rate - pair_rate);
+        if (rate > 0)
+            config.singles.push_back({channel, rate});
+    }
+    for (int pair = 0; pair < 4; ++pair)
+        config.pairs.push_back({pairs[pair][0], pairs[pair][1], pair_rate, delays_ns[pair], 0.4});
+    sheave::Scenario scenario = sheave::generate(config);
+    size_t loaded = 0;
+    for (int board = 0; board < 4; ++board) {
+        bench.board(board).load(scenario.input.board[board].tags);
+        bench.board(board).await_marker(marker);
+        loaded += scenario.input.board[board].tags.size();
+    }
+    Log::get().note("host: %zu tags loaded for %.1f to %.1f us after the marker", loaded, from_us, until_us);
+
+    // stop once the last of them has reached its channel
+    host.wait_until(marker + from_ns((until_us + 6) * 1000));
+    size_t left = 0;
+    for (int board = 0; board < 4; ++board)
+        left += bench.board(board).pending();
+    failed = 0;
+    if (left > 0 || loaded == 0) {
+        ++failed;
+        flow.mismatch("%zu of %zu tags after the rejoin not sent by the stop", left, loaded);
+    }
+    flow.note_check("tags sent after the rejoin", 1, failed);
+}
+
+// The resets fall at G 127,850 to 196,975 ticks, 4 to 8 us into traffic of 1 to 3 Mtag/s a channel. The tags before
+// the reset carry basis 0 and those after the rejoin basis 1, and both keys pair basis 1 with basis 1, so the
+// histograms count the traffic after the rejoin alone, whatever became of the tags inside at the reset.
+Case reference_traffic_case(int variant)
+{
+    const double into_us[8] = {4.0, 6.5, 5.0, 7.5, 4.5, 8.0, 5.5, 7.0};
+    TrafficReset plan;
+    plan.reset_us = (127850 + 9875 * variant) * tick_ns / 1000;
+    plan.seed = 52000 + 10 * variant;
+    double start_us = plan.reset_us - into_us[variant];
+
+    Case spec;
+    spec.name = "reset_reference_traffic_" + std::to_string(variant + 1);
+    spec.title = "DOMAIN_RESET of the reference domain while every channel sends, then tags after the rejoin and a stop";
+    spec.bench = drifting_bench();
+    spec.limit_us = 12000;
+    add(spec, reg::bin_shift, 10);
+    add(spec, reg::raw_mask, 0xFFFF);
+    const int slots[8] = {0, 5, 2, 9, 12, 3, 6, 14};
+    nfold_slots(spec, slots, 0xFF, 50000);
+    add(spec, reg::key + 0, make_key(0, 5, 1, 1));
+    add(spec, reg::key + 24, make_key(12, 3, 1, 1));
+    stream_coincidences(spec);
+
+    Segment segment;
+    segment.hits = hits(plan.seed, start_us, plan.reset_us + 4);
+    segment.hits.basis_one_probability = 0;
+    nonlinear_codes(segment.hits, plan.seed);
+    std::mt19937_64 random(plan.seed);
+    std::uniform_real_distribution<double> busy(1e6, 3e6);
+    for (int channel = 0; channel < 16; ++channel)
+        segment.hits.singles.push_back({channel, busy(random)});
+    segment.reference_reset = true;
+
+    // After the run bit clears, the pipeline drains within about L (2 us at its reset value), because the bound of
+    // every board reaches the floor by then. The second read, 10 us after the stop, allows five times that.
+    segment.idle_within_us = 10;
+
+    for (int board = 0; board < 4; ++board) {
+        // the join at the new marker carries a G time counted from it
+        ExpectedGap join;
+        join.board = board;
+        join.kind = 1;
+        join.from_us = 0;
+        join.to_us = 20;
+        segment.gaps.push_back(join);
+        ExpectedGap death;
+        death.board = board;
+        death.kind = 0;
+        death.causes = 0x3F;
+        death.from_us = plan.reset_us - 1;
+        death.to_us = 1e12;
+        death.required = false;
+        segment.gaps.push_back(death);
+    }
+    segment.during = [plan](Flow& flow) { reset_in_traffic(flow, plan); };
+    spec.segments.push_back(segment);
+    return spec;
+}
+
 }  // namespace
 
 std::vector<Case> all_cases()
@@ -3204,6 +3356,10 @@ std::vector<Case> all_cases()
 
     // an epoch soon after another, or after the first marker
     cases.push_back(epoch_repeat_case());
+
+    // a reference reset while tags flow, at eight times after the epoch
+    for (int variant = 0; variant < 8; ++variant)
+        cases.push_back(reference_traffic_case(variant));
     return cases;
 }
 

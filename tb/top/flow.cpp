@@ -8,6 +8,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
+#include <set>
 
 namespace tb {
 
@@ -384,6 +385,7 @@ void Flow::run_segment(size_t index)
     epoch_ = edge;
     record.epoch = edge;
     record.first_record = host_->records().size();
+    record.unpredicted_record = record.first_record;
     Log::get().note("segment %zu: epoch edge at %.3f us", index, to_us(edge));
 
     // stimulus, without the hits inside the quiet windows, which open early by the board's sending delay
@@ -623,7 +625,10 @@ void Flow::run_segment(size_t index)
     // stop once the last tag has passed
     wait_after_epoch(segment.hits.run_stop_ns / 1000 + segment.settle_us);
     host_->write_ok(address::control, control::stream_enable);
-    host_->wait_status(status::running | status::pipeline_idle, status::pipeline_idle, 400, "pipeline drain");
+    if (segment.idle_within_us > 0)
+        check_idle_after_stop(index);
+    else
+        host_->wait_status(status::running | status::pipeline_idle, status::pipeline_idle, 400, "pipeline drain");
     record.stopped = host_->now();
     for (int board = 0; board < 4; ++board)
         record.last_sent[board] = bench_.board(board).sent().size();
@@ -641,6 +646,10 @@ void Flow::run_segment(size_t index)
         host_->wait_status(status::clear_busy | status::upper_valid, status::upper_valid, 20000, "histogram clear");
         stream_restarted_ = false;
     }
+
+    // the stream is compared from the rebase on
+    if (baseline_.taken && baseline_.segment == index)
+        record.first_record = baseline_.first_record;
 
     segments_.push_back(record);
     predict_segment(index);
@@ -660,6 +669,7 @@ void Flow::predict_segment(size_t index)
 {
     SegmentRecord& record = segments_[index];
     const Segment& segment = spec_.segments[index];
+    bool rebased = baseline_.taken && baseline_.segment == index;
     sheave::ModelInput input;
     uint64_t sent = 0;
     uint64_t accepted = 0;
@@ -667,7 +677,8 @@ void Flow::predict_segment(size_t index)
         auto quiet = quiet_windows(segment, board);
         auto reject = reject_windows(segment, board);
         const auto& list = bench_.board(board).sent();
-        for (size_t i = record.first_sent[board]; i < record.last_sent[board]; ++i) {
+        size_t first = rebased ? baseline_.first_sent[board] : record.first_sent[board];
+        for (size_t i = first; i < record.last_sent[board]; ++i) {
             ++sent;
             if (inside(quiet, list[i].time))
                 Log::get().error("bench", "board %d sent a tag inside a quiet window at %.3f us", board,
@@ -689,7 +700,7 @@ void Flow::predict_segment(size_t index)
 
     // time records from T_1 up to the stop, T_0 is checked apart
     record.time_records_first = 1;
-    double stopped_ticks = g_us(record.stopped) * 1000 / tick_ns;
+    double stopped_ticks = (rebased ? to_us(record.stopped - baseline_.epoch) : g_us(record.stopped)) * 1000 / tick_ns;
     record.time_records_last = static_cast<uint64_t>(std::max(1.0, stopped_ticks - 2000));
     input.time_records_first = record.time_records_first;
     input.time_records_last = record.time_records_last;
@@ -740,6 +751,24 @@ void Flow::predict_segment(size_t index)
     if (index > 0 && segment.clear_counters && have_total_)
         total_.counters = sheave::Counters{};
     add_prediction(record.prediction);
+
+    // label counts and counters from the rebase on come on top of those read there
+    if (rebased) {
+        const sheave::Prediction& part = record.prediction;
+        const sheave::Counters& base = baseline_.counters;
+        sheave::Counters& counters = total_.counters;
+        for (int label = 0; label < sheave::labels; ++label)
+            total_.label[label] = (baseline_.label[label] + part.label[label]) & sheave::count_mask;
+        for (int channel = 0; channel < sheave::channels; ++channel) {
+            counters.channel_tags[channel] = base.channel_tags[channel] + part.counters.channel_tags[channel];
+            counters.channel_late[channel] = base.channel_late[channel] + part.counters.channel_late[channel];
+            counters.channel_tables[channel] = base.channel_tables[channel] + part.counters.channel_tables[channel];
+        }
+        counters.merged = base.merged + part.counters.merged;
+        counters.nfold_overflows = base.nfold_overflows + part.counters.nfold_overflows;
+        counters.stream_drops = base.stream_drops + part.counters.stream_drops;
+        counters.pair_overruns = base.pair_overruns + part.counters.pair_overruns;
+    }
     Log::get().note("model: segment %zu, %llu tags sent, %llu accepted, %zu merged, %llu increments, %zu records",
                     index, static_cast<unsigned long long>(sent), static_cast<unsigned long long>(accepted),
                     record.prediction.merged.size(), static_cast<unsigned long long>(record.prediction.increments),
@@ -920,6 +949,8 @@ void Flow::check_stream(size_t index)
         }
     }
 
+    if (record.unpredicted_record < record.first_record)
+        check_unpredicted_records(index);
     if (spec_.segments[index].stream_hole) {
         check_stream_hole(index, got);
         return;
@@ -1000,6 +1031,54 @@ void Flow::check_stream(size_t index)
     note_check(name, expected.size(), failed);
     Log::get().note("stream: segment %zu, %llu leading and %llu trailing time records accepted", index,
                     static_cast<unsigned long long>(leading), static_cast<unsigned long long>(trailing));
+}
+
+// Tags inside the correlator at a reference reset can be dropped as late, merged out of order or paired across
+// the restart. Each tag record that arrives before the rebase must therefore be one of the tags sent before it, by
+// channel, basis and time, and arrive once, whatever its label and place. Which tags are streamed is not checked.
+void Flow::check_unpredicted_records(size_t index)
+{
+    const SegmentRecord& record = segments_[index];
+    sheave::ModelInput input;
+    uint64_t sent = 0;
+    for (int board = 0; board < 4; ++board) {
+        const auto& list = bench_.board(board).sent();
+        for (size_t i = record.first_sent[board]; i < baseline_.first_sent[board]; ++i) {
+            input.board[board].tags.push_back(list[i].tag);
+            ++sent;
+        }
+    }
+
+    // a tag that the model drops for want of a token may find the bucket refilled by the epoch pulse
+    const uint64_t unlabelled = ~(uint64_t(0xFF) << 44);
+    std::multiset<uint64_t> expected;
+    for (const sheave::MergedTag& tag : sheave::predict(config_, input).merged)
+        expected.insert(sheave::tag_record(tag, 0));
+    size_t merged = expected.size();
+
+    const auto& list = host_->records();
+    uint64_t failed = 0;
+    uint64_t tags = 0;
+    for (size_t i = record.unpredicted_record; i < record.first_record; ++i) {
+        uint64_t value = list[i].value;
+        unsigned type = static_cast<unsigned>(value >> 60);
+        if (type == sheave::record_gap || type == sheave::record_time || type == sheave::record_drop)
+            continue;
+        ++tags;
+        auto found = type == sheave::record_tag ? expected.find(value & unlabelled) : expected.end();
+        if (found != expected.end()) {
+            expected.erase(found);
+            continue;
+        }
+        ++failed;
+        if (failed <= 12)
+            mismatch("segment %zu stream: %s before the rebase is no tag sent before it, or a second copy", index,
+                     describe(value).c_str());
+    }
+    Log::get().note("stream: segment %zu, %llu tags sent before the rebase, %zu merged by the model, %llu tag records "
+                    "received, %zu tags not streamed", index, static_cast<unsigned long long>(sent), merged,
+                    static_cast<unsigned long long>(tags), expected.size());
+    note_check("tag records before the rebase", tags, failed);
 }
 
 // Every record that arrives must be predicted and in order, with the lost ones in one run.
@@ -1114,6 +1193,73 @@ void Flow::check_stream_cut(size_t index, const std::vector<uint64_t>& got)
         mismatch("segment %zu stream: no record arrived, so the records before the reset are not shown", index);
     }
     note_check("stream records around a reset", expected.size(), failed);
+}
+
+void Flow::predict_from_now(Picoseconds epoch)
+{
+    baseline_ = Baseline{};
+    baseline_.taken = true;
+    baseline_.segment = running_segment_;
+    baseline_.epoch = epoch;
+    for (int board = 0; board < 4; ++board)
+        baseline_.first_sent[board] = bench_.board(board).sent().size();
+    baseline_.first_record = host_->records().size();
+
+    // label counts and counters so far
+    baseline_.label = read_labels();
+    sheave::Counters& counters = baseline_.counters;
+    uint64_t tags = 0;
+    uint64_t late = 0;
+    for (int channel = 0; channel < sheave::channels; ++channel) {
+        std::vector<uint32_t> words = read_mapped(address::channel_base + 4 * channel, 3);
+        counters.channel_tags[channel] = words[0];
+        counters.channel_late[channel] = words[1];
+        counters.channel_tables[channel] = words[2];
+        tags += words[0];
+        late += words[1];
+    }
+    std::vector<uint32_t> misc = read_mapped(address::pair_overruns, 8);
+    counters.pair_overruns = misc[0];
+    counters.nfold_overflows = misc[4];
+    counters.stream_drops = misc[5];
+    counters.merged = misc[6];
+    Log::get().note("rebase: segment %zu predicted again from %.3f us, counted from %.3f us; so far %llu tags "
+                    "counted, %llu late and %llu merged", running_segment_, to_us(host_->now()), to_us(epoch),
+                    static_cast<unsigned long long>(tags), static_cast<unsigned long long>(late),
+                    static_cast<unsigned long long>(counters.merged));
+}
+
+// Read STATUS every 5 us after the stop and expect bit 13 by the segment's bound. The flow goes on without it, so
+// that the stream and the counts still show what was held.
+void Flow::check_idle_after_stop(size_t index)
+{
+    const Segment& segment = spec_.segments[index];
+    const double period_us = 5;
+    const int most_reads = 20;
+    Picoseconds stop = host_->now();
+    uint32_t value = 0;
+    int reads = 0;
+    bool idle = false;
+    while (!idle && reads < most_reads) {
+        ++reads;
+        host_->wait_until(stop + from_ns(period_us * reads * 1000));
+        value = host_->read(address::status);
+        idle = (value & (status::running | status::pipeline_idle)) == status::pipeline_idle;
+    }
+    double sent_us = period_us * reads;
+    uint64_t failed = 0;
+    if (!idle) {
+        ++failed;
+        mismatch("segment %zu: STATUS %08x, bit 13 still clear in %d reads up to %.0f us after the stop, expected it "
+                 "by %.0f us", index, value, reads, sent_us, segment.idle_within_us);
+    } else if (sent_us > segment.idle_within_us) {
+        ++failed;
+        mismatch("segment %zu: STATUS bit 13 first set in the read %.0f us after the stop, expected it by %.0f us",
+                 index, sent_us, segment.idle_within_us);
+    } else {
+        Log::get().note("segment %zu: STATUS %08x in the read %.0f us after the stop", index, value, sent_us);
+    }
+    note_check("pipeline idle after the stop", 1, failed);
 }
 
 std::vector<uint32_t> Flow::read_mapped(uint32_t first, uint32_t count)
@@ -1332,10 +1478,13 @@ void Flow::check_counters()
         std::vector<uint32_t> words = read_mapped(address::board_base + 8 * b, 8);
         Board& board = bench_.board(b);
         bool disturbed = spec_.segments.size() > 1;
-        for (const Segment& segment : spec_.segments)
+        for (const Segment& segment : spec_.segments) {
+            if (segment.reference_reset)
+                disturbed = true;
             for (const Disturbance& event : segment.disturbances)
                 if (event.board == b)
                     disturbed = true;
+        }
         Log::get().note("board %d: FRAMES %u CRC_ERRORS %u IMPLAUSIBLE %u SYNC_LOSSES %u DEATHS %u CAUSE %02x LATENCY %d "
                         "FRAME_OVERFLOWS %u",
                         b, words[0], words[1], words[2], words[3], words[4], words[5], static_cast<int16_t>(words[6]),

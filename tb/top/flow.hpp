@@ -99,6 +99,8 @@ struct Segment {
     bool clear_counters = false;                      // clear the counters again before run, as after a core reset
     bool core_reset = false;                          // the core is reset in the segment: marks and drops lost
     bool run_in_traffic = false;                      // run is set while tags arrive, the earlier ones are discarded
+    bool reference_reset = false;                     // the reference domain is reset, so every board loses lock
+    double idle_within_us = 0;                        // read STATUS every 5 us after the stop, bit 13 due by then
     double run_after_us = 0;                          // the least time from the epoch to the run
     double run_lead_us = 1;                           // the least time from the run's response to the first count
     double settle_us = 6;
@@ -156,6 +158,9 @@ public:
     void write_register(uint32_t where, uint32_t value);
     // when the response of the running segment's run write reached the host
     Picoseconds run_answered() const { return run_answered_; }
+    // Predict the rest of the running segment from the tags sent after this call alone, counted from EPOCH, on top
+    // of the label counts and counters read now. The tags before it must reach no enabled histogram.
+    void predict_from_now(Picoseconds epoch);
 
 private:
     struct SegmentRecord {
@@ -170,6 +175,18 @@ private:
         sheave::Prediction prediction;
         uint64_t time_records_first = 0;
         uint64_t time_records_last = 0;
+        size_t unpredicted_record = 0;   // first record of the tags sent before a rebase
+    };
+
+    // counts read where a segment's prediction starts again
+    struct Baseline {
+        bool taken = false;
+        size_t segment = 0;
+        Picoseconds epoch = 0;
+        std::array<size_t, 4> first_sent{};
+        size_t first_record = 0;
+        std::array<uint64_t, sheave::labels> label{};
+        sheave::Counters counters;
     };
 
     void bring_up();
@@ -188,6 +205,8 @@ private:
     void check_stream(size_t index);
     void check_stream_hole(size_t index, const std::vector<uint64_t>& got);
     void check_stream_cut(size_t index, const std::vector<uint64_t>& got);
+    void check_unpredicted_records(size_t index);
+    void check_idle_after_stop(size_t index);
     void check_gaps();
     void check_histograms();
     void check_labels();
@@ -224,6 +243,7 @@ private:
     std::vector<Miss> misses_;
     std::map<std::string, uint64_t> high_water_;
     bool stream_restarted_ = false;
+    Baseline baseline_;
     bool cleared_since_counters_ = false;
     bool carries_possible_ = false;   // a bin wrapped or CARRIES moved since the counter clear
     std::array<bool, 4> bank_read_{};

@@ -161,7 +161,14 @@ fi
 case "$case_name" in
   all) cases=$("$binary" --list) ;;
   ci) cases=$("$binary" --list --ci) ;;
-  *) cases=$case_name ;;
+  *)
+    # a name with numbered variants selects all of them
+    cases=""
+    for name in $case_name; do
+      variants=$("$binary" --list | grep -x -E "${name}_[0-9]+" | tr '\n' ' ')
+      cases="$cases ${variants:-$name}"
+    done
+    ;;
 esac
 
 # fail an empty selection

@@ -12,9 +12,9 @@ records and counters from the tags that the boards actually sent.
     tb/top/run.sh CASE [BUILDDIR]
 
 `CASE` is the name of one case, several names in one quoted argument, `ci` for every case marked for CI, or
-`all`. `make test` runs `short`, `reset_bridge` and `reset_core_label_clear`. The
-build directory defaults to `build/tb-top`. The script verilates the design with `INIT_CYCLES` 500 (5 us
-instead of 200 us), caches that build under a hash of the design files and options, builds the model
+`all`. A name whose cases are numbered variants of it, such as `reset_reference_traffic`, selects every variant.
+`make test` runs `short`, `reset_bridge` and `reset_core_label_clear`. The build directory defaults to
+`build/tb-top`. The script verilates the design with `INIT_CYCLES` 500 (5 us instead of 200 us), caches that build under a hash of the design files and options, builds the model
 library and the testbench, runs the self-test of the board, bridge chip and SDRAM models, and then runs each
 case in its own process. Each case writes `logs/CASE.log` and ends it with a `RESULT` line that names every
 check that missed and every source of errors. The script ends with one line, `tb-top: N passed, M failed`,
@@ -160,6 +160,7 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `cal_restart_run` | board 2 with L 55 ticks above its BOARD LATENCY of 305 ticks, a calibration restart in the packet right before the run, then one channel of board 2 every 330 ns and 3 Mtag/s on each channel of the other boards from the run's response on, for channels 8 to 11 in turn; no tag may be late (fails on 35ff0c7, see below) |
 | `delay_lowered_run` | every DELAY at 2^19 - 1 and no tag for 5 us, then DELAY[c] = -2^19 in the packet right before the run, a tag of channel c every 125 ns and 3 Mtag/s on every other channel from the run's response on, for one channel of each board in turn; no tag may be late and every tag of c carries the new delay (fails on 35ff0c7, see below) |
 | `epoch_repeat` | boards at latencies of about 15 to 190 ticks, and in each of five segments an epoch, STATUS bit 1, 1 to 6.2 us more and a second epoch 4.2 to 9.4 us after the first; every board joined again with its latency within 6 ticks, no death, and before the bring-up an epoch right after the first marker of index 0 with the same checks (fails on 6792e94, see below) |
+| `reset_reference_traffic_1` to `_8` | DOMAIN_RESET of the reference domain 4 to 8 us into traffic of 1 to 3 Mtag/s a channel, at G 127,850 to 196,975 ticks, then 8 us of tags at 0.2 to 0.6 Mtag/s a channel once every board has rejoined, with the run still set; every tag after the rejoin merged, streamed and counted, and STATUS bit 13 set by the second read after the stop (each variant fails on cbcc95f, see below) |
 | tb/cdc `read_stopped_256` | a crossing FIFO alone, depth 256, both clocks 100 MHz, the reader taking every second word, its read clock stopped and its read reset asserted in mid-traffic; the write side not ready and taking nothing, then the handshake and every later word read in order (fails on b819f15, CI) |
 | tb/cdc `write_stopped_256` | the same FIFO holding words when its write clock stops and its write reset asserts; the read side shows no data, then the handshake and every later word read in order (fails on b819f15, CI) |
 | tb/cdc `read_stopped_16` | `read_stopped_256` at depth 16 with a 150 MHz writer offering a word every second cycle and a 100 MHz reader taking every word (fails on b819f15, CI) |
@@ -441,6 +442,41 @@ the first segment of a copy of the case, and with the epochs 11.2 us apart every
 After power-up the latencies are -584, -524, -470 and -410 ticks and every board is dead. The case simulates
 4.6 ms in about 50 s of wall time and is left out of CI.
 
+`reset_reference_traffic_1` to `_8` reset the reference domain while every channel sends, at G 127,850 ticks
+and then in steps of 9,875 ticks up to 196,975, 4 to 8 us after the traffic started. The boards stop sending at
+the response of the write, lose lock, and rejoin at the marker of index 0 that ends the lead-in, about 215 us
+after the reset. Once STATUS shows every board joined, the case calls `Flow::predict_from_now`, which reads every
+label count and counter and predicts the rest of the segment from the tags sent after that point alone, counted
+from that marker, on top of those counts. The host then sends 8 us of tags at 0.2 to 0.6 Mtag/s a channel, with
+pairs on the N-fold slots, from 2 us after the rebase, and clears the run bit 6 us after the last of them. The
+stream records from the rebase on, the label counts, the counters and the histograms are checked in full against
+that prediction. The tags before the reset carry basis 0 and those after the rejoin basis 1, and both keys pair
+basis 1 with basis 1, so the histograms hold the traffic after the rejoin alone. Tags inside at the reset can be
+dropped as late, merged out of order or paired across the restart, so a tag record that arrives before the rebase
+must only be a tag sent before it, by channel, basis and time, and arrive once. Its label, its place and the
+number of such records are not checked. The tags after the rejoin start 60 to 80 us after the marker, long before
+G passes the times of the tags sent before the reset, which takes at least 500 us.
+
+After the stop the host reads STATUS every 5 us. The pipeline drains within about L (2 us at its reset value)
+after the run bit clears, so bit 13 must be set by the second read, 10 us after the stop. The flow reads up to
+20 times and then goes on, so that the stream and the counters still show what was held. Each variant also
+checks that tags were sent in the microsecond before the reset and were still due after it, and that every tag
+loaded after the rejoin was sent before the stop.
+
+On cbcc95f every variant fails. Bit 13 is still clear in the read 100 us after the stop, and 1 to 16 channels
+count the tags after the rejoin as late (3 to 66 tags), so those tags are neither streamed nor paired and MERGED
+falls 2 to 61 short. Between 1 and 11 of the tags counted before the reset had not been merged at the rebase.
+With the traffic 20 us later, so that no tag is inside at the reset, the premise fails, but on cbcc95f every tag
+after the rejoin is then streamed and counted and bit 13 is set by the first read. The variants simulate 3.8 to 4.5 ms each, in 48 to 70 s of wall time on a machine
+shared with other runs. All eight take 2 min 49 s with `SHEAVE_STREAMS=3` where they pass, and 3 min 21 s on
+cbcc95f, where each waits out the 20 reads of STATUS and the stream. The case is left out of CI.
+
+The label and stream checks after the rebase take the correlator to hold no tag from before the reset by then. A
+design that kept such a tag inside until the tags after the rejoin arrived, and paired it with them as the Resets
+row allows, would fail them. Only two histograms are read, to keep the readout short, and they hold 0 to 16 counts.
+How many tags were inside at the reset is not controlled, and each variant logs how many had been counted and
+merged at the rebase.
+
 In `late` the model cannot see when a tag reaches the merge, so the case names the board whose latency
 exceeds L, and every tag of that board that its channels accept is predicted in CHANNEL LATE instead of the
 merged stream. The case also checks its premise: the board's LATENCY lies between the two values of L, and
@@ -612,7 +648,9 @@ testbench of the commit that last changed each case, on the RTL of b819f15 or on
 rows are the RTL of b819f15 itself, on which those cases fail. The two rows of the stream bound's valid flag were
 planted in copies of the RTL of 821da24. The rows of `cal_restart_run` and `delay_lowered_run` were run with the
 testbench that added the cases, on the RTL of 35ff0c7 or, for copies of the cases, on that of 1912edc. The rows of
-`epoch_repeat` were run with the testbench that added the case. The rows of a label clear cut by a core reset were run with
+`epoch_repeat` were run with the testbench that added the case. The rows of `reset_reference_traffic` were run with
+the testbench that added the case, on the RTL of cbcc95f, on a copy of it with the fault planted or on a copy of
+the case. The rows of a label clear cut by a core reset were run with
 the testbench that added them, on a copy of the RTL of dfcf33a with the fault planted or on copies of the cases. The tb/board rows
 were run with the testbench that added it, on the board unit of de4abd9, on copies of that of ecd6873 with
 the fault planted, or on copies of the testbench.
@@ -711,6 +749,10 @@ the fault planted, or on copies of the testbench.
 | one tag of board 2 due at a time, no late tag in the model | a second tag one tick behind each tag of board 2 in one segment, and board 2 named late in another, in a copy of `cal_restart_run` | `cal_restart_run` | queue high-water 2; the model expects 13 late tags |
 | joins after an epoch 4 to 10 us after another | the RTL of 6792e94 | `epoch_repeat` | LATENCY -1,034, -975, -918 and -859 ticks 4.2 us apart, DEATHS up by 1 with cause 01, no board joined 60 us after the epoch |
 | joins after an epoch right after the first marker | the RTL of 6792e94 | `epoch_repeat` | LATENCY -584, -524, -470 and -410 ticks, DEATHS 1 with cause 01, no board joined 30 us after the epoch |
+| tags after a reference reset in traffic merged and streamed, STATUS bit 13 by 10 us after the stop | the RTL of cbcc95f | `reset_reference_traffic_1` to `_8` | in every variant bit 13 clear 100 us after the stop, 18 to 66 stream records after the rebase wrong or missing, MERGED 2 to 61 short, CHANNEL LATE 3 to 66 |
+| tags flowing at the reset | the traffic 20 us later (`--later-us 20`) | `reset_reference_traffic_1` | no tag sent in the us before the reset |
+| tag records before the rebase sent before it | the lowest channel bit of every tag record of basis 0 inverted in the tag filter | `reset_reference_traffic_1` | 95 of 95 such records match no tag sent |
+| every tag after the rejoin sent by the stop | the stop 4 us into those tags, in a copy of the case | `reset_reference_traffic_1` | 36 of 66 tags not sent by the stop |
 | write side not ready while the read side is in reset without a clock | the RTL of b819f15 | tb/cdc `read_stopped_256` | write ready at 152 edges, 152 words accepted during the reset |
 | the same at depth 16 | the RTL of b819f15 | tb/cdc `read_stopped_16` and `read_stopped_frame` | 12 words accepted during the reset in each |
 | read side shows no data while the write side is in reset without a clock | the RTL of b819f15 | tb/cdc `write_stopped_256` | read valid at 226 edges, 113 words read during the reset |
