@@ -733,6 +733,8 @@ void Flow::predict_segment(size_t index)
     // first tag record of this one.
     uint64_t carried = index > 0 && !spec_.segments[index - 1].core_reset ? segments_[index - 1].prediction.pending_drops
                                                                           : 0;
+    if (rebased)
+        carried = drops_before_rebase(index, carried);
     if (carried > 0) {
         std::vector<uint64_t>& records = record.prediction.records;
         auto first_tag = std::find_if(records.begin(), records.end(),
@@ -744,8 +746,8 @@ void Flow::predict_segment(size_t index)
         } else {
             records.insert(first_tag, sheave::drop_record(carried));
         }
-        Log::get().note("model: segment %zu, %llu drops of the previous segment reported before its first tag", index,
-                        static_cast<unsigned long long>(carried));
+        Log::get().note("model: segment %zu, %llu drops of the previous segment%s reported before its first tag",
+                        index, static_cast<unsigned long long>(carried), rebased ? " or from before the rebase" : "");
     }
     // the counters start again from the clear before this segment's run
     if (index > 0 && segment.clear_counters && have_total_)
@@ -773,6 +775,29 @@ void Flow::predict_segment(size_t index)
                     index, static_cast<unsigned long long>(sent), static_cast<unsigned long long>(accepted),
                     record.prediction.merged.size(), static_cast<unsigned long long>(record.prediction.increments),
                     record.prediction.records.size());
+}
+
+// The drops that no drop record has reported by the rebase go in front of the first tag record after it. They are
+// those carried from the previous segment and those that STREAM_DROPS had counted in this one by the rebase, less
+// the drop records that arrived before it.
+uint64_t Flow::drops_before_rebase(size_t index, uint64_t carried)
+{
+    const SegmentRecord& record = segments_[index];
+    uint64_t earlier = index > 0 && spec_.segments[index].clear_counters ? 0 : total_.counters.stream_drops;
+    uint64_t counted = baseline_.counters.stream_drops;
+    uint64_t reported = 0;
+    const auto& list = host_->records();
+    for (size_t i = record.unpredicted_record; i < record.first_record; ++i)
+        if ((list[i].value >> 60) == sheave::record_drop)
+            reported += list[i].value & sheave::count_mask;
+    bool over = counted < earlier || carried + counted - earlier < reported;
+    if (over)
+        mismatch("segment %zu: drop records before the rebase report %llu drops, STREAM_DROPS counted %llu in the "
+                 "segment and %llu were carried into it", index, static_cast<unsigned long long>(reported),
+                 static_cast<unsigned long long>(counted - std::min(counted, earlier)),
+                 static_cast<unsigned long long>(carried));
+    note_check("drops reported before the rebase", 1, over ? 1 : 0);
+    return over ? 0 : carried + counted - earlier - reported;
 }
 
 // Tags that reach a board unit before the run bit are discarded, and each channel counts only those after it, so
@@ -1033,9 +1058,9 @@ void Flow::check_stream(size_t index)
                     static_cast<unsigned long long>(leading), static_cast<unsigned long long>(trailing));
 }
 
-// Tags inside the correlator at a reference reset can be dropped as late, merged out of order or paired across
-// the restart. Each tag record that arrives before the rebase must therefore be one of the tags sent before it, by
-// channel, basis and time, and arrive once, whatever its label and place. Which tags are streamed is not checked.
+// What becomes of the tags inside the correlator at a reference reset is left open. Each tag record that arrives
+// before the rebase must only be one of the tags sent before it, by channel, basis and time, and arrive once,
+// whatever its label and place.
 void Flow::check_unpredicted_records(size_t index)
 {
     const SegmentRecord& record = segments_[index];

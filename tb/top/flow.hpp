@@ -199,6 +199,7 @@ private:
     std::vector<std::pair<Picoseconds, Picoseconds>> reject_windows(const Segment& segment, int board) const;
     void predict_segment(size_t index);
     void keep_tags_after_run(size_t index, sheave::ModelInput& input);
+    uint64_t drops_before_rebase(size_t index, uint64_t carried);
     void add_prediction(const sheave::Prediction& part);
     void count_wraps();
     void wait_for_stream(size_t index);

@@ -450,11 +450,12 @@ label count and counter and predicts the rest of the segment from the tags sent 
 from that marker, on top of those counts. The host then sends 8 us of tags at 0.2 to 0.6 Mtag/s a channel, with
 pairs on the N-fold slots, from 2 us after the rebase, and clears the run bit 6 us after the last of them. The
 stream records from the rebase on, the label counts, the counters and the histograms are checked in full against
-that prediction. The tags before the reset carry basis 0 and those after the rejoin basis 1, and both keys pair
-basis 1 with basis 1, so the histograms hold the traffic after the rejoin alone. Tags inside at the reset can be
-dropped as late, merged out of order or paired across the restart, so a tag record that arrives before the rebase
-must only be a tag sent before it, by channel, basis and time, and arrive once. Its label, its place and the
-number of such records are not checked. The tags after the rejoin start 60 to 80 us after the marker, long before
+that prediction. Drops that no drop record has reported by the rebase, which are STREAM_DROPS read there less the
+drop records that arrived before it, must be reported in front of the first tag record after it. The tags before
+the reset carry basis 0 and those after the rejoin basis 1, and both keys pair basis 1 with basis 1, so the
+histograms hold the traffic after the rejoin alone. The case leaves open what becomes of the tags inside at the
+reset, so a tag record that arrives before the rebase must only be a tag sent before it, by channel, basis and
+time, and arrive once. Its label, its place and the number of such records are not checked. The tags after the rejoin start 60 to 80 us after the marker, long before
 G passes the times of the tags sent before the reset, which takes at least 500 us.
 
 After the stop the host reads STATUS every 5 us. The pipeline drains within about L (2 us at its reset value)
@@ -467,13 +468,16 @@ On cbcc95f every variant fails. Bit 13 is still clear in the read 100 us after t
 count the tags after the rejoin as late (3 to 66 tags), so those tags are neither streamed nor paired and MERGED
 falls 2 to 61 short. Between 1 and 11 of the tags counted before the reset had not been merged at the rebase.
 With the traffic 20 us later, so that no tag is inside at the reset, the premise fails, but on cbcc95f every tag
-after the rejoin is then streamed and counted and bit 13 is set by the first read. The variants simulate 3.8 to 4.5 ms each, in 48 to 70 s of wall time on a machine
-shared with other runs. All eight take 2 min 49 s with `SHEAVE_STREAMS=3` where they pass, and 3 min 21 s on
-cbcc95f, where each waits out the 20 reads of STATUS and the stream. The case is left out of CI.
+after the rejoin is then streamed and counted and bit 13 is set by the first read.
+
+A variant simulates 3.8 to 4.1 ms where it passes and 4.2 to 4.5 ms on cbcc95f, where it waits out the 20 reads
+of STATUS and the stream, in 44 to 70 s of wall time depending on the load of the machine. All eight take 2 min
+20 s to 2 min 50 s with `SHEAVE_STREAMS=3` where they pass, and 2 min 46 s to 3 min 21 s on cbcc95f. The case is
+left out of CI.
 
 The label and stream checks after the rebase take the correlator to hold no tag from before the reset by then. A
-design that kept such a tag inside until the tags after the rejoin arrived, and paired it with them as the Resets
-row allows, would fail them. Only two histograms are read, to keep the readout short, and they hold 0 to 16 counts.
+design that kept such a tag inside until the tags after the rejoin arrived, and paired it with them, would fail
+them. Only two histograms are read, to keep the readout short, and they hold 0 to 16 counts.
 How many tags were inside at the reset is not controlled, and each variant logs how many had been counted and
 merged at the rebase.
 
@@ -649,8 +653,8 @@ rows are the RTL of b819f15 itself, on which those cases fail. The two rows of t
 planted in copies of the RTL of 821da24. The rows of `cal_restart_run` and `delay_lowered_run` were run with the
 testbench that added the cases, on the RTL of 35ff0c7 or, for copies of the cases, on that of 1912edc. The rows of
 `epoch_repeat` were run with the testbench that added the case. The rows of `reset_reference_traffic` were run with
-the testbench that added the case, on the RTL of cbcc95f, on a copy of it with the fault planted or on a copy of
-the case. The rows of a label clear cut by a core reset were run with
+the testbench that added the case, on the RTL of cbcc95f, on copies of it or of the RTL of 91ded6c with the fault
+planted, or on copies of the case. The rows of a label clear cut by a core reset were run with
 the testbench that added them, on a copy of the RTL of dfcf33a with the fault planted or on copies of the cases. The tb/board rows
 were run with the testbench that added it, on the board unit of de4abd9, on copies of that of ecd6873 with
 the fault planted, or on copies of the testbench.
@@ -752,6 +756,7 @@ the fault planted, or on copies of the testbench.
 | tags after a reference reset in traffic merged and streamed, STATUS bit 13 by 10 us after the stop | the RTL of cbcc95f | `reset_reference_traffic_1` to `_8` | in every variant bit 13 clear 100 us after the stop, 18 to 66 stream records after the rebase wrong or missing, MERGED 2 to 61 short, CHANNEL LATE 3 to 66 |
 | tags flowing at the reset | the traffic 20 us later (`--later-us 20`) | `reset_reference_traffic_1` | no tag sent in the us before the reset |
 | tag records before the rebase sent before it | the lowest channel bit of every tag record of basis 0 inverted in the tag filter | `reset_reference_traffic_1` | 95 of 95 such records match no tag sent |
+| drops unreported at the rebase in front of the first tag after it | every drop record one higher in a copy of the RTL of 91ded6c; 100 higher, with 3 to 5 Mtag/s a channel before the reset in a copy of the case | `reset_reference_traffic_4`, `_6` | drop 12 in front of the first tag after the rebase, 11 expected; drop records before the rebase report 1,031 drops, STREAM_DROPS 355 |
 | every tag after the rejoin sent by the stop | the stop 4 us into those tags, in a copy of the case | `reset_reference_traffic_1` | 36 of 66 tags not sent by the stop |
 | write side not ready while the read side is in reset without a clock | the RTL of b819f15 | tb/cdc `read_stopped_256` | write ready at 152 edges, 152 words accepted during the reset |
 | the same at depth 16 | the RTL of b819f15 | tb/cdc `read_stopped_16` and `read_stopped_frame` | 12 words accepted during the reset in each |
