@@ -53,7 +53,7 @@ test-cdc-reset:
 	tb/cdc/run.sh $(BUILD)/tb-cdc
 
 test-top:
-	SHEAVE_JOBS=$${SHEAVE_JOBS:-6} tb/top/run.sh "short reset_bridge reset_core_label_clear" $(BUILD)/tb-top
+	SHEAVE_JOBS=$${SHEAVE_JOBS:-6} tb/top/run.sh "short reset_bridge reset_core_label_clear reset_reference_traffic_1" $(BUILD)/tb-top
 
 # planted failures of the timing check and the block RAM floorplan
 test-flow:
