@@ -22,7 +22,7 @@ Yices, g++ 12 and Python 3. Outside CI, `make model` also needs the Debian packa
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator `-Wall` and Yosys read_slang lint of the whole design and of the block RAM model |
-| `make test` | model unit tests, unit testbenches (frame store included), the crossing FIFO proofs and its testbench with a stopped clock, the top-level cases `short`, `reset_bridge` and `reset_core_label_clear`, the flow, timing report and synchronizer checks with their planted failures, and the block RAM model against the wrapper |
+| `make test` | model unit tests, unit testbenches (frame store included), the crossing FIFO proofs and its testbench with a stopped clock, the top-level cases `short`, `reset_bridge`, `reset_core_label_clear` and `reset_reference_traffic_1`, the flow, timing report and synchronizer checks with their planted failures, and the block RAM model against the wrapper |
 | `make synth` | synthesis of the whole design with `synth_ecp5 -nowidelut` |
 | `make sync-check` | fails when the first flop of a synchronizer in the synthesized netlist takes its input from anything but a flop (scripts/sync_check.py, about 5 s) |
 | `make pack` | pin and bank check, then `nextpnr-ecp5 --pack-only` with the real constraints |
@@ -47,8 +47,8 @@ The CI test command is:
     make -j4 ci
 
 It lints, runs the model's unit tests, the unit testbenches, the crossing FIFO proofs, the
-top-level cases `short`, `reset_bridge` and `reset_core_label_clear`, the flow, timing report and
-synchronizer checks and the block RAM model test, synthesizes the whole design, checks its
+top-level cases `short`, `reset_bridge`, `reset_core_label_clear` and `reset_reference_traffic_1`,
+the flow, timing report and synchronizer checks and the block RAM model test, synthesizes the whole design, checks its
 synchronizer inputs, packs it, and checks that every planted fault is caught.
 On a clean clone with an empty HOME it took 684 s at bd0ccb1.
 
@@ -65,7 +65,7 @@ netlist.
 ## Status
 
 Release 1.0 is the tag `v1.0` (d5ddfd3), whose RTL, testbenches and flow are those of 4258b18
-(runs/2026-12-21-release-4258b18). Thirteen faults of that RTL have been mended since. Each has a
+(runs/2026-12-21-release-4258b18). Fifteen faults of that RTL have been mended since. Each has a
 case that fails on the commit named and passes now.
 
 | Fault | Case | Fails on |
@@ -83,12 +83,20 @@ case that fails on the commit named and passes now.
 | boards that join after an epoch on the count of the time before it, when the previous epoch or a decoded marker of index 0 lies less than 10 us back, and then die for good | `epoch_repeat` | 6792e94 |
 | a board absent at an epoch that returns once G has passed 2^31 waits up to 8.6 s more for its join | tb/board `late_return` | de4abd9 |
 | time records that wait more than 2^31 ticks for room in the stream FIFO stop, and come out 17.2 s late | tb/filter `long_stall` | de4abd9 |
+| tags inside the tag path at a reference-domain reset in traffic hold their channels, the merge, the N-fold unit's groups and the time records until G passes their old times, up to 8.6 s | `reset_reference_traffic_1` to `_8`; tb/nfold `epoch_open_groups`, `epoch_open_groups_burst`, `epoch_old_tags`, `epoch_old_tags_burst`; tb/filter `epoch_entering`, `epoch_entering_full`, `epoch_waiting`, `epoch_late` | cbcc95f |
+| no epoch pulse for an epoch or a reference reset that restarts n from a value whose low 32 bits are all ones | tb/timebase `epoch_from_ffffffff`, `epoch_from_1ffffffff`, `epoch_from_7ffffffff`, `epoch_from_ffffffff_64mhz`, `lead_in_epoch`, `reset_from_fffff7ff`, `reset_from_fffff7ff_64mhz`, `reset_from_ffffff7ff` | cbcc95f |
 
 A board now counts a frame towards its join after an epoch only once G and the frame's arrival
 have passed the settle point, L + 600 ticks, and the settle test ends once G reaches 2^17 ticks
 (*Correlator specification*, Epoch). The tag filter counts the time records that the stream bound
 passes while they wait for room, so a stream FIFO full for any time ends with every record due
-written in order (*Correlator specification*, Records). The calibration clear holds tags for 256
+written in order (*Correlator specification*, Records). At an epoch pulse the tag path discards
+the tags inside it, whose times are from before G restarted: the channel FIFOs are flushed as at a
+death, the merge and the fork behind it are reset for four cycles, the N-fold unit clears its tags
+and open groups for 16 cycles and the tag filter drops its tags (*Correlator specification*,
+Epoch). The reference domain sends a restart flag with the first count after each restart of n,
+and the time base gives the epoch pulse on that flag (*Correlator specification*, Time). The
+calibration clear holds tags for 256
 core cycles, within the floor's 512 ticks, and a DELAY write restarts the merge point and the
 channel's bound. The crossing check judges every path between two clocks, leaving out only the
 wires to the crossing FIFOs' hold pairs.
@@ -277,8 +285,8 @@ passes there.
     no case streams across such a write.
 23. The pair unit and the N-fold unit's group closure take the stream bound without its valid
     flag. Both are safe by order alone: no tag leaves the merge before the bound is valid, the
-    histories are empty at reset and one cycle after an epoch, and no group is open at an epoch,
-    which needs the correlator stopped. After a DELAY write the bound can step back, and the pair
+    histories are empty at reset and one cycle after an epoch, and the N-fold unit holds no tag
+    and no group from the cycle after an epoch pulse until new tags arrive. After a DELAY write the bound can step back, and the pair
     unit's sweep then finds its newest entries ahead of the bound and clears nothing, while the
     first tag that steps back empties every history. Nothing asserts that order. sheave_top counts the merge's
     33-cycle warm-up itself to set the flag, and a simulation check compares that count with the
@@ -296,26 +304,31 @@ passes there.
     epoch. At the reset value of L the boards join about 4.8 us after the epoch's start. In
     epoch_repeat the latencies after a second epoch lie within 4 ticks of those after the first, not
     at the same value, because the joining frames meet the steps of G at another phase.
-26. Found by reading the RTL, not simulated and not mended: a reset of the reference domain while
-    tags wait. G restarts at -51,200 ticks, and a tag that waits in its channel FIFO at the reset
-    lies ahead of every new floor by the modular compare, so it holds its channel until G passes
-    its time, up to 8.6 s, and STATUS bit 13 stays clear meanwhile. The N-fold unit does the same
-    with a group open at the reset, because it keeps its open groups at an epoch pulse, where the
-    Epoch section says that it forgets them; at an epoch that the host requests the correlator is
-    stopped and no group is open.
-27. Found by reading the RTL, not simulated: the timebase takes a restart of the reference count
-    `n` from a value whose low 32 bits are all ones for a step of +1, so an epoch or a reference
-    reset that lands in that 100 ns period, once every 429.5 s after the previous epoch, gives no
-    epoch pulse.
-28. The channel unit keeps its latest joined watermark across an epoch. No case shows whether a
-    board unplugged less than 1 us before the epoch pulse then holds the merge on the old time.
-29. After the stream FIFO has been full, the tag filter writes every time record that fell due,
+26. After the stream FIFO has been full, the tag filter writes every time record that fell due,
     one every two cycles, before the next tag, and holds the tag path meanwhile: 4,012 cycles
     after a stall of 10^9 ticks and 13,253 cycles (88 us) after 3 x 10^9 ticks in tb/filter. A hold
     longer than about 6.3 us at full link rate can fill a frame FIFO and kill its board. The tag
     filter of de4abd9 did the same after a stall below 2^31 ticks. No case runs full link rate
     across such a stall.
-30. The settle test's end needs G to pass through 2^17 to 2^31 - 1 at its own pace, which G does
+27. The settle test's end needs G to pass through 2^17 to 2^31 - 1 at its own pace, which G does
     in the whole design; in tb/board a G moved straight from below 2^17 into the upper half keeps
     a returning board out, and tb/board's return bound (13.2 us) is about 7 us looser than the
     joins it sees (6.0 to 6.4 us).
+28. At an epoch pulse the tag path discards the tags inside it (*Correlator specification*, Epoch).
+    They have been counted in CHANNEL TAGS, and in MERGED if they had left the merge, and no
+    counter reports the discard, so after a reference-domain reset in traffic CHANNEL TAGS exceeds
+    the tags merged and counted late by that number. The fork's four-cycle reset, the N-fold unit's
+    16-cycle clear and the tag filter's two-cycle drop after the pulse rest on no tag of the new
+    epoch reaching them that early, which the merge's 33-cycle warm-up and the boards' settle point
+    (4.4 us at the reset value of L) give; nothing asserts it. Tags that the pair search had taken
+    before the pulse can still pair with each other, and the pair unit keeps its newest-entry copy,
+    which the first new tag's step clears.
+29. Limits of the cases for the tags inside at an epoch pulse. `reset_reference_traffic` sends its
+    tags after the rejoin 60 to 80 us after the marker, so a design that freed the tags inside
+    later than it should but before then would pass; it reads two histograms only and does not
+    control how many tags are inside at the reset. tb/nfold's epoch cases give the old tags only in
+    the two cycles after the pulse, with `out_ready` always high. tb/filter's epoch cases hold T_k
+    to 64 cycles behind the bound, a limit of the testbench's own, and run G ahead faster than real
+    time before the pulse in two of them. tb/timebase models the crossing without skew, so its
+    rule of two agreeing samples never meets a torn sample, and it has no case for an epoch that
+    restarts n from 0, which sends the same count twice; the restart flag tells that restart apart.

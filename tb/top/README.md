@@ -13,7 +13,7 @@ records and counters from the tags that the boards actually sent.
 
 `CASE` is the name of one case, several names in one quoted argument, `ci` for every case marked for CI, or
 `all`. A name whose cases are numbered variants of it, such as `reset_reference_traffic`, selects every variant.
-`make test` runs `short`, `reset_bridge` and `reset_core_label_clear`. The build directory defaults to
+`make test` runs `short`, `reset_bridge`, `reset_core_label_clear` and `reset_reference_traffic_1`. The build directory defaults to
 `build/tb-top`. The script verilates the design with `INIT_CYCLES` 500 (5 us instead of 200 us), caches that build under a hash of the design files and options, builds the model
 library and the testbench, runs the self-test of the board, bridge chip and SDRAM models, and then runs each
 case in its own process. Each case writes `logs/CASE.log` and ends it with a `RESULT` line that names every
@@ -160,7 +160,7 @@ one at CAS latency + 3. The self-test probes the window 0.1 ns on either side of
 | `cal_restart_run` | board 2 with L 55 ticks above its BOARD LATENCY of 305 ticks, a calibration restart in the packet right before the run, then one channel of board 2 every 330 ns and 3 Mtag/s on each channel of the other boards from the run's response on, for channels 8 to 11 in turn; no tag may be late (fails on 35ff0c7, see below) |
 | `delay_lowered_run` | every DELAY at 2^19 - 1 and no tag for 5 us, then DELAY[c] = -2^19 in the packet right before the run, a tag of channel c every 125 ns and 3 Mtag/s on every other channel from the run's response on, for one channel of each board in turn; no tag may be late and every tag of c carries the new delay (fails on 35ff0c7, see below) |
 | `epoch_repeat` | boards at latencies of about 15 to 190 ticks, and in each of five segments an epoch, STATUS bit 1, 1 to 6.2 us more and a second epoch 4.2 to 9.4 us after the first; every board joined again with its latency within 6 ticks, no death, and before the bring-up an epoch right after the first marker of index 0 with the same checks (fails on 6792e94, see below) |
-| `reset_reference_traffic_1` to `_8` | DOMAIN_RESET of the reference domain 4 to 8 us into traffic of 1 to 3 Mtag/s a channel, at G 127,850 to 196,975 ticks, then 8 us of tags at 0.2 to 0.6 Mtag/s a channel once every board has rejoined, with the run still set; every tag after the rejoin merged, streamed and counted, and STATUS bit 13 set by the second read after the stop (each variant fails on cbcc95f, see below) |
+| `reset_reference_traffic_1` to `_8` | DOMAIN_RESET of the reference domain 4 to 8 us into traffic of 1 to 3 Mtag/s a channel, at G 127,850 to 196,975 ticks, then 8 us of tags at 0.2 to 0.6 Mtag/s a channel once every board has rejoined, with the run still set; every tag after the rejoin merged, streamed and counted, and STATUS bit 13 set by the second read after the stop (each variant fails on cbcc95f, `_1` in CI, see below) |
 | tb/cdc `read_stopped_256` | a crossing FIFO alone, depth 256, both clocks 100 MHz, the reader taking every second word, its read clock stopped and its read reset asserted in mid-traffic; the write side not ready and taking nothing, then the handshake and every later word read in order (fails on b819f15, CI) |
 | tb/cdc `write_stopped_256` | the same FIFO holding words when its write clock stops and its write reset asserts; the read side shows no data, then the handshake and every later word read in order (fails on b819f15, CI) |
 | tb/cdc `read_stopped_16` | `read_stopped_256` at depth 16 with a 150 MHz writer offering a word every second cycle and a 100 MHz reader taking every word (fails on b819f15, CI) |
@@ -480,8 +480,8 @@ after the rejoin is then streamed and counted and bit 13 is set by the first rea
 
 A variant simulates 3.8 to 4.1 ms where it passes and 4.2 to 4.5 ms on cbcc95f, where it waits out the 20 reads
 of STATUS and the stream, in 44 to 70 s of wall time depending on the load of the machine. All eight take 2 min
-20 s to 2 min 50 s with `SHEAVE_STREAMS=3` where they pass, and 2 min 46 s to 3 min 21 s on cbcc95f. The case is
-left out of CI.
+20 s to 2 min 50 s with `SHEAVE_STREAMS=3` where they pass, and 2 min 46 s to 3 min 21 s on cbcc95f. The first
+variant runs in CI, and all eight in the regression.
 
 The label and stream checks after the rebase take the correlator to hold no tag from before the reset by then. A
 design that kept such a tag inside until the tags after the rejoin arrived, and paired it with them, would fail
@@ -604,7 +604,8 @@ sections Records and Epoch:
 | `epoch_waiting` | fails: T_0 to T_244 written from 5 cycles after the pulse, then 24 old tags, and no time record as the bound passes T_0 to T_2, so every new tag follows 245 | passes: 8,967 new tags, no old tag written |
 | `epoch_late` | fails: T_0 to T_4882 written from 5 cycles after the pulse, the new tags held 9,798 cycles behind them and the old tags | passes: 9,000 new tags, no old tag written |
 
-The four cases add about 2 s to the run of tb/filter.
+The four cases add about 2 s to the run of tb/filter. They pass on the tag filter of e340ce0 as well, which
+drops the same tags from a single clear flop.
 
 ## Crossing FIFO with a stopped clock
 
