@@ -417,7 +417,9 @@ converges slowly but without growing again. nextpnr takes ``--no-tmdriv`` for
 the router as well, so the script places in one process and routes the placed
 netlist in a second one with timing-driven routing, its clock constraints put
 back by ``scripts/route_clocks.py``. All eight seeds of 2407f7a routed that
-way in 504 to 952 passes (run record "Full-size run of 2407f7a").
+way in 504 to 952 passes (run record "Full-size run of 2407f7a"). Of 16
+seeds of e340ce0, which adds the epoch mends, only two routed within two
+hours, in 1,014 and 1,198 passes (run record "Full-size run of e340ce0").
 
 The floorplan finds its block RAMs by name, so it stops the run with an error
 when a block RAM matches no group or two, lies outside the units that its

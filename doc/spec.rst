@@ -1729,8 +1729,8 @@ path is listed with its delay. The run fails if it finds no hold pair in a
 design that contains crossing FIFOs.
 
 The routed figure of a crossing is the worst delay between its two clocks
-over seeds 1 to 8 of the full-size run of 2407f7a (scripts/sta.py), from the
-table of clock pairs after it. A pair's worst delay covers every timed path between the two
+over seeds 5 and 8 of the full-size run of e340ce0, the two that routed
+(scripts/sta.py), from the table of clock pairs after it. A pair's worst delay covers every timed path between the two
 clocks, so it bounds each crossing of that pair.
 
 .. list-table:: Clock crossings
@@ -1739,19 +1739,19 @@ clocks, so it bounds each crossing of that pair.
    * - Crossing
      - From, to
      - Synchronizer
-     - Routed worst at 2407f7a, bound
+     - Routed worst at e340ce0, bound
    * - frame FIFO crossing, 16 x 28 (8 frames)
      - link ``b``, core
      - crossing FIFO, Gray pointers
-     - write pointer 2.11 ns of 6.67 ns, read pointer 4.22 ns of 6.67 ns
+     - write pointer 2.28 ns of 6.67 ns, read pointer 3.85 ns of 6.67 ns
    * - link event counts (CRC errors, sync losses, overflows)
      - link ``b``, core
      - free-running Gray counters, two flops
-     - 2.11 ns of 6.67 ns
+     - 2.28 ns of 6.67 ns
    * - link cycle count for the rate check
      - link ``b``, core
      - 12-bit Gray counter, two flops
-     - 2.11 ns of 6.67 ns
+     - 2.28 ns of 6.67 ns
    * - restart sequence (ECLKSYNCB STOP, CLKDIVF RST)
      - core, link clock primitives
      - each step held 8 core cycles or longer
@@ -1764,11 +1764,11 @@ clocks, so it bounds each crossing of that pair.
    * - reference period count ``n``
      - reference, core
      - 32-bit Gray count and restart flag, two flops, two agreeing samples
-     - 1.64 ns of 6.67 ns
+     - 1.61 ns of 6.67 ns
    * - epoch request
      - core, reference
      - toggle, two flops
-     - 2.64 ns of 6.67 ns
+     - 1.94 ns of 6.67 ns
    * - reference-domain reset (DOMAIN_RESET bit 5)
      - core, reference
      - asynchronous assert, synchronized release
@@ -1776,27 +1776,27 @@ clocks, so it bounds each crossing of that pair.
    * - stream records, 64 x 512
      - core, SDRAM
      - crossing FIFO, Gray pointers
-     - write pointer 4.59 ns, read pointer 4.54 ns, of 6.67 ns
+     - write pointer 4.62 ns, read pointer 2.09 ns, of 6.67 ns
    * - upper requests, 38 x 16
      - core, SDRAM
      - crossing FIFO, Gray pointers
-     - write pointer 4.59 ns, read pointer 4.54 ns, of 6.67 ns
+     - write pointer 4.62 ns, read pointer 2.09 ns, of 6.67 ns
    * - upper responses, 30 x 16
      - SDRAM, core
      - crossing FIFO, Gray pointers
-     - write pointer 4.54 ns, read pointer 4.59 ns, of 6.67 ns
+     - write pointer 2.09 ns, read pointer 4.62 ns, of 6.67 ns
    * - SDRAM ready
      - SDRAM, core
      - two-flop level synchronizer
-     - 4.54 ns of 6.67 ns
+     - 2.09 ns of 6.67 ns
    * - ring level request
      - core, SDRAM
      - toggle, two flops
-     - 4.59 ns of 6.67 ns
+     - 4.62 ns of 6.67 ns
    * - ring level answer and copy, 23 bits
      - SDRAM, core
      - toggle through two flops, copy held until the next request is seen
-     - 4.54 ns of 6.67 ns
+     - 2.09 ns of 6.67 ns
    * - SDRAM-domain reset (DOMAIN_RESET bit 4)
      - core, SDRAM
      - asynchronous assert, synchronized release
@@ -1804,15 +1804,15 @@ clocks, so it bounds each crossing of that pair.
    * - stream records, 64 x 256
      - SDRAM, bridge
      - crossing FIFO, Gray pointers
-     - write pointer 2.42 ns, read pointer 2.18 ns, of 10 ns
+     - write pointer 1.80 ns, read pointer 1.56 ns, of 10 ns
    * - register requests, 64 x 16
      - bridge, core
      - crossing FIFO, Gray pointers
-     - write pointer 1.78 ns, read pointer 3.09 ns, of 6.67 ns
+     - write pointer 1.56 ns, read pointer 3.02 ns, of 6.67 ns
    * - register responses, 64 x 32
      - core, bridge
      - crossing FIFO, Gray pointers
-     - write pointer 3.09 ns, read pointer 1.78 ns, of 6.67 ns
+     - write pointer 3.02 ns, read pointer 1.56 ns, of 6.67 ns
    * - bridge clock watch
      - bridge, core
      - bit toggling every two bridge cycles, two flops
@@ -1834,218 +1834,116 @@ clocks, so it bounds each crossing of that pair.
      - asynchronous assert, synchronized release
      - not timed
 
-.. list-table:: Worst crossing delay by clock pair at 2407f7a (scripts/sta.py), ns
+.. list-table:: Worst crossing delay by clock pair at e340ce0 (scripts/sta.py), ns
    :header-rows: 1
 
    * - From
      - To
      - Timed paths
-     - Seed 1
-     - Seed 2
-     - Seed 3
-     - Seed 4
      - Seed 5
-     - Seed 6
-     - Seed 7
      - Seed 8
      - Bound
    * - link, board 0
      - core
      - 30
-     - 1.43
-     - 1.58
-     - 1.59
-     - 1.58
-     - 1.80
-     - 1.58
-     - 1.56
-     - 1.60
+     - 1.35
+     - 1.74
      - 6.67
    * - link, board 1
      - core
      - 30
-     - 1.80
-     - 1.59
-     - 1.61
-     - 1.68
-     - 1.61
-     - 1.62
-     - 1.63
-     - 1.87
+     - 2.28
+     - 1.78
      - 6.67
    * - link, board 2
      - core
      - 30
-     - 1.90
-     - 1.93
-     - 2.11
-     - 1.86
-     - 1.69
-     - 1.84
-     - 1.92
-     - 1.90
+     - 2.16
+     - 2.24
      - 6.67
    * - link, board 3
      - core
      - 30
-     - 1.38
-     - 1.73
-     - 1.59
-     - 1.32
-     - 1.56
-     - 1.91
-     - 1.74
-     - 1.94
+     - 1.81
+     - 1.92
      - 6.67
    * - core
      - link, board 0
      - 14
-     - 1.86
-     - 1.78
-     - 2.05
-     - 1.86
-     - 1.73
-     - 3.01
-     - 2.51
-     - 1.85
+     - 2.85
+     - 3.18
      - 6.67
    * - core
      - link, board 1
      - 14
-     - 1.83
-     - 1.68
-     - 1.72
-     - 1.75
-     - 2.03
-     - 1.80
-     - 1.62
-     - 2.06
+     - 3.64
+     - 3.85
      - 6.67
    * - core
      - link, board 2
      - 14
-     - 1.91
-     - 2.36
-     - 4.22
-     - 2.36
-     - 2.19
-     - 2.06
-     - 3.31
-     - 2.74
+     - 3.10
+     - 3.34
      - 6.67
    * - core
      - link, board 3
      - 14
-     - 1.84
-     - 2.25
-     - 1.83
-     - 1.84
-     - 2.93
-     - 2.20
-     - 2.04
-     - 2.16
+     - 3.44
+     - 2.46
      - 6.67
    * - core
      - SDRAM
      - 28
-     - 3.52
-     - 4.03
-     - 4.36
-     - 3.34
-     - 3.75
-     - 4.59
-     - 3.98
-     - 3.71
+     - 4.41
+     - 4.62
      - 6.67
    * - core
      - bridge
      - 17
-     - 2.45
-     - 3.09
-     - 2.58
-     - 3.09
-     - 2.61
-     - 2.30
-     - 2.19
-     - 2.84
+     - 3.02
+     - 2.20
      - 6.67
    * - core
      - reference
      - 4
-     - 2.26
-     - 1.98
-     - 1.99
-     - 1.82
-     - 1.96
-     - 2.64
-     - 1.72
-     - 2.64
+     - 1.94
+     - 1.85
      - 6.67
    * - SDRAM
      - core
      - 50
-     - 3.17
-     - 3.45
-     - 4.17
-     - 3.79
-     - 4.13
-     - 4.06
-     - 4.54
-     - 3.77
+     - 1.94
+     - 2.09
      - 6.67
    * - SDRAM
      - bridge
      - 10
-     - 1.83
-     - 2.13
-     - 1.81
-     - 2.42
-     - 1.76
-     - 2.01
-     - 2.32
-     - 1.81
+     - 1.80
+     - 1.72
      - 10.00
    * - bridge
      - core
      - 15
-     - 1.35
-     - 1.78
-     - 1.53
-     - 1.38
-     - 1.54
-     - 1.35
-     - 1.32
-     - 1.72
+     - 1.56
+     - 1.52
      - 6.67
    * - bridge
      - SDRAM
      - 11
-     - 1.50
-     - 2.01
-     - 1.92
-     - 2.18
-     - 1.61
-     - 1.78
-     - 1.60
-     - 1.38
+     - 1.56
+     - 1.53
      - 10.00
    * - reference
      - core
-     - 32
-     - 1.57
-     - 1.45
-     - 1.54
-     - 1.43
-     - 1.45
-     - 1.54
-     - 1.55
-     - 1.64
+     - 33
+     - 1.40
+     - 1.61
      - 6.67
 
-Every crossing lies within its bound on every seed, and the longest is
-4.59 ns, from the core clock to the SDRAM clock on seed 6. The wires from a
+Every crossing lies within its bound on both seeds, and the longest is
+4.62 ns, from the core clock to the SDRAM clock on seed 8. The wires from a
 reset register to the asynchronous set of a crossing FIFO's hold pair are
-listed apart, the longest 11.28 ns (run record "Full-size run of 2407f7a").
+listed apart, the longest 8.53 ns (run record "Full-size run of e340ce0").
 Two parts of a crossing are not in these figures. The SDF has no path from the write port of a RAM to its
 read data, so the words of a crossing FIFO are not timed across the
 crossing. A word is written in the same edge as the pointer that announces

@@ -50,7 +50,7 @@ It lints, runs the model's unit tests, the unit testbenches, the crossing FIFO p
 top-level cases `short`, `reset_bridge`, `reset_core_label_clear` and `reset_reference_traffic_1`,
 the flow, timing report and synchronizer checks and the block RAM model test, synthesizes the whole design, checks its
 synchronizer inputs, packs it, and checks that every planted fault is caught.
-On a clean clone with an empty HOME it took 684 s at bd0ccb1.
+On a clean clone with an empty HOME it took 712 s at b6e8436.
 
 The synchronizer check finds the synchronizers by what synthesis keeps of them: the stages wires
 of each sync_bits instance beside its clk, in and out wires, and the async_reg wires and source
@@ -101,46 +101,47 @@ core cycles, within the floor's 512 ticks, and a DELAY write restarts the merge 
 channel's bound. The crossing check judges every path between two clocks, leaving out only the
 wires to the crossing FIFOs' hold pairs.
 
-The layout comes from `make full` on a clean clone of 2407f7a with eight seeds
-(runs/2026-12-24-full-2407f7a). Each seed is placed for wire length and then routed timing-driven
-in a second nextpnr process (runs/2026-12-24-timing-driven-route). All eight routed with no hold
-violation and every crossing within its bound. The committed seed 1 and seed 4 reach core_clk 64.0
-and 65.3 MHz, the bridge clock 88.2 and 83.2 MHz and the SDRAM clock 80.3 and 95.8 MHz, at or
-above the figures of release 1.0 for every clock; the other six seeds reach core_clk 52.6 to 58.7
-MHz. No seed meets the core, bridge or SDRAM clock, so the release standard is not met (Known
-issues 1 and 2). The simulation pieces of the release ran from a clean clone of 9a58611, whose
-RTL and testbenches are those of 2407f7a (the commits between change the flow); the figures below
-name their commit. Every layout comes from a full run of `make full`; no ECO or patch of a routed
-design was made, and no ECO script exists.
+The last finished layout is the full-size run of 2407f7a, whose RTL is that of 9a58611, before
+the two mends above (runs/2026-12-24-full-2407f7a): all eight seeds routed with no hold violation
+and every crossing within its bound, and the committed seed 1 and seed 4 reach core_clk 64.0 and
+65.3 MHz, the bridge clock 88.2 and 83.2 MHz and the SDRAM clock 80.3 and 95.8 MHz. The layout of
+the mended RTL, `make full` on clean clones of e340ce0 with seeds 1 to 16
+(runs/2026-12-25-full-e340ce0), did not finish: the committed seed did not route within its limit,
+and of the 16 seeds only seeds 5 and 8 routed, at core_clk 57.7 and 59.0 MHz, the bridge clock 72.0
+and 84.4 MHz and the SDRAM clock 80.7 MHz, with no hold violation and every crossing within its
+bound. That is below 2407f7a's seeds 1 and 4 for core_clk on both, so the mends do not yet keep
+the clock figures (Known issues 1, 2 and 30). No seed meets the core, bridge or SDRAM clock, so the
+release standard is not met. The simulation pieces of the release ran from a clean clone of
+d212364, whose RTL is that of e340ce0; the figures below name their commit. Every layout comes from
+a full run of `make full`; no ECO or patch of a routed design was made, and no ECO script exists.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, hand-off | written; doc/implementation.rst holds the pin and bank plan, the clock and reset plans and the floorplan; design_review.rst holds the architecture review, the second review, the pair unit rebuild's review (seven rows) and the review of the domain resets and the board floor (six rows, each with its fix and test) |
-| Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (clean clone of 9a58611); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
-| Model unit tests | 45 pass (in CI at bd0ccb1) |
-| Unit testbenches | merge 9, pairs 18, N-fold 10, channel 9, board unit 6, frame store 4, tag filter 3, SDRAM controller 1 and crossing FIFO 6 cases and the bank testbench pass (in CI at bd0ccb1); tb/board `late_return` fails on the board unit of de4abd9 at three of its four values of G and tb/filter `long_stall` on the tag filter of de4abd9 |
+| Murphi models of the bank protocol | pass at READ_LATENCY 5 with all nine planted faults caught (clean clone of d212364); the pipeline model runs in three parts to stay under five minutes, and the specification says what each leaves out |
+| Model unit tests | 45 pass (in CI at b6e8436) |
+| Unit testbenches | merge 9, pairs 18, N-fold 14, channel 9, board unit 6, frame store 4, tag filter 7, SDRAM controller 1, time base 21 and crossing FIFO 6 cases and the bank testbench pass (in CI at b6e8436); tb/board `late_return` fails on the board unit of de4abd9 at three of its four values of G and tb/filter `long_stall` on the tag filter of de4abd9; tb/nfold's four epoch cases, tb/filter's four and eight of tb/timebase's cases fail on the RTL of cbcc95f |
 | Crossing FIFO proofs | control, data, bounded liveness and cover pass for the plain form and for the registered-valid form with the direct read that the frame crossing uses (eight tasks, in CI at bd0ccb1), with a write side that refuses and a read side that shows nothing from the third edge after the other side's reset, with or without the other clock |
-| Synchronizer inputs | `make sync-check` (in CI) passes at bd0ccb1: each of 307 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
-| Top-level cases | `make regression` on a clean clone of 9a58611 runs 49 cases; 48 pass and floor_margin fails as a listed miss (Known issues 8); reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
-| Full-length cases (outside CI) | all seven pass in the regression of 9a58611: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
-| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_core_label_clear (in CI), reset_reference_epoch and reset_core_unplugged pass at 9a58611 under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
-| Line coverage (outside CI) | 98.6% of 3,958 lines over 44 cases at 9a58611 (`make coverage`, which exits non-zero because floor_margin fails there); 24 uncovered groups; runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the groups of 9a58611 were not compared with them line by line |
-| Netlist smoke test (outside CI) | passes at 9a58611: the short case on the synthesized netlist, with the block RAM model's output registers (1,481 s) |
-| Four-state run after reset (outside CI) | passes at 9a58611 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
-| Lint, synthesis, pack with every pin | pass; at 2407f7a 36,445 LUT4, 10,539 CCU2C, 61,307 FF, 205 of 208 DP16KD, and after packing 71,431 logic cells (85%) and 61,083 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell on all eight seeds |
-| Planted faults | 5 of 5 run rows caught in CI at bd0ccb1 (rows 1, 4, 5, 6 and 7), row 2 shown equivalent; row 3 left the table when its line was removed |
-| Unit timing out of context | 10 of 11 units meet their targets in the full-size run of 2407f7a, seed 1, the link unit's core side at 212.6 MHz and the tag filter at 218.6; the pair unit reaches 193.0 MHz against 200 (Known issues 3). The link unit's core side reaches 212.6, 215.9 and 220.4 MHz and the tag filter 218.6, 207.1 and 221.6 MHz on seeds 1 to 3 at 9a58611 |
-| Whole design place and route | at 2407f7a all eight seeds routed, in 504 to 952 passes (32 to 43 minutes with placement), and packed their bitstreams, with no hold violation. Seeds 1 (committed) and 4: core_clk 64.0 and 65.3 MHz against 150, the bridge clock 88.2 and 83.2 against 100, the SDRAM clock 80.3 and 95.8 against 100, boards[0]'s link clock 120.7 and 109.4 and the other link clocks 147.7 to 164.2 against 125, ref_clk met. The other seeds: core_clk 52.6 to 58.7 MHz, the bridge clock 79.6 to 88.2, the SDRAM clock 64.9 to 104.1. Every path between two clocks lies within its bound on all 16 pairs on every seed (worst 3.52 to 4.59 ns, core to SDRAM or back, against 6.67), with the wires to the hold pairs' asynchronous set listed apart, the longest 7.75 to 11.28 ns (runs/2026-12-24-full-2407f7a; Known issues 1 and 2). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
+| Synchronizer inputs | `make sync-check` (in CI) passes at b6e8436: each of 308 first flops of a synchronizer takes its input from a flop, or in a reset synchronizer the release level (Known issues 21) |
+| Top-level cases | `make regression` on a clean clone of d212364 runs 58 cases; 57 pass and floor_margin fails as a listed miss (Known issues 8); the eight variants of reset_reference_traffic fail on the RTL of cbcc95f; reset_core_unplugged passes (Known issues 9); the testbench asserts that a channel FIFO head waits less than 8.4 ms and that the merge raises at most one late pulse a cycle |
+| Full-length cases (outside CI) | all seven pass in the regression of d212364: full_rate, full_rate_long, full_review2, full_hammer, full_hammer_loaded, full_sifting_load and drift_30ppm (full_rate at 127.73 Mtag/s with 112.77 M increments a second; other rates in tb/top/README.md) |
+| Resets | each of the eight domains can be reset alone (Correlator specification, Resets); reset_link, reset_sdram, reset_sdram_in_clear, reset_bridge (in CI), reset_core, reset_reference, reset_sdram_core, reset_core_epoch, reset_core_eager, reset_core_label_clear (in CI), reset_reference_epoch, reset_core_unplugged and the eight variants of reset_reference_traffic (the first in CI) pass at d212364 under a reset monitor that checks every crossing FIFO and the access in the first cycle after each release |
+| Line coverage (outside CI) | 98.6% of 3,993 lines over 51 cases at d212364 (`make coverage`, which exits non-zero because floor_margin fails there); 24 uncovered groups; runs/2026-12-21-coverage gives the reason for each uncovered group at 4258b18, and the groups of d212364 were not compared with them line by line |
+| Netlist smoke test (outside CI) | passes at d212364: the short case on the synthesized netlist, with the block RAM model's output registers (1,916 s) |
+| Four-state run after reset (outside CI) | passes at d212364 with the four link clocks running and idle frames on the link pins: no unknown control output in 2,000 cycles of every clock, the block RAM model standing in for every DP16KD |
+| Lint, synthesis, pack with every pin | pass; at e340ce0 36,468 LUT4, 10,534 CCU2C, 61,300 FF, 205 of 208 DP16KD, and after packing 71,448 logic cells (85%) and 61,076 FF; every SDRAM, bridge, link, reference and epoch pin is launched or sampled in its I/O cell on all eight seeds of 2407f7a, and this was not checked on the seeds of e340ce0 |
+| Planted faults | 5 of 5 run rows caught in CI at b6e8436 (rows 1, 4, 5, 6 and 7), row 2 shown equivalent; row 3 left the table when its line was removed |
+| Unit timing out of context | 10 of 11 units meet their targets in the full-size run of e340ce0, seed 1, as in that of 2407f7a: the link unit's core side at 216.5 MHz, the tag filter at 214.8, the N-fold unit at 203.0, the merge at 207.4 and the time base at 218.6; the pair unit reaches 193.0 MHz against 200 (Known issues 3). On seeds 1 to 3 at e340ce0 the tag filter reaches 214.8, 211.7 and 218.6 MHz and the N-fold unit 203.0, 206.8 and 199.3 (cbcc95f: 218.6, 207.1, 221.6 and 204.3, 197.6, 205.5), and the link unit's core side 216.5, 215.9 and 205.8 |
+| Whole design place and route | at e340ce0 two of 16 seeds routed within two hours, seeds 5 and 8 in 1,014 and 1,198 passes, with no hold violation and every crossing within its bound (worst 4.41 and 4.62 ns, core to SDRAM, against 6.67): core_clk 57.7 and 59.0 MHz, the bridge clock 72.0 and 84.4, the SDRAM clock 80.7 and 80.7, boards[0]'s link clock 147.6 and 136.7, boards[2]'s 151.8 and 120.2, the other link clocks 142.1 to 167.9, ref_clk met; both packed their bitstreams; the committed seed 1 did not route (runs/2026-12-25-full-e340ce0; Known issues 30). At 2407f7a, the last finished layout, all eight seeds routed, in 504 to 952 passes (32 to 43 minutes with placement), and packed their bitstreams, with no hold violation. Seeds 1 (committed) and 4: core_clk 64.0 and 65.3 MHz against 150, the bridge clock 88.2 and 83.2 against 100, the SDRAM clock 80.3 and 95.8 against 100, boards[0]'s link clock 120.7 and 109.4 and the other link clocks 147.7 to 164.2 against 125, ref_clk met. The other seeds: core_clk 52.6 to 58.7 MHz, the bridge clock 79.6 to 88.2, the SDRAM clock 64.9 to 104.1. Every path between two clocks lies within its bound on all 16 pairs on every seed (worst 3.52 to 4.59 ns, core to SDRAM or back, against 6.67), with the wires to the hold pairs' asynchronous set listed apart, the longest 7.75 to 11.28 ns (runs/2026-12-24-full-2407f7a; Known issues 1 and 2). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
 | External timing budgets | the SDRAM budget closes on its assumed figures (smallest margin the read data hold, 0.35 ns); the bridge setups close and its input hold is open by 2.75 ns (Known issues 5); both rest on the fixed I/O-cell wires, which the eight seeds of 2407f7a show unchanged, and were not recomputed |
 
-The CI test command passed on a clean clone with an empty HOME in 684 s at bd0ccb1 and in 802 s at
-6dd363f, which adds a comment of the board unit, the testbench README and this README. 3754f35
-gives the flow scripts one rule for matching a clock net to the clock list; `make test-flow`
-passes there.
+The CI test command passed on a clean clone with an empty HOME in 712 s at b6e8436, whose RTL and
+testbenches are those of the commits after it; those change this README, the specification and
+the run records.
 
 ## Known issues
 
-1. No clock closure of the whole design. Thirteen attempts at the whole design are recorded: 1da94ce
+1. No clock closure of the whole design. Fourteen attempts at the whole design are recorded: 1da94ce
    (runs/2026-12-21-whole-route), c96d7a7 (runs/2026-12-21-route-c96d7a7), cd48c9f and 6e1c464
    (runs/2026-12-21-route-cd48c9f, -6e1c464, neither routed), the release run of 4258b18
    (runs/2026-12-21-release-4258b18), that of d57d9db (runs/2026-12-21-release-d57d9db), 3fef8a0
@@ -150,7 +151,8 @@ passes there.
    release run of f408095 (runs/2026-12-22-release-f408095, no seed routed), the full-size run
    of c202de8 (runs/2026-12-23-full-c202de8, seeds 1, 2 and 4 at 50.2 to 50.8 MHz) and the
    full-size run of 2407f7a (runs/2026-12-24-full-2407f7a, all eight seeds routed, 52.6 to 65.3
-   MHz). The best core clock is still that of c96d7a7 with timing-driven placement at 73% of the
+   MHz) and that of e340ce0 (runs/2026-12-25-full-e340ce0, two of 16 seeds routed, 57.7 and 59.0
+   MHz; Known issues 30). The best core clock is still that of c96d7a7 with timing-driven placement at 73% of the
    logic cells: 87.0 MHz on seed 2 (72.3 to 87.0 over four seeds) against 150, with the bridge
    clock at 72.0 to 77.3 MHz against 100 and the SDRAM clock at 89.2 to 107.4 MHz against 100. At
    85% of the logic cells, 2407f7a reaches 64.0 and 65.3 MHz on seeds 1 and 4 and 52.6 to 58.7 MHz
@@ -178,7 +180,8 @@ passes there.
    router2's overuse grows again once the cost of a shared wire has risen past about 30, so the
    router runs with its alternate weights at their fixed sharing cost of 5 and a bounding-box
    margin of 6 (runs/2026-12-22-release-f408095), and the eight seeds of 2407f7a take 504 to 952
-   passes (32 to 43 minutes with placement). 36% of the overuse left after 300 passes lies in the
+   passes (32 to 43 minutes with placement), while the two seeds of e340ce0 that routed took 1,014
+   and 1,198 passes and the others did not route in two hours. 36% of the overuse left after 300 passes lies in the
    N-fold unit; a placement region for the N-fold unit or changes of its logic have not been
    tried. The routing process writes no port list into its netlist, so scripts/sta.py takes each
    pad's port from its net's name there. On the two-clock test design of tests/flow_checks.py
@@ -332,3 +335,20 @@ passes there.
     time before the pulse in two of them. tb/timebase models the crossing without skew, so its
     rule of two agreeing samples never meets a torn sample, and it has no case for an epoch that
     restarts n from 0, which sends the same count twice; the restart flag tells that restart apart.
+30. The layout of the mended RTL (e340ce0) does not keep the clock figures of 2407f7a's seeds 1 and
+    4, which the mends were not to lower (core_clk 64.0, bridge 83.2, SDRAM 80.3 and boards[0]'s
+    link 109.4 MHz, the other links met). Of 16 seeds only seeds 5 and 8 routed within their two
+    hours, in 1,014 and 1,198 passes, at core_clk 57.7 and 59.0 MHz; seed 10 reached no overused
+    wire after 2,460 passes but was stopped while router1 checked the route, and the committed
+    seed 1 did not route (runs/2026-12-25-full-e340ce0). The merge and fork reset that the mend
+    adds (`merge_rst`, 1,105 cell inputs) starts 13 of the 17 worst core paths on seed 8: it reaches
+    merge input 0 over 16.1 ns of wire and, through the input buffer's ready, the occupancy counts
+    of board 0's channels; the other four, and seed 5's worst, start at the merged core reset
+    register as before. Without the reset paths seed 8's worst core path takes 13.95 ns. The mends
+    also add the N-fold unit's clear flop (203 inputs) in the region that holds the largest share of
+    the router's overuse, and flops on different reset nets cannot share a slice; that this slows
+    routing is suspected, not shown. A reset flop of its own in each merge input buffer, and the
+    N-fold unit's clear taken from its reset net, are the changes to try next; diagnostic runs of
+    the first and of e340ce0 with the N-fold unit of cbcc95f were started, and the run record gives
+    what they showed before the stop.
+
