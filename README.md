@@ -96,9 +96,8 @@ death, the merge and the fork behind it are reset for four cycles, the N-fold un
 and open groups for 16 cycles and the tag filter drops its tags (*Correlator specification*,
 Epoch). The reference domain sends a restart flag with the first count after each restart of n,
 and the time base gives the epoch pulse on that flag (*Correlator specification*, Time). The
-calibration clear holds tags for 256
-core cycles, within the floor's 512 ticks, and a DELAY write restarts the merge point and the
-channel's bound. The crossing check judges every path between two clocks, leaving out only the
+calibration clear holds tags for 256 core cycles, within the floor's 512 ticks, and a DELAY write
+restarts the merge point and the channel's bound. The crossing check judges every path between two clocks, leaving out only the
 wires to the crossing FIFOs' hold pairs.
 
 The last finished layout is the full-size run of 2407f7a, whose RTL is that of 9a58611, before
