@@ -345,9 +345,12 @@ the run records.
     of board 0's channels; the other four, and seed 5's worst, start at the merged core reset
     register as before. Without the reset paths seed 8's worst core path takes 13.95 ns. The mends
     also add the N-fold unit's clear flop (203 inputs) in the region that holds the largest share of
-    the router's overuse, and flops on different reset nets cannot share a slice; that this slows
-    routing is suspected, not shown. A reset flop of its own in each merge input buffer, and the
-    N-fold unit's clear taken from its reset net, are the changes to try next; diagnostic runs of
-    the first and of e340ce0 with the N-fold unit of cbcc95f were started, and the run record gives
-    what they showed before the stop.
+    the router's overuse, and flops on different reset nets cannot share a slice; whether this slows
+    routing was tried in two diagnostic runs: with the N-fold unit of cbcc95f all three seeds
+    routed in 858 to 1,099 passes, while a reset flop of its own in each merge input buffer left
+    routing as slow as at e340ce0, which points to the N-fold unit's clear. Those three
+    seeds still reach only 45.5 to 58.5 MHz of core clock, each limited by the merged core reset
+    register (first wire 10.2 to 15.8 ns). The N-fold unit's clear taken from its reset net, and a
+    reset that no longer comes from one register for the whole core (Known issues 1), are the
+    changes to try next.
 
