@@ -134,9 +134,9 @@ a full run of `make full`; no ECO or patch of a routed design was made, and no E
 | Whole design place and route | at e340ce0 two of 16 seeds routed within two hours, seeds 5 and 8 in 1,014 and 1,198 passes, with no hold violation and every crossing within its bound (worst 4.41 and 4.62 ns, core to SDRAM, against 6.67): core_clk 57.7 and 59.0 MHz, the bridge clock 72.0 and 84.4, the SDRAM clock 80.7 and 80.7, boards[0]'s link clock 147.6 and 136.7, boards[2]'s 151.8 and 120.2, the other link clocks 142.1 to 167.9, ref_clk met; both packed their bitstreams; the committed seed 1 did not route (runs/2026-12-25-full-e340ce0; Known issues 30). At 2407f7a, the last finished layout, all eight seeds routed, in 504 to 952 passes (32 to 43 minutes with placement), and packed their bitstreams, with no hold violation. Seeds 1 (committed) and 4: core_clk 64.0 and 65.3 MHz against 150, the bridge clock 88.2 and 83.2 against 100, the SDRAM clock 80.3 and 95.8 against 100, boards[0]'s link clock 120.7 and 109.4 and the other link clocks 147.7 to 164.2 against 125, ref_clk met. The other seeds: core_clk 52.6 to 58.7 MHz, the bridge clock 79.6 to 88.2, the SDRAM clock 64.9 to 104.1. Every path between two clocks lies within its bound on all 16 pairs on every seed (worst 3.52 to 4.59 ns, core to SDRAM or back, against 6.67), with the wires to the hold pairs' asynchronous set listed apart, the longest 7.75 to 11.28 ns (runs/2026-12-24-full-2407f7a; Known issues 1 and 2). The best core clock remains c96d7a7's 87.0 MHz (Known issues 1) |
 | External timing budgets | the SDRAM budget closes on its assumed figures (smallest margin the read data hold, 0.35 ns); the bridge setups close and its input hold is open by 2.75 ns (Known issues 5); both rest on the fixed I/O-cell wires, which the eight seeds of 2407f7a show unchanged, and were not recomputed |
 
-The CI test command passed on a clean clone with an empty HOME in 712 s at b6e8436, whose RTL and
-testbenches are those of the commits after it; those change this README, the specification and
-the run records.
+The CI test command passed on a clean clone with an empty HOME in 712 s at b6e8436 and in 636 s at
+262b2cd, whose RTL and testbenches are those of b6e8436; the commits between change this README,
+the specification, the hand-off and the run record.
 
 ## Known issues
 
