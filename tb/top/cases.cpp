@@ -750,6 +750,28 @@ void expect_core_reset_gaps(Segment& segment, double reset_us)
     }
 }
 
+// Gap records of a reference-domain reset at reset_us: each board joins at the new marker, whose G time counts
+// from it, and a death on the way is allowed
+void expect_reference_reset_gaps(Segment& segment, double reset_us)
+{
+    for (int board = 0; board < 4; ++board) {
+        ExpectedGap join;
+        join.board = board;
+        join.kind = 1;
+        join.from_us = 0;
+        join.to_us = 20;
+        segment.gaps.push_back(join);
+        ExpectedGap death;
+        death.board = board;
+        death.kind = 0;
+        death.causes = 0x3F;
+        death.from_us = reset_us - 1;
+        death.to_us = 1e12;
+        death.required = false;
+        segment.gaps.push_back(death);
+    }
+}
+
 // Count the misses of a restarted core: BIN_SHIFT back at 0, and STATUS stopped with the upper counts not valid
 uint64_t restarted_core_misses(Flow& flow, uint32_t shift, uint32_t status, const char* when)
 {
@@ -838,23 +860,7 @@ Case reference_reset_case()
     first.hits.run_stop_ns = 30000;
     first.hits.end_ns = 31000;
     const double reset_us = 36;
-    for (int board = 0; board < 4; ++board) {
-        // the join at the new marker carries a G time counted from it
-        ExpectedGap join;
-        join.board = board;
-        join.kind = 1;
-        join.from_us = 0;
-        join.to_us = 20;
-        first.gaps.push_back(join);
-        ExpectedGap death;
-        death.board = board;
-        death.kind = 0;
-        death.causes = 0x3F;
-        death.from_us = reset_us - 1;
-        death.to_us = 1e12;
-        death.required = false;
-        first.gaps.push_back(death);
-    }
+    expect_reference_reset_gaps(first, reset_us);
     first.during = [reset_us](Flow& flow) {
         flow.wait_after_epoch(reset_us);
         Log::get().note("host: DOMAIN_RESET of the reference domain");
@@ -3254,23 +3260,7 @@ Case reference_traffic_case(int variant)
     // every board reaches the floor by then. The second read, 10 us after the stop, allows five times that.
     segment.idle_within_us = 10;
 
-    for (int board = 0; board < 4; ++board) {
-        // the join at the new marker carries a G time counted from it
-        ExpectedGap join;
-        join.board = board;
-        join.kind = 1;
-        join.from_us = 0;
-        join.to_us = 20;
-        segment.gaps.push_back(join);
-        ExpectedGap death;
-        death.board = board;
-        death.kind = 0;
-        death.causes = 0x3F;
-        death.from_us = plan.reset_us - 1;
-        death.to_us = 1e12;
-        death.required = false;
-        segment.gaps.push_back(death);
-    }
+    expect_reference_reset_gaps(segment, plan.reset_us);
     segment.during = [plan](Flow& flow) { reset_in_traffic(flow, plan); };
     spec.segments.push_back(segment);
     return spec;

@@ -665,6 +665,22 @@ void Flow::run_segment(size_t index)
     check_stream(index);
 }
 
+// Add label counts and counters of a part to those of a total
+static void add_counts(sheave::Prediction& total, const sheave::Prediction& part)
+{
+    for (int label = 0; label < sheave::labels; ++label)
+        total.label[label] = (total.label[label] + part.label[label]) & sheave::count_mask;
+    for (int channel = 0; channel < sheave::channels; ++channel) {
+        total.counters.channel_tags[channel] += part.counters.channel_tags[channel];
+        total.counters.channel_late[channel] += part.counters.channel_late[channel];
+        total.counters.channel_tables[channel] += part.counters.channel_tables[channel];
+    }
+    total.counters.merged += part.counters.merged;
+    total.counters.nfold_overflows += part.counters.nfold_overflows;
+    total.counters.stream_drops += part.counters.stream_drops;
+    total.counters.pair_overruns += part.counters.pair_overruns;
+}
+
 void Flow::predict_segment(size_t index)
 {
     SegmentRecord& record = segments_[index];
@@ -756,20 +772,9 @@ void Flow::predict_segment(size_t index)
 
     // label counts and counters from the rebase on come on top of those read there
     if (rebased) {
-        const sheave::Prediction& part = record.prediction;
-        const sheave::Counters& base = baseline_.counters;
-        sheave::Counters& counters = total_.counters;
-        for (int label = 0; label < sheave::labels; ++label)
-            total_.label[label] = (baseline_.label[label] + part.label[label]) & sheave::count_mask;
-        for (int channel = 0; channel < sheave::channels; ++channel) {
-            counters.channel_tags[channel] = base.channel_tags[channel] + part.counters.channel_tags[channel];
-            counters.channel_late[channel] = base.channel_late[channel] + part.counters.channel_late[channel];
-            counters.channel_tables[channel] = base.channel_tables[channel] + part.counters.channel_tables[channel];
-        }
-        counters.merged = base.merged + part.counters.merged;
-        counters.nfold_overflows = base.nfold_overflows + part.counters.nfold_overflows;
-        counters.stream_drops = base.stream_drops + part.counters.stream_drops;
-        counters.pair_overruns = base.pair_overruns + part.counters.pair_overruns;
+        total_.label = baseline_.label;
+        total_.counters = baseline_.counters;
+        add_counts(total_, record.prediction);
     }
     Log::get().note("model: segment %zu, %llu tags sent, %llu accepted, %zu merged, %llu increments, %zu records",
                     index, static_cast<unsigned long long>(sent), static_cast<unsigned long long>(accepted),
@@ -890,17 +895,7 @@ void Flow::add_prediction(const sheave::Prediction& part)
     }
     for (size_t i = 0; i < total_.histogram.size(); ++i)
         total_.histogram[i] = (total_.histogram[i] + part.histogram[i]) & sheave::count_mask;
-    for (int label = 0; label < sheave::labels; ++label)
-        total_.label[label] = (total_.label[label] + part.label[label]) & sheave::count_mask;
-    for (int channel = 0; channel < sheave::channels; ++channel) {
-        total_.counters.channel_tags[channel] += part.counters.channel_tags[channel];
-        total_.counters.channel_late[channel] += part.counters.channel_late[channel];
-        total_.counters.channel_tables[channel] += part.counters.channel_tables[channel];
-    }
-    total_.counters.merged += part.counters.merged;
-    total_.counters.nfold_overflows += part.counters.nfold_overflows;
-    total_.counters.stream_drops += part.counters.stream_drops;
-    total_.counters.pair_overruns += part.counters.pair_overruns;
+    add_counts(total_, part);
     total_.increments += part.increments;
 }
 
@@ -1232,22 +1227,15 @@ void Flow::predict_from_now(Picoseconds epoch)
 
     // label counts and counters so far
     baseline_.label = read_labels();
+    std::vector<uint32_t> misc;
     sheave::Counters& counters = baseline_.counters;
+    counters = read_counters(misc);
     uint64_t tags = 0;
     uint64_t late = 0;
     for (int channel = 0; channel < sheave::channels; ++channel) {
-        std::vector<uint32_t> words = read_mapped(address::channel_base + 4 * channel, 3);
-        counters.channel_tags[channel] = words[0];
-        counters.channel_late[channel] = words[1];
-        counters.channel_tables[channel] = words[2];
-        tags += words[0];
-        late += words[1];
+        tags += counters.channel_tags[channel];
+        late += counters.channel_late[channel];
     }
-    std::vector<uint32_t> misc = read_mapped(address::pair_overruns, 8);
-    counters.pair_overruns = misc[0];
-    counters.nfold_overflows = misc[4];
-    counters.stream_drops = misc[5];
-    counters.merged = misc[6];
     Log::get().note("rebase: segment %zu predicted again from %.3f us, counted from %.3f us; so far %llu tags "
                     "counted, %llu late and %llu merged", running_segment_, to_us(host_->now()), to_us(epoch),
                     static_cast<unsigned long long>(tags), static_cast<unsigned long long>(late),
@@ -1429,6 +1417,24 @@ void Flow::check_labels()
     note_check("label counts", sheave::labels, failed);
 }
 
+// Read the counters that the model predicts, and the eight words from PAIR_OVERRUNS on into misc
+sheave::Counters Flow::read_counters(std::vector<uint32_t>& misc)
+{
+    sheave::Counters counters;
+    for (int channel = 0; channel < sheave::channels; ++channel) {
+        std::vector<uint32_t> words = read_mapped(address::channel_base + 4 * channel, 3);
+        counters.channel_tags[channel] = words[0];
+        counters.channel_late[channel] = words[1];
+        counters.channel_tables[channel] = words[2];
+    }
+    misc = read_mapped(address::pair_overruns, 8);
+    counters.pair_overruns = misc[0];
+    counters.nfold_overflows = misc[4];
+    counters.stream_drops = misc[5];
+    counters.merged = misc[6];
+    return counters;
+}
+
 void Flow::check_counters()
 {
     uint64_t checked = 0;
@@ -1442,19 +1448,19 @@ void Flow::check_counters()
     };
 
     // channel counters
+    std::vector<uint32_t> misc;
+    sheave::Counters read = read_counters(misc);
     for (int c = 0; c < sheave::channels; ++c) {
-        std::vector<uint32_t> channel = read_mapped(address::channel_base + 4 * c, 3);
-        expect("CHANNEL TAGS", c, total_.counters.channel_tags[c], channel[0]);
-        expect("CHANNEL LATE", c, total_.counters.channel_late[c], channel[1]);
-        expect("CHANNEL TABLES", c, total_.counters.channel_tables[c], channel[2]);
+        expect("CHANNEL TAGS", c, total_.counters.channel_tags[c], read.channel_tags[c]);
+        expect("CHANNEL LATE", c, total_.counters.channel_late[c], read.channel_late[c]);
+        expect("CHANNEL TABLES", c, total_.counters.channel_tables[c], read.channel_tables[c]);
     }
 
     // pair, bank, N-fold and stream counters
-    std::vector<uint32_t> misc = read_mapped(address::pair_overruns, 8);
-    expect("PAIR_OVERRUNS", 0, total_.counters.pair_overruns, misc[0]);
-    expect("NFOLD_OVERFLOWS", 0, total_.counters.nfold_overflows, misc[4]);
-    expect("STREAM_DROPS", 0, total_.counters.stream_drops, misc[5]);
-    expect("MERGED", 0, total_.counters.merged, misc[6]);
+    expect("PAIR_OVERRUNS", 0, total_.counters.pair_overruns, read.pair_overruns);
+    expect("NFOLD_OVERFLOWS", 0, total_.counters.nfold_overflows, read.nfold_overflows);
+    expect("STREAM_DROPS", 0, total_.counters.stream_drops, read.stream_drops);
+    expect("MERGED", 0, total_.counters.merged, read.merged);
     for (int bank = 0; bank < 4; ++bank)
         set_high_water("bank " + std::to_string(bank) + " queue, readout", (misc[2] >> (8 * bank)) & 0xFF);
     Log::get().note("counters: WALK_HIGH_WATER %u, BANK_HIGH_WATER %02x %02x %02x %02x, CARRIES %u, RING_LEVEL %u",

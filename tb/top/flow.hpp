@@ -191,6 +191,7 @@ private:
 
     void bring_up();
     std::vector<uint32_t> read_mapped(uint32_t first, uint32_t count);
+    sheave::Counters read_counters(std::vector<uint32_t>& misc);
     void check_register_rules();
     void check_running_rules();
     void run_segment(size_t index);
